@@ -1,0 +1,303 @@
+Curve evaluation
+----------------
+
+The curve evaluator (``curve_eval``) takes a parameter value *u* and the
+current knot span *s* of one channel and returns the point on the cubic NURBS
+curve with its first and second derivatives. It finds the span that holds *u*,
+forms the knot-difference ratios in a bank of dividers (``span_unit``), builds
+the four cubic basis values and their derivatives (``basis_unit``), sums them
+against the homogeneous control points in ``LANES`` multiply-accumulate lanes
+and applies the rational quotient rule (``point_eval``). Derivatives are taken
+against the span-local parameter
+
+.. math::
+
+   t = \frac{u - k_s}{h}, \qquad h = k_{s+1} - k_s ,
+
+so a change of *t* by *dt* moves the parameter by *dt h*. The span uses knots
+*k(s-2)* to *k(s+3)* and control points *P(s-3)* to *P(s)*.
+
+The bit-exact reference is ``model/nurbs_eval.py``. Its ``evaluate`` function
+returns the same span, *h*, outputs, error flag and cycle count as the RTL,
+and ``python3 model/nurbs_eval.py`` runs its self-test.
+
+Interface
+~~~~~~~~~
+
+All signals are on CLK_CORE. A request is accepted when ``eval_start`` is
+asserted while ``eval_busy`` is low, and the request inputs are sampled in
+that cycle only.
+
+=========================== ====== ==========================================
+Signal                      Dir    Meaning
+=========================== ====== ==========================================
+``eval_start``              in     Starts an evaluation (one cycle)
+``eval_u[31:0]``            in     Parameter *u*
+``eval_span[9:0]``          in     Knot index *s* of the current span
+``eval_knot_slot[8:0]``     in     knot_mem address of *k(s)*
+``eval_cp_slot[8:0]``       in     cp_mem address of *P(s)*
+``eval_knot_base``,
+``eval_knot_len``           in     Knot ring of the channel
+``eval_cp_base``,
+``eval_cp_len``             in     Control-point ring of the channel
+``eval_second``             in     1 also forms the second derivative
+``eval_done``               out    One-cycle pulse, results valid
+``eval_error``              out    Search failed (valid with ``eval_done``)
+``eval_span_out[9:0]``      out    Knot index of the span that holds *u*
+``eval_knot_slot_out``,
+``eval_cp_slot_out``        out    Addresses of *k(s)* and *P(s)* for that span
+``eval_h[31:0]``            out    Span length *h*, never zero
+``eval_c[239:0]``           out    Position *C*, five axes
+``eval_d1[239:0]``          out    *dC/dt*, five axes
+``eval_d2[239:0]``          out    *d2C/dt2*, five axes, zero if
+                                   ``eval_second`` was 0
+``eval_busy``               out    From the cycle after ``eval_start`` to
+                                   ``eval_done``, inclusive
+``knot_en``, ``knot_addr``  out    knot_mem port B reads, driven only while
+                                   busy
+``cp_en``, ``cp_addr``      out    Reads of all six cp_mem port B
+=========================== ====== ==========================================
+
+Axis *a* (0 X, 1 Y, 2 Z, 3 A, 4 B) of each output is at bits
+``[48a+47:48a]``. The outputs hold their values until the next evaluation
+writes them. After an error only ``eval_error`` and ``eval_span_out`` are
+defined. ``eval_span_out`` then holds the span of the last window that was
+read.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every value is a two's-complement or unsigned integer with an implied binary
+point. Q\ *m.n* is a signed value with *m* integer bits (sign included) and *n*
+fraction bits. UQ is the unsigned form.
+
+================================ ================ ===== =========================
+Quantity                         Format           Bits  Range
+================================ ================ ===== =========================
+*u*, knots                       UQ0.32, mod 2^32 32    window spans < 2^31
+Knot differences *e*, *d*, *h*   unsigned integer 31    *h* > 0 after the search
+Quotients *t*, alphas, betas     UQ0.22           22    [0, 1)
+Ratios *h/d*                     UQ1.22           23    (0, 1]
+Basis values *N*                 Q2.22            24    [0, 1]
+First derivatives *N'*           Q4.20            24    [-3, 3]
+Second derivatives *N''*         Q5.19            24    [-12, 12]
+Weighted coordinates *wx*        integer nm       32    \|wx\| < 2^31
+Weights *w*                      Q4.28            32    1/8 <= w < 8
+Lane products                    integer          56
+Sums *S* over four points        integer          58    exact
+Weight sum *W* for the divide    UQ4.28           32    clamped to >= 1/8
+*W'* operand                     Q7.25            32
+*W''* operand                    Q9.23            32
+Reciprocal mantissa *V*          UQ29.0           29    [2^28, 2^29)
+Numerators *A*, *T1*, *T2*       Q35.12           47    saturated
+Outputs *C*, *C'*, *C''*         Q32.16           48    saturated
+================================ ================ ===== =========================
+
+A weight is stored as its Q4.28 code, so a valid weight lies between
+``0x0200_0000`` (1/8) and ``0x7FFF_FFFF``. Weighted coordinates are 32-bit,
+which limits every control point to \|w x\| < 2^31 nm. The unweighted
+coordinate must also stay below 2^31 nm, because *C* is a convex combination
+of the unweighted points and must fit its output format. With a weight of 1
+a point can therefore lie anywhere in the 32-bit range, and with a weight of 4
+it must stay within 2^29 nm (537 mm).
+
+Unless a rule below says otherwise, every right shift is an arithmetic shift
+that rounds toward minus infinity, and every divide truncates. The model uses
+Python's ``>>`` and ``//`` on integers, which behave the same way.
+
+Span search
+~~~~~~~~~~~
+
+Knots and *u* are compared modulo 2^32: *u* is at or above *k* when the
+32-bit difference *u - k* has its top bit clear. This holds as long as the
+live window spans less than 2^31.
+
+Each window read fetches *k(s-2)* to *k(s+3)* for the current *s*. The search
+then applies these rules:
+
+1. If any knot of the window is below its predecessor, the search fails.
+2. Otherwise *s* moves by +3, +2, +1, 0, -1, -2 or -3, choosing the first
+   case in which *u* is at or above *k(s+3)*, *k(s+2)*, *k(s+1)*, *k(s)*,
+   *k(s-1)* and *k(s-2)* in that order, and -3 when *u* is below all of them.
+3. A move of 0 ends the search. Any other move reads the window of the new
+   span, so a span that moves within the window is confirmed by a second read
+   and a span that moves past it keeps searching.
+4. If the fourth window read still asks for a move, the search fails.
+
+A successful search ends with *k(s) <= u < k(s+1)*, so *h* is positive and
+every zero-length span of a repeated knot is stepped over. Because each
+divisor below is at least *h*, no divider ever starts with a zero divisor,
+and ``recip_divider`` carries an assertion for this. A failed search sets
+``eval_error``, and the sequencer treats it as a knot error of the channel.
+The search moves knot and control-point slots together with *s*, wrapping in
+each ring, and *s* itself wraps modulo 1024.
+
+Knot ratios
+~~~~~~~~~~~
+
+With the final window, let *e(j) = u - k(s-2+j)* for *j* = 0, 1, 2 and
+*d(i,j) = k(j) - k(i)*. Each quotient is *Q(n, d) = floor(n 2^22 / d)* with
+*0 <= n < d*, which the search guarantees. Six dividers, one per divisor,
+form eleven quotients:
+
+============= ====================== ======================================
+Divisor       Dividends              Results
+============= ====================== ======================================
+*h*           *e(2)*                 *t*
+*d(s-1,s+1)*  *e(1)*, *d - h*        alpha1, *1 - r1*
+*d(s,s+2)*    *e(2)*, *d - h*        alpha2, *1 - r2*
+*d(s-2,s+1)*  *e(0)*, *d - h*        beta0, *1 - rho0*
+*d(s-1,s+2)*  *e(1)*, *d - h*        beta1, *1 - rho1*
+*d(s,s+3)*    *e(2)*, *d - h*        beta2, *1 - rho2*
+============= ====================== ======================================
+
+The ratios *r = h/d* and *rho = h/d* are formed as *2^22 - Q(d - h, d)*, so
+that a ratio of exactly one is exact and every dividend stays below its
+divisor. Each divider runs two restoring steps per cycle, eleven cycles for
+22 bits.
+
+Basis values
+~~~~~~~~~~~~
+
+With *U* = 2^22 the basis unit forms, in order:
+
+.. code-block:: text
+
+   N1 = [U - t, t]
+   L0 = (alpha1 N1[0]) >> 22          L1 = (alpha2 N1[1]) >> 22
+   N2 = [N1[0] - L0, L0 + N1[1] - L1, L1]
+   R0 = (r1 N1[0]) >> 22              R1 = (r2 N1[1]) >> 22
+   N2' = [-2 R0, 2 (R0 - R1), 2 R1]
+   M(j) = (beta(j) N2[j]) >> 22
+   N  = [N2[0] - M0, M0 + N2[1] - M1, M1 + N2[2] - M2, M2]
+   P(j) = (rho(j) N2[j]) >> 24
+   N' = [-3 P0, 3 (P0 - P1), 3 (P1 - P2), 3 P2]
+   Q(j) = (rho(j) N2'[j]) >> 25
+   N'' = [-3 Q0, 3 (Q0 - Q1), 3 (Q1 - Q2), 3 Q2]
+
+Each level splits a value into two parts whose sum is exact, so the four
+basis values add up to exactly *U* and the derivatives to exactly zero. For a
+curve whose weights are all one, this makes *W* exactly one and *W'* and
+*W''* exactly zero.
+
+Multiply-accumulate
+~~~~~~~~~~~~~~~~~~~
+
+Each lane multiplies a 32-bit word by a 24-bit basis value in three pipeline
+stages and accumulates over the four points. A pair is one order (0, 1 or 2)
+of one coordinate (X to B, or the weight). The pairs are issued in this
+order: the weight for each order, then X to B of order 0, of order 1 and of
+order 2. A correction has 12 pairs and a Taylor evaluation 18. Lane *j* of
+round *r* takes pair *r* ``LANES`` + *j*, and a round takes four cycles, one
+per point *P(s-3)* to *P(s)*. Each control-point read returns all six words of
+one point, and the reads run one per cycle, two cycles ahead of their
+products. The sums *S(order, axis)* are exact.
+
+Division by W
+~~~~~~~~~~~~~
+
+The weight sum is reduced to *W = max(S(0,w) >> 22, 2^25)* in UQ4.28. The
+clamp keeps a malformed weight from driving the divide or the output shift out
+of range. With *k* the number of leading zeros of *W - 1* in 32 bits, less
+one, the normalized divisor is *W << k*, which lies in (2^30, 2^31], and the
+mantissa is *V = floor(2^29 2^30 / (W << k))*. A power of two maps to the
+top of the range, so *V* is exactly 2^28 when *W* is one. The divider starts
+when *S(0,w)* is ready and runs 15 cycles under the coordinate sums.
+
+Every product in the quotient rule is a wide product of a 32-bit scalar *a*
+and a 47-bit value *x*, taken in two passes through a lane:
+
+.. code-block:: text
+
+   wide(a, x) = a (x >> 23) + ((a (x & 0x7FFFFF)) >> 23)
+
+Division of a Q35.12 numerator *n* by *W* gives a Q32.16 result:
+
+.. code-block:: text
+
+   divide(n) = saturate48((wide(V, n) << 2) >> (6 - k))
+
+Quotient rule
+~~~~~~~~~~~~~
+
+The weighted sums are converted and combined as follows, with *s* the
+saturation to the given width.
+
+.. code-block:: text
+
+   W1 = S(1,w) >> 23                  W2 = S(2,w) >> 24
+   C  = divide(s47(S(0,a) >> 10))
+   T1 = s47(((S(1,a) >> 4) - (wide(W1, C >> 1) >> 1)) >> 4)
+   C' = divide(T1)
+   X2 = (S(2,a) >> 3) - (wide(W2, C >> 1) << 1)
+   T2 = s47((X2 - wide(W1, C' >> 1)) >> 4)
+   C'' = divide(T2)
+
+This is *C = A/W*, *C' = (A' - W'C)/W* and *C'' = (A'' - 2W'C' - W''C)/W*.
+The terms *W'C*, *W''C* and *2W'C'* cancel against large sums when the curve
+lies far from the origin, so they are kept to 2^-16 nm before the
+subtraction. The weight products come first, so the divide for *V* runs while
+the lanes sum the coordinates.
+
+Saturation
+~~~~~~~~~~
+
+Only these values saturate: the numerators to 47 bits, the outputs to 48
+bits, and *W* from below at 1/8. Every other value stays in range for inputs
+within the limits above. A saturated output means that the inputs broke those
+limits, for example a derivative above 2^31 nm per span.
+
+Accuracy
+~~~~~~~~
+
+For a curve whose weights are all one, *V* is exact and *C* is the exact
+basis-weighted sum to 2^-12 nm. For rational curves the self-test compares
+the model with a double-precision evaluation of the same curve. It requires
+*C* within 4 nm plus 10^-6 of its magnitude, *C'* within 4 nm plus 10^-5, and
+*C''* within 16 nm plus 10^-4, and the measured errors stay below a quarter
+of these limits. On the rational quarter arc (control points (0, 0),
+(0, 1), (1, 1) and (1, 0) mm, weights 1, 2, 2, 1, one Bezier span with
+*h* = 2^30, *u* = 0.2 *h*) it gives \|C'\| = 1.9513 mm and a curvature of
+1.7936 per mm, as the quotient rule requires.
+
+Cycle schedule
+~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which ``eval_start`` is accepted, and the count ends
+in the cycle that carries ``eval_done``. With *n* window reads (1 when the
+span holds, 2 after a move inside the window):
+
+================================ =========================================
+Step                             Cycles
+================================ =========================================
+Window read *i* (1 to *n*)       Reads in 8i - 7 to 8i - 2, data two cycles
+                                 later, decision in 8i
+Failed search                    ``eval_done`` with ``eval_error`` in 8n + 1
+Dividers                         Loaded at the end of 8n, quotients in
+                                 B = 8n + 12
+Basis values                     Order 0 in B + 5, order 1 in B + 6,
+                                 order 2 in B + 7
+First lane issue M               B + 6 (correction) or B + 7 (Taylor)
+Control-point reads              One per cycle from M - 2
+Sums                             Ready in M + 4R + 3, R = ceil(pairs/LANES)
+Reciprocal *V*                   Divider loaded at the end of M + 7,
+                                 ready in M + 23
+Quotient rule                    Starts in max(M + 4R + 3, M + 23)
+================================ =========================================
+
+The quotient rule runs in waves, and each wave waits for the previous one.
+A wave of *p* wide products takes 2 ceil(*p*/LANES) + 4 cycles. A correction
+has three waves of five (*C*, *W'C*, *C'*), and a Taylor evaluation five
+waves of 5, 10, 5, 5 and 5 (*C*, *W'C* with *W''C*, *C'*, *W'C'*, *C''*).
+``eval_done`` follows in the cycle after the last wave.
+
+================= ===== ===== ===== ===== ===== ===== ===== =====
+Case              L2 n1 L2 n2 L3 n1 L3 n2 L4 n1 L4 n2 each
+================= ===== ===== ===== ===== ===== ===== ===== =====
+Correction        83    91    73    81    73    81    +8
+Taylor            120   128   98    106   92    100   +8
+================= ===== ===== ===== ===== ===== ===== ===== =====
+
+Each further window read adds 8 cycles. At three lanes the correction case
+with one read splits as 8 for the window, 12 for the dividers, 6 for the
+basis, 23 for the sums and the reciprocal, and 24 for the quotient rule.

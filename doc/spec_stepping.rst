@@ -1,0 +1,405 @@
+The channel sequencer (``chan_seq``) starts on each synchronized servo tick and
+serves channels 0 to 5 in turn. For a running channel it reads the current segment
+descriptor, evaluates the curve at the channel's parameter u0 with the second
+derivative, takes a second-order Taylor step limited by the chord tolerance, and
+then makes up to three arc-length corrections, each with its own evaluation. The
+position of the last evaluation goes into the tick frame. The arithmetic runs on
+``step_math`` (one 33 x 33 signed multiplier, a normalizer and two radix-4 divide
+and square-root units) and ``feed_limit``, on a fixed schedule, so that the cycle
+count of a channel depends only on the evaluator's cycles and on the number of
+corrections. The reference model (``model/nurbs_model.py``) follows this section
+bit for bit and counts the same cycles.
+
+Formats
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Parameter u, knots
+     - unsigned 32-bit fraction
+     - Compared and subtracted modulo 2^32
+   * - Feed F (descriptor word 0)
+     - unsigned Q16.16
+     - nm per tick
+   * - Chord tolerance (descriptor word 1, bits 31..16)
+     - unsigned 16-bit
+     - nm, 0 turns the limiter off
+   * - FEED_SCALE K
+     - unsigned Q1.15
+     - 0x8000 is 1.0
+   * - C, C', C'' from the evaluator
+     - signed Q32.16, 48 bits
+     - Derivatives against the span-local t, so du = h dt
+   * - h
+     - unsigned 32-bit
+     - k(s+1) - k(s) in units of u
+   * - Frame positions
+     - signed 32-bit
+     - nm
+
+Every mantissa below is 24 bits with its leading one at bit 23 unless stated.
+``norm(x)`` gives the mantissa m and exponent e of a non-negative integer, so
+that x is m 2^e truncated (a zero gives m = 0, e = 0). ``shift(x, n)`` is a left
+shift for n >= 0 and a right shift that rounds toward minus infinity otherwise.
+Divides give floor(n/d) limited to 2^24 - 1 (long, 12 iterations) or 2^16 - 1
+(short, 8 iterations), and roots give floor(sqrt(x)).
+
+Normalized vectors
+^^^^^^^^^^^^^^^^^^
+
+C' and C'' are brought to 30-bit components before any product. For a vector X,
+the magnitude envelope M is the OR over the five axes of X XOR its sign, and the
+shift is n = bitlength(M) - 29 (from -29 to 18). Each component becomes
+shift(X, -n), which lies in [-2^29, 2^29). The shifts of C' and C'' are n1 and n2,
+and the normalized components d1 and d2.
+
+Arc length and the step are measured over all five axes (X, Y, Z, A and B in
+nm), so the feed applies to the whole tool motion and a pure rotary move still
+advances. A program that wants Cartesian feed only must give the rotary axes the
+matching scale in its control points.
+
+Taylor step
+^^^^^^^^^^^
+
+The step in t is dt = x - x^2 k / 2, with x = V/|C'| the commanded travel in t and
+k = (C'.C'')/|C'|^2. This is the usual du = V a - V^2 b with a = T/|C'| and
+b = T^2 (C'.C'') / (2 |C'|^4), where the tick T is 1 because the feed is given per
+tick. The parameter moves by du = h dt. The sequencer forms the terms as follows.
+
+1. Vc = min((F K) >> 15, 2^32 - 1), the commanded travel in Q16.16.
+2. S = sum d1^2, Q = sum d2^2 and P = sum d1 d2, all exact.
+3. r1 = isqrt(S >> 14), which is |C'| in units of 2^(n1 - 9) nm.
+4. x: (mv, ev) = norm(Vc), qx = div_long(mv 2^21, r1), so x = qx 2^(ev - n1 - 28).
+5. k: (mp, ep) = norm(|P|), (ms, es) = norm(S), qk = div_long(mp 2^23, ms) (0 when
+   S = 0), so k = +-qk 2^(ep - es - 23 + n2 - n1) with the sign of P.
+6. The limiter below may replace x by xmax and Vc by the limited travel V.
+7. w = min(shift(mx qk, ex + ek + 29), 2^31) with the sign of P, and the factor
+   f = 2^30 - w (Q2.30 for 1 - x k / 2).
+8. (mxh, exh) = norm(mx h), du = min(shift(mxh f, exh + ex - 30), 2^32 - 1), or 0
+   when f <= 0.
+9. The first corrected offset is min(du, R), where R is the distance to the segment
+   end below.
+
+Chord-error limiter
+^^^^^^^^^^^^^^^^^^^
+
+A step of x in t on a curve with normal acceleration |C''perp| leaves a chord
+error of about x^2 |C''perp| / 8, so the limit is xmax^2 = 8 tol / |C''perp| =
+8 tol |C'| / sqrt(|C'|^2 |C''|^2 - (C'.C'')^2). It takes two roots and one divide,
+which run on unit B while unit A forms the Taylor terms.
+
+1. G = max(0, (S >> 29)(Q >> 29) - (P >> 29)^2).
+2. The limit is on when G, the tolerance and S are all nonzero.
+3. L = bitlength(G) rounded up to an even number, rg = isqrt(shift(G, 32 - L)) (short).
+4. (mt, et) = norm(tol r1), then mt16 = mt >> 8 and et16 = et + 8.
+5. z = div_short(mt16 2^15, rg), with exponent ez = et16 - (L - 48)/2 - 26 - n2.
+6. The root of z uses an even exponent: for odd ez, rx = isqrt(z 2^15) and
+   xe = (ez - 15)/2, otherwise rx = isqrt(z 2^16) and xe = (ez - 16)/2 (short).
+7. The step is limited when the limit is on, x is nonzero and rx 2^xe < x (an exact
+   compare after both mantissas are normalized). Then x = rx 2^xe and
+   V = min(Vc, min(shift(rx r1, xe + n1 + 7), 2^32 - 1)), otherwise V = Vc.
+
+V is the target chord of the corrections. Short operations carry 16 bits, which
+places the limit within 2^-15 of its exact value.
+
+Corrections
+^^^^^^^^^^^
+
+Each correction evaluates C and C' at u = u0 + offset and compares the squared
+chord to the tick's start point C0 (the Taylor evaluation's C) with V^2. Newton's
+method on f(u) = |C(u) - C0|^2 - V^2 needs no root, because
+f'(u) = 2 (C - C0).C' / h, so one divide serves the whole update.
+
+1. D = C - C0 per axis, shifted right by 3 and limited to [-2^30, 2^30 - 1] (Q.13).
+2. E = ((V V) >> 6) - sum D^2, the error of the squared chord in 2^-26 nm^2.
+3. The correction is accepted when |E| <= V 2^8 (the chord is within 1/8 nm of V),
+   when it is the third, or when the offset equals R and E > 0 (the segment end is
+   nearer than V).
+4. Otherwise (mh, eh) = norm(h), Pd = sum D d1, (md, ed) = norm(|Pd|),
+   g = div_long(mh 2^23, md), (me, ee) = norm(|E|), and the step is
+   min(shift(me g, ee + eh - ed - n1 - 21), 2^33) with the sign of E times the sign
+   of Pd. The new offset is the old one plus the step, limited to [0, R].
+
+An accepted correction ends the channel's turn at its u. The third correction is
+never followed by an update, so the frame always shows the point that was
+evaluated last, and the next tick starts from it.
+
+Divisors
+^^^^^^^^
+
+No divider ever starts with a zero divisor. When a divisor would be zero (S = 0
+for a vanishing C', Pd = 0 for a zero chord, rg = 0), ``step_math`` starts the unit
+with divisor 1 and an all-ones dividend instead, so the quotient saturates. A
+saturated x or correction step is then cut to the segment end, which moves u off
+a point where C' vanishes, and k is forced to 0 when S = 0. An assertion in
+``div_sqrt_unit`` checks the rule in simulation.
+
+Positions
+^^^^^^^^^
+
+A frame position is C rounded to the nearest nm, with halves rounded up, and
+limited to the signed 32-bit range: (C + 2^15) >> 16.
+
+Segments
+^^^^^^^^
+
+The descriptor at the read pointer of the channel's descriptor ring is read again
+on every tick. Its end knot index e (modulo 512) gives k(e) at the knot slot
+k(s) + (e - s), and R = k(e) - u0, taken as 0 if it is negative. Every offset is
+kept in [0, R], so u never passes the segment end.
+
+When a tick ends with the offset equal to R, the segment has ended. The descriptor
+is released. If it had LAST set, the channel sets DONE, stops and empties its
+rings. Otherwise the next tick takes the next descriptor from u = k(e). A tick that
+ends a segment travels less than V, because the step is not carried over into the
+next segment.
+
+If a running channel finds its descriptor ring empty at the start of its turn, it
+sets STARVED, makes no evaluation and reports its last position. It resumes in the
+first tick that finds a descriptor.
+
+Knot, control-point and descriptor indices count from the start of the program.
+At a start the oldest knot in the ring is k0, the oldest control point P0 and the
+oldest descriptor D0. The channel takes s = 3, reads u = k3 straight from the knot
+memory and runs a full step in the same tick. When you write the ring registers
+before each program, as the register rules require after a stop or a finished
+program, these indices are the counts from the ring setup. The evaluator reads
+k(s-2) to k(s+3), and at a segment end it is called with u = k(e) itself, so its
+search enters span e. You must therefore write knots up to k(e+3) and control
+points up to P(e) before the descriptor that ends at e.
+
+Rings
+^^^^^
+
+At the start of each turn a running channel releases knots below k(s-2) and
+control points below P(s-3) of its current span, by advancing its read counts and
+slots. A descriptor is released when its segment ends. Read counts leave as
+free-running Gray counts (10 bits for knots and control points, 9 for
+descriptors), and each slot counter wraps at the ring's length. A stop, a finished
+program and an evaluation error empty the channel's rings, which sets every read
+count to the synchronized write count. The end of a march empties every ring and
+returns each slot counter to the ring's base.
+
+Stop and errors
+^^^^^^^^^^^^^^^
+
+CTRL.RUN written 0 takes effect in the channel's next turn: the channel makes no
+step, holds its position, goes idle and empties its rings. An evaluation that
+reports a decreasing knot sets KNOT_ERROR and stops the channel in the same way,
+with the position of the previous tick. The evaluator's error flag is taken one
+cycle after its done pulse.
+
+Tick frame
+^^^^^^^^^^
+
+At each synchronized tick the sequencer writes the header, then after each
+channel's turn the five positions of that channel, then the status word, into the
+frame slot of its write count. A frame is written only if fewer than eight are
+unread. Otherwise the whole frame is dropped, the sticky overflow bit is set and
+``sp_overflow_toggle`` changes, while the channels still step. The frame count
+advances after the status word, so a frame is visible to the setpoint port only
+when it is complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Contents
+   * - 0
+     - [31:28] 4'h1, [15:0] tick sequence number from the host side
+   * - 1 + 5c + a
+     - Position of channel c on axis a (X, Y, Z, A, B)
+   * - 31
+     - [5:0] RUNNING, [13:8] STARVED, [21:16] KNOT_ERROR, 24 overflow, 25 BIST_LOST
+
+RUNNING, STARVED and KNOT_ERROR show the state after the channel's turn in this
+tick. Bits 24 and 25 are the core's own sticky copies, which only a core reset
+clears. A ring error is kept on the host side and does not appear in bits 21..16.
+
+Registers in the core
+^^^^^^^^^^^^^^^^^^^^^
+
+The host port forwards channel registers and unit 15 registers 0x06 to 0x08 by the
+toggle handshake. The sequencer answers in the first cycle in which it is not
+changing channel state, which is at most a few cycles. A write returns bit 0 set
+when it was accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Address
+     - Register
+     - Core behaviour
+   * - 0x00
+     - CTRL
+     - RUN set while idle starts at the next tick, RUN clear while running stops
+   * - 0x01
+     - STATUS
+     - RUNNING, DONE, STARVED, KNOT_ERROR and WRITE_REFUSED (bit 3 reads 0 here)
+   * - 0x02..0x04
+     - Ring registers
+     - Accepted only while idle, not starting, with the ring empty and a legal
+       base and length, otherwise WRITE_REFUSED is set
+   * - 0x05
+     - U
+     - Parameter at the end of the last tick
+   * - 0x07
+     - FEED_SCALE
+     - Used by the next Taylor step of the channel
+   * - 15:0x06
+     - STEP_CYCLES
+     - Longest correction, from its eval_start cycle to its decision cycle, both
+       counted
+   * - 15:0x07
+     - CHANNEL_CYCLES
+     - Longest channel turn, from its first cycle to its last frame word
+   * - 15:0x08
+     - TICK_CYCLES
+     - Longest tick, from the cycle that sees the tick to the status word
+
+A write to 0x06, 0x07 or 0x08 of unit 15 clears that register.
+
+Resets and BIST
+^^^^^^^^^^^^^^^
+
+The sequencer, the channel state and every crossing register are reset by the
+link reset, so a lone reset of either domain stops all channels, empties the rings
+and discards the frame in progress without advancing the frame count. The next
+frame is written at the next tick. Positions, the measurement registers and the
+sticky status copies are reset by the core reset only, so positions survive a lone
+host reset. While ``bist_active`` is high no channel starts and ticks are ignored
+without a frame, so no core access reaches a memory during a march.
+
+Cycle schedule
+^^^^^^^^^^^^^^
+
+Cycles are counted from the evaluator's done pulse (step 0). The multiplier
+delivers a product three cycles after issue, the normalizer one cycle after its
+input, long unit operations 13 cycles after their start and short ones 9 cycles
+after.
+
+.. list-table:: Taylor arithmetic
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Work
+   * - 0
+     - Shifts n1 and n2 from the envelopes, C0 kept, F K issued
+   * - 1..15
+     - d1 d1, d2 d2 and d1 d2 issued, one a cycle, k(e) read at step 1
+   * - 3, 4
+     - Vc and R formed, Vc normalized
+   * - 9
+     - S complete, unit A starts the root r1, S normalized
+   * - 16, 19
+     - (S >> 29)(Q >> 29) and (P >> 29)^2 issued, P normalized at 19
+   * - 22
+     - r1 ready, unit A starts x, tol r1 issued, G formed
+   * - 23
+     - Unit B starts the root of G
+   * - 32
+     - Unit B starts z
+   * - 35
+     - x ready, unit A starts k
+   * - 41
+     - Unit B starts the root of z
+   * - 48
+     - k ready
+   * - 50
+     - xmax ready and compared with x
+   * - 51..53
+     - x k, x h and xmax r1 issued
+   * - 54..56
+     - Factor f, x h normalized, V formed, mxh f issued
+   * - 59
+     - du and the first offset, so the Taylor arithmetic takes 60 cycles
+
+.. list-table:: Correction arithmetic
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Work
+   * - 0
+     - Shift n1, D0^2 issued, h normalized
+   * - 1..5
+     - D d1 issued for the five axes
+   * - 6..10
+     - D1^2 to D4^2 and V^2 issued
+   * - 9, 10
+     - Pd complete and normalized, unit A starts g
+   * - 13
+     - E formed as a sign and a magnitude
+   * - 14
+     - Decision. An accepted correction ends here (15 cycles), E is normalized
+       otherwise
+   * - 23
+     - g ready, me g issued
+   * - 26
+     - Step scaled and registered
+   * - 27
+     - New offset, so an updating correction takes 28 cycles
+
+A channel's turn is one cycle to begin (plus one for the k3 read at a start), the
+Taylor evaluation and its 60 cycles, the corrections, and five cycles of frame
+words. A tick adds one cycle for the header and one for the status word. The
+Taylor evaluation always needs a single window read, because u0 was evaluated at
+the end of the previous tick (or is k3 in span 3). A correction can need up to
+four window reads. With the evaluator's cycles E_T (Taylor, one read) and E_C
+(correction, four reads), the bounds are:
+
+- correction step: E_C + 28
+- Taylor part: 2 + E_T + 60 + 5
+- channel: Taylor part + 2 (E_C + 28) + (E_C + 15)
+- tick: 2 + 6 x channel
+
+.. list-table:: Worst cases in CLK_CORE cycles
+   :header-rows: 1
+   :widths: 10 10 10 14 14 14 14 14
+
+   * - LANES
+     - E_T
+     - E_C
+     - Correction
+     - Taylor part
+     - Channel
+     - Tick
+     - Bounds
+   * - 2
+     - 120
+     - 107
+     - 135
+     - 187
+     - 579
+     - 3,476
+     - 140, 188, 608
+   * - 3
+     - 98
+     - 97
+     - 125
+     - 165
+     - 527
+     - 3,164
+     - 128, 176, 560
+   * - 4
+     - 92
+     - 97
+     - 125
+     - 159
+     - 521
+     - 3,128
+     - 128, 176, 560
+
+Every bound holds with the tick of 3,750 cycles. The Taylor part at two lanes
+leaves one cycle of margin, so any cycle added to the sequencer or to the
+evaluator's Taylor schedule breaks the two-lane bound. Running
+``python3 model/nurbs_model.py`` prints this table together with the figures
+measured on a triple-knot crossing, rational spans and a binding limiter.
