@@ -1,0 +1,96 @@
+// Radix-4 divide and square-root unit
+
+module div_sqrt_unit (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        start,
+  input  wire        square_root,
+  input  wire        short_op,
+  input  wire [47:0] operand,
+  input  wire [23:0] divisor,
+  output wire [23:0] result
+);
+
+  logic [3:0]  count;
+  logic        root_mode;
+  logic        short_mode;
+  logic        saturated;
+  logic [27:0] remainder;
+  logic [47:0] shifter;
+  logic [23:0] quotient;
+  logic [23:0] divisor_held;
+
+  // Two restoring steps per cycle, shared by divide and square root
+  logic [27:0] trial1;
+  logic [27:0] subtrahend1;
+  logic        bit1;
+  logic [27:0] rest1;
+  logic [23:0] root_partial;
+  logic [27:0] trial2;
+  logic [27:0] subtrahend2;
+  logic        bit2;
+  logic [27:0] rest2;
+
+  assign trial1 = root_mode ? {remainder[25:0], shifter[47:46]} : {3'd0, remainder[23:0], shifter[47]};
+  assign subtrahend1 = root_mode ? {2'b00, quotient, 2'b01} : {4'd0, divisor_held};
+  assign bit1 = trial1 >= subtrahend1;
+  assign rest1 = bit1 ? trial1 - subtrahend1 : trial1;
+  assign root_partial = {quotient[22:0], bit1};
+  assign trial2 = root_mode ? {rest1[25:0], shifter[45:44]} : {3'd0, rest1[23:0], shifter[46]};
+  assign subtrahend2 = root_mode ? {2'b00, root_partial, 2'b01} : {4'd0, divisor_held};
+  assign bit2 = trial2 >= subtrahend2;
+  assign rest2 = bit2 ? trial2 - subtrahend2 : trial2;
+
+  // Load and iterate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 4'd0;
+      root_mode <= 1'b0;
+      short_mode <= 1'b0;
+      saturated <= 1'b0;
+      remainder <= 28'd0;
+      shifter <= 48'd0;
+      quotient <= 24'd0;
+      divisor_held <= 24'd0;
+    end else if (start) begin
+      root_mode <= square_root;
+      short_mode <= short_op;
+      divisor_held <= divisor;
+      quotient <= 24'd0;
+      count <= short_op ? 4'd8 : 4'd12;
+      if (square_root) begin
+        saturated <= 1'b0;
+        remainder <= 28'd0;
+        shifter <= operand;
+      end else if (short_op) begin
+        saturated <= operand[31:16] >= divisor[15:0];
+        remainder <= {12'd0, operand[31:16]};
+        shifter <= {operand[15:0], 32'd0};
+      end else begin
+        saturated <= operand[47:24] >= divisor;
+        remainder <= {4'd0, operand[47:24]};
+        shifter <= {operand[23:0], 24'd0};
+      end
+    end else if (count != 4'd0) begin
+      count <= count - 4'd1;
+      remainder <= rest2;
+      quotient <= {quotient[21:0], bit1, bit2};
+      if (root_mode) begin
+        shifter <= {shifter[43:0], 4'd0};
+      end else begin
+        shifter <= {shifter[45:0], 2'd0};
+      end
+    end
+  end
+
+  // Saturate an oversized quotient to all ones
+  assign result = saturated ? (short_mode ? 24'h00FFFF : 24'hFFFFFF) : quotient;
+
+  // A zero divisor must never start a divide
+  always_ff @(posedge clk) begin
+    if (start && !square_root) begin
+      zero_divisor: assert (divisor != 24'd0);
+    end
+  end
+
+endmodule
