@@ -1,0 +1,906 @@
+NURBS path interpolator
+=======================
+
+The chip follows six cubic NURBS curves, one for each machining channel of a
+five-axis machine, and on every servo tick of 31.25 us it sends the next position
+of every channel to the drive. A host streams the curves in as knots, weighted
+control points and segment descriptors over a 16-bit port. For each channel and
+tick the core advances the curve parameter u by a second-order Taylor step from
+the commanded feed, evaluates the curve, and then makes up to three arc-length
+corrections, each of which evaluates the curve again. A chord-error limiter lowers
+the feed where the curvature is high. The positions of all six channels leave the
+chip as one frame per tick on a second 16-bit port.
+
+The design is flat: one core (``nurbs_core``) inside a ring of 73 pads
+(``nurbs_chip``) in IHP SG13G2, with ten two-port SRAMs. What you see at the pins
+and registers is specified in the interface document, which this specification
+does not repeat.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Target
+   * - CLK_CORE, CLK_HOST, TCK
+     - 120 MHz, 50 MHz, 10 MHz, asynchronous to each other
+   * - Corners
+     - Setup at slow (1.08 V, 125 C) with 5% OCV, hold at slow and fast
+   * - Clock uncertainty
+     - Setup 3% of the period, hold 50 ps
+   * - Host and setpoint ports
+     - Input delay 10 ns, input hold 2 ns, output delay 8 ns, 8 pF
+   * - JTAG
+     - 45% of the TCK period on every path
+   * - CLK_HOST insertion and skew
+     - At most 3.5 ns from the pad to every sink, skew at most 0.6 ns per domain
+   * - Correction step, channel tick, servo tick
+     - At most 128, 560 and 3,750 CLK_CORE cycles at three lanes (140, 608 and
+       3,750 at two lanes)
+   * - Utilization
+     - 53%
+   * - Static IR drop
+     - 2% per rail at 1.25 times the workload power
+   * - Decap and spares
+     - Decap in at least 4% of the row area in every 200 um square, spare gates
+       and a spare flop within 150 um of every flop
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Clock
+     - Pad
+     - Period
+     - Sinks
+   * - CLK_CORE
+     - clk_core
+     - 8.333 ns
+     - Channel sequencer, span, basis and point units, step arithmetic, feed
+       limiter, core-side memory test, port B of every SRAM
+   * - CLK_HOST
+     - clk_host
+     - 20 ns
+     - Host port, setpoint port, servo tick counter, interrupt and fault outputs,
+       host-side memory test, port A of every SRAM
+   * - TCK
+     - tck
+     - 100 ns
+     - TAP and boundary-scan register
+
+The three clocks are asynchronous to each other, and each keeps its SDC name in
+every mode. There are no generated or divided clocks. Clock gates are
+``sg13g2_slgcp_1`` cells inside ``clock_gate``, with the test enable driven by
+scan_en.
+
+Each SRAM BIST clock pin is tied to the same net as its port's functional clock
+pin (A_BIST_CLK with A_CLK, B_BIST_CLK with B_CLK). The Liberty views of
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist`` time
+A_DOUT only from A_CLK and B_DOUT only from B_CLK, so a BIST clock on another net
+would leave the test reads untimed.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 10 14 16 60
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - CLK_CORE 8.333 ns, CLK_HOST 20 ns, TCK 100 ns
+   * - shift
+     - 1
+     - timed as an input
+     - CLK_CORE and CLK_HOST both 40 ns from their own pads, in phase, TCK 100 ns
+   * - bist
+     - 0
+     - 0
+     - CLK_CORE and CLK_HOST both 8.333 ns and asynchronous, TCK 100 ns
+
+In the bist mode the host and setpoint pins are parked and never strobed, so the
+paths through them are cut in that mode with this reason.
+
+Resets
+------
+
+Each domain has its own reset pin: rst_core_n for CLK_CORE, rst_host_n for
+CLK_HOST and trst_n for TCK. Each is asserted asynchronously and released through
+a ``reset_sync`` in its own domain, which holds the domain in reset for two more
+edges of its clock. Every crossing between CLK_HOST and CLK_CORE has its own
+link reset, asserted while either functional reset is low and released through a
+``reset_sync`` in each of the two domains. In test mode every reset comes straight
+from its pin.
+
+A reset of one functional domain alone therefore also resets both sides of every
+crossing. Every channel stops, every ring pointer and slot counter on both sides
+returns to zero, and the frame being written is discarded. The core writes its
+next frame at the first tick after the reset. The setpoint port holds sp_valid
+low while the link is in reset. Unless its own domain was reset, it then finishes
+the frame that it was sending, which is still intact because the setpoint buffer
+is not reset, and goes on with the frames written after the reset. The core's
+frame count restarts at slot 0, so if the drive holds sp_ready low until the core
+has written that slot again, the rest of the interrupted frame carries new data. The tick
+sequence number is counted in the CLK_HOST domain, so a lone core reset shows as a
+gap in the numbers. Both resets together return the chip to its power-up state.
+The outcome at each port is tabled in the interface document (section Resets).
+
+The memory test handshake between TCK and CLK_CORE uses a level request and
+acknowledge whose idle state is the reset state of both sides. The core side
+accepts a request only after it has seen the request low, so neither a lone
+functional reset nor a lone trst_n can start a test.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Every flop is cleared asynchronously, so no clock edge is needed to enter reset.
+A reset is complete when every register that it clears, and every synchronized
+copy of those registers in another domain, holds its reset value. The table lists
+each chain that a reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Reset
+     - Chain
+     - Clock
+     - Time to clear
+   * - rst_core_n
+     - Own ``reset_sync`` and every CLK_CORE register
+     - CLK_CORE
+     - Asynchronous
+   * - rst_core_n
+     - Link ``reset_sync`` and both sides of every CLK_HOST and CLK_CORE
+       crossing (register, tick and status toggles, ring and frame pointers)
+     - CLK_CORE, CLK_HOST
+     - Asynchronous
+   * - rst_core_n
+     - Memory test ready, acknowledge and busy, two-flop synchronizers in the TAP,
+       which then drops its request
+     - TCK
+     - 3 x 100 ns + 100 ns
+   * - rst_host_n
+     - Own ``reset_sync`` and every CLK_HOST register, link as above
+     - CLK_HOST, CLK_CORE
+     - Asynchronous
+   * - rst_host_n
+     - The same chain, through the link reset of the core engine
+     - TCK
+     - 3 x 100 ns + 100 ns
+   * - trst_n
+     - Own ``reset_sync``, TAP, instruction and boundary-scan registers, status
+       synchronizers
+     - TCK
+     - Asynchronous
+   * - trst_n
+     - Memory test request, two-flop synchronizer in the core engine
+     - CLK_CORE
+     - 3 x 8.333 ns
+
+A two-flop synchronizer passes a new value after two edges of its clock, and the
+reset can begin anywhere in a cycle, so it needs three periods at most. The
+longest chain is the TAP's copy of the core engine's ready and acknowledge, at
+300 ns, and one more TCK edge clears the request flop that depends on it. This
+gives the minimum length of 400 ns for rst_core_n and rst_host_n. The memory test
+result itself is cleared only by all three resets together, so no lone reset has
+to clear it. trst_n needs only 25 ns by its own chains
+(120 ns with the 40 ns shift clocks) and is given 400 ns for uniformity, which is
+also the length for all three together. No chain needs more than 400 ns.
+
+The chains need their clocks running only for the copies to settle. If TCK is
+stopped during a functional reset, the core engine keeps its ready low until it
+has seen the request low, so the TAP drops a request left over from before the
+reset as soon as TCK runs, and no test can start in between. A stopped TCK
+therefore does not make a longer reset necessary. Each clock must run for the two release edges of its
+``reset_sync`` before its domain leaves reset.
+
+Data formats
+------------
+
+Positions are 32-bit two's complement in nm, which covers about plus or minus
+2.1 m. The parameter u is a 32-bit unsigned fraction, and knots share its format.
+Both are compared and subtracted modulo 2^32, as a signed difference. The host
+renumbers knots as it streams, and a channel's live knot window (k_(s-2) to
+k_(s+3)) must span less than 2^31, so a long program keeps the full resolution in
+every span. The formats that the host writes besides these are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Quantity
+     - Format
+     - Range
+   * - Feed
+     - Unsigned Q16.16, nm per tick
+     - Up to 65,535 nm per tick (125 m/min)
+   * - FEED_SCALE
+     - Unsigned Q1.15
+     - 0 to 1.99997
+   * - Chord tolerance
+     - Unsigned 16 bits, nm
+     - Up to 65.5 um
+
+The weighted control points, the weights and every format inside the evaluator
+are given in Curve evaluation, and those of the step arithmetic in Stepping.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 50
+
+   * - Unit
+     - Instance
+     - Domain
+     - Function
+   * - Host port
+     - u_host_port
+     - CLK_HOST
+     - Parses packets, writes port A of nine SRAMs, keeps the host-side
+       registers, counts the servo tick, and passes register accesses and ring
+       pointers to the core
+   * - Channel sequencer
+     - u_chan_seq
+     - CLK_CORE
+     - Starts on each synchronized tick, runs channels 0 to 5 in turn, holds each
+       channel's state and writes the frame. It contains the step arithmetic and
+       the feed limiter.
+   * - Step arithmetic
+     - u_step_math
+     - CLK_CORE
+     - One 33 x 33 signed multiplier and two radix-4 divide and square-root
+       units, shared by the Taylor step, the corrections and the limiter
+   * - Feed limiter
+     - u_feed_limit
+     - CLK_CORE
+     - Limits the feed from the curvature and the chord tolerance
+   * - Curve evaluator
+     - u_curve_eval
+     - CLK_CORE
+     - Span unit, basis unit and point evaluator
+   * - Span unit
+     - u_span_unit
+     - CLK_CORE
+     - Finds the span of u over the whole knot window, forward over repeated knots
+       or back by one span, and forms the knot-difference ratios on entry in a
+       bank of dividers. A zero divisor never reaches a divider.
+   * - Basis unit
+     - u_basis_unit
+     - CLK_CORE
+     - Cox-de Boor for the cubic: four basis values with first and second
+       derivatives against t
+   * - Point evaluator
+     - u_point_eval
+     - CLK_CORE
+     - LANES multiply-accumulate lanes (32 x 24 bits, three stages) over the four
+       control points in six homogeneous coordinates, weight terms first, then
+       the quotient rule
+   * - Setpoint port
+     - u_sp_port
+     - CLK_HOST
+     - Sends frames from the setpoint buffer and read responses
+   * - Memory test
+     - u_mbist_core, u_mbist_host
+     - CLK_CORE, CLK_HOST
+     - March C- engines for port B and port A, with a comparator beside each
+       macro
+   * - TAP
+     - u_jtag_tap
+     - TCK
+     - IEEE 1149.1 controller and boundary-scan register
+
+LANES is a parameter of ``nurbs_core`` from 2 to 4, and the design is built with 3.
+
+The servo tick lasts 1,562 or 1,563 CLK_HOST cycles, which is never less than
+3,740 CLK_CORE cycles while both oscillators are within 0.1% of their nominal
+frequency. A channel must finish within 560 cycles at three lanes (176 for the
+Taylor part and 3 x 128 for the corrections), so six channels take at most 3,360
+cycles. At two lanes the bounds are 140 and 608, and six channels take 3,648. The
+cycle schedules follow in the two sections below.
+
+.. include:: spec_evaluation.rst
+
+Stepping
+--------
+
+Sequencer and step arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: spec_stepping.rst
+
+Memories and rings
+------------------
+
+Every memory is an ``RM_IHPSG13_2P`` macro behind ``sram_2p_512x32`` or
+``sram_2p_256x32``. Port A is always the host side on CLK_HOST and port B the
+core side on CLK_CORE. A_DLY and B_DLY are tied high and the bit masks are all
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - Instance
+     - Macro
+     - Port A (CLK_HOST)
+     - Port B (CLK_CORE)
+   * - cp_mem0 to cp_mem5
+     - 512x32
+     - Host writes wX, wY, wZ, wA, wB and w
+     - Point evaluator reads
+   * - knot_mem
+     - 512x32
+     - Host writes knots
+     - Span unit and sequencer read
+   * - seg_mem0, seg_mem1
+     - 256x32
+     - Host writes the feed and the second descriptor word
+     - Sequencer reads
+   * - sp_buf
+     - 256x32
+     - Setpoint port reads
+     - Sequencer writes frames
+
+A read of a 512x32 wrapper takes two cycles: the address goes in at edge n, the
+macro output follows edge n+1, and a capture register inside the wrapper presents
+the data from edge n+2 until the next read. A read of a 256x32 wrapper takes one
+cycle, because its output is used directly.
+
+Rings and pointers
+~~~~~~~~~~~~~~~~~~
+
+Each channel has three rings, set by its ring registers: knots in knot_mem,
+control points in cp_mem0 to cp_mem5 at the same slot in all six, and descriptors
+at the same slot in seg_mem0 and seg_mem1. Each side of a ring keeps two things: a
+slot counter that wraps at the ring's length and gives the memory address (base
+plus slot), and a free-running count of the entries that it has written or
+released. Only the counts cross between the clocks, in Gray code.
+
+A Gray code changes one bit per step only when it runs over its full binary range.
+A counter that wrapped at the ring's length (42 descriptors, for example) would
+change several bits at the wrap, and a synchronizer could capture a mixture of the
+old and new values. So the counts run free and the slot counters, which never
+cross, do the wrapping. The counts are one bit wider than the largest ring (10
+bits for knots and control points, 9 for descriptors, 4 for the eight setpoint
+frames), so that their difference modulo 2^n tells a full ring from an empty one.
+When a ring is set up, both slot counters restart at its base while the counts
+run on, so each side's slot stays the count since setup modulo the ring length.
+An empty ring is one whose two counts are equal. A release that moves the count by
+more than one entry is made one Gray step per cycle, so every crossing count
+changes at most one bit per cycle.
+
+The host side computes the free slots as the ring length less the difference
+between its write count and the synchronized release count. The core side sees a
+new descriptor through the synchronized write count, and the host writes a
+descriptor only after its knots and control points, so the core never reads a slot
+that port A is writing. Port A never writes a slot that the core may still read,
+because such a slot is not free until its release count has crossed.
+
+The setpoint buffer holds eight frames of 32 words at address {frame[2:0],
+word[4:0]}. The core's frame write count and the port's read count are 4-bit Gray
+counts. The core writes a frame only if fewer than eight are unread and advances
+its count after the status word, so the port never sends a frame that is still
+being written.
+
+Crossings
+---------
+
+Every crossing between CLK_HOST and CLK_CORE starts from a flop in the sending
+domain and goes through a ``sync_bit`` (two flops) in the receiving domain. Each
+crossing path has a set_max_delay of 8.333 ns (one period of the faster clock)
+with the clock latency ignored and hold cut, so the bits of one bus arrive within
+one receiving cycle of each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 30 24
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Bound
+   * - Register request (reg_req_toggle with unit, address, write flag and data)
+     - Host to core
+     - Toggle, data held until the acknowledge returns
+     - Data stable 2 cycles before the toggle is seen
+   * - Register acknowledge (reg_ack_toggle with read data)
+     - Core to host
+     - Toggle, data held until the next request
+     - As above
+   * - Servo tick (tick_toggle with tick_seq)
+     - Host to core
+     - Toggle, data held for the whole tick
+     - One toggle per 1,562 cycles
+   * - Ring write counts (knot, control point, descriptor)
+     - Host to core
+     - Gray, free-running, 10, 10 and 9 bits per channel
+     - One bit change per host cycle
+   * - Ring release counts
+     - Core to host
+     - Gray, as above
+     - One bit change per core cycle
+   * - Frame write count (sp_wr_gray)
+     - Core to host
+     - Gray, 4 bits
+     - One change per frame
+   * - Frame read count (sp_rd_gray)
+     - Host to core
+     - Gray, 4 bits
+     - One change per frame
+   * - Channel running, done, starved and error
+     - Core to host
+     - Independent levels, events made from synchronized edges
+     - Each bit is a level on its own
+   * - Setpoint overflow (sp_overflow_toggle)
+     - Core to host
+     - Toggle
+     - At most one per tick
+   * - Ring errors (ring_error_toggle, one per channel)
+     - Host to core
+     - Toggle
+     - At most one per data packet
+   * - Memory test, core engine to host engine
+     - Both ways
+     - Level request and acknowledge
+     - Each level held until answered
+   * - Memory test request (bist_req)
+     - TCK to core
+     - Level request
+     - Held until the acknowledge
+   * - Memory test ready, acknowledge, busy and result
+     - Core to TCK
+     - Levels, result held while done is high
+     - Result stable 2 TCK cycles before it is captured
+
+The link resets are the only reset crossings. Both are asserted asynchronously and
+released through ``reset_sync`` in each domain.
+
+Floorplan, pads and clocking
+----------------------------
+
+Pads
+~~~~
+
+The die is square. Every side holds its signal pads and supply pads between two
+corner cells, with the clocks in the middle of the north side. The host port is on
+the west side and the setpoint port on the east side, so that each strip of logic
+faces its own pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 24 12
+
+   * - Side
+     - Signal pads
+     - Supply pads
+     - Total
+   * - West
+     - host_data[15:0], host_valid, host_ready, host_irq (19)
+     - VDD, VSS, IOVDD, IOVSS
+     - 23
+   * - East
+     - sp_data[15:0], sp_valid, sp_ready, fault (19)
+     - VDD, VSS, IOVDD, IOVSS
+     - 23
+   * - North
+     - clk_core, clk_host, tck, tms, tdi, tdo, trst_n (7)
+     - 2 each of VDD, VSS, IOVDD, IOVSS
+     - 15
+   * - South
+     - rst_core_n, rst_host_n, scan_en, test_mode (4)
+     - 2 each of VDD, VSS, IOVDD, IOVSS
+     - 12
+
+The twelve core supply pads are the only feed of the core ring. Inputs are
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The order along each side
+is set in the pad ring script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Side, direction
+     - Pads in order
+   * - West, south to north
+     - host_data[0] to [3], IOVDD, host_data[4] to [8], VDD, VSS, host_data[9] to
+       [13], IOVSS, host_data[14], host_data[15], host_valid, host_ready, host_irq
+   * - East, south to north
+     - sp_data[0] to [3], IOVDD, sp_data[4] to [8], VDD, VSS, sp_data[9] to [13],
+       IOVSS, sp_data[14], sp_data[15], sp_valid, sp_ready, fault
+   * - North, west to east
+     - IOVDD, tck, tms, tdi, VDD, VSS, clk_core, IOVSS, clk_host, VDD, VSS, tdo,
+       trst_n, IOVDD, IOVSS
+   * - South, west to east
+     - IOVDD, VDD, VSS, rst_core_n, rst_host_n, IOVSS, IOVDD, scan_en, test_mode,
+       VDD, VSS, IOVSS
+
+An IOVSS pad stands between the two clock pads to keep them apart.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RM macros have every signal pin on one long edge (the south edge in R0, from
+the macro LEF) and their supply pins as vertical Metal4 stripes over the whole
+height. They are placed in five rows of two columns, with pin edges facing the
+logic channels and the backs of the rows against each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 38
+
+   * - Row (north to south)
+     - Macros (west, east)
+     - Orientation
+     - Pin edge faces
+   * - R1, at the north core edge
+     - knot_mem, seg_mem0
+     - R0
+     - C1 below
+   * - R2
+     - seg_mem1, sp_buf
+     - MX
+     - C1 above
+   * - R3
+     - cp_mem0, cp_mem1
+     - R0
+     - C2 below
+   * - R4
+     - cp_mem2, cp_mem3
+     - MX
+     - C2 above
+   * - R5
+     - cp_mem4, cp_mem5
+     - R0
+     - C3 below
+
+Each column is as wide as the wider macro (702.83 um), so the two columns take
+1,405.66 um. A vertical spine of 120 um separates them, and the rest of the
+2,000 um core width gives a strip of (2,000 - 1,405.66 - 120) / 2 = 237.2 um on the
+west and on the east. Each macro keeps a halo of 40 um on its pin edge and 20 um
+on the other edges, counted inside the channels, spine and strips.
+
+The rows take 4 x 219.77 + 136.97 = 1,016.1 um of height (R2 holds the two
+256x32 macros). R2 and R3, and R4 and R5, stand back to back with their two 20 um
+halos between them, so the gaps take 2 x 40 um. That leaves
+2,000 - 1,016.1 - 80 = 903.9 um for the three channels. The channels run the full
+core width between the macro rows and merge with the strips at both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 12 14 14 16
+
+   * - Channel
+     - Contents
+     - Cells
+     - Cell area
+     - Height
+     - Row fill
+   * - C1
+     - Span unit, sequencer control
+     - 3,800
+     - 0.080 mm\ :sup:`2`
+     - 200 um
+     - 33%
+   * - C2
+     - Point evaluator, basis unit, step arithmetic, fed directly by cp_mem0 to
+       cp_mem3
+     - 14,600
+     - 0.285 mm\ :sup:`2`
+     - 443.6 um
+     - 39%
+   * - C3
+     - Channel state, capture registers of cp_mem4 and cp_mem5, core-side memory
+       test
+     - 6,000
+     - 0.234 mm\ :sup:`2`
+     - 260 um
+     - 53%
+
+The cell areas count each flop at 63.5 um\ :sup:`2` and each other cell at
+14.5 um\ :sup:`2` (about 500 flops in C1, 1,500 in C2 and 3,000 in C3). The row
+fill is the cell area over the channel's width of 2,000 um times its height less
+the pin-edge halos (80 um for C1 and C2, 40 um for C3). At 60% fill the channels
+would need 147, 318 and 235 um. C1 and C3 are set to 200 and 260 um, and C2 takes
+the remaining 443.6 um, because the evaluator's fill sets the timing. All of
+these figures are estimates until trial synthesis gives each unit's area, and no
+channel's rows may then be more than about 60% full.
+
+The west strip holds the host port, the host-side memory test engine and the
+boundary-scan cells of the west pins. The east strip holds the setpoint port and
+the east boundary-scan cells. The data of
+cp_mem4 and cp_mem5 is captured in C3 and reaches C2 through the spine, and soft
+placement blockages keep the mouths of the spine clear for it and for the clock
+trunks.
+
+Clock trunks
+~~~~~~~~~~~~
+
+CLK_HOST must reach every sink, the ten A_CLK pins included, within 3.5 ns of its
+pad at the slow corner with the late derate. A buffered trunk on Metal4 and Metal5
+runs from the north pad down the spine, with branches into each channel and into
+both strips. The trunk is built by script before clock tree synthesis, which then
+builds only the leaf clusters. CLK_CORE gets a trunk of the same shape with its
+own buffers, and TCK a small tree below the north pads.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails on the cell rows and a mesh of 2.2 um straps at 75.6 um
+pitch on TopMetal1 and TopMetal2, with a 5 um core ring on the two top metals fed
+only from the twelve core supply pads. Over each macro, Metal5 straps (2 um at
+12 um pitch) cross its Metal4 supply stripes and connect them to TopMetal1. Signals route on Metal2 to Metal5. Decap covers at least 4%
+of the row area in every 200 um square, and a cluster of spare gates with one
+spare flop lies within 150 um of every flop.
+
+Sizes and margins
+-----------------
+
+Area and die
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Area
+     - Source
+   * - Seven 512x32 macros, 7 x 685.49 x 219.77 um
+     - 1.0546 mm\ :sup:`2`
+     - Macro LEF
+   * - Three 256x32 macros, 3 x 702.83 x 136.97 um
+     - 0.2888 mm\ :sup:`2`
+     - Macro LEF
+   * - 5,500 scan flops at 63.5 um\ :sup:`2` (``sg13g2_sdfrbpq_1``)
+     - 0.349 mm\ :sup:`2`
+     - Estimate
+   * - 26,500 other cells at 14.5 um\ :sup:`2` mean
+     - 0.384 mm\ :sup:`2`
+     - Estimate
+   * - Clock tree and repair buffers
+     - 0.04 mm\ :sup:`2`
+     - Estimate
+   * - Total
+     - 2.116 mm\ :sup:`2`
+     - 
+
+At 53% utilization (cells without fill and decap, plus macros, over the core
+area) the core needs 2.116 / 0.53 = 3.99 mm\ :sup:`2`, so it is 2,000 x 2,000 um
+(52.9%). Snapped to the site grid (0.48 by 3.78 um) the core runs from (349.92,
+351.54) to (2,350.08, 2,351.16) um. The cell figures are estimates until the first synthesis, which sets
+LANES against the 32,000-cell estimate.
+
+The pad ring sits inside a 70 um seal ring zone and a 70 um bond pad zone (the
+SG13G2 platform settings IO_SEALRING_OFFSET and IO_BONDPAD_SIZE), and the pads
+(``sg13g2_IOPadIn`` and the others) and corners (``sg13g2_Corner``) are 180 um
+deep. With 30 um between the pad ring and the core for the core ring, the die is
+2,000 + 2 x (30 + 180 + 70 + 70) = 2,700 um square. Between the corners each side
+has 2,700 - 2 x (140 + 180) = 2,060 um, and the longest side needs 23 x 80 =
+1,840 um.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro read is the longest path on CLK_CORE. The figures come from the slow
+Liberty views of the two macros and of ``sg13g2_stdcell`` at 1.08 V and 125 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item (512x32, port B)
+     - ns
+     - Left
+   * - Period
+     - 8.333
+     - 8.333
+   * - Setup uncertainty, 3%
+     - 0.250
+     - 8.083
+   * - B_CLK to B_DOUT, worst table entry (6.555 to 6.864)
+     - 6.864
+     - 
+   * - Late derate 5% on it
+     - 0.343
+     - 0.876
+   * - DOUT to capture register, within 100 um (estimate)
+     - 0.020
+     - 0.856
+   * - Setup of ``sg13g2_sdfrbpq_1`` (data slew 0.08 ns, clock slew 0.2 ns)
+     - 0.300
+     - 0.556
+   * - Derate on the clock paths below their common point (0.5 ns, estimate)
+     - 0.050
+     - 0.506
+
+The 0.5 ns margin allows no logic between DOUT and the register, so every DOUT
+bit of a 512x32 goes straight into a capture register inside its wrapper, placed
+within 100 um of the pin. Clock tree synthesis may clock the capture registers up
+to 0.3 ns after their macro's B_CLK as useful skew, inside the 0.6 ns skew limit.
+The 256x32 has B_CLK to B_DOUT of 5.255 to 5.567 ns, or 5.845 ns with the derate,
+which leaves 2.24 ns for the setup and the logic after the pin. Port A is read at
+20 ns in the func mode and at 8.333 ns in the bist mode, where the same capture
+registers apply.
+
+CLK_HOST insertion
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - ns
+     - Source
+   * - ``sg13g2_IOPadIn`` pad to p2c, rising, up to 0.24 pF
+     - 0.37
+     - IO Liberty, slow
+   * - Trunk from the north pad down the spine to the branch ends, about 3 mm
+       buffered on Metal4 and Metal5
+     - 1.60
+     - Estimate
+   * - Leaf clusters
+     - 0.60
+     - Estimate
+   * - Sum
+     - 2.57
+     - 
+   * - With the 5% late derate
+     - 2.70
+     - Against 3.5
+
+The margin is 0.8 ns. The pad input falls much more slowly than it rises (0.68 to
+2.65 ns falling), but every CLK_HOST sink uses the rising edge, so the falling
+delay only shortens the low phase. The low phase left at 120 MHz in the bist mode
+(at least 1.6 ns) is above the 0.4 ns minimum pulse width of the macro clock
+pins. The trunk and leaf figures
+must be confirmed by the insertion report after clock tree synthesis.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table:: Output, sp_data and the other CLK_HOST outputs
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - ns
+     - Source
+   * - CLK_HOST insertion, late
+     - 2.70
+     - Above
+   * - Clock to Q, ``sg13g2_sdfrbpq_1`` (clock slew 0.17 ns, 39 fF)
+     - 0.54
+     - Cell Liberty, slow
+   * - Buffers and wire to the pad
+     - 0.50
+     - Estimate
+   * - ``sg13g2_IOPadOut16mA`` at 8 pF (rising, input slew 0.17 ns)
+     - 3.96
+     - IO Liberty, slow
+   * - Late derate 5% on the data path
+     - 0.25
+     - 
+   * - Sum
+     - 7.95
+     - 
+   * - Available: 20 - 8 - 0.6
+     - 11.40
+     - Margin 3.45
+
+The pad slews 3.1 ns into 8 pF, and its Liberty max_capacitance (2.1 pF) is below
+the board load, so the outer pad pins are exempt from the capacitance check with
+this reason.
+
+.. list-table:: Input, host_data and host_valid
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - ns
+     - Source
+   * - Input delay
+     - 10.00
+     - 
+   * - ``sg13g2_IOPadIn``, falling, pad slew 0.24 ns, 48 fF
+     - 0.75
+     - IO Liberty, slow
+   * - Hold buffers and wire (estimate)
+     - 1.50
+     - 
+   * - Late derate 5%
+     - 0.11
+     - 
+   * - Arrival
+     - 12.36
+     - 
+   * - Required: 20 + 2.44 early insertion - 0.6 - 0.30 setup
+     - 21.54
+     - Margin 9.2
+
+The hold requirement of 2 ns decides the input path. With no added delay the data
+arrives 2.0 + 0.12 (the pad's rising delay at slow, derated early) + 0.02 = 2.14 ns
+after the edge, but the capturing clock arrives 2.70 + 0.05 = 2.75 ns after it.
+About 0.6 ns of hold buffering is therefore needed on each host input at the slow
+corner, and up to 1.4 ns if the insertion reaches its 3.5 ns limit. At the fast
+corner the pad takes 0.05 ns and both the clock tree and the buffers shrink to
+roughly 0.45 times, so the slow corner sets the buffering. Both figures are
+estimates until the routed database is timed.
+
+The JTAG pins have 45 ns on every path. TDI and TMS are captured on the rising
+edge of TCK and TDO launched on the falling edge, and none of these paths comes
+near the budget.
+
+IR drop
+~~~~~~~
+
+The static IR limit is 2% per rail at 1.25 times the workload power. Static drop
+scales with current, so the flow holds it as 1.6% at the workload power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Value
+     - Source
+   * - Workload power
+     - 30 mW
+     - Estimate
+   * - Core current at 1.2 V
+     - 25 mA
+     - 4.2 mA per VDD pad
+   * - Limit at the workload, 1.6% of 1.08 V
+     - 17.3 mV
+     - Per rail
+   * - Core ring, 5 um TopMetal1 at 0.021 ohm/sq, up to 700 um from a pad
+     - 1.5 mV
+     - Estimate
+   * - TopMetal1 and TopMetal2 mesh to the core centre (2.2 um straps at 75.6 um)
+     - 1.2 mV
+     - Estimate
+   * - Via stacks and Metal1 rails (0.44 um at 0.135 ohm/sq)
+     - 1.0 mV
+     - Estimate
+   * - Total
+     - 3.7 mV
+     - Margin 13.6 mV
+
+The sheet resistances are those of the SG13G2 technology LEF. The power figure
+must be replaced by the one that the workload run's activity gives, and the drop
+by the static IR report of the routed database.
+
+Test
+----
+
+Every flop outside the TAP is a scan flop. Six chains of equal length (within one
+flop) run from host_data[5:0] to sp_data[5:0] in test mode, stitched by placement.
+Where a chain passes from one clock domain to the other, a lockup latch
+(``sg13g2_dllrq_1``) is inserted. The TAP and the boundary-scan register stay off
+the chains, so they keep test access while the chains shift.
+
+The memory test runs March C- at 120 MHz in the bist mode. The core engine tests
+port B of all ten macros on CLK_CORE, and then the host engine tests port A on
+CLK_HOST. Each BIST_EN changes only with MEN and BIST_MEN low for one cycle before
+and after, as the macro's datasheet requires. The test starts only when every
+channel is idle and both ports have parked.
+
+The metal-only ECO makes fault also assert on a setpoint-buffer overflow. It uses
+the sticky overflow bit that exists before the ECO, one spare OR gate beside the
+fault logic and new wiring on metal only, so the base layers of the two GDS files
+XOR empty.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The coverage runs and the joining of the outline to
+the locked limits wait for the freeze, and every size in this document that is
+marked as an estimate is to be replaced by the figure of the first full run.
