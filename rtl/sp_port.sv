@@ -1,0 +1,234 @@
+// Setpoint stream port
+
+module sp_port (
+  input  wire          clk_host,
+  input  wire          rst_host_n,
+  input  wire          rst_link_n,
+
+  // Setpoint pins
+  output logic [15:0]  sp_data,
+  output logic         sp_valid,
+  input  wire          sp_ready,
+
+  // sp_buf port A
+  output logic         spb_a_en,
+  output logic [7:0]   spb_a_addr,
+  input  wire  [31:0]  spb_a_rdata,
+
+  // Frame pointers
+  output logic [3:0]   sp_rd_gray,
+  input  wire  [3:0]   sp_wr_gray,
+
+  // Read responses from the host port
+  input  wire          resp_valid,
+  input  wire  [3:0]   resp_unit,
+  input  wire  [7:0]   resp_addr,
+  input  wire  [31:0]  resp_data,
+  output logic         resp_taken,
+
+  // Memory BIST
+  input  wire          bist_park,
+  output logic         sp_parked
+);
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_TICK,
+    SEND_RESPONSE,
+    SEND_PARKED
+  } send_state_t;
+
+  localparam logic [3:0] RESPONSE_TYPE = 4'h2;
+
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary[3] = gray[3];
+    for (int bit_index = 2; bit_index >= 0; bit_index--) begin
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    end
+    return binary;
+  endfunction
+
+  // Synchronize the core's frame write pointer
+  logic [3:0] sp_wr_sync;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_pointer_sync
+    sync_bit u_wr_sync (
+      .clk(clk_host),
+      .rst_n(rst_link_n),
+      .d(sp_wr_gray[bit_index]),
+      .q(sp_wr_sync[bit_index])
+    );
+  end
+
+  // Output beat register
+  send_state_t state;
+  logic        beat_pending;
+  logic        slot_free;
+  logic        word_ready;
+  logic        high_half;
+  logic [4:0]  word_index;
+  logic [2:0]  frame_index;
+  logic        frame_counted;
+  logic        frame_available;
+  logic [3:0]  frame_read;
+  logic [3:0]  frame_read_next;
+  logic [3:0]  read_gray_next;
+  logic        load_beat;
+  logic        word_end;
+  logic        frame_end;
+  logic        tick_start;
+  logic [31:0] response_word;
+
+  assign slot_free = !beat_pending || (sp_valid && sp_ready);
+  assign frame_read = gray_to_binary(sp_rd_gray);
+  assign frame_available = sp_rd_gray != sp_wr_sync;
+  assign frame_read_next = frame_read + 4'd1;
+  assign read_gray_next = frame_read_next ^ (frame_read_next >> 1);
+
+  always_comb begin
+    load_beat = 1'b0;
+    if (state == SEND_TICK) begin
+      load_beat = slot_free && word_ready;
+    end else if (state == SEND_RESPONSE) begin
+      load_beat = slot_free;
+    end
+  end
+
+  assign word_end = load_beat && high_half;
+  assign frame_end = word_end && (state == SEND_TICK ? word_index == 5'd31 : word_index == 5'd1);
+  assign tick_start = state == SEND_IDLE && !resp_valid && !bist_park && frame_available;
+  assign resp_taken = state == SEND_RESPONSE && frame_end;
+  assign response_word = word_index[0] ? resp_data : {RESPONSE_TYPE, resp_unit, resp_addr, 16'd0};
+
+  // Choose the next frame at a frame boundary, a pending response first
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      state <= SEND_IDLE;
+    end else begin
+      case (state)
+        SEND_IDLE: begin
+          if (resp_valid) begin
+            state <= SEND_RESPONSE;
+          end else if (bist_park && !beat_pending) begin
+            state <= SEND_PARKED;
+          end else if (tick_start) begin
+            state <= SEND_TICK;
+          end
+        end
+
+        SEND_TICK, SEND_RESPONSE: begin
+          if (frame_end) begin
+            state <= SEND_IDLE;
+          end
+        end
+
+        SEND_PARKED: begin
+          if (!bist_park) begin
+            state <= SEND_IDLE;
+          end
+        end
+
+        default: begin
+          state <= SEND_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      sp_parked <= 1'b0;
+    end else begin
+      sp_parked <= state == SEND_PARKED && bist_park;
+    end
+  end
+
+  // Walk the words of a frame, two beats each
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      word_index <= 5'd0;
+      high_half <= 1'b0;
+      frame_index <= 3'd0;
+    end else if (state == SEND_IDLE) begin
+      word_index <= 5'd0;
+      high_half <= 1'b0;
+      frame_index <= frame_read[2:0];
+    end else if (load_beat) begin
+      high_half <= ~high_half;
+      if (high_half) begin
+        word_index <= word_index + 5'd1;
+      end
+    end
+  end
+
+  // Read sp_buf one word ahead of the beat that needs it; its output holds
+  // the word until the next read, so no word register is needed
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      spb_a_en <= 1'b0;
+      spb_a_addr <= 8'd0;
+      word_ready <= 1'b0;
+    end else begin
+      spb_a_en <= 1'b0;
+      if (tick_start) begin
+        spb_a_en <= 1'b1;
+        spb_a_addr <= {frame_read[2:0], 5'd0};
+      end else if (state == SEND_TICK && word_end && !frame_end) begin
+        spb_a_en <= 1'b1;
+        spb_a_addr <= {frame_index, word_index + 5'd1};
+      end
+
+      if (spb_a_en) begin
+        word_ready <= 1'b1;
+      end else if (word_end) begin
+        word_ready <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the beat while the link is in reset and send it afterwards
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      beat_pending <= 1'b0;
+      sp_data <= 16'd0;
+    end else if (load_beat) begin
+      beat_pending <= 1'b1;
+      if (state == SEND_TICK) begin
+        sp_data <= high_half ? spb_a_rdata[31:16] : spb_a_rdata[15:0];
+      end else begin
+        sp_data <= high_half ? response_word[31:16] : response_word[15:0];
+      end
+    end else if (slot_free) begin
+      beat_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      sp_valid <= 1'b0;
+    end else begin
+      sp_valid <= load_beat || (beat_pending && !slot_free);
+    end
+  end
+
+  // Release the frame once its last word is read from sp_buf. A frame that
+  // started before a link reset is finished but not counted, because the
+  // reset already emptied both pointers. The assertion checks that the
+  // pointer the core synchronizes moves by exactly one Gray step.
+  always_ff @(posedge clk_host or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      sp_rd_gray <= 4'd0;
+      frame_counted <= 1'b0;
+    end else if (tick_start) begin
+      frame_counted <= 1'b1;
+    end else if (state == SEND_TICK && frame_end) begin
+      frame_counted <= 1'b0;
+      if (frame_counted) begin
+        read_gray_step: assert ($countones(sp_rd_gray ^ read_gray_next) == 1);
+        sp_rd_gray <= read_gray_next;
+      end
+    end
+  end
+
+endmodule
