@@ -1,0 +1,979 @@
+// Bench runs
+
+localparam logic [31:0] BIST_DONE = 32'h1;
+localparam logic [31:0] BIST_PASS = 32'h2;
+localparam logic [31:0] BIST_REFUSED = 32'h4;
+localparam logic [31:0] BIST_BUSY = 32'h8;
+
+// Wait for a number of further tick frames
+task automatic wait_frames(input int frames);
+  longint target;
+  longint limit;
+  target = tick_frames + frames;
+  limit = host_cycle + longint'(frames + 2) * (TICK_SHORT + 1);
+  while (tick_frames < target) begin
+    @(posedge clk_host);
+    if (host_cycle > limit) begin
+      fail($sformatf("%0d tick frames did not arrive", frames));
+      return;
+    end
+  end
+endtask
+
+task automatic check_case_complete(input string name);
+  int frames;
+  frames = exp_words.size() / FRAME_WORDS;
+  if (case_matched != frames) begin
+    fail($sformatf("case %s: %0d of %0d frames matched the model", name, case_matched, frames));
+  end else begin
+    progress($sformatf("case %s: all %0d frames match the model", name, frames));
+  end
+endtask
+
+task automatic run_whole_case(input string name);
+  int frames;
+  start_case(name, 1'b0, 0);
+  frames = exp_words.size() / FRAME_WORDS;
+  wait_case_frames(frames);
+  check_case_complete(name);
+  case_active = 1'b0;
+endtask
+
+// Push one data packet of a kind, with a given 32-bit value in every pair of words
+function automatic void push_data(input logic [3:0] opcode, input int unit, input logic [31:0] value);
+  logic [15:0] words[$];
+  words.push_back(header_word(opcode, unit, 0));
+  for (int i = 0; i < packet_length(header_word(opcode, unit, 0)) - 1; i += 2) begin
+    words.push_back(value[15:0]);
+    words.push_back(value[31:16]);
+  end
+  host_push_packet(words);
+endfunction
+
+task automatic read_figure(input int address, input string name);
+  logic [31:0] value;
+  reg_read(GLOBAL_UNIT, address, value);
+  $display("FIGURE %s %0d", name, value);
+  if (value == 32'h0) begin
+    fail($sformatf("%s reads 0 after a workload", name));
+  end
+endtask
+
+// Stop every channel and wait until CTRL reads 0
+task automatic stop_channels();
+  logic [31:0] value;
+  int polls;
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h00, 32'h0);
+  end
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    polls = 0;
+    value = 32'h1;
+    while (value[0] && polls < 100) begin
+      reg_read(channel, 8'h00, value);
+      if (value[0]) begin
+        host_wait(100);
+      end
+      polls++;
+    end
+    if (value[0]) begin
+      fail($sformatf("channel %0d did not stop", channel));
+    end
+  end
+endtask
+
+// Workload: six channels, host port streaming
+
+task automatic test_workload();
+  int frames;
+  progress("six channels on their shortest segments while the host port streams");
+  full_reset();
+  start_case("workload", 1'b0, 0);
+  stream_reads = 1'b1;
+  frames = exp_words.size() / FRAME_WORDS;
+  wait_case_frames(frames);
+  stop_streamer();
+  check_case_complete("workload");
+  case_active = 1'b0;
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+  progress($sformatf("model at three lanes: step 108, channel 468, tick 2720 CLK_CORE cycles"));
+  read_figure(8'h06, "step_cycles");
+  read_figure(8'h07, "channel_cycles");
+  read_figure(8'h08, "tick_cycles");
+
+  // Check that a write clears a measurement
+  reg_write(GLOBAL_UNIT, 8'h08, 32'h0);
+  reg_expect(GLOBAL_UNIT, 8'h08, 32'h0, 32'hFFFF_FFFF);
+endtask
+
+// Curves: each case from power-up, drive with random stalls
+
+task automatic test_curves();
+  string list;
+  string name;
+  int start;
+  if (!$value$plusargs("cases=%s", list)) begin
+    fail("no +cases list");
+    return;
+  end
+  start = 0;
+  for (int i = 0; i <= list.len(); i++) begin
+    if (i == list.len() || list[i] == ",") begin
+      name = list.substr(start, i - 1);
+      start = i + 1;
+      progress($sformatf("case %s from power-up", name));
+      full_reset();
+      drive_mode = DRIVE_RANDOM;
+      run_whole_case(name);
+      reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+    end
+  end
+endtask
+
+// Rings: wrap, full, empty, refused writes, starvation
+
+task automatic test_rings();
+  logic [31:0] value;
+  int frames;
+  int polls;
+  full_reset();
+
+  progress("42-entry descriptor ring filled to its wrap");
+  run_whole_case("ring42");
+  reg_expect(2, 8'h01, 32'h2, 32'h3F);
+  reg_expect(2, 8'h06, (32'd42 << 20) | (32'd47 << 10) | 32'd51, 32'hFFFF_FFFF);
+
+  progress("same program again, so every ring and pointer runs past its wrap");
+  start_case("ring42", 1'b1, 0);
+  frames = exp_words.size() / FRAME_WORDS;
+  wait_case_frames(frames);
+  check_case_complete("ring42 second pass");
+  case_active = 1'b0;
+
+  fault_expect = 1'b0;
+  fault_check = 1'b1;
+
+  progress("channel 4: ring writes out of range are refused");
+  reg_write(4, 8'h02, (32'd5 << 16) | 32'd0);
+  reg_write(4, 8'h02, (32'd6 << 16) | 32'd508);
+  reg_write(4, 8'h04, (32'd2 << 16) | 32'd255);
+  reg_write(4, 8'h03, (32'd513 << 16) | 32'd0);
+  reg_expect(4, 8'h02, 32'h0006_0000, 32'hFFFF_FFFF);
+  reg_expect(4, 8'h03, 32'h0004_0000, 32'hFFFF_FFFF);
+  reg_expect(4, 8'h04, 32'h0001_0000, 32'hFFFF_FFFF);
+  reg_expect(4, 8'h01, 32'h20, 32'h3F);
+
+  progress("channel 4: rings set up, empty, then full");
+  reg_write(4, 8'h02, (32'd6 << 16) | 32'd480);
+  reg_write(4, 8'h03, (32'd4 << 16) | 32'd500);
+  reg_write(4, 8'h04, (32'd1 << 16) | 32'd250);
+  reg_expect(4, 8'h02, 32'h0006_01E0, 32'hFFFF_FFFF);
+  reg_expect(4, 8'h03, 32'h0004_01F4, 32'hFFFF_FFFF);
+  reg_expect(4, 8'h04, 32'h0001_00FA, 32'hFFFF_FFFF);
+  reg_expect(4, 8'h06, (32'd1 << 20) | (32'd4 << 10) | 32'd6, 32'hFFFF_FFFF);
+  for (int knot = 0; knot < 6; knot++) begin
+    push_data(OP_KNOT, 4, 32'h0100_0000 * knot);
+  end
+  for (int point = 0; point < 4; point++) begin
+    push_data(OP_CTRL_POINT, 4, 32'h1000_0000);
+  end
+  host_flush();
+  reg_expect(4, 8'h06, (32'd1 << 20), 32'hFFFF_FFFF);
+  reg_write(4, 8'h02, (32'd6 << 16) | 32'd470);
+  reg_expect(4, 8'h02, 32'h0006_01E0, 32'hFFFF_FFFF);
+  fault_check = 1'b0;
+  push_data(OP_KNOT, 4, 32'h0600_0000);
+  host_flush();
+  reg_expect(4, 8'h06, (32'd1 << 20), 32'hFFFF_FFFF);
+  host_wait(6);
+  fault_expect = 1'b1;
+  fault_check = 1'b1;
+  reg_expect(4, 8'h01, 32'h28, 32'h3F);
+  reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << 20, 32'h1 << 20);
+
+  progress("channel 4: started with no descriptor, running and starved");
+  reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+  reg_write(4, 8'h00, 32'h1);
+  wait_frames(2);
+  if (!(last_frame[31][4] && last_frame[31][12])) begin
+    fail($sformatf("status word 0x%08h: channel 4 not running and starved", last_frame[31]));
+  end
+  reg_expect(4, 8'h01, 32'h5, 32'h3F);
+  host_wait(4);
+  fault_expect = 1'b0;
+  fault_check = 1'b1;
+  reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << 12, 32'h1 << 12);
+
+  progress("channel 4: register writes while it runs");
+  reg_write(4, 8'h03, (32'd4 << 16) | 32'd400);
+  reg_expect(4, 8'h03, 32'h0004_01F4, 32'hFFFF_FFFF);
+  reg_expect(4, 8'h01, 32'h25, 32'h3F);
+  reg_write(4, 8'h00, 32'h1);
+  reg_expect(4, 8'h00, 32'h1, 32'hFFFF_FFFF);
+  reg_write(4, 8'h07, 32'h4000);
+  reg_expect(4, 8'h07, 32'h4000, 32'hFFFF_FFFF);
+
+  progress("channel 4: k0 released, the ring fills again and overflows");
+  reg_expect(4, 8'h06, (32'd1 << 20) | 32'd1, 32'hFFFF_FFFF);
+  push_data(OP_KNOT, 4, 32'h0600_0000);
+  host_flush();
+  reg_expect(4, 8'h06, (32'd1 << 20), 32'hFFFF_FFFF);
+  fault_check = 1'b0;
+  push_data(OP_KNOT, 4, 32'h0700_0000);
+  host_flush();
+  host_wait(6);
+  fault_expect = 1'b1;
+  fault_check = 1'b1;
+  reg_expect(4, 8'h01, 32'h0D, 32'h1F);
+
+  progress("interrupt follows IRQ_STATUS and IRQ_ENABLE");
+  if (host_irq !== 1'b0) begin
+    fail("host_irq high with IRQ_ENABLE clear");
+  end
+  reg_write(GLOBAL_UNIT, 8'h03, 32'h1 << 20);
+  host_wait(3);
+  irq_expect = 1'b1;
+  irq_check = 1'b1;
+  host_wait(4);
+  irq_check = 1'b0;
+  reg_write(GLOBAL_UNIT, 8'h04, 32'h1 << 20);
+  host_wait(3);
+  irq_expect = 1'b0;
+  irq_check = 1'b1;
+  host_wait(4);
+  reg_write(GLOBAL_UNIT, 8'h03, 32'h0);
+
+  progress("channel 4: stop empties its rings, a new start clears the error");
+  reg_write(4, 8'h00, 32'h0);
+  polls = 0;
+  value = 32'h1;
+  while (value[0] && polls < 200) begin
+    host_wait(50);
+    reg_read(4, 8'h00, value);
+    polls++;
+  end
+  if (value[0]) begin
+    fail("channel 4 did not stop");
+  end
+  reg_expect(4, 8'h06, (32'd1 << 20) | (32'd4 << 10) | 32'd6, 32'hFFFF_FFFF);
+  wait_frames(1);
+  if (last_frame[31][4]) begin
+    fail("channel 4 still running in the frame after its stop");
+  end
+  fault_check = 1'b0;
+  for (int knot = 0; knot < 6; knot++) begin
+    push_data(OP_KNOT, 4, 32'h0100_0000 * knot);
+  end
+  for (int point = 0; point < 4; point++) begin
+    push_data(OP_CTRL_POINT, 4, 32'h1000_0000);
+  end
+  reg_write(4, 8'h00, 32'h1);
+  wait_frames(2);
+  fault_expect = 1'b0;
+  fault_check = 1'b1;
+  reg_write(4, 8'h00, 32'h0);
+  wait_frames(2);
+  reg_expect(4, 8'h00, 32'h0, 32'h1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+
+  progress("channel 3 runs out of descriptors while moving");
+  start_case("knots", 1'b0, 1);
+  starve_channel = 3;
+  frames = exp_words.size() / FRAME_WORDS;
+  polls = 0;
+  while (starved_frames < 2 && polls < 20 * TICK_SHORT) begin
+    @(posedge clk_host);
+    polls++;
+  end
+  if (starved_frames < 2) begin
+    fail("channel 3 never starved");
+  end else begin
+    reg_expect(3, 8'h01, 32'h5, 32'h7);
+    reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << 11, 32'h1 << 11);
+    progress($sformatf("channel 3 starved for %0d frames, last descriptor sent", starved_frames));
+  end
+  host_push_packet(held_segment);
+  host_flush();
+  wait_case_frames(frames);
+  check_case_complete("knots with a late descriptor");
+  reg_expect(3, 8'h01, 32'h2, 32'h7);
+  starve_channel = -1;
+  case_active = 1'b0;
+
+  progress("channel 5: data before its rings are set up");
+  fault_expect = 1'b0;
+  fault_check = 1'b1;
+  reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+  fault_check = 1'b0;
+  push_data(OP_KNOT, 5, 32'h1000);
+  host_flush();
+  host_wait(6);
+  fault_expect = 1'b1;
+  fault_check = 1'b1;
+  reg_expect(5, 8'h01, 32'h8, 32'h3F);
+  reg_expect(5, 8'h06, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << 21, 32'h1 << 21);
+  fault_check = 1'b0;
+endtask
+
+// Packets: bad packets, undefined addresses, setpoint-buffer overflow
+
+task automatic test_packets();
+  logic [15:0] words[$];
+  logic [3:0] opcodes[$];
+  full_reset();
+  fault_expect = 1'b0;
+  fault_check = 1'b1;
+
+  progress("reset values");
+  expect_power_up_state();
+
+  progress("undefined addresses and read-only registers");
+  reg_expect(GLOBAL_UNIT, 8'h09, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(GLOBAL_UNIT, 8'hFF, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(0, 8'h08, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(5, 8'h80, 32'h0, 32'hFFFF_FFFF);
+  reg_write(GLOBAL_UNIT, 8'h00, 32'h0);
+  reg_write(GLOBAL_UNIT, 8'h09, 32'hFFFF_FFFF);
+  reg_write(GLOBAL_UNIT, 8'h05, 32'hFFFF_FFFF);
+  reg_write(2, 8'h06, 32'hFFFF_FFFF);
+  reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+  reg_expect(GLOBAL_UNIT, 8'h09, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(GLOBAL_UNIT, 8'h05, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(2, 8'h06, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'hFFFF_FFFF);
+
+  progress("unknown opcodes take one word each");
+  opcodes = '{4'h0, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+  foreach (opcodes[i]) begin
+    words.delete();
+    words.push_back({opcodes[i], 4'hF, 8'h00});
+    host_push_packet(words);
+    reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h01, 32'h4, 32'h7);
+    reg_write(GLOBAL_UNIT, 8'h01, 32'h4);
+    reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'h7);
+  end
+
+  // Payload words are read headers, so a packet taken at the wrong length shows up as a response
+  progress("packets to units that do not exist are taken at full length");
+  words.delete();
+  words.push_back(header_word(OP_REG_WRITE, 7, 8'h00));
+  words.push_back(16'h2F00);
+  words.push_back(16'h2F00);
+  host_push_packet(words);
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h4, 32'h7);
+  reg_write(GLOBAL_UNIT, 8'h01, 32'h4);
+  words.delete();
+  words.push_back(header_word(OP_REG_READ, 9, 8'h00));
+  host_push_packet(words);
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h4, 32'h7);
+  reg_write(GLOBAL_UNIT, 8'h01, 32'h4);
+  for (int unit = 6; unit < 16; unit += 3) begin
+    push_data(OP_CTRL_POINT, unit, 32'h2F00_2F00);
+    push_data(OP_KNOT, unit, 32'h2F00_2F00);
+    push_data(OP_SEGMENT, unit, 32'h2F00_2F00);
+    reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h01, 32'h4, 32'h7);
+    reg_write(GLOBAL_UNIT, 8'h01, 32'h4);
+  end
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'h7);
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_expect(channel, 8'h01, 32'h0, 32'h3F);
+  end
+
+  progress("setpoint buffer overflow with the drive stopped");
+  expect_idle(1'b0, 1'b1);
+  drive_mode = DRIVE_NEVER;
+  reg_write(GLOBAL_UNIT, 8'h03, 32'h1 << 24);
+  irq_expect = 1'b0;
+  irq_check = 1'b1;
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  enable_cycle = host_last_take;
+  wait_host_cycle(tick_host_cycle(enable_cycle, 8) + 700);
+  irq_check = 1'b0;
+  if (host_irq !== 1'b0) begin
+    fail("host_irq high before the ninth tick");
+  end
+  wait_host_cycle(tick_host_cycle(enable_cycle, 10) + 700);
+  if (host_irq !== 1'b1) begin
+    fail("host_irq low after a dropped frame");
+  end
+  seq_gap_ok = 1'b1;
+  drive_mode = DRIVE_ALWAYS;
+  wait_host_cycle(tick_host_cycle(enable_cycle, 12) + 700);
+  if (dropped_frames_seen < 1) begin
+    fail("no gap in the tick sequence after an overflow");
+  end
+  if (overflow_first_seq < 9) begin
+    fail($sformatf("first frame with SP_OVERFLOW has sequence %0d", overflow_first_seq));
+  end
+  if (tick_frames < 9) begin
+    fail($sformatf("only %0d frames after the drive resumed", tick_frames));
+  end
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h1, 32'h1);
+  reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << 24, 32'hFFFF_FFFF);
+  reg_write(GLOBAL_UNIT, 8'h01, 32'h1);
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h8, 32'hF);
+  reg_write(GLOBAL_UNIT, 8'h04, 32'h1 << 24);
+  host_wait(3);
+  irq_expect = 1'b0;
+  irq_check = 1'b1;
+  wait_frames(1);
+  if (!last_frame[31][24]) begin
+    fail("SP_OVERFLOW in the status word cleared by a GSTATUS write");
+  end
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+  seq_gap_ok = 1'b0;
+endtask
+
+// R4: CLK_CORE off nominal against a drive paced on CLK_HOST
+
+task automatic test_drift(input real period_ns);
+  logic [31:0] value;
+  full_reset();
+  progress($sformatf("CLK_CORE at %0.3f ns, drive takes one frame per 1,562.5 CLK_HOST cycles", core_period));
+  start_case("workload", 1'b0, 0);
+  drive_mode = DRIVE_NEVER;
+
+  // Start the drive when seven frames wait, so one extra frame overflows
+  wait_host_cycle(tick_host_cycle(enable_cycle, 7) + TICK_SHORT / 2);
+  drive_start_paced();
+  wait_host_cycle(tick_host_cycle(enable_cycle, 18));
+  core_period = period_ns * 1.05;
+  progress($sformatf("CLK_CORE now %0.3f ns", core_period));
+  wait_host_cycle(tick_host_cycle(enable_cycle, 26));
+  drive_mode = DRIVE_ALWAYS;
+  wait_case_frames(exp_words.size() / FRAME_WORDS);
+  check_case_complete("workload under drift");
+  case_active = 1'b0;
+  if (dropped_frames_seen != 0 || overflow_first_seq >= 0) begin
+    fail("a frame was dropped");
+  end
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'h1);
+  reg_expect(GLOBAL_UNIT, 8'h04, 32'h0, 32'h1 << 24);
+  reg_read(GLOBAL_UNIT, 8'h05, value);
+  progress($sformatf("%0d ticks, %0d frames, no overflow", value, tick_frames));
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+endtask
+
+// Lone functional resets at minimum length
+
+task automatic lone_reset(input bit core, input string place);
+  int id;
+  bit lost;
+  logic [31:0] value;
+  progress($sformatf("%s alone %s", core ? "rst_core_n" : "rst_host_n", place));
+  seq_gap_ok = 1'b1;
+  idle_tolerant = 1'b1;
+  idle_only = 1'b0;
+  idle_learn = !core;
+  idle_reference_valid = core;
+  foreach (idle_positions[i]) idle_positions[i] = 32'h0;
+  stream_reads = 1'b0;
+
+  // Offer a read through the reset so that it is taken in the first cycle possible
+  if (core) begin
+    rst_core_n = 1'b0;
+    sticky_expect = 32'h0;
+  end else begin
+    rst_host_n = 1'b0;
+  end
+  #(RESET_LENGTH / 2.0);
+  id = reg_read_push(GLOBAL_UNIT, 8'h00, 1'b1, ID_VALUE);
+  #(RESET_LENGTH / 2.0);
+  rst_core_n = 1'b1;
+  rst_host_n = 1'b1;
+  read_wait(id, value, lost);
+  if (lost) begin
+    fail("read offered across the reset was lost");
+  end
+
+  if (!core) begin
+    reg_expect(GLOBAL_UNIT, 8'h02, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h05, 32'h0, 32'hFFFF_FFFF);
+    seq_restart_ok = 1'b1;
+    reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  end else begin
+    reg_expect(GLOBAL_UNIT, 8'h02, 32'h1, 32'hFFFF_FFFF);
+  end
+  wait_frames(2);
+  if (!idle_only) begin
+    fail("no idle frame after the reset");
+  end
+  expect_channels_reset();
+endtask
+
+task automatic replay_workload(input int frames);
+  start_case("workload", 1'b0, 0);
+  stream_reads = 1'b1;
+  wait_case_frames(frames);
+  if (case_matched != frames) begin
+    fail($sformatf("replay: %0d of %0d frames matched the model", case_matched, frames));
+  end
+endtask
+
+task automatic test_reset_lone(input bit core);
+  real offset;
+  full_reset();
+  progress("workload streaming before the first reset");
+  start_case("workload", 1'b0, 0);
+  stream_reads = 1'b1;
+  wait_case_frames(3);
+  if (case_matched != 3) begin
+    fail("workload frames before the reset do not match");
+  end
+  lone_reset(core, "in mid-traffic");
+
+  // Aim at the end of each channel's share of the tick, where it writes its words
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    replay_workload(2);
+    wait_host_cycle(tick_host_cycle(enable_cycle, 3) + 2);
+    offset = ((channel + 1) * 453 - 12) * core_period;
+    #(offset);
+    lone_reset(core, $sformatf("during the frame write of channel %0d", channel));
+  end
+
+  replay_workload(2);
+  while (!(sp_frame.size() >= 10 && sp_frame_length == FRAME_WORDS)) @(posedge clk_host);
+  lone_reset(core, "in the middle of a frame on the setpoint port");
+
+  if (!core) begin
+    replay_workload(2);
+    progress("trst_n alone in mid-traffic");
+    pulse_reset(1'b0, 1'b0, 1'b1, RESET_LENGTH);
+    tap_idle(3);
+    tap_expect_idcode();
+    wait_case_frames(5);
+    if (case_matched != 5) begin
+      fail($sformatf("frames after trst_n: %0d of 5 match the model", case_matched));
+    end
+  end
+
+  progress("workload after the last reset");
+  stop_streamer();
+  case_active = 1'b0;
+  stop_channels();
+  replay_workload(4);
+  stop_streamer();
+endtask
+
+// Both functional resets together from a random state
+
+task automatic test_reset_random();
+  int seed;
+  int choice;
+  int id;
+  bit lost;
+  bit with_tap;
+  logic [31:0] value;
+  string names[4];
+  names = '{"workload", "rational_arc", "limiter", "knots"};
+  if (!$value$plusargs("seed=%d", seed)) begin
+    seed = 1;
+  end
+  void'($urandom(seed));
+  progress($sformatf("seed %0d", seed));
+  for (int round = 0; round < 3; round++) begin
+    full_reset();
+    choice = $urandom_range(3, 0);
+    drive_mode = ($urandom_range(1, 0) != 0) ? DRIVE_RANDOM : DRIVE_ALWAYS;
+    stream_reads = ($urandom_range(1, 0) != 0);
+    with_tap = ($urandom_range(1, 0) != 0);
+    if ($urandom_range(3, 0) == 0) begin
+      void'(load_case(names[choice]));
+      push_stream(case_stream, 1'b0, 0);
+      host_wait($urandom_range(case_stream.size(), 1));
+    end else begin
+      start_case(names[choice], 1'b0, 0);
+      wait_host_cycle(host_cycle + $urandom_range(4 * TICK_SHORT, 1));
+    end
+    #($urandom_range(19, 0) * 1.0 + $urandom_range(999, 0) / 1000.0);
+    progress($sformatf("round %0d: case %s, both resets%s at CLK_HOST cycle %0d",
+                       round, names[choice], with_tap ? " and trst_n" : "", host_cycle));
+    forget_frames();
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    if (with_tap) begin
+      trst_n = 1'b0;
+    end
+    sticky_expect = 32'h0;
+    stream_reads = 1'b0;
+    #(RESET_LENGTH / 2.0);
+    host_queue.delete();
+    host_in_packet = 1'b0;
+    host_valid = 1'b0;
+    while (pending_reads.size() > 0) begin
+      read_lost[pending_reads.pop_front().id] = 1'b1;
+    end
+    id = reg_read_push(GLOBAL_UNIT, 8'h00, 1'b1, ID_VALUE);
+    #(RESET_LENGTH / 2.0);
+    rst_core_n = 1'b1;
+    rst_host_n = 1'b1;
+    trst_n = 1'b1;
+    read_wait(id, value, lost);
+    if (lost) begin
+      fail("read offered across the resets was lost");
+    end
+    drive_mode = DRIVE_ALWAYS;
+    expect_power_up_state();
+    value = tick_frames;
+    host_wait(TICK_SHORT + 200);
+    if (tick_frames != value) begin
+      fail("tick frame after both resets with the tick off");
+    end
+    tap_idle(3);
+    tap_expect_idcode();
+    start_case(names[choice], 1'b0, 0);
+    if (case_seq_base != 16'h0) begin
+      fail($sformatf("TICK_COUNT %0d after both resets", case_seq_base));
+    end
+    wait_case_frames(3);
+    if (case_matched != 3) begin
+      fail($sformatf("after both resets %0d of 3 frames match the model", case_matched));
+    end
+  end
+endtask
+
+// Resets in each cycle of a crossing transfer
+
+task automatic test_reset_crossing();
+  int id;
+  bit lost;
+  int ticks;
+  logic [31:0] value;
+  logic [31:0] expected;
+  full_reset();
+  progress("register handshake: reset in each step of a channel register read");
+  for (int which = 0; which < 3; which++) begin
+    for (int step = 0; step < 24; step++) begin
+      expected = 32'h1000 + step;
+      reg_write(1, 8'h07, expected);
+      host_wait(12);
+      id = reg_read_push(1, 8'h07, 1'b1, expected);
+      while (host_queue.size() > 0) @(posedge clk_host);
+      #(step * 10.0 + (step % 5) * 0.37);
+      if (which != 1) rst_core_n = 1'b0;
+      if (which != 0) rst_host_n = 1'b0;
+      #(RESET_LENGTH / 2.0);
+      void'(reg_read_push(GLOBAL_UNIT, 8'h00, 1'b1, ID_VALUE));
+      #(RESET_LENGTH / 2.0);
+      rst_core_n = 1'b1;
+      rst_host_n = 1'b1;
+      read_wait(id, value, lost);
+      if (lost && which == 0) begin
+        fail($sformatf("step %0d: channel read lost across a core reset", step));
+      end
+      host_flush();
+      while (pending_reads.size() > 0) @(posedge clk_host);
+      reg_expect(1, 8'h07, 32'h8000, 32'hFFFF_FFFF);
+      reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+    end
+    progress($sformatf("%s: 24 reset positions done", which == 0 ? "rst_core_n" : which == 1 ? "rst_host_n" : "both"));
+  end
+
+  progress("tick toggle and frame pointers: reset in each step around a tick");
+  expect_idle(1'b0, 1'b1);
+  seq_gap_ok = 1'b1;
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  enable_cycle = host_last_take;
+  for (int which = 0; which < 2; which++) begin
+    for (int step = 0; step < 8; step++) begin
+      ticks = 1;
+      while (tick_host_cycle(enable_cycle, ticks) < host_cycle + 4) ticks++;
+      wait_host_cycle(tick_host_cycle(enable_cycle, ticks) - 1);
+      #(step * 7.5 + 0.21);
+      if (which == 0) begin
+        pulse_reset(1'b1, 1'b0, 1'b0, RESET_LENGTH);
+      end else begin
+        pulse_reset(1'b0, 1'b1, 1'b0, RESET_LENGTH);
+        host_wait(4);
+        seq_restart_ok = 1'b1;
+        reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+        enable_cycle = host_last_take;
+      end
+      wait_frames(1);
+    end
+    progress($sformatf("%s: 8 reset positions around a tick done", which == 0 ? "rst_core_n" : "rst_host_n"));
+  end
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+endtask
+
+// TAP instructions
+
+task automatic test_tap();
+  logic [63:0] captured;
+  logic [39:0] expected;
+  logic [39:0] mask;
+  logic [15:0] pattern;
+  full_reset();
+
+  progress("IDCODE selected after trst_n and after Test-Logic-Reset");
+  tap_expect_idcode();
+  tap_reset();
+  tap_expect_idcode();
+
+  progress("BYPASS, and unused codes acting as BYPASS");
+  pattern = 16'hB38D;
+  for (int code = 0; code < 4; code++) begin
+    logic [3:0] instruction;
+    instruction = (code == 0) ? IR_BYPASS : (code == 1) ? 4'b0101 : (code == 2) ? 4'b1010 : 4'b0111;
+    tap_instruction(instruction);
+    tap_data(17, {47'h0, 1'b0, pattern}, captured);
+    if (captured[0] !== 1'b0 || captured[16:1] !== pattern) begin
+      fail($sformatf("bypass with code %04b shifted out 0x%05h", instruction, captured[16:0]));
+    end
+  end
+  tap_instruction(IR_IDCODE);
+  tap_expect_idcode();
+
+  progress("SAMPLE/PRELOAD captures the pins while the chip runs");
+  host_pins_manual = 1'b1;
+  drive_manual = 1'b1;
+  host_valid = 1'b0;
+  host_data = 16'hA5C3;
+  sp_ready = 1'b0;
+  host_wait(4);
+  tap_instruction(IR_SAMPLE);
+  tap_data(40, 64'h0, captured);
+  expected = bsr_vector(16'hA5C3, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 16'h0, 1'b0, 1'b0);
+  mask = bsr_vector(16'hFFFF, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 16'h0, 1'b1, 1'b1);
+  if ((captured[39:0] & mask) !== (expected & mask)) begin
+    fail($sformatf("SAMPLE captured 0x%010h, expected 0x%010h under 0x%010h", captured[39:0], expected, mask));
+  end
+
+  // Hold both functional resets so the port takes nothing while host_valid is high
+  rst_core_n = 1'b0;
+  rst_host_n = 1'b0;
+  host_valid = 1'b1;
+  host_data = 16'h5A3C;
+  sp_ready = 1'b1;
+  host_wait(4);
+  tap_data(40, 64'h0, captured);
+  expected = bsr_vector(16'h5A3C, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 16'h0, 1'b0, 1'b0);
+  if ((captured[39:0] & mask) !== (expected & mask)) begin
+    fail($sformatf("SAMPLE in reset captured 0x%010h, expected 0x%010h under 0x%010h", captured[39:0], expected, mask));
+  end
+
+  progress("PRELOAD, then EXTEST drives the output pins");
+  host_valid = 1'b0;
+  host_data = 16'h0F1E;
+  tap_data(40, {24'h0, bsr_vector(16'h0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 16'hC3A5, 1'b1, 1'b0)}, captured);
+  port_checks_off = 1'b1;
+  tap_instruction(IR_EXTEST);
+  host_wait(2);
+  if (host_ready !== 1'b1 || host_irq !== 1'b0 || sp_data !== 16'hC3A5 || sp_valid !== 1'b1 || fault !== 1'b0) begin
+    fail($sformatf("EXTEST pins ready %b irq %b data 0x%04h valid %b fault %b after PRELOAD",
+                   host_ready, host_irq, sp_data, sp_valid, fault));
+  end
+  tap_data(40, {24'h0, bsr_vector(16'h0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 16'h3C5A, 1'b0, 1'b1)}, captured);
+  expected = bsr_vector(16'h0F1E, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 16'h0, 1'b0, 1'b0);
+  if ((captured[39:0] & mask) !== (expected & mask)) begin
+    fail($sformatf("EXTEST captured 0x%010h, expected 0x%010h under 0x%010h", captured[39:0], expected, mask));
+  end
+  host_wait(2);
+  if (host_ready !== 1'b0 || host_irq !== 1'b1 || sp_data !== 16'h3C5A || sp_valid !== 1'b0 || fault !== 1'b1) begin
+    fail($sformatf("EXTEST pins ready %b irq %b data 0x%04h valid %b fault %b after Update-DR",
+                   host_ready, host_irq, sp_data, sp_valid, fault));
+  end
+
+  progress("Test-Logic-Reset returns the pins to the core");
+  tap_reset();
+  host_wait(2);
+  port_checks_off = 1'b0;
+  host_pins_manual = 1'b0;
+  drive_manual = 1'b0;
+  rst_core_n = 1'b1;
+  rst_host_n = 1'b1;
+  host_wait(8);
+  reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+  tap_expect_idcode();
+
+  progress("trst_n in the middle of a shift");
+  fork
+    begin
+      #(TCK_PERIOD * 6.3);
+      pulse_reset(1'b0, 1'b0, 1'b1, RESET_LENGTH);
+    end
+    tap_shift(1'b1, 4, {60'h0, IR_BYPASS}, captured);
+  join
+  tap_reset();
+  tap_expect_idcode();
+  reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+endtask
+
+// Memory test through the TAP
+
+task automatic bist_poll(input logic [31:0] until_bits, input int limit, output logic [31:0] result);
+  logic [63:0] captured;
+  tap_instruction(IR_BIST_RESULT);
+  for (int poll = 0; poll < limit; poll++) begin
+    tap_data(32, 64'h0, captured);
+    result = captured[31:0];
+    if ((result & until_bits) != 32'h0) begin
+      return;
+    end
+  end
+  fail($sformatf("BIST_RESULT stayed at 0x%08h", result));
+endtask
+
+task automatic bist_expect(input logic [31:0] expected, input string when);
+  logic [63:0] captured;
+  tap_instruction(IR_BIST_RESULT);
+  tap_data(32, 64'h0, captured);
+  if (captured[31:0] !== expected) begin
+    fail($sformatf("BIST_RESULT 0x%08h %s, expected 0x%08h", captured[31:0], when, expected));
+  end
+endtask
+
+bit stream_writes;
+
+task automatic write_streamer();
+  int turn;
+  turn = 0;
+  while (stream_writes) begin
+    @(posedge clk_host);
+    if (host_queue.size() < 4) begin
+      if (turn % 2 == 0) begin
+        reg_write_push(GLOBAL_UNIT, 8'h03, 32'h0);
+      end else begin
+        push_data(OP_KNOT, 5, 32'h100 * turn);
+      end
+      turn++;
+    end
+  end
+endtask
+
+// Run one march to done with the ports watched; the request stays high
+task automatic march(input string when);
+  logic [31:0] result;
+  progress($sformatf("march %s", when));
+  seq_gap_ok = 1'b1;
+  march_beats = 0;
+  bist_request(1'b1);
+  bist_poll(BIST_BUSY | BIST_DONE, 40, result);
+  if (result[3]) begin
+    if (host_in_packet) begin
+      fail("host port parked inside a packet");
+    end
+    march_window = 1'b1;
+    bist_poll(BIST_DONE, 400, result);
+  end
+  if (result !== (BIST_DONE | BIST_PASS)) begin
+    fail($sformatf("march %s: BIST_RESULT 0x%08h", when, result));
+  end
+  sticky_expect = sticky_expect | (32'h1 << 25);
+  progress($sformatf("march %s done, BIST_RESULT 0x%08h", when, result));
+endtask
+
+task automatic test_bist();
+  string reset_names[3];
+  logic [31:0] result;
+  logic [31:0] value;
+  int polls;
+  int id;
+  bit lost;
+  reset_names = '{"rst_core_n", "rst_host_n", "trst_n"};
+  full_reset();
+
+  progress("memory test requested while six channels run");
+  start_case("workload", 1'b0, 0);
+  stream_reads = 1'b1;
+  wait_case_frames(2);
+  bist_request(1'b1);
+  bist_poll(BIST_DONE, 40, result);
+  if (result !== (BIST_DONE | BIST_REFUSED)) begin
+    fail($sformatf("BIST_RESULT 0x%08h while channels run, expected refused", result));
+  end
+  bist_request(1'b0);
+  wait_case_frames(6);
+  if (case_matched != 6) begin
+    fail($sformatf("%0d of 6 frames match the model around a refused request", case_matched));
+  end
+  stop_streamer();
+
+  progress("channels stopped");
+  case_active = 1'b0;
+  stop_channels();
+  wait_frames(1);
+  expect_idle(1'b1, 1'b0);
+
+  progress("march requested with frames unread and the host port streaming");
+  drive_mode = DRIVE_NEVER;
+  stream_writes = 1'b1;
+  fork
+    write_streamer();
+  join_none
+  host_wait(2 * TICK_SHORT + 200);
+  fork
+    begin
+      host_wait(60);
+      drive_mode = DRIVE_ALWAYS;
+    end
+  join_none
+  march("with frames unread");
+  stream_writes = 1'b0;
+  march_window = 1'b0;
+  bist_request(1'b0);
+  host_flush();
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h2, 32'h2);
+  reg_expect(0, 8'h06, (32'd28 << 20) | (32'd33 << 10) | 32'd37, 32'hFFFF_FFFF);
+  wait_frames(2);
+  if (!last_frame[31][25]) begin
+    fail("BIST_LOST missing from the status word after a march");
+  end
+  if (march_beats != 0) begin
+    fail($sformatf("%0d CLK_HOST cycles with a port open during the march", march_beats));
+  end
+
+  // A finished march must survive each lone reset and never restart
+  for (int which = 0; which < 3; which++) begin
+    march({"before a lone ", reset_names[which]});
+    march_window = 1'b0;
+    if (which == 0) begin
+      rst_core_n = 1'b0;
+      sticky_expect = 32'h0;
+      expect_idle(1'b0, 1'b1);
+    end else if (which == 1) begin
+      rst_host_n = 1'b0;
+    end else begin
+      trst_n = 1'b0;
+    end
+    #(RESET_LENGTH / 2.0);
+    id = reg_read_push(GLOBAL_UNIT, 8'h00, 1'b1, ID_VALUE);
+    #(RESET_LENGTH / 2.0);
+    rst_core_n = 1'b1;
+    rst_host_n = 1'b1;
+    trst_n = 1'b1;
+    if (which == 2) begin
+      tap_idle(3);
+      bist_expect(BIST_DONE | BIST_PASS, "after trst_n with the request high");
+      bist_request(1'b0);
+    end
+    read_wait(id, value, lost);
+    if (lost) begin
+      fail("read offered across the reset was lost");
+    end
+    reg_write(GLOBAL_UNIT, 8'h01, 32'h2);
+    reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'h2);
+    host_wait(1500);
+    bist_expect(BIST_DONE | BIST_PASS, "after a lone reset");
+    reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'h2);
+    reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+  end
+
+  progress("lone resets with the request low leave the result in place");
+  for (int which = 0; which < 3; which++) begin
+    if (which == 0) begin
+      expect_idle(1'b0, 1'b1);
+    end
+    pulse_reset(which == 0, which == 1, which == 2, RESET_LENGTH);
+    tap_idle(3);
+    host_wait(1500);
+    bist_expect(BIST_DONE | BIST_PASS, "after a lone reset with the request low");
+    reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'h2);
+  end
+
+  progress("a curve after the memory tests");
+  run_whole_case("rational_arc");
+endtask

@@ -1,0 +1,540 @@
+// NURBS interpolator chip testbench
+
+`timescale 1ns/1ps
+
+module nurbs_chip_tb;
+
+  localparam real HOST_PERIOD = 20.0;
+  localparam real TCK_PERIOD = 100.0;
+  localparam real RESET_LENGTH = 400.0;
+  localparam int TICK_SHORT = 1562;
+  localparam int CHANNELS = 6;
+
+  // Pins
+  logic clk_core;
+  logic clk_host;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic trst_n;
+  logic rst_core_n;
+  logic rst_host_n;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] host_data;
+  logic host_valid;
+  logic sp_ready;
+  wire host_ready;
+  wire host_irq;
+  wire [15:0] sp_data;
+  wire sp_valid;
+  wire fault;
+  wire tdo;
+
+  nurbs_chip dut (
+    .host_data(host_data),
+    .host_valid(host_valid),
+    .host_ready(host_ready),
+    .host_irq(host_irq),
+    .sp_data(sp_data),
+    .sp_valid(sp_valid),
+    .sp_ready(sp_ready),
+    .fault(fault),
+    .clk_core(clk_core),
+    .clk_host(clk_host),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .rst_core_n(rst_core_n),
+    .rst_host_n(rst_host_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // Result bookkeeping
+  int errors;
+  string test_name;
+
+  function automatic void progress(input string message);
+    $display("[%t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("[%t] %s: ERROR %s", $realtime, test_name, message);
+    end
+  endfunction
+
+  `include "host_driver.svh"
+  `include "setpoint_monitor.svh"
+  `include "tap_driver.svh"
+
+  // Checks applied on every CLK_HOST edge
+  bit outputs_known;
+  bit port_checks_off;
+  bit march_window;
+  bit fault_check;
+  bit fault_expect;
+  bit irq_check;
+  bit irq_expect;
+  longint host_last_take;
+  longint march_beats;
+
+  real core_period;
+
+  // Core clock, from +period_ns; the drift run scales it
+  initial begin
+    clk_core = 1'b0;
+    #1.3;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // Host clock with its drive and sample points
+  initial begin
+    clk_host = 1'b0;
+    #3.7;
+    forever begin
+      clk_host = 1'b1;
+      host_cycle++;
+      #1.0;
+      host_drive();
+      drive_update();
+      #(HOST_PERIOD / 2.0 - 1.0);
+      clk_host = 1'b0;
+      #(HOST_PERIOD / 2.0 - 1.0);
+      host_sample();
+      #1.0;
+      host_commit();
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    #11.0;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  // Beats seen before the edge; an asynchronous reset in between cancels them
+  bit host_beat;
+  bit sp_beat;
+  logic [15:0] sp_beat_data;
+  realtime sample_time;
+  realtime reset_fall_time;
+
+  always @(negedge rst_core_n or negedge rst_host_n) begin
+    reset_fall_time = $realtime;
+  end
+
+  function automatic void host_commit();
+    if (reset_fall_time >= sample_time) begin
+      host_beat = 1'b0;
+      sp_beat = 1'b0;
+    end
+    if (host_beat) begin
+      host_accept();
+      host_last_take = host_cycle;
+    end
+    if (sp_beat) begin
+      sp_offer_pending = 1'b0;
+      sp_take(sp_beat_data);
+    end else if (reset_fall_time >= sample_time || port_checks_off) begin
+      sp_offer_pending = 1'b0;
+    end else if (sp_valid === 1'b1) begin
+      sp_offer_check();
+    end else if (sp_offer_pending) begin
+      fail($sformatf("sp_valid fell before the half-word 0x%04h was taken", sp_offer_data));
+      sp_offer_pending = 1'b0;
+    end
+    host_beat = 1'b0;
+    sp_beat = 1'b0;
+  endfunction
+
+  function automatic void host_sample();
+    bit in_reset;
+    in_reset = !rst_host_n || !rst_core_n;
+
+    // Look for unknown outputs once reset has acted
+    if (outputs_known && !port_checks_off) begin
+      if ($isunknown({host_ready, sp_valid, host_irq, fault})) begin
+        fail("unknown value on host_ready, sp_valid, host_irq or fault");
+      end
+      if (sp_valid === 1'b1 && $isunknown(sp_data)) begin
+        fail("unknown value on sp_data while sp_valid is high");
+      end
+    end
+    if (port_checks_off) begin
+      return;
+    end
+
+    // No port takes a transfer while the logic behind it is in reset
+    if (in_reset && host_ready !== 1'b0) begin
+      fail("host_ready high during a functional reset");
+    end
+    if (in_reset && sp_valid !== 1'b0) begin
+      fail("sp_valid high during a functional reset");
+    end
+    if (!rst_host_n) begin
+      host_cut_packet();
+      sp_reset_assembly();
+      reads_drop_taken();
+      seq_restart_ok = 1'b1;
+    end
+    if (!rst_core_n) begin
+      reads_mark_zero_ok();
+      sp_offer_pending = 1'b0;
+    end
+
+    // Nothing moves during a march
+    if (march_window) begin
+      if (host_ready !== 1'b0 || sp_valid !== 1'b0) begin
+        march_beats++;
+        if (march_beats <= 3) begin
+          fail("host_ready or sp_valid high while the memory test runs");
+        end
+      end
+    end
+
+    host_beat = host_valid && host_ready === 1'b1;
+    sp_beat = sp_valid === 1'b1 && sp_ready;
+    sp_beat_data = sp_data;
+    sample_time = $realtime;
+
+    if (fault_check && fault !== fault_expect) begin
+      fail($sformatf("fault is %b, expected %b", fault, fault_expect));
+      fault_check = 1'b0;
+    end
+    if (irq_check && host_irq !== irq_expect) begin
+      fail($sformatf("host_irq is %b, expected %b", host_irq, irq_expect));
+      irq_check = 1'b0;
+    end
+  endfunction
+
+  // Wait a number of CLK_HOST cycles
+  task automatic host_wait(input int cycles);
+    repeat (cycles) @(posedge clk_host);
+  endtask
+
+  // Tick k after enable falls 1,562 and 1,563 cycles apart
+  function automatic longint tick_host_cycle(input longint enable_cycle, input int tick);
+    return enable_cycle + longint'(tick) * TICK_SHORT + longint'(tick / 2);
+  endfunction
+
+  task automatic wait_host_cycle(input longint cycle);
+    while (host_cycle < cycle) @(posedge clk_host);
+  endtask
+
+  // Resets
+
+  function automatic void forget_frames();
+    seq_known = 1'b0;
+    case_active = 1'b0;
+    idle_only = 1'b0;
+    idle_tolerant = 1'b0;
+    starve_channel = -1;
+    foreach (last_frame[i]) last_frame[i] = 32'h0;
+  endfunction
+
+  always @(rst_core_n or rst_host_n or trst_n) begin
+    if (trace) begin
+      progress($sformatf("reset pins core %b host %b tap %b", rst_core_n, rst_host_n, trst_n));
+    end
+  end
+
+  task automatic pulse_reset(input bit core, input bit host, input bit tap, input real length);
+    if (core) rst_core_n = 1'b0;
+    if (host) rst_host_n = 1'b0;
+    if (tap) trst_n = 1'b0;
+    if (core) sticky_expect = 32'h0;
+    #(length);
+    if (core) rst_core_n = 1'b1;
+    if (host) rst_host_n = 1'b1;
+    if (tap) trst_n = 1'b1;
+  endtask
+
+  // All three resets together, as at power-up
+  task automatic full_reset();
+    host_queue.delete();
+    host_in_packet = 1'b0;
+    host_valid = 1'b0;
+    reads_mark_lossy();
+    forget_frames();
+    drive_mode = DRIVE_ALWAYS;
+    fault_check = 1'b0;
+    irq_check = 1'b0;
+    pulse_reset(1'b1, 1'b1, 1'b1, RESET_LENGTH);
+    sticky_expect = 32'h0;
+    host_wait(8);
+    pending_reads.delete();
+    read_values.delete();
+    read_lost.delete();
+    sp_reset_assembly();
+    outputs_known = 1'b1;
+    tap_idle(3);
+  endtask
+
+  logic [15:0] held_segment[$];
+  longint enable_cycle;
+
+  // Send a case's host words packet by packet
+  function automatic void push_stream(input logic [31:0] words[$], input bit skip_ring_setup, input int hold_last_segment);
+    int position;
+    int length;
+    int last_segment;
+    logic [15:0] packet[$];
+    last_segment = -1;
+    position = 0;
+    while (position < words.size()) begin
+      if (words[position][15:12] == OP_SEGMENT) begin
+        last_segment = position;
+      end
+      position += packet_length(words[position][15:0]);
+    end
+    position = 0;
+    held_segment.delete();
+    while (position < words.size()) begin
+      length = packet_length(words[position][15:0]);
+      packet.delete();
+      for (int i = 0; i < length; i++) begin
+        packet.push_back(words[position + i][15:0]);
+      end
+      if (skip_ring_setup && packet[0][15:12] == OP_REG_WRITE && packet[0][11:8] != 4'hF
+          && packet[0][7:0] >= 8'h02 && packet[0][7:0] <= 8'h04) begin
+        // ring set up already
+      end else if (hold_last_segment != 0 && position == last_segment) begin
+        held_segment = packet;
+      end else begin
+        host_push_packet(packet);
+      end
+      position += length;
+    end
+  endfunction
+
+  // Load a case, send it with the tick off and check its frames from the first tick
+  task automatic start_case(input string name, input bit skip_ring_setup, input int hold_last_segment);
+    logic [31:0] count;
+    void'(load_case(name));
+    reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+    reg_read(GLOBAL_UNIT, 8'h05, count);
+    expect_case(count[15:0]);
+    push_stream(case_stream, skip_ring_setup, hold_last_segment);
+    host_flush();
+    enable_cycle = host_last_take;
+    progress($sformatf("case %s sent, tick enabled at CLK_HOST cycle %0d, sequence base %0d",
+                       name, enable_cycle, count[15:0]));
+  endtask
+
+  // Wait until the frame of model tick n has come out
+  task automatic wait_case_frames(input int frames);
+    longint limit;
+    limit = tick_host_cycle(enable_cycle, frames + 3) + 800;
+    while (!(seq_known && int'(16'(last_seq - case_seq_base)) >= frames && int'(16'(last_seq - case_seq_base)) < 16'h8000)) begin
+      @(posedge clk_host);
+      if (host_cycle > limit) begin
+        fail($sformatf("frame of model tick %0d did not arrive", frames));
+        return;
+      end
+    end
+  endtask
+
+  // Background register reads while frames stream
+  bit stream_reads;
+  int stream_unit;
+
+  task automatic read_streamer();
+    int turn;
+    turn = 0;
+    forever begin
+      @(posedge clk_host);
+      if (stream_reads && host_flushing == 0 && host_queue.size() < 2 && pending_reads.size() < 3) begin
+        if (turn % 3 == 0) begin
+          void'(reg_read_push(GLOBAL_UNIT, 8'h00, 1'b1, ID_VALUE));
+        end else begin
+          void'(reg_read_push(turn % CHANNELS, 8'h05, 1'b0, 32'h0));
+        end
+        turn++;
+      end
+    end
+  endtask
+
+  task automatic stop_streamer();
+    stream_reads = 1'b0;
+    host_flush();
+    while (pending_reads.size() > 0 && !pending_reads[0].lossy) @(posedge clk_host);
+  endtask
+
+  // Channel state after a reset: idle, rings empty, registers at reset values
+  task automatic expect_channels_reset();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_expect(channel, 8'h00, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h01, 32'h0, 32'h0000_0037);
+      reg_expect(channel, 8'h02, 32'h0006_0000, 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h03, 32'h0004_0000, 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h04, 32'h0001_0000, 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h07, 32'h0000_8000, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic expect_power_up_state();
+    reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h02, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h03, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h04, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h05, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h06, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h07, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h08, 32'h0, 32'hFFFF_FFFF);
+    expect_channels_reset();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_expect(channel, 8'h05, 32'h0, 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h06, 32'h0, 32'hFFFF_FFFF);
+    end
+    if (host_irq !== 1'b0 || fault !== 1'b0) begin
+      fail("host_irq or fault high after reset");
+    end
+  endtask
+
+  `include "bench_tests.svh"
+
+  // Watchdog
+  initial begin
+    longint limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = 6000;
+    end
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: %0d us of simulated time passed", limit_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    real period_ns;
+    int permille;
+
+    // Quiet pins and every bench variable before the first edge
+    $timeformat(-6, 2, " us", 10);
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    host_data = 16'h0000;
+    host_valid = 1'b0;
+    sp_ready = 1'b0;
+    errors = 0;
+    host_cycle = 0;
+    host_hold = 1'b0;
+    host_in_packet = 1'b0;
+    host_words_taken = 0;
+    read_next_id = 0;
+    drive_mode = DRIVE_ALWAYS;
+    sp_beats = 0;
+    tick_frames = 0;
+    last_seq = 16'h0;
+    seq_known = 1'b0;
+    seq_gap_ok = 1'b0;
+    seq_restart_ok = 1'b0;
+    dropped_frames_seen = 0;
+    overflow_first_seq = -1;
+    junk_words = 0;
+    host_pins_manual = 1'b0;
+    host_flushing = 0;
+    drive_manual = 1'b0;
+    trace = $test$plusargs("trace");
+    case_active = 1'b0;
+    sticky_expect = 32'h0;
+    starve_channel = -1;
+    idle_only = 1'b0;
+    idle_tolerant = 1'b0;
+    idle_learn = 1'b0;
+    idle_reference_valid = 1'b0;
+    idle_status_check = 1'b0;
+    idle_status_expect = 32'h0;
+    outputs_known = 1'b0;
+    port_checks_off = 1'b0;
+    march_window = 1'b0;
+    march_beats = 0;
+    fault_check = 1'b0;
+    fault_expect = 1'b0;
+    irq_check = 1'b0;
+    irq_expect = 1'b0;
+    stream_reads = 1'b0;
+    host_last_take = 0;
+    host_beat = 1'b0;
+    sp_beat = 1'b0;
+    sample_time = 0.0;
+    reset_fall_time = -1.0;
+    enable_cycle = 0;
+    drive_credit = 0;
+    drive_countdown = 0;
+    drive_long_period = 1'b0;
+    drive_underrun_check = 1'b0;
+    sp_reset_assembly();
+    foreach (last_frame[i]) last_frame[i] = 32'h0;
+    foreach (idle_positions[i]) idle_positions[i] = 32'h0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 8.333;
+    end
+    core_period = period_ns;
+    if ($value$plusargs("core_permille=%d", permille)) begin
+      core_period = period_ns * (1000.0 + permille) / 1000.0;
+    end
+    progress($sformatf("CLK_CORE %0.3f ns, CLK_HOST %0.1f ns, TCK %0.1f ns", core_period, HOST_PERIOD, TCK_PERIOD));
+
+    fork
+      read_streamer();
+    join_none
+
+    // Power-up reset
+    #(RESET_LENGTH);
+    rst_core_n = 1'b1;
+    rst_host_n = 1'b1;
+    trst_n = 1'b1;
+    host_wait(8);
+    outputs_known = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "curves": test_curves();
+      "rings": test_rings();
+      "packets": test_packets();
+      "drift": test_drift(period_ns);
+      "reset_core": test_reset_lone(1'b1);
+      "reset_host": test_reset_lone(1'b0);
+      "reset_random": test_reset_random();
+      "reset_crossing": test_reset_crossing();
+      "tap": test_tap();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    host_wait(4);
+    if (junk_words > 0) begin
+      progress($sformatf("%0d setpoint words outside any frame", junk_words));
+    end
+    progress($sformatf("%0d tick frames, %0d host words, %0d errors", tick_frames, host_words_taken, errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,470 @@
+// Setpoint frame monitor and drive model
+
+localparam int FRAME_WORDS = 32;
+localparam int RESPONSE_WORDS = 2;
+localparam int POSITION_WORDS = 30;
+
+typedef enum int {DRIVE_ALWAYS, DRIVE_NEVER, DRIVE_RANDOM, DRIVE_PACED} drive_mode_t;
+
+drive_mode_t drive_mode;
+bit trace;
+bit drive_manual;
+
+// Half-word and frame assembly
+logic [15:0] sp_low_half;
+bit sp_have_low;
+logic [31:0] sp_frame[$];
+int sp_frame_length;
+longint sp_beats;
+bit sp_offer_pending;
+logic [15:0] sp_offer_data;
+
+// Tick frame bookkeeping
+longint tick_frames;
+logic [15:0] last_seq;
+bit seq_known;
+bit seq_gap_ok;
+bit seq_restart_ok;
+logic [31:0] last_frame[FRAME_WORDS];
+int dropped_frames_seen;
+int overflow_first_seq;
+int junk_words;
+
+// Model expectation
+logic [31:0] exp_words[$];
+int exp_by_seq[int];
+bit case_active;
+logic [15:0] case_seq_base;
+int case_matched;
+int case_last_seq;
+logic [31:0] sticky_expect;
+int starve_channel;
+int starved_frames;
+
+// Idle frames: after a stop, a reset or between cases
+bit idle_tolerant;
+bit idle_only;
+bit idle_learn;
+bit idle_reference_valid;
+logic [31:0] idle_positions[POSITION_WORDS];
+logic [31:0] idle_status_expect;
+bit idle_status_check;
+
+// Paced drive: one frame per 1,562.5 CLK_HOST cycles
+int drive_credit;
+int drive_countdown;
+bit drive_long_period;
+bit drive_underrun_check;
+
+function automatic void sp_reset_assembly();
+  sp_have_low = 1'b0;
+  sp_frame.delete();
+  sp_offer_pending = 1'b0;
+endfunction
+
+function automatic void sp_take(input logic [15:0] data);
+  logic [31:0] word;
+  sp_beats++;
+  if (trace) begin
+    progress($sformatf("setpoint beat 0x%04h", data));
+  end
+  if (!sp_have_low) begin
+    sp_low_half = data;
+    sp_have_low = 1'b1;
+    return;
+  end
+  sp_have_low = 1'b0;
+  word = {data, sp_low_half};
+  if (sp_frame.size() == 0) begin
+    case (word[31:28])
+      4'h1: sp_frame_length = FRAME_WORDS;
+      4'h2: sp_frame_length = RESPONSE_WORDS;
+      default: begin
+        junk_words++;
+        if (junk_words <= 3) begin
+          fail($sformatf("setpoint word 0x%08h is no frame header", word));
+        end else begin
+          errors++;
+        end
+        return;
+      end
+    endcase
+  end
+  sp_frame.push_back(word);
+  if (sp_frame.size() == sp_frame_length) begin
+    if (trace) begin
+      progress($sformatf("frame 0x%08h complete, %0d words", sp_frame[0], sp_frame_length));
+    end
+    if (sp_frame_length == FRAME_WORDS && drive_mode == DRIVE_PACED && drive_credit > 0) begin
+      drive_credit--;
+    end
+    if (sp_frame_length == FRAME_WORDS) begin
+      tick_frame_done();
+    end else begin
+      if (sp_frame[0][15:0] != 16'h0) begin
+        fail($sformatf("response header 0x%08h has nonzero low bits", sp_frame[0]));
+      end
+      response_arrived(sp_frame[0][27:24], sp_frame[0][23:16], sp_frame[1]);
+    end
+    sp_frame.delete();
+  end
+endfunction
+
+// A half-word offered and not taken must stay until it is taken
+function automatic void sp_offer_check();
+  if (sp_offer_pending && sp_data !== sp_offer_data) begin
+    fail($sformatf("sp_data changed from 0x%04h before the half-word was taken", sp_offer_data));
+  end
+  sp_offer_pending = 1'b1;
+  sp_offer_data = sp_data;
+endfunction
+
+function automatic void drive_update();
+  if (drive_manual) begin
+    return;
+  end
+  case (drive_mode)
+    DRIVE_ALWAYS: sp_ready = 1'b1;
+    DRIVE_NEVER: sp_ready = 1'b0;
+    DRIVE_RANDOM: sp_ready = ($urandom_range(3, 0) != 0);
+    DRIVE_PACED: begin
+      drive_countdown--;
+      if (drive_countdown <= 0) begin
+        drive_countdown = drive_long_period ? 1563 : 1562;
+        drive_long_period = !drive_long_period;
+        if (drive_underrun_check && drive_credit > 0) begin
+          fail("drive found no frame for a whole tick");
+        end
+        drive_credit = 1;
+        drive_underrun_check = 1'b1;
+      end
+      sp_ready = (drive_credit > 0) || (sp_frame.size() > 0 && sp_frame_length == RESPONSE_WORDS);
+    end
+    default: sp_ready = 1'b0;
+  endcase
+endfunction
+
+task automatic drive_start_paced();
+  drive_credit = 1;
+  drive_countdown = 1562;
+  drive_long_period = 1'b1;
+  drive_underrun_check = 1'b0;
+  drive_mode = DRIVE_PACED;
+endtask
+
+// Load NAME_in.hex, NAME_exp.hex and the frame count from NAME.txt
+function automatic int read_hex(input string path, ref logic [31:0] values[$]);
+  int fd;
+  int count;
+  string line;
+  logic [31:0] value;
+  values.delete();
+  fd = $fopen(path, "r");
+  if (fd == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return 0;
+  end
+  count = $fgets(line, fd);
+  while (count != 0) begin
+    if ($sscanf(line, "%h", value) == 1) begin
+      values.push_back(value);
+    end
+    count = $fgets(line, fd);
+  end
+  $fclose(fd);
+  return values.size();
+endfunction
+
+function automatic int read_fact(input string path, input string key);
+  int fd;
+  int count;
+  string line;
+  string name;
+  int value;
+  fd = $fopen(path, "r");
+  if (fd == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return -1;
+  end
+  count = $fgets(line, fd);
+  while (count != 0) begin
+    if ($sscanf(line, "%s %d", name, value) == 2 && name == key) begin
+      $fclose(fd);
+      return value;
+    end
+    count = $fgets(line, fd);
+  end
+  $fclose(fd);
+  fail($sformatf("%s has no fact %s", path, key));
+  return -1;
+endfunction
+
+logic [31:0] case_stream[$];
+logic [5:0] case_channels;
+
+function automatic logic [5:0] read_channels(input string path);
+  int fd;
+  int count;
+  string line;
+  logic [5:0] mask;
+  mask = 6'h00;
+  fd = $fopen(path, "r");
+  if (fd == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return mask;
+  end
+  count = $fgets(line, fd);
+  while (count != 0) begin
+    // Channel numbers are single digits after the key
+    if (line.len() > 9 && line.substr(0, 8) == "channels ") begin
+      for (int i = 9; i < line.len(); i++) begin
+        if (line[i] >= "0" && line[i] <= "5") begin
+          mask[line[i] - "0"] = 1'b1;
+        end
+      end
+    end
+    count = $fgets(line, fd);
+  end
+  $fclose(fd);
+  if (mask == 6'h00) begin
+    fail($sformatf("%s names no channels", path));
+  end
+  return mask;
+endfunction
+
+function automatic int load_case(input string name);
+  string base;
+  int frames;
+  base = {"tests/cases/", name};
+  void'(read_hex({base, "_in.hex"}, case_stream));
+  void'(read_hex({base, "_exp.hex"}, exp_words));
+  frames = read_fact({base, ".txt"}, "frames");
+  if (frames <= 0 || exp_words.size() != frames * FRAME_WORDS) begin
+    fail($sformatf("case %s: %0d expected words for %0d frames", name, exp_words.size(), frames));
+    return 0;
+  end
+  if (case_stream.size() != read_fact({base, ".txt"}, "host_words")) begin
+    fail($sformatf("case %s: host word count differs from its facts", name));
+  end
+  case_channels = read_channels({base, ".txt"});
+  exp_by_seq.delete();
+  for (int frame = 0; frame < frames; frame++) begin
+    exp_by_seq[int'(exp_words[frame * FRAME_WORDS][15:0])] = frame;
+  end
+  case_last_seq = int'(exp_words[(frames - 1) * FRAME_WORDS][15:0]);
+  progress($sformatf("case %s: %0d host words, %0d frames", name, case_stream.size(), frames));
+  return frames;
+endfunction
+
+function automatic logic [31:0] exp_word(input int frame, input int word);
+  return exp_words[frame * FRAME_WORDS + word];
+endfunction
+
+function automatic bit frame_is_idle(input logic [31:0] frame[FRAME_WORDS]);
+  return frame[31][5:0] == 6'h00 && frame[31][13:8] == 6'h00;
+endfunction
+
+// Held positions must be ones that the model reached
+function automatic bit position_in_model(input int channel, input logic [31:0] frame[FRAME_WORDS]);
+  int frames;
+  bit all_zero;
+  frames = exp_words.size() / FRAME_WORDS;
+  all_zero = 1'b1;
+  for (int axis = 0; axis < 5; axis++) begin
+    if (frame[1 + 5 * channel + axis] != 32'h0) begin
+      all_zero = 1'b0;
+    end
+  end
+  if (all_zero) begin
+    return 1'b1;
+  end
+  for (int index = 0; index < frames; index++) begin
+    bit same;
+    same = 1'b1;
+    for (int axis = 0; axis < 5; axis++) begin
+      if (exp_word(index, 1 + 5 * channel + axis) != frame[1 + 5 * channel + axis]) begin
+        same = 1'b0;
+      end
+    end
+    if (same) begin
+      return 1'b1;
+    end
+  end
+  return 1'b0;
+endfunction
+
+function automatic bit check_idle_frame(input logic [31:0] frame[FRAME_WORDS], input bit report);
+  bit good;
+  good = 1'b1;
+  if (!frame_is_idle(frame)) begin
+    if (report) begin
+      fail($sformatf("frame %0d: status 0x%08h shows a running channel where all must be idle",
+                     frame[0][15:0], frame[31]));
+    end
+    return 1'b0;
+  end
+  if (idle_status_check && frame[31] != idle_status_expect) begin
+    if (report) begin
+      fail($sformatf("frame %0d: idle status 0x%08h, expected 0x%08h", frame[0][15:0], frame[31], idle_status_expect));
+    end
+    good = 1'b0;
+  end
+  if (!idle_reference_valid && idle_learn) begin
+    for (int word = 0; word < POSITION_WORDS; word++) begin
+      idle_positions[word] = frame[1 + word];
+    end
+    idle_reference_valid = 1'b1;
+    for (int channel = 0; channel < 6; channel++) begin
+      if (case_active && !position_in_model(channel, frame)) begin
+        fail($sformatf("frame %0d: channel %0d holds a position that the model never reached",
+                       frame[0][15:0], channel));
+        good = 1'b0;
+      end
+    end
+  end
+  if (idle_reference_valid) begin
+    for (int word = 0; word < POSITION_WORDS; word++) begin
+      if (frame[1 + word] != idle_positions[word]) begin
+        if (report) begin
+          fail($sformatf("frame %0d word %0d: idle position 0x%08h, expected 0x%08h",
+                         frame[0][15:0], 1 + word, frame[1 + word], idle_positions[word]));
+        end
+        good = 1'b0;
+      end
+    end
+  end
+  return good;
+endfunction
+
+// Compare one frame with the model; returns the number of differing words
+function automatic int compare_with_model(input logic [31:0] frame[FRAME_WORDS], input int index, input bit report);
+  int errors;
+  logic [31:0] expected;
+  errors = 0;
+  for (int word = 1; word < FRAME_WORDS; word++) begin
+    logic [31:0] mask;
+    expected = exp_word(index, word);
+    mask = 32'hFFFF_FFFF;
+    if (word == FRAME_WORDS - 1) begin
+      expected = expected | sticky_expect;
+      for (int channel = 0; channel < 6; channel++) begin
+        if (!case_channels[channel]) begin
+          mask[channel] = 1'b0;
+          mask[8 + channel] = 1'b0;
+          mask[16 + channel] = 1'b0;
+        end
+      end
+    end else if (!case_channels[(word - 1) / 5]) begin
+      // Channels outside the case hold whatever position they had
+      expected = last_frame[word];
+    end
+    if ((frame[word] & mask) !== (expected & mask)) begin
+      if (report && errors < 4) begin
+        fail($sformatf("frame %0d (model frame %0d) word %0d: 0x%08h, model 0x%08h",
+                       frame[0][15:0], index, word, frame[word], expected));
+      end
+      errors++;
+    end
+  end
+  return errors;
+endfunction
+
+function automatic void tick_frame_done();
+  logic [31:0] frame[FRAME_WORDS];
+  logic [15:0] seq;
+  logic [15:0] step;
+  int index;
+  bit starved;
+  foreach (frame[i]) begin
+    frame[i] = sp_frame[i];
+  end
+  seq = frame[0][15:0];
+  tick_frames++;
+
+  // Check the header and the sequence
+  if (frame[0][27:16] != 12'h000) begin
+    fail($sformatf("tick header 0x%08h has nonzero bits 27:16", frame[0]));
+  end
+  if ((frame[31] & 32'hFCC0_C0C0) != 32'h0) begin
+    fail($sformatf("frame %0d: status 0x%08h has reserved bits set", seq, frame[31]));
+  end
+  step = seq - last_seq;
+  if (seq_known && step != 16'd1) begin
+    if (seq_restart_ok) begin
+      progress($sformatf("sequence restarts at %0d after %0d", seq, last_seq));
+    end else if (seq_gap_ok && step != 16'd0 && step < 16'h8000) begin
+      dropped_frames_seen += int'(step) - 1;
+      progress($sformatf("sequence gap from %0d to %0d", last_seq, seq));
+    end else begin
+      fail($sformatf("frame sequence %0d follows %0d", seq, last_seq));
+    end
+  end
+  seq_restart_ok = 1'b0;
+  if (frame[31][24] && overflow_first_seq < 0) begin
+    overflow_first_seq = int'(seq);
+  end
+  last_seq = seq;
+  seq_known = 1'b1;
+
+  // Compare with the model, or with the held positions
+  if (case_active) begin
+    index = -1;
+    starved = 1'b0;
+    if (starve_channel >= 0 && frame[31][8 + starve_channel] && frame[31][starve_channel]) begin
+      starved = 1'b1;
+      starved_frames++;
+      case_seq_base = case_seq_base + 16'd1;
+      for (int axis = 0; axis < 5; axis++) begin
+        if (frame[1 + 5 * starve_channel + axis] != last_frame[1 + 5 * starve_channel + axis]) begin
+          fail($sformatf("frame %0d: starved channel %0d moved on axis %0d", seq, starve_channel, axis));
+        end
+      end
+    end
+    if (!starved && exp_by_seq.exists(int'(seq - case_seq_base))) begin
+      index = exp_by_seq[int'(seq - case_seq_base)];
+    end
+    if (!starved && idle_only) begin
+      void'(check_idle_frame(frame, 1'b1));
+    end else if (!starved && index >= 0) begin
+      if (idle_tolerant) begin
+        if (compare_with_model(frame, index, 1'b0) == 0) begin
+          case_matched++;
+        end else if (check_idle_frame(frame, 1'b1)) begin
+          idle_only = 1'b1;
+        end
+      end else if (compare_with_model(frame, index, 1'b1) == 0) begin
+        case_matched++;
+      end
+    end else if (!starved && idle_tolerant) begin
+      if (check_idle_frame(frame, 1'b1)) begin
+        idle_only = 1'b1;
+      end
+    end
+  end else if (idle_only) begin
+    void'(check_idle_frame(frame, 1'b1));
+  end
+  foreach (frame[i]) begin
+    last_frame[i] = frame[i];
+  end
+endfunction
+
+// Begin checking frames against the loaded case
+function automatic void expect_case(input logic [15:0] seq_base);
+  case_seq_base = seq_base;
+  case_matched = 0;
+  case_active = 1'b1;
+  idle_only = 1'b0;
+  idle_tolerant = 1'b0;
+  idle_learn = 1'b0;
+  idle_reference_valid = 1'b0;
+  starved_frames = 0;
+endfunction
+
+function automatic void expect_idle(input bit learn, input bit zero);
+  idle_only = 1'b1;
+  idle_learn = learn;
+  idle_reference_valid = zero;
+  foreach (idle_positions[i]) begin
+    idle_positions[i] = 32'h0;
+  end
+endfunction

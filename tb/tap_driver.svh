@@ -1,0 +1,105 @@
+// TAP driver
+
+localparam logic [3:0] IR_EXTEST = 4'b0000;
+localparam logic [3:0] IR_IDCODE = 4'b0001;
+localparam logic [3:0] IR_SAMPLE = 4'b0010;
+localparam logic [3:0] IR_BIST_START = 4'b1000;
+localparam logic [3:0] IR_BIST_RESULT = 4'b1001;
+localparam logic [3:0] IR_BYPASS = 4'b1111;
+localparam logic [31:0] IDCODE_VALUE = 32'h14E5_5001;
+localparam int BSR_LENGTH = 40;
+
+// TMS and TDI change on the falling edge; TDO is read on the rising edge
+task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
+  @(negedge tck);
+  tms = tms_value;
+  tdi = tdi_value;
+  @(posedge tck);
+  tdo_value = tdo;
+endtask
+
+task automatic tap_idle(input int cycles);
+  bit unused;
+  repeat (cycles) tap_clock(1'b0, 1'b0, unused);
+endtask
+
+// Test-Logic-Reset, then Run-Test/Idle
+task automatic tap_reset();
+  bit unused;
+  repeat (5) tap_clock(1'b1, 1'b0, unused);
+  tap_clock(1'b0, 1'b0, unused);
+endtask
+
+// Shift from Run-Test/Idle and return there; bit 0 goes first
+task automatic tap_shift(input bit instruction, input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  bit out_bit;
+  data_out = 64'h0;
+  tap_clock(1'b1, 1'b0, out_bit);
+  if (instruction) begin
+    tap_clock(1'b1, 1'b0, out_bit);
+  end
+  tap_clock(1'b0, 1'b0, out_bit);
+  tap_clock(1'b0, 1'b0, out_bit);
+  for (int i = 0; i < length; i++) begin
+    tap_clock(i == length - 1, data_in[i], out_bit);
+    data_out[i] = out_bit;
+  end
+  tap_clock(1'b1, 1'b0, out_bit);
+  tap_clock(1'b0, 1'b0, out_bit);
+endtask
+
+task automatic tap_instruction(input logic [3:0] code);
+  logic [63:0] captured;
+  tap_shift(1'b1, 4, {60'h0, code}, captured);
+  if (captured[1:0] !== 2'b01) begin
+    fail($sformatf("instruction register captured 0x%01h, expected 0x1", captured[3:0]));
+  end
+endtask
+
+task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+  tap_shift(1'b0, length, data_in, data_out);
+endtask
+
+task automatic tap_expect_idcode();
+  logic [63:0] captured;
+  tap_data(32, 64'h0, captured);
+  if (captured[31:0] !== IDCODE_VALUE) begin
+    fail($sformatf("IDCODE reads 0x%08h, expected 0x%08h", captured[31:0], IDCODE_VALUE));
+  end
+endtask
+
+task automatic bist_request(input bit value);
+  logic [63:0] captured;
+  tap_instruction(IR_BIST_START);
+  tap_data(1, {63'h0, value}, captured);
+endtask
+
+task automatic bist_result(output logic [31:0] result);
+  logic [63:0] captured;
+  tap_instruction(IR_BIST_RESULT);
+  tap_data(32, 64'h0, captured);
+  result = captured[31:0];
+endtask
+
+// Boundary register as shifted: position 39 (next to TDO) comes out first
+function automatic logic [39:0] bsr_vector(input logic [15:0] data_in, input bit valid_in, input bit ready_in,
+                                          input bit core_reset, input bit host_reset, input bit ready_out,
+                                          input bit irq_out, input logic [15:0] data_out, input bit valid_out,
+                                          input bit fault_out);
+  logic [39:0] positions;
+  for (int bit_index = 0; bit_index < 16; bit_index++) begin
+    positions[bit_index] = data_in[15 - bit_index];
+    positions[22 + bit_index] = data_out[15 - bit_index];
+  end
+  positions[16] = valid_in;
+  positions[17] = ready_in;
+  positions[18] = core_reset;
+  positions[19] = host_reset;
+  positions[20] = ready_out;
+  positions[21] = irq_out;
+  positions[38] = valid_out;
+  positions[39] = fault_out;
+  for (int i = 0; i < 40; i++) begin
+    bsr_vector[i] = positions[39 - i];
+  end
+endfunction
