@@ -66,16 +66,16 @@ matching scale in its control points.
 Taylor step
 ^^^^^^^^^^^
 
-The step in t is dt = x - x^2 k / 2, with x = V/|C'| the commanded travel in t and
-k = (C'.C'')/|C'|^2. This is the usual du = V a - V^2 b with a = T/|C'| and
-b = T^2 (C'.C'') / (2 |C'|^4), where the tick T is 1 because the feed is given per
+The step in t is dt = x - x^2 k / 2, with x = V/\|C'\| the commanded travel in t and
+k = (C'.C'')/\|C'\|^2. This is the usual du = V a - V^2 b with a = T/\|C'\| and
+b = T^2 (C'.C'') / (2 \|C'\|^4), where the tick T is 1 because the feed is given per
 tick. The parameter moves by du = h dt. The sequencer forms the terms as follows.
 
 1. Vc = min((F K) >> 15, 2^32 - 1), the commanded travel in Q16.16.
 2. S = sum d1^2, Q = sum d2^2 and P = sum d1 d2, all exact.
-3. r1 = isqrt(S >> 14), which is |C'| in units of 2^(n1 - 9) nm.
+3. r1 = isqrt(S >> 14), which is \|C'\| in units of 2^(n1 - 9) nm.
 4. x: (mv, ev) = norm(Vc), qx = div_long(mv 2^21, r1), so x = qx 2^(ev - n1 - 28).
-5. k: (mp, ep) = norm(|P|), (ms, es) = norm(S), qk = div_long(mp 2^23, ms) (0 when
+5. k: (mp, ep) = norm(\|P\|), (ms, es) = norm(S), qk = div_long(mp 2^23, ms) (0 when
    S = 0), so k = +-qk 2^(ep - es - 23 + n2 - n1) with the sign of P.
 6. The limiter below may replace x by xmax and Vc by the limited travel V.
 7. w = min(shift(mx qk, ex + ek + 29), 2^31) with the sign of P, and the factor
@@ -88,9 +88,9 @@ tick. The parameter moves by du = h dt. The sequencer forms the terms as follows
 Chord-error limiter
 ^^^^^^^^^^^^^^^^^^^
 
-A step of x in t on a curve with normal acceleration |C''perp| leaves a chord
-error of about x^2 |C''perp| / 8, so the limit is xmax^2 = 8 tol / |C''perp| =
-8 tol |C'| / sqrt(|C'|^2 |C''|^2 - (C'.C'')^2). It takes two roots and one divide,
+A step of x in t on a curve with normal acceleration \|C''perp\| leaves a chord
+error of about x^2 \|C''perp\| / 8, so the limit is xmax^2 = 8 tol / \|C''perp\| =
+8 tol \|C'\| / sqrt(\|C'\|^2 \|C''\|^2 - (C'.C'')^2). It takes two roots and one divide,
 which run on unit B while unit A forms the Taylor terms.
 
 1. G = max(0, (S >> 29)(Q >> 29) - (P >> 29)^2).
@@ -112,16 +112,16 @@ Corrections
 
 Each correction evaluates C and C' at u = u0 + offset and compares the squared
 chord to the tick's start point C0 (the Taylor evaluation's C) with V^2. Newton's
-method on f(u) = |C(u) - C0|^2 - V^2 needs no root, because
+method on f(u) = \|C(u) - C0\|^2 - V^2 needs no root, because
 f'(u) = 2 (C - C0).C' / h, so one divide serves the whole update.
 
 1. D = C - C0 per axis, shifted right by 3 and limited to [-2^30, 2^30 - 1] (Q.13).
 2. E = ((V V) >> 6) - sum D^2, the error of the squared chord in 2^-26 nm^2.
-3. The correction is accepted when |E| <= V 2^8 (the chord is within 1/8 nm of V),
+3. The correction is accepted when \|E\| <= V 2^8 (the chord is within 1/8 nm of V),
    when it is the third, or when the offset equals R and E > 0 (the segment end is
    nearer than V).
-4. Otherwise (mh, eh) = norm(h), Pd = sum D d1, (md, ed) = norm(|Pd|),
-   g = div_long(mh 2^23, md), (me, ee) = norm(|E|), and the step is
+4. Otherwise (mh, eh) = norm(h), Pd = sum D d1, (md, ed) = norm(\|Pd\|),
+   g = div_long(mh 2^23, md), (me, ee) = norm(\|E\|), and the step is
    min(shift(me g, ee + eh - ed - n1 - 21), 2^33) with the sign of E times the sign
    of Pd. The new offset is the old one plus the step, limited to [0, R].
 
@@ -178,12 +178,17 @@ Rings
 
 At the start of each turn a running channel releases knots below k(s-2) and
 control points below P(s-3) of its current span, by advancing its read counts and
-slots. A descriptor is released when its segment ends. Read counts leave as
-free-running Gray counts (10 bits for knots and control points, 9 for
-descriptors), and each slot counter wraps at the ring's length. A stop, a finished
-program and an evaluation error empty the channel's rings, which sets every read
-count to the synchronized write count. The end of a march empties every ring and
-returns each slot counter to the ring's base.
+slots. A descriptor is released when its segment ends. Each slot counter wraps at
+the ring's length. A stop, a finished program and an evaluation error empty the
+channel's rings, which sets every read count to the synchronized write count. The
+end of a march empties every ring and returns each slot counter to the ring's base.
+
+Read counts leave as free-running Gray counts (10 bits for knots and control
+points, 9 for descriptors), each held in its own register. That register moves
+by one Gray step per cycle toward the read count, so a release of n entries
+takes n cycles to leave the core, and only one bit changes at a time at the
+host's synchronizers. A ring register write treats the ring as empty only when
+this register has caught up with the write count.
 
 Stop and errors
 ^^^^^^^^^^^^^^^
@@ -216,11 +221,18 @@ when it is complete.
    * - 1 + 5c + a
      - Position of channel c on axis a (X, Y, Z, A, B)
    * - 31
-     - [5:0] RUNNING, [13:8] STARVED, [21:16] KNOT_ERROR, 24 overflow, 25 BIST_LOST
+     - [5:0] RUNNING, [13:8] STARVED, [21:16] RING_ERROR or KNOT_ERROR, 24 overflow,
+       25 BIST_LOST
 
-RUNNING, STARVED and KNOT_ERROR show the state after the channel's turn in this
-tick. Bits 24 and 25 are the core's own sticky copies, which only a core reset
-clears. A ring error is kept on the host side and does not appear in bits 21..16.
+RUNNING, STARVED and the error bits show the state after the channel's turn in
+this tick. Bits 24 and 25 are the core's own sticky copies, which only a core reset
+clears. The frame write count leaves as a 4-bit Gray count in its own register,
+which follows the count by one Gray step per cycle.
+
+The host port toggles ``ring_error_toggle[c]`` when it discards a packet to a full
+ring of channel c. The sequencer synchronizes each bit and sets that channel's
+sticky RING_ERROR on every change. RING_ERROR drives ``chan_error`` and bit 16 + c
+of the status word, and it clears on the channel's next start like KNOT_ERROR.
 
 Registers in the core
 ^^^^^^^^^^^^^^^^^^^^^
@@ -242,11 +254,11 @@ when it was accepted.
      - RUN set while idle starts at the next tick, RUN clear while running stops
    * - 0x01
      - STATUS
-     - RUNNING, DONE, STARVED, KNOT_ERROR and WRITE_REFUSED (bit 3 reads 0 here)
+     - RUNNING, DONE, STARVED, RING_ERROR, KNOT_ERROR and WRITE_REFUSED
    * - 0x02..0x04
      - Ring registers
-     - Accepted only while idle, not starting, with the ring empty and a legal
-       base and length, otherwise WRITE_REFUSED is set
+     - Accepted only while idle, not starting, with the ring empty as sent to the
+       host and a legal base and length, otherwise WRITE_REFUSED is set
    * - 0x05
      - U
      - Parameter at the end of the last tick
@@ -276,6 +288,12 @@ frame is written at the next tick. Positions, the measurement registers and the
 sticky status copies are reset by the core reset only, so positions survive a lone
 host reset. While ``bist_active`` is high no channel starts and ticks are ignored
 without a frame, so no core access reaches a memory during a march.
+
+While ``bist_active`` is high the frame write count is also set to the
+synchronized read count in every cycle, so frames left unread at the start of a
+march are never sent after it. The setpoint port leaves its park a few cycles
+before ``bist_active`` falls, which is why the count follows the read count during
+the whole march and not only at its end.
 
 Cycle schedule
 ^^^^^^^^^^^^^^

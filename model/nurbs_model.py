@@ -248,6 +248,7 @@ class Channel:
         self.done = False
         self.starved = False
         self.knot_error = False
+        self.ring_error = False
         self.write_refused = False
         self.start_pending = False
         self.stop_pending = False
@@ -318,6 +319,7 @@ class Chip:
             else:
                 ring = channel.segments
             if ring.length == 0 or ring.used() >= ring.length:
+                channel.ring_error = True
                 return
             slot = ring.push()
             if opcode == 3:
@@ -407,6 +409,7 @@ class Chip:
             channel.done = False
             channel.starved = False
             channel.knot_error = False
+            channel.ring_error = False
             channel.write_refused = False
             channel.knot_count_base = channel.knots.read_count
             channel.point_count_base = channel.points.read_count
@@ -517,7 +520,7 @@ class Chip:
         for channel in self.channels:
             status |= int(channel.running) << channel.number
             status |= int(channel.starved and channel.running) << (8 + channel.number)
-            status |= int(channel.knot_error) << (16 + channel.number)
+            status |= int(channel.knot_error or channel.ring_error) << (16 + channel.number)
         status |= int(self.overflow) << 24
         status |= int(self.bist_lost) << 25
         frame.append(status)

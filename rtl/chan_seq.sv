@@ -25,6 +25,7 @@ module chan_seq (
   output logic [59:0]  knot_rd_gray,
   output logic [59:0]  cp_rd_gray,
   output logic [53:0]  seg_rd_gray,
+  input  wire [5:0]    ring_error_toggle,
 
   // Channel levels
   output wire [5:0]    chan_running,
@@ -112,17 +113,6 @@ module chan_seq (
     return sum[8:0];
   endfunction
 
-  function automatic logic [8:0] slot_sub(input logic [8:0] slot, input logic [9:0] n,
-                                          input logic [8:0] base, input logic [9:0] length);
-    logic [10:0] result;
-    if ({2'd0, slot} < {2'd0, base} + {1'd0, n}) begin
-      result = {2'd0, slot} + {1'd0, length} - {1'd0, n};
-    end else begin
-      result = {2'd0, slot} - {1'd0, n};
-    end
-    return result[8:0];
-  endfunction
-
   // Bit length of a magnitude
   function automatic logic [6:0] bit_length(input logic [65:0] value);
     logic [6:0] length;
@@ -175,6 +165,12 @@ module chan_seq (
   end
 
   sync_bit u_sync_tick (.clk(clk), .rst_n(rst_link_n), .d(tick_toggle), .q(tick_sync));
+
+  logic [5:0] ring_error_sync;
+
+  for (genvar index = 0; index < 6; index++) begin : g_sync_ring_error
+    sync_bit u_sync_ring_error (.clk(clk), .rst_n(rst_link_n), .d(ring_error_toggle[index]), .q(ring_error_sync[index]));
+  end
   sync_bit u_sync_reg (.clk(clk), .rst_n(rst_link_n), .d(reg_req_toggle), .q(reg_req_sync));
 
   // Write counts in binary
@@ -196,51 +192,41 @@ module chan_seq (
   assign sp_rd_wide = from_gray({6'd0, sp_rd_sync});
   assign sp_rd_count = sp_rd_wide[3:0];
 
-  // Each received Gray pointer moves at most one bit a cycle
-  logic [59:0] knot_wr_last;
-  logic [59:0] cp_wr_last;
-  logic [53:0] seg_wr_last;
-  logic [3:0]  sp_rd_last;
-  logic [59:0] knot_wr_moved;
-  logic [59:0] cp_wr_moved;
-  logic [53:0] seg_wr_moved;
-  logic [3:0]  sp_rd_moved;
+  // Received Gray pointers move one bit at most
+  // The check compares each synchronizer's first stage with its output. It
+  // reads only existing flops, so synthesis drops it without leaving a register.
+  logic [59:0] knot_wr_early;
+  logic [59:0] cp_wr_early;
+  logic [53:0] seg_wr_early;
+  logic [3:0]  sp_rd_early;
 
-  assign knot_wr_moved = knot_wr_sync ^ knot_wr_last;
-  assign cp_wr_moved = cp_wr_sync ^ cp_wr_last;
-  assign seg_wr_moved = seg_wr_sync ^ seg_wr_last;
-  assign sp_rd_moved = sp_rd_sync ^ sp_rd_last;
-
-  always_ff @(posedge clk or negedge rst_link_n) begin
-    if (!rst_link_n) begin
-      knot_wr_last <= 60'd0;
-      cp_wr_last <= 60'd0;
-      seg_wr_last <= 54'd0;
-      sp_rd_last <= 4'd0;
-    end else begin
-      knot_wr_last <= knot_wr_sync;
-      cp_wr_last <= cp_wr_sync;
-      seg_wr_last <= seg_wr_sync;
-      sp_rd_last <= sp_rd_sync;
-    end
+  for (genvar index = 0; index < 60; index++) begin : g_early_knot
+    assign knot_wr_early[index] = g_sync_knot[index].u_sync_knot.stage1;
+    assign cp_wr_early[index] = g_sync_knot[index].u_sync_cp.stage1;
   end
+
+  for (genvar index = 0; index < 54; index++) begin : g_early_seg
+    assign seg_wr_early[index] = g_sync_seg[index].u_sync_seg.stage1;
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_early_sp
+    assign sp_rd_early[index] = g_sync_sp[index].u_sync_sp.stage1;
+  end
+
+  function automatic logic one_step(input logic [9:0] change);
+    return (change & (change - 10'd1)) == 10'd0;
+  endfunction
 
   for (genvar index = 0; index < 6; index++) begin : g_gray_check
-    logic [9:0] knot_step;
-    logic [9:0] cp_step;
-    logic [8:0] seg_step;
-    assign knot_step = knot_wr_moved[10 * index +: 10];
-    assign cp_step = cp_wr_moved[10 * index +: 10];
-    assign seg_step = seg_wr_moved[9 * index +: 9];
-    always_ff @(posedge clk) begin
-      knot_gray_step: assert ((knot_step & (knot_step - 10'd1)) == 10'd0);
-      cp_gray_step: assert ((cp_step & (cp_step - 10'd1)) == 10'd0);
-      seg_gray_step: assert ((seg_step & (seg_step - 9'd1)) == 9'd0);
+    always @(posedge clk) begin
+      knot_gray_step: assert (one_step(knot_wr_early[10 * index +: 10] ^ knot_wr_sync[10 * index +: 10]));
+      cp_gray_step: assert (one_step(cp_wr_early[10 * index +: 10] ^ cp_wr_sync[10 * index +: 10]));
+      seg_gray_step: assert (one_step({1'b0, seg_wr_early[9 * index +: 9] ^ seg_wr_sync[9 * index +: 9]}));
     end
   end
 
-  always_ff @(posedge clk) begin
-    sp_gray_step: assert ((sp_rd_moved & (sp_rd_moved - 4'd1)) == 4'd0);
+  always @(posedge clk) begin
+    sp_gray_step: assert (one_step({6'd0, sp_rd_early ^ sp_rd_sync}));
   end
 
   // Per-channel state
@@ -250,6 +236,7 @@ module chan_seq (
   logic        done [6];
   logic        starved [6];
   logic        knot_error [6];
+  logic        ring_error [6];
   logic        write_refused [6];
   logic [31:0] chan_u [6];
   logic [9:0]  chan_span [6];
@@ -270,18 +257,59 @@ module chan_seq (
   logic [7:0]  seg_base [6];
   logic [8:0]  seg_length [6];
   logic [15:0] feed_scale [6];
-  logic [31:0] position [6][5];
+  logic [31:0] position [30];
+  logic [4:0]  position_turn;
 
   for (genvar index = 0; index < 6; index++) begin : g_levels
     assign chan_running[index] = running[index];
     assign chan_done[index] = done[index];
     assign chan_starved[index] = starved[index] & running[index];
-    assign chan_error[index] = knot_error[index];
-    assign knot_rd_gray[10 * index +: 10] = to_gray(knot_rd_count[index]);
-    assign cp_rd_gray[10 * index +: 10] = to_gray(cp_rd_count[index]);
-    logic [9:0] seg_rd_wide;
-    assign seg_rd_wide = to_gray({1'b0, seg_rd_count[index]});
-    assign seg_rd_gray[9 * index +: 9] = seg_rd_wide[8:0];
+    assign chan_error[index] = knot_error[index] | ring_error[index];
+  end
+
+  // Counts already sent to the host
+  logic [9:0] knot_sent_count [6];
+  logic [9:0] cp_sent_count [6];
+  logic [8:0] seg_sent_count [6];
+
+  // Step each release pointer one Gray code toward its count
+  // A release of several entries reaches the host over several cycles. This
+  // only frees ring space later, and the pointer comes straight from a flop.
+  for (genvar index = 0; index < 6; index++) begin : g_release
+    logic [9:0] knot_sent;
+    logic [9:0] cp_sent;
+    logic [9:0] seg_sent;
+    logic [9:0] knot_following;
+    logic [9:0] cp_following;
+    logic [9:0] seg_following;
+
+    assign knot_sent = from_gray(knot_rd_gray[10 * index +: 10]);
+    assign cp_sent = from_gray(cp_rd_gray[10 * index +: 10]);
+    assign seg_sent = from_gray({1'b0, seg_rd_gray[9 * index +: 9]});
+    assign knot_following = to_gray(knot_sent + 10'd1);
+    assign cp_following = to_gray(cp_sent + 10'd1);
+    assign seg_following = to_gray({1'b0, seg_sent[8:0] + 9'd1});
+    assign knot_sent_count[index] = knot_sent;
+    assign cp_sent_count[index] = cp_sent;
+    assign seg_sent_count[index] = seg_sent[8:0];
+
+    always_ff @(posedge clk or negedge rst_link_n) begin
+      if (!rst_link_n) begin
+        knot_rd_gray[10 * index +: 10] <= 10'd0;
+        cp_rd_gray[10 * index +: 10] <= 10'd0;
+        seg_rd_gray[9 * index +: 9] <= 9'd0;
+      end else begin
+        if (knot_sent != knot_rd_count[index]) begin
+          knot_rd_gray[10 * index +: 10] <= knot_following;
+        end
+        if (cp_sent != cp_rd_count[index]) begin
+          cp_rd_gray[10 * index +: 10] <= cp_following;
+        end
+        if (seg_sent[8:0] != seg_rd_count[index]) begin
+          seg_rd_gray[9 * index +: 9] <= seg_following[8:0];
+        end
+      end
+    end
   end
 
   // Sequencer registers
@@ -300,6 +328,7 @@ module chan_seq (
   logic        overflow;
   logic        bist_lost;
   logic        bist_last;
+  logic [5:0]  ring_error_seen;
 
   // Working registers of the channel in progress
   logic [31:0]        u_start;
@@ -465,6 +494,10 @@ module chan_seq (
   logic [15:0]        x_root;
   logic signed [9:0]  root_exponent;
   logic [31:0]        travel;
+  logic signed [9:0]  travel_shift;
+  logic signed [9:0]  scale_shift;
+  logic [35:0]        scale_limit;
+  logic [35:0]        scaled;
   logic [23:0]        root_s_now;
 
   assign root_s_now = (arith_step == 7'd22) ? unit_a_result : root_s;
@@ -524,7 +557,9 @@ module chan_seq (
     .limited(limited),
     .x_root(x_root),
     .root_exponent(root_exponent),
-    .travel(travel)
+    .travel(travel),
+    .travel_shift(travel_shift),
+    .travel_limit(scaled[31:0])
   );
 
   // Travel in t after the limit, and the squared chord error
@@ -538,6 +573,22 @@ module chan_seq (
   assign x_select_exponent = limited ? root_exponent : x_c_exponent;
   assign error_up = $signed({7'd0, mul_product[65:6]}) - $signed({1'b0, sum2});
   assign error_down = $signed({1'b0, sum2}) - $signed({7'd0, mul_product[65:6]});
+
+  // Share one adder between the three accumulators
+  logic [65:0] accumulate_base;
+  logic [65:0] accumulate_sum;
+
+  always_comb begin
+    if (taylor ? (step >= 7'd4 && step <= 7'd8) : 1'b0) begin
+      accumulate_base = sum1;
+    end else if (taylor ? (step >= 7'd9 && step <= 7'd13) : (step == 7'd3 || (step >= 7'd9 && step <= 7'd12))) begin
+      accumulate_base = sum2;
+    end else begin
+      accumulate_base = sum3;
+    end
+  end
+
+  assign accumulate_sum = accumulate_base + mul_product;
 
   // Both signs of C'.C'' are accumulated, so no negation sits ahead of the normalizer
   assign sum3_magnitude = sum3[65] ? sum3_negated : sum3;
@@ -644,11 +695,8 @@ module chan_seq (
 
   // Step results
   logic signed [9:0]  w_shift;
-  logic [35:0]        w_magnitude;
   logic signed [9:0]  du_shift;
-  logic [35:0]        du_value;
   logic signed [9:0]  correction_shift;
-  logic [35:0]        correction_value;
   logic signed [35:0] offset_next;
   logic [31:0]        rounded [5];
   logic               segment_end;
@@ -657,11 +705,27 @@ module chan_seq (
   logic [31:0]        end_distance;
 
   assign w_shift = x_exponent + k_exponent + 10'sd29;
-  assign w_magnitude = scale(mul_product, w_shift, 36'h0_8000_0000);
   assign du_shift = xh_exponent + x_exponent - 10'sd30;
-  assign du_value = scale(mul_product, du_shift, 36'h0_FFFF_FFFF);
   assign correction_shift = error_exponent + h_exponent - projection_exponent - 10'(shift1) - 10'sd21;
-  assign correction_value = scale(mul_product, correction_shift, 36'h2_0000_0000);
+
+  // Share one scaler between the weight factor, the limited travel, du and the correction
+  always_comb begin
+    if (!taylor) begin
+      scale_shift = correction_shift;
+      scale_limit = 36'h2_0000_0000;
+    end else if (step == 7'd54) begin
+      scale_shift = w_shift;
+      scale_limit = 36'h0_8000_0000;
+    end else if (step == 7'd56) begin
+      scale_shift = travel_shift;
+      scale_limit = 36'h0_FFFF_FFFF;
+    end else begin
+      scale_shift = du_shift;
+      scale_limit = 36'h0_FFFF_FFFF;
+    end
+  end
+
+  assign scaled = scale(mul_product, scale_shift, scale_limit);
   assign command_next = (mul_product[65:15] > 51'hFFFF_FFFF) ? 32'hFFFF_FFFF : mul_product[46:15];
   assign end_distance = knot_rdata - u_start;
 
@@ -711,7 +775,7 @@ module chan_seq (
   logic [3:0] frames_unread;
 
   assign tick_event = tick_sync != tick_seen;
-  assign tick_go = state == IDLE && (tick_event || tick_pending) && !bist_active;
+  assign tick_go = state == IDLE && (tick_event || tick_pending) && !bist_active && position_turn == 5'd0;
   assign frames_unread = sp_wr_count - sp_rd_count;
   assign reg_pending = reg_req_sync != reg_ack_toggle;
   assign reg_grant = reg_pending && state != CH_BEGIN && state != FINISH_ERROR && !finish
@@ -720,15 +784,61 @@ module chan_seq (
   // Channel selected by the sequencer
   logic       ring_empty_seg;
   logic [9:0] end_offset;
-  logic [8:0] start_slot;
 
   assign ring_empty_seg = seg_rd_count[channel] == seg_wr_count[channel];
   assign end_offset = {1'b0, 9'(end_index - work_span[8:0])};
-  assign start_slot = slot_add(knot_rd_slot[channel], 10'd3, knot_base[channel], knot_length[channel]);
 
   logic start_now;
 
   assign start_now = !running[channel] && start_pending[channel] && !bist_active;
+
+  // Entries to drop when a ring is emptied
+  logic [9:0] knot_drop;
+  logic [9:0] cp_drop;
+  logic [8:0] seg_drop;
+
+  assign knot_drop = knot_wr_count[channel] - knot_rd_count[channel];
+  assign cp_drop = cp_wr_count[channel] - cp_rd_count[channel];
+  assign seg_drop = seg_wr_count[channel] - seg_rd_count[channel];
+
+  // Share one slot adder per ring
+  // A release steps back by adding the ring length less the step, which
+  // gives the same slot as a subtraction that wraps at the base.
+  logic       stopping;
+  logic [8:0] knot_operand;
+  logic [9:0] knot_step;
+  logic [8:0] cp_operand;
+  logic [9:0] cp_step;
+  logic [8:0] seg_step;
+  logic [8:0] knot_slot_sum;
+  logic [8:0] cp_slot_sum;
+  logic [8:0] seg_slot_sum;
+
+  assign stopping = running[channel] && stop_pending[channel];
+
+  always_comb begin
+    knot_operand = knot_rd_slot[channel];
+    knot_step = knot_drop;
+    cp_operand = cp_rd_slot[channel];
+    cp_step = cp_drop;
+    if (state == EVAL_WAIT) begin
+      knot_operand = work_knot_slot;
+      knot_step = end_offset;
+    end else if (state == CH_BEGIN && !stopping && start_now) begin
+      knot_step = 10'd3;
+      cp_step = 10'd3;
+    end else if (state == CH_BEGIN && !stopping && running[channel]) begin
+      knot_operand = chan_knot_slot[channel];
+      knot_step = knot_length[channel] - 10'd2;
+      cp_operand = chan_cp_slot[channel];
+      cp_step = cp_length[channel] - 10'd3;
+    end
+  end
+
+  assign seg_step = (state == ARITH && !last_segment) ? 9'd1 : seg_drop;
+  assign knot_slot_sum = slot_add(knot_operand, knot_step, knot_base[channel], knot_length[channel]);
+  assign cp_slot_sum = slot_add(cp_operand, cp_step, cp_base[channel], cp_length[channel]);
+  assign seg_slot_sum = slot_add({1'b0, seg_rd_slot[channel]}, {1'b0, seg_step}, {1'b0, seg_base[channel]}, {1'b0, seg_length[channel]});
 
   // Memory ports
   always_comb begin
@@ -742,7 +852,7 @@ module chan_seq (
     eval_start = 1'b0;
     if (state == CH_BEGIN && start_now) begin
       cs_knot_en = 1'b1;
-      cs_knot_addr = start_slot;
+      cs_knot_addr = knot_slot_sum;
     end
     if (arith_active && taylor && arith_step == 7'd1) begin
       cs_knot_en = 1'b1;
@@ -763,7 +873,7 @@ module chan_seq (
     if (state == WRITE && writing) begin
       sp_en = 1'b1;
       sp_addr = {sp_wr_count[2:0], 5'(8'd1 + 8'd5 * {5'd0, channel} + {5'd0, word})};
-      sp_wdata = position[channel][word];
+      sp_wdata = position[0];
     end
     if (state == STATUS && writing) begin
       sp_en = 1'b1;
@@ -771,7 +881,7 @@ module chan_seq (
       for (int index = 0; index < 6; index++) begin
         sp_wdata[index] = running[index];
         sp_wdata[8 + index] = starved[index] & running[index];
-        sp_wdata[16 + index] = knot_error[index];
+        sp_wdata[16 + index] = knot_error[index] | ring_error[index];
       end
       sp_wdata[24] = overflow;
       sp_wdata[25] = bist_lost;
@@ -789,10 +899,28 @@ module chan_seq (
   assign eval_cp_len = cp_length[channel];
   assign eval_second = taylor;
 
-  logic [9:0] sp_wr_wide;
+  // Step the frame pointer one Gray code toward the frame count
+  // It steps back when the count falls behind it, which only happens while
+  // the buffer is emptied for a march.
+  logic [9:0] sp_sent_wide;
+  logic [3:0] sp_sent;
+  logic [3:0] sp_gap;
+  logic [3:0] sp_next;
+  logic [9:0] sp_next_wide;
 
-  assign sp_wr_wide = to_gray({6'd0, sp_wr_count});
-  assign sp_wr_gray = sp_wr_wide[3:0];
+  assign sp_sent_wide = from_gray({6'd0, sp_wr_gray});
+  assign sp_sent = sp_sent_wide[3:0];
+  assign sp_gap = sp_wr_count - sp_sent;
+  assign sp_next = sp_gap[3] ? sp_sent - 4'd1 : sp_sent + 4'd1;
+  assign sp_next_wide = to_gray({6'd0, sp_next});
+
+  always_ff @(posedge clk or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      sp_wr_gray <= 4'd0;
+    end else if (sp_gap != 4'd0) begin
+      sp_wr_gray <= sp_next_wide[3:0];
+    end
+  end
 
   // Register write decode
   logic [2:0] reg_channel;
@@ -806,17 +934,19 @@ module chan_seq (
   assign new_base = reg_wdata[8:0];
   assign new_length = reg_wdata[25:16];
 
+  // A ring counts as empty only once its release pointer has reached the
+  // host. A new, shorter ring could otherwise look full there and drop writes.
   always_comb begin
     ring_write_ok = 1'b0;
     if (reg_channel_valid && !running[reg_channel] && !start_pending[reg_channel]) begin
       case (reg_addr)
-        8'h02: ring_write_ok = knot_rd_count[reg_channel] == knot_wr_count[reg_channel]
+        8'h02: ring_write_ok = knot_sent_count[reg_channel] == knot_wr_count[reg_channel]
                                && new_length >= 10'd6 && new_length <= 10'd512
                                && {1'b0, new_base} + new_length <= 10'd512;
-        8'h03: ring_write_ok = cp_rd_count[reg_channel] == cp_wr_count[reg_channel]
+        8'h03: ring_write_ok = cp_sent_count[reg_channel] == cp_wr_count[reg_channel]
                                && new_length >= 10'd4 && new_length <= 10'd512
                                && {1'b0, new_base} + new_length <= 10'd512;
-        8'h04: ring_write_ok = seg_rd_count[reg_channel] == seg_wr_count[reg_channel]
+        8'h04: ring_write_ok = seg_sent_count[reg_channel] == seg_wr_count[reg_channel]
                                && reg_wdata[24:16] >= 9'd1 && reg_wdata[24:16] <= 9'd256
                                && {1'b0, reg_wdata[7:0]} + reg_wdata[24:16] <= 9'd256;
         default: ring_write_ok = 1'b0;
@@ -832,7 +962,7 @@ module chan_seq (
     if (reg_channel_valid) begin
       case (reg_addr)
         8'h00: read_value = {31'd0, running[reg_channel]};
-        8'h01: read_value = {26'd0, write_refused[reg_channel], knot_error[reg_channel], 1'b0,
+        8'h01: read_value = {26'd0, write_refused[reg_channel], knot_error[reg_channel], ring_error[reg_channel],
                              starved[reg_channel] & running[reg_channel], done[reg_channel],
                              running[reg_channel]};
         8'h02: read_value = {6'd0, knot_length[reg_channel], 7'd0, knot_base[reg_channel]};
@@ -852,28 +982,143 @@ module chan_seq (
     end
   end
 
-  // Ring emptying for a stop, a finished program or an evaluation error
-  logic [9:0] knot_drop;
-  logic [9:0] cp_drop;
-  logic [8:0] seg_drop;
-  logic [8:0] knot_empty_slot;
-  logic [8:0] cp_empty_slot;
-  logic [8:0] seg_empty_slot;
-
-  assign knot_drop = knot_wr_count[channel] - knot_rd_count[channel];
-  assign cp_drop = cp_wr_count[channel] - cp_rd_count[channel];
-  assign seg_drop = seg_wr_count[channel] - seg_rd_count[channel];
-  assign knot_empty_slot = slot_add(knot_rd_slot[channel], knot_drop, knot_base[channel], knot_length[channel]);
-  assign cp_empty_slot = slot_add(cp_rd_slot[channel], cp_drop, cp_base[channel], cp_length[channel]);
-  assign seg_empty_slot = slot_add({1'b0, seg_rd_slot[channel]}, {1'b0, seg_drop}, {1'b0, seg_base[channel]}, {1'b0, seg_length[channel]});
-
-  logic [8:0] seg_next_slot;
-
-  assign seg_next_slot = slot_add({1'b0, seg_rd_slot[channel]}, 10'd1, {1'b0, seg_base[channel]}, {1'b0, seg_length[channel]});
+  // Channel write ports, set by blocking assignments in the sequencer below
+  logic stop_pending_value;
+  logic stop_pending_write;
+  logic running_value;
+  logic running_write;
+  logic [9:0] knot_rd_count_value;
+  logic knot_rd_count_write;
+  logic [9:0] cp_rd_count_value;
+  logic cp_rd_count_write;
+  logic [8:0] seg_rd_count_value;
+  logic seg_rd_count_write;
+  logic [8:0] knot_rd_slot_value;
+  logic knot_rd_slot_write;
+  logic [8:0] cp_rd_slot_value;
+  logic cp_rd_slot_write;
+  logic [7:0] seg_rd_slot_value;
+  logic seg_rd_slot_write;
+  logic start_pending_value;
+  logic start_pending_write;
+  logic done_value;
+  logic done_write;
+  logic starved_value;
+  logic starved_write;
+  logic knot_error_value;
+  logic knot_error_write;
+  logic ring_error_value;
+  logic ring_error_write;
+  logic write_refused_value;
+  logic write_refused_write;
+  logic [9:0] knot_first_value;
+  logic knot_first_write;
+  logic [9:0] cp_first_value;
+  logic cp_first_write;
+  logic [9:0] chan_span_value;
+  logic chan_span_write;
+  logic [8:0] chan_knot_slot_value;
+  logic chan_knot_slot_write;
+  logic [8:0] chan_cp_slot_value;
+  logic chan_cp_slot_write;
+  logic [31:0] chan_u_value;
+  logic chan_u_write;
+  logic start_pending_host_value;
+  logic start_pending_host_write;
+  logic stop_pending_host_value;
+  logic stop_pending_host_write;
+  logic [8:0] knot_base_host_value;
+  logic knot_base_host_write;
+  logic [9:0] knot_length_host_value;
+  logic knot_length_host_write;
+  logic [8:0] knot_rd_slot_host_value;
+  logic knot_rd_slot_host_write;
+  logic write_refused_host_value;
+  logic write_refused_host_write;
+  logic [8:0] cp_base_host_value;
+  logic cp_base_host_write;
+  logic [9:0] cp_length_host_value;
+  logic cp_length_host_write;
+  logic [8:0] cp_rd_slot_host_value;
+  logic cp_rd_slot_host_write;
+  logic [7:0] seg_base_host_value;
+  logic seg_base_host_write;
+  logic [8:0] seg_length_host_value;
+  logic seg_length_host_write;
+  logic [7:0] seg_rd_slot_host_value;
+  logic seg_rd_slot_host_write;
+  logic [15:0] feed_scale_host_value;
+  logic feed_scale_host_write;
 
   // Sequencer and channel state
   always_ff @(posedge clk or negedge rst_link_n) begin
     if (!rst_link_n) begin
+      stop_pending_value = '0;
+      stop_pending_write = 1'b0;
+      running_value = '0;
+      running_write = 1'b0;
+      knot_rd_count_value = '0;
+      knot_rd_count_write = 1'b0;
+      cp_rd_count_value = '0;
+      cp_rd_count_write = 1'b0;
+      seg_rd_count_value = '0;
+      seg_rd_count_write = 1'b0;
+      knot_rd_slot_value = '0;
+      knot_rd_slot_write = 1'b0;
+      cp_rd_slot_value = '0;
+      cp_rd_slot_write = 1'b0;
+      seg_rd_slot_value = '0;
+      seg_rd_slot_write = 1'b0;
+      start_pending_value = '0;
+      start_pending_write = 1'b0;
+      done_value = '0;
+      done_write = 1'b0;
+      starved_value = '0;
+      starved_write = 1'b0;
+      knot_error_value = '0;
+      knot_error_write = 1'b0;
+      ring_error_value = '0;
+      ring_error_write = 1'b0;
+      write_refused_value = '0;
+      write_refused_write = 1'b0;
+      knot_first_value = '0;
+      knot_first_write = 1'b0;
+      cp_first_value = '0;
+      cp_first_write = 1'b0;
+      chan_span_value = '0;
+      chan_span_write = 1'b0;
+      chan_knot_slot_value = '0;
+      chan_knot_slot_write = 1'b0;
+      chan_cp_slot_value = '0;
+      chan_cp_slot_write = 1'b0;
+      chan_u_value = '0;
+      chan_u_write = 1'b0;
+      start_pending_host_value = '0;
+      start_pending_host_write = 1'b0;
+      stop_pending_host_value = '0;
+      stop_pending_host_write = 1'b0;
+      knot_base_host_value = '0;
+      knot_base_host_write = 1'b0;
+      knot_length_host_value = '0;
+      knot_length_host_write = 1'b0;
+      knot_rd_slot_host_value = '0;
+      knot_rd_slot_host_write = 1'b0;
+      write_refused_host_value = '0;
+      write_refused_host_write = 1'b0;
+      cp_base_host_value = '0;
+      cp_base_host_write = 1'b0;
+      cp_length_host_value = '0;
+      cp_length_host_write = 1'b0;
+      cp_rd_slot_host_value = '0;
+      cp_rd_slot_host_write = 1'b0;
+      seg_base_host_value = '0;
+      seg_base_host_write = 1'b0;
+      seg_length_host_value = '0;
+      seg_length_host_write = 1'b0;
+      seg_rd_slot_host_value = '0;
+      seg_rd_slot_host_write = 1'b0;
+      feed_scale_host_value = '0;
+      feed_scale_host_write = 1'b0;
       state <= IDLE;
       channel <= 3'd0;
       step <= 7'd0;
@@ -890,6 +1135,7 @@ module chan_seq (
       reg_ack_toggle <= 1'b0;
       reg_rdata <= 32'd0;
       bist_last <= 1'b0;
+      ring_error_seen <= 6'd0;
       u_start <= 32'd0;
       offset <= 32'd0;
       remaining <= 32'd0;
@@ -943,6 +1189,7 @@ module chan_seq (
         done[index] <= 1'b0;
         starved[index] <= 1'b0;
         knot_error[index] <= 1'b0;
+        ring_error[index] <= 1'b0;
         write_refused[index] <= 1'b0;
         chan_u[index] <= 32'd0;
         chan_span[index] <= 10'd0;
@@ -965,6 +1212,74 @@ module chan_seq (
         feed_scale[index] <= 16'h8000;
       end
     end else begin
+      // Clear the channel write ports
+      stop_pending_value = '0;
+      stop_pending_write = 1'b0;
+      running_value = '0;
+      running_write = 1'b0;
+      knot_rd_count_value = '0;
+      knot_rd_count_write = 1'b0;
+      cp_rd_count_value = '0;
+      cp_rd_count_write = 1'b0;
+      seg_rd_count_value = '0;
+      seg_rd_count_write = 1'b0;
+      knot_rd_slot_value = '0;
+      knot_rd_slot_write = 1'b0;
+      cp_rd_slot_value = '0;
+      cp_rd_slot_write = 1'b0;
+      seg_rd_slot_value = '0;
+      seg_rd_slot_write = 1'b0;
+      start_pending_value = '0;
+      start_pending_write = 1'b0;
+      done_value = '0;
+      done_write = 1'b0;
+      starved_value = '0;
+      starved_write = 1'b0;
+      knot_error_value = '0;
+      knot_error_write = 1'b0;
+      ring_error_value = '0;
+      ring_error_write = 1'b0;
+      write_refused_value = '0;
+      write_refused_write = 1'b0;
+      knot_first_value = '0;
+      knot_first_write = 1'b0;
+      cp_first_value = '0;
+      cp_first_write = 1'b0;
+      chan_span_value = '0;
+      chan_span_write = 1'b0;
+      chan_knot_slot_value = '0;
+      chan_knot_slot_write = 1'b0;
+      chan_cp_slot_value = '0;
+      chan_cp_slot_write = 1'b0;
+      chan_u_value = '0;
+      chan_u_write = 1'b0;
+      start_pending_host_value = '0;
+      start_pending_host_write = 1'b0;
+      stop_pending_host_value = '0;
+      stop_pending_host_write = 1'b0;
+      knot_base_host_value = '0;
+      knot_base_host_write = 1'b0;
+      knot_length_host_value = '0;
+      knot_length_host_write = 1'b0;
+      knot_rd_slot_host_value = '0;
+      knot_rd_slot_host_write = 1'b0;
+      write_refused_host_value = '0;
+      write_refused_host_write = 1'b0;
+      cp_base_host_value = '0;
+      cp_base_host_write = 1'b0;
+      cp_length_host_value = '0;
+      cp_length_host_write = 1'b0;
+      cp_rd_slot_host_value = '0;
+      cp_rd_slot_host_write = 1'b0;
+      seg_base_host_value = '0;
+      seg_base_host_write = 1'b0;
+      seg_length_host_value = '0;
+      seg_length_host_write = 1'b0;
+      seg_rd_slot_host_value = '0;
+      seg_rd_slot_host_write = 1'b0;
+      feed_scale_host_value = '0;
+      feed_scale_host_write = 1'b0;
+
       bist_last <= bist_active;
 
       // Keep one tick that arrives while a tick is in progress
@@ -996,45 +1311,60 @@ module chan_seq (
               8'h00: begin
                 reg_rdata <= 32'd1;
                 if (reg_wdata[0] && !running[reg_channel]) begin
-                  start_pending[reg_channel] <= 1'b1;
+                  start_pending_host_write = 1'b1;
+                  start_pending_host_value = 1'b1;
                 end
                 if (!reg_wdata[0] && running[reg_channel]) begin
-                  stop_pending[reg_channel] <= 1'b1;
+                  stop_pending_host_write = 1'b1;
+                  stop_pending_host_value = 1'b1;
                 end
               end
               8'h02: begin
                 reg_rdata <= {31'd0, ring_write_ok};
                 if (ring_write_ok) begin
-                  knot_base[reg_channel] <= new_base;
-                  knot_length[reg_channel] <= new_length;
-                  knot_rd_slot[reg_channel] <= new_base;
+                  knot_base_host_write = 1'b1;
+                  knot_base_host_value = new_base;
+                  knot_length_host_write = 1'b1;
+                  knot_length_host_value = new_length;
+                  knot_rd_slot_host_write = 1'b1;
+                  knot_rd_slot_host_value = new_base;
                 end else begin
-                  write_refused[reg_channel] <= 1'b1;
+                  write_refused_host_write = 1'b1;
+                  write_refused_host_value = 1'b1;
                 end
               end
               8'h03: begin
                 reg_rdata <= {31'd0, ring_write_ok};
                 if (ring_write_ok) begin
-                  cp_base[reg_channel] <= new_base;
-                  cp_length[reg_channel] <= new_length;
-                  cp_rd_slot[reg_channel] <= new_base;
+                  cp_base_host_write = 1'b1;
+                  cp_base_host_value = new_base;
+                  cp_length_host_write = 1'b1;
+                  cp_length_host_value = new_length;
+                  cp_rd_slot_host_write = 1'b1;
+                  cp_rd_slot_host_value = new_base;
                 end else begin
-                  write_refused[reg_channel] <= 1'b1;
+                  write_refused_host_write = 1'b1;
+                  write_refused_host_value = 1'b1;
                 end
               end
               8'h04: begin
                 reg_rdata <= {31'd0, ring_write_ok};
                 if (ring_write_ok) begin
-                  seg_base[reg_channel] <= reg_wdata[7:0];
-                  seg_length[reg_channel] <= reg_wdata[24:16];
-                  seg_rd_slot[reg_channel] <= reg_wdata[7:0];
+                  seg_base_host_write = 1'b1;
+                  seg_base_host_value = reg_wdata[7:0];
+                  seg_length_host_write = 1'b1;
+                  seg_length_host_value = reg_wdata[24:16];
+                  seg_rd_slot_host_write = 1'b1;
+                  seg_rd_slot_host_value = reg_wdata[7:0];
                 end else begin
-                  write_refused[reg_channel] <= 1'b1;
+                  write_refused_host_write = 1'b1;
+                  write_refused_host_value = 1'b1;
                 end
               end
               8'h07: begin
                 reg_rdata <= 32'd1;
-                feed_scale[reg_channel] <= reg_wdata[15:0];
+                feed_scale_host_write = 1'b1;
+                feed_scale_host_value = reg_wdata[15:0];
               end
               default: begin
               end
@@ -1068,48 +1398,77 @@ module chan_seq (
           work_span <= chan_span[channel];
           work_knot_slot <= chan_knot_slot[channel];
           work_cp_slot <= chan_cp_slot[channel];
-          stop_pending[channel] <= 1'b0;
+          stop_pending_write = 1'b1;
+          stop_pending_value = 1'b0;
           if (running[channel] && stop_pending[channel]) begin
-            running[channel] <= 1'b0;
-            knot_rd_count[channel] <= knot_wr_count[channel];
-            cp_rd_count[channel] <= cp_wr_count[channel];
-            seg_rd_count[channel] <= seg_wr_count[channel];
-            knot_rd_slot[channel] <= knot_empty_slot;
-            cp_rd_slot[channel] <= cp_empty_slot;
-            seg_rd_slot[channel] <= seg_empty_slot[7:0];
+            running_write = 1'b1;
+            running_value = 1'b0;
+            knot_rd_count_write = 1'b1;
+            knot_rd_count_value = knot_wr_count[channel];
+            cp_rd_count_write = 1'b1;
+            cp_rd_count_value = cp_wr_count[channel];
+            seg_rd_count_write = 1'b1;
+            seg_rd_count_value = seg_wr_count[channel];
+            knot_rd_slot_write = 1'b1;
+            knot_rd_slot_value = knot_slot_sum;
+            cp_rd_slot_write = 1'b1;
+            cp_rd_slot_value = cp_slot_sum;
+            seg_rd_slot_write = 1'b1;
+            seg_rd_slot_value = seg_slot_sum[7:0];
             state <= WRITE;
           end else if (start_now) begin
             // Start at span 3, releasing k0 only
-            start_pending[channel] <= 1'b0;
-            running[channel] <= 1'b1;
-            done[channel] <= 1'b0;
-            starved[channel] <= ring_empty_seg;
-            knot_error[channel] <= 1'b0;
-            write_refused[channel] <= 1'b0;
-            knot_first[channel] <= knot_rd_count[channel];
-            cp_first[channel] <= cp_rd_count[channel];
-            knot_rd_count[channel] <= knot_rd_count[channel] + 10'd1;
-            knot_rd_slot[channel] <= slot_add(knot_rd_slot[channel], 10'd1, knot_base[channel], knot_length[channel]);
-            chan_span[channel] <= 10'd3;
-            chan_knot_slot[channel] <= start_slot;
-            chan_cp_slot[channel] <= slot_add(cp_rd_slot[channel], 10'd3, cp_base[channel], cp_length[channel]);
+            start_pending_write = 1'b1;
+            start_pending_value = 1'b0;
+            running_write = 1'b1;
+            running_value = 1'b1;
+            done_write = 1'b1;
+            done_value = 1'b0;
+            starved_write = 1'b1;
+            starved_value = ring_empty_seg;
+            knot_error_write = 1'b1;
+            knot_error_value = 1'b0;
+            ring_error_write = 1'b1;
+            ring_error_value = 1'b0;
+            write_refused_write = 1'b1;
+            write_refused_value = 1'b0;
+            knot_first_write = 1'b1;
+            knot_first_value = knot_rd_count[channel];
+            cp_first_write = 1'b1;
+            cp_first_value = cp_rd_count[channel];
+            knot_rd_count_write = 1'b1;
+            knot_rd_count_value = knot_rd_count[channel] + 10'd1;
+            knot_rd_slot_write = 1'b1;
+            knot_rd_slot_value = slot_add(knot_rd_slot[channel], 10'd1, knot_base[channel], knot_length[channel]);
+            chan_span_write = 1'b1;
+            chan_span_value = 10'd3;
+            chan_knot_slot_write = 1'b1;
+            chan_knot_slot_value = knot_slot_sum;
+            chan_cp_slot_write = 1'b1;
+            chan_cp_slot_value = cp_slot_sum;
             work_span <= 10'd3;
-            work_knot_slot <= start_slot;
-            work_cp_slot <= slot_add(cp_rd_slot[channel], 10'd3, cp_base[channel], cp_length[channel]);
+            work_knot_slot <= knot_slot_sum;
+            work_cp_slot <= cp_slot_sum;
             starting <= 1'b1;
             taylor <= 1'b1;
             state <= START_READ;
           end else if (running[channel]) begin
             // Release what lies behind the span
-            knot_rd_count[channel] <= knot_first[channel] + chan_span[channel] - 10'd2;
-            cp_rd_count[channel] <= cp_first[channel] + chan_span[channel] - 10'd3;
-            knot_rd_slot[channel] <= slot_sub(chan_knot_slot[channel], 10'd2, knot_base[channel], knot_length[channel]);
-            cp_rd_slot[channel] <= slot_sub(chan_cp_slot[channel], 10'd3, cp_base[channel], cp_length[channel]);
+            knot_rd_count_write = 1'b1;
+            knot_rd_count_value = knot_first[channel] + chan_span[channel] - 10'd2;
+            cp_rd_count_write = 1'b1;
+            cp_rd_count_value = cp_first[channel] + chan_span[channel] - 10'd3;
+            knot_rd_slot_write = 1'b1;
+            knot_rd_slot_value = knot_slot_sum;
+            cp_rd_slot_write = 1'b1;
+            cp_rd_slot_value = cp_slot_sum;
             if (ring_empty_seg) begin
-              starved[channel] <= 1'b1;
+              starved_write = 1'b1;
+              starved_value = 1'b1;
               state <= WRITE;
             end else begin
-              starved[channel] <= 1'b0;
+              starved_write = 1'b1;
+              starved_value = 1'b0;
               taylor <= 1'b1;
               state <= EVAL_START;
             end
@@ -1119,12 +1478,17 @@ module chan_seq (
         end
 
         START_READ: begin
-          state <= starved[channel] ? WRITE : EVAL_START;
+          if (starved[channel]) begin
+            state <= WRITE;
+          end else begin
+            state <= EVAL_START;
+          end
         end
 
         EVAL_START: begin
           if (starting) begin
-            chan_u[channel] <= knot_rdata;
+            chan_u_write = 1'b1;
+            chan_u_value = knot_rdata;
             u_start <= knot_rdata;
             starting <= 1'b0;
           end
@@ -1141,7 +1505,7 @@ module chan_seq (
             end_index <= seg1_rdata[15:7];
           end
           if (eval_done) begin
-            end_slot <= slot_add(work_knot_slot, end_offset, knot_base[channel], knot_length[channel]);
+            end_slot <= knot_slot_sum;
             work_span <= eval_span_out;
             work_knot_slot <= eval_knot_slot_out;
             work_cp_slot <= eval_cp_slot_out;
@@ -1170,13 +1534,13 @@ module chan_seq (
           end else if (taylor) begin
             // Accumulate |C'|^2, |C''|^2 and C'.C''
             if (step >= 7'd4 && step <= 7'd8) begin
-              sum1 <= sum1 + mul_product;
+              sum1 <= accumulate_sum;
             end
             if (step >= 7'd9 && step <= 7'd13) begin
-              sum2 <= sum2 + mul_product;
+              sum2 <= accumulate_sum;
             end
             if (step >= 7'd14 && step <= 7'd18) begin
-              sum3 <= sum3 + mul_product;
+              sum3 <= accumulate_sum;
               sum3_negated <= sum3_negated - mul_product;
             end
 
@@ -1215,9 +1579,9 @@ module chan_seq (
               end
               7'd54: begin
                 if (p_negative) begin
-                  factor <= 34'sd1073741824 + $signed({1'b0, w_magnitude[32:0]});
+                  factor <= 34'sd1073741824 + $signed({1'b0, scaled[32:0]});
                 end else begin
-                  factor <= 34'sd1073741824 - $signed({1'b0, w_magnitude[32:0]});
+                  factor <= 34'sd1073741824 - $signed({1'b0, scaled[32:0]});
                 end
               end
               7'd56: begin
@@ -1226,10 +1590,10 @@ module chan_seq (
               7'd59: begin
                 if (factor <= 0) begin
                   offset <= 32'd0;
-                end else if (du_value[31:0] > remaining) begin
+                end else if (scaled[31:0] > remaining) begin
                   offset <= remaining;
                 end else begin
-                  offset <= du_value[31:0];
+                  offset <= scaled[31:0];
                 end
                 taylor <= 1'b0;
                 correction <= 2'd1;
@@ -1241,10 +1605,10 @@ module chan_seq (
           end else begin
             // Accumulate the squared chord and the chord projection on C'
             if (step == 7'd3 || (step >= 7'd9 && step <= 7'd12)) begin
-              sum2 <= sum2 + mul_product;
+              sum2 <= accumulate_sum;
             end
             if (step >= 7'd4 && step <= 7'd8) begin
-              sum3 <= sum3 + mul_product;
+              sum3 <= accumulate_sum;
               sum3_negated <= sum3_negated - mul_product;
             end
 
@@ -1264,22 +1628,36 @@ module chan_seq (
               7'd14: begin
                 if (accept) begin
                   // Finish the channel in the decision cycle
-                  chan_u[channel] <= u_start + offset;
-                  chan_span[channel] <= work_span;
-                  chan_knot_slot[channel] <= work_knot_slot;
-                  chan_cp_slot[channel] <= work_cp_slot;
+                  chan_u_write = 1'b1;
+                  chan_u_value = u_start + offset;
+                  chan_span_write = 1'b1;
+                  chan_span_value = work_span;
+                  chan_knot_slot_write = 1'b1;
+                  chan_knot_slot_value = work_knot_slot;
+                  chan_cp_slot_write = 1'b1;
+                  chan_cp_slot_value = work_cp_slot;
                   if (segment_end) begin
-                    seg_rd_count[channel] <= seg_rd_count[channel] + 9'd1;
-                    seg_rd_slot[channel] <= seg_next_slot[7:0];
+                    seg_rd_count_write = 1'b1;
+                    seg_rd_count_value = seg_rd_count[channel] + 9'd1;
+                    seg_rd_slot_write = 1'b1;
+                    seg_rd_slot_value = seg_slot_sum[7:0];
                     if (last_segment) begin
-                      done[channel] <= 1'b1;
-                      running[channel] <= 1'b0;
-                      knot_rd_count[channel] <= knot_wr_count[channel];
-                      cp_rd_count[channel] <= cp_wr_count[channel];
-                      seg_rd_count[channel] <= seg_wr_count[channel];
-                      knot_rd_slot[channel] <= knot_empty_slot;
-                      cp_rd_slot[channel] <= cp_empty_slot;
-                      seg_rd_slot[channel] <= seg_empty_slot[7:0];
+                      done_write = 1'b1;
+                      done_value = 1'b1;
+                      running_write = 1'b1;
+                      running_value = 1'b0;
+                      knot_rd_count_write = 1'b1;
+                      knot_rd_count_value = knot_wr_count[channel];
+                      cp_rd_count_write = 1'b1;
+                      cp_rd_count_value = cp_wr_count[channel];
+                      seg_rd_count_write = 1'b1;
+                      seg_rd_count_value = seg_wr_count[channel];
+                      knot_rd_slot_write = 1'b1;
+                      knot_rd_slot_value = knot_slot_sum;
+                      cp_rd_slot_write = 1'b1;
+                      cp_rd_slot_value = cp_slot_sum;
+                      seg_rd_slot_write = 1'b1;
+                      seg_rd_slot_value = seg_slot_sum[7:0];
                     end
                   end
                   state <= WRITE;
@@ -1290,7 +1668,7 @@ module chan_seq (
                 error_exponent <= 10'(norm_exponent);
               end
               7'd26: begin
-                step_value <= correction_value;
+                step_value <= scaled;
               end
               7'd27: begin
                 offset <= offset_next[31:0];
@@ -1304,21 +1682,30 @@ module chan_seq (
         end
 
         FINISH_ERROR: begin
-          knot_error[channel] <= 1'b1;
-          running[channel] <= 1'b0;
-          knot_rd_count[channel] <= knot_wr_count[channel];
-          cp_rd_count[channel] <= cp_wr_count[channel];
-          seg_rd_count[channel] <= seg_wr_count[channel];
-          knot_rd_slot[channel] <= knot_empty_slot;
-          cp_rd_slot[channel] <= cp_empty_slot;
-          seg_rd_slot[channel] <= seg_empty_slot[7:0];
+          knot_error_write = 1'b1;
+          knot_error_value = 1'b1;
+          running_write = 1'b1;
+          running_value = 1'b0;
+          knot_rd_count_write = 1'b1;
+          knot_rd_count_value = knot_wr_count[channel];
+          cp_rd_count_write = 1'b1;
+          cp_rd_count_value = cp_wr_count[channel];
+          seg_rd_count_write = 1'b1;
+          seg_rd_count_value = seg_wr_count[channel];
+          knot_rd_slot_write = 1'b1;
+          knot_rd_slot_value = knot_slot_sum;
+          cp_rd_slot_write = 1'b1;
+          cp_rd_slot_value = cp_slot_sum;
+          seg_rd_slot_write = 1'b1;
+          seg_rd_slot_value = seg_slot_sum[7:0];
           state <= WRITE;
         end
 
         WRITE: begin
           // A channel that starts without a descriptor still takes u = k3
           if (starting) begin
-            chan_u[channel] <= knot_rdata;
+            chan_u_write = 1'b1;
+            chan_u_value = knot_rdata;
             starting <= 1'b0;
           end
           word <= word + 3'd1;
@@ -1344,20 +1731,144 @@ module chan_seq (
           state <= IDLE;
         end
       endcase
+
+      // Drop every unread frame while a march runs
+      // The port leaves its park before bist_active falls, so the pointer
+      // follows the read pointer for the whole march rather than at its end.
+      if (bist_active) begin
+        sp_wr_count <= sp_rd_count;
+      end
+
+      // Write the channel arrays through their ports
+      // The sequencer port wins when both ports address the same channel.
+      for (int index = 0; index < 6; index++) begin
+        if (stop_pending_write && channel == 3'(index)) begin
+          stop_pending[index] <= stop_pending_value;
+        end else if (stop_pending_host_write && reg_channel == 3'(index)) begin
+          stop_pending[index] <= stop_pending_host_value;
+        end
+        if (running_write && channel == 3'(index)) begin
+          running[index] <= running_value;
+        end
+        if (knot_rd_count_write && channel == 3'(index)) begin
+          knot_rd_count[index] <= knot_rd_count_value;
+        end
+        if (cp_rd_count_write && channel == 3'(index)) begin
+          cp_rd_count[index] <= cp_rd_count_value;
+        end
+        if (seg_rd_count_write && channel == 3'(index)) begin
+          seg_rd_count[index] <= seg_rd_count_value;
+        end
+        if (knot_rd_slot_write && channel == 3'(index)) begin
+          knot_rd_slot[index] <= knot_rd_slot_value;
+        end else if (knot_rd_slot_host_write && reg_channel == 3'(index)) begin
+          knot_rd_slot[index] <= knot_rd_slot_host_value;
+        end
+        if (cp_rd_slot_write && channel == 3'(index)) begin
+          cp_rd_slot[index] <= cp_rd_slot_value;
+        end else if (cp_rd_slot_host_write && reg_channel == 3'(index)) begin
+          cp_rd_slot[index] <= cp_rd_slot_host_value;
+        end
+        if (seg_rd_slot_write && channel == 3'(index)) begin
+          seg_rd_slot[index] <= seg_rd_slot_value;
+        end else if (seg_rd_slot_host_write && reg_channel == 3'(index)) begin
+          seg_rd_slot[index] <= seg_rd_slot_host_value;
+        end
+        if (start_pending_write && channel == 3'(index)) begin
+          start_pending[index] <= start_pending_value;
+        end else if (start_pending_host_write && reg_channel == 3'(index)) begin
+          start_pending[index] <= start_pending_host_value;
+        end
+        if (done_write && channel == 3'(index)) begin
+          done[index] <= done_value;
+        end
+        if (starved_write && channel == 3'(index)) begin
+          starved[index] <= starved_value;
+        end
+        if (knot_error_write && channel == 3'(index)) begin
+          knot_error[index] <= knot_error_value;
+        end
+        if (ring_error_write && channel == 3'(index)) begin
+          ring_error[index] <= ring_error_value;
+        end
+        if (write_refused_write && channel == 3'(index)) begin
+          write_refused[index] <= write_refused_value;
+        end else if (write_refused_host_write && reg_channel == 3'(index)) begin
+          write_refused[index] <= write_refused_host_value;
+        end
+        if (knot_first_write && channel == 3'(index)) begin
+          knot_first[index] <= knot_first_value;
+        end
+        if (cp_first_write && channel == 3'(index)) begin
+          cp_first[index] <= cp_first_value;
+        end
+        if (chan_span_write && channel == 3'(index)) begin
+          chan_span[index] <= chan_span_value;
+        end
+        if (chan_knot_slot_write && channel == 3'(index)) begin
+          chan_knot_slot[index] <= chan_knot_slot_value;
+        end
+        if (chan_cp_slot_write && channel == 3'(index)) begin
+          chan_cp_slot[index] <= chan_cp_slot_value;
+        end
+        if (chan_u_write && channel == 3'(index)) begin
+          chan_u[index] <= chan_u_value;
+        end
+        if (knot_base_host_write && reg_channel == 3'(index)) begin
+          knot_base[index] <= knot_base_host_value;
+        end
+        if (knot_length_host_write && reg_channel == 3'(index)) begin
+          knot_length[index] <= knot_length_host_value;
+        end
+        if (cp_base_host_write && reg_channel == 3'(index)) begin
+          cp_base[index] <= cp_base_host_value;
+        end
+        if (cp_length_host_write && reg_channel == 3'(index)) begin
+          cp_length[index] <= cp_length_host_value;
+        end
+        if (seg_base_host_write && reg_channel == 3'(index)) begin
+          seg_base[index] <= seg_base_host_value;
+        end
+        if (seg_length_host_write && reg_channel == 3'(index)) begin
+          seg_length[index] <= seg_length_host_value;
+        end
+        if (feed_scale_host_write && reg_channel == 3'(index)) begin
+          feed_scale[index] <= feed_scale_host_value;
+        end
+      end
+
+      // Mark a discarded ring write, even in the cycle of a start
+      ring_error_seen <= ring_error_sync;
+      for (int index = 0; index < 6; index++) begin
+        if (ring_error_sync[index] != ring_error_seen[index]) begin
+          ring_error[index] <= 1'b1;
+        end
+      end
     end
   end
 
   // Frame positions, kept through a lone host reset
+  // The thirty words rotate by one for every frame word, so the running
+  // channel's five words always sit at the head. A link reset in the middle
+  // of a tick leaves them turned, and the rotation then finishes in IDLE.
+  logic position_rotate;
+
+  assign position_rotate = state == WRITE || (state == IDLE && position_turn != 5'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < 6; index++) begin
-        for (int axis_index = 0; axis_index < 5; axis_index++) begin
-          position[index][axis_index] <= 32'd0;
-        end
+      position_turn <= 5'd0;
+      for (int index = 0; index < 30; index++) begin
+        position[index] <= 32'd0;
       end
     end else if (finish) begin
       for (int axis_index = 0; axis_index < 5; axis_index++) begin
-        position[channel][axis_index] <= rounded[axis_index];
+        position[axis_index] <= rounded[axis_index];
+      end
+    end else if (position_rotate) begin
+      position_turn <= (position_turn == 5'd29) ? 5'd0 : position_turn + 5'd1;
+      for (int index = 0; index < 30; index++) begin
+        position[index] <= position[(index + 1) % 30];
       end
     end
   end

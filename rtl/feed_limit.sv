@@ -34,6 +34,8 @@ module feed_limit (
   output logic              norm_request,
   input  wire [23:0]        norm_mantissa,
   input  wire signed [7:0]  norm_exponent,
+  output logic signed [9:0] travel_shift,
+  input  wire [31:0]        travel_limit,
 
   // Results
   output logic              limited,
@@ -105,28 +107,8 @@ module feed_limit (
   assign x_scale = 11'(x_exponent) - 11'($signed({1'b0, x_zeros}));
   assign root_below = (unit_result[15:0] == 16'd0) || (root_scale < x_scale) || (root_scale == x_scale && root_normal < x_normal);
 
-  // Limited travel in Q16.16
-  logic signed [9:0]  travel_shift;
-  logic signed [10:0] travel_right;
-  logic [97:0]        travel_wide;
-  logic [31:0]        travel_limit;
-
+  // Limited travel in Q16.16, scaled by the sequencer's shared scaler
   assign travel_shift = root_exponent + 10'(shift1) + 10'sd7;
-  assign travel_right = 11'sd32 - 11'(travel_shift);
-
-  always_comb begin
-    travel_wide = 98'd0;
-    if (travel_right < 0) begin
-      travel_wide = (mul_product != 66'd0) ? {98{1'b1}} : 98'd0;
-    end else if (travel_right <= 11'sd97) begin
-      travel_wide = {mul_product, 32'd0} >> travel_right[6:0];
-    end
-    if (travel_wide > 98'hFFFF_FFFF) begin
-      travel_limit = 32'hFFFF_FFFF;
-    end else begin
-      travel_limit = travel_wide[31:0];
-    end
-  end
 
   // Multiplier and unit requests by step
   always_comb begin

@@ -339,6 +339,7 @@ module nurbs_core #(
     .reg_rdata(reg_rdata),
     .tick_toggle(tick_toggle),
     .tick_seq(tick_seq),
+    .ring_error_toggle(ring_error_toggle),
     .knot_wr_gray(knot_wr_gray),
     .cp_wr_gray(cp_wr_gray),
     .seg_wr_gray(seg_wr_gray),

@@ -32,6 +32,33 @@ module step_math (
   output logic signed [7:0] norm_exponent
 );
 
+  // Radix-4 Booth product of a signed multiplicand and an 18-bit signed multiplier
+  function automatic logic signed [50:0] booth_product(input logic signed [32:0] multiplicand,
+                                                       input logic [17:0] multiplier);
+    logic [18:0]        extended;
+    logic signed [33:0] magnitude;
+    logic signed [33:0] row;
+    logic [50:0]        sum;
+    logic [50:0]        corrections;
+    extended = {multiplier, 1'b0};
+    sum = 51'd0;
+    corrections = 51'd0;
+    for (int digit = 0; digit < 9; digit++) begin
+      logic negative;
+      logic single;
+      logic double;
+      negative = extended[2 * digit + 2];
+      single = extended[2 * digit + 1] ^ extended[2 * digit];
+      double = (extended[2 * digit + 2] & ~extended[2 * digit + 1] & ~extended[2 * digit])
+               | (~extended[2 * digit + 2] & extended[2 * digit + 1] & extended[2 * digit]);
+      magnitude = single ? 34'(multiplicand) : (double ? 34'(multiplicand) <<< 1 : 34'sd0);
+      row = negative ? ~magnitude : magnitude;
+      sum = sum + (51'($signed(row)) << (2 * digit));
+      corrections[2 * digit] = negative;
+    end
+    return $signed(sum + corrections);
+  endfunction
+
   // Multiplier pipeline
   logic signed [32:0] mul_a_q;
   logic signed [32:0] mul_b_q;
@@ -50,8 +77,8 @@ module step_math (
         mul_a_q <= mul_a;
         mul_b_q <= mul_b;
       end
-      partial_low <= mul_a_q * $signed({1'b0, mul_b_q[16:0]});
-      partial_high <= mul_a_q * $signed(mul_b_q[32:17]);
+      partial_low <= booth_product(mul_a_q, {1'b0, mul_b_q[16:0]});
+      partial_high <= 49'(booth_product(mul_a_q, {{2{mul_b_q[32]}}, mul_b_q[32:17]}));
       mul_product <= 66'($signed(partial_low) + ($signed(partial_high) <<< 17));
     end
   end
