@@ -7,7 +7,9 @@ curve with its first and second derivatives. It finds the span that holds *u*,
 forms the knot-difference ratios in a bank of dividers (``span_unit``), builds
 the four cubic basis values and their derivatives (``basis_unit``), sums them
 against the homogeneous control points in ``LANES`` multiply-accumulate lanes
-and applies the rational quotient rule (``point_eval``). Derivatives are taken
+and applies the rational quotient rule (``point_eval``). The basis unit has no
+multiplier of its own. Its products run on the same lanes before the point
+sums start. Derivatives are taken
 against the span-local parameter
 
 .. math::
@@ -180,18 +182,29 @@ basis values add up to exactly *U* and the derivatives to exactly zero. For a
 curve whose weights are all one, this makes *W* exactly one and *W'* and
 *W''* exactly zero.
 
+The thirteen products run on the lanes in two groups. The four products of
+degree one (L0, L1, R0, R1, in that order) are issued in the cycle in which
+the quotients are ready, ``LANES`` to a cycle. The nine products of degree
+three (M0 to M2, P0 to P2, Q0 to Q2, in that order) follow two cycles later,
+``LANES`` to a cycle. In their first cycle *N2* is taken straight from the
+lanes. Product *k* of a group goes to lane *k* mod ``LANES`` and leaves it two
+cycles after issue. The basis unit keeps the truncated products and forms
+*N*, *N'* and *N''* from them.
+
 Multiply-accumulate
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane multiplies a 32-bit word by a 24-bit basis value in three pipeline
-stages and accumulates over the four points. A pair is one order (0, 1 or 2)
-of one coordinate (X to B, or the weight). The pairs are issued in this
-order: the weight for each order, then X to B of order 0, of order 1 and of
-order 2. A correction has 12 pairs and a Taylor evaluation 18. Lane *j* of
-round *r* takes pair *r* ``LANES`` + *j*, and a round takes four cycles, one
-per point *P(s-3)* to *P(s)*. Each control-point read returns all six words of
-one point, and the reads run one per cycle, two cycles ahead of their
-products. The sums *S(order, axis)* are exact.
+Each lane multiplies a 32-bit word by a 24-bit basis value and accumulates
+over the four points. The first stage registers the operands, the second
+forms the radix-4 Booth product and the third adds it into the accumulator,
+so a product is added two cycles after its issue. A pair is one order (0, 1
+or 2) of one coordinate (X to B, or the weight). The pairs are issued order
+by order, and within an order the weight comes ahead of X to B. A correction
+has 12 pairs and a Taylor evaluation 18. Lane *j* of round *r* takes pair
+*r* ``LANES`` + *j*, so every sum has a fixed lane, and a round takes four
+cycles, one per point *P(s-3)* to *P(s)*. Each control-point read returns all
+six words of one point, and the reads run one per cycle, two cycles ahead of
+their products. The sums *S(order, axis)* are exact.
 
 Division by W
 ~~~~~~~~~~~~~
@@ -202,7 +215,8 @@ of range. With *k* the number of leading zeros of *W - 1* in 32 bits, less
 one, the normalized divisor is *W << k*, which lies in (2^30, 2^31], and the
 mantissa is *V = floor(2^29 2^30 / (W << k))*. A power of two maps to the
 top of the range, so *V* is exactly 2^28 when *W* is one. The divider starts
-when *S(0,w)* is ready and runs 15 cycles under the coordinate sums.
+when *S(0,w)* is ready and runs three restoring steps per cycle, ten cycles
+under the coordinate sums.
 
 Every product in the quotient rule is a wide product of a 32-bit scalar *a*
 and a 47-bit value *x*, taken in two passes through a lane:
@@ -234,6 +248,9 @@ saturation to the given width.
    C'' = divide(T2)
 
 This is *C = A/W*, *C' = (A' - W'C)/W* and *C'' = (A'' - 2W'C' - W''C)/W*.
+The output registers hold each numerator until its quotient replaces it, so
+``eval_c``, ``eval_d1`` and ``eval_d2`` change while ``eval_busy`` is high and
+must be read only from ``eval_done`` on.
 The terms *W'C*, *W''C* and *2W'C'* cancel against large sums when the curve
 lies far from the origin, so they are kept to 2^-16 nm before the
 subtraction. The weight products come first, so the divide for *V* runs while
@@ -275,18 +292,18 @@ Window read *i* (1 to *n*)       Reads in 8i - 7 to 8i - 2, data two cycles
 Failed search                    ``eval_done`` with ``eval_error`` in 8n + 1
 Dividers                         Loaded at the end of 8n, quotients in
                                  B = 8n + 12
-Basis values                     Order 0 in B + 5, order 1 in B + 6,
-                                 order 2 in B + 7
-First lane issue M               B + 6 (correction) or B + 7 (Taylor)
+Basis products                   Degree one from B, degree three from
+                                 B + 2
+First lane issue M               B + 5, or B + 7 at two lanes
 Control-point reads              One per cycle from M - 2
-Sums                             Ready in M + 4R + 3, R = ceil(pairs/LANES)
-Reciprocal *V*                   Divider loaded at the end of M + 7,
-                                 ready in M + 23
-Quotient rule                    Starts in max(M + 4R + 3, M + 23)
+Sums                             Ready in M + 4R + 2, R = ceil(pairs/LANES)
+Reciprocal *V*                   Divider loaded at the end of M + 6,
+                                 ready in M + 17
+Quotient rule                    Starts in max(M + 4R + 2, M + 17)
 ================================ =========================================
 
 The quotient rule runs in waves, and each wave waits for the previous one.
-A wave of *p* wide products takes 2 ceil(*p*/LANES) + 4 cycles. A correction
+A wave of *p* wide products takes 2 ceil(*p*/LANES) + 3 cycles. A correction
 has three waves of five (*C*, *W'C*, *C'*), and a Taylor evaluation five
 waves of 5, 10, 5, 5 and 5 (*C*, *W'C* with *W''C*, *C'*, *W'C'*, *C''*).
 ``eval_done`` follows in the cycle after the last wave.
@@ -294,10 +311,10 @@ waves of 5, 10, 5, 5 and 5 (*C*, *W'C* with *W''C*, *C'*, *W'C'*, *C''*).
 ================= ===== ===== ===== ===== ===== ===== ===== =====
 Case              L2 n1 L2 n2 L3 n1 L3 n2 L4 n1 L4 n2 each
 ================= ===== ===== ===== ===== ===== ===== ===== =====
-Correction        83    91    73    81    73    81    +8
-Taylor            120   128   98    106   92    100   +8
+Correction        80    88    64    72    63    71    +8
+Taylor            114   122   90    98    84    92    +8
 ================= ===== ===== ===== ===== ===== ===== ===== =====
 
 Each further window read adds 8 cycles. At three lanes the correction case
-with one read splits as 8 for the window, 12 for the dividers, 6 for the
-basis, 23 for the sums and the reciprocal, and 24 for the quotient rule.
+with one read splits as 8 for the window, 12 for the dividers, 5 for the
+basis, 18 for the sums and the reciprocal, and 21 for the quotient rule.

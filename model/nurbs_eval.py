@@ -18,10 +18,9 @@ RECIP_BITS = 30
 
 # Schedule constants, in CLK_CORE cycles
 DIVIDE_CYCLES = 12
-BASIS_CYCLES = (6, 7)
-MAC_RESULT_LATENCY = 3
-RECIP_READY = 23
-WAVE_LATENCY = 4
+MAC_RESULT_LATENCY = 2
+RECIP_READY = 17
+WAVE_LATENCY = 3
 
 
 def signed32(value):
@@ -125,12 +124,14 @@ def basis(q):
 
 
 def mac_pairs(second):
-    # Weight sums first, then coordinates by order
+    # By order, the weight ahead of X to B
     orders = 3 if second else 2
-    pairs = [(order, 5) for order in range(orders)]
-    for order in range(orders):
-        pairs += [(order, axis) for axis in range(5)]
-    return pairs
+    return [(order, axis) for order in range(orders) for axis in (5, 0, 1, 2, 3, 4)]
+
+
+def basis_cycles(lanes):
+    # Basis products share the lanes; the lanes are free and the basis values ready
+    return 7 if lanes == 2 else 5
 
 
 def reciprocal(weight_sum):
@@ -160,7 +161,7 @@ def quotient_cycles(lanes, second):
 def schedule(reads, lanes, second):
     decide = WINDOW_CYCLES * reads
     basis_start = decide + DIVIDE_CYCLES
-    mac_start = basis_start + BASIS_CYCLES[1 if second else 0]
+    mac_start = basis_start + basis_cycles(lanes)
     rounds = -(-len(mac_pairs(second)) // lanes)
     mac_ready = mac_start + 4 * rounds + MAC_RESULT_LATENCY
     recip_ready = mac_start + RECIP_READY

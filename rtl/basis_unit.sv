@@ -1,165 +1,206 @@
 // Cubic basis with derivatives
 
-module basis_unit (
-  input  wire         clk,
-  input  wire         rst_n,
-  input  wire         start,
-  input  wire [21:0]  t,
-  input  wire [21:0]  a1,
-  input  wire [21:0]  a2,
-  input  wire [21:0]  b0,
-  input  wire [21:0]  b1,
-  input  wire [21:0]  b2,
-  input  wire [21:0]  c0,
-  input  wire [21:0]  c1,
-  input  wire [21:0]  c2,
-  input  wire [21:0]  g1,
-  input  wire [21:0]  g2,
+module basis_unit #(
+  parameter int LANES = 3
+) (
+  input  wire                 clk,
+  input  wire                 rst_n,
+  input  wire                 start,
+  input  wire [21:0]          t,
+  input  wire [21:0]          a1,
+  input  wire [21:0]          a2,
+  input  wire [21:0]          b0,
+  input  wire [21:0]          b1,
+  input  wire [21:0]          b2,
+  input  wire [21:0]          c0,
+  input  wire [21:0]          c1,
+  input  wire [21:0]          c2,
+  input  wire [21:0]          g1,
+  input  wire [21:0]          g2,
+
+  // Products on the evaluator lanes, two cycles from issue to result
+  output logic [LANES-1:0]    issue,
+  output logic [32*LANES-1:0] issue_left,
+  output logic [24*LANES-1:0] issue_right,
+  input  wire  [48*LANES-1:0] lane_product,
 
   // Four values per order: Q2.22, Q4.20 and Q5.19
-  output logic [95:0] value,
-  output logic [95:0] slope,
-  output logic [95:0] curve
+  output logic [95:0]         value,
+  output logic [95:0]         slope,
+  output logic [95:0]         curve
 );
 
   localparam logic signed [24:0] UNIT = 25'sd4194304;
+  localparam int PRODUCTS = 13;
+  localparam int LATENCY = 2;
+  localparam int SECOND_LEVEL = LATENCY;
+  localparam int LAST_STEP = SECOND_LEVEL + (PRODUCTS - 5) / LANES + LATENCY;
 
-  logic [2:0] step;
+  // Products 0 to 3 split degree one, 4 to 12 build degree three
+  function automatic int issue_step(input int product);
+    return (product < 4) ? product / LANES : SECOND_LEVEL + (product - 4) / LANES;
+  endfunction
 
-  // Count seven steps from the start pulse
+  function automatic int issue_lane(input int product);
+    return (product < 4) ? product % LANES : (product - 4) % LANES;
+  endfunction
+
+  // Count steps from the start pulse
+  logic [3:0] count;
+  logic [3:0] step;
+  logic       active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= '0;
+      count <= '0;
     end else if (start) begin
-      step <= 3'd1;
-    end else if (step != 0 && step != 3'd7) begin
-      step <= step + 1'b1;
+      count <= 4'd1;
+    end else if (count != 0 && count != 4'(LAST_STEP)) begin
+      count <= count + 1'b1;
     end else begin
-      step <= '0;
+      count <= '0;
     end
   end
 
+  assign step = start ? 4'd0 : count;
+  assign active = start || (count != 0);
+
+  // Degree-one values and knot ratios
   logic signed [24:0] first0;
   logic signed [24:0] first1;
-  logic signed [24:0] rho [3];
-  logic signed [24:0] ratio1;
-  logic signed [24:0] ratio2;
-  logic signed [24:0] second [3];
-  logic signed [24:0] second_slope [3];
-  logic signed [24:0] half_slope;
-  logic signed [47:0] product [3];
-  logic signed [24:0] left [3];
-  logic signed [24:0] right [3];
+  logic signed [23:0] ratio1;
+  logic signed [23:0] ratio2;
+  logic signed [23:0] rho [3];
+  logic signed [23:0] beta [3];
 
-  // Three multipliers, operands chosen by step
+  assign first0 = UNIT - $signed({3'b000, t});
+  assign first1 = $signed({3'b000, t});
+  assign ratio1 = 24'(UNIT - $signed({3'b000, g1}));
+  assign ratio2 = 24'(UNIT - $signed({3'b000, g2}));
+  assign rho[0] = 24'(UNIT - $signed({3'b000, c0}));
+  assign rho[1] = 24'(UNIT - $signed({3'b000, c1}));
+  assign rho[2] = 24'(UNIT - $signed({3'b000, c2}));
+  assign beta[0] = $signed({2'b00, b0});
+  assign beta[1] = $signed({2'b00, b1});
+  assign beta[2] = $signed({2'b00, b2});
+
+  // Scaled products as they leave the lanes
+  logic signed [24:0] scaled22 [LANES];
+  logic signed [24:0] scaled24 [LANES];
+  logic signed [24:0] scaled25 [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      scaled22[lane] = lane_product[48*lane+22 +: 25];
+      scaled24[lane] = $signed({1'b0, lane_product[48*lane+24 +: 24]});
+      scaled25[lane] = 25'($signed(lane_product[48*lane+25 +: 23]));
+    end
+  end
+
+  // Degree two, forwarded from the lanes in its first cycle
+  logic signed [24:0] second_next [3];
+  logic signed [24:0] second_held [3];
+  logic signed [24:0] second [3];
+  logic signed [24:0] split_left;
+  logic signed [24:0] split_right;
+  logic signed [24:0] second_slope [3];
+
+  assign second_next[0] = first0 - scaled22[0];
+  assign second_next[1] = scaled22[0] + first1 - scaled22[1];
+  assign second_next[2] = scaled22[1];
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      left[j] = '0;
-      right[j] = '0;
+      second[j] = (step == 4'(SECOND_LEVEL)) ? second_next[j] : second_held[j];
     end
-    case (step)
-      3'd1: begin
-        left[0] = $signed({3'b000, a1});
-        right[0] = first0;
-        left[1] = $signed({3'b000, a2});
-        right[1] = first1;
-        left[2] = ratio1;
-        right[2] = first0;
-      end
-      3'd2: begin
-        left[2] = ratio2;
-        right[2] = first1;
-      end
-      3'd3: begin
-        left[0] = $signed({3'b000, b0});
-        right[0] = second[0];
-        left[1] = $signed({3'b000, b1});
-        right[1] = second[1];
-        left[2] = $signed({3'b000, b2});
-        right[2] = second[2];
-      end
-      3'd4: begin
-        for (int j = 0; j < 3; j++) begin
-          left[j] = rho[j];
-          right[j] = second[j];
-        end
-      end
-      3'd5: begin
-        for (int j = 0; j < 3; j++) begin
-          left[j] = rho[j];
-          right[j] = second_slope[j];
-        end
-      end
-      default: begin
-      end
-    endcase
   end
+
+  assign second_slope[0] = -(split_left <<< 1);
+  assign second_slope[1] = (split_left - split_right) <<< 1;
+  assign second_slope[2] = split_right <<< 1;
+
+  // Issue operands by step and lane
+  always_comb begin
+    issue = '0;
+    issue_left = '0;
+    issue_right = '0;
+    for (int product = 0; product < PRODUCTS; product++) begin
+      if (active && step == 4'(issue_step(product))) begin
+        logic signed [31:0] left;
+        logic signed [23:0] right;
+        case (product)
+          0: begin
+            left = 32'(first0);
+            right = $signed({2'b00, a1});
+          end
+          1: begin
+            left = 32'(first1);
+            right = $signed({2'b00, a2});
+          end
+          2: begin
+            left = 32'(first0);
+            right = ratio1;
+          end
+          3: begin
+            left = 32'(first1);
+            right = ratio2;
+          end
+          4, 5, 6: begin
+            left = 32'(second[product - 4]);
+            right = beta[product - 4];
+          end
+          7, 8, 9: begin
+            left = 32'(second[product - 7]);
+            right = rho[product - 7];
+          end
+          default: begin
+            left = 32'(second_slope[product - 10]);
+            right = rho[product - 10];
+          end
+        endcase
+        issue[issue_lane(product)] = 1'b1;
+        issue_left[32*issue_lane(product) +: 32] = left;
+        issue_right[24*issue_lane(product) +: 24] = right;
+      end
+    end
+  end
+
+  // Capture each product as it leaves its lane
+  logic signed [24:0] split_value [3];
+  logic signed [24:0] split_first [3];
+  logic signed [24:0] split_second [3];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 3; j++) begin
-      product[j] <= left[j] * right[j];
+    if (active && step == 4'(SECOND_LEVEL)) begin
+      for (int j = 0; j < 3; j++) begin
+        second_held[j] <= second_next[j];
+      end
     end
-  end
-
-  // Truncated products at the three output scales
-  logic signed [24:0] scaled22 [3];
-  logic signed [24:0] scaled24 [3];
-  logic signed [24:0] scaled25 [3];
-
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      scaled22[j] = product[j][46:22];
-      scaled24[j] = $signed({1'b0, product[j][47:24]});
-      scaled25[j] = 25'($signed(product[j][47:25]));
+    for (int product = 2; product < PRODUCTS; product++) begin
+      if (active && step == 4'(issue_step(product) + LATENCY)) begin
+        case (product)
+          2: split_left <= scaled22[issue_lane(product)];
+          3: split_right <= scaled22[issue_lane(product)];
+          4, 5, 6: split_value[product - 4] <= scaled22[issue_lane(product)];
+          7, 8, 9: split_first[product - 7] <= scaled24[issue_lane(product)];
+          default: split_second[product - 10] <= scaled25[issue_lane(product)];
+        endcase
+      end
     end
   end
 
   // Combine each level so that the sums stay exact
-  always_ff @(posedge clk) begin
-    case (step)
-      3'd0: begin
-        if (start) begin
-          first0 <= UNIT - $signed({3'b000, t});
-          first1 <= $signed({3'b000, t});
-          rho[0] <= UNIT - $signed({3'b000, c0});
-          rho[1] <= UNIT - $signed({3'b000, c1});
-          rho[2] <= UNIT - $signed({3'b000, c2});
-          ratio1 <= UNIT - $signed({3'b000, g1});
-          ratio2 <= UNIT - $signed({3'b000, g2});
-        end
-      end
-      3'd2: begin
-        second[0] <= first0 - scaled22[0];
-        second[1] <= scaled22[0] + first1 - scaled22[1];
-        second[2] <= scaled22[1];
-        half_slope <= scaled22[2];
-      end
-      3'd3: begin
-        second_slope[0] <= -(half_slope <<< 1);
-        second_slope[1] <= (half_slope - scaled22[2]) <<< 1;
-        second_slope[2] <= scaled22[2] <<< 1;
-      end
-      3'd4: begin
-        value[23:0] <= 24'(second[0] - scaled22[0]);
-        value[47:24] <= 24'(scaled22[0] + second[1] - scaled22[1]);
-        value[71:48] <= 24'(scaled22[1] + second[2] - scaled22[2]);
-        value[95:72] <= 24'(scaled22[2]);
-      end
-      3'd5: begin
-        slope[23:0] <= 24'(-25'sd3 * scaled24[0]);
-        slope[47:24] <= 24'(25'sd3 * (scaled24[0] - scaled24[1]));
-        slope[71:48] <= 24'(25'sd3 * (scaled24[1] - scaled24[2]));
-        slope[95:72] <= 24'(25'sd3 * scaled24[2]);
-      end
-      3'd6: begin
-        curve[23:0] <= 24'(-25'sd3 * scaled25[0]);
-        curve[47:24] <= 24'(25'sd3 * (scaled25[0] - scaled25[1]));
-        curve[71:48] <= 24'(25'sd3 * (scaled25[1] - scaled25[2]));
-        curve[95:72] <= 24'(25'sd3 * scaled25[2]);
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign value[23:0] = 24'(second_held[0] - split_value[0]);
+  assign value[47:24] = 24'(split_value[0] + second_held[1] - split_value[1]);
+  assign value[71:48] = 24'(split_value[1] + second_held[2] - split_value[2]);
+  assign value[95:72] = 24'(split_value[2]);
+  assign slope[23:0] = 24'(-25'sd3 * split_first[0]);
+  assign slope[47:24] = 24'(25'sd3 * (split_first[0] - split_first[1]));
+  assign slope[71:48] = 24'(25'sd3 * (split_first[1] - split_first[2]));
+  assign slope[95:72] = 24'(25'sd3 * split_first[2]);
+  assign curve[23:0] = 24'(-25'sd3 * split_second[0]);
+  assign curve[47:24] = 24'(25'sd3 * (split_second[0] - split_second[1]));
+  assign curve[71:48] = 24'(25'sd3 * (split_second[1] - split_second[2]));
+  assign curve[95:72] = 24'(25'sd3 * split_second[2]);
 
 endmodule

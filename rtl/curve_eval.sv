@@ -61,13 +61,15 @@ module curve_eval #(
   logic [95:0] value;
   logic [95:0] slope;
   logic [95:0] curve;
+  logic [LANES-1:0]    basis_issue;
+  logic [32*LANES-1:0] basis_left;
+  logic [24*LANES-1:0] basis_right;
+  logic [48*LANES-1:0] lane_product;
 
   // Hold the request options
   always_ff @(posedge clk) begin
     if (eval_start && !eval_busy) begin
       second <= eval_second;
-      cp_base <= eval_cp_base;
-      cp_length <= eval_cp_len;
     end
   end
 
@@ -104,6 +106,8 @@ module curve_eval #(
     .span_out(eval_span_out),
     .knot_slot_out(eval_knot_slot_out),
     .cp_slot_out(eval_cp_slot_out),
+    .cp_base_held(cp_base),
+    .cp_length_held(cp_length),
     .h(eval_h),
     .t(t),
     .a1(a1),
@@ -118,7 +122,7 @@ module curve_eval #(
     .g2(g2)
   );
 
-  basis_unit u_basis_unit (
+  basis_unit #(.LANES(LANES)) u_basis_unit (
     .clk(clk),
     .rst_n(rst_n),
     .start(span_ready),
@@ -133,6 +137,10 @@ module curve_eval #(
     .c2(c2),
     .g1(g1),
     .g2(g2),
+    .issue(basis_issue),
+    .issue_left(basis_left),
+    .issue_right(basis_right),
+    .lane_product(lane_product),
     .value(value),
     .slope(slope),
     .curve(curve)
@@ -149,6 +157,10 @@ module curve_eval #(
     .value(value),
     .slope(slope),
     .curve(curve),
+    .basis_issue(basis_issue),
+    .basis_left(basis_left),
+    .basis_right(basis_right),
+    .lane_product(lane_product),
     .cp_en(cp_en),
     .cp_addr(cp_addr),
     .cp_rdata(cp_rdata),

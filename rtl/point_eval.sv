@@ -16,6 +16,12 @@ module point_eval #(
   input  wire [95:0]   slope,
   input  wire [95:0]   curve,
 
+  // Basis products on the lanes
+  input  wire [LANES-1:0]    basis_issue,
+  input  wire [32*LANES-1:0] basis_left,
+  input  wire [24*LANES-1:0] basis_right,
+  output logic [48*LANES-1:0] lane_product,
+
   // Control-point memories, port B
   output logic         cp_en,
   output logic [8:0]   cp_addr,
@@ -32,13 +38,12 @@ module point_eval #(
   localparam int PAIRS_TAYLOR = 18;
   localparam int ROUNDS_CORRECTION = (PAIRS_CORRECTION + LANES - 1) / LANES;
   localparam int ROUNDS_TAYLOR = (PAIRS_TAYLOR + LANES - 1) / LANES;
-  localparam int MAC_START_CORRECTION = 6;
-  localparam int MAC_START_TAYLOR = 7;
-  localparam int RECIP_LATENCY = 23;
-  localparam int SUM_LATENCY_CORRECTION = (4 * ROUNDS_CORRECTION + 3 > RECIP_LATENCY) ? 4 * ROUNDS_CORRECTION + 3 : RECIP_LATENCY;
-  localparam int SUM_LATENCY_TAYLOR = (4 * ROUNDS_TAYLOR + 3 > RECIP_LATENCY) ? 4 * ROUNDS_TAYLOR + 3 : RECIP_LATENCY;
-  localparam int QUOTIENT_START_CORRECTION = MAC_START_CORRECTION + SUM_LATENCY_CORRECTION;
-  localparam int QUOTIENT_START_TAYLOR = MAC_START_TAYLOR + SUM_LATENCY_TAYLOR;
+  localparam int MAC_START = (LANES == 2) ? 7 : 5;
+  localparam int RECIP_LATENCY = 17;
+  localparam int SUM_LATENCY_CORRECTION = (4 * ROUNDS_CORRECTION + 2 > RECIP_LATENCY) ? 4 * ROUNDS_CORRECTION + 2 : RECIP_LATENCY;
+  localparam int SUM_LATENCY_TAYLOR = (4 * ROUNDS_TAYLOR + 2 > RECIP_LATENCY) ? 4 * ROUNDS_TAYLOR + 2 : RECIP_LATENCY;
+  localparam int QUOTIENT_START_CORRECTION = MAC_START + SUM_LATENCY_CORRECTION;
+  localparam int QUOTIENT_START_TAYLOR = MAC_START + SUM_LATENCY_TAYLOR;
   localparam int SHORT_ISSUE = 2 * ((5 + LANES - 1) / LANES);
   localparam int LONG_ISSUE = 2 * ((10 + LANES - 1) / LANES);
 
@@ -62,7 +67,7 @@ module point_eval #(
   logic [3:0] wave_issue;
   logic       last_wave;
 
-  assign mac_start = taylor ? 8'(MAC_START_TAYLOR) : 8'(MAC_START_CORRECTION);
+  assign mac_start = 8'(MAC_START);
   assign mac_rounds = taylor ? 8'(ROUNDS_TAYLOR) : 8'(ROUNDS_CORRECTION);
   assign quotient_start = taylor ? 8'(QUOTIENT_START_TAYLOR) : 8'(QUOTIENT_START_CORRECTION);
   assign wave_issue = (wave == 3'd1 && taylor) ? 4'(LONG_ISSUE) : 4'(SHORT_ISSUE);
@@ -90,7 +95,7 @@ module point_eval #(
           wave <= '0;
           wave_cycle <= '0;
         end else if (in_quotient) begin
-          if (wave_cycle == wave_issue + 4'd3) begin
+          if (wave_cycle == wave_issue + 4'd2) begin
             wave_cycle <= '0;
             wave <= wave + 1'b1;
             if (last_wave) begin
@@ -129,18 +134,24 @@ module point_eval #(
 
   assign cp_en = read_active;
 
-  // Pair of order and axis for each lane, weight sums first
-  function automatic logic [4:0] pair_code(input logic [4:0] pair, input logic with_second);
-    logic [4:0] rest;
-    rest = pair - (with_second ? 5'd3 : 5'd2);
-    if (pair < (with_second ? 5'd3 : 5'd2)) begin
-      return {pair[1:0], 3'd5};
-    end else if (rest >= 5'd10) begin
-      return {2'd2, 3'(rest - 5'd10)};
-    end else if (rest >= 5'd5) begin
-      return {2'd1, 3'(rest - 5'd5)};
+  // Pair of order and axis for each lane, the weight ahead of X to B in each order
+  function automatic logic [4:0] pair_code(input logic [4:0] pair);
+    logic [1:0] order;
+    logic [2:0] place;
+    order = (pair >= 5'd12) ? 2'd2 : (pair >= 5'd6) ? 2'd1 : 2'd0;
+    place = 3'(pair - 5'(6 * order));
+    return {order, (place == 3'd0) ? 3'd5 : place - 3'd1};
+  endfunction
+
+  // Coordinates that a lane can meet, so that its word multiplexer has no
+  // unused inputs
+  function automatic logic lane_reads(input int lane, input int axis);
+    for (int pair = lane; pair < PAIRS_TAYLOR; pair += LANES) begin
+      if ((pair % 6 == 0 && axis == 5) || (pair % 6 != 0 && axis == pair % 6 - 1)) begin
+        return 1'b1;
+      end
     end
-    return {2'd0, rest[2:0]};
+    return 1'b0;
   endfunction
 
   // Operation of each lane in a quotient wave
@@ -158,7 +169,6 @@ module point_eval #(
 
   // Sums over the four points, then numerators and outputs
   logic signed [57:0] sum [3][6];
-  logic signed [46:0] numerator [5];
   logic signed [47:0] c_out [5];
   logic signed [47:0] d1_out [5];
   logic signed [47:0] d2_out [5];
@@ -190,27 +200,19 @@ module point_eval #(
     return x[47:0];
   endfunction
 
-  // Wave operands in a ring that turns by LANES each slot, so that lane j
-  // always reads entry j and needs no axis multiplexer
+  // Wave operands. Each axis is read only in its own slot, before its
+  // result can overwrite the register it came from.
   logic signed [46:0] source [5];
-  logic signed [46:0] queue [5];
 
   always_comb begin
     for (int axis = 0; axis < 5; axis++) begin
       case (wave)
-        3'd0: source[axis] = saturate47(sum[0][axis] >>> 10);
+        3'd0: source[axis] = c_out[axis][46:0];
         3'd1: source[axis] = 47'(c_out[axis] >>> 1);
+        3'd2: source[axis] = d1_out[axis][46:0];
         3'd3: source[axis] = 47'(d1_out[axis] >>> 1);
-        default: source[axis] = numerator[axis];
+        default: source[axis] = d2_out[axis][46:0];
       endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_quotient && wave_cycle[0] && wave_cycle < wave_issue) begin
-      for (int i = 0; i < 5; i++) begin
-        queue[i] <= (wave_cycle == 4'd1) ? source[(i + LANES) % 5] : queue[(i + LANES) % 5];
-      end
     end
   end
 
@@ -223,6 +225,31 @@ module point_eval #(
   logic               post_valid [LANES];
   logic [2:0]         post_kind [LANES];
   logic [2:0]         post_axis [LANES];
+  logic               post_sum [LANES];
+
+  // Twelve radix-4 Booth digits of the 24-bit operand. Each row keeps its
+  // sign bit inverted and one constant takes back the sign extensions, so the
+  // rows add without sign-extension carries.
+  function automatic logic signed [55:0] booth_product(input logic signed [31:0] multiplicand, input logic signed [23:0] multiplier);
+    logic [24:0] window;
+    logic [55:0] total;
+    window = {multiplier, 1'b0};
+    total = '0;
+    for (int digit = 0; digit < 12; digit++) begin
+      logic [2:0]  code;
+      logic [32:0] magnitude;
+      logic [32:0] row;
+      code = window[2*digit +: 3];
+      case (code)
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = {multiplicand[31], multiplicand};
+        3'b011, 3'b100: magnitude = {multiplicand, 1'b0};
+        default: magnitude = '0;
+      endcase
+      row = code[2] ? ~magnitude : magnitude;
+      total = total + (56'({~row[32], row[31:0]}) << (2 * digit)) + (56'(code[2]) << (2 * digit)) - (56'd1 << (32 + 2 * digit));
+    end
+    return total;
+  endfunction
 
   typedef struct packed {
     logic       issue;
@@ -254,13 +281,17 @@ module point_eval #(
 
       if (mac_active) begin
         pair = 5'(mac_index[5:2] * LANES + lane);
-        code = pair_code(pair, taylor);
+        code = pair_code(pair);
         issue_tag.issue = pair < (taylor ? 5'(PAIRS_TAYLOR) : 5'(PAIRS_CORRECTION));
         issue_tag.mac = 1'b1;
         issue_tag.point = mac_index[1:0];
         issue_tag.order = code[4:3];
         issue_tag.axis = code[2:0];
-        left = cp_rdata[32*code[2:0] +: 32];
+        for (int axis = 0; axis < 6; axis++) begin
+          if (lane_reads(lane, axis) && code[2:0] == 3'(axis)) begin
+            left = cp_rdata[32*axis +: 32];
+          end
+        end
         case (code[4:3])
           2'd0: right = value[24*mac_index[1:0] +: 24];
           2'd1: right = slope[24*mac_index[1:0] +: 24];
@@ -278,55 +309,91 @@ module point_eval #(
           KIND_W2C: left = curve_weight;
           default: left = {3'b000, recip};
         endcase
-        wide = (wave_cycle[3:1] == 3'd0) ? source[lane] : queue[lane];
+        for (int slot = 0; slot < 5; slot++) begin
+          if (wave_cycle[3:1] == 3'(slot)) begin
+            wide = source[(slot * LANES + lane) % 5];
+          end
+        end
         right = wave_cycle[0] ? $signed({1'b0, wide[22:0]}) : wide[46:23];
+      end else if (basis_issue[lane]) begin
+        left = basis_left[32*lane +: 32];
+        right = basis_right[24*lane +: 24];
       end
     end
 
-    // Three multiplier stages, the second splitting the 24-bit operand
+    // Operand and product stages, then the accumulate stage
     logic signed [31:0] stage_left;
     logic signed [23:0] stage_right;
-    logic signed [44:0] partial_low;
-    logic signed [43:0] partial_high;
     logic signed [55:0] product;
     lane_tag_t          tag_first;
-    lane_tag_t          tag_second;
     lane_tag_t          tag;
 
     always_ff @(posedge clk) begin
       stage_left <= left;
       stage_right <= right;
-      partial_low <= stage_left * $signed({1'b0, stage_right[11:0]});
-      partial_high <= stage_left * $signed(stage_right[23:12]);
-      product <= (56'(partial_high) <<< 12) + 56'(partial_low);
+      product <= booth_product(stage_left, stage_right);
     end
+
+    assign lane_product[48*lane +: 48] = product[47:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tag_first <= '0;
-        tag_second <= '0;
         tag <= '0;
       end else begin
         tag_first <= issue_tag;
-        tag_second <= tag_first;
-        tag <= tag_second;
+        tag <= tag_first;
       end
     end
 
-    // Accumulate points, or the two halves of a wide product
-    always_ff @(posedge clk) begin
-      if (tag.issue) begin
-        if (tag.mac) begin
-          accumulator[lane] <= (tag.point == 2'd0) ? 58'(product) : accumulator[lane] + 58'(product);
-        end else if (!tag.half) begin
-          accumulator[lane] <= 58'(product);
-        end else begin
-          accumulator[lane] <= accumulator[lane] + 58'(product >>> 23);
+    // Accumulate points, or the two halves of a wide product, on one adder.
+    // A weight product is subtracted from the sum term that its high half
+    // loads, so the quotient rule needs no subtractor of its own.
+    logic               combine;
+    logic               keep;
+    logic signed [57:0] addend;
+    logic signed [57:0] term;
+    logic signed [57:0] start_value;
+
+    assign combine = !tag.mac && tag.kind >= KIND_WC;
+    assign keep = tag.mac ? (tag.point != 2'd0) : tag.half;
+    assign addend = (tag.half ? 58'(product >>> 23) : 58'(product)) <<< (!tag.mac && tag.kind == KIND_W2C);
+
+    // Load 2 (S(1) >> 4) + 1 so that the final shift floors as S(1) >> 4 - W'C >> 1 does
+    always_comb begin
+      term = '0;
+      for (int axis = 0; axis < 5; axis++) begin
+        if (lane == axis % LANES && tag.axis == 3'(axis)) begin
+          if (tag.kind == KIND_WC) begin
+            term = {{3{sum[1][axis][57]}}, sum[1][axis][57:4], 1'b1};
+          end else if (tag.kind == KIND_WD) begin
+            term = sum[2][axis];
+          end
+        end
+        if (lane == (axis + 5) % LANES && tag.axis == 3'(axis) && tag.kind == KIND_W2C) begin
+          term = sum[2][axis] >>> 3;
         end
       end
     end
 
-    assign sum_value[lane] = accumulator[lane] + 58'(product);
+    always_comb begin
+      if (combine && !tag.half) begin
+        start_value = term;
+      end else if (keep) begin
+        start_value = accumulator[lane];
+      end else begin
+        start_value = '0;
+      end
+    end
+
+    assign sum_value[lane] = start_value + (addend ^ {58{combine}}) + 58'(combine);
+
+    always_ff @(posedge clk) begin
+      if (tag.issue) begin
+        accumulator[lane] <= sum_value[lane];
+      end
+    end
+
     assign sum_write[lane] = tag.issue && tag.mac && (tag.point == 2'd3);
     assign sum_order[lane] = tag.order;
     assign sum_axis[lane] = tag.axis;
@@ -334,10 +401,12 @@ module point_eval #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         post_valid[lane] <= 1'b0;
+        post_sum[lane] <= 1'b0;
         post_kind[lane] <= '0;
         post_axis[lane] <= '0;
       end else begin
         post_valid[lane] <= tag.issue && !tag.mac && tag.half;
+        post_sum[lane] <= sum_write[lane] && tag.order == 2'd0 && tag.axis != 3'd5;
         post_kind[lane] <= tag.kind;
         post_axis[lane] <= tag.axis;
       end
@@ -367,7 +436,7 @@ module point_eval #(
   end
 
   assign normalized = weight << shift_next;
-  assign recip_start = busy && !in_quotient && (step == mac_start + 8'd7);
+  assign recip_start = busy && !in_quotient && (step == mac_start + 8'd6);
 
   always_ff @(posedge clk) begin
     if (recip_start) begin
@@ -377,72 +446,35 @@ module point_eval #(
 
   logic [29:0] recip_quotient;
 
-  recip_divider #(.QUOTIENT_BITS(30), .PATHS(1)) u_recip (
+  recip_divider #(.QUOTIENT_BITS(30), .PATHS(1), .RADIX_BITS(3)) u_recip (
     .clk(clk),
     .rst_n(rst_n),
     .start(recip_start),
     .divisor(normalized),
     .numerator(32'h2000_0000),
+    .divisor_held(),
     .quotient(recip_quotient)
   );
 
   assign recip = recip_quotient[28:0];
 
-  // Combine weight products per axis
-  logic               combine_hit [5];
-  logic [2:0]         combine_kind [5];
-  logic signed [57:0] combine_product [5];
-  logic signed [57:0] combine_base [5];
-  logic signed [57:0] combine_subtrahend [5];
-  logic signed [57:0] combine_difference [5];
-
-  always_comb begin
-    for (int axis = 0; axis < 5; axis++) begin
-      combine_hit[axis] = 1'b0;
-      combine_kind[axis] = KIND_WC;
-      combine_product[axis] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (post_valid[lane] && post_axis[lane] == 3'(axis) && post_kind[lane] >= KIND_WC) begin
-          combine_hit[axis] = 1'b1;
-          combine_kind[axis] = post_kind[lane];
-          combine_product[axis] = accumulator[lane];
-        end
-      end
-      case (combine_kind[axis])
-        KIND_WC: begin
-          combine_base[axis] = sum[1][axis] >>> 4;
-          combine_subtrahend[axis] = combine_product[axis] >>> 1;
-        end
-        KIND_W2C: begin
-          combine_base[axis] = sum[2][axis] >>> 3;
-          combine_subtrahend[axis] = combine_product[axis] <<< 1;
-        end
-        default: begin
-          combine_base[axis] = sum[2][axis];
-          combine_subtrahend[axis] = combine_product[axis];
-        end
-      endcase
-      combine_difference[axis] = combine_base[axis] - combine_subtrahend[axis];
-    end
-  end
-
-  // Store sums and intermediate numerators
+  // Store the weight sums and the higher orders, each from its own lane;
+  // the order-0 coordinate sums go straight to the C registers below
   always_ff @(posedge clk) begin
     for (int order = 0; order < 3; order++) begin
       for (int axis = 0; axis < 6; axis++) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (sum_write[lane] && sum_order[lane] == 2'(order) && sum_axis[lane] == 3'(axis)) begin
+          if ((order > 0 || axis == 5) && lane == (6 * order + (axis + 1) % 6) % LANES &&
+              sum_write[lane] && sum_order[lane] == 2'(order) && sum_axis[lane] == 3'(axis)) begin
             sum[order][axis] <= sum_value[lane];
           end
         end
       end
     end
     for (int axis = 0; axis < 5; axis++) begin
-      if (combine_hit[axis]) begin
-        if (combine_kind[axis] == KIND_W2C) begin
-          sum[2][axis] <= combine_difference[axis];
-        end else begin
-          numerator[axis] <= saturate47(combine_difference[axis] >>> 4);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane == (axis + 5) % LANES && post_valid[lane] && post_kind[lane] == KIND_W2C && post_axis[lane] == 3'(axis)) begin
+          sum[2][axis] <= accumulator[lane];
         end
       end
     end
@@ -457,6 +489,8 @@ module point_eval #(
     end
   end
 
+  // The output registers also hold each numerator until its quotient
+  // replaces it: C holds S(0) >> 10, C' holds T1 and C'' holds T2.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int axis = 0; axis < 5; axis++) begin
@@ -472,11 +506,18 @@ module point_eval #(
       end
       for (int axis = 0; axis < 5; axis++) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          if (post_valid[lane] && post_axis[lane] == 3'(axis)) begin
+          if (lane == (axis + 1) % LANES && post_sum[lane] && post_axis[lane] == 3'(axis)) begin
+            c_out[axis] <= 48'(saturate47(accumulator[lane] >>> 10));
+          end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == axis % LANES && post_valid[lane] && post_axis[lane] == 3'(axis)) begin
             case (post_kind[lane])
               KIND_C: c_out[axis] <= quotient[lane];
               KIND_D1: d1_out[axis] <= quotient[lane];
               KIND_D2: d2_out[axis] <= quotient[lane];
+              KIND_WC: d1_out[axis] <= 48'(saturate47(accumulator[lane] >>> 5));
+              KIND_WD: d2_out[axis] <= 48'(saturate47(accumulator[lane] >>> 4));
               default: begin
               end
             endcase

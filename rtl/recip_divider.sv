@@ -2,28 +2,33 @@
 
 module recip_divider #(
   parameter int QUOTIENT_BITS = 22,
-  parameter int PATHS = 1
+  parameter int PATHS = 1,
+  parameter int RADIX_BITS = 2
 ) (
   input  wire                                clk,
   input  wire                                rst_n,
   input  wire                                start,
   input  wire [31:0]                         divisor,
   input  wire [32*PATHS-1:0]                 numerator,
+  output wire  [31:0]                        divisor_held,
   output logic [QUOTIENT_BITS*PATHS-1:0]     quotient
 );
 
-  localparam int STEPS = QUOTIENT_BITS / 2;
+  localparam int STEPS = QUOTIENT_BITS / RADIX_BITS;
+  localparam int COUNT_BITS = $clog2(STEPS + 1);
 
-  logic [32:0] divisor_held;
-  logic [32:0] remainder [PATHS];
-  logic [$clog2(STEPS+1)-1:0] count;
+  logic [31:0]           divisor_register;
+  logic [32:0]           remainder [PATHS];
+  logic [COUNT_BITS-1:0] count;
 
-  // Run two restoring steps a cycle for a fixed count
+  assign divisor_held = divisor_register;
+
+  // Run RADIX_BITS restoring steps a cycle for a fixed count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (start) begin
-      count <= STEPS[$clog2(STEPS+1)-1:0];
+      count <= COUNT_BITS'(STEPS);
     end else if (count != 0) begin
       count <= count - 1'b1;
     end
@@ -31,37 +36,33 @@ module recip_divider #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      divisor_held <= {1'b0, divisor};
+      divisor_register <= divisor;
     end
   end
 
   for (genvar path = 0; path < PATHS; path++) begin : g_path
-    logic [33:0] shifted_first;
-    logic [33:0] trial_first;
-    logic [32:0] after_first;
-    logic        bit_first;
-    logic [33:0] shifted_second;
-    logic [33:0] trial_second;
-    logic [32:0] after_second;
-    logic        bit_second;
+    logic [32:0]           partial [RADIX_BITS+1];
+    logic [RADIX_BITS-1:0] digits;
 
-    assign shifted_first = {remainder[path], 1'b0};
-    assign trial_first = shifted_first - {1'b0, divisor_held};
-    assign bit_first = !trial_first[33];
-    assign after_first = bit_first ? trial_first[32:0] : shifted_first[32:0];
+    assign partial[0] = remainder[path];
 
-    assign shifted_second = {after_first, 1'b0};
-    assign trial_second = shifted_second - {1'b0, divisor_held};
-    assign bit_second = !trial_second[33];
-    assign after_second = bit_second ? trial_second[32:0] : shifted_second[32:0];
+    for (genvar bit_index = 0; bit_index < RADIX_BITS; bit_index++) begin : g_step
+      logic [33:0] shifted;
+      logic [33:0] trial;
+
+      assign shifted = {partial[bit_index], 1'b0};
+      assign trial = shifted - {2'b00, divisor_register};
+      assign digits[RADIX_BITS-1-bit_index] = !trial[33];
+      assign partial[bit_index+1] = trial[33] ? shifted[32:0] : trial[32:0];
+    end
 
     always_ff @(posedge clk) begin
       if (start) begin
         remainder[path] <= {1'b0, numerator[32*path +: 32]};
       end else if (count != 0) begin
-        remainder[path] <= after_second;
+        remainder[path] <= partial[RADIX_BITS];
         quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS] <=
-          {quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS-2], bit_first, bit_second};
+          {quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS-RADIX_BITS], digits};
       end
     end
 

@@ -27,7 +27,9 @@ module span_unit (
   output logic [9:0]  span_out,
   output logic [8:0]  knot_slot_out,
   output logic [8:0]  cp_slot_out,
-  output logic [31:0] h,
+  output logic [8:0]  cp_base_held,
+  output logic [9:0]  cp_length_held,
+  output wire  [31:0] h,
   output logic [21:0] t,
   output logic [21:0] a1,
   output logic [21:0] a2,
@@ -56,8 +58,6 @@ module span_unit (
   logic [31:0] u_held;
   logic [8:0]  knot_base_held;
   logic [9:0]  knot_length_held;
-  logic [8:0]  cp_base_held;
-  logic [9:0]  cp_length_held;
   logic [31:0] window [6];
 
   // Issue six reads, k(s-2) to k(s+3)
@@ -91,12 +91,14 @@ module span_unit (
     knot[5] = knot_rdata;
   end
 
+  // Steps between neighbours also give the knot differences below
+  logic [31:0] gap [5];
+
   always_comb begin
     decreasing = 1'b0;
     for (int j = 0; j < 5; j++) begin
-      logic [31:0] step;
-      step = knot[j+1] - knot[j];
-      if (step[31]) begin
+      gap[j] = knot[j+1] - knot[j];
+      if (gap[j][31]) begin
         decreasing = 1'b1;
       end
     end
@@ -166,7 +168,6 @@ module span_unit (
       span_out <= '0;
       knot_slot_out <= '0;
       cp_slot_out <= '0;
-      h <= '0;
     end else begin
       search_error <= 1'b0;
       ready <= 1'b0;
@@ -191,7 +192,6 @@ module span_unit (
           end else if (found) begin
             state <= DIVIDE;
             divide_count <= 4'd11;
-            h <= knot[3] - knot[2];
           end else if (decide) begin
             reads <= reads + 1'b1;
             span_out <= span_out + {{7{move[2]}}, move};
@@ -227,8 +227,7 @@ module span_unit (
     end
   end
 
-  // Differences against the final window
-  logic [31:0] span_length;
+  // Differences against the final window, d - h as sums of neighbour steps
   logic [31:0] from0;
   logic [31:0] from1;
   logic [31:0] from2;
@@ -237,24 +236,30 @@ module span_unit (
   logic [31:0] width30;
   logic [31:0] width31;
   logic [31:0] width32;
+  logic [31:0] outer30;
+  logic [31:0] outer31;
+  logic [31:0] outer32;
 
-  assign span_length = knot[3] - knot[2];
   assign from0 = u_held - knot[0];
   assign from1 = u_held - knot[1];
   assign from2 = u_held - knot[2];
-  assign width20 = knot[3] - knot[1];
-  assign width21 = knot[4] - knot[2];
+  assign width20 = gap[1] + gap[2];
+  assign width21 = gap[2] + gap[3];
   assign width30 = knot[3] - knot[0];
   assign width31 = knot[4] - knot[1];
   assign width32 = knot[5] - knot[2];
+  assign outer30 = gap[0] + gap[1];
+  assign outer31 = gap[1] + gap[3];
+  assign outer32 = gap[3] + gap[4];
 
   // One divisor per knot difference, two dividends where the ratio h/d is also needed
   recip_divider #(.QUOTIENT_BITS(22), .PATHS(1)) u_divide_h (
     .clk(clk),
     .rst_n(rst_n),
     .start(found),
-    .divisor(span_length),
+    .divisor(gap[2]),
     .numerator(from2),
+    .divisor_held(h),
     .quotient(t)
   );
 
@@ -263,7 +268,8 @@ module span_unit (
     .rst_n(rst_n),
     .start(found),
     .divisor(width20),
-    .numerator({width20 - span_length, from1}),
+    .numerator({gap[1], from1}),
+    .divisor_held(),
     .quotient({g1, a1})
   );
 
@@ -272,7 +278,8 @@ module span_unit (
     .rst_n(rst_n),
     .start(found),
     .divisor(width21),
-    .numerator({width21 - span_length, from2}),
+    .numerator({gap[3], from2}),
+    .divisor_held(),
     .quotient({g2, a2})
   );
 
@@ -281,7 +288,8 @@ module span_unit (
     .rst_n(rst_n),
     .start(found),
     .divisor(width30),
-    .numerator({width30 - span_length, from0}),
+    .numerator({outer30, from0}),
+    .divisor_held(),
     .quotient({c0, b0})
   );
 
@@ -290,7 +298,8 @@ module span_unit (
     .rst_n(rst_n),
     .start(found),
     .divisor(width31),
-    .numerator({width31 - span_length, from1}),
+    .numerator({outer31, from1}),
+    .divisor_held(),
     .quotient({c1, b1})
   );
 
@@ -299,7 +308,8 @@ module span_unit (
     .rst_n(rst_n),
     .start(found),
     .divisor(width32),
-    .numerator({width32 - span_length, from2}),
+    .numerator({outer32, from2}),
+    .divisor_held(),
     .quotient({c2, b2})
   );
 
