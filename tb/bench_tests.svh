@@ -193,6 +193,8 @@ task automatic test_rings();
 
   progress("channel 4: started with no descriptor, running and starved");
   reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+  // Stop watching fault here, since the start clears RING_ERROR and fault falls with it
+  fault_check = 1'b0;
   reg_write(4, 8'h00, 32'h1);
   wait_frames(2);
   if (!(last_frame[31][4] && last_frame[31][12])) begin
