@@ -192,43 +192,6 @@ module chan_seq (
   assign sp_rd_wide = from_gray({6'd0, sp_rd_sync});
   assign sp_rd_count = sp_rd_wide[3:0];
 
-  // Received Gray pointers move one bit at most
-  // The check compares each synchronizer's first stage with its output. It
-  // reads only existing flops, so synthesis drops it without leaving a register.
-  logic [59:0] knot_wr_early;
-  logic [59:0] cp_wr_early;
-  logic [53:0] seg_wr_early;
-  logic [3:0]  sp_rd_early;
-
-  for (genvar index = 0; index < 60; index++) begin : g_early_knot
-    assign knot_wr_early[index] = g_sync_knot[index].u_sync_knot.stage1;
-    assign cp_wr_early[index] = g_sync_knot[index].u_sync_cp.stage1;
-  end
-
-  for (genvar index = 0; index < 54; index++) begin : g_early_seg
-    assign seg_wr_early[index] = g_sync_seg[index].u_sync_seg.stage1;
-  end
-
-  for (genvar index = 0; index < 4; index++) begin : g_early_sp
-    assign sp_rd_early[index] = g_sync_sp[index].u_sync_sp.stage1;
-  end
-
-  function automatic logic one_step(input logic [9:0] change);
-    return (change & (change - 10'd1)) == 10'd0;
-  endfunction
-
-  for (genvar index = 0; index < 6; index++) begin : g_gray_check
-    always @(posedge clk) begin
-      knot_gray_step: assert (one_step(knot_wr_early[10 * index +: 10] ^ knot_wr_sync[10 * index +: 10]));
-      cp_gray_step: assert (one_step(cp_wr_early[10 * index +: 10] ^ cp_wr_sync[10 * index +: 10]));
-      seg_gray_step: assert (one_step({1'b0, seg_wr_early[9 * index +: 9] ^ seg_wr_sync[9 * index +: 9]}));
-    end
-  end
-
-  always @(posedge clk) begin
-    sp_gray_step: assert (one_step({6'd0, sp_rd_early ^ sp_rd_sync}));
-  end
-
   // Per-channel state
   logic        running [6];
   logic        start_pending [6];
@@ -300,12 +263,15 @@ module chan_seq (
         seg_rd_gray[9 * index +: 9] <= 9'd0;
       end else begin
         if (knot_sent != knot_rd_count[index]) begin
+          knot_gray_step: assert ($countones(knot_rd_gray[10 * index +: 10] ^ knot_following) == 1);
           knot_rd_gray[10 * index +: 10] <= knot_following;
         end
         if (cp_sent != cp_rd_count[index]) begin
+          cp_gray_step: assert ($countones(cp_rd_gray[10 * index +: 10] ^ cp_following) == 1);
           cp_rd_gray[10 * index +: 10] <= cp_following;
         end
         if (seg_sent[8:0] != seg_rd_count[index]) begin
+          seg_gray_step: assert ($countones(seg_rd_gray[9 * index +: 9] ^ seg_following[8:0]) == 1);
           seg_rd_gray[9 * index +: 9] <= seg_following[8:0];
         end
       end
@@ -918,6 +884,7 @@ module chan_seq (
     if (!rst_link_n) begin
       sp_wr_gray <= 4'd0;
     end else if (sp_gap != 4'd0) begin
+      frame_gray_step: assert ($countones(sp_wr_gray ^ sp_next_wide[3:0]) == 1);
       sp_wr_gray <= sp_next_wide[3:0];
     end
   end
