@@ -1,0 +1,58 @@
+# NURBS interpolator chip: flow settings
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = nurbs_chip
+export DESIGN_NICKNAME = nurbs_chip
+
+# Design sources
+LANES ?= 2
+export LANES
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# Libraries, both corners with the SRAMs and the pads
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export PDK_ROOT ?= /opt/pdk
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Pads are never mapped or buffered
+export DONT_USE_CELLS += sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# Synthesis
+export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Floorplan: die, core, pads, macros and grid
+# The plan's 2.0 mm core does not hold the synthesized logic, which is
+# about 1.3 mm2 against the planned 0.77, so the core is 2.4 mm on a 3.1 mm
+# die until the RTL comes down to its area
+export DIE_AREA = 0 0 3100 3100
+export CORE_AREA = 349.92 351.54 2749.92 2751.84
+export FOOTPRINT_TCL = flow/pad_ring.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export MACRO_PLACE_HALO = 40 40
+export PDN_TCL = flow/pdn.tcl
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement: density a fifth of the way from uniform spread to full, so
+# that it follows the synthesized size
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# Run
+export NUM_CORES = 4
+export OR_SEED = 7321
+export SKIP_REPORT_METRICS = 1

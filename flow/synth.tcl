@@ -1,0 +1,77 @@
+# Synthesis of the chip
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+
+# Read pads, cells and memories as black boxes
+read_verilog -lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+set cell_libs [lsearch -all -inline -not -glob $::env(LIB_FILES) *sg13g2_io_*]
+read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs
+
+# Elaborate the core with its lane count, then the pad ring around it.
+# The lane count is a parameter of nurbs_core, one level below the top, so
+# the core is read first as a top of its own and then bound into the ring.
+set ring_file rtl/nurbs_chip.sv
+set core_files [lsearch -all -inline -not -exact $::env(VERILOG_FILES) $ring_file]
+set slang_args [list -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy]
+puts "Reading nurbs_core with LANES=$::env(LANES)"
+read_slang {*}$slang_args --top nurbs_core -G LANES=$::env(LANES) {*}$core_files
+read_slang {*}$slang_args --top nurbs_chip $ring_file
+setattr -unset init
+hierarchy -check -top nurbs_chip
+
+# Keep every pad, read or not, since scan_en gains its loads only at scan insertion
+setattr -set keep 1 nurbs_chip/t:sg13g2_IOPad*
+
+# Synthesize flat, leaving the cell mapping to ABC below
+synth -flatten -top nurbs_chip -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top nurbs_chip -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Gate clocks of enabled register groups
+select -set rtl_gates t:sg13g2_slgcp_1
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# Tie the test enable of each inferred gate to scan_en so that shift clocks
+# pass. Gates on TCK get a low test enable instead, because the TAP stays off
+# the chains and scan_en would otherwise enter TCK's domain.
+yosys cd nurbs_chip
+set scan_wire [tee -q -s result.string select -list u_pad_scan_en %co:+\[p2c\] w:* %i]
+set scan_wire [lindex [split [lindex [split [string trim $scan_wire] "\n"] 0] "/"] end]
+set tck_gates [tee -q -s result.string select -list u_pad_tck %co:+\[p2c\] w:* %i %co:+\[CLK\] t:sg13g2_slgcp_1 %i @rtl_gates %d]
+set tck_gates [lmap gate [split [string trim $tck_gates] "\n"] {lindex [split $gate "/"] end}]
+set inferred [tee -q -s result.string select -list t:sg13g2_slgcp_1 @rtl_gates %d]
+set gate_count 0
+foreach gate [split [string trim $inferred] "\n"] {
+  if {$gate eq ""} continue
+  set name [lindex [split $gate "/"] end]
+  if {$name in $tck_gates} {
+    connect -port $name SCE 1'b0
+  } else {
+    connect -port $name SCE $scan_wire
+    incr gate_count
+  }
+}
+yosys cd ..
+puts "Tied SCE of $gate_count inferred clock gates to $scan_wire, [llength $tck_gates] on TCK low"
+
+# Map latches and flip-flops
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Map logic
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Report and write
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
