@@ -1,7 +1,7 @@
 // NURBS interpolator core
 
 module nurbs_core #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  wire        clk_core,
   input  wire        clk_host,

@@ -1,0 +1,90 @@
+# NURBS interpolator chip
+
+FLOW_HOME ?= /opt/orfs/flow
+LANES ?= 2
+
+FLOW_DIR = build/flow
+RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/nurbs_chip/base
+STAMPS = $(FLOW_DIR)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) LANES=$(LANES)
+OPENROAD = openroad -no_init -exit -threads 2
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault FORCE
+.DELETE_ON_ERROR:
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# Stage inputs, by content
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.tcl \
+  $(sort $(wildcard constraints/*.tcl)) constraints/flow.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/pad_ring.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk
+
+# Rewrite a stage's stamp only when the content of its inputs changes, so
+# that a touched but unchanged file rebuilds nothing
+$(STAMPS)/synth.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@(echo "LANES=$(LANES)"; cat $(SYNTH_INPUTS)) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Synthesis inputs changed"; fi
+
+$(STAMPS)/floorplan.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(FLOORPLAN_INPUTS) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Floorplan inputs changed"; fi
+
+$(STAMPS)/place.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(PLACE_INPUTS) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Placement inputs changed"; fi
+
+# Synthesize at the lane count given by LANES. The stock canonical read is
+# skipped because it can't bind the pads' supply ports.
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys do-1_synth
+
+# Floorplan: pads, macros, halos and power grid
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
+
+# Place: global placement, resizing, detailed placement
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) do-place
+
+# Hold the placed database to the floorplan targets
+check-floorplan: $(RESULTS)/3_place.odb
+	CHECK_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that the check fails on a copy with one macro flipped
+check-floorplan-fault: $(RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/faults
+	FAULT_IN=$(RESULTS)/3_place.odb FAULT_OUT=$(FLOW_DIR)/faults/flipped.odb \
+	  $(OPENROAD) tests/faults/flip_macro.tcl
+	@if CHECK_ODB=$(FLOW_DIR)/faults/flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/faults/check.log 2>&1; then \
+	  echo "FAIL: the check passed a flipped macro"; exit 1; \
+	else \
+	  grep "FAIL" $(FLOW_DIR)/faults/check.log; echo "PASS: the check caught the flipped macro"; \
+	fi
+
+# Run the limits lock, the bench and its mutants
+.PHONY: bench early ci picture
+SIGNOFF_JOBS ?= 8
+
+bench:
+	signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Constraints and taps of the placed database, in every mode and corner
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/nurbs_chip.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Everything that runs on each landing
+ci: bench place check-floorplan check-floorplan-fault early
+
+# Draw the placed chip for the README
+picture: $(RESULTS)/3_place.odb
+	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(FLOW_DIR)/picture.def $(OPENROAD) scripts/layout_def.tcl
+	klayout -zz -rd def_file=$(FLOW_DIR)/picture.def -rd png_file=doc/placed.png -r scripts/layout_picture.py

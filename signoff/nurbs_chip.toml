@@ -1,0 +1,110 @@
+# NURBS interpolator chip: sign-off configuration
+
+include = "signoff/nurbs_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/nurbs_chip/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/nurbs_chip/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/nurbs_chip/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# The kit's corners, each with the pads' Liberty view
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["u_pad_host_ready/pad", "u_pad_host_irq/pad", "u_pad_sp_data_*/pad", "u_pad_sp_valid/pad", "u_pad_fault/pad", "u_pad_tdo/pad"]
+reason = "The output pads drive the board's 8 pF, above their Liberty limit of 2.1 to 2.6 pF; their tables reach 30 pF"
+
+# Host and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_port.knot_wr_gray*", "u_core.u_host_port.cp_wr_gray*", "u_core.u_host_port.seg_wr_gray*", "u_core.u_sp_port.sp_rd_gray*"]
+reason = "Free-running Gray write and read pointers, one bit changes per update"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_chan_seq.knot_rd_gray*", "u_core.u_chan_seq.cp_rd_gray*", "u_core.u_chan_seq.seg_rd_gray*", "u_core.u_chan_seq.sp_wr_gray*"]
+reason = "Free-running Gray release and frame pointers, one bit changes per update"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_port.reg_req_toggle*", "u_core.u_host_port.tick_toggle*", "u_core.u_host_port.ring_error_toggle*", "u_core.u_chan_seq.reg_ack_toggle*", "u_core.u_chan_seq.sp_overflow_toggle*"]
+reason = "Toggle handshakes: a request or event flips one level per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_chan_seq.chan_running*", "u_core.u_chan_seq.chan_done*", "u_core.u_chan_seq.chan_starved*", "u_core.u_chan_seq.chan_error*"]
+reason = "Channel status levels, each held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_port.reg_unit*", "u_core.u_host_port.reg_addr*", "u_core.u_host_port.reg_write*", "u_core.u_host_port.reg_wdata*", "u_core.u_host_port.tick_seq*", "u_core.u_chan_seq.reg_rdata*"]
+reason = "Held with their toggle and taken only after the synchronized toggle changes"
+
+# BIST handshakes between TCK and the functional domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.bist_req*", "u_core.u_mbist_core.*bist_ready*", "u_core.u_mbist_core.*bist_ack*", "u_core.u_mbist_core.*bist_done*", "u_core.u_mbist_core.*bist_busy*", "u_core.u_mbist_core.*park_request*", "u_core.u_mbist_core.*march_request*", "u_core.u_mbist_host.*park_ack*", "u_core.u_mbist_host.*march_ack*"]
+reason = "Level request and acknowledge whose idle state is both sides' reset state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist_core.*bist_pass*", "u_core.u_mbist_core.*bist_refused*", "u_core.u_mbist_core.*bist_fail_*", "u_core.u_mbist_host.*march_pass*", "u_core.u_mbist_host.*march_fail_*"]
+reason = "BIST results held until the request drops, read after the synchronized acknowledge or done"
+
+# Resets
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_host_n", "trst_n"]
+reason = "In test mode every asynchronous reset comes straight from its pin, held inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_core_n", "rst_host_n", "trst_n"]
+reason = "Asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+# The march parks the host and setpoint ports
+[[crossing]]
+scheme = "static"
+modes = ["bist"]
+from = ["host_data", "host_valid", "sp_ready"]
+reason = "During the march the host port holds host_ready low and ignores these pins"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "Scan flops and chains are added after synthesis"
