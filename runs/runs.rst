@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Slacks are setup at the slow corner
+with placement parasitics and ideal clocks (func mode). Hold, overflow after
+global routing and DRC counts are blank until the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - CLK_CORE WNS
+     - TNS (all clocks)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - LANES 3, before the area work (about ``afdbb29``)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 130,519 logic cells, 1.67 mm2
+     - `synth-1 <synth-1.rst>`_
+   * - floorplan-1
+     - LANES 3, ``a476526``
+     - floorplan, stopped (MPL-0065)
+     -
+     -
+     -
+     -
+     -
+     - about 92,600 logic cells
+     - `floorplan-1 <floorplan-1.rst>`_
+   * - place-1
+     - LANES 3, RTL of synth-1, core 2.4 mm
+     - placement
+     - -4.560 ns
+     - -3,414.6 ns
+     -
+     - 14% of tiles (placer estimate)
+     -
+     - 59.6% utilization
+     - `place-1 <place-1.rst>`_
+   * - synth-2
+     - LANES 2, 3 and 4, ``d09dfe7``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 86,049 / about 92,600 / 97,124 logic cells
+     - `synth-2 <synth-2.rst>`_
+   * - place-2
+     - LANES 2, ``d09dfe7``, core 2.4 mm
+     - placement
+     - -5.418 ns
+     - -4,187.5 ns
+     -
+     - 11.7% of tiles (placer estimate)
+     -
+     - 49.4% utilization
+     - `place-2 <place-2.rst>`_
