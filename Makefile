@@ -71,7 +71,7 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	fi
 
 # Run the limits lock, the bench and its mutants
-.PHONY: bench early ci picture
+.PHONY: bench early ci picture docs
 SIGNOFF_JOBS ?= 8
 
 bench:
@@ -81,8 +81,14 @@ bench:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/nurbs_chip.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# Parse every document, failing on a warning
+docs:
+	for file in doc/specification.rst doc/interface.rst doc/design_review.rst runs/*.rst; do \
+	  echo "docs: $$file"; python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
+	done
+
 # Everything that runs on each landing
-ci: bench place check-floorplan check-floorplan-fault early
+ci: docs bench place check-floorplan check-floorplan-fault early
 
 # Draw the placed chip for the README
 picture: $(RESULTS)/3_place.odb

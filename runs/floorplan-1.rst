@@ -1,5 +1,5 @@
 floorplan-1: the planned 2.0 mm core does not hold the logic
-==========================================================
+=============================================================
 
 After the area work, the flow stopped at macro placement on the planned
 2.7 mm die with its 2.0 mm core::
