@@ -28,8 +28,8 @@ names another.
 | longest channel tick (bench) | 560 cycles | 507 | bench `test=workload`, LANES 2 |
 | longest tick (bench) | 3,750 cycles | 2,954 | bench `test=workload`, LANES 2 |
 | worst correction step (model, LANES 2) | 128 (three-lane bound) | 132 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 76.7% (23 of 30) | `make bench`, at LANES 3 |
-| mutants caught, control logic | 70% | 85% (17 of 20) | `make bench`, at LANES 3 |
+| mutants caught, all modules | 85% | 76.7% (23 of 30) | `make bench` |
+| mutants caught, control logic | 70% | 85% (17 of 20) | `make bench` |
 | logic cells at synthesis (buffers aside) | about 32,000 (ceiling 64,000) | 86,049 at LANES 2 | `synth-2` |
 | utilization at placement | 53% | 49.4% on a 2.4 mm core | `place-2` |
 | CLK_CORE setup WNS, slow corner, placed | at least -0.42 ns at this stage | -5.418 ns | `place-2` |
