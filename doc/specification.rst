@@ -297,7 +297,9 @@ Units and pipeline
      - TCK
      - IEEE 1149.1 controller and boundary-scan register
 
-LANES is a parameter of ``nurbs_core`` from 2 to 4, and the design is built with 3.
+LANES is a parameter of ``nurbs_core`` from 2 to 4. The plan assumed 3, but the
+design is built with 2, because at every lane count the first syntheses gave
+more than the 32,000-cell estimate and two lanes come nearest to it.
 
 The servo tick lasts 1,562 or 1,563 CLK_HOST cycles, which is never less than
 3,740 CLK_CORE cycles while both oscillators are within 0.1% of their nominal
@@ -675,8 +677,13 @@ Area and die
 At 53% utilization (cells without fill and decap, plus macros, over the core
 area) the core needs 2.116 / 0.53 = 3.99 mm\ :sup:`2`, so it is 2,000 x 2,000 um
 (52.9%). Snapped to the site grid (0.48 by 3.78 um) the core runs from (349.92,
-351.54) to (2,350.08, 2,351.16) um. The cell figures are estimates until the first synthesis, which sets
-LANES against the 32,000-cell estimate.
+351.54) to (2,350.08, 2,351.16) um.
+
+The synthesized logic takes about 1.22 mm\ :sup:`2` at two lanes, well above
+the estimate, and does not fit this core. Until the RTL reaches its planned
+area, the flow builds a 2,400 um core on a 3,100 um die, from (349.92, 351.54)
+to (2,749.92, 2,751.84) um, with the same rows, orientations and halos and
+taller channels. The derivation below is for the planned 2,700 um die.
 
 The pad ring sits inside a 70 um seal ring zone and a 70 um bond pad zone (the
 SG13G2 platform settings IO_SEALRING_OFFSET and IO_BONDPAD_SIZE), and the pads
