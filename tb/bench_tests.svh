@@ -427,6 +427,9 @@ task automatic test_packets();
   end
   reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
   seq_gap_ok = 1'b0;
+
+  test_ring_bases();
+  test_search_window();
 endtask
 
 // R4: CLK_CORE off nominal against a drive paced on CLK_HOST
@@ -819,6 +822,23 @@ task automatic bist_poll(input logic [31:0] until_bits, input int limit, output 
   fail($sformatf("BIST_RESULT stayed at 0x%08h", result));
 endtask
 
+// Poll until done, with every field but busy at 0 while the test runs
+task automatic bist_poll_busy(input int limit, output logic [31:0] result);
+  logic [63:0] captured;
+  tap_instruction(IR_BIST_RESULT);
+  for (int poll = 0; poll < limit; poll++) begin
+    tap_data(32, 64'h0, captured);
+    result = captured[31:0];
+    if (result[0]) begin
+      return;
+    end
+    if (result[3] && result !== BIST_BUSY) begin
+      fail($sformatf("BIST_RESULT 0x%08h while the test runs, expected 0x%08h", result, BIST_BUSY));
+    end
+  end
+  fail($sformatf("BIST_RESULT stayed at 0x%08h", result));
+endtask
+
 task automatic bist_expect(input logic [31:0] expected, input string when);
   logic [63:0] captured;
   tap_instruction(IR_BIST_RESULT);
@@ -859,7 +879,7 @@ task automatic march(input string when);
       fail("host port parked inside a packet");
     end
     march_window = 1'b1;
-    bist_poll(BIST_DONE, 400, result);
+    bist_poll_busy(400, result);
   end
   if (result !== (BIST_DONE | BIST_PASS)) begin
     fail($sformatf("march %s: BIST_RESULT 0x%08h", when, result));
@@ -978,4 +998,212 @@ task automatic test_bist();
 
   progress("a curve after the memory tests");
   run_whole_case("rational_arc");
+endtask
+
+// Rings at odd bases on every channel
+
+// Queue one control point with X, Y and a weight of 1.0 (Q4.28)
+function automatic void push_point(input int unit, input logic [31:0] x, input logic [31:0] y);
+  logic [31:0] values[6];
+  logic [15:0] words[$];
+  values = '{x, y, 32'h0, 32'h0, 32'h0, 32'h1000_0000};
+  words.push_back(header_word(OP_CTRL_POINT, unit, 0));
+  foreach (values[i]) begin
+    words.push_back(values[i][15:0]);
+    words.push_back(values[i][31:16]);
+  end
+  host_push_packet(words);
+endfunction
+
+// Queue one descriptor
+function automatic void push_segment(input int unit, input logic [31:0] feed, input logic [31:0] word1);
+  logic [15:0] words[$];
+  words.push_back(header_word(OP_SEGMENT, unit, 0));
+  words.push_back(feed[15:0]);
+  words.push_back(feed[31:16]);
+  words.push_back(word1[15:0]);
+  words.push_back(word1[31:16]);
+  host_push_packet(words);
+endfunction
+
+// Queue clamped knots, five distinct points and a zero-feed descriptor ending at k4
+function automatic void push_still_program(input int channel, input int scale);
+  logic [31:0] knots[7];
+  knots = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0100_0000, 32'h0200_0000, 32'h0300_0000};
+  foreach (knots[i]) begin
+    push_data(OP_KNOT, channel, knots[i]);
+  end
+  for (int point = 0; point < 5; point++) begin
+    push_point(channel, (point + 1) * scale + 10 * channel, -(point + 1) * 300);
+  end
+  push_segment(channel, 32'h0, (32'd100 << 16) | (32'd4 << 7));
+endfunction
+
+// Compare one channel's position in the last frame
+function automatic void expect_held_at(input int channel, input int x, input int y);
+  logic [31:0] expected[5];
+  expected = '{x, y, 32'h0, 32'h0, 32'h0};
+  for (int axis = 0; axis < 5; axis++) begin
+    if (last_frame[1 + 5 * channel + axis] !== expected[axis]) begin
+      fail($sformatf("frame %0d: channel %0d axis %0d at 0x%08h, expected 0x%08h",
+                     last_frame[0][15:0], channel, axis, last_frame[1 + 5 * channel + axis], expected[axis]));
+    end
+  end
+endfunction
+
+task automatic test_ring_bases();
+  logic [8:0] patterns[2];
+  logic [31:0] full_free;
+  patterns = '{9'h155, 9'h0AA};
+  fault_check = 1'b0;
+  irq_check = 1'b0;
+  idle_only = 1'b0;
+  case_active = 1'b0;
+
+  progress("ring registers keep every base bit on every channel");
+  foreach (patterns[p]) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_write(channel, 8'h02, (32'd6 << 16) | 32'(patterns[p]));
+      reg_write(channel, 8'h03, (32'd4 << 16) | 32'(patterns[p]));
+      reg_write(channel, 8'h04, (32'd1 << 16) | 32'(patterns[p][7:0]));
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_expect(channel, 8'h02, (32'd6 << 16) | 32'(patterns[p]), 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h03, (32'd4 << 16) | 32'(patterns[p]), 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h04, (32'd1 << 16) | 32'(patterns[p][7:0]), 32'hFFFF_FFFF);
+      reg_expect(channel, 8'h01, 32'h0, 32'h3F);
+    end
+  end
+
+  progress("six channels: rings of 7, 5 and 1 filled, then one more of each refused");
+  reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h02, (32'd7 << 16) | (32'h155 + 8 * channel));
+    reg_write(channel, 8'h03, (32'd5 << 16) | (32'h0AA + 8 * channel));
+    reg_write(channel, 8'h04, (32'd1 << 16) | (32'h55 + 2 * channel));
+  end
+  full_free = (32'd1 << 20) | (32'd5 << 10) | 32'd7;
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_expect(channel, 8'h06, full_free, 32'hFFFF_FFFF);
+    push_still_program(channel, 1000);
+  end
+  host_flush();
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_expect(channel, 8'h06, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(channel, 8'h01, 32'h0, 32'h3F);
+  end
+  if (fault !== 1'b0) begin
+    fail("fault high with every ring exactly full");
+  end
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    push_segment(channel, 32'h0, 32'h0);
+    host_flush();
+    host_wait(6);
+    reg_expect(channel, 8'h01, 32'h08, 32'h3F);
+    reg_expect(channel, 8'h06, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << (16 + channel), 32'h3F << 16);
+    reg_write(GLOBAL_UNIT, 8'h04, 32'h1 << (16 + channel));
+    if (fault !== 1'b1) begin
+      fail($sformatf("fault low after a descriptor to the full ring of channel %0d", channel));
+    end
+    push_point(channel, 32'h0, 32'h0);
+    push_data(OP_KNOT, channel, 32'h0400_0000);
+    host_flush();
+    reg_expect(channel, 8'h06, 32'h0, 32'hFFFF_FFFF);
+  end
+
+  progress("six channels start on a zero feed and hold P0");
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h00, 32'h1);
+  end
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  wait_frames(2);
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    expect_held_at(channel, 1000 + 10 * channel, -300);
+    reg_expect(channel, 8'h01, 32'h01, 32'h3F);
+    reg_expect(channel, 8'h06, 32'h1, 32'hFFFF_FFFF);
+  end
+  if ((last_frame[31] & 32'h003F_3F3F) !== 32'h0000_003F) begin
+    fail($sformatf("status word 0x%08h, expected six channels running", last_frame[31]));
+  end
+  host_wait(6);
+  if (fault !== 1'b0) begin
+    fail("fault still high after the start cleared RING_ERROR");
+  end
+
+  progress("a stop drops every unread entry");
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h00, 32'h0);
+  end
+  wait_frames(2);
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_expect(channel, 8'h00, 32'h0, 32'h1);
+    reg_expect(channel, 8'h06, full_free, 32'hFFFF_FFFF);
+    expect_held_at(channel, 1000 + 10 * channel, -300);
+  end
+
+  progress("the next program starts in the slots after the dropped entries");
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    push_still_program(channel, 2000);
+  end
+  host_flush();
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h00, 32'h1);
+  end
+  wait_frames(2);
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    expect_held_at(channel, 2000 + 10 * channel, -300);
+    reg_expect(channel, 8'h01, 32'h01, 32'h3F);
+    reg_expect(channel, 8'h06, 32'h1, 32'hFFFF_FFFF);
+  end
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h00, 32'h0);
+  end
+  wait_frames(2);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_expect(channel, 8'h06, full_free, 32'hFFFF_FFFF);
+  end
+endtask
+
+// Thirteen equal knots put the next span beyond four window reads
+
+task automatic test_search_window();
+  logic [31:0] knot;
+  int x;
+  progress("channel 1: a step past the fourth window read sets KNOT_ERROR");
+  host_wait(TICK_SHORT);
+  reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+  reg_write(1, 8'h02, (32'd30 << 16) | 32'd448);
+  reg_write(1, 8'h03, (32'd25 << 16) | 32'd480);
+  reg_write(1, 8'h04, (32'd3 << 16) | 32'd100);
+  for (int index = 0; index < 22; index++) begin
+    knot = (index < 4) ? 32'h0 : (index < 17) ? 32'h1000_0000 : 32'h1000_0000 * (index - 15);
+    push_data(OP_KNOT, 1, knot);
+  end
+  for (int point = 0; point < 19; point++) begin
+    push_point(1, point * 100000, 32'h0);
+  end
+  push_segment(1, 32'd50000 << 16, (32'd100 << 16) | (32'd18 << 7) | 32'h1);
+  reg_write_push(1, 8'h00, 32'h1);
+  host_flush();
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+
+  // The model moves 50,000 nm a tick to u = 2^28 and fails in the sixth tick
+  for (int frame = 1; frame <= 7; frame++) begin
+    wait_frames(1);
+    x = 50000 * ((frame < 5) ? frame : 5);
+    expect_held_at(1, x, 0);
+    if (last_frame[31][1] !== (frame < 6) || last_frame[31][17] !== (frame >= 6)) begin
+      fail($sformatf("frame %0d of the window case: status 0x%08h", frame, last_frame[31]));
+    end
+  end
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+  reg_expect(1, 8'h01, 32'h10, 32'h1F);
+  reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << 17, 32'h1 << 17);
+  host_wait(6);
+  if (fault !== 1'b1) begin
+    fail("fault low with KNOT_ERROR set");
+  end
+  reg_expect(1, 8'h06, (32'd3 << 20) | (32'd25 << 10) | 32'd30, 32'hFFFF_FFFF);
 endtask
