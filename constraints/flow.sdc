@@ -1,13 +1,27 @@
 # Implementation constraints
 
-# Functional clocks with scan_en left free, so that the flow also repairs
-# shift paths
+# Memory test clocks with scan_en left free, so that the flow also repairs
+# shift paths. CLK_HOST runs at 8.333 ns here, the faster of its two periods,
+# because at 20 ns the flow left the host port's ring select 2.1 ns short of
+# the memory test's period.
 source /opt/signoff/sdc.tcl
-source constraints/clocks_func.tcl
+source constraints/clocks_bist.tcl
 
 source constraints/derates.tcl
 source constraints/ports_board.tcl
-source constraints/ports_host.tcl
+
+# Host and setpoint ports
+# Move the functional budgets back by the difference of the two periods, so
+# that each pin keeps the 10 ns in and 12 ns out that it has at 20 ns. Hold
+# is checked at the same edge, so the minimum delays stay.
+set host_inputs [get_ports {host_data[*] host_valid sp_ready}]
+set host_outputs [get_ports {host_ready host_irq sp_data[*] sp_valid fault}]
+set host_clock [at_mean_arrival CLK_HOST]
+set host_shift [expr {[get_property [get_clocks CLK_HOST] period] - 20.0}]
+set_input_delay {*}$host_clock -max [expr {10.0 + $host_shift}] $host_inputs
+set_input_delay {*}$host_clock -min 2.0 $host_inputs
+set_output_delay {*}$host_clock -max [expr {8.0 + $host_shift}] $host_outputs
+set_output_delay {*}$host_clock -min 0.0 $host_outputs
 source constraints/ports_jtag.tcl
 source constraints/ports_test.tcl
 source constraints/ports_reset.tcl

@@ -8,6 +8,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Hold scan_en low, so every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
+source constraints/lockups_off.tcl
 
 source constraints/derates.tcl
 source constraints/ports_board.tcl

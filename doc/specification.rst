@@ -106,6 +106,12 @@ would leave the test reads untimed.
 In the bist mode the host and setpoint pins are parked and never strobed, so the
 paths through them are cut in that mode with this reason.
 
+In the func and bist modes the paths that start at the lockup latches of the
+scan chains are cut, because those latches drive only scan-data pins, which the
+low scan_en deselects. The layout is built with CLK_HOST at 8.333 ns, the faster
+of its two periods, and with the func mode's budgets at the host and setpoint
+pins.
+
 Resets
 ------
 
@@ -555,6 +561,13 @@ before the stopped side resumes, because the other side clears its end when it
 enters reset, and raises the active flag that the stopped side waits for only
 several cycles later.
 
+The boundary-scan cells sample the host and setpoint pins, and the registers
+behind the output pins, at a TCK edge unrelated to CLK_HOST. The registers are
+bounded like the crossings above. In EXTEST a pin driven at Update-DR is
+captured at Capture-DR at least half a TCK period later, so the paths between
+the pins and the boundary-scan cells are bounded to 50 ns less the pin's own
+budget.
+
 Floorplan, pads and clocking
 ----------------------------
 
@@ -806,8 +819,9 @@ strips grow to (2,550 - 1,405.66 - 120) / 2 = 512 um and the channels take
 
 This change of the floorplan came from trial synthesis, as the plan foresees
 for the channel heights, but it also changes the core and die sizes of the
-plan. It has been checked against the same floorplan rules (check-floorplan),
-not by a separate review.
+plan. It is checked against the same floorplan rules (check-floorplan), and
+its effect on the clock insertion and the IR drop is row C6 of the design
+review.
 
 The pad ring sits inside a 70 um seal ring zone and a 70 um bond pad zone (the
 SG13G2 platform settings IO_SEALRING_OFFSET and IO_BONDPAD_SIZE), and the pads
