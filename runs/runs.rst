@@ -98,3 +98,13 @@ global routing and DRC counts are blank until the design is routed.
      -
      - 49.4% utilization
      - `place-3 <place-3.rst>`_
+   * - place-4
+     - LANES 2, ``df07c30``, core 2.55 mm
+     - placement with repair (CI)
+     - -0.275 ns
+     - -13.6 ns
+     -
+     -
+     -
+     - 49.4% utilization
+     - `place-4 <place-4.rst>`_
