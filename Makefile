@@ -154,6 +154,50 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	  rm -f $(FLOW_DIR)/faults/$$fault.odb; \
 	done
 
+# Shift a pattern through every scan chain of the gate netlist in Icarus
+SIM_DIR = build/sim
+SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_NETLIST ?= $(SIM_DIR)/scan/nurbs_chip.v
+SCAN_CHAINS = $(SIM_DIR)/scan/chains.txt
+SCAN_ORDER = $(SIM_DIR)/scan/order.txt
+.PHONY: scan-flush scan-flush-fault four-state four-state-fault
+
+$(SIM_DIR)/scan/nurbs_chip.v: $(SCAN_ODB)
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+scan-flush: $(SCAN_NETLIST)
+	@mkdir -p $(SIM_DIR)/scan
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_CHAINS) --order $(SCAN_ORDER) \
+	  --probes $(SIM_DIR)/scan/scan_probes.svh
+	PDK_ROOT=$(PDK_ROOT) bash scripts/scan_flush.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan/flush
+
+# Show that the flush fails on a copy with chain 3 cut at its 1000th flop,
+# judged against the chains traced in the intact netlist
+scan-flush-fault: $(SCAN_NETLIST)
+	@mkdir -p $(SIM_DIR)/scan
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_CHAINS) --order $(SCAN_ORDER) \
+	  --probes $(SIM_DIR)/scan/scan_probes.svh
+	python3 tests/faults/cut_scan_chain.py $(SCAN_NETLIST) --order $(SCAN_ORDER) --out $(SIM_DIR)/scan/cut.v
+	@if PDK_ROOT=$(PDK_ROOT) bash scripts/scan_flush.sh $(SIM_DIR)/scan/cut.v $(SCAN_CHAINS) $(SIM_DIR)/scan/cut; then \
+	  echo "FAIL: the flush passed a cut chain"; exit 1; \
+	fi
+	@echo "PASS: the flush caught the cut chain"
+
+# Check that no output is unknown after the resets. Icarus can't elaborate
+# point_eval, so this runs on the final netlist.
+FOUR_STATE_NETLIST ?= $(SCAN_NETLIST)
+
+four-state: $(FOUR_STATE_NETLIST)
+	PDK_ROOT=$(PDK_ROOT) bash scripts/four_state.sh $(FOUR_STATE_NETLIST) $(SIM_DIR)/four_state
+
+# Show that the check fails when the functional resets are never applied
+four-state-fault: $(FOUR_STATE_NETLIST)
+	@if PDK_ROOT=$(PDK_ROOT) bash scripts/four_state.sh $(FOUR_STATE_NETLIST) $(SIM_DIR)/four_state no_reset; then \
+	  echo "FAIL: the check passed a chip whose functional resets were never applied"; exit 1; \
+	fi
+	@echo "PASS: the check caught the missing reset"
+
 # Run the limits lock, the bench and its mutants
 .PHONY: bench early ci picture docs
 SIGNOFF_JOBS ?= 8
