@@ -69,6 +69,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_post.tcl
+
+# Repair clones no gates once the tree is built. Gate cloning after the tree
+# copied four clock gates and left each copy's CLK pin open, which broke three
+# scan chains and stopped the clock of one functional register.
+export SKIP_GATE_CLONING = 1
 export CONSTRAINTS_SDC = constraints/flow_scan.sdc
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 5
