@@ -101,9 +101,11 @@ task automatic test_workload();
   read_figure(8'h07, "channel_cycles");
   read_figure(8'h08, "tick_cycles");
 
-  // Check that a write clears a measurement
-  reg_write(GLOBAL_UNIT, 8'h08, 32'h0);
-  reg_expect(GLOBAL_UNIT, 8'h08, 32'h0, 32'hFFFF_FFFF);
+  // Check that a write clears each measurement
+  for (int address = 8'h06; address <= 8'h08; address++) begin
+    reg_write(GLOBAL_UNIT, address, 32'h0);
+    reg_expect(GLOBAL_UNIT, address, 32'h0, 32'hFFFF_FFFF);
+  end
 endtask
 
 // Curves: each case from power-up, drive with random stalls
@@ -340,10 +342,16 @@ task automatic test_packets();
   reg_write(GLOBAL_UNIT, 8'h09, 32'hFFFF_FFFF);
   reg_write(GLOBAL_UNIT, 8'h05, 32'hFFFF_FFFF);
   reg_write(2, 8'h06, 32'hFFFF_FFFF);
+  reg_write(3, 8'h01, 32'hFFFF_FFFF);
+  reg_write(3, 8'h05, 32'hFFFF_FFFF);
+  reg_write(3, 8'h40, 32'hFFFF_FFFF);
   reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
   reg_expect(GLOBAL_UNIT, 8'h09, 32'h0, 32'hFFFF_FFFF);
   reg_expect(GLOBAL_UNIT, 8'h05, 32'h0, 32'hFFFF_FFFF);
   reg_expect(2, 8'h06, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(3, 8'h01, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(3, 8'h05, 32'h0, 32'hFFFF_FFFF);
+  reg_expect(3, 8'h40, 32'h0, 32'hFFFF_FFFF);
   reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'hFFFF_FFFF);
 
   progress("unknown opcodes take one word each");
@@ -432,6 +440,7 @@ task automatic test_packets();
   test_ring_bases();
   test_search_window();
   ring_write_at_stop();
+  knot_decrease();
 endtask
 
 // R4: CLK_CORE off nominal against a drive paced on CLK_HOST
@@ -851,6 +860,24 @@ task automatic test_tap();
   tap_instruction(IR_IDCODE);
   tap_expect_idcode();
 
+  progress("IR and DR shifts paused half way");
+  tap_instruction(IR_BYPASS);
+  tap_shift_paused(1'b1, 4, 2, {60'h0, IR_IDCODE}, captured);
+  if (captured[1:0] !== 2'b01) begin
+    fail($sformatf("instruction register captured 0x%01h across a pause, expected 0x1", captured[3:0]));
+  end
+  tap_shift_paused(1'b0, 32, 13, 64'h0, captured);
+  if (captured[31:0] !== IDCODE_VALUE) begin
+    fail($sformatf("IDCODE reads 0x%08h across a pause, expected 0x%08h", captured[31:0], IDCODE_VALUE));
+  end
+
+  // With no shift the IR updates to its captured 0001, which is IDCODE
+  progress("Update-IR and Update-DR with no shift");
+  tap_instruction(IR_BYPASS);
+  tap_skip_shift(1'b1);
+  tap_skip_shift(1'b0);
+  tap_expect_idcode();
+
   progress("SAMPLE/PRELOAD captures the pins while the chip runs");
   host_pins_manual = 1'b1;
   drive_manual = 1'b1;
@@ -1136,6 +1163,9 @@ task automatic test_bist();
     bist_against_start(place);
   end
   bist_with_held_packet();
+  bist_withdrawn();
+  bist_dropped_in_march();
+  bist_cut_by_reset();
 endtask
 
 // BIST around a channel start
@@ -1231,6 +1261,131 @@ task automatic bist_with_held_packet();
   reg_expect(2, 8'h06, 32'd5, 32'h3FF);
   reg_expect(2, 8'h02, (32'd8 << 16) | 32'd300, 32'hFFFF_FFFF);
   reg_expect(GLOBAL_UNIT, 8'h01, 32'h2, 32'h2);
+endtask
+
+// Request dropped while the host port still holds a knot packet open
+task automatic bist_withdrawn();
+  logic [16:0] last_word;
+  logic [31:0] result;
+  progress("BIST_START dropped before the channels are judged, a knot to channel 2 half taken");
+  reg_write(GLOBAL_UNIT, 8'h01, 32'h2);
+  push_data(OP_KNOT, 2, 32'h0800_0000);
+  last_word = host_queue.pop_back();
+  host_flush();
+  if (!host_in_packet) begin
+    fail("knot packet not held after its first words");
+  end
+
+  // The port cannot park inside the packet, so the request is still waiting when it falls
+  bist_request(1'b1);
+  tap_idle(20);
+  bist_request(1'b0);
+  tap_idle(10);
+  host_queue.push_back(last_word);
+  host_flush();
+
+  // Check that nothing changed
+  bist_result(result);
+  if ((result & (BIST_BUSY | BIST_REFUSED)) != 32'h0) begin
+    fail($sformatf("BIST_RESULT 0x%08h after a withdrawn request", result));
+  end
+  reg_expect(2, 8'h06, 32'd4, 32'h3FF);
+  reg_expect(2, 8'h01, 32'h0, 32'h3F);
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, 32'h2);
+endtask
+
+// Request dropped during an accepted march, with a full knot ring and the tick running
+task automatic bist_dropped_in_march();
+  logic [31:0] result;
+  logic [16:0] last_word;
+  int tick;
+  progress("BIST_START dropped while the march runs, channel 2's knot ring full");
+  seq_gap_ok = 1'b1;
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  enable_cycle = host_last_take;
+  for (int knot = 8; knot < 11; knot++) begin
+    push_data(OP_KNOT, 2, 32'h0100_0000 * knot);
+  end
+  host_flush();
+  reg_expect(2, 8'h06, 32'd1, 32'h3FF);
+
+  // The last knot fills the ring and, sent just before a tick, lets the port park as the tick starts
+  push_data(OP_KNOT, 2, 32'h0B00_0000);
+  last_word = host_queue.pop_back();
+  host_flush();
+  bist_request(1'b1);
+  tick = 1;
+  while (tick_host_cycle(enable_cycle, tick) < host_cycle + 20) tick++;
+  wait_host_cycle(tick_host_cycle(enable_cycle, tick) - 3);
+  host_queue.push_back(last_word);
+  march_beats = 0;
+  busy_poll_time = 0.0;
+  bist_poll(BIST_BUSY | BIST_DONE, 40, result);
+  if (!result[3]) begin
+    fail($sformatf("march did not start, BIST_RESULT 0x%08h", result));
+  end
+
+  // Queue a knot behind the parked port, then drop the request
+  march_window = 1'b1;
+  push_data(OP_KNOT, 2, 32'h0C00_0000);
+  bist_request(1'b0);
+  bist_poll_busy(400, result);
+  march_window = 1'b0;
+  march_window_check();
+  if (result !== (BIST_DONE | BIST_PASS)) begin
+    fail($sformatf("march with the request dropped: BIST_RESULT 0x%08h", result));
+  end
+  sticky_expect = sticky_expect | (32'h1 << 25);
+
+  // The ports resume by themselves and the knot lands in the emptied ring
+  host_flush();
+  reg_expect(2, 8'h06, 32'd7, 32'h3FF);
+  reg_expect(2, 8'h01, 32'h0, 32'h3F);
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h2, 32'h2);
+  wait_frames(1);
+  if (!last_frame[31][25]) begin
+    fail("BIST_LOST missing from the status word after the march");
+  end
+  if (fault !== 1'b0) begin
+    fail("fault high after the march emptied a full ring");
+  end
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+  seq_gap_ok = 1'b0;
+endtask
+
+// A lone rst_core_n ends a running march, and the request must be written again
+task automatic bist_cut_by_reset();
+  logic [31:0] result;
+  progress("rst_core_n in the middle of a march");
+  march_beats = 0;
+  busy_poll_time = 0.0;
+  bist_request(1'b1);
+  bist_poll(BIST_BUSY | BIST_DONE, 40, result);
+  if (!result[3]) begin
+    fail($sformatf("march did not start, BIST_RESULT 0x%08h", result));
+  end
+  march_window = 1'b1;
+  host_wait(1000);
+  march_window = 1'b0;
+  if (march_beats > 0) begin
+    fail("host_ready or sp_valid high while the memory test runs");
+  end
+  pulse_reset(1'b1, 1'b0, 1'b0, RESET_LENGTH);
+  host_wait(8);
+  tap_idle(3);
+  bist_result(result);
+  if ((result & (BIST_DONE | BIST_BUSY)) != 32'h0) begin
+    fail($sformatf("BIST_RESULT 0x%08h after rst_core_n ended the march, expected not done and not busy", result));
+  end
+
+  // Check the reset's own effects, then run a whole march
+  expect_reload();
+  reg_expect(2, 8'h02, 32'h0006_0000, 32'hFFFF_FFFF);
+  reg_expect(2, 8'h06, 32'h0, 32'hFFFF_FFFF);
+  march("after a march ended by rst_core_n");
+  bist_request(1'b0);
+  host_flush();
+  reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
 endtask
 
 // Rings at odd bases on every channel
@@ -1496,4 +1651,37 @@ task automatic ring_write_at_stop();
     wait_frames(2);
   end
   reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+endtask
+
+// Decreasing knot in the first window
+
+task automatic knot_decrease();
+  logic [31:0] held[5];
+  progress("channel 2: a knot below its predecessor stops the channel with KNOT_ERROR");
+  for (int axis = 0; axis < 5; axis++) begin
+    held[axis] = last_frame[11 + axis];
+  end
+  reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+
+  // k5 lies below k4, inside the window of span 3
+  push_still_program(2, 4000, 32'h0250_0000);
+  host_flush();
+  reg_expect(2, 8'h06, 32'h0, 32'hFFFF_FFFF);
+  reg_write(2, 8'h00, 32'h1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  wait_frames(3);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+
+  // Check the stop, the held position and the error reporting
+  if (last_frame[31][2] !== 1'b0 || last_frame[31][18] !== 1'b1) begin
+    fail($sformatf("frame %0d: status 0x%08h, expected channel 2 stopped with an error", last_frame[0][15:0], last_frame[31]));
+  end
+  expect_held_at(2, int'(held[0]), int'(held[1]));
+  reg_expect(2, 8'h01, 32'h10, 32'h1F);
+  reg_expect(2, 8'h06, (32'd1 << 20) | (32'd5 << 10) | 32'd7, 32'hFFFF_FFFF);
+  reg_expect(GLOBAL_UNIT, 8'h04, 32'h1 << 18, 32'h1 << 18);
+  host_wait(6);
+  if (fault !== 1'b1) begin
+    fail("fault low with KNOT_ERROR set on channel 2");
+  end
 endtask

@@ -48,6 +48,46 @@ task automatic tap_shift(input bit instruction, input int length, input logic [6
   tap_clock(1'b0, 1'b0, out_bit);
 endtask
 
+// Shift as above, but leave through Exit1 after pause_at bits, wait in Pause and go on through Exit2
+task automatic tap_shift_paused(input bit instruction, input int length, input int pause_at,
+                                input logic [63:0] data_in, output logic [63:0] data_out);
+  bit out_bit;
+  data_out = 64'h0;
+  tap_clock(1'b1, 1'b0, out_bit);
+  if (instruction) begin
+    tap_clock(1'b1, 1'b0, out_bit);
+  end
+  tap_clock(1'b0, 1'b0, out_bit);
+  tap_clock(1'b0, 1'b0, out_bit);
+  for (int i = 0; i < length; i++) begin
+    tap_clock(i == pause_at - 1 || i == length - 1, data_in[i], out_bit);
+    data_out[i] = out_bit;
+    if (i == pause_at - 1) begin
+      tap_clock(1'b0, 1'b0, out_bit);
+      tap_clock(1'b0, 1'b0, out_bit);
+      tap_clock(1'b1, 1'b0, out_bit);
+      tap_clock(1'b0, 1'b0, out_bit);
+    end
+  end
+  tap_clock(1'b1, 1'b0, out_bit);
+  tap_clock(1'b0, 1'b0, out_bit);
+endtask
+
+// Go from Capture to Update through Exit1, Pause and Exit2 without shifting
+task automatic tap_skip_shift(input bit instruction);
+  bit unused;
+  tap_clock(1'b1, 1'b0, unused);
+  if (instruction) begin
+    tap_clock(1'b1, 1'b0, unused);
+  end
+  tap_clock(1'b0, 1'b0, unused);
+  tap_clock(1'b1, 1'b0, unused);
+  tap_clock(1'b0, 1'b0, unused);
+  tap_clock(1'b1, 1'b0, unused);
+  tap_clock(1'b1, 1'b0, unused);
+  tap_clock(1'b0, 1'b0, unused);
+endtask
+
 task automatic tap_instruction(input logic [3:0] code);
   logic [63:0] captured;
   tap_shift(1'b1, 4, {60'h0, code}, captured);
