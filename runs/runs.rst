@@ -108,3 +108,30 @@ global routing and DRC counts are blank until the design is routed.
      -
      - 49.4% utilization
      - `place-4 <place-4.rst>`_
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - mutants-1
+     - ``d09dfe7``
+     - 23 of 30 over all modules (bar 26), control 17 of 20
+     - `mutants-1 <mutants-1.rst>`_
+   * - mutants-2
+     - ``e722219``
+     - 25 of 30 over all modules (bar 26), control passes
+     - `mutants-2 <mutants-2.rst>`_
+   * - mutants-3
+     - ``2d58105``
+     - 25 of 30 over all modules (bar 26), control 16 of 20
+     - `mutants-3 <mutants-3.rst>`_
+   * - coverage-1
+     - ``2d58105``
+     - lines 98.92%, branches 97.90% (bar 90%)
+     - `coverage-1 <coverage-1.rst>`_
