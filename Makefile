@@ -109,13 +109,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SEAL_GDS) scripts/density_fill.
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DENSITY_GDS ?= $(RESULTS)/6_final.gds
 .PHONY: check-density
+# The deck takes a relative report path from the layout's folder, so the
+# paths are absolute.
+DENSITY_DIR = $(abspath $(FLOW_DIR)/density)
 check-density:
-	@mkdir -p $(FLOW_DIR)/density
-	klayout -b -r $(KIT_DRC)/density.drc -rd input=$(DENSITY_GDS) -rd topcell=nurbs_chip \
-	  -rd report=$(FLOW_DIR)/density/density.lyrdb -rd log=$(FLOW_DIR)/density/density.log -rd threads=2
-	@markers=$$(grep -c "<item>" $(FLOW_DIR)/density/density.lyrdb); \
+	@mkdir -p $(DENSITY_DIR)
+	@rm -f $(DENSITY_DIR)/density.lyrdb
+	klayout -b -r $(KIT_DRC)/density.drc -rd input=$(abspath $(DENSITY_GDS)) -rd topcell=nurbs_chip \
+	  -rd report=$(DENSITY_DIR)/density.lyrdb -rd log=$(DENSITY_DIR)/density.log -rd threads=2
+	@test -f $(DENSITY_DIR)/density.lyrdb || { echo "FAIL density: no report written"; exit 1; }
+	@grep "Density %" $(DENSITY_DIR)/density.log | sed 's/.*: \([A-Za-z0-9]* *Density\)/\1/'
+	@markers=$$(grep -c "<item>" $(DENSITY_DIR)/density.lyrdb); \
 	if [ "$$markers" -ne 0 ]; then \
-	  grep -o "<description>[^<]*</description>" $(FLOW_DIR)/density/density.lyrdb | sort | uniq -c; \
+	  grep -o "<description>[^<]*</description>" $(DENSITY_DIR)/density.lyrdb | sort | uniq -c; \
 	  echo "FAIL density: $$markers markers"; exit 1; \
 	fi; \
 	echo "PASS density: no markers"
@@ -130,6 +136,13 @@ checks: check-clocks check-utilization check-decap check-spares
 
 check-clocks check-utilization check-decap check-spares: check-%:
 	$(CHECK_ENV) $(OPENROAD) scripts/check_$*.tcl
+
+# Setup at the slow corner and hold at the fast one, by clock, in the mode
+# that MODE_SDC names
+MODE_SDC ?= constraints/func.sdc
+.PHONY: report-timing
+report-timing:
+	$(CHECK_ENV) MODE_SDC=$(MODE_SDC) $(OPENROAD) scripts/report_timing.tcl
 
 # Hold the placed database to the floorplan targets
 check-floorplan: $(RESULTS)/3_place.odb
@@ -153,6 +166,19 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	  echo "PASS: the check caught fault $$fault"; \
 	  rm -f $(FLOW_DIR)/faults/$$fault.odb; \
 	done
+
+# Rebuild every stage to the filled GDS, then run the whole sign-off and
+# the project's own checks. Every step runs, and the target fails at the end
+# if any of them failed.
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	signoff run signoff/nurbs_chip.toml -j 6 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory check-density || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	exit $$status
 
 # Run the limits lock, the bench and its mutants
 .PHONY: bench early ci picture docs

@@ -87,12 +87,38 @@ proc add_buffer {master name x y input} {
   return $output
 }
 
+# Drive a long trunk wire through repeaters, so that no run is longer than
+# the given length. The run goes across first, then up or down.
+proc add_run {name x0 y0 x1 y1 input run_length} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set across [expr {abs($x1 - $x0)}]
+  set total [expr {$across + abs($y1 - $y0)}]
+  set repeaters [expr {int(ceil($total / double($run_length * $dbu))) - 1}]
+  set net $input
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set distance [expr {$total * $index / ($repeaters + 1)}]
+    if {$distance <= $across} {
+      set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+    }
+    set net [add_buffer sg13g2_buf_16 ${name}_repeater_$index $x $y $net]
+  }
+  return $net
+}
+
 # Build one trunk for each functional clock: a buffer at the top of the
 # spine, one at its middle, one where the spine meets each channel, and taps
 # at the middle of each group of sinks in that channel. Every channel is one
 # buffer level from the middle, so their arrivals differ only by wire.
+# Runs longer than 800 um get repeaters. Unrepeated, the run from the top
+# buffer to the middle arrived with 0.59 ns of slew, and CLK_HOST reached
+# its latest sink at 3.52 ns.
 set tap_nets {}
 set sinks_per_tap 600
+set run_length 800
 foreach {clock pad offset} {CLK_CORE u_pad_clk_core -12 CLK_HOST u_pad_clk_host 12} {
   set root [pad_net $pad p2c]
   set x [expr {$spine_x + round($offset * $dbu)}]
@@ -120,7 +146,8 @@ foreach {clock pad offset} {CLK_CORE u_pad_clk_core -12 CLK_HOST u_pad_clk_host 
   set top_y [expr {[$core yMax] - round(20 * $dbu)}]
   set middle_y [expr {([lindex $channels 0 0] + [lindex $channels end 1]) / 2}]
   set top_net [add_buffer sg13g2_buf_16 clock_trunk_${clock}_top $x $top_y $root]
-  set middle_net [add_buffer sg13g2_buf_16 clock_trunk_${clock}_middle $x $middle_y $top_net]
+  set top_run [add_run clock_trunk_${clock}_top $x $top_y $x $middle_y $top_net $run_length]
+  set middle_net [add_buffer sg13g2_buf_16 clock_trunk_${clock}_middle $x $middle_y $top_run]
 
   # Branch into each channel, then to the taps
   set taps 0
@@ -138,8 +165,10 @@ foreach {clock pad offset} {CLK_CORE u_pad_clk_core -12 CLK_HOST u_pad_clk_host 
     }
     set group_size [expr {max($sinks_per_tap, ($channel_sinks + 6) / 7)}]
     set channel_y [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+    set middle_run [add_run clock_trunk_${clock}_channel_$channel_index $x $middle_y $x $channel_y \
+      $middle_net $run_length]
     set branch_net [add_buffer sg13g2_buf_16 clock_trunk_${clock}_channel_$channel_index \
-      $x $channel_y $middle_net]
+      $x $channel_y $middle_run]
 
     foreach side {0 1 2 3} {
       if {![info exists region_sinks($channel_index,$side)]} continue
@@ -159,8 +188,10 @@ foreach {clock pad offset} {CLK_CORE u_pad_clk_core -12 CLK_HOST u_pad_clk_host 
           incr sum_y [lindex $sink 1]
         }
         set name clock_tap_${clock}_${channel_index}_${side}_$group
-        set tap_net [add_buffer sg13g2_buf_8 $name [expr {$sum_x / [llength $members]}] \
-          [expr {$sum_y / [llength $members]}] $branch_net]
+        set tap_x [expr {$sum_x / [llength $members]}]
+        set tap_y [expr {$sum_y / [llength $members]}]
+        set tap_run [add_run $name $x $channel_y $tap_x $tap_y $branch_net $run_length]
+        set tap_net [add_buffer sg13g2_buf_8 $name $tap_x $tap_y $tap_run]
         foreach sink $members {
           set iterm [lindex $sink 2]
           $iterm disconnect

@@ -3,6 +3,24 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Reconnect cloned clock gates. The tree builder's net repair splits a clock
+# gate with too many loads into clones but leaves each clone's CLK pin open,
+# which would stop the clock of every flop behind it.
+set reconnected 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} continue
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name] ||
+      [set original [$block findInst $original_name]] eq "NULL"} {
+    utl::error FLW 21 "Clock gate [$inst getName] has no clock."
+  }
+  $clock_pin connect [[$original findITerm CLK] getNet]
+  incr reconnected
+}
+global_connect
+puts "Clock gates: $reconnected clones reconnected"
+
 # Find the capture registers of the 512x32 read data, through at most one
 # repair buffer
 proc data_loads {net} {
@@ -81,11 +99,18 @@ source flow/clock_balance.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair slew and load, then setup, then hold. Setup repair is capped,
-# because the core clock misses by nanoseconds in the logic depth itself and
-# an open-ended repair only adds buffers.
+# Repair slew and load, then setup, then hold. Setup repair is capped so
+# that a path it can't mend does not hold up the rest.
 repair_design_helper
+
+# Keep the test_mode pin's paths to the output ports out of setup repair,
+# then put the constraints back as written. test_mode is static in every
+# mode, but the flow bounds it at 20 ns against the 8 ns output budget and
+# the 8 pF load, which left repair on sp_data at -5.6 ns for all its passes.
+set_false_path -setup -from [get_ports test_mode] -to [all_outputs]
 repair_timing_helper -setup -max_iterations 300
+unset_path_exceptions -setup -from [get_ports test_mode] -to [all_outputs]
+
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -6,17 +6,32 @@ import time
 import pya
 
 # Metal fill on datatype 22: layer, square side, space between fill squares
-# and space to drawn shapes, in um
+# and space to drawn shapes in um, and the number of passes, each on new
+# grids in what the earlier passes left. Metal2 to Metal5 take the smallest
+# squares at the kit's least spacing, because the routing leaves them only
+# narrow gaps. With 2 um squares Metal2 reached 26% of the die against 35%,
+# and Metal4 23.6% in the 800 um windows across the memory rows against 25%.
 METAL_FILL = [
-    ("Metal1", 8, 2.0, 0.8, 0.5),
-    ("Metal2", 10, 2.0, 0.8, 0.5),
-    ("Metal3", 30, 2.0, 0.8, 0.5),
-    ("Metal4", 50, 2.0, 0.8, 0.5),
-    ("Metal5", 67, 2.0, 0.8, 0.5),
-    ("TopMetal1", 126, 10.0, 3.0, 3.0),
-    ("TopMetal2", 134, 10.0, 3.0, 3.0),
+    ("Metal1", 8, 2.0, 0.8, 0.5, 1),
+    ("Metal2", 10, 1.0, 0.42, 0.42, 3),
+    ("Metal3", 30, 1.0, 0.42, 0.42, 3),
+    ("Metal4", 50, 1.0, 0.42, 0.42, 3),
+    ("Metal5", 67, 1.0, 0.42, 0.42, 3),
+    ("TopMetal1", 126, 10.0, 3.0, 3.0, 1),
+    ("TopMetal2", 134, 10.0, 3.0, 3.0, 1),
 ]
 FILL_DATATYPE = 22
+
+# Metal fill works in square tiles of the die, so that the shape operations
+# stay small. Each tile reads the drawn shapes a little beyond its edge.
+METAL_TILE = 400.0
+PIN_DATATYPE = 2
+NO_FILL_DATATYPE = 23
+
+# Metal fill keeps 1 um from the TRANS marker (4.9 um on the top metals) and
+# stays out of the NoMetFiller layer
+TRANS_LAYER = 26
+NO_METAL_FILL_LAYER = 160
 
 # Activ tiles with a GatPoly bar across each, since GatPoly must reach 15%
 # of the die and has no room of its own between the cells. The bar overhangs
@@ -36,8 +51,15 @@ GATPOLY_HEIGHT = 2.0
 # from drawn Activ, GatPoly, Cont, implants and NWell.
 CELL_KEEP = 0.7
 
-# Keep fill clear of the seal ring, which the pad ring leaves 70 um for
-SEAL_CLEARANCE = 75.0
+# Fill only inside the seal ring (EdgeSeal), clear of its inner edge
+EDGE_SEAL_LAYER = 39
+SEAL_CLEARANCE = 5.0
+
+# Metal fill stays off the memories and bond pads, but not off the I/O cells.
+# These leave Metal2 almost empty (8 to 11%, none in the fillers and
+# corners), and the pad ring is a fifth of the die, so without fill there
+# Metal2 can't reach its global density.
+IO_PREFIX = "sg13g2_"
 
 started = time.time()
 
@@ -66,12 +88,12 @@ def microns(value):
 
 
 die = top_cell.bbox()
-inside = pya.Region(die.enlarged(-microns(SEAL_CLEARANCE), -microns(SEAL_CLEARANCE)))
 
 # Collect the outlines of cells that hold front-end layers, so that via
-# cells don't count. Look inside any instance that spans a quarter of the die
-# or more, because the seal ring (two levels, each as large as the die) or a
-# wrapper around the layout would otherwise make the die one keep-out.
+# cells don't count, and the outlines of memories and bond pads. Look inside
+# any instance that spans a quarter of the die or more, because the seal
+# ring (two levels, each as large as the die) or a wrapper around the layout
+# would otherwise make the die one keep-out.
 FRONT_END_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
 front_end_indexes = [layout.find_layer(*pair) for pair in FRONT_END_LAYERS]
 front_end_indexes = [index for index in front_end_indexes if index is not None]
@@ -95,7 +117,7 @@ def add_outlines(cell, transformation):
             for element in instance.cell_inst.each_cplx_trans():
                 add_outlines(instance.cell, transformation * element)
             continue
-        if box.width() > microns(30.0) or box.height() > microns(30.0):
+        if (box.width() > microns(30.0) or box.height() > microns(30.0)) and not instance.cell.name.startswith(IO_PREFIX):
             hard_outlines.insert(box)
         if has_front_end(instance.cell):
             cell_outlines.insert(box)
@@ -108,22 +130,43 @@ report(f"{cell_outlines.count()} cell outline polygons, {hard_outlines.count()} 
        f"looked inside {', '.join(containers) if containers else 'no container'}")
 
 
-def drawn_shapes(layer_number):
-    drawn_index = layout.find_layer(layer_number, 0)
-    if drawn_index is None:
-        return pya.Region()
-    return pya.Region(top_cell.begin_shapes_rec(drawn_index))
+def drawn_shapes(layer_number, datatypes=(0,)):
+    shapes = pya.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(layer_number, datatype)
+        if index is not None:
+            shapes += pya.Region(top_cell.begin_shapes_rec(index))
+    return shapes
 
 
 def square_millimetres(area):
     return area * dbu * dbu * 1e-6
 
 
-# Fill a region and count the fill cells, which are placed as arrays. With
-# no origin each polygon gets its own grid, which lets a row of squares fit
-# between two rails.
-def place_fill(allowed, fill_cell, pitch_x, pitch_y, origin=None):
-    top_cell.fill_region(allowed, fill_cell.cell_index(), pya.Box(0, 0, pitch_x, pitch_y), origin)
+seal_ring = drawn_shapes(EDGE_SEAL_LAYER)
+seal_ring.merge()
+inside = seal_ring.holes().sized(-microns(SEAL_CLEARANCE))
+if inside.is_empty():
+    print(f"density fill: no seal ring in {input}")
+    sys.exit(1)
+report(f"filling inside the seal ring, {square_millimetres(inside.area()):.3f} mm2")
+
+
+# Fill a region with a fill cell, which is placed in arrays. With no origin
+# each polygon gets its own grid, which lets a row of squares fit between
+# two rails. Later passes fill what the earlier grids left.
+def place_fill(allowed, fill_cell, pitch_x, pitch_y, origin=None, passes=1):
+    region = allowed
+    for _ in range(passes):
+        remaining = pya.Region()
+        top_cell.fill_region(region, fill_cell.cell_index(), pya.Box(0, 0, pitch_x, pitch_y), origin, remaining)
+        if remaining.is_empty():
+            break
+        region = remaining
+        origin = None
+
+
+def count_fill(fill_cell):
     return sum(parent.child_inst().cell_inst.size() for parent in fill_cell.each_parent_inst())
 
 
@@ -138,7 +181,8 @@ bar = pya.Box(tile.left - microns(GATPOLY_OVERHANG), tile.center().y - microns(G
 activ_cell.shapes(layout.layer(ACTIV_LAYER, FILL_DATATYPE)).insert(tile)
 activ_cell.shapes(layout.layer(GATPOLY_LAYER, FILL_DATATYPE)).insert(bar)
 allowed = inside - cell_outlines.sized(microns(CELL_KEEP))
-tiles = place_fill(allowed, activ_cell, pitch_x, pitch_y, die.p1)
+place_fill(allowed, activ_cell, pitch_x, pitch_y, die.p1)
+tiles = count_fill(activ_cell)
 report(f"Activ and GatPoly: {tiles} tiles, {square_millimetres(tiles * tile.area()):.3f} mm2 of Activ "
        f"and {square_millimetres(tiles * bar.area()):.3f} mm2 of GatPoly")
 
@@ -146,14 +190,39 @@ report(f"Activ and GatPoly: {tiles} tiles, {square_millimetres(tiles * tile.area
 # Fill one metal layer around its drawn shapes, outside macros and pads. The
 # fill cell holds its square in the middle, so half the fill space is added
 # to the keep-out by the cell itself.
-def fill_metal(name, layer_number, side, fill_space, keep_space):
-    drawn = drawn_shapes(layer_number)
-    allowed = inside - drawn.sized(microns(keep_space - fill_space / 2)) - hard_outlines.sized(microns(2.0))
+trans_marker = drawn_shapes(TRANS_LAYER)
+no_metal_fill = drawn_shapes(NO_METAL_FILL_LAYER)
+
+
+def shapes_near(layer_number, datatypes, box):
+    shapes = pya.Region()
+    for datatype in datatypes:
+        index = layout.find_layer(layer_number, datatype)
+        if index is not None:
+            shapes += pya.Region(top_cell.begin_shapes_rec_overlapping(index, box))
+    return shapes
+
+
+def fill_metal(name, layer_number, side, fill_space, keep_space, passes):
     fill_cell = layout.create_cell(f"FILL_{name}")
     pitch = microns(side + fill_space)
     square = pya.Box(0, 0, microns(side), microns(side)).moved(microns(fill_space / 2), microns(fill_space / 2))
     fill_cell.shapes(layout.layer(layer_number, FILL_DATATYPE)).insert(square)
-    placed = place_fill(allowed, fill_cell, pitch, pitch)
+    trans_keep = 4.9 if name.startswith("TopMetal") else 1.0
+    macros = hard_outlines.sized(microns(2.0))
+    area = inside.bbox()
+    step = microns(METAL_TILE)
+    for x in range(area.left, area.right, step):
+        for y in range(area.bottom, area.top, step):
+            tile_box = pya.Box(x, y, min(x + step, area.right), min(y + step, area.top))
+            near = tile_box.enlarged(microns(10.0), microns(10.0))
+            drawn = shapes_near(layer_number, (0, PIN_DATATYPE), near)
+            blocked = drawn.sized(microns(keep_space - fill_space / 2))
+            blocked += shapes_near(layer_number, (NO_FILL_DATATYPE,), near) + no_metal_fill
+            blocked += trans_marker.sized(microns(trans_keep - fill_space / 2))
+            allowed = (inside & pya.Region(tile_box)) - blocked - macros
+            place_fill(allowed, fill_cell, pitch, pitch, passes=passes)
+    placed = count_fill(fill_cell)
     report(f"{name}: {placed} squares, {square_millimetres(placed * square.area()):.3f} mm2")
 
 

@@ -1,0 +1,65 @@
+# Stage timing by clock and corner
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/func.sdc"}]
+
+# Read both corners and the database
+define_corners slow fast
+foreach {corner stdcell io sram} {
+  slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+} {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell.lib
+  read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$io.lib
+  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram.lib
+  }
+}
+set odb_file $::env(CHECK_ODB)
+if {![file exists $odb_file]} {
+  puts "FAIL timing: $odb_file not found"
+  exit 1
+}
+puts "Reading $odb_file with $mode_sdc"
+read_db $odb_file
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+# Extract a routed database, else use its global routes or its placement
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "Extracting the routed wires"
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+} elseif {[grt::have_routes]} {
+  puts "Estimating wires from the global routes"
+  estimate_parasitics -global_routing
+} else {
+  puts "Estimating wires from placement"
+  estimate_parasitics -placement
+}
+
+# Report setup at the slow corner and hold at the fast one, for each clock
+foreach {check corner} {max slow min fast} {
+  foreach group {CLK_CORE CLK_HOST TCK asynchronous {path delay}} {
+    set paths [find_timing_paths -path_group [list $group] -path_delay $check -corner $corner \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set total 0.0
+    foreach path $paths {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    set worst [find_timing_paths -path_group [list $group] -path_delay $check -corner $corner]
+    if {[llength $worst] == 0} continue
+    set path [lindex $worst 0]
+    puts [format "%s %s %-13s worst %8.3f ns, total %9.2f ns over %d endpoints, at %s" \
+      [expr {$check eq "max" ? "setup" : "hold"}] $corner $group [get_property $path slack] \
+      $total [llength $paths] [get_full_name [get_property $path endpoint]]]
+  }
+}
