@@ -224,7 +224,7 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 # Run the limits lock, the bench and its mutants
-.PHONY: bench early ci picture docs
+.PHONY: bench early ci picture picture-routed docs
 SIGNOFF_JOBS ?= 8
 
 bench:
@@ -242,6 +242,11 @@ docs:
 
 # Everything that runs on each landing
 ci: docs bench place check-floorplan check-floorplan-fault early
+
+# Draw the routed chip, wires without the grid and fill
+picture-routed: $(RESULTS)/6_final.odb
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DEF=$(FLOW_DIR)/routed_picture.def $(OPENROAD) scripts/layout_def.tcl
+	klayout -zz -rd def_file=$(FLOW_DIR)/routed_picture.def -rd png_file=doc/routed.png -rd routed=1 -r scripts/layout_picture.py
 
 # Draw the placed chip for the README
 picture: $(RESULTS)/3_place.odb

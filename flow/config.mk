@@ -80,7 +80,10 @@ export TNS_END_PERCENT = 5
 
 # Global route: layer adjustments and antenna repair
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, load and timing on the global routes. Without it the routed
+# chip kept 381 pins over their slew limit (7.9 ns at worst), which the
+# sign-off timing of route-3 read as -7.0 ns of setup.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route and fill. Decap is placed with the logic, so the fillers

@@ -108,6 +108,16 @@ global routing and DRC counts are blank until the design is routed.
      -
      - 49.4% utilization
      - `place-4 <place-4.rst>`_
+   * - route-3
+     - LANES 2, ``22d6207``, core 2.55 mm
+     - filled GDS, sign-off run
+     - -7.047 ns (sign-off, slow)
+     - -3,196 ns (func, slow)
+     - -0.065 ns (fast)
+     - none
+     - 0
+     - 54.9% utilization
+     - `route-3 <route-3.rst>`_
 
 Bench runs
 ----------

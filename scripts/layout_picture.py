@@ -1,6 +1,6 @@
 # Layout picture of a placed or routed DEF
 #
-# Run as: klayout -zz -rd def_file=IN.def -rd png_file=OUT.png -r scripts/layout_picture.py
+# Run as: klayout -zz -rd def_file=IN.def -rd png_file=OUT.png [-rd routed=1] -r scripts/layout_picture.py
 
 import os
 
@@ -24,6 +24,12 @@ options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE (1000/0)"
+
+# Draw the wires of a routed chip, which the outlines of its fill and the
+# straps of its grid would cover
+if globals().get("routed", "0") == "1":
+    options.lefdef_config.produce_cell_outlines = False
+    options.lefdef_config.produce_special_routing = False
 
 # Draw the whole chip on white
 view = pya.LayoutView()

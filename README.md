@@ -10,81 +10,74 @@ makes up to three arc-length corrections. The chip is flat in IHP SG13G2: one
 core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 50 MHz (host), with a JTAG TAP, memory BIST and full scan.
 
-![Placed chip](doc/placed.png)
+![Routed chip](doc/routed.png)
 
-The picture is the placed database of the run `place-3`, drawn by `make
-picture`.
+The picture is the routed database of the run `route-3`, drawn by `make
+picture-routed` (wires and macros, without the supply grid and the fill);
+`doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
-The RTL passes its bench and is placed at the specification's clock, but the
-chip is not signed off and the RTL is not frozen. The bench and mutant figures
-below come from commit `e722219`, and the others from the run named in their
-row, whose record in `runs/` gives its commit.
+The RTL passes its bench and is placed at the specification's clocks. The
+first pass of the back end reached a routed, filled GDS (run `route-3`), and
+the whole sign-off ran on it. It is not signed off, and the RTL is not frozen.
+The chip is one flat level, so the command's timing is already flat.
+Each figure names its run, whose record in `runs/` gives the commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench runs passing | all 12 | 12 of 12 | `make bench` |
-| longest correction step (bench) | 128 cycles | 122 | bench `test=workload`, LANES 2 |
-| longest channel tick (bench) | 560 cycles | 525 | bench `test=workload`, LANES 2 |
-| longest tick (bench) | 3,750 cycles | 3,050 | bench `test=workload`, LANES 2 |
+| bench runs passing | all 12 | 12 of 12 | `mutants-3` (`2d58105`) |
+| longest correction step, channel, tick (bench) | 128, 560, 3,750 cycles | 122, 525, 3,050 | bench `test=workload`, LANES 2 |
 | worst correction step (model, LANES 2) | 140 at two lanes (locked goal 128) | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 83.3% (25 of 30), in `signoff/pending` | `make bench`, record `mutants-2` |
-| mutants caught, control logic | 70% | passes | `make bench`, record `mutants-2` |
-| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,817 at LANES 2 | `synth-3` |
-| utilization | 53% after the trees and repair | 49.4% at placement on a 2.55 mm core | `place-3` |
-| CLK_CORE setup WNS, slow corner, placed | at least -0.42 ns at this stage | -0.278 ns | `place-3` |
-| CLK_HOST setup WNS, slow corner, placed | 0 | met in func (six scan-only paths at -0.45 ns); -2.143 ns in bist at 8.333 ns | `place-3` |
-| die | square | 3.25 mm (core 2.55 mm) | `place-3` |
-| CLK_HOST insertion, every sink | 3.5 ns | 0.87 to 1.90 ns (older RTL) | `route-1` |
-| clock skew per domain | 0.6 ns | 1.03 and 1.43 ns (older RTL) | `route-1` |
+| mutants caught, all modules | 85% | 83.3% (25 of 30), in `signoff/pending` | `mutants-3` |
+| mutants caught, control logic | 70% | 80% (16 of 20) | `mutants-3` |
+| line and branch coverage | 90% | 98.92% and 97.90% | `coverage-1` |
+| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,817; size check passes | `synth-3`, `route-3` |
+| CLK_CORE setup WNS, placed | at least -0.42 ns at this stage | -0.275 ns | `place-4` |
+| CLK_HOST setup, placed | met at 20 ns (func) and 8.333 ns (bist) | met in both (+0.692 ns in bist) | `place-4` |
+| setup after routing, sign-off, slow | 0 | -7.047 ns, behind 381 slew misses | `route-3` |
+| hold after routing, sign-off, fast | 0 | -0.065 ns (38 endpoints); shift -1.171 ns at slow | `route-3` |
+| CLK_HOST insertion, every sink | 3.5 ns | 1.744 to 2.226 ns | `route-3` |
+| clock skew per domain | 0.6 ns | 0.482 ns (CLK_HOST), 0.767 ns (CLK_CORE) | `route-3` |
+| utilization at the end | 53% | 54.9% | `route-3` |
+| decap in every 200 um square | 4% | lowest 1.66% (1 of 151) | `route-3` |
+| spare flop within 150 um | 150 um | 122.8 um | `route-3` |
+| DRC and antenna in the router | 0 | 0 and 0 | `route-3` |
+| LVS (sign-off) | pass | pass | `route-3` |
+| die | square | 3.25 mm (core 2.55 mm) | `place-4` |
 
 ### Closed
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`) and
-  the design review table (`doc/design_review.rst`), including the six cases
-  of a second review and a review of the changes that followed.
-- The bit-exact reference model (`model/`), with the schedule's cycle counts at
-  LANES 2, 3 and 4, and the expected frames in `tests/cases/`.
-- The whole RTL at full width. Position accuracy: C = A/W is formed with a
-  36-bit reciprocal and a third lane pass, within 0.63 nm of exact arithmetic.
-- Lone functional resets are sequenced through the other domain and clear every
-  channel in both domains, sp_valid frames the setpoint stream, and a memory
-  test request parks and drains the host port before it is judged.
-- Constraints for the func, shift and bist modes, and the flow through
-  placement with scan, spares, decap and timing repair, and the back-end stages
-  to GDS (trees, routing, seal ring) with own checks of insertion, skew,
-  utilization, decap and spares.
+- Specification, interface and the design review table, with the review of
+  the core resize (row C6).
+- The bit-exact reference model, the whole RTL at full width, and the bench
+  with coverage above its bar.
+- Constraints for the func, shift and bist modes. The layout is built with
+  CLK_HOST at the memory test's 8.333 ns, the lockup latches are bounded as
+  crossings, and EXTEST is bounded to half a TCK period.
+- Placement in CI at -0.275 ns on CLK_CORE with CLK_HOST met in both modes.
+- The back end to a filled GDS with the seal ring, and `make signoff`, which
+  rebuilds to GDS and runs the sign-off command with the own checks (clocks,
+  utilization, decap, spares, density, scan flush, four-state simulation).
 
 ### Open
 
-- Timing: CLK_HOST misses 8.333 ns in the bist mode by 2.1 ns on 46 endpoints,
-  where the host port selects a channel's ring pointers and decodes their Gray
-  code in one cycle; it needs a registered select stage. CLK_CORE is at
-  -0.278 ns at placement, within the -0.42 ns allowed at this stage, with 136
-  endpoints still negative.
-- Mutants: 83.3% against 85% over all modules (record `mutants-2`). Of the
-  five survivors one shows only with a faulty macro, two were argued equivalent
-  by reading but not proved, and two move a BIST handshake by a few cycles where
-  the interface leaves the timing free.
-- The model's worst correction step is exactly 140 cycles at two lanes (the
-  two-lane bound) and 137 at three and four lanes, above their bound of 128, so
-  `python3 model/nurbs_model.py` reports a bound exceeded. The chip is built at
-  LANES 2. The locked goal of 128 is the three-lane bound; every bench figure
-  is within it.
-- Area: 94,817 logic cells against an estimate of 32,000, which is 98.8% of the
-  sign-off size bar (96,000). The core was sized from this synthesis at 53%,
-  2.55 mm instead of the planned 2.0 mm (specification, section Area and die);
-  that change was held to the floorplan check but not reviewed separately.
-- Back end (run `route-1`, on the RTL before the re-pipelining): the GDS was
-  reached without density fill, clock skew is 1.03 ns (CLK_HOST) and 1.43 ns
-  (CLK_CORE) against 0.6 ns, and the final report's IR drop (9.2% and 12.8% at
-  its default activity of 0.476 W, not the workload) is unexplained. DRC, LVS,
-  the scan flush, the four-state simulation, coverage and the whole sign-off
-  run have not been run.
-- In func mode the lockup latches of the scan chains reach scan-data pins at
-  -0.45 ns on CLK_HOST in the placed timing report; these paths exist only in
-  shift mode and need a mode-correct constraint.
+- Mutants: 25 of 30 against 26 (`signoff/pending`). No behaviour that the
+  documents fix separates the five survivors (record `mutants-3`).
+- Back end (record `route-3`): three cloned clock gates without a clock, which
+  break three scan chains, and spare cells without supplies; both have fixes
+  in the scripts that no run has used yet. The routed wires were never
+  repaired, so slew and setup fail in sign-off; repair at global route is now
+  on. Hold on the routed database needs an ECO stage. CLK_CORE skew,
+  utilization (the core is too small for 53% at the end) and one decap tile
+  fail. The [[allow]] list for the lockup latches and the boundary-scan
+  crossings are missing from the sign-off configuration. The sign-off run had
+  not ended when the record was written: drc, gatesim, mutants, rtl and routing
+  have no verdict from it.
+- The model's worst step at LANES 3 and 4 is 137 cycles, above 128; the chip
+  is built at LANES 2.
+- The RTL is not frozen. No setup failure traced so far calls for an RTL
+  change, but the routed timing has not yet been read with the wires repaired.
 
 ## Tools
 
@@ -105,12 +98,15 @@ synthesis, floorplan and placement (with scan, spares, decap and timing
 repair), the floorplan check (`make check-floorplan`) and its fault (`make
 check-floorplan-fault`), and `signoff run --early` on the placed database.
 Items that fail and are listed in `signoff/pending` leave the verdict at
-SIGNOFF OPEN. It took 26 minutes on a clean clone of commit `8bad118`.
+SIGNOFF OPEN. It took 26 minutes on a clean clone of commit `df07c30`.
 
-The back end runs outside CI: `make cts grt route final gds` builds the clock
-trees, routes and streams the GDS with the seal ring, and `make checks
-CHECK_STAGE=6_final` runs the own checks of CLK_HOST insertion, skew,
-utilization, decap and spares on a database of that stage.
+The back end runs outside CI: `make signoff` builds the clock trees, routes,
+streams the filled GDS with the seal ring, runs `signoff run
+signoff/nurbs_chip.toml`, and then the own checks: `make checks
+CHECK_STAGE=6_final` (CLK_HOST insertion, skew, utilization, decap, spares),
+`make check-density`, `make scan-flush` and `make four-state`, whose faults are
+`make scan-flush-fault` and `make four-state-fault`. The own checks stand for
+targets that the sign-off command does not measure.
 
 ## Layout of the repository
 
@@ -121,7 +117,7 @@ utilization, decap and spares on a database of that stage.
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | ORFS settings and Tcl hooks |
-| `scripts/` | the floorplan check, the own clock, utilization, decap and spare checks, fill and the layout picture |
+| `scripts/` | the floorplan check, the own clock, utilization, decap and spare checks, the scan flush and four-state simulations, fill and the layout pictures |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface and design review |
