@@ -63,9 +63,8 @@ Own checks on the final database (slow corner, late derate, extracted):
      - fails, chains 2, 3 and 4 stop at unclocked cells
      -
 
-The sign-off command, in the order it reported (the run had not ended when
-this record was written, so drc, gatesim, mutants, rtl, routing, goals and
-record have no verdict here):
+The sign-off command, in the order it reported. It ended with SIGNOFF FAIL
+after 10,227 s:
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +102,30 @@ record have no verdict here):
      - fails, 47 of 60
      - func setup -7.047 ns at slow on 1,089 endpoints (behind the slew
        misses), hold -0.065 ns at fast on 38, shift hold -1.171 ns on 236
+   * - drc
+     - fails, 3 of 9
+     - the fill squares of Metal1, Metal3 to Metal5 and TopMetal2 lie off the
+       5 nm grid (about 120,000 shapes), and one 800 um window of Metal2 is
+       under 25%
+   * - routing
+     - fails, 5 of 6
+     - 49 pad nets reach TopMetal2 at their pads, above the Metal5 limit
+   * - gatesim
+     - fails, 0 of 24
+     - from an all-ones start every run stops at 0.04 us, where the bench's
+       setpoint monitor reads 0xffffffff before the reset has acted
+   * - rtl
+     - fails, 4 of 6
+     - not read yet
+   * - mutants
+     - open, the pending row
+     -
+   * - goals
+     - pass
+     -
+   * - record
+     - ERROR
+     - runs/signoff.csv does not exist yet
 
 The project's own timing script, which extracts with the flow's rules and
 reads the same modes, gave +0.383 ns of setup on CLK_CORE at slow. It does not

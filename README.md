@@ -71,9 +71,11 @@ Each figure names its run, whose record in `runs/` gives the commit.
   on. Hold on the routed database needs an ECO stage. CLK_CORE skew,
   utilization (the core is too small for 53% at the end) and one decap tile
   fail. The [[allow]] list for the lockup latches and the boundary-scan
-  crossings are missing from the sign-off configuration. The sign-off run had
-  not ended when the record was written: drc, gatesim, mutants, rtl and routing
-  have no verdict from it.
+  crossings are missing from the sign-off configuration. The fill squares are off
+  the 5 nm grid (drc), the pad nets reach TopMetal2 (routing), and every gate
+  run from an all-ones start fails because the bench's setpoint monitor
+  judges sp_data before the reset has acted (gatesim). runs/signoff.csv does
+  not exist yet (record).
 - The model's worst step at LANES 3 and 4 is 137 cycles, above 128; the chip
   is built at LANES 2.
 - The RTL is not frozen. No setup failure traced so far calls for an RTL
