@@ -26,25 +26,7 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
-# Extract a routed database, else use its global routes or its placement
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  puts "Extracting the routed wires"
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-} elseif {[grt::have_routes]} {
-  puts "Estimating wires from the global routes"
-  estimate_parasitics -global_routing
-} else {
-  puts "Estimating wires from placement"
-  estimate_parasitics -placement
-}
+source scripts/parasitics.tcl
 
 # Report setup at the slow corner and hold at the fast one, for each clock
 foreach {check corner} {max slow min fast} {

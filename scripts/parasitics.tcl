@@ -1,0 +1,22 @@
+# Parasitics for the own checks
+
+# Extract a routed database, and estimate any other from its global routes
+# or its placement
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {$routed} {
+  puts "Extracting the routed wires"
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+} elseif {[grt::have_routes]} {
+  puts "Estimating wires from the global routes"
+  estimate_parasitics -global_routing
+} else {
+  puts "Estimating wires from placement"
+  estimate_parasitics -placement
+}
