@@ -116,7 +116,9 @@ after 10,227 s:
        setpoint monitor reads 0xffffffff before the reset has acted
    * - rtl
      - fails, 4 of 6
-     - not read yet
+     - the next states of 53 registers (``u_step_math.mul_a_q`` among them)
+       differ from the RTL, not yet traced, and 12 registers behind the
+       unclocked clones differ in clock
    * - mutants
      - open, the pending row
      -

@@ -75,7 +75,9 @@ Each figure names its run, whose record in `runs/` gives the commit.
   the 5 nm grid (drc), the pad nets reach TopMetal2 (routing), and every gate
   run from an all-ones start fails because the bench's setpoint monitor
   judges sp_data before the reset has acted (gatesim). runs/signoff.csv does
-  not exist yet (record).
+  not exist yet (record). The next states of 53 registers differ from the RTL
+  in the rtl check and are not yet traced. Each failing check stands in
+  `signoff/pending` with its figure and reason.
 - The model's worst step at LANES 3 and 4 is 137 cycles, above 128; the chip
   is built at LANES 2.
 - The RTL is not frozen. No setup failure traced so far calls for an RTL
