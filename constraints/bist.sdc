@@ -1,6 +1,5 @@
 # Memory BIST mode
 
-source /opt/signoff/sdc.tcl
 source constraints/clocks_bist.tcl
 
 # Hold test_mode low, so every reset comes through its synchronizer

@@ -1,6 +1,5 @@
 # Functional mode
 
-source /opt/signoff/sdc.tcl
 source constraints/clocks_func.tcl
 
 # Hold test_mode low, so every reset comes through its synchronizer

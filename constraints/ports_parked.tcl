@@ -2,7 +2,9 @@
 
 set parked_inputs [get_ports {host_data[*] host_valid sp_ready}]
 set parked_outputs [get_ports {host_ready host_irq sp_data[*] sp_valid fault}]
-set parked_clock [at_mean_arrival CLK_HOST]
+# Count from the clock pin, as the board does, so that the clock tree's
+# insertion delay counts against the budget
+set parked_clock {-clock CLK_HOST}
 set parked_period [get_property [get_clocks CLK_HOST] period]
 set_input_delay {*}$parked_clock -max [expr {0.5 * $parked_period}] $parked_inputs
 set_input_delay {*}$parked_clock -min 0.0 $parked_inputs

@@ -1,6 +1,5 @@
 # Scan shift mode
 
-source /opt/signoff/sdc.tcl
 source constraints/clocks_shift.tcl
 
 # Hold test_mode high, so every asynchronous reset comes straight from its pin

@@ -36,11 +36,12 @@ export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan: die, core, pads, macros and grid
-# The core is sized for 53% utilization at the end of the flow from the
-# synthesized area (specification, section Area and die): 2,550 by 2,548 um
-# on the site grid, on a 3.25 mm die
-export DIE_AREA = 0 0 3250 3250
-export CORE_AREA = 349.92 351.54 2900.16 2899.26
+# The core is sized for 53% utilization at the end of the flow, with room
+# for the repair at global route and the shift-mode hold buffers: 2,660 by
+# 2,661 um on the site grid, on a 3.36 mm die. The routed chip of run route-3
+# came to 54.9% on a core of 2,550 um.
+export DIE_AREA = 0 0 3360 3360
+export CORE_AREA = 349.92 351.54 3009.60 3012.66
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLACE_HALO = 40 40

@@ -38,7 +38,9 @@ proc free_spans {low high y_low y_high blocked} {
   return $spans
 }
 
-# Place decap evenly along each free row span inside each tile
+# Place decap evenly along each free row span inside each tile. The cells
+# are fixed, because legalization pushed them out of crowded tiles and left
+# one tile of run route-3 at 1.7%.
 set count 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -61,7 +63,7 @@ foreach row [$block getRows] {
         set inst [odb::dbInst_create $block $decap_master decap_$count]
         $inst setOrient [$row getOrient]
         $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus FIRM
         incr count
       }
     }
