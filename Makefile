@@ -105,6 +105,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SEAL_GDS) scripts/density_fill.
 	klayout -zz -rd input=$(RESULTS)/6_1_merged.gds -rd output=$@ -rd top=nurbs_chip \
 	  -r scripts/density_fill.py
 
+# Print the supply feed points for the sign-off configuration's [power]
+.PHONY: power-sources
+power-sources:
+	CHECK_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl
+
 # Run the kit's density deck on the filled GDS, failing on any marker
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DENSITY_GDS ?= $(RESULTS)/6_final.gds

@@ -11,12 +11,13 @@ gds = "build/flow/results/ihp-sg13g2/nurbs_chip/base/6_final.gds"
 
 # Power and IR from the bench's workload run in the functional mode. Each
 # rail is fed at the six core supply pads, at the end of the core ring's
-# strap nearest each pad on the pad ring's rail.
+# strap nearest each pad on the pad ring's rail. The two lists are printed
+# by make power-sources (scripts/power_sources.tcl) from the floorplan.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal2", 2969.0, 1603.995], ["TopMetal2", 1172.495, 2969.0], ["TopMetal2", 2012.495, 2969.0], ["TopMetal2", 744.495, 281.0], ["TopMetal2", 2392.495, 281.0], ["TopMetal2", 281.0, 1603.995]]
-sources.VSS = [["TopMetal2", 2949.0, 1630.655], ["TopMetal2", 1294.655, 2949.0], ["TopMetal2", 2134.655, 2949.0], ["TopMetal2", 904.655, 301.0], ["TopMetal2", 2552.655, 301.0], ["TopMetal2", 301.0, 1630.655]]
+sources.VDD = [["TopMetal2", 3079.000, 1651.995], ["TopMetal2", 1207.495, 3079.000], ["TopMetal2", 2082.495, 3079.000], ["TopMetal2", 762.495, 281.000], ["TopMetal2", 2482.495, 281.000], ["TopMetal2", 281.000, 1651.995]]
+sources.VSS = [["TopMetal2", 3059.000, 1678.655], ["TopMetal2", 1336.655, 3059.000], ["TopMetal2", 2211.655, 3059.000], ["TopMetal2", 931.655, 301.000], ["TopMetal2", 2651.655, 301.000], ["TopMetal2", 301.000, 1678.655]]
 
 [[mode]]
 name = "func"
