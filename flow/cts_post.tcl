@@ -21,6 +21,65 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Clock gates: $reconnected clones reconnected"
 
+# Split long leaf nets. The tree builder can leave a leaf buffer with a few
+# sinks spread over 500 um (route-3: 333 ps of clock slew at typical on 57
+# pins), so sinks far from their driver get a buffer of their own, one for
+# each group of sinks that lie close together.
+set leaf_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set group_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![$iterm isClocked] && ![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    set load_pins {}
+    foreach sink $group {
+      lassign $sink x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      lappend load_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / [llength $group] / double($dbu)}] \
+      [expr {$sum_y / [llength $group] / double($dbu)}]]
+    set name clock_leaf_$leaf_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] -load_pins $load_pins \
+      -location $location -buffer_name $name -net_name ${name}_clock
+    incr leaf_buffers
+  }
+}
+puts "Clock leaves: $leaf_buffers buffers for far sinks"
+detailed_placement
+
 # Find the capture registers of the 512x32 read data, through at most one
 # repair buffer
 proc data_loads {net} {
