@@ -9,6 +9,12 @@ source flow/scan_common.tcl
 # in a buffer, so that the clock slew at the sinks stays as the tree left it.
 set balance_window 0.40
 set balance_passes 4
+
+# On a routed database the arrivals come from extracted wires. One pass is
+# made there, and the caller legalizes and routes the chains.
+if {[info exists ::balance_routed]} {
+  set balance_passes 1
+}
 set ::balance_clocks {CLK_CORE CLK_HOST}
 
 # Approximate slow-corner delays of the chain cells, in ns. The flow sources
@@ -152,7 +158,7 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     }
   }
   puts "Clock balance pass $pass: $inserted delay chains"
-  if {$inserted == 0} {
+  if {$inserted == 0 || [info exists ::balance_routed]} {
     break
   }
   detailed_placement
