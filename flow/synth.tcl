@@ -19,6 +19,13 @@ read_slang {*}$slang_args --top nurbs_chip $ring_file
 setattr -unset init
 hierarchy -check -top nurbs_chip
 
+# Map register arrays to flip-flops word by word. The generic memory pass
+# merges an array written at constant addresses into one wide word, which
+# named the flops of basis_unit's beta[1] beta[0][22] onwards, so that the
+# comparison with the RTL by name failed on registers that were correct.
+proc
+memory -nowiden
+
 # Keep every pad, read or not, since scan_en gains its loads only at scan insertion
 setattr -set keep 1 nurbs_chip/t:sg13g2_IOPad*
 
