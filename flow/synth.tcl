@@ -23,7 +23,7 @@ hierarchy -check -top nurbs_chip
 # merges an array written at constant addresses into one wide word, which
 # named the flops of basis_unit's beta[1] beta[0][22] onwards, so that the
 # comparison with the RTL by name failed on registers that were correct.
-proc
+yosys proc
 memory -nowiden
 
 # Keep every pad, read or not, since scan_en gains its loads only at scan insertion
