@@ -61,19 +61,24 @@ foreach net [$block getNets] {
     set far $rest
     set sum_x 0
     set sum_y 0
-    set load_pins {}
     foreach sink $group {
-      lassign $sink x y iterm
+      lassign $sink x y
       incr sum_x $x
       incr sum_y $y
-      lappend load_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$sum_x / [llength $group] / double($dbu)}] \
-      [expr {$sum_y / [llength $group] / double($dbu)}]]
     set name clock_leaf_$leaf_buffers
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] -load_pins $load_pins \
-      -location $location -buffer_name $name -net_name ${name}_clock
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_clock]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
     incr leaf_buffers
   }
 }
