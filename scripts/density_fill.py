@@ -5,28 +5,37 @@ import time
 
 import pya
 
-# Metal fill on datatype 22: layer, square side, space between fill squares
-# and space to drawn shapes in um, and the number of passes, each on new
-# grids in what the earlier passes left. Metal2 to Metal5 take the smallest
-# squares at the kit's least spacing, because the routing leaves them only
-# narrow gaps. With 2 um squares Metal2 reached 26% of the die against 35%,
-# and Metal4 23.6% in the 800 um windows across the memory rows against 25%.
+# Metal fill on datatype 22: layer, square sides (one pass each), space
+# between fill squares and space to drawn shapes in um. Each pass fills what
+# the earlier passes left, on new grids. Metal2 to Metal5 end with the
+# smallest squares at the kit's least spacing, because the routing leaves
+# them only narrow gaps. Metal2 starts with 2 um squares in the open areas,
+# since 1 um squares alone left the logic between the memory rows at 24.9% in
+# an 800 um window against 25%. 2 um squares alone gave 26% of the die
+# against 35%.
 METAL_FILL = [
-    ("Metal1", 8, 2.0, 0.8, 0.5, 1),
-    ("Metal2", 10, 1.0, 0.42, 0.42, 3),
-    ("Metal3", 30, 1.0, 0.42, 0.42, 3),
-    ("Metal4", 50, 1.0, 0.42, 0.42, 3),
-    ("Metal5", 67, 1.0, 0.42, 0.42, 3),
-    ("TopMetal1", 126, 10.0, 3.0, 3.0, 1),
-    ("TopMetal2", 134, 10.0, 3.0, 3.0, 1),
+    ("Metal1", 8, (2.0,), 0.8, 0.5),
+    ("Metal2", 10, (2.0, 1.0, 1.0), 0.42, 0.42),
+    ("Metal3", 30, (1.0, 1.0, 1.0), 0.42, 0.42),
+    ("Metal4", 50, (1.0, 1.0, 1.0), 0.42, 0.42),
+    ("Metal5", 67, (1.0, 1.0, 1.0), 0.42, 0.42),
+    ("TopMetal1", 126, (10.0,), 3.0, 3.0),
+    ("TopMetal2", 134, (10.0,), 3.0, 3.0),
 ]
 FILL_DATATYPE = 22
-
-# Metal fill works in square tiles of the die, so that the shape operations
-# stay small. Each tile reads the drawn shapes a little beyond its edge.
-METAL_TILE = 400.0
 PIN_DATATYPE = 2
 NO_FILL_DATATYPE = 23
+
+# Compute the fill on the 5 nm drawing grid, in a scratch layout whose
+# database unit is that grid, and copy it into the chip at the end. KLayout
+# starts each polygon's squares from that polygon's own edges, which in 1 nm
+# units put about 120,000 squares off the grid.
+GRID = 0.005
+
+# Work out the metal keep-outs in square tiles of the die, on several
+# threads. Each tile reads the drawn shapes a little beyond its edge.
+METAL_TILE = 400.0
+TILE_BORDER = 10.0
 
 # Metal fill keeps 1 um from the TRANS marker (4.9 um on the top metals) and
 # stays out of the NoMetFiller layer
@@ -72,6 +81,7 @@ for name in ("input", "output", "top"):
     if name not in globals():
         print(f"density fill: missing -rd {name}=...")
         sys.exit(1)
+threads = int(globals().get("threads", "4"))
 
 layout = pya.Layout()
 report(f"reading {input}")
@@ -139,8 +149,8 @@ def drawn_shapes(layer_number, datatypes=(0,)):
     return shapes
 
 
-def square_millimetres(area):
-    return area * dbu * dbu * 1e-6
+def square_millimetres(area, unit=dbu):
+    return area * unit * unit * 1e-6
 
 
 seal_ring = drawn_shapes(EDGE_SEAL_LAYER)
@@ -151,19 +161,38 @@ if inside.is_empty():
     sys.exit(1)
 report(f"filling inside the seal ring, {square_millimetres(inside.area()):.3f} mm2")
 
+# Scratch layout on the drawing grid
+grid_layout = pya.Layout()
+grid_layout.dbu = GRID
+grid_top = grid_layout.create_cell(top)
+to_grid = pya.ICplxTrans(dbu / GRID)
 
-# Fill a region with a fill cell, which is placed in arrays. With no origin
-# each polygon gets its own grid, which lets a row of squares fit between
-# two rails. Later passes fill what the earlier grids left.
-def place_fill(allowed, fill_cell, pitch_x, pitch_y, origin=None, passes=1):
-    region = allowed
-    for _ in range(passes):
-        remaining = pya.Region()
-        top_cell.fill_region(region, fill_cell.cell_index(), pya.Box(0, 0, pitch_x, pitch_y), origin, remaining)
-        if remaining.is_empty():
-            break
-        region = remaining
-        origin = None
+
+def grid_units(value):
+    return int(round(value / GRID))
+
+
+# Move a region onto the grid. Keep-outs grow and free areas shrink by one
+# grid step first, so that rounding never brings fill closer to a shape.
+def on_grid(region, margin):
+    return region.sized(microns(margin)).transformed(to_grid)
+
+
+inside_grid = on_grid(inside, -GRID)
+
+
+# Fill a region with one pass of a fill cell, placed in arrays, and return
+# what is left. With no origin each polygon gets its own grid, which lets a
+# row of squares fit between two rails. The leftover holds the polygons that
+# took no fill too, since a smaller square may still fit there.
+def place_fill(region, fill_cell, pitch_x, pitch_y, origin=None):
+    filled_rest = pya.Region()
+    unfilled = pya.Region()
+    grid_top.fill_region(region, fill_cell.cell_index(), pya.Box(0, 0, pitch_x, pitch_y), origin,
+                         filled_rest, pya.Vector(), unfilled)
+    rest = filled_rest + unfilled
+    rest.merged_semantics = False
+    return rest
 
 
 def count_fill(fill_cell):
@@ -171,63 +200,76 @@ def count_fill(fill_cell):
 
 
 # Fill Activ and GatPoly between the cells
-activ_cell = layout.create_cell("FILL_Activ")
-pitch_x = microns(ACTIV_WIDTH + ACTIV_SPACE_X)
-pitch_y = microns(ACTIV_HEIGHT + ACTIV_SPACE_Y)
-tile = pya.Box(0, 0, microns(ACTIV_WIDTH), microns(ACTIV_HEIGHT)).moved(
-    microns(ACTIV_SPACE_X / 2), microns(ACTIV_SPACE_Y / 2))
-bar = pya.Box(tile.left - microns(GATPOLY_OVERHANG), tile.center().y - microns(GATPOLY_HEIGHT / 2),
-              tile.right + microns(GATPOLY_OVERHANG), tile.center().y + microns(GATPOLY_HEIGHT / 2))
-activ_cell.shapes(layout.layer(ACTIV_LAYER, FILL_DATATYPE)).insert(tile)
-activ_cell.shapes(layout.layer(GATPOLY_LAYER, FILL_DATATYPE)).insert(bar)
-allowed = inside - cell_outlines.sized(microns(CELL_KEEP))
-place_fill(allowed, activ_cell, pitch_x, pitch_y, die.p1)
+activ_cell = grid_layout.create_cell("FILL_Activ")
+pitch_x = grid_units(ACTIV_WIDTH + ACTIV_SPACE_X)
+pitch_y = grid_units(ACTIV_HEIGHT + ACTIV_SPACE_Y)
+tile = pya.Box(0, 0, grid_units(ACTIV_WIDTH), grid_units(ACTIV_HEIGHT)).moved(
+    grid_units(ACTIV_SPACE_X / 2), grid_units(ACTIV_SPACE_Y / 2))
+bar = pya.Box(tile.left - grid_units(GATPOLY_OVERHANG), tile.center().y - grid_units(GATPOLY_HEIGHT / 2),
+              tile.right + grid_units(GATPOLY_OVERHANG), tile.center().y + grid_units(GATPOLY_HEIGHT / 2))
+activ_cell.shapes(grid_layout.layer(ACTIV_LAYER, FILL_DATATYPE)).insert(tile)
+activ_cell.shapes(grid_layout.layer(GATPOLY_LAYER, FILL_DATATYPE)).insert(bar)
+allowed = inside_grid - on_grid(cell_outlines.sized(microns(CELL_KEEP)), GRID)
+place_fill(allowed, activ_cell, pitch_x, pitch_y, to_grid * die.p1)
 tiles = count_fill(activ_cell)
-report(f"Activ and GatPoly: {tiles} tiles, {square_millimetres(tiles * tile.area()):.3f} mm2 of Activ "
-       f"and {square_millimetres(tiles * bar.area()):.3f} mm2 of GatPoly")
+report(f"Activ and GatPoly: {tiles} tiles, {square_millimetres(tiles * tile.area(), GRID):.3f} mm2 of Activ "
+       f"and {square_millimetres(tiles * bar.area(), GRID):.3f} mm2 of GatPoly")
 
 
 # Fill one metal layer around its drawn shapes, outside macros and pads. The
 # fill cell holds its square in the middle, so half the fill space is added
 # to the keep-out by the cell itself.
-trans_marker = drawn_shapes(TRANS_LAYER)
-no_metal_fill = drawn_shapes(NO_METAL_FILL_LAYER)
+macros_grid = on_grid(hard_outlines.sized(microns(2.0)), GRID)
 
 
-def shapes_near(layer_number, datatypes, box):
-    shapes = pya.Region()
-    for datatype in datatypes:
-        index = layout.find_layer(layer_number, datatype)
-        if index is not None:
-            shapes += pya.Region(top_cell.begin_shapes_rec_overlapping(index, box))
-    return shapes
+def fill_metal(name, layer_number, sides, fill_space, keep_space):
+    processor = pya.TilingProcessor()
+    processor.dbu = GRID
+    processor.threads = threads
+    processor.tile_size(METAL_TILE, METAL_TILE)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    processor.tile_border(TILE_BORDER, TILE_BORDER)
+    processor.input("inside", inside_grid)
+    processor.input("macros", macros_grid)
+    for input_name, layer_pair in (("drawn", (layer_number, 0)), ("pins", (layer_number, PIN_DATATYPE)),
+                                   ("no_fill", (layer_number, NO_FILL_DATATYPE)), ("trans", (TRANS_LAYER, 0)),
+                                   ("no_metal_fill", (NO_METAL_FILL_LAYER, 0))):
+        processor.input(input_name, layout, top_cell.cell_index(), layout.layer(*layer_pair))
 
+    # Work out the free area of each tile
+    trans_space = 4.9 if name.startswith("TopMetal") else 1.0
+    drawn_keep = grid_units(keep_space - fill_space / 2 + GRID)
+    trans_keep = grid_units(trans_space - fill_space / 2 + GRID)
+    allowed = pya.Region()
+    processor.output("allowed", allowed)
+    processor.queue(f"_output(allowed, (_tile & inside) - macros - (drawn + pins).sized({drawn_keep}) "
+                    f"- trans.sized({trans_keep}) - (no_fill + no_metal_fill).sized(1))")
+    processor.execute(f"{name} keep-out")
+    allowed.merged_semantics = False
 
-def fill_metal(name, layer_number, side, fill_space, keep_space, passes):
-    fill_cell = layout.create_cell(f"FILL_{name}")
-    pitch = microns(side + fill_space)
-    square = pya.Box(0, 0, microns(side), microns(side)).moved(microns(fill_space / 2), microns(fill_space / 2))
-    fill_cell.shapes(layout.layer(layer_number, FILL_DATATYPE)).insert(square)
-    trans_keep = 4.9 if name.startswith("TopMetal") else 1.0
-    macros = hard_outlines.sized(microns(2.0))
-    area = inside.bbox()
-    step = microns(METAL_TILE)
-    for x in range(area.left, area.right, step):
-        for y in range(area.bottom, area.top, step):
-            tile_box = pya.Box(x, y, min(x + step, area.right), min(y + step, area.top))
-            near = tile_box.enlarged(microns(10.0), microns(10.0))
-            drawn = shapes_near(layer_number, (0, PIN_DATATYPE), near)
-            blocked = drawn.sized(microns(keep_space - fill_space / 2))
-            blocked += shapes_near(layer_number, (NO_FILL_DATATYPE,), near) + no_metal_fill
-            blocked += trans_marker.sized(microns(trans_keep - fill_space / 2))
-            allowed = (inside & pya.Region(tile_box)) - blocked - macros
-            place_fill(allowed, fill_cell, pitch, pitch, passes=passes)
-    placed = count_fill(fill_cell)
-    report(f"{name}: {placed} squares, {square_millimetres(placed * square.area()):.3f} mm2")
+    # Fill it in passes, largest squares first
+    placed = 0
+    area = 0
+    for side in sides:
+        fill_cell = grid_layout.cell(f"FILL_{name}_{side:g}um")
+        if fill_cell is None:
+            fill_cell = grid_layout.create_cell(f"FILL_{name}_{side:g}um")
+            square = pya.Box(0, 0, grid_units(side), grid_units(side)).moved(
+                grid_units(fill_space / 2), grid_units(fill_space / 2))
+            fill_cell.shapes(grid_layout.layer(layer_number, FILL_DATATYPE)).insert(square)
+        pitch = grid_units(side + fill_space)
+        before = count_fill(fill_cell)
+        allowed = place_fill(allowed, fill_cell, pitch, pitch)
+        squares = count_fill(fill_cell) - before
+        placed += squares
+        area += squares * grid_units(side) ** 2
+    report(f"{name}: {placed} squares, {square_millimetres(area, GRID):.3f} mm2")
 
 
 for entry in METAL_FILL:
     fill_metal(*entry)
 
+# Copy the fill into the chip
+top_cell.copy_tree(grid_top)
 layout.write(output)
 report(f"wrote {output}")
