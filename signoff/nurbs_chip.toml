@@ -65,7 +65,7 @@ reason = "Free-running Gray write and read pointers, one bit changes per update"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_chan_seq.knot_rd_gray*", "u_core.u_chan_seq.cp_rd_gray*", "u_core.u_chan_seq.seg_rd_gray*", "u_core.u_chan_seq.sp_wr_gray*", "u_core.u_chan_seq.g_release*.knot_sent*", "u_core.u_chan_seq.g_release*.cp_sent*", "u_core.u_chan_seq.g_release*.seg_sent*", "u_core.u_chan_seq.sp_wr_count*", "u_core.u_chan_seq.sp_sent*"]
+from = ["u_core.u_chan_seq.knot_rd_gray*", "u_core.u_chan_seq.cp_rd_gray*", "u_core.u_chan_seq.seg_rd_gray*", "u_core.u_chan_seq.sp_wr_gray*", "u_core.u_chan_seq.g_release*.knot_sent*", "u_core.u_chan_seq.g_release*.cp_sent*", "u_core.u_chan_seq.g_release*.seg_sent*", "u_core.u_chan_seq.sp_sent*"]
 reason = "Free-running Gray release and frame pointers, one bit changes per update. Synthesis merges each pointer's top bit with the equal top bit of its binary count, which then names the register"
 
 [[crossing]]
@@ -75,8 +75,8 @@ reason = "Toggle handshakes: a request or event flips one level per transfer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_chan_seq.running*", "u_core.u_chan_seq.done*", "u_core.u_chan_seq.starved_level*", "u_core.u_chan_seq.error_level*"]
-reason = "Channel status levels, each registered in CLK_CORE and held for many cycles"
+from = ["u_core.u_chan_seq.done*", "u_core.u_chan_seq.starved_level*", "u_core.u_chan_seq.error_level*"]
+reason = "Channel status levels, each registered in CLK_CORE and held for many cycles. The running flags stay in CLK_CORE, since the host side reads STATUS.RUNNING through the register handshake"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,6 +98,25 @@ reason = "Level request and acknowledge whose idle state is both sides' reset st
 scheme = "qualified"
 from = ["u_core.u_mbist_core.*bist_pass*", "u_core.u_mbist_core.*bist_refused*", "u_core.u_mbist_core.*bist_fail_*", "u_core.u_mbist_host.*march_pass*", "u_core.u_mbist_host.*march_fail_*"]
 reason = "BIST results held until the request drops, read after the synchronized acknowledge or done"
+
+# Boundary scan
+[[crossing]]
+scheme = "other"
+from = ["host_data", "host_valid", "sp_ready", "rst_core_n", "rst_host_n"]
+to = ["u_core.u_jtag_tap.dr_shift*"]
+reason = "Input cells capture their pins at Capture-DR. In EXTEST a pin last changed at the board's Update-DR, at least half a TCK period earlier, and its path is bounded to no more than that. Under SAMPLE the pins are live, so a cell can take either value of a bit that changes at the capture edge, and the next TCK edge that reads the cell comes at least 50 ns later"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host_port.host_ready", "u_core.u_host_port.host_irq", "u_core.u_host_port.fault", "u_core.u_sp_port.sp_data", "u_core.u_sp_port.sp_valid"]
+to = ["u_core.u_jtag_tap.dr_shift*"]
+reason = "Output cells capture the CLK_HOST registers behind the pins at an unrelated TCK edge, over paths with a maximum delay and their hold cut. Nothing stops these registers at the capture, so a bit that changes at that edge can be taken either way and sp_data can be captured partly old and partly new. The next TCK edge that reads the cell comes at least 50 ns later"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_jtag_tap.boundary_update", "u_core.u_jtag_tap.instruction"]
+to = ["host_ready", "host_irq", "sp_data", "sp_valid", "fault"]
+reason = "The update stage reaches the output pins only in EXTEST, where the board captures them with TCK at its own Capture-DR, at least half a TCK period after Update-DR, and the paths are bounded to that. The instruction changes only at Update-IR, and entering or leaving EXTEST hands the pins between the core and the update stage"
 
 # Resets
 [[crossing]]
@@ -130,6 +149,11 @@ reason = "During the march the host port holds host_ready low and ignores these 
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops and chains are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Scan lockup latches (sg13g2_dllrq_1), one wherever a chain passes between CLK_HOST and CLK_CORE. Each is open while the launching flop's clock is low, so the next flop still takes the old bit when its own clock arrives late. They feed only scan-data pins"
 
 # Code that no input reaches
 [[coverage.exclude]]

@@ -184,7 +184,7 @@ module nurbs_chip_tb;
     if (sp_beat) begin
       sp_offer_pending = 1'b0;
       sp_take(sp_beat_data);
-    end else if (port_checks_off) begin
+    end else if (port_checks_off || !sp_port_live) begin
       sp_offer_pending = 1'b0;
     end else if (sp_valid === 1'b1) begin
       sp_offer_check();
@@ -248,7 +248,15 @@ module nurbs_chip_tb;
       end
     end
 
-    sp_frame_sample();
+    // Judge the setpoint port only once rst_host_n has risen after power-up.
+    // A netlist starts from an arbitrary state, and the reset clears sp_valid
+    // only on a clk_host edge some cycles after power-up.
+    if (rst_host_n === 1'b1) begin
+      sp_port_live = 1'b1;
+    end
+    if (sp_port_live) begin
+      sp_frame_sample();
+    end
     host_beat = host_valid && host_ready === 1'b1;
     sp_beat = sp_valid === 1'b1 && sp_ready;
     sp_beat_data = sp_data;
@@ -507,6 +515,7 @@ module nurbs_chip_tb;
     host_pins_manual = 1'b0;
     host_flushing = 0;
     drive_manual = 1'b0;
+    sp_port_live = 1'b0;
     trace = $test$plusargs("trace");
     case_active = 1'b0;
     sticky_expect = 32'h0;

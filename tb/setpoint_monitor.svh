@@ -10,6 +10,9 @@ drive_mode_t drive_mode;
 bit trace;
 bit drive_manual;
 
+// The drive ignores the port from power-up until the host side first leaves reset
+bit sp_port_live;
+
 // Half-word and frame assembly
 logic [15:0] sp_low_half;
 bit sp_have_low;
@@ -204,6 +207,10 @@ endfunction
 
 function automatic void drive_update();
   if (drive_manual) begin
+    return;
+  end
+  if (!sp_port_live) begin
+    sp_ready = 1'b0;
     return;
   end
   case (drive_mode)
