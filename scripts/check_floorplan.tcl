@@ -146,6 +146,7 @@ foreach row $planned_rows {
       "row R$row_number $column column, $orient, pins face $side (planned $faces), $status"
     set row_top [expr {max($row_top, [$box yMax])}]
     set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    lappend column_edges($column) [$box xMin] [$box xMax]
 
     set south [expr {$side eq "south" ? $pin_halo : $side_halo}]
     set north [expr {$side eq "north" ? $pin_halo : $side_halo}]
@@ -158,8 +159,50 @@ foreach row $planned_rows {
   report_check row_R$row_number [expr {$row_top <= $previous_bottom}] \
     [format "from %.1f to %.1f um, below the row above" [um $row_bottom] [um $row_top]]
   set previous_bottom $row_bottom
+  lappend row_spans [list $row_bottom $row_top]
 }
 report_check macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros"
+
+# Report the fill of each strip, the spine and each channel: logic cells
+# over the free area, macros and their halos counted as free area
+proc region_fill {label x_low y_low x_high y_high cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match *decap* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set free [expr {[um [expr {$x_high - $x_low}]] * [um [expr {$y_high - $y_low}]]}]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set dx [expr {min($x_high, [$box xMax]) - max($x_low, [$box xMin])}]
+    set dy [expr {min($y_high, [$box yMax]) - max($y_low, [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free - [um $dx] * [um $dy]}]
+    }
+  }
+  puts [format "Fill %-14s %5.1f%% (%.0f of %.0f um2)" $label [expr {100.0 * $area / $free}] $area $free]
+}
+set west_low [tcl::mathfunc::min {*}$column_edges(west)]
+set west_high [tcl::mathfunc::max {*}$column_edges(west)]
+set east_low [tcl::mathfunc::min {*}$column_edges(east)]
+set east_high [tcl::mathfunc::max {*}$column_edges(east)]
+region_fill "west strip" [$core xMin] [$core yMin] $west_low [$core yMax] $cells
+region_fill "east strip" $east_high [$core yMin] [$core xMax] [$core yMax] $cells
+region_fill spine $west_high [$core yMin] $east_low [$core yMax] $cells
+set band_top [$core yMax]
+set band 0
+foreach span [concat $row_spans [list [list [$core yMin] [$core yMin]]]] {
+  lassign $span span_bottom span_top
+  if {$band_top - $span_top > 100 * $dbu} {
+    incr band
+    region_fill "channel $band" $west_low $span_top $east_high $band_top $cells
+  }
+  set band_top $span_bottom
+}
 
 # Check that no logic cell lies in a halo
 set intruders 0
