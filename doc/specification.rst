@@ -719,8 +719,9 @@ these figures are estimates until trial synthesis gives each unit's area, and no
 channel's rows may then be more than about 60% full.
 
 These heights were derived for the planned 2,000 um core. The built core
-(section Area and die) is 2,550 um wide and 2,548 um tall, so the strips are
-512 um wide, C1 and C3 keep 200 and 260 um, and C2 takes the remaining 992 um.
+(section Area and die) is 2,660 um wide and 2,661 um tall, so the strips are
+567 um wide, C1 and C3 keep 200 and 260 um, and C2 takes the remaining
+1,105 um.
 
 The west strip holds the host port, the host-side memory test engine and the
 boundary-scan cells of the west pins. The east strip holds the setpoint port and
@@ -810,12 +811,15 @@ the trial synthesis (run synth-3) with the same rule.
      - 
 
 The core needs 3.237 / 0.53 = 6.11 mm\ :sup:`2`. The back-end trial of run
-route-1 ended 3.5 points above its estimate, so the core is given 6% more: it
-runs from (349.92, 351.54) to (2,900.16, 2,899.26) um on the site grid, which
-is 2,550.24 x 2,547.72 um (6.497 mm\ :sup:`2`), for an estimated 49.8% at
-the end of the flow. The macro columns and the spine keep their widths, so the
-strips grow to (2,550 - 1,405.66 - 120) / 2 = 512 um and the channels take
-2,548 - 1,016.1 - 80 = 1,452 um of height.
+route-1 ended 3.5 points above its estimate, so the core was first given 6%
+more (2,550 um square). The first routed chip on it (run route-3) ended at
+54.9%, that is 3.567 mm\ :sup:`2` of cells and macros, before repair at global
+route and the shift mode's hold buffers. The core now runs from (349.92,
+351.54) to (3,009.60, 3,012.66) um on the site grid, which is 2,659.68 x
+2,661.12 um (7.078 mm\ :sup:`2`), where route-3's cells and macros would fill
+50.4%. Run route-4 ended at 51.9%. The macro columns and the spine keep their
+widths, so the strips grow to (2,660 - 1,405.66 - 120) / 2 = 567 um and the
+channels take 2,661 - 1,016.1 - 80 = 1,565 um of height.
 
 This change of the floorplan came from trial synthesis, as the plan foresees
 for the channel heights, but it also changes the core and die sizes of the
@@ -827,8 +831,8 @@ The pad ring sits inside a 70 um seal ring zone and a 70 um bond pad zone (the
 SG13G2 platform settings IO_SEALRING_OFFSET and IO_BONDPAD_SIZE), and the pads
 (``sg13g2_IOPadIn`` and the others) and corners (``sg13g2_Corner``) are 180 um
 deep. With 30 um between the pad ring and the core for the core ring, the die is
-2,550 + 2 x (30 + 180 + 70 + 70) = 3,250 um square. Between the corners each side
-has 3,250 - 2 x (140 + 180) = 2,610 um, and the longest side needs 23 x 80 =
+2,660 + 2 x (30 + 180 + 70 + 70) = 3,360 um square. Between the corners each side
+has 3,360 - 2 x (140 + 180) = 2,720 um, and the longest side needs 23 x 80 =
 1,840 um.
 
 SRAM read path

@@ -136,3 +136,8 @@ used. The failures point to the flow, not to the RTL: the clone fix and the
 spare supplies (``8680f71``), repair at global route (now on in
 ``flow/config.mk``), a hold repair on the routed database, skew balancing
 against routed wires, and a core large enough for 53% at the end.
+
+The clock figures above were read with wires at too little load: the own
+scripts then took the extraction in the same session, and run route-4 showed
+that it must pass through a SPEF file (there CLK_HOST read 1.678 to 2.773 ns
+before and 2.906 to 3.496 ns after). They are not valid figures of route-3.

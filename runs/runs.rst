@@ -118,6 +118,26 @@ global routing and DRC counts are blank until the design is routed.
      - 0
      - 54.9% utilization
      - `route-3 <route-3.rst>`_
+   * - route-4
+     - LANES 2, ``22d6207``, flow ``569d55e``, core 2.66 mm
+     - filled GDS, sign-off run in parts
+     - -1.884 ns (sign-off, slow)
+     - -186.8 ns (func, slow)
+     - met in func; shift -0.046 ns (fast)
+     - none
+     - 0
+     - 51.9% utilization, 96,129 cells
+     - `route-4 <route-4.rst>`_
+   * - eco-1
+     - route-3 database
+     - repair on the routed database, detailed route stopped
+     - -0.210 ns (own extraction, before route)
+     -
+     - met in func; shift -0.556 ns (slow)
+     -
+     - 777 after 11 passes
+     - 1,402 cells added
+     - `eco-1 <eco-1.rst>`_
 
 Bench runs
 ----------
