@@ -110,6 +110,23 @@ foreach parts $chains {
   set host_part [lreplace $host_part $best $best]
   set flops [concat $host_part $core_part [list $last_flop]]
 
+  # Move a synchronizer's first stage away from the flop ahead of a change
+  # of clock. The lockup latch there has no scan mux, so it would be a second
+  # load on the first stage in every mode.
+  for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+    set flop [lindex $flops $index]
+    if {[flop_domain $flop] eq [flop_domain [lindex $flops $index+1]] ||
+        ![string match *.stage1* [$flop getName]]} continue
+    set swap [expr {$index - 1}]
+    while {$swap > 0 && ([string match *.stage1* [[lindex $flops $swap] getName]] ||
+                         [flop_domain [lindex $flops $swap]] ne [flop_domain $flop])} {
+      incr swap -1
+    }
+    set flops [lreplace $flops $index $index [lindex $flops $swap]]
+    set flops [lreplace $flops $swap $swap $flop]
+    puts "Scan stitch: [$flop getName] moved off the clock change of chain $chain"
+  }
+
   # Enter from the host_data pad
   set first [lindex $flops 0]
   [$first findITerm SCD] connect [pad_net u_pad_host_data_$chain p2c]

@@ -19,12 +19,14 @@ read_slang {*}$slang_args --top nurbs_chip $ring_file
 setattr -unset init
 hierarchy -check -top nurbs_chip
 
-# Map register arrays to flip-flops word by word. The generic memory pass
-# merges an array written at constant addresses into one wide word, which
-# named the flops of basis_unit's beta[1] beta[0][22] onwards, so that the
+# Map basis_unit's beta array to flip-flops word by word. The generic memory
+# pass merges its three words, written at constant addresses, into one wide
+# word, which named the flops of beta[1] beta[0][22] onwards, so that the
 # comparison with the RTL by name failed on registers that were correct.
+# Every array mapped this way cost 1,050 cells, and took the count over the
+# limit of 96,000.
 yosys proc
-memory -nowiden
+memory -nowiden m:beta
 
 # Keep every pad, read or not, since scan_en gains its loads only at scan insertion
 setattr -set keep 1 nurbs_chip/t:sg13g2_IOPad*
