@@ -1,5 +1,5 @@
 route-4: second pass to a filled GDS, with pin timing and a larger core
-======================================================================
+=======================================================================
 
 The RTL of ``22d6207`` was built from synthesis to a filled GDS with the flow
 of commit ``569d55e``, on six threads to detailed route and eight for the
