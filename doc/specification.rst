@@ -1069,6 +1069,11 @@ XOR empty.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The coverage runs and the joining of the outline to
-the locked limits wait for the freeze, and every size in this document that is
-marked as an estimate is to be replaced by the figure of the first full run.
+The RTL is frozen at commit ``cf5c276``. The files in ``rtl/`` have not changed
+since, and run route-4 was built from them. On route-4's final netlist the
+sign-off checks rtl, equiv and gatesim pass, and none of the misses that the
+run left open traces to the RTL. A later change of ``rtl/`` needs a reason from
+a report, a review or a failing test, and its commit names that reason.
+
+The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)
+um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um.

@@ -143,9 +143,17 @@ Sign-off, in the order it reported:
        exceptions
      - pass
      - power 106 mW on the workload
-   * - structure, crossings, grid, ir, clocks, constrained, sdc, equiv
+   * - structure, crossings, grid, ir, clocks, constrained, sdc, equiv, rtl,
+       gatesim
      - every item passes; the check fails only on its stale pending row
-     - IR drop 0.92% on VDD and 0.85% on VSS; clock slew 104 ps at typical
+     - IR drop 0.92% on VDD and 0.85% on VSS; clock slew 104 ps at typical;
+       every gate-level run passes from all-ones and random starts
+   * - lvs
+     - pass, 25 of 25 items
+     -
+   * - drc
+     - not finished when the run was recorded
+     - the density deck and two extra decks found no marker
    * - size
      - fails
      - 96,129 cells against 96,000, from the word-by-word array mapping
@@ -172,7 +180,8 @@ the address of seg_mem0. A repair stage on the routed database was written
 and tried on the route-3 database: its repairs took func setup from -5.9 to
 -0.21 ns and met hold in func, but its detailed route did not converge (777
 violations after 11 passes, mostly Metal2 shorts between new nets and wires
-that it may not move). It is not part of the flow yet.
+that it may not move). It is not part of the flow yet. Record eco-2 ran it, changed, on this run's
+database.
 
 Synthesis mapped every register array word by word here, to keep the names
 of basis_unit's beta, which the coarse memory pass had merged into one wide

@@ -138,6 +138,16 @@ global routing and DRC counts are blank until the design is routed.
      - 777 after 11 passes
      - 1,402 cells added
      - `eco-1 <eco-1.rst>`_
+   * - eco-2
+     - route-4 database
+     - repair on the routed database, routed clean, stopped in its reports
+     - -0.515 ns (own extraction, after routing)
+     -
+     - met in func (+0.061 ns fast)
+     -
+     - 0
+     - 580 cells added, 520 diodes
+     - `eco-2 <eco-2.rst>`_
 
 Bench runs
 ----------

@@ -1,0 +1,420 @@
+# Repair of the routed chip
+
+set block_start [clock seconds]
+set step_start $block_start
+proc step_done {name} {
+  set now [clock seconds]
+  puts [format "Repair step %-28s %5d s" $name [expr {$now - $::step_start}]]
+  set ::step_start $now
+}
+
+# Read both corners and the routed database
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/5_4_route_unrepaired.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Set the flow's routing layers and adjustments, and tie the spares' supplies
+source flow/global_route_pre.tcl
+step_done read
+
+# Remove the fill cells but keep the decap cells, which share their class
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "Fill cells: $removed removed"
+
+# Record every cell's master and every net's pins, to find what the repairs change
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+proc changed_nets {} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+step_done record
+
+# Extract the routed wires in a session of their own and read them at both
+# corners. Extraction rewrites the wires in memory, and detailed_route then
+# stops on them as non-orthogonal (DRT-1010). Extraction alone also annotates
+# no corner when two are defined (every wire read as 0 fF), so the parasitics
+# go through a SPEF file.
+set unrepaired_spef $::env(RESULTS_DIR)/5_4_route_unrepaired.spef
+if {[info exists ::env(ROUTE_REPAIR_EXTRACT)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $unrepaired_spef
+  step_done extract
+  exit
+}
+
+# Load one mode's constraints on fresh timing data. clear_sta drops the
+# previous mode, but the timer's fanout check crashes after it, so the first
+# mode is read without it. The SDC helper refuses a second referenced input
+# delay on a port and keeps its record across clear_sta, which has already
+# deleted those delays, so the record is emptied. Nets that a repair made or
+# split are missing from the SPEF and are estimated from placement, because
+# buffering from the routed guides stops on nets whose guides miss a pin
+# (RSZ-0074).
+proc read_mode {mode spef {estimated {}}} {
+  if {[llength [all_clocks]] > 0} {
+    sta::clear_sta
+    namespace eval ::clock_arrival {
+      set referenced {}
+    }
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  est::set_parasitics_src placement
+  foreach net $estimated {
+    set sta_net [get_nets -quiet [list [$net getName]]]
+    if {$sta_net ne ""} {
+      est::estimate_parasitic_net $sta_net
+    }
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  puts "Mode $mode read"
+}
+
+proc report_mode {mode stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "Figures %-8s %-5s %-4s setup %8.3f ns  hold %8.3f ns" $stage $mode $corner $setup $hold]
+  }
+  puts [format "Figures %-8s %-5s endpoints failing setup %d, hold %d" $stage $mode \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  puts [format "Figures %-8s %-5s pins over slew %d, capacitance %d, nets over fanout %d" $stage $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [fanout_count]]
+}
+
+# Count the nets of core cells with more loads than the kit's Liberty
+# allows. The timer's own fanout count crashes once clear_sta has run.
+proc fanout_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set loads 0
+    set core_driver 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isClocked]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isCore]} {
+        set core_driver 1
+      }
+    }
+    if {!$core_driver} continue
+    if {$loads > 8} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Read the functional mode and report it as routed. The test modes are
+# reported when they are first read, after the functional repairs, because
+# repair_design can't follow clear_sta safely.
+read_mode func $unrepaired_spef
+report_mode func before
+step_done report_before
+
+# Keep a copy of the global route guides, then drop them. With guides present
+# the repairs build buffer trees and estimates from them, and they stop on the
+# nets whose guides miss a pin (GRT-0703). The global route after the repairs
+# routes only the nets that then have no wires, and the copy goes back onto
+# the others, because the detailed router can't move a wire that has no guide.
+set saved_guides [dict create]
+foreach net [$block getNets] {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  if {[llength $guides] > 0} {
+    dict set saved_guides [$net getName] $guides
+  }
+  $net clearGuides
+}
+puts "Guides: [dict size $saved_guides] nets saved"
+
+# Repair slew, load and fanout in the functional mode. The repair judges
+# new wires by their Steiner length, which the routed detours exceed, so the
+# limits keep 30% in hand.
+repair_design -slew_margin 30 -cap_margin 30
+report_mode func design
+report_check_types -max_slew -max_capacitance -violators -format end \
+  > $::env(REPORTS_DIR)/5_4_route_repair_design.rpt
+step_done repair_design
+
+# Keep repair_timing on placement estimates for the nets that it changes.
+# On a routed database it switches to estimates from the global routes,
+# which no longer exist.
+rename design_is_routed design_is_routed_by_wires
+proc design_is_routed {args} {
+  return 0
+}
+
+# Repair setup in the functional mode
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_gate_cloning
+report_mode func setup
+step_done repair_setup
+
+# Repair hold in each mode in turn
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_mode func hold
+step_done hold_func
+
+read_mode shift $unrepaired_spef [changed_nets]
+report_mode shift before
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_mode shift hold
+step_done hold_shift
+
+read_mode bist $unrepaired_spef [changed_nets]
+report_mode bist before
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_mode bist hold
+step_done hold_bist
+
+rename design_is_routed {}
+rename design_is_routed_by_wires design_is_routed
+
+# Check that the hold buffers of the test modes left functional setup intact
+read_mode func $unrepaired_spef [changed_nets]
+report_mode func repaired
+step_done check_func
+
+# List the new and resized cells and the nets whose pins changed
+set changed_cells {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    dict set changed_cells $name $inst
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name $inst
+    incr resized
+  }
+}
+set removed_cells [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+puts "Cells: $added added, $resized resized, $removed_cells removed"
+
+# Legalize only the new and resized cells. Every other cell is locked
+# for the placer and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+step_done detailed_placement
+
+# Destroy the wires of every net whose pins changed or moved
+set touched [dict create]
+foreach net [changed_nets] {
+  dict set touched [$net getName] $net
+}
+dict for {name inst} $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# Add every net with a wire shape near a new, resized or moved cell, so that
+# its old wire can't short to the new pins. Clock nets are left alone to keep
+# the tree's latency.
+set near_margin 1000
+set bin_size 10000
+set bins [dict create]
+dict for {name inst} $changed_cells {
+  set box [$inst getBBox]
+  set xlo [expr {[$box xMin] - $near_margin}]
+  set ylo [expr {[$box yMin] - $near_margin}]
+  set xhi [expr {[$box xMax] + $near_margin}]
+  set yhi [expr {[$box yMax] + $near_margin}]
+  for {set bx [expr {$xlo / $bin_size}]} {$bx <= $xhi / $bin_size} {incr bx} {
+    for {set by [expr {$ylo / $bin_size}]} {$by <= $yhi / $bin_size} {incr by} {
+      dict lappend bins $bx,$by [list $xlo $ylo $xhi $yhi]
+    }
+  }
+}
+
+proc near_changed_cell {xlo ylo xhi yhi} {
+  for {set bx [expr {$xlo / $::bin_size}]} {$bx <= $xhi / $::bin_size} {incr bx} {
+    for {set by [expr {$ylo / $::bin_size}]} {$by <= $yhi / $::bin_size} {incr by} {
+      if {![dict exists $::bins $bx,$by]} continue
+      foreach box [dict get $::bins $bx,$by] {
+        lassign $box cell_xlo cell_ylo cell_xhi cell_yhi
+        if {$xlo < $cell_xhi && $xhi > $cell_xlo && $ylo < $cell_yhi && $yhi > $cell_ylo} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  if {[dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set near 0
+  $path_itr begin $wire
+  while {!$near && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[near_changed_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    dict set touched [$net getName] $net
+    incr neighbours
+  }
+}
+puts "Nets: $neighbours more with a wire within [expr {$near_margin / 1000.0}] um of a changed cell"
+step_done find_neighbours
+
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "Nets: [dict size $touched] touched, $destroyed wires destroyed"
+
+# Route the nets without wires globally, with the flow's settings
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+set unguided 0
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "Nets: $unguided touched nets without guides"
+step_done global_route
+
+# Put the saved guides back on the nets that kept their wires
+set restored 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [llength [$net getGuides]] > 0} continue
+  set name [$net getName]
+  if {![dict exists $saved_guides $name]} continue
+  foreach guide [dict get $saved_guides $name] {
+    lassign $guide layer via_layer xlo ylo xhi yhi congested to_term jumper
+    set box [odb::new_Rect $xlo $ylo $xhi $yhi]
+    set new_guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $new_guide setIsConnectedToTerm $to_term
+    $new_guide setIsJumper $jumper
+  }
+  incr restored
+}
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "Guides: $restored nets restored, $unguided routed nets without guides"
+step_done restore_guides
+
+# Route in detail with the flow's settings, then repair antennas as the flow does
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+step_done detailed_route
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
+step_done antennas
+
+# Fill the rows again and connect the supplies of new and spare cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+step_done fill
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+step_done write
+
+# Report every mode on the repaired routes
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set repaired_spef $::env(RESULTS_DIR)/5_4_route_repaired.spef
+write_spef $repaired_spef
+foreach mode {func shift bist} {
+  read_mode $mode $repaired_spef
+  report_mode $mode after
+}
+step_done report_after
+puts "Repair finished in [expr {([clock seconds] - $block_start) / 60}] min"

@@ -21,8 +21,8 @@ picture-routed` (wires and macros, without the supply grid and the fill);
 The RTL passes its bench and is placed at the specification's clocks. The
 second pass of the back end reached a routed, filled GDS (run `route-4`, flow
 of commit `569d55e`), and the sign-off ran on it in parts. It is not signed
-off, and the RTL is not frozen. The chip is one flat level, so the command's
-timing is already flat. Each figure names its run, whose record in `runs/`
+off. The RTL is frozen at commit `cf5c276` (see the specification, section RTL
+freeze). The chip is one flat level, so the command's timing is already flat. Each figure names its run, whose record in `runs/`
 gives the commit.
 
 | target | specification | measured | run |
@@ -61,17 +61,23 @@ gives the commit.
   rebuilds to GDS and runs the sign-off command with the own checks (clocks,
   utilization, decap, spares, density, scan flush, four-state simulation).
 - In `route-4` the sign-off checks structure, crossings, grid, ir, clocks,
-  constrained, sdc, exceptions, equiv, power, placement, macros, antenna and
-  parasitics pass.
+  constrained, sdc, exceptions, equiv, rtl, gatesim, lvs, power, placement,
+  macros, antenna and parasitics pass.
+- The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
+  (349.92, 351.54)-(3,009.60, 3,012.66) um.
 
 ### Open
 
 - Mutants: 25 of 30 against 26 (`signoff/pending`). No behaviour that the
   documents fix separates the five survivors (record `mutants-3`).
 - Setup and slew after routing (`route-4`): long routed wires stay over their
-  slew limit, which costs func setup 1.884 ns. A repair stage on the routed
-  database repaired route-3's timing but its detailed route did not converge
-  (record `eco-1`), so it is not in the flow yet.
+  slew limit, which costs func setup 1.884 ns. The repair stage for the
+  routed database, `flow/route_repair.tcl`, is not yet called by the
+  Makefile. On route-4's database it routed clean and left func setup at
+  -0.515 ns by its own extraction, but it was killed in its final reports
+  and no sign-off check has read its result (records `eco-1`, `eco-2`).
+- The sign-off drc on route-4 had not finished when the run was recorded. Its
+  density deck found no marker.
 - CLK_CORE skew is 0.904 ns against 0.6 ns: the balance chains were sized on
   placement estimates and came out uneven on the routed wires.
 - Cell count: route-4's synthesis mapped every register array word by word
@@ -84,7 +90,9 @@ gives the commit.
 - runs/signoff.csv does not exist yet (record).
 - The model's worst step at LANES 3 and 4 is 137 cycles, above 128; the chip
   is built at LANES 2.
-- The RTL is not frozen. No failure traced so far calls for an RTL change.
+- The scan stitch now keeps synchronizer first stages off the flop ahead of a
+  lockup latch. It moved one flop in the CI placement of `268d763`, but no
+  routed run has used it yet.
 
 ## Tools
 
@@ -105,7 +113,8 @@ synthesis, floorplan and placement (with scan, spares, decap and timing
 repair), the floorplan check (`make check-floorplan`) and its fault (`make
 check-floorplan-fault`), and `signoff run --early` on the placed database.
 Items that fail and are listed in `signoff/pending` leave the verdict at
-SIGNOFF OPEN. It took 26 minutes on a clean clone of commit `df07c30`.
+SIGNOFF OPEN. It took 43 minutes on a clean clone of commit `268d763`, on a
+machine shared with other runs.
 
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
 streams the filled GDS with the seal ring, runs `signoff run
