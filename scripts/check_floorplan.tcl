@@ -72,11 +72,13 @@ report_check placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # Check utilization: logic cells and macros over the core
 set cell_area 0.0
+set logic_cells {}
 foreach inst $cells {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isFiller] || [string match *decap* $name] || [string match *fill* $name]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  lappend logic_cells $inst
 }
 set macro_area 0.0
 foreach inst $macros {
@@ -164,19 +166,17 @@ foreach row $planned_rows {
 report_check macro_count [expr {[llength $macros] == 10}] "[llength $macros] macros"
 
 # Report the fill of each strip, the spine and each channel: logic cells
-# over the free area, macros and their halos counted as free area
-proc region_fill {label x_low y_low x_high y_high cells} {
+# over the area left by the macros, their halos counted as free
+proc region_fill {label x_low y_low x_high y_high logic_cells macros} {
   set area 0.0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    if {[$master isFiller] || [string match *decap* [$master getName]]} continue
+  foreach inst $logic_cells {
     lassign [$inst getLocation] x y
     if {$x < $x_low || $x >= $x_high || $y < $y_low || $y >= $y_high} continue
+    set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set free [expr {[um [expr {$x_high - $x_low}]] * [um [expr {$y_high - $y_low}]]}]
-  foreach macro [[ord::get_db_block] getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
+  foreach macro $macros {
     set box [$macro getBBox]
     set dx [expr {min($x_high, [$box xMax]) - max($x_low, [$box xMin])}]
     set dy [expr {min($y_high, [$box yMax]) - max($y_low, [$box yMin])}]
@@ -190,16 +190,16 @@ set west_low [tcl::mathfunc::min {*}$column_edges(west)]
 set west_high [tcl::mathfunc::max {*}$column_edges(west)]
 set east_low [tcl::mathfunc::min {*}$column_edges(east)]
 set east_high [tcl::mathfunc::max {*}$column_edges(east)]
-region_fill "west strip" [$core xMin] [$core yMin] $west_low [$core yMax] $cells
-region_fill "east strip" $east_high [$core yMin] [$core xMax] [$core yMax] $cells
-region_fill spine $west_high [$core yMin] $east_low [$core yMax] $cells
+region_fill "west strip" [$core xMin] [$core yMin] $west_low [$core yMax] $logic_cells $macros
+region_fill "east strip" $east_high [$core yMin] [$core xMax] [$core yMax] $logic_cells $macros
+region_fill spine $west_high [$core yMin] $east_low [$core yMax] $logic_cells $macros
 set band_top [$core yMax]
 set band 0
 foreach span [concat $row_spans [list [list [$core yMin] [$core yMin]]]] {
   lassign $span span_bottom span_top
   if {$band_top - $span_top > 100 * $dbu} {
     incr band
-    region_fill "channel $band" $west_low $span_top $east_high $band_top $cells
+    region_fill "channel $band" $west_low $span_top $east_high $band_top $logic_cells $macros
   }
   set band_top $span_bottom
 }
