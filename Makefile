@@ -215,13 +215,25 @@ four-state-fault: $(FOUR_STATE_NETLIST)
 	  echo "FAIL: the check passed a chip whose functional resets were never applied"; exit 1; \
 	fi
 	@echo "PASS: the check caught the missing reset"
-# Rebuild every stage to the filled GDS, then run the whole sign-off and
-# the project's own checks. Every step runs, and the target fails at the end
-# if any of them failed.
-.PHONY: signoff
+# Rebuild every stage to the filled GDS, then run the whole sign-off, which
+# records its main figures in runs/signoff.csv, and beside it the project's
+# own checks, whose output goes to build/own/checks.log and is printed at the
+# end. Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_FULL_JOBS ?= 6
+.PHONY: signoff own-checks
 signoff: $(RESULTS)/6_final.gds
+	@mkdir -p build/own
+	@rm -f build/own/status
+	@( $(MAKE) --no-print-directory own-checks; echo $$? > build/own/status ) > build/own/checks.log 2>&1 & \
+	status=0; \
+	signoff run signoff/nurbs_chip.toml --record -j $(SIGNOFF_FULL_JOBS) --out build/signoff/full || status=1; \
+	wait; \
+	echo "Own checks (build/own/checks.log):"; cat build/own/checks.log; \
+	if [ "$$(cat build/own/status 2>/dev/null)" != 0 ]; then echo "FAIL: an own check failed or did not run"; status=1; fi; \
+	exit $$status
+
+own-checks: $(RESULTS)/6_final.gds
 	@status=0; \
-	signoff run signoff/nurbs_chip.toml -j 6 --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-density || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \

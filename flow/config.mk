@@ -94,6 +94,6 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export USE_FILL = 0
 
 # Run
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7321
 export SKIP_REPORT_METRICS = 1

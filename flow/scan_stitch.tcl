@@ -122,7 +122,12 @@ foreach parts $chains {
                          [flop_domain [lindex $flops $swap]] ne [flop_domain $flop])} {
       incr swap -1
     }
-    set flops [lreplace $flops $index $index [lindex $flops $swap]]
+    set candidate [lindex $flops $swap]
+    if {[string match *.stage1* [$candidate getName]] ||
+        [flop_domain $candidate] ne [flop_domain $flop]} {
+      utl::error FLW 22 "Chain $chain has no flop of [$flop getName]'s domain to take its place ahead of the clock change."
+    }
+    set flops [lreplace $flops $index $index $candidate]
     set flops [lreplace $flops $swap $swap $flop]
     puts "Scan stitch: [$flop getName] moved off the clock change of chain $chain"
   }
