@@ -33,6 +33,9 @@ PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/spares.tcl flow/sc
 CTS_INPUTS = flow/config.mk flow/scan_common.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/clock_balance.tcl \
   constraints/flow.sdc constraints/flow_scan.sdc $(sort $(wildcard constraints/*.tcl))
 ROUTE_INPUTS = flow/config.mk flow/global_route_pre.tcl
+ROUTE_REPAIR_INPUTS = flow/config.mk flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl \
+  flow/route_repair_route.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
+  $(sort $(wildcard constraints/*.tcl))
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
 # that a touched but unchanged file rebuilds nothing
@@ -55,6 +58,11 @@ $(STAMPS)/cts.sha: FORCE
 	@mkdir -p $(STAMPS)
 	@cat $(CTS_INPUTS) | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Clock tree inputs changed"; fi
+
+$(STAMPS)/route_repair.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(ROUTE_REPAIR_INPUTS) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Route repair inputs changed"; fi
 
 $(STAMPS)/route.sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -83,8 +91,36 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 
+# With ROUTE_REPAIR = 1, the routed chip is repaired (flow/route_repair.tcl)
+# between the stock route and the final stage. The stage is a trial and off
+# by default: its detailed route still stops on pins without an access point
+# (record eco-3).
+ROUTE_REPAIR ?= 0
+ifeq ($(ROUTE_REPAIR),1)
+$(RESULTS)/5_4_route_unrepaired.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	cp $(RESULTS)/5_3_fillcell.odb $@
+
+# Repair slew, load, clock balance, setup and hold on the routed wires, then
+# route the changed nets again. The unrepaired wires are extracted in a
+# session of their own, since the router can't take the wires that extraction
+# rewrites in memory, and the detailed route has a session of its own.
+REPAIR_RUN = $(ORFS) run RUN_SCRIPT=flow/route_repair.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_route_unrepaired.odb $(STAMPS)/route_repair.sha
+	ROUTE_REPAIR_STEP=extract $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_extract
+	ROUTE_REPAIR_STEP=repair $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair
+	ROUTE_REPAIR_LOG_STEM=5_4_route_detail $(ORFS) run RUN_SCRIPT=flow/route_repair_route.tcl \
+	  RUN_LOG_NAME_STEM=5_4_route_detail
+	$(ORFS) do-5_route.sdc
+
+# Every mode's figures on the repaired wires, by the stage's own extraction
+.PHONY: route-repair-report
+route-repair-report: $(RESULTS)/5_route.odb
+	ROUTE_REPAIR_STEP=report $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_report
+else
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endif
 
 # Final reports, parasitics, netlist and DEF
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -16,7 +16,21 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $::env(RESULTS_DIR)/5_4_route_unrepaired.odb
+# The stage runs in four sessions: this script's three, chosen by
+# ROUTE_REPAIR_STEP, extract (the unrepaired wires to SPEF), repair (to
+# 5_4_route_placed.odb, placed and globally routed) and report (every mode on
+# the repaired wires), and the detailed route (flow/route_repair_route.tcl). The report has a session of its own, so that
+# the repair session ends once its database is written; in record eco-2 the
+# kernel killed the repair session while it extracted for its reports.
+set repair_step $::env(ROUTE_REPAIR_STEP)
+if {$repair_step ni {extract repair report}} {
+  utl::error FLW 30 "ROUTE_REPAIR_STEP is $repair_step, not extract, repair or report."
+}
+if {$repair_step eq "report"} {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  read_db $::env(RESULTS_DIR)/5_4_route_unrepaired.odb
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -76,7 +90,7 @@ step_done record
 # no corner when two are defined (every wire read as 0 fF), so the parasitics
 # go through a SPEF file.
 set unrepaired_spef $::env(RESULTS_DIR)/5_4_route_unrepaired.spef
-if {[info exists ::env(ROUTE_REPAIR_EXTRACT)]} {
+if {$repair_step eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $unrepaired_spef
   step_done extract
@@ -151,9 +165,23 @@ proc fanout_count {} {
   return $count
 }
 
+# Report every mode on the repaired wires
+if {$repair_step eq "report"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set repaired_spef $::env(RESULTS_DIR)/5_4_route_repaired.spef
+  write_spef $repaired_spef
+  step_done extract
+  foreach mode {func shift bist} {
+    read_mode $mode $repaired_spef
+    report_mode $mode after
+  }
+  step_done report_after
+  exit
+}
+
 # Read the functional mode and report it as routed. The test modes are
-# reported when they are first read, after the functional repairs, because
-# repair_design can't follow clear_sta safely.
+# reported when they are first read, after the design repair and the clock
+# balancing, because repair_design can't follow clear_sta safely.
 read_mode func $unrepaired_spef
 report_mode func before
 step_done report_before
@@ -188,6 +216,17 @@ report_check_types -max_slew -max_capacitance -violators -format end \
   > $::env(REPORTS_DIR)/5_4_route_repair_design.rpt
 step_done repair_design
 
+# Balance the clock sinks again on the extracted wires. The chains of the
+# clock tree stage were sized on placement estimates, and route-4 came out
+# with CLK_CORE sinks spread over 0.904 ns. One pass of the same balancing
+# adds a chain on each leaf net whose sinks arrive early; the chains and their
+# nets are then legalized and routed with the other changes.
+set ::balance_routed 1
+source flow/clock_balance.tcl
+step_done clock_balance
+read_mode func $unrepaired_spef [changed_nets]
+report_mode func balanced
+
 # Keep repair_timing on placement estimates for the nets that it changes.
 # On a routed database it switches to estimates from the global routes,
 # which no longer exist.
@@ -196,17 +235,12 @@ proc design_is_routed {args} {
   return 0
 }
 
-# Repair setup in the functional mode
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_gate_cloning
-report_mode func setup
-step_done repair_setup
-
-# Repair hold in each mode in turn
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-report_mode func hold
-step_done hold_func
-
+# Repair the test modes first: hold in shift, then setup and hold in bist.
+# Their hold buffers sit on paths that the functional mode also times, and in route-4's trial (record eco-2) they
+# took func setup from -0.455 to -0.586 ns when they came after its setup
+# repair. The functional setup repair below then sees them. It times only
+# the functional mode, so the test modes are read again at the end and
+# reported.
 read_mode shift $unrepaired_spef [changed_nets]
 report_mode shift before
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -215,17 +249,31 @@ step_done hold_shift
 
 read_mode bist $unrepaired_spef [changed_nets]
 report_mode bist before
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-report_mode bist hold
-step_done hold_bist
+report_mode bist repaired
+step_done repair_bist
+
+# Repair setup, then hold, in the functional mode
+read_mode func $unrepaired_spef [changed_nets]
+report_mode func test_hold
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_gate_cloning
+report_mode func setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_mode func hold
+step_done repair_func
+
+# Read the test modes again, to report what the functional repairs left
+foreach mode {shift bist} {
+  read_mode $mode $unrepaired_spef [changed_nets]
+  report_mode $mode repaired
+}
+step_done check_test
 
 rename design_is_routed {}
 rename design_is_routed_by_wires design_is_routed
-
-# Check that the hold buffers of the test modes left functional setup intact
-read_mode func $unrepaired_spef [changed_nets]
-report_mode func repaired
-step_done check_func
 
 # List the new and resized cells and the nets whose pins changed
 set changed_cells {}
@@ -359,6 +407,48 @@ dict for {name net} $touched {
 puts "Nets: $unguided touched nets without guides"
 step_done global_route
 
+# Repair antennas on the new global routes, as the flow's global route
+# does, so that fewer rounds follow the detailed route. Each of those reruns
+# the router's first passes (40 minutes for three rounds in record eco-2).
+# The saved guides go back only afterwards, on the nets that the global
+# router left alone. Every placed cell is locked meanwhile, so that the
+# diodes' legalization moves no routed cell: in the first trial of this step
+# it did, and the detailed route stopped on 29 pins without an access point
+# (DRT-1231).
+set antenna_locked {}
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend antenna_locked $inst
+  }
+}
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+foreach inst $antenna_locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+set diodes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name]} {
+    incr diodes
+  } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "Antennas: $diodes cells added, $moved cells moved"
+if {$moved > 0} {
+  utl::error FLW 31 "Antenna repair moved $moved routed cells."
+}
+check_placement
+step_done antennas_global
+
+# The detailed route runs in a session of its own (flow/route_repair_route.tcl)
+write_db $::env(RESULTS_DIR)/5_4_route_placed.odb
+step_done write
+
 # Put the saved guides back on the nets that kept their wires
 set restored 0
 foreach net [$block getNets] {
@@ -383,38 +473,4 @@ foreach net [$block getNets] {
 puts "Guides: $restored nets restored, $unguided routed nets without guides"
 step_done restore_guides
 
-# Route in detail with the flow's settings, then repair antennas as the flow does
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-step_done detailed_route
-
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
-step_done antennas
-
-# Fill the rows again and connect the supplies of new and spare cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-step_done fill
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-step_done write
-
-# Report every mode on the repaired routes
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set repaired_spef $::env(RESULTS_DIR)/5_4_route_repaired.spef
-write_spef $repaired_spef
-foreach mode {func shift bist} {
-  read_mode $mode $repaired_spef
-  report_mode $mode after
-}
-step_done report_after
 puts "Repair finished in [expr {([clock seconds] - $block_start) / 60}] min"
