@@ -817,7 +817,7 @@ more (2,550 um square). The first routed chip on it (run route-3) ended at
 route and the shift mode's hold buffers. The core now runs from (349.92,
 351.54) to (3,009.60, 3,012.66) um on the site grid, which is 2,659.68 x
 2,661.12 um (7.078 mm\ :sup:`2`), where route-3's cells and macros would fill
-50.4%. Run route-4 ended at 51.9%. The macro columns and the spine keep their
+50.4%. Run route-4 ended at 51.9%, and run route-5 at 52.4%. The macro columns and the spine keep their
 widths, so the strips grow to (2,660 - 1,405.66 - 120) / 2 = 567 um and the
 channels take 2,661 - 1,016.1 - 80 = 1,565 um of height.
 
@@ -1070,9 +1070,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``cf5c276``. The files in ``rtl/`` have not changed
-since, and run route-4 was built from them. On route-4's final netlist the
-sign-off checks rtl, equiv and gatesim pass, and none of the misses that the
-run left open traces to the RTL. A later change of ``rtl/`` needs a reason from
+since, and runs route-4 and route-5 were built from them. On route-4's final
+netlist the sign-off checks rtl, equiv and gatesim pass, and none of the
+misses that the run left open traces to the RTL. A later change of ``rtl/`` needs a reason from
 a report, a review or a failing test, and its commit names that reason.
 
 The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)

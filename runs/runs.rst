@@ -148,6 +148,26 @@ global routing and DRC counts are blank until the design is routed.
      - 0
      - 580 cells added, 520 diodes
      - `eco-2 <eco-2.rst>`_
+   * - route-5
+     - LANES 2, ``cf5c276``, ``make signoff`` from a clean clone of ``9006c73``
+     - filled GDS and a whole sign-off run
+     - -2.004 ns (sign-off, slow)
+     - -372.3 ns (func, slow)
+     - -0.019 ns (fast) on one scan input, every mode
+     - none
+     - 0
+     - 52.4% utilization, 94,731 cells
+     - `route-5 <route-5.rst>`_
+   * - eco-3
+     - route-5 database
+     - repair on the routed database; detailed route stopped (DRT-1231)
+     - -0.420 ns (own extraction, before route)
+     -
+     - met in every mode (own extraction, before route)
+     -
+     - not routed
+     - 1,899 cells added, 561 diodes
+     - `eco-3 <eco-3.rst>`_
 
 Bench runs
 ----------

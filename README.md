@@ -12,40 +12,49 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the routed database of the run `route-4`, drawn by `make
-picture-routed` (wires and macros, without the supply grid and the fill);
-`doc/placed.png` is the placed database of `place-3`.
+The picture is the routed database of the run `route-5`, drawn by
+`scripts/layout_def.tcl` and `scripts/layout_picture.py` as `make
+picture-routed` does (wires and macros, without the supply grid and the
+fill); `doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
-The RTL passes its bench and is placed at the specification's clocks. The
-second pass of the back end reached a routed, filled GDS (run `route-4`, flow
-of commit `569d55e`), and the sign-off ran on it in parts. It is not signed
-off. The RTL is frozen at commit `cf5c276` (see the specification, section RTL
-freeze). The chip is one flat level, so the command's timing is already flat. Each figure names its run, whose record in `runs/`
-gives the commit.
+The RTL passes its bench and is frozen at commit `cf5c276` (see the
+specification, section RTL freeze). `make signoff` ran once from a clean
+checkout of commit `9006c73` (run `route-5`): it rebuilt the chip to a
+filled GDS with the seal ring and ran the whole sign-off in every mode, with
+the own checks beside it. The chip is not signed off. The verdict was `SIGNOFF FAIL` with 23 checks
+passed; size and record failed only on their stale pending rows, which are
+now removed, and mutants, routing, drc, slack and electrical are open under
+`signoff/pending`. The drc check did not finish: one extra deck, which runs
+flat on one thread, was still running after 2 h 38 min and was stopped so that
+the run could end and record its figures. The
+chip is one flat level, so the command's timing is already flat. Each figure
+names its run, whose record in `runs/` gives the commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench runs passing | all 12 | 12 of 12 | `mutants-3` (`2d58105`) |
+| bench items passing | all | 17 of 17 | `route-5` |
 | longest correction step, channel, tick (bench) | 128, 560, 3,750 cycles | 122, 525, 3,050 | bench `test=workload`, LANES 2 |
 | worst correction step (model, LANES 2) | 140 at two lanes (locked goal 128) | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 83.3% (25 of 30), in `signoff/pending` | `mutants-3` |
-| mutants caught, control logic | 70% | 80% (16 of 20) | `mutants-3` |
-| line and branch coverage | 90% | 98.92% and 97.90% | `coverage-1` |
-| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 96,129, over the bar; the synthesis fix since gives 94,731 by the project's count | `route-4` |
-| setup after routing, sign-off, slow | 0 | -1.884 ns on 290 endpoints, behind 150 slew misses | `route-4` |
-| hold after routing, sign-off | 0 | met in func and bist; shift -0.046 ns on one endpoint | `route-4` |
-| CLK_HOST insertion, every sink | 3.5 ns | 2.906 to 3.496 ns | `route-4` |
-| clock skew per domain | 0.6 ns | 0.590 ns (CLK_HOST), 0.904 ns (CLK_CORE) | `route-4` |
-| clock-pin slew at typical (sign-off) | 150 ps | 104 ps | `route-4` |
-| IR drop (sign-off, workload) | 1.6% per rail | 0.92% VDD, 0.85% VSS | `route-4` |
-| utilization at the end | 53% | 51.9% | `route-4` |
-| decap in every 200 um square | 4% | lowest 6.14% | `route-4` |
-| spare flop within 150 um | 150 um | 124.5 um | `route-4` |
-| DRC and antenna in the router | 0 | 0 and 0 | `route-4` |
-| scan flush, six chains | all bits through | passes, 2,451 or 2,452 flops each | `route-4` |
-| die | square | 3.36 mm (core 2.66 mm) | `route-4` |
+| mutants caught, all modules | 85% | 83.3% (25 of 30), in `signoff/pending` | `route-5` |
+| mutants caught, control logic | 70% | 80% (16 of 20) | `route-5` |
+| line and branch coverage | 90% | passes, 9 of 9 items (percentages last printed by `coverage-1`: 98.92% and 97.90%) | `route-5` |
+| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,731 | `route-5` |
+| setup after routing, sign-off, slow | 0 | -2.004 ns on 784 endpoints (func), behind 145 slew misses | `route-5` |
+| hold after routing, sign-off | 0 | -0.019 ns (fast) on one scan input, in every mode | `route-5` |
+| CLK_HOST insertion, every sink | 3.5 ns | 2.683 to 3.189 ns | `route-5` |
+| clock skew per domain | 0.6 ns | 0.506 ns (CLK_HOST), 0.666 ns (CLK_CORE) | `route-5` |
+| IR drop (sign-off, workload) | 1.6% per rail | 0.95% VDD, 0.87% VSS | `route-5` |
+| power (sign-off, workload) | none set | 110.0 mW | `route-5` |
+| utilization at the end | 53% | 52.4% | `route-5` |
+| decap in every 200 um square | 4% | lowest 6.14% | `route-5` |
+| spare flop within 150 um | 150 um | 133.9 um | `route-5` |
+| DRC and antenna in the router | 0 | 0 and 0 | `route-5` |
+| DRC, kit decks on the filled GDS | 0 | not finished: the main deck and five of six extra decks find no counted marker (only the kit's Pad.fR at its bond pads, which the check notes), the sixth was stopped | `route-5` |
+| LVS | match | 25 of 25 items | `route-5` |
+| scan flush, six chains | all bits through | passes, 2,453 or 2,454 flops each | `route-5` |
+| die | square | 3.36 mm (core 2.66 mm) | `route-5` |
 
 ### Closed
 
@@ -58,41 +67,41 @@ gives the commit.
   at the memory test's 8.333 ns, the lockup latches are bounded as crossings,
   and EXTEST is bounded to half a TCK period.
 - The back end to a filled GDS with the seal ring, and `make signoff`, which
-  rebuilds to GDS and runs the sign-off command with the own checks (clocks,
-  utilization, decap, spares, density, scan flush, four-state simulation).
-- In `route-4` the sign-off checks structure, crossings, grid, ir, clocks,
-  constrained, sdc, exceptions, equiv, rtl, gatesim, lvs, power, placement,
-  macros, antenna and parasitics pass.
+  rebuilds every result from a clean checkout to GDS and runs the whole
+  sign-off with the own checks (clocks, utilization, decap, spares, density,
+  scan flush, four-state simulation); run `route-5`.
+- In `route-5`, these sign-off checks pass: lock, design, structure, placement, antenna, equiv, bench, grid, macros,
+  crossings, coverage, parasitics, corners, exceptions, constrained, clocks,
+  sdc, power, lvs (25 of 25), ir, gatesim and rtl.
+- The size check: 94,731 cells against 96,000 (`route-5`).
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
   (349.92, 351.54)-(3,009.60, 3,012.66) um.
+- `runs/signoff.csv`, written by `route-5`'s `--record`.
 
 ### Open
 
-- Mutants: 25 of 30 against 26 (`signoff/pending`). No behaviour that the
-  documents fix separates the five survivors (record `mutants-3`).
-- Setup and slew after routing (`route-4`): long routed wires stay over their
-  slew limit, which costs func setup 1.884 ns. The repair stage for the
-  routed database, `flow/route_repair.tcl`, is not yet called by the
-  Makefile. On route-4's database it routed clean and left func setup at
-  -0.515 ns by its own extraction, but it was killed in its final reports
-  and no sign-off check has read its result (records `eco-1`, `eco-2`).
-- The sign-off drc on route-4 had not finished when the run was recorded. Its
-  density deck found no marker.
-- CLK_CORE skew is 0.904 ns against 0.6 ns: the balance chains were sized on
-  placement estimates and came out uneven on the routed wires.
-- Cell count: route-4's synthesis mapped every register array word by word
-  and went over the sign-off bar (96,129 against 96,000). The synthesis
-  script now maps only the one array that needs it; no sign-off run has read
-  that netlist yet.
+- Mutants: 25 of 30 against 26 (`signoff/pending`), the same survivors as in
+  `mutants-3`. No behaviour that the documents fix separates them.
+- Setup and slew after routing (`route-5`): func and bist setup -2.004 ns on
+  784 endpoints, worst at a clock gate's enable launched from a register
+  behind another gate and its balance chain, and 145 slew and 104
+  capacitance misses at the slow corner. Hold misses by 0.019 ns on one scan
+  input. The flow repairs timing only on global-route estimates.
+- The repair stage for the routed database (`flow/route_repair.tcl` and
+  `flow/route_repair_route.tcl`, called only with `make ROUTE_REPAIR=1`)
+  read func setup -0.420 ns on route-5's database by its own extraction, and
+  its clock balance brought CLK_CORE's spread to 0.513 ns, but its detailed
+  route stops on pins without an access point (record `eco-3`).
+- CLK_CORE skew is 0.666 ns against 0.6 ns (`route-5`): the balance chains are
+  sized on placement estimates.
+- drc did not finish in `route-5` (one extra deck stopped after 2 h 38 min),
+  so the whole `make signoff` does not yet fit in one working window: the
+  back end took 2 h 36 min and the sign-off 3 h on top.
 - The routing limit counts the bond pads, which are the chip's ports, on
   TopMetal2 (49 nets). Signal wires stay on Metal2 to Metal5, so the limit
   misstates the requirement for pads; the item stays in `signoff/pending`.
-- runs/signoff.csv does not exist yet (record).
 - The model's worst step at LANES 3 and 4 is 137 cycles, above 128; the chip
   is built at LANES 2.
-- The scan stitch now keeps synchronizer first stages off the flop ahead of a
-  lockup latch. It moved one flop in the CI placement of `268d763`, but no
-  routed run has used it yet.
 
 ## Tools
 
@@ -113,15 +122,19 @@ synthesis, floorplan and placement (with scan, spares, decap and timing
 repair), the floorplan check (`make check-floorplan`) and its fault (`make
 check-floorplan-fault`), and `signoff run --early` on the placed database.
 Items that fail and are listed in `signoff/pending` leave the verdict at
-SIGNOFF OPEN. It took 43 minutes on a clean clone of commit `268d763`, on a
-machine shared with other runs.
+SIGNOFF OPEN. It took 29 minutes on a clean clone of commit `9006c73`, with an
+empty HOME, on a machine shared with another run.
 
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
-streams the filled GDS with the seal ring, runs `signoff run
-signoff/nurbs_chip.toml`, and then the own checks: `make checks
-CHECK_STAGE=6_final` (CLK_HOST insertion, skew, utilization, decap, spares),
-`make check-density`, `make scan-flush` and `make four-state`, whose faults are
-`make scan-flush-fault` and `make four-state-fault`. The own checks stand for
+streams the filled GDS with the seal ring, and runs `signoff run
+signoff/nurbs_chip.toml --record`, which writes its main figures to
+`runs/signoff.csv`. Beside it run the own checks (`make own-checks`, output in
+`build/own/checks.log`, printed at the end): `make checks CHECK_STAGE=6_final`
+(CLK_HOST insertion, skew, utilization, decap, spares), `make check-density`,
+`make scan-flush` and `make four-state`, whose faults are `make
+scan-flush-fault` and `make four-state-fault`. The target fails if the
+sign-off command or any own check fails. The back end runs on eight threads
+(`NUM_CORES` in `flow/config.mk`), at which its results repeat. The own checks stand for
 targets that the sign-off command does not measure.
 
 ## Layout of the repository
