@@ -19,9 +19,10 @@ foreach lib $::env(FAST_LIB_FILES) {
 # The stage runs in four sessions: this script's three, chosen by
 # ROUTE_REPAIR_STEP, extract (the unrepaired wires to SPEF), repair (to
 # 5_4_route_placed.odb, placed and globally routed) and report (every mode on
-# the repaired wires), and the detailed route (flow/route_repair_route.tcl). The report has a session of its own, so that
-# the repair session ends once its database is written; in record eco-2 the
-# kernel killed the repair session while it extracted for its reports.
+# the repaired wires), and the detailed route (flow/route_repair_route.tcl).
+# The report has a session of its own, so that the repair session ends once
+# its database is written; in record eco-2 the kernel killed the repair
+# session while it extracted for its reports.
 set repair_step $::env(ROUTE_REPAIR_STEP)
 if {$repair_step ni {extract repair report}} {
   utl::error FLW 30 "ROUTE_REPAIR_STEP is $repair_step, not extract, repair or report."
@@ -236,9 +237,9 @@ proc design_is_routed {args} {
 }
 
 # Repair the test modes first: hold in shift, then setup and hold in bist.
-# Their hold buffers sit on paths that the functional mode also times, and in route-4's trial (record eco-2) they
-# took func setup from -0.455 to -0.586 ns when they came after its setup
-# repair. The functional setup repair below then sees them. It times only
+# Their hold buffers sit on paths that the functional mode also times, and
+# in route-4's trial (record eco-2) they took func setup from -0.455 to
+# -0.586 ns when they came after its setup repair. The functional setup repair below then sees them. It times only
 # the functional mode, so the test modes are read again at the end and
 # reported.
 read_mode shift $unrepaired_spef [changed_nets]
@@ -445,10 +446,6 @@ if {$moved > 0} {
 check_placement
 step_done antennas_global
 
-# The detailed route runs in a session of its own (flow/route_repair_route.tcl)
-write_db $::env(RESULTS_DIR)/5_4_route_placed.odb
-step_done write
-
 # Put the saved guides back on the nets that kept their wires
 set restored 0
 foreach net [$block getNets] {
@@ -472,5 +469,9 @@ foreach net [$block getNets] {
 }
 puts "Guides: $restored nets restored, $unguided routed nets without guides"
 step_done restore_guides
+
+# The detailed route runs in a session of its own (flow/route_repair_route.tcl)
+write_db $::env(RESULTS_DIR)/5_4_route_placed.odb
+step_done write
 
 puts "Repair finished in [expr {([clock seconds] - $block_start) / 60}] min"

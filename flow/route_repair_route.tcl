@@ -19,9 +19,9 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
 
 # The router can stop before its first pass with DRT-1231, a pin without an
 # access point, on nets whose wires the repair kept: 29 such pins stopped
-# the first trials of this stage on route-5's database. This retry did not
-# cure it there: the count grew from 28 to 65 pins as wires went (record
-# eco-3), so the stage stays off by default. The pins are read from
+# the first trials of this stage on route-5's database. This retry has not
+# been judged: the trials that ran it read a database without the restored
+# guides (record eco-3), so the stage stays off by default. The pins are read from
 # this session's log, the wires of every net on their cells destroyed, and
 # the route started again from the guides, at most six times. In the third
 # trial, destroying only the named pins' wires left one new pin in each

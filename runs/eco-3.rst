@@ -98,16 +98,22 @@ The detailed route did not run:
   its second retry.
 - Fourth trial: every wire on the named pins' cells is destroyed in each
   round, for up to six rounds. The rounds named 28 pins (141 wires
-  destroyed), then 29 (3 wires), then 65 (171 wires): the fault spread with
-  the destroyed wires, so the trial was stopped in its fourth round.
+  destroyed), then 29 (3 wires), then 65 (171 wires), and the trial was stopped
+  in its fourth round.
 
-The pins that fail sit on nets that keep their wires, and more of them fail
-when more wires nearby are destroyed, so the router seems to lose the access
-of a pin whose own wire stays while the wires around it go. Eco-2 on route-4
-destroyed the same kind of neighbourhood and routed; why this database
-differs is not known. Left for the next pass: destroy every signal wire,
-keep the restored guides and route the whole chip again from them, which
-costs a full detailed route (an hour on eight threads) but leaves no wire
-half kept; and read the stock route's ``pin_access`` step, which this
-session does not repeat. ``flow/route_repair_route.tcl`` holds the retry of
-the fourth trial.
+The third and fourth trials are flawed. The repair session wrote
+``5_4_route_placed.odb`` before it put the saved guides back, so the database
+that they read held no guides on the 125,727 nets that kept their wires. Their
+rounds say nothing sure about the retry, and the growth from 28 to 65 pins may
+come from the missing guides. The script now writes the database after the
+guides are restored; no trial has run since.
+
+The first two trials did route with the guides restored, in the same session,
+and stopped on the same 29 pins, all on nets that kept their wires. Eco-2 on
+route-4 destroyed the same kind of neighbourhood and routed; why this database
+differs is not known. Left for the next pass: run the route session again on
+a database written after the guides are restored, with the retry of the fourth
+trial (``flow/route_repair_route.tcl``); if it still stops, destroy every
+signal wire, keep the restored guides and route the whole chip again from
+them, which costs a full detailed route (an hour on eight threads); and read
+the stock route's ``pin_access`` step, which this session does not repeat.
