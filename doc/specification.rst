@@ -35,8 +35,8 @@ does not repeat.
    * - CLK_HOST insertion and skew
      - At most 3.5 ns from the pad to every sink, skew at most 0.6 ns per domain
    * - Correction step, channel tick, servo tick
-     - At most 128, 560 and 3,750 CLK_CORE cycles at three lanes (140, 608 and
-       3,750 at two lanes)
+     - At most 140, 608 and 3,750 CLK_CORE cycles at two lanes, the chip's lane
+       count (128, 560 and 3,750 at three lanes)
    * - Utilization
      - 53%
    * - Static IR drop
@@ -1076,4 +1076,6 @@ misses that the run left open traces to the RTL. A later change of ``rtl/`` need
 a report, a review or a failing test, and its commit names that reason.
 
 The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)
-um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um.
+um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um. The die's
+area, 11,289,600 um2, is a goal of the limits (die_area_um2 at most that), and
+the core stays sized for 53% utilization at the end of the flow.

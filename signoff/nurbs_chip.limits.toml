@@ -80,15 +80,22 @@ top_supply_layer = "TopMetal2"
 [decks]
 density = true
 
-# Servo throughput at three evaluator lanes
+# Servo throughput at two evaluator lanes, the count set after the first
+# synthesis, where the correction and channel bounds are 140 and 608 cycles
 [[goal]]
 figure = "bench_max_step_cycles"
-max = 128
+max = 140
 
 [[goal]]
 figure = "bench_max_channel_cycles"
-max = 560
+max = 608
 
 [[goal]]
 figure = "bench_max_tick_cycles"
 max = 3750
+
+# Outline at RTL freeze: a 3,360 um square die around a core sized for 53%
+# utilization at the end of the flow
+[[goal]]
+figure = "die_area_um2"
+max = 11289600

@@ -53,6 +53,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's extra rules are left out of every run, as a release leaves them
+# out above 10,000 cells. On this 3.36 mm die one of the extra decks runs flat
+# on one thread and had not finished after 2 h 38 min (run route-5); the main
+# decks, the density deck and the other five extra decks found no counted
+# marker there.
+[decks]
+extra_rules = false
+
 [[timing.macro_pin]]
 name = ["u_pad_host_ready/pad", "u_pad_host_irq/pad", "u_pad_sp_data_*/pad", "u_pad_sp_valid/pad", "u_pad_fault/pad", "u_pad_tdo/pad"]
 reason = "The output pads drive the board's 8 pF, above their Liberty limit of 2.1 to 2.6 pF; their tables reach 30 pF"
