@@ -168,6 +168,17 @@ global routing and DRC counts are blank until the design is routed.
      - not routed
      - 1,899 cells added, 561 diodes
      - `eco-3 <eco-3.rst>`_
+   * - correlation-1
+     - route-5 databases
+     - timing only: sign-off, repair stage and global-route estimate compared
+     - -1.430 ns at global route with ``flow/wire_rc.tcl`` (-0.718 ns with
+       the platform's values, -2.004 ns sign-off)
+     - -331.9 ns (-281.8 ns with the platform's values, -372.3 ns sign-off)
+     -
+     -
+     -
+     -
+     - `correlation-1 <correlation-1.rst>`_
 
 Bench runs
 ----------
