@@ -77,6 +77,50 @@ proc chain_for {delay} {
   return $cells
 }
 
+# Collect the clock sinks below a gated net, through the tree's buffers and
+# the balance chains
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[gated_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc chain_location {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms] / double($dbu)}] \
+    [expr {$sum_y / [llength $iterms] / double($dbu)}]]
+}
+
+proc insert_chain {delay load_pins location} {
+  set net [get_nets -of_objects [lindex $load_pins 0]]
+  foreach cell [chain_for $delay] {
+    set name clock_balance_$::balance_cell_count
+    insert_buffer -buffer_cell $cell -net $net -load_pins $load_pins -location $location \
+      -buffer_name $name -net_name ${name}_clock
+    set net [get_nets -of_objects [lindex $load_pins 0]]
+    incr ::balance_cell_count
+  }
+}
+
 proc report_spread {arrivals label} {
   dict for {clock entries} $arrivals {
     set values [lmap entry $entries {lindex $entry 0}]
@@ -90,20 +134,64 @@ proc report_spread {arrivals label} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 0
-set cell_count 0
+set gate_chains 0
+set ::balance_cell_count 0
 
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   set arrivals [clock_arrivals]
   report_spread $arrivals "pass $pass"
-
-  # Group the early sinks of each domain by leaf net
   set inserted 0
+
+  # Delay a clock gate's own clock where every sink behind it is early. A
+  # chain behind the gate would launch the gate's enable late against the
+  # gate's early clock pin (route-5: 2.49 ns of the enable's period lost).
+  array unset sink_arrival
+  array unset delayed_sinks
+  dict for {clock entries} $arrivals {
+    set domain_latest($clock) [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
+    foreach entry $entries {
+      lassign $entry arrival iterm pin
+      set sink_arrival([$iterm getId]) [list $clock $arrival]
+    }
+  }
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    set delay ""
+    foreach iterm [gated_sinks $gated] {
+      if {![info exists sink_arrival([$iterm getId])]} continue
+      lassign $sink_arrival([$iterm getId]) clock arrival
+      lappend sinks $iterm
+      set target [expr {$domain_latest($clock) - $balance_window / 2}]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set target [expr {$domain_latest($clock) - $balance_window + 0.05}]
+      }
+      set room [expr {$target - $arrival}]
+      if {$delay eq "" || $room < $delay} {
+        set delay $room
+      }
+    }
+    if {[llength $sinks] == 0 || $delay < $::chain_driver_delay + 0.1} continue
+    set clock_pin [$gate findITerm CLK]
+    set sta_pin [get_pins -of_objects [get_cells [list [$gate getName]]] -filter "lib_pin_name == CLK"]
+    insert_chain $delay [list $sta_pin] [chain_location [list $clock_pin]]
+    foreach iterm $sinks {
+      set delayed_sinks([$iterm getId]) 1
+    }
+    incr gate_chains
+    incr inserted
+  }
+
+  # Group the other early sinks of each domain by leaf net
   dict for {clock entries} $arrivals {
     set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
     set low [expr {$latest - $balance_window}]
     array unset net_sinks
     foreach entry $entries {
       lassign $entry arrival iterm pin
+      if {[info exists delayed_sinks([$iterm getId])]} continue
       lappend net_sinks([[$iterm getNet] getId]) $entry
     }
 
@@ -136,23 +224,7 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
       if {$delay < $::chain_driver_delay} continue
 
       # Build the chain from the driver outwards, at the sinks' centre
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $early {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set location [list [expr {$sum_x / [llength $early] / double($dbu)}] \
-        [expr {$sum_y / [llength $early] / double($dbu)}]]
-      set net [get_nets -of_objects [lindex $load_pins 0]]
-      foreach cell [chain_for $delay] {
-        set name clock_balance_$cell_count
-        insert_buffer -buffer_cell $cell -net $net -load_pins $load_pins -location $location \
-          -buffer_name $name -net_name ${name}_clock
-        set net [get_nets -of_objects [lindex $load_pins 0]]
-        incr cell_count
-      }
+      insert_chain $delay $load_pins [chain_location $early]
       incr chains
       incr inserted
     }
@@ -165,4 +237,4 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   estimate_parasitics -placement
 }
 report_spread [clock_arrivals] final
-puts "Clock balance: $chains chains of $cell_count cells"
+puts "Clock balance: $gate_chains chains ahead of clock gates, $chains behind them or on free leaves, $::balance_cell_count cells"

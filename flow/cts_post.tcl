@@ -83,6 +83,55 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock leaves: $leaf_buffers buffers for far sinks"
+
+# Split clock nets over the fanout limit of 8. The tree builder left a
+# gated net's first buffer with 16 loads in route-5, and a leaf of 9 gave
+# its balance chain 9.
+set fanout_limit 8
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [$master isPad]} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {[llength $loads] * $group / $groups}] \
+      [expr {[llength $loads] * ($group + 1) / $groups - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    set name clock_split_$split_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_clock]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach load $members {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split_buffers
+  }
+}
+puts "Clock fanout: $split_buffers buffers on nets over $fanout_limit loads"
 detailed_placement
 
 # Find the capture registers of the 512x32 read data, through at most one
