@@ -47,6 +47,10 @@ export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLACE_HALO = 40 40
 export PDN_TCL = flow/pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
+
+# Wire values fitted to the sign-off extraction, in place of the platform's
+# (record correlation-1)
+export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
 export MAKE_TRACKS = flow/make_tracks.tcl
 
 # Scan flops replace plain ones before the grid, because scan replacement
@@ -77,7 +81,12 @@ export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_GATE_CLONING = 1
 export CONSTRAINTS_SDC = constraints/flow_scan.sdc
 export HOLD_SLACK_MARGIN = 0.1
-export TNS_END_PERCENT = 5
+export TNS_END_PERCENT = 100
+
+# Repair slew and load with room for the gap between the estimates and the
+# extraction, which reads long nets up to a fifth above their fitted values
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Global route: layer adjustments and antenna repair
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl

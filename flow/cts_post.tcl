@@ -212,8 +212,7 @@ source flow/clock_balance.tcl
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair slew and load, then setup, then hold. Setup repair is capped so
-# that a path it can't mend does not hold up the rest.
+# Repair slew and load, then setup, then hold
 repair_design_helper
 
 # Keep the test_mode pin's paths to the output ports out of setup repair,
@@ -221,7 +220,7 @@ repair_design_helper
 # mode, but the flow bounds it at 20 ns against the 8 ns output budget and
 # the 8 pF load, which left repair on sp_data at -5.6 ns for all its passes.
 set_false_path -setup -from [get_ports test_mode] -to [all_outputs]
-repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -setup
 unset_path_exceptions -setup -from [get_ports test_mode] -to [all_outputs]
 
 repair_timing_helper -hold

@@ -32,7 +32,7 @@ if {$repair_step eq "report"} {
 } else {
   read_db $::env(RESULTS_DIR)/5_4_route_unrepaired.odb
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set block [ord::get_db_block]
 
 # Set the flow's routing layers and adjustments, and tie the spares' supplies
@@ -113,9 +113,7 @@ proc read_mode {mode spef {estimated {}}} {
       set referenced {}
     }
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spef $spef
   est::set_parasitics_src placement
   foreach net $estimated {
     set sta_net [get_nets -quiet [list [$net getName]]]

@@ -7,7 +7,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/5_4_route_placed.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/wire_rc.tcl
 set block [ord::get_db_block]
 
 # The flow's routing layers and adjustments

@@ -4,7 +4,7 @@ set results $::env(REPORT_RESULTS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read the slow libraries and the placed database
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -12,7 +12,7 @@ read_db $results/3_place.odb
 read_sdc $::env(REPORT_SDC)
 
 # Estimate wires from placement
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 # Report each clock's worst paths, then the totals

@@ -207,13 +207,13 @@ def main():
                       length @ capacitance[selection] / (length @ length))
 
     # Print the values in the units of flow/wire_rc.tcl (kohm and pF per um)
-    for corner, scale in (('slow', 1.0), ('fast', fast_scale)):
+    for corner, scale in (('$slow_corner', 1.0), ('$fast_corner', fast_scale)):
         for layer, res, cap in zip(METALS, layer_resistance[:4], layer_capacitance):
-            print(f'set_layer_rc -corner {corner} -layer {layer} -resistance {tcl_number(res / 1e3)} -capacitance {tcl_number(cap * scale / 1e3)}')
+            print(f'set_corner_rc {corner} set_layer_rc -layer {layer} -resistance {tcl_number(res / 1e3)} -capacitance {tcl_number(cap * scale / 1e3)}')
         for via, res in zip(VIAS, layer_resistance[4:]):
-            print(f'set_layer_rc -corner {corner} -via {via} -resistance {tcl_number(res / 1e3)}')
+            print(f'set_corner_rc {corner} set_layer_rc -via {via} -resistance {tcl_number(res / 1e3)}')
         for kind, (res, cap) in wire.items():
-            print(f'set_wire_rc -corner {corner} -{kind} -resistance {tcl_number(res / 1e3)} -capacitance {tcl_number(cap * scale / 1e3)}')
+            print(f'set_corner_rc {corner} set_wire_rc -{kind} -resistance {tcl_number(res / 1e3)} -capacitance {tcl_number(cap * scale / 1e3)}')
 
 
 if __name__ == '__main__':
