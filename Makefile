@@ -92,12 +92,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_1_grt
 
-# With ROUTE_REPAIR = 1, the routed chip is repaired (flow/route_repair.tcl)
-# between the stock route and the final stage. The stage is a trial and off
-# by default: its detailed route still stops on pins without an access point
-# (record eco-3).
-ROUTE_REPAIR ?= 0
-ifeq ($(ROUTE_REPAIR),1)
+# Route, then repair the routed chip (flow/route_repair.tcl) before the final
+# stage
 $(RESULTS)/5_4_route_unrepaired.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	cp $(RESULTS)/5_3_fillcell.odb $@
@@ -118,10 +114,6 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_route_unrepaired.odb $(STAMPS)/route_repa
 .PHONY: route-repair-report
 route-repair-report: $(RESULTS)/5_route.odb
 	ROUTE_REPAIR_STEP=report $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_report
-else
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-endif
 
 # Final reports, parasitics, netlist and DEF
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb

@@ -17,16 +17,26 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1 -drc_report_iter_step 5]
 
-# The router can stop before its first pass with DRT-1231, a pin without an
-# access point, on nets whose wires the repair kept: 29 such pins stopped
-# the first trials of this stage on route-5's database. This retry has not
-# been judged: the trials that ran it read a database without the restored
-# guides (record eco-3), so the stage stays off by default. The pins are read from
-# this session's log, the wires of every net on their cells destroyed, and
-# the route started again from the guides, at most six times. In the third
-# trial, destroying only the named pins' wires left one new pin in each
-# round.
+# The router can stop in its first pass with DRT-1231, a pin without an
+# access point, on cells that the repair did not touch and whose nets keep
+# their wires: 28 such pins on route-5's repaired database. The pins are read
+# from this session's log, and the wires of every net on their cells and of
+# every net with a shape within 2 um of them are destroyed, since another
+# net's kept wire can block the access that the new neighbours leave. The
+# route then starts again from the guides, at most six times.
 set log_file $::env(LOG_DIR)/$::env(ROUTE_REPAIR_LOG_STEM).log
+set access_margin [expr {2 * [$block getDbUnitsPerMicron]}]
+
+proc overlaps_any {shape boxes} {
+  foreach box $boxes {
+    lassign $box xlo ylo xhi yhi
+    if {[$shape xMin] < $xhi && [$shape xMax] > $xlo && [$shape yMin] < $yhi && [$shape yMax] > $ylo} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc route_with_retry {} {
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$::route_args} message]} {
@@ -38,7 +48,10 @@ proc route_with_retry {} {
     set log [open $::log_file]
     set text [read $log]
     close $log
-    set destroyed 0
+
+    # Collect the named pins' cells and the area around them
+    set boxes {}
+    set nets [dict create]
     set pins 0
     foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
       set cut [string last / $pin]
@@ -47,18 +60,51 @@ proc route_with_retry {} {
         error "DRT-1231 names $pin, which the database does not have."
       }
       incr pins
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $::access_margin}] [expr {[$box yMin] - $::access_margin}] \
+        [expr {[$box xMax] + $::access_margin}] [expr {[$box yMax] + $::access_margin}]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr destroyed
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
         }
       }
     }
-    if {$destroyed == 0} {
-      error "DRT-1231 stopped the route, and no wire of its $pins pins was left to destroy."
+
+    # Add every net with a wire shape in that area
+    set path_itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$::block getNets] {
+      if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set near 0
+      $path_itr begin $wire
+      while {!$near && [$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+          if {[overlaps_any [$path_shape cget -shape] $boxes]} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        dict set nets [$net getName] $net
+      }
     }
-    puts "Route attempt $attempt: DRT-1231 on $pins pins, $destroyed wires destroyed"
+
+    set destroyed 0
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    if {$destroyed == 0} {
+      error "DRT-1231 stopped the route, and no wire on or near its $pins pins was left to destroy."
+    }
+    puts "Route attempt $attempt: DRT-1231 on $pins pins, $destroyed wires on or near them destroyed"
   }
 }
 route_with_retry
