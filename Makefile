@@ -208,6 +208,27 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	  rm -f $(FLOW_DIR)/faults/$$fault.odb; \
 	done
 
+# Hold every signal net's wires and vias to Metal5 and below, since the
+# sign-off routing check also counts the bond pads on TopMetal2
+ROUTED_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: check-routing-layers check-routing-layers-fault
+check-routing-layers: $(ROUTED_ODB)
+	CHECK_ODB=$(ROUTED_ODB) $(OPENROAD) scripts/check_routing_layers.tcl
+
+# Show that the check fails on a copy with one signal segment on TopMetal1
+check-routing-layers-fault: $(ROUTED_ODB)
+	@mkdir -p $(FLOW_DIR)/faults
+	FAULT_IN=$(ROUTED_ODB) FAULT_OUT=$(FLOW_DIR)/faults/top_metal_wire.odb \
+	  $(OPENROAD) tests/faults/top_metal_wire.tcl
+	@if CHECK_ODB=$(FLOW_DIR)/faults/top_metal_wire.odb $(OPENROAD) scripts/check_routing_layers.tcl \
+	    > $(FLOW_DIR)/faults/top_metal_wire.check.log 2>&1; then \
+	  cat $(FLOW_DIR)/faults/top_metal_wire.check.log; \
+	  echo "FAIL: the check passed a signal segment on TopMetal1"; exit 1; \
+	fi
+	@grep "^  \|^FAIL" $(FLOW_DIR)/faults/top_metal_wire.check.log
+	@rm -f $(FLOW_DIR)/faults/top_metal_wire.odb
+	@echo "PASS: the check caught the signal segment on TopMetal1"
+
 # Shift a pattern through every scan chain of the gate netlist in Icarus
 SIM_DIR = build/sim
 SCAN_ODB ?= $(RESULTS)/6_final.odb
@@ -272,6 +293,7 @@ own-checks: $(RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-density || status=1; \
+	$(MAKE) --no-print-directory check-routing-layers || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status

@@ -54,6 +54,7 @@ names its run, whose record in `runs/` gives the commit.
 | DRC, kit decks on the filled GDS | 0 | not finished: the main deck and five of six extra decks find no counted marker (only the kit's Pad.fR at its bond pads, which the check notes), the sixth was stopped | `route-5` |
 | LVS | match | 25 of 25 items | `route-5` |
 | scan flush, six chains | all bits through | passes, 2,453 or 2,454 flops each | `route-5` |
+| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`) | `route-5` |
 | die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-5` |
 
 ### Closed
@@ -103,9 +104,10 @@ names its run, whose record in `runs/` gives the commit.
   main decks and five of the six extra decks gave no counted marker; the
   sixth was stopped unfinished after 2 h 38 min. No run has read the drc
   check with this setting yet.
-- The routing limit counts the bond pads, which are the chip's ports, on
-  TopMetal2 (49 nets). Signal wires stay on Metal2 to Metal5, so the limit
-  misstates the requirement for pads; the item stays in `signoff/pending`.
+- The sign-off routing check's top layer item counts the chip's ports, which
+  are the 49 bond pads on TopMetal2, so it can't pass on a padded chip and
+  stays in `signoff/pending` as a fault of the command. The own check `make
+  check-routing-layers` stands in for it and passed on `route-5`'s database.
 - The model's worst step at LANES 3 and 4 is 137 cycles, above 128; the chip
   is built at LANES 2.
 
@@ -137,8 +139,13 @@ signoff/nurbs_chip.toml --record`, which writes its main figures to
 `runs/signoff.csv`. Beside it run the own checks (`make own-checks`, output in
 `build/own/checks.log`, printed at the end): `make checks CHECK_STAGE=6_final`
 (CLK_HOST insertion, skew, utilization, decap, spares), `make check-density`,
-`make scan-flush` and `make four-state`, whose faults are `make
-scan-flush-fault` and `make four-state-fault`. The target fails if the
+`make check-routing-layers`, `make scan-flush` and `make four-state`, whose
+faults are `make check-routing-layers-fault`, `make scan-flush-fault` and
+`make four-state-fault`. The routing layer check decodes the wires, vias and
+special wires of every signal net in the routed database and fails on any
+shape above Metal5. It stands in for the sign-off routing check's top layer
+item, which also counts the bond pads on TopMetal2. Its fault adds one
+segment on TopMetal1 to a copy of the database. The target fails if the
 sign-off command or any own check fails. The back end runs on eight threads
 (`NUM_CORES` in `flow/config.mk`), at which its results repeat. The own checks stand for
 targets that the sign-off command does not measure.
