@@ -298,12 +298,13 @@ own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status
 
-# Run the limits lock, the bench and its mutants
+# Run the limits lock, the bench, its mutants and its coverage
 .PHONY: bench early ci picture picture-routed docs
 SIGNOFF_JOBS ?= 8
 
 bench:
-	signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function
 
 # Constraints and taps of the placed database, in every mode and corner
 early: $(RESULTS)/3_place.odb
@@ -315,8 +316,15 @@ docs:
 	  echo "docs: $$file"; python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
 	done
 
-# Everything that runs on each landing
-ci: docs bench place check-floorplan check-floorplan-fault early
+# Run everything that lands, step by step, with the time of each
+CI_STEPS = docs bench synth floorplan place check-floorplan check-floorplan-fault early
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL in $$step"; exit 1; }; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
 
 # Draw the routed chip, wires without the grid and fill
 picture-routed: $(RESULTS)/6_final.odb
