@@ -195,3 +195,19 @@ Bench runs
      - ``2d58105``
      - lines 98.92%, branches 97.90% (bar 90%)
      - `coverage-1 <coverage-1.rst>`_
+
+CI runs
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - ci-1
+     - ``f22bcee`` with the flow stopped after global placement (trial)
+     - early check passes, floorplan check fails on the keep-outs (1,859
+       cells in halos before legalization), 27 min
+     - `ci-1 <ci-1.rst>`_
