@@ -8,7 +8,7 @@ at the ORFS global placement result (``3_3_place_gp.odb``, with spares,
 chains and decap, before resizing and detailed placement) and ran the
 floorplan check, its faults and ``signoff run --early`` on that database. The
 trial ran in a worktree at commit ``f22bcee`` with only the Makefile changed,
-on eight threads, on an otherwise idle machine.
+on eight threads, on a machine that was idle when it started.
 
 The early check passed on the global placement (sdc 31 of 31, exceptions 3
 of 3, constrained 26 of 26), and the floorplan check passed every item but
@@ -29,31 +29,57 @@ well as by the keep-outs.
    :header-rows: 1
 
    * - Step
-     - ci-1 trial, global placement
+     - trial, global placement
+     - dry run, ``d6b5638``
    * - documents
      - 8 s
-   * - sign-off run (bench 123 s, coverage 129 s, mutants 617 s, side by side)
-     - 617 s
-   * - synthesis (Yosys 135 s, database 10 s)
-     - 148 s
+     - 8 s
+   * - sign-off run (bench, coverage and mutants side by side)
+     - 617 s (bench 123 s, coverage 129 s, mutants 617 s)
+     - 735 s (bench 138 s, coverage 146 s, mutants 734 s)
+   * - synthesis (Yosys, then the database)
+     - 148 s (135 s, 10 s)
+     - 168 s (156 s, 10 s)
    * - floorplan
      - 31 s
-   * - placement: 3_1 and 3_2 (4 s), global placement 3_3 (652 s)
-     - 657 s
-   * - resizing 3_4 and detailed placement with repair 3_5
-     - not run (40 s and 102 s in route-5)
+     - 31 s
+   * - placement steps 3_1 and 3_2
+     - 4 s
+     - 4 s
+   * - global placement 3_3
+     - 652 s
+     - 712 s
+   * - resizing 3_4
+     - not run
+     - 47 s
+   * - detailed placement with repair 3_5
+     - not run
+     - 131 s
    * - floorplan check
-     - 10 s, failed on the keep-outs
+     - 10 s, fails on the keep-outs
+     - 10 s, passes
    * - floorplan faults
-     - 35 s
+     - 35 s, all three caught
+     - 35 s, all three caught
    * - early check
-     - 109 s
-   * - total
+     - 109 s, passes
+     - 115 s, passes
+   * - whole CI
      - 1,615 s (27 min)
+     - 2,000 s (33 min), exit 0
 
-Stopping after global placement saves about 2.4 minutes (resizing and
-detailed placement, as timed in route-5), so CI would still take about 27
-minutes, and it would drop the keep-out check on the cells. CI's flow
-therefore keeps detailed placement, and its checks stay on
-``3_place.odb``. Nearly all of CI's time is the sign-off run (10 min, the
-mutants) and global placement (11 min), one after the other.
+Stopping after global placement saves resizing and detailed placement, 2.4
+minutes in route-5 and 3 minutes in the dry run, so CI would still take
+about 27 minutes on a quiet machine, and it would drop the keep-out check on
+the cells. CI's flow therefore keeps detailed placement, and its checks stay
+on ``3_place.odb``. Nearly all of CI's time is the sign-off run (the
+mutants) and global placement, 10 to 12 minutes each, one after the other.
+
+The dry run ran ``.ci/run`` on a clean clone of commit ``d6b5638``, with an
+empty build folder and an empty HOME (``env -i``), on eight threads, while
+other jobs kept the machine's load between 11 and 16. Its sign-off run ended
+SIGNOFF PARTIAL with mutants open under ``signoff/pending`` (bench 17 of 17,
+coverage 9 of 9), the floorplan check passed every item, each of the three
+faults was caught, and the early check passed sdc, exceptions and
+constrained. The trial started on an idle machine, so the two columns differ by
+load as well as by the steps run.

@@ -211,3 +211,7 @@ CI runs
      - early check passes, floorplan check fails on the keep-outs (1,859
        cells in halos before legalization), 27 min
      - `ci-1 <ci-1.rst>`_
+   * - ci-1, dry run
+     - ``d6b5638``, clean clone, empty HOME
+     - passes (exit 0) in 33 min, flow through detailed placement
+     - `ci-1 <ci-1.rst>`_

@@ -125,13 +125,28 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants`,
-synthesis, floorplan and placement (with scan, spares, decap and timing
-repair), the floorplan check (`make check-floorplan`) and its fault (`make
-check-floorplan-fault`), and `signoff run --early` on the placed database.
+It runs these steps in order and prints the time of each:
+
+| step | command | dry run on `d6b5638` |
+|---|---|---|
+| documents | `make docs` | 8 s |
+| sign-off run | `signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage` | 735 s |
+| synthesis | `make synth` | 168 s |
+| floorplan | `make floorplan` | 31 s |
+| placement, with scan, spares, decap and timing repair | `make place` | 897 s (global placement 712 s) |
+| floorplan check | `make check-floorplan` | 10 s |
+| its faults | `make check-floorplan-fault` | 35 s |
+| early check on the placed database | `make early` (`signoff run --early`) | 115 s |
+
 Items that fail and are listed in `signoff/pending` leave the verdict at
-SIGNOFF OPEN. It took 29 minutes on a clean clone of commit `9006c73`, with an
-empty HOME, on a machine shared with another run.
+SIGNOFF OPEN (SIGNOFF PARTIAL for a run with `--only` or `--early`). The
+whole CI passed in 33 minutes on a clean clone of commit `d6b5638`, with an
+empty HOME, on a machine that other jobs kept at a load of 11 to 16 (run
+`ci-1`). That is over the aim of 20 minutes. The sign-off run (the mutants)
+and global placement take nearly all of it. CI's flow goes on past global
+placement to detailed placement, because the floorplan check's keep-outs
+can't be judged on cells that are not legalized yet, and stopping earlier
+would save only about 3 minutes (record `ci-1`).
 
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
 streams the filled GDS with the seal ring, and runs `signoff run
@@ -159,7 +174,7 @@ targets that the sign-off command does not measure.
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | ORFS settings and Tcl hooks |
-| `scripts/` | the floorplan check, the own clock, utilization, decap and spare checks, the scan flush and four-state simulations, fill and the layout pictures |
+| `scripts/` | the floorplan and routing layer checks, the own clock, utilization, decap and spare checks, the scan flush and four-state simulations, fill and the layout pictures |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface and design review |
