@@ -46,7 +46,6 @@ proc at {point} {
   return "([um $x], [um $y]) um"
 }
 
-# A cut layer has no routing level, so a via is judged by its top layer
 proc above_top {layer} {
   global top_level
   return [expr {[$layer getRoutingLevel] > $top_level}]
@@ -58,6 +57,7 @@ proc offend {net what layer location} {
   lappend offenders "[$net getName] $what on [$layer getName] at $location"
 }
 
+# Judge a via by its top layer, since a cut layer has no routing level
 proc via_top {via} {
   set layer [$via getTopLayer]
   if {$layer eq "NULL"} {
@@ -79,7 +79,9 @@ set routed_nets 0
 set special_nets 0
 set supply_nets 0
 
-foreach net [$block getNets] {
+set nets [$block getNets]
+puts "Decoding the wires of [llength $nets] nets"
+foreach net $nets {
   if {[$net getSigType] in {POWER GROUND}} {
     incr supply_nets
     continue
@@ -176,7 +178,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Count the port pins of signal nets, which are drawn in the pads and are no wires
+# Count the port pins of signal nets, which are not wires
 array set port_pins {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
