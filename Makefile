@@ -201,6 +201,27 @@ check-floorplan-fault: $(RESULTS)/3_place.odb
 	  rm -f $(FLOW_DIR)/faults/$$fault.odb; \
 	done
 
+# Hold every signal net's wires and vias to Metal5 and below, since the
+# sign-off routing check also counts the bond pads on TopMetal2
+ROUTED_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: check-routing-layers check-routing-layers-fault
+check-routing-layers: $(ROUTED_ODB)
+	CHECK_ODB=$(ROUTED_ODB) $(OPENROAD) scripts/check_routing_layers.tcl
+
+# Show that the check fails on a copy with one signal segment on TopMetal1
+check-routing-layers-fault: $(ROUTED_ODB)
+	@mkdir -p $(FLOW_DIR)/faults
+	FAULT_IN=$(ROUTED_ODB) FAULT_OUT=$(FLOW_DIR)/faults/top_metal_wire.odb \
+	  $(OPENROAD) tests/faults/top_metal_wire.tcl
+	@if CHECK_ODB=$(FLOW_DIR)/faults/top_metal_wire.odb $(OPENROAD) scripts/check_routing_layers.tcl \
+	    > $(FLOW_DIR)/faults/top_metal_wire.check.log 2>&1; then \
+	  cat $(FLOW_DIR)/faults/top_metal_wire.check.log; \
+	  echo "FAIL: the check passed a signal segment on TopMetal1"; exit 1; \
+	fi
+	@grep "^  \|^FAIL" $(FLOW_DIR)/faults/top_metal_wire.check.log
+	@rm -f $(FLOW_DIR)/faults/top_metal_wire.odb
+	@echo "PASS: the check caught the signal segment on TopMetal1"
+
 # Shift a pattern through every scan chain of the gate netlist in Icarus
 SIM_DIR = build/sim
 SCAN_ODB ?= $(RESULTS)/6_final.odb
@@ -265,16 +286,18 @@ own-checks: $(RESULTS)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-density || status=1; \
+	$(MAKE) --no-print-directory check-routing-layers || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status
 
-# Run the limits lock, the bench and its mutants
+# Run the limits lock, the bench, its mutants and its coverage
 .PHONY: bench early ci picture picture-routed docs
 SIGNOFF_JOBS ?= 8
 
 bench:
-	signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function
 
 # Constraints and taps of the placed database, in every mode and corner
 early: $(RESULTS)/3_place.odb
@@ -286,8 +309,15 @@ docs:
 	  echo "docs: $$file"; python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
 	done
 
-# Everything that runs on each landing
-ci: docs bench place check-floorplan check-floorplan-fault early
+# Run everything that lands, step by step, with the time of each
+CI_STEPS = docs bench synth floorplan place check-floorplan check-floorplan-fault early
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL in $$step"; exit 1; }; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
+	done
 
 # Draw the routed chip, wires without the grid and fill
 picture-routed: $(RESULTS)/6_final.odb
