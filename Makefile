@@ -309,15 +309,28 @@ docs:
 	  echo "docs: $$file"; python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
 	done
 
-# Run everything that lands, step by step, with the time of each
-CI_STEPS = docs bench synth floorplan place check-floorplan check-floorplan-fault early
+# Run everything that lands, with the time of each step. The bench, its
+# mutants and coverage run beside the flow steps, with six jobs beside the
+# flow's eight threads.
+CI_FLOW_STEPS = synth floorplan place check-floorplan check-floorplan-fault early
 ci:
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
+	@mkdir -p build
+	@$(MAKE) --no-print-directory docs || { echo "ci: FAIL in docs"; exit 1; }
+	@start=$$(date +%s); \
+	( $(MAKE) --no-print-directory bench SIGNOFF_JOBS=6 > build/ci_bench.log 2>&1; echo $$? > build/ci_bench.rc; \
+	  echo "ci: bench took $$(( $$(date +%s) - start )) s" >> build/ci_bench.log ) & \
+	status=0; \
+	for step in $(CI_FLOW_STEPS); do \
+	  step_start=$$(date +%s); \
 	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL in $$step"; exit 1; }; \
-	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
-	done
+	  $(MAKE) --no-print-directory $$step || { echo "ci: FAIL in $$step"; status=1; break; }; \
+	  echo "ci: $$step took $$(( $$(date +%s) - step_start )) s"; \
+	done; \
+	wait; \
+	echo "ci: bench (build/ci_bench.log)"; cat build/ci_bench.log; \
+	if [ "$$(cat build/ci_bench.rc 2>/dev/null)" != 0 ]; then echo "ci: FAIL in bench"; status=1; fi; \
+	echo "ci: all steps took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # Draw the routed chip, wires without the grid and fill
 picture-routed: $(RESULTS)/6_final.odb

@@ -179,6 +179,16 @@ global routing and DRC counts are blank until the design is routed.
      -
      -
      - `correlation-1 <correlation-1.rst>`_
+   * - tree-1
+     - LANES 2, ``cf5c276``, route-5's placement, ``1aeeaca``
+     - clock tree and global route, platform wire values
+     - -0.239 ns (tree), -0.345 ns (global route)
+     - -7.6 ns (tree)
+     -
+     -
+     -
+     - 5,835 balance cells (10,518 in route-5)
+     - `tree-1 <tree-1.rst>`_
 
 Bench runs
 ----------
