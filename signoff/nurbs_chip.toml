@@ -47,11 +47,15 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The SRAM models behave as the kit's and can plant stuck read bits
+# (+sram_stuck), so that the bench sees the memory test fail
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_2p_512x32_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_2p_256x32_model.sv"]
 
 # The kit's extra rules are left out of every run, as a release leaves them
 # out above 10,000 cells. On this 3.36 mm die one of the extra decks runs flat
