@@ -74,8 +74,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=curves +cases=rational_arc,limiter,heavy_weight",
-      "+test=curves +cases=knots,close_knots,back_knots",
+      "+test=curves +cases=rational_arc,limiter,heavy_weight,knots,close_knots,back_knots +watchdog_us=12000",
       "+test=rings",
       "+test=packets",
       "+test=drift +core_permille=-100",
@@ -83,8 +82,9 @@
       "+test=reset_host",
       "+test=reset_random +seed=7",
       "+test=reset_crossing",
-      "+test=tap",
-      "+test=bist"
+      "+test=tap +sram_stuck=seg_mem1.B.90.3.0+seg_mem1.B.200.9.1",
+      "+test=bist",
+      "+test=bist_fault +sram_stuck=cp_mem5.A.37.20.1+cp_mem5.A.400.7.1"
     ]
   },
   "spec": "doc/specification.rst",

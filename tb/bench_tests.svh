@@ -699,6 +699,11 @@ task automatic test_reset_random();
   int id;
   bit lost;
   bit with_tap;
+  bit clock_stop;
+  string tap_note;
+  string stop_note;
+  bit ready_stopped;
+  bit valid_stopped;
   logic [31:0] value;
   string names[4];
   names = '{"workload", "rational_arc", "limiter", "knots"};
@@ -707,13 +712,21 @@ task automatic test_reset_random();
   end
   void'($urandom(seed));
   progress($sformatf("seed %0d", seed));
-  for (int round = 0; round < 3; round++) begin
+  for (int round = 0; round < 4; round++) begin
     full_reset();
     choice = $urandom_range(3, 0);
     drive_mode = ($urandom_range(1, 0) != 0) ? DRIVE_RANDOM : DRIVE_ALWAYS;
     stream_reads = ($urandom_range(1, 0) != 0);
     with_tap = ($urandom_range(1, 0) != 0);
-    if ($urandom_range(3, 0) == 0) begin
+
+    // The last round stops CLK_HOST first, as at power-up before the board
+    // clock runs. The bench's simulator starts every register at 0, so the
+    // round runs after a case, where the registers hold other values.
+    clock_stop = (round == 3);
+    if (clock_stop) begin
+      with_tap = 1'b1;
+    end
+    if (!clock_stop && $urandom_range(3, 0) == 0) begin
       void'(load_case(names[choice]));
       push_stream(case_stream, 1'b0, 0);
       host_wait($urandom_range(case_stream.size(), 1));
@@ -721,10 +734,21 @@ task automatic test_reset_random();
       start_case(names[choice], 1'b0, 0);
       wait_host_cycle(host_cycle + $urandom_range(4 * TICK_SHORT, 1));
     end
+    if (clock_stop) begin
+      set_registers_off_reset();
+    end
     #($urandom_range(19, 0) * 1.0 + $urandom_range(999, 0) / 1000.0);
-    progress($sformatf("round %0d: case %s, both resets%s at CLK_HOST cycle %0d",
-                       round, names[choice], with_tap ? " and trst_n" : "", host_cycle));
+    tap_note = with_tap ? " and trst_n" : "";
+    stop_note = clock_stop ? " with CLK_HOST stopped" : "";
+    progress($sformatf("round %0d: case %s, both resets%s%s at CLK_HOST cycle %0d",
+                       round, names[choice], tap_note, stop_note, host_cycle));
     forget_frames();
+    if (clock_stop) begin
+      host_clock_stop = 1'b1;
+      wait (host_clock_stopped);
+      ready_stopped = host_ready;
+      valid_stopped = sp_valid;
+    end
     rst_core_n = 1'b0;
     rst_host_n = 1'b0;
     if (with_tap) begin
@@ -732,6 +756,18 @@ task automatic test_reset_random();
     end
     sticky_expect = 32'h0;
     stream_reads = 1'b0;
+
+    // Start CLK_HOST again well after the pins fell, then hold them for the
+    // minimum length with both clocks running
+    if (clock_stop) begin
+      #(4 * RESET_LENGTH);
+      if (host_ready !== ready_stopped || sp_valid !== valid_stopped) begin
+        fail("host_ready or sp_valid changed while CLK_HOST was stopped");
+      end
+      progress($sformatf("CLK_HOST runs again after %0.0f ns stopped, resets held %0.0f ns more",
+                         4 * RESET_LENGTH, RESET_LENGTH));
+      host_clock_stop = 1'b0;
+    end
     #(RESET_LENGTH / 2.0);
     host_queue.delete();
     host_in_packet = 1'b0;
@@ -757,6 +793,9 @@ task automatic test_reset_random();
     end
     tap_idle(3);
     tap_expect_idcode();
+    if (with_tap) begin
+      bist_expect(32'h0, "after all three resets");
+    end
     start_case(names[choice], 1'b0, 0);
     if (case_seq_base != 16'h0) begin
       fail($sformatf("TICK_COUNT %0d after both resets", case_seq_base));
@@ -766,6 +805,22 @@ task automatic test_reset_random();
       fail($sformatf("after both resets %0d of 3 frames match the model", case_matched));
     end
   end
+endtask
+
+// Move the global registers that a running case leaves at their reset
+// values, and leave a refused memory test in BIST_RESULT
+task automatic set_registers_off_reset();
+  logic [31:0] result;
+  reg_write(GLOBAL_UNIT, 8'h03, RELOAD_EVENT | (32'h1 << 24));
+  reg_write(GLOBAL_UNIT, 8'h01, RELOAD_STATUS);
+  reg_write(GLOBAL_UNIT, 8'h04, RELOAD_EVENT);
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h0, RELOAD_STATUS);
+  bist_request(1'b1);
+  bist_poll(BIST_DONE, 40, result);
+  if (result !== (BIST_DONE | BIST_REFUSED)) begin
+    fail($sformatf("BIST_RESULT 0x%08h while channels run, expected refused", result));
+  end
+  bist_request(1'b0);
 endtask
 
 // Resets in each cycle of a crossing transfer
@@ -951,6 +1006,13 @@ task automatic test_tap();
   tap_reset();
   tap_expect_idcode();
   reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+
+  // A stuck bit on port A, which no functional read uses, reaches BIST_RESULT
+  progress("BIST_START and BIST_RESULT over the planted stuck bits");
+  march("over the planted stuck bits", planted_result());
+  bist_request(1'b0);
+  host_flush();
+  reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
 endtask
 
 // Memory test through the TAP
@@ -1027,7 +1089,7 @@ task automatic write_streamer();
 endtask
 
 // Run one march to done with the ports watched; the request stays high
-task automatic march(input string when);
+task automatic march(input string when, input logic [31:0] expected = BIST_DONE | BIST_PASS);
   logic [31:0] result;
   progress($sformatf("march %s", when));
   seq_gap_ok = 1'b1;
@@ -1044,8 +1106,8 @@ task automatic march(input string when);
     march_window = 1'b0;
     march_window_check();
   end
-  if (result !== (BIST_DONE | BIST_PASS)) begin
-    fail($sformatf("march %s: BIST_RESULT 0x%08h", when, result));
+  if (result !== expected) begin
+    fail($sformatf("march %s: BIST_RESULT 0x%08h, expected 0x%08h", when, result, expected));
   end
   sticky_expect = sticky_expect | (32'h1 << 25);
   progress($sformatf("march %s done, BIST_RESULT 0x%08h", when, result));
@@ -1386,6 +1448,107 @@ task automatic bist_cut_by_reset();
   bist_request(1'b0);
   host_flush();
   reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+endtask
+
+// Marches over planted stuck bits
+
+string macro_names[10] = '{"cp_mem0", "cp_mem1", "cp_mem2", "cp_mem3", "cp_mem4", "cp_mem5",
+                            "knot_mem", "seg_mem0", "seg_mem1", "sp_buf"};
+
+// Predict BIST_RESULT from +sram_stuck, the SRAM models' list of stuck read
+// bits. Port A is tested before port B. In a macro, a bit stuck at 1 first
+// fails the r0 of the ascending element up(r0,w1), and one stuck at 0 the r1 of
+// the next element up(r1,w0). The documents do not say whether the macros of
+// one port are tested together or in turn, so stuck bits on one port must
+// share a macro.
+function automatic logic [31:0] planted_result();
+  string list;
+  string entry;
+  string fields[5];
+  int start;
+  int field;
+  int field_start;
+  int macro;
+  int address;
+  int port_macro[2];
+  longint order;
+  longint first;
+  logic [31:0] expected;
+  expected = BIST_DONE | BIST_PASS;
+  first = -1;
+  port_macro = '{-1, -1};
+  if (!$value$plusargs("sram_stuck=%s", list)) begin
+    return expected;
+  end
+  start = 0;
+  for (int i = 0; i <= list.len(); i++) begin
+    if (i == list.len() || list[i] == "+") begin
+      entry = list.substr(start, i - 1);
+      start = i + 1;
+      field = 0;
+      field_start = 0;
+      for (int j = 0; j <= entry.len(); j++) begin
+        if ((j == entry.len() || entry[j] == ".") && field < 5) begin
+          fields[field] = entry.substr(field_start, j - 1);
+          field++;
+          field_start = j + 1;
+        end
+      end
+      macro = -1;
+      foreach (macro_names[m]) begin
+        if (field == 5 && fields[0] == macro_names[m]) macro = m;
+      end
+      address = fields[2].atoi();
+      if (macro < 0 || !(fields[1] == "A" || fields[1] == "B") || address >= (macro < 7 ? 512 : 256)) begin
+        fail($sformatf("planted stuck bit '%s' names no macro, port or address of the chip", entry));
+        continue;
+      end
+      progress($sformatf("stuck bit planted: %s port %s address %0d bit %s at %s",
+                         fields[0], fields[1], address, fields[3], fields[4]));
+      if (port_macro[fields[1] == "B"] >= 0 && port_macro[fields[1] == "B"] != macro) begin
+        fail($sformatf("stuck bits in two macros on port %s, whose order the documents leave free", fields[1]));
+      end
+      port_macro[fields[1] == "B"] = macro;
+      order = (longint'(fields[1] == "B") << 20) | (longint'(fields[4] == "1" ? 1 : 2) << 10) | address;
+      if (first < 0 || order < first) begin
+        first = order;
+        expected = BIST_DONE | (32'(macro) << 4) | (32'(fields[1] == "B") << 8) | (32'(address) << 9);
+      end
+    end
+  end
+  return expected;
+endfunction
+
+task automatic test_bist_fault();
+  logic [31:0] expected;
+  expected = planted_result();
+  if (expected[1]) begin
+    fail("no stuck bit planted with +sram_stuck");
+    return;
+  end
+  full_reset();
+  progress($sformatf("march over the stuck bits, expecting BIST_RESULT 0x%08h", expected));
+  march("over the stuck bits", expected);
+  bist_request(1'b0);
+  host_flush();
+  reg_expect(GLOBAL_UNIT, 8'h01, 32'h2, 32'h2);
+  reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+
+  // A lone reset leaves the failure in place
+  progress("rst_host_n alone keeps the failure");
+  pulse_reset(1'b0, 1'b1, 1'b0, RESET_LENGTH);
+  tap_idle(3);
+  host_wait(200);
+  bist_expect(expected, "after a lone rst_host_n");
+
+  // A second march clears the fields while it runs and finds the same first failure
+  march("again over the stuck bits", expected);
+  bist_request(1'b0);
+  host_flush();
+
+  // Only the three resets together clear the result
+  full_reset();
+  bist_expect(32'h0, "after all three resets");
 endtask
 
 // Rings at odd bases on every channel

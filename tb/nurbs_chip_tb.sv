@@ -113,6 +113,8 @@ module nurbs_chip_tb;
   realtime march_open_time;
 
   real core_period;
+  bit host_clock_stop;
+  bit host_clock_stopped;
 
   // Core clock, from +period_ns; the drift run scales it
   initial begin
@@ -141,6 +143,13 @@ module nurbs_chip_tb;
       host_sample();
       #1.0;
       host_commit();
+
+      // Hold the clock low while a test stops it
+      if (host_clock_stop) begin
+        host_clock_stopped = 1'b1;
+        wait (!host_clock_stop);
+        host_clock_stopped = 1'b0;
+      end
     end
   end
 
@@ -530,6 +539,8 @@ module nurbs_chip_tb;
     port_checks_off = 1'b0;
     march_window = 1'b0;
     march_beats = 0;
+    host_clock_stop = 1'b0;
+    host_clock_stopped = 1'b0;
     fault_check = 1'b0;
     fault_expect = 1'b0;
     irq_check = 1'b0;
@@ -592,6 +603,7 @@ module nurbs_chip_tb;
       "reset_crossing": test_reset_crossing();
       "tap": test_tap();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
