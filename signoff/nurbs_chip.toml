@@ -169,16 +169,6 @@ reason = "Scan lockup latches (sg13g2_dllrq_1), one wherever a chain passes betw
 
 # Code that no input reaches
 [[coverage.exclude]]
-module = "mbist_compare"
-text = ["mismatch && !failed"]
-reason = "A compare fails only when a macro returns a word other than the one written, which no pin can cause"
-
-[[coverage.exclude]]
-module = "mbist"
-text = ["if (compare_failed[macro])", "!found && (|compare_failed)", "if (!peer_pass)", "end else if (found)"]
-reason = "These decisions turn only on a failing compare, which needs a faulty macro"
-
-[[coverage.exclude]]
 module = "chan_seq"
 text = ["end else if (reg_unit_q == 4'hF) begin"]
 reason = "The host port forwards only accesses to units 0 to 5 and to the cycle counters of unit 15, so the else arm is never taken"
