@@ -195,3 +195,8 @@ Bench runs
      - ``2d58105``
      - lines 98.92%, branches 97.90% (bar 90%)
      - `coverage-1 <coverage-1.rst>`_
+   * - mutants-4
+     - ``185135f``
+     - 26 of 30 over all modules (bar 26), control 17 of 20; lines 98.93%,
+       branches 97.92%
+     - `mutants-4 <mutants-4.rst>`_

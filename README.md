@@ -26,9 +26,11 @@ filled GDS with the seal ring and ran the whole sign-off in every mode, with
 the own checks beside it. The chip is not signed off. The verdict was `SIGNOFF FAIL` with 23 checks
 passed; size and record failed only on their stale pending rows, which are
 now removed, and mutants, routing, drc, slack and electrical are open under
-`signoff/pending`. The drc check did not finish: one extra deck, which runs
-flat on one thread, was still running after 2 h 38 min and was stopped so that
-the run could end and record its figures. The
+`signoff/pending`. Since then the bench's marches over planted stuck bits
+have brought mutants to its bar (run `mutants-4`). The drc check did not
+finish: one extra deck, which runs flat on one thread, was still running
+after 2 h 38 min and was stopped so that the run could end and record its
+figures. The
 chip is one flat level, so the command's timing is already flat. Each figure
 names its run, whose record in `runs/` gives the commit.
 
@@ -37,9 +39,9 @@ names its run, whose record in `runs/` gives the commit.
 | bench items passing | all | 17 of 17 | `route-5` |
 | longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | bench `test=workload`, LANES 2 |
 | worst correction step (model, LANES 2) | 140 at two lanes | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 83.3% (25 of 30), in `signoff/pending` | `route-5` |
-| mutants caught, control logic | 70% | 80% (16 of 20) | `route-5` |
-| line and branch coverage | 90% | passes, 9 of 9 items (percentages last printed by `coverage-1`: 98.92% and 97.90%) | `route-5` |
+| mutants caught, all modules | 85% | 86.7% (26 of 30) | `mutants-4` |
+| mutants caught, control logic | 70% | 85% (17 of 20) | `mutants-4` |
+| line and branch coverage | 90% | 98.93% and 97.92% | `mutants-4` |
 | logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,731 | `route-5` |
 | setup after routing, sign-off, slow | 0 | -2.004 ns on 784 endpoints (func), behind 145 slew misses | `route-5` |
 | hold after routing, sign-off | 0 | -0.019 ns (fast) on one scan input, in every mode | `route-5` |
@@ -80,8 +82,6 @@ names its run, whose record in `runs/` gives the commit.
 
 ### Open
 
-- Mutants: 25 of 30 against 26 (`signoff/pending`), the same survivors as in
-  `mutants-3`. No behaviour that the documents fix separates them.
 - Setup and slew after routing (`route-5`): func and bist setup -2.004 ns on
   784 endpoints, worst at a clock gate's enable launched from a register
   behind another gate and its balance chain, and 145 slew and 104
@@ -148,7 +148,7 @@ targets that the sign-off command does not measure.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `nurbs_chip`, core `nurbs_core` |
-| `tb/` | the chip testbench |
+| `tb/` | the chip testbench and its SRAM models |
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | ORFS settings and Tcl hooks |
