@@ -47,11 +47,15 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The SRAM models behave as the kit's and can plant stuck read bits
+# (+sram_stuck), so that the bench sees the memory test fail
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_2p_512x32_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_2p_256x32_model.sv"]
 
 # The kit's extra rules are left out of every run, as a release leaves them
 # out above 10,000 cells. On this 3.36 mm die one of the extra decks runs flat
@@ -164,16 +168,6 @@ names = ["scan_lockup_*"]
 reason = "Scan lockup latches (sg13g2_dllrq_1), one wherever a chain passes between CLK_HOST and CLK_CORE. Each is open while the launching flop's clock is low, so the next flop still takes the old bit when its own clock arrives late. They feed only scan-data pins"
 
 # Code that no input reaches
-[[coverage.exclude]]
-module = "mbist_compare"
-text = ["mismatch && !failed"]
-reason = "A compare fails only when a macro returns a word other than the one written, which no pin can cause"
-
-[[coverage.exclude]]
-module = "mbist"
-text = ["if (compare_failed[macro])", "!found && (|compare_failed)", "if (!peer_pass)", "end else if (found)"]
-reason = "These decisions turn only on a failing compare, which needs a faulty macro"
-
 [[coverage.exclude]]
 module = "chan_seq"
 text = ["end else if (reg_unit_q == 4'hF) begin"]
