@@ -35,7 +35,7 @@ set refused_commands {set_data_check set_sense set_clock_sense set_max_time_borr
 # the site of the exception's first line
 set proofs {
   constraints/ports_parked.tcl:17 {The bench check march_window_check (tb/bench_tests.svh, run test=bist) fails if host_ready rises while the memory test runs, so no host word is taken. bist_with_held_packet offers three knots at the port through a march. sp_ready moves no beat while sp_valid is low.}
-  constraints/ports_parked.tcl:22 {The bench check march_window_check (tb/bench_tests.svh, run test=bist) fails if host_ready or sp_valid rises while the memory test runs. sp_data is not strobed while sp_valid is low. No check holds host_irq or fault during a march.}
+  constraints/ports_parked.tcl:22 {The bench check march_window_check (tb/bench_tests.svh, run test=bist) fails if host_ready or sp_valid rises, or host_irq or fault changes, while the memory test runs. sp_data is not strobed while sp_valid is low.}
 }
 
 # Split an exception's arguments into its value, options and objects, and

@@ -1057,7 +1057,8 @@ endtask
 // A port may open once the march is done, but not before a poll that still read busy
 function automatic void march_window_check();
   if (march_beats > 0 && march_open_time < busy_poll_time - 300.0) begin
-    fail($sformatf("host_ready or sp_valid high at %t while the memory test runs", march_open_time));
+    fail($sformatf("host_ready or sp_valid high, or host_irq or fault changed, at %t while the memory test runs",
+                   march_open_time));
   end
 endfunction
 

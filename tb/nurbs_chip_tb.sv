@@ -111,6 +111,8 @@ module nurbs_chip_tb;
   longint host_last_take;
   longint march_beats;
   realtime march_open_time;
+  bit march_levels_known;
+  logic [1:0] march_levels;
 
   real core_period;
   bit host_clock_stop;
@@ -247,14 +249,21 @@ module nurbs_chip_tb;
       reads_mark_zero_ok();
     end
 
-    // Nothing moves during a march
+    // Nothing moves during a march: host_ready and sp_valid stay low, and
+    // host_irq and fault keep the levels they had when it started
     if (march_window) begin
-      if (host_ready !== 1'b0 || sp_valid !== 1'b0) begin
+      if (!march_levels_known) begin
+        march_levels = {host_irq, fault};
+        march_levels_known = 1'b1;
+      end
+      if (host_ready !== 1'b0 || sp_valid !== 1'b0 || {host_irq, fault} !== march_levels) begin
         march_beats++;
         if (march_beats == 1) begin
           march_open_time = $realtime;
         end
       end
+    end else begin
+      march_levels_known = 1'b0;
     end
 
     // Judge the setpoint port only once rst_host_n has risen after power-up.
@@ -539,6 +548,7 @@ module nurbs_chip_tb;
     port_checks_off = 1'b0;
     march_window = 1'b0;
     march_beats = 0;
+    march_levels_known = 1'b0;
     host_clock_stop = 1'b0;
     host_clock_stopped = 1'b0;
     fault_check = 1'b0;
