@@ -25,7 +25,7 @@ gds: $(RESULTS)/6_final.gds
 # Stage inputs, by content
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.tcl \
   $(sort $(wildcard constraints/*.tcl)) constraints/flow.sdc
-FLOORPLAN_INPUTS = flow/config.mk flow/pad_ring.tcl flow/macro_place.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = flow/config.mk flow/pad_ring.tcl flow/macro_place.tcl flow/pdn.tcl flow/supply_connect.tcl \
   flow/scan_common.tcl flow/scan_swap.tcl flow/make_tracks.tcl
 PLACE_INPUTS = flow/config.mk flow/global_place_post.tcl flow/spares.tcl flow/scan_stitch.tcl \
   flow/decap.tcl flow/place_repair.tcl flow/wire_rc.tcl
@@ -34,7 +34,7 @@ CTS_INPUTS = flow/config.mk flow/wire_rc.tcl flow/scan_common.tcl flow/clock_tru
   flow/clock_balance.tcl \
   constraints/flow.sdc constraints/flow_scan.sdc $(sort $(wildcard constraints/*.tcl))
 ROUTE_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl
-ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl \
+ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/supply_connect.tcl flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl \
   flow/route_repair_route.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
 

@@ -472,4 +472,27 @@ step_done restore_guides
 write_db $::env(RESULTS_DIR)/5_4_route_placed.odb
 step_done write
 
+# Hand the route session the repaired placement without wires, as DEF, with
+# the dont_touch cells listed beside it. Routing the changed nets alone into
+# the kept wires stopped on pins without an access point (DRT-1231) in every
+# trial on route-5's database: 28 pins at first, 62 once the wires around
+# them were destroyed too, and the stored access points can't be rebuilt in
+# place. The route session starts from a fresh database instead.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+write_def $::env(RESULTS_DIR)/5_4_route_placed.def
+set kept [open $::env(RESULTS_DIR)/5_4_route_placed.dont_touch w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $kept [$inst getName]
+  }
+}
+close $kept
+step_done write_def
+
 puts "Repair finished in [expr {([clock seconds] - $block_start) / 60}] min"
