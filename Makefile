@@ -99,9 +99,9 @@ $(RESULTS)/5_4_route_unrepaired.odb: $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_3_fillcell.odb $@
 
 # Repair slew, load, clock balance, setup and hold on the routed wires, then
-# route the changed nets again. The unrepaired wires are extracted in a
-# session of their own, since the router can't take the wires that extraction
-# rewrites in memory, and the detailed route has a session of its own.
+# route the repaired placement afresh. The unrepaired wires are extracted in a
+# session of their own, and the route starts from a fresh database in a
+# session of its own (record eco-4).
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=flow/route_repair.tcl
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_route_unrepaired.odb $(STAMPS)/route_repair.sha
 	ROUTE_REPAIR_STEP=extract $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_extract

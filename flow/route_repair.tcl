@@ -17,9 +17,9 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 # The stage runs in four sessions: this script's three, chosen by
-# ROUTE_REPAIR_STEP, extract (the unrepaired wires to SPEF), repair (to
-# 5_4_route_placed.odb, placed and globally routed) and report (every mode on
-# the repaired wires), and the detailed route (flow/route_repair_route.tcl).
+# ROUTE_REPAIR_STEP, extract (the unrepaired wires to SPEF), repair (to the
+# legalized placement in 5_4_route_placed.def) and report (every mode on the
+# repaired wires), and the route (flow/route_repair_route.tcl).
 # The report has a session of its own, so that the repair session ends once
 # its database is written; in record eco-2 the kernel killed the repair
 # session while it extracted for its reports.
@@ -185,26 +185,12 @@ read_mode func $unrepaired_spef
 report_mode func before
 step_done report_before
 
-# Keep a copy of the global route guides, then drop them. With guides present
-# the repairs build buffer trees and estimates from them, and they stop on the
-# nets whose guides miss a pin (GRT-0703). The global route after the repairs
-# routes only the nets that then have no wires, and the copy goes back onto
-# the others, because the detailed router can't move a wire that has no guide.
-set saved_guides [dict create]
+# Drop the global route guides. With guides present the repairs build
+# buffer trees and estimates from them, and they stop on the nets whose
+# guides miss a pin (GRT-0703).
 foreach net [$block getNets] {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  if {[llength $guides] > 0} {
-    dict set saved_guides [$net getName] $guides
-  }
   $net clearGuides
 }
-puts "Guides: [dict size $saved_guides] nets saved"
 
 # Repair slew, load and fanout in the functional mode. The repair judges
 # new wires by their Steiner length, which the routed detours exceed, so the
@@ -308,169 +294,6 @@ foreach inst $locked {
 }
 check_placement
 step_done detailed_placement
-
-# Destroy the wires of every net whose pins changed or moved
-set touched [dict create]
-foreach net [changed_nets] {
-  dict set touched [$net getName] $net
-}
-dict for {name inst} $changed_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# Add every net with a wire shape near a new, resized or moved cell, so that
-# its old wire can't short to the new pins. Clock nets are left alone to keep
-# the tree's latency.
-set near_margin 1000
-set bin_size 10000
-set bins [dict create]
-dict for {name inst} $changed_cells {
-  set box [$inst getBBox]
-  set xlo [expr {[$box xMin] - $near_margin}]
-  set ylo [expr {[$box yMin] - $near_margin}]
-  set xhi [expr {[$box xMax] + $near_margin}]
-  set yhi [expr {[$box yMax] + $near_margin}]
-  for {set bx [expr {$xlo / $bin_size}]} {$bx <= $xhi / $bin_size} {incr bx} {
-    for {set by [expr {$ylo / $bin_size}]} {$by <= $yhi / $bin_size} {incr by} {
-      dict lappend bins $bx,$by [list $xlo $ylo $xhi $yhi]
-    }
-  }
-}
-
-proc near_changed_cell {xlo ylo xhi yhi} {
-  for {set bx [expr {$xlo / $::bin_size}]} {$bx <= $xhi / $::bin_size} {incr bx} {
-    for {set by [expr {$ylo / $::bin_size}]} {$by <= $yhi / $::bin_size} {incr by} {
-      if {![dict exists $::bins $bx,$by]} continue
-      foreach box [dict get $::bins $bx,$by] {
-        lassign $box cell_xlo cell_ylo cell_xhi cell_yhi
-        if {$xlo < $cell_xhi && $xhi > $cell_xlo && $ylo < $cell_yhi && $yhi > $cell_ylo} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set neighbours 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-  if {[dict exists $touched [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set near 0
-  $path_itr begin $wire
-  while {!$near && [$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[near_changed_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set near 1
-        break
-      }
-    }
-  }
-  if {$near} {
-    dict set touched [$net getName] $net
-    incr neighbours
-  }
-}
-puts "Nets: $neighbours more with a wire within [expr {$near_margin / 1000.0}] um of a changed cell"
-step_done find_neighbours
-
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Nets: [dict size $touched] touched, $destroyed wires destroyed"
-
-# Route the nets without wires globally, with the flow's settings
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-set unguided 0
-dict for {name net} $touched {
-  if {[llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-puts "Nets: $unguided touched nets without guides"
-step_done global_route
-
-# Repair antennas on the new global routes, as the flow's global route
-# does, so that fewer rounds follow the detailed route. Each of those reruns
-# the router's first passes (40 minutes for three rounds in record eco-2).
-# The saved guides go back only afterwards, on the nets that the global
-# router left alone. Every placed cell is locked meanwhile, so that the
-# diodes' legalization moves no routed cell: in the first trial of this step
-# it did, and the detailed route stopped on 29 pins without an access point
-# (DRT-1231).
-set antenna_locked {}
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend antenna_locked $inst
-  }
-}
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-foreach inst $antenna_locked {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-set diodes 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $locations $name]} {
-    incr diodes
-  } elseif {[dict get $locations $name] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-puts "Antennas: $diodes cells added, $moved cells moved"
-if {$moved > 0} {
-  utl::error FLW 31 "Antenna repair moved $moved routed cells."
-}
-check_placement
-step_done antennas_global
-
-# Put the saved guides back on the nets that kept their wires
-set restored 0
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [llength [$net getGuides]] > 0} continue
-  set name [$net getName]
-  if {![dict exists $saved_guides $name]} continue
-  foreach guide [dict get $saved_guides $name] {
-    lassign $guide layer via_layer xlo ylo xhi yhi congested to_term jumper
-    set box [odb::new_Rect $xlo $ylo $xhi $yhi]
-    set new_guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $new_guide setIsConnectedToTerm $to_term
-    $new_guide setIsJumper $jumper
-  }
-  incr restored
-}
-set unguided 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-puts "Guides: $restored nets restored, $unguided routed nets without guides"
-step_done restore_guides
-
-# The detailed route runs in a session of its own (flow/route_repair_route.tcl)
-write_db $::env(RESULTS_DIR)/5_4_route_placed.odb
-step_done write
 
 # Hand the route session the repaired placement without wires, as DEF, with
 # the dont_touch cells listed beside it. Routing the changed nets alone into
