@@ -21,6 +21,44 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Clock gates: $reconnected clones reconnected"
 
+# Buffer each clock gate whose loads lie far from it. The placer puts a gate
+# by its enable logic, and in route-6 one gate drove 234 fF of wire to its
+# tree with 1.48 ns of slew, so that its sinks came 0.8 ns after the rest
+# and the balance pulled the whole domain after them.
+set gate_reach [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  set loads {}
+  set far 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_reach} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set name clock_gate_buffer_$gate_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr gate_buffers
+}
+puts "Clock gates: $gate_buffers buffered at their outputs"
+
 # Split long leaf nets. The tree builder can leave a leaf buffer with a few
 # sinks spread over 500 um (route-3: 333 ps of clock slew at typical on 57
 # pins), so sinks far from their driver get a buffer of their own, one for
