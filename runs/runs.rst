@@ -189,6 +189,27 @@ global routing and DRC counts are blank until the design is routed.
      -
      - 5,835 balance cells (10,518 in route-5)
      - `tree-1 <tree-1.rst>`_
+   * - eco-4
+     - route-5 database, eco-3's repair
+     - repaired placement routed afresh from DEF; sign-off slack and
+       electrical only
+     - -1.546 ns (sign-off, bist, slow)
+     -
+     - -0.016 ns (shift, fast) on one input
+     -
+     - 0
+     - 69 slew and 22 capacitance misses (slow)
+     - `eco-4 <eco-4.rst>`_
+   * - route-6
+     - LANES 2, ``cf5c276``, flow of ``133966e`` from route-5's floorplan
+     - detailed route; no sign-off
+     - -0.488 ns (own extraction, slow), -0.378 ns at global route
+     - -58.6 ns (func, slow)
+     - shift -0.017 ns (fast) on one SRAM input
+     - none
+     - 0
+     - CLK_HOST insertion 3.878 ns, CLK_CORE skew 1.466 ns
+     - `route-6 <route-6.rst>`_
 
 Bench runs
 ----------

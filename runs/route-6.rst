@@ -1,0 +1,91 @@
+route-6: the changed flow to detailed route, from route-5's floorplan
+=====================================================================
+
+The flow of commit ``133966e`` (gates balanced ahead of the gate and clock
+nets split at 8 loads as in record tree-1, the wire values of record
+correlation-1 in every estimate, 20% slew and capacitance margins, and every
+violating endpoint repaired) was run from route-5's floorplan
+(``2_floorplan.odb``, whose inputs did not change) through placement, the
+tree, global route and detailed route, on eight threads, beside other jobs.
+The ORFS stages were called directly, as the Makefile calls them. The
+repair stage on the routed chip was started on the result but did not finish
+within the working window, and no sign-off check has read this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-5
+     - route-6
+   * - placement repair, setup at placement (endpoints failing before)
+     - -0.006 ns (285)
+     - -0.157 ns (827)
+   * - tree stage: balance cells
+     - 10,518
+     - 6,207 (290 chains ahead of gates)
+   * - tree stage: setup after setup repair, then after hold repair
+     - not printed, -0.770 ns
+     - -0.197 ns, -0.787 ns (TNS -103.7 ns)
+   * - tree stage: hold buffers
+     - 4,342
+     - 3,731 (2,871 of 4,025 hold cells on scan inputs)
+   * - global route: setup after repair, by the stage's estimate
+     - -0.690 ns (platform wire values)
+     - -0.304 ns (fitted values), TNS -22.0 ns
+   * - global route: func setup at slow read again by
+       ``scripts/report_timing.tcl`` (fitted estimate)
+     - -1.430 ns (record correlation-1)
+     - -0.378 ns, -34.0 ns over 221 endpoints; hold met
+   * - global route: overflow, wire length
+     - none, 11.7 m
+     - none, 11.6 m
+   * - detailed route: violations, time
+     - 0, 1:00:03
+     - 0, 50:47
+   * - routed func setup, slow (own extraction, sign-off scaling)
+     - -2.004 ns, 784 endpoints (sign-off)
+     - -0.488 ns, -58.6 ns over 402 endpoints
+   * - routed hold, fast (own extraction)
+     - -0.019 ns, one scan input, every mode (sign-off)
+     - func and bist met; shift -0.017 ns at ``sp_buf`` B_DIN[3]
+   * - routed bist setup, CLK_HOST
+     - not read apart
+     - -0.090 ns on 6 endpoints
+   * - CLK_HOST insertion (own check)
+     - 2.787 to 3.259 ns
+     - 3.373 to 3.878 ns, over 3.5 ns
+   * - CLK_CORE insertion and skew (own check)
+     - 4.124 to 4.839 ns, 0.716 ns
+     - 4.144 to 5.610 ns, 1.466 ns
+
+The global route's estimate now lands within 0.11 ns of the routed chip's
+extraction (-0.378 against -0.488 ns), where route-5's stage read 1.3 ns
+optimistic. The routed setup is 1.5 ns better than route-5's, before any
+repair on the routed wires, and the slew misses by the own count are 41 at
+slow, against 145 at route-5's sign-off.
+
+The clocks got worse. The latest CLK_CORE sink (``drain_cp_from[4]``) sits
+behind clock gate ``_363959_``, whose output drives 234 fF of wire to the
+first buffer of its tree with 1.48 ns of slew and 0.995 ns of delay::
+
+     1    0.234    1.479    0.995   11.730 ^ _363959_/GCLK (sg13g2_slgcp_1)
+     2    0.039    0.094    0.555   12.286 ^ clkbuf_0__181093_/X (sg13g2_buf_16)
+
+The placer puts a gate beside its enable logic, the tree builder puts the
+gate's first buffer at the centre of its sinks, and the weak gate drives the
+wire between them. The fitted wire values made such gates read late at the
+tree stage already (CLK_HOST's latest sink at 4.20 ns before the balance,
+against 3.60 ns in route-5), and the balance pulls every sink of a domain up
+to the latest one, which took CLK_HOST over its 3.5 ns insertion limit. Commit
+``e1217fc`` puts a sg13g2_buf_16 at the output of every gate whose loads lie
+more than 30 um away; a tree stage with it was started on route-6's placement
+(trial tree-2) and is recorded below if it finished.
+
+The tree stage's hold repair cost 0.59 ns of setup (-0.197 to -0.787 ns by the
+stage's estimate), and most of its cells sit on scan inputs. It was not
+studied further.
+
+The repair stage on the routed chip (the flow's present one, with the
+sign-off's corner scaling) read -0.488 ns before its repairs and -0.836 ns
+after its slew and load repair, with 32 slew and 21 capacitance misses left
+by its own count. The rest of it did not run within the working window.
