@@ -262,3 +262,7 @@ CI runs
      - ``d6b5638``, clean clone, empty HOME
      - passes (exit 0) in 33 min, flow through detailed placement
      - `ci-1 <ci-1.rst>`_
+   * - ci-2, dry run
+     - ``7311e15``, clean clone, empty HOME, bench beside the flow
+     - passes (exit 0) in 1,239 s
+     - `ci-2 <ci-2.rst>`_

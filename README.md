@@ -50,7 +50,12 @@ the changed flow yet:
 
 A trial of the changed flow from `route-5`'s floorplan (run `route-6`) gave
 -0.378 ns of func setup at the global route by the fitted estimate, where
-`route-5`'s database reads -1.430 ns by the same estimate.
+`route-5`'s database reads -1.430 ns by the same estimate, and -0.488 ns
+after the detailed route by the own extraction, before any repair on the
+routed wires. Its clocks got worse: one weak clock gate drove a long wire to
+its tree, and the balance pulled CLK_HOST over its 3.5 ns insertion limit.
+Clock gates whose loads lie far away now get a buffer at their output, which
+no routed run has read yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,8 +68,11 @@ A trial of the changed flow from `route-5`'s floorplan (run `route-6`) gave
 | logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,731 | `route-5` |
 | setup after routing, sign-off, slow | 0 | -2.004 ns on 784 endpoints (func), behind 145 slew misses | `route-5` |
 | hold after routing, sign-off | 0 | -0.019 ns (fast) on one scan input, in every mode | `route-5` |
+| setup after detailed route, changed flow, before the repair stage (own extraction, slow) | 0 | -0.488 ns on 402 endpoints (func) | `route-6` |
 | CLK_HOST insertion, every sink | 3.5 ns | 2.683 to 3.189 ns | `route-5` |
+| CLK_HOST insertion, changed flow (own check) | 3.5 ns | 3.373 to 3.878 ns, over | `route-6` |
 | clock skew per domain | 0.6 ns | 0.506 ns (CLK_HOST), 0.666 ns (CLK_CORE) | `route-5` |
+| clock skew per domain, changed flow (own check) | 0.6 ns | 0.505 ns (CLK_HOST), 1.466 ns (CLK_CORE) | `route-6` |
 | IR drop (sign-off, workload) | 1.6% per rail | 0.95% VDD, 0.87% VSS | `route-5` |
 | power (sign-off, workload) | none set | 110.0 mW | `route-5` |
 | utilization at the end | 53% | 52.4% | `route-5` |
@@ -162,31 +170,36 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs these steps in order and prints the time of each:
+It checks the documents first. Then the sign-off run for the bench, its
+mutants and coverage runs with six jobs beside the flow steps, which run in
+order on eight threads, and each step prints its time:
 
-| step | command | dry run on `d6b5638` |
+| step | command | dry run on `7311e15` |
 |---|---|---|
-| documents | `make docs` | 8 s |
-| sign-off run | `signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage` | 735 s |
-| synthesis | `make synth` | 168 s |
-| floorplan | `make floorplan` | 31 s |
-| placement, with scan, spares, decap and timing repair | `make place` | 897 s (global placement 712 s) |
-| floorplan check | `make check-floorplan` | 10 s |
-| its faults | `make check-floorplan-fault` | 35 s |
-| early check on the placed database | `make early` (`signoff run --early`) | 115 s |
+| documents | `make docs` | a few seconds |
+| sign-off run, beside the flow steps | `signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage` | 619 s |
+| synthesis | `make synth` | 131 s |
+| floorplan | `make floorplan` | 20 s |
+| placement, with scan, spares, decap and timing repair | `make place` | 959 s |
+| floorplan check | `make check-floorplan` | 7 s |
+| its faults | `make check-floorplan-fault` | 27 s |
+| early check on the placed database | `make early` (`signoff run --early`) | 86 s |
 
 Items that fail and are listed in `signoff/pending` leave the verdict at
 SIGNOFF OPEN (SIGNOFF PARTIAL for a run with `--only` or `--early`). The
-whole CI passed in 33 minutes on a clean clone of commit `d6b5638`, with an
-empty HOME, on a machine that other jobs kept at a load of 11 to 16 (run
-`ci-1`). That is over the aim of 20 minutes. The sign-off run (the mutants)
-and global placement take nearly all of it. CI's flow goes on past global
-placement to detailed placement, because the floorplan check's keep-outs
-can't be judged on cells that are not legalized yet, and stopping earlier
-would save only about 3 minutes (record `ci-1`).
+whole CI passed in 1,239 s (20.7 minutes) on a clean clone of commit
+`7311e15`, with an empty HOME, beside two other flow jobs on the machine. The
+later commits change the tree stage's script, which CI does not run, and the
+documents and records. Placement is most of it: its timing repair now repairs
+every violating endpoint on the fitted wire values (7 minutes in `route-6`,
+against 2 in `route-5`). CI's flow goes on past global placement to detailed
+placement, because the floorplan check's keep-outs can't be judged on cells
+that are not legalized yet, and stopping earlier would save only about 3
+minutes (record `ci-1`).
 
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
-streams the filled GDS with the seal ring, and runs `signoff run
+repairs the routed chip on its extraction and routes the repaired placement
+again, streams the filled GDS with the seal ring, and runs `signoff run
 signoff/nurbs_chip.toml --record`, which writes its main figures to
 `runs/signoff.csv`. Beside it run the own checks (`make own-checks`, output in
 `build/own/checks.log`, printed at the end): `make checks CHECK_STAGE=6_final`
@@ -199,8 +212,11 @@ shape above Metal5. It stands in for the sign-off routing check's top layer
 item, which also counts the bond pads on TopMetal2. Its fault adds one
 segment on TopMetal1 to a copy of the database. The target fails if the
 sign-off command or any own check fails. The back end runs on eight threads
-(`NUM_CORES` in `flow/config.mk`), at which its results repeat. The own checks stand for
-targets that the sign-off command does not measure.
+(`NUM_CORES` in `flow/config.mk`), at which its results repeat. The own checks
+stand for targets that the sign-off command does not measure. The own clock
+and timing scripts read the extraction scaled for each corner as the sign-off
+scales it (1.12 at slow, 0.88 at fast) and the platform's Liberty, as the
+sign-off does (record `correlation-1`).
 
 ## Layout of the repository
 
