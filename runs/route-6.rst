@@ -78,8 +78,50 @@ tree stage already (CLK_HOST's latest sink at 4.20 ns before the balance,
 against 3.60 ns in route-5), and the balance pulls every sink of a domain up
 to the latest one, which took CLK_HOST over its 3.5 ns insertion limit. Commit
 ``e1217fc`` puts a sg13g2_buf_16 at the output of every gate whose loads lie
-more than 30 um away; a tree stage with it was started on route-6's placement
-(trial tree-2) and is recorded below if it finished.
+more than 30 um away. The tree stage was run again with it on route-6's
+placement (trial tree-2, same flow otherwise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage (placement estimates)
+     - route-6
+     - tree-2
+   * - gates buffered at their output
+     - none
+     - 22
+   * - latest CLK_CORE sink before the balance
+     - 4.908 ns
+     - 4.627 ns
+   * - CLK_CORE after the balance
+     - 4.419 to 4.906 ns
+     - 4.109 to 4.625 ns
+   * - CLK_HOST before, after the balance
+     - 4.202 ns, 3.679 to 4.198 ns
+     - 4.202 ns, 3.679 to 4.198 ns
+   * - balance cells
+     - 6,207
+     - 5,629
+   * - hold buffers
+     - 3,731
+     - 66
+   * - setup after the stage, TNS
+     - -0.787 ns, -103.7 ns
+     - -0.472 ns, -72.2 ns
+   * - stage time
+     - 37:48
+     - 28:23
+
+The gate buffers took the CLK_CORE outlier away, and with it nearly all of
+the tree stage's hold repair and its cost in setup. CLK_HOST did not move: its
+latest sink before the balance is not behind a far gate. In route-6's routed
+database the latest CLK_HOST sinks (``knot_written[0]``, ``knot_released[2]``,
+3.878 ns) are those that got the longest balance chains (1.33 ns), so the
+chains were sized against a latest arrival that the placement estimate put at
+4.20 ns and that the routed wires do not reach. Which sink set it was not
+found. The balance of the repair stage on extracted wires can add chains but
+not shorten them, so this needs a lower target for CLK_HOST at the tree stage,
+for example from the 3.5 ns limit, and a routed run to judge it.
 
 The tree stage's hold repair cost 0.59 ns of setup (-0.197 to -0.787 ns by the
 stage's estimate), and most of its cells sit on scan inputs. It was not

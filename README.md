@@ -54,8 +54,10 @@ A trial of the changed flow from `route-5`'s floorplan (run `route-6`) gave
 after the detailed route by the own extraction, before any repair on the
 routed wires. Its clocks got worse: one weak clock gate drove a long wire to
 its tree, and the balance pulled CLK_HOST over its 3.5 ns insertion limit.
-Clock gates whose loads lie far away now get a buffer at their output, which
-no routed run has read yet.
+Clock gates whose loads lie far away now get a buffer at their output. At
+the tree stage on `route-6`'s placement that took the latest CLK_CORE sink
+from 4.908 to 4.627 ns and the stage's hold buffers from 3,731 to 66, but it
+did not move CLK_HOST, and no routed run has read it yet (record `route-6`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -130,6 +132,11 @@ no routed run has read yet.
 - CLK_CORE skew: 0.716 ns in `route-5` by the own check as it now reads the
   sign-off's corner scaling (0.666 ns as printed then), and 0.619 ns after the
   repair stage's balance in `eco-4`, against 0.6 ns.
+- CLK_HOST insertion: 3.373 to 3.878 ns in `route-6` against 3.5 ns. The
+  balance chains of the tree stage are sized against a latest arrival that
+  the placement estimate puts 0.3 ns above what the routed wires give, and
+  the repair stage can add chains but not shorten them. The tree stage needs
+  a lower target for CLK_HOST (record `route-6`).
 - Two clock buffers over the fanout limit of 8 in `route-5`; the tree stage
   now splits such nets, not yet read after routing.
 - drc did not finish in `route-5` (one extra deck stopped after 2 h 38 min),
