@@ -128,6 +128,45 @@ stage's estimate), and most of its cells sit on scan inputs. It was not
 studied further.
 
 The repair stage on the routed chip (the flow's present one, with the
-sign-off's corner scaling) read -0.488 ns before its repairs and -0.836 ns
-after its slew and load repair, with 32 slew and 21 capacitance misses left
-by its own count. The rest of it did not run within the working window.
+sign-off's corner scaling and the route session of record eco-4) ran on
+route-6's routed database, on eight threads beside other jobs, in 41 minutes.
+By its own extraction, with new nets estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - func setup, slow
+     - other modes
+     - slew, capacitance misses
+   * - as routed
+     - -0.488 ns, 402 endpoints
+     -
+     - 41, 22
+   * - slew and load repair
+     - -0.836 ns, 548
+     -
+     - 32, 21
+   * - clock balance
+     - -0.828 ns, 605; hold -0.062 ns (fast) on 82
+     -
+     - 32, 21
+   * - shift hold, bist setup and hold
+     -
+     - shift hold met; bist -0.172 ns, 60
+     -
+   * - func setup and hold
+     - -0.167 ns, 53; hold met
+     -
+     - 32, 21
+   * - test modes read again
+     -
+     - bist -0.202 ns, 50; shift hold -0.517 ns (fast) on one endpoint
+     - 32, 21
+
+It added 5,967 cells, resized 127 and removed 57, and wrote the repaired
+placement as DEF. The func repair broke the hold of one shift endpoint, which
+nothing repairs after it. The slew and load repair leaves 32 and 21 misses by
+its own count. The route session on this placement had not finished when the
+working window closed, so nothing here was read after routing, and the
+global route of trial tree-2 did not finish either.

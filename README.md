@@ -52,7 +52,9 @@ A trial of the changed flow from `route-5`'s floorplan (run `route-6`) gave
 -0.378 ns of func setup at the global route by the fitted estimate, where
 `route-5`'s database reads -1.430 ns by the same estimate, and -0.488 ns
 after the detailed route by the own extraction, before any repair on the
-routed wires. Its clocks got worse: one weak clock gate drove a long wire to
+routed wires. The repair stage then read -0.167 ns on that database by its own
+extraction, with new nets estimated from placement; its route had not
+finished when the window closed. Its clocks got worse: one weak clock gate drove a long wire to
 its tree, and the balance pulled CLK_HOST over its 3.5 ns insertion limit.
 Clock gates whose loads lie far away now get a buffer at their output. At
 the tree stage on `route-6`'s placement that took the latest CLK_CORE sink
@@ -128,7 +130,10 @@ did not move CLK_HOST, and no routed run has read it yet (record `route-6`).
   missing by 0.019 ns on one scan input. On `route-5`'s database a repair
   routed afresh read -1.546 ns of setup and 69 slew misses at the sign-off
   (record `eco-4`), still on `route-5`'s clock tree. The changed flow has not
-  yet been read by the sign-off after routing.
+  yet been read by the sign-off after routing. In `route-6` the repair stage's
+  func setup repair left one shift endpoint 0.517 ns short of hold (fast) by
+  its own count, and nothing repairs it after that step, and its slew and load
+  repair left 32 and 21 misses.
 - CLK_CORE skew: 0.716 ns in `route-5` by the own check as it now reads the
   sign-off's corner scaling (0.666 ns as printed then), and 0.619 ns after the
   repair stage's balance in `eco-4`, against 0.6 ns.
