@@ -170,3 +170,6 @@ nothing repairs after it. The slew and load repair leaves 32 and 21 misses by
 its own count. The route session on this placement had not finished when the
 working window closed, so nothing here was read after routing, and the
 global route of trial tree-2 did not finish either.
+
+``doc/routed.png`` is this run's ``5_3_fillcell.odb``, drawn with
+``scripts/layout_def.tcl`` and ``scripts/layout_picture.py``.

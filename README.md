@@ -12,10 +12,12 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the routed database of the run `route-5`, drawn by
+The picture is the routed database of the run `route-6` after its detailed
+route and fill cells (`5_3_fillcell.odb`, before the repair stage), drawn by
 `scripts/layout_def.tcl` and `scripts/layout_picture.py` as `make
-picture-routed` does (wires and macros, without the supply grid and the
-fill); `doc/placed.png` is the placed database of `place-3`.
+picture-routed` does for the final database (wires and macros, without the
+supply grid and the fill); `doc/placed.png` is the placed database of
+`place-3`.
 
 ## Status
 
