@@ -106,7 +106,7 @@ REPAIR_RUN = $(ORFS) run RUN_SCRIPT=flow/route_repair.tcl
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_route_unrepaired.odb $(STAMPS)/route_repair.sha
 	ROUTE_REPAIR_STEP=extract $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_extract
 	ROUTE_REPAIR_STEP=repair $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair
-	ROUTE_REPAIR_LOG_STEM=5_4_route_detail $(ORFS) run RUN_SCRIPT=flow/route_repair_route.tcl \
+	$(ORFS) run RUN_SCRIPT=flow/route_repair_route.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_detail
 	$(ORFS) do-5_route.sdc
 

@@ -132,7 +132,6 @@ proc report_spread {arrivals label} {
 }
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chains 0
 set gate_chains 0
 set ::balance_cell_count 0

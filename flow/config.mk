@@ -47,11 +47,11 @@ export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLACE_HALO = 40 40
 export PDN_TCL = flow/pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = flow/make_tracks.tcl
 
 # Wire values fitted to the sign-off extraction, in place of the platform's
 # (record correlation-1)
 export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
-export MAKE_TRACKS = flow/make_tracks.tcl
 
 # Scan flops replace plain ones before the grid, because scan replacement
 # crashes once the grid is built on this kit

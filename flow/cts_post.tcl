@@ -1,7 +1,23 @@
 # After the clock tree
 
 set block [ord::get_db_block]
-set db [ord::get_db]
+
+# Drive clock pins from a new buffer on the given net, through a new clock
+# net of the buffer's name
+proc add_clock_buffer {master name x y input pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+}
 
 # Reconnect cloned clock gates. The tree builder's net repair splits a clock
 # gate with too many loads into clones but leaves each clone's CLK pin open,
@@ -43,18 +59,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$far} continue
-  set name clock_gate_buffer_$gate_buffers
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
-  $buffer setLocation $gate_x $gate_y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $gated
-  [$buffer findITerm X] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
+  add_clock_buffer sg13g2_buf_16 clock_gate_buffer_$gate_buffers $gate_x $gate_y $gated $loads
   incr gate_buffers
 }
 puts "Clock gates: $gate_buffers buffered at their outputs"
@@ -104,19 +109,8 @@ foreach net [$block getNets] {
       incr sum_x $x
       incr sum_y $y
     }
-    set name clock_leaf_$leaf_buffers
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block ${name}_clock]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    foreach sink $group {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $leaf
-    }
+    add_clock_buffer sg13g2_buf_8 clock_leaf_$leaf_buffers [expr {$sum_x / [llength $group]}] \
+      [expr {$sum_y / [llength $group]}] $net [lmap sink $group {lindex $sink 2}]
     incr leaf_buffers
   }
 }
@@ -153,19 +147,8 @@ foreach net [$block getNets] {
       incr sum_x [lindex $load 0]
       incr sum_y [lindex $load 1]
     }
-    set name clock_split_$split_buffers
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block ${name}_clock]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach load $members {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $branch
-    }
+    add_clock_buffer sg13g2_buf_8 clock_split_$split_buffers [expr {$sum_x / [llength $members]}] \
+      [expr {$sum_y / [llength $members]}] $net [lmap load $members {lindex $load 2}]
     incr split_buffers
   }
 }
@@ -218,19 +201,8 @@ foreach clock_net [array names capture_by_clock] {
     incr sum_x $x
     incr sum_y $y
   }
-  set name capture_skew_$skew_buffers
-  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
-  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
-  $buffer setPlacementStatus PLACED
-  set delayed [odb::dbNet_create $block ${name}_clock]
-  $delayed setSigType CLOCK
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm X] connect $delayed
-  foreach flop $flops {
-    set pin [$flop findITerm CLK]
-    $pin disconnect
-    $pin connect $delayed
-  }
+  add_clock_buffer sg13g2_buf_2 capture_skew_$skew_buffers [expr {$sum_x / [llength $flops]}] \
+    [expr {$sum_y / [llength $flops]}] $clock_net [lmap flop $flops {$flop findITerm CLK}]
   incr skew_buffers
 }
 puts "Useful skew: $capture_count capture registers behind $skew_buffers clock buffers"

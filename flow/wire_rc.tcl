@@ -56,14 +56,20 @@ set_corner_rc $fast_corner set_wire_rc -signal -resistance 1.30e-3 -capacitance 
 set_corner_rc $fast_corner set_wire_rc -clock -resistance 1.44e-3 -capacitance 1.47e-4
 
 # Read an extracted SPEF at each corner, its capacitance scaled as the
-# sign-off scales it. The copies are written beside the SPEF.
+# sign-off scales it. The copies are written beside the SPEF, once in a
+# session, since the repair stage reads the same SPEF for every mode.
 set ::spef_scales [dict create $slow_corner 1.12]
 if {$fast_corner ne ""} {
   dict set ::spef_scales $fast_corner 0.88
 }
+set ::spef_copies [dict create]
 proc read_corner_spef {spef} {
   dict for {corner scale} $::spef_scales {
     set scaled [file rootname $spef]_$corner.spef
+    if {[dict exists $::spef_copies $scaled]} {
+      read_corner_copy $corner $scaled
+      continue
+    }
     set input [open $spef]
     set output [open $scaled w]
     set found 0
@@ -83,10 +89,15 @@ proc read_corner_spef {spef} {
     fcopy $input $output
     close $input
     close $output
-    if {$corner eq "default"} {
-      read_spef $scaled
-    } else {
-      read_spef -corner $corner $scaled
-    }
+    dict set ::spef_copies $scaled 1
+    read_corner_copy $corner $scaled
+  }
+}
+
+proc read_corner_copy {corner scaled} {
+  if {$corner eq "default"} {
+    read_spef $scaled
+  } else {
+    read_spef -corner $corner $scaled
   }
 }
