@@ -50,3 +50,9 @@ Lines from the log::
 Placement took longer than in ci-1 because its timing repair now repairs
 every violating endpoint on the fitted wire values. The machine's other jobs
 were not stopped, so the times are not those of an idle machine.
+
+A second dry run, on a clean clone of commit ``e3cb74e`` beside a clock tree
+stage on the same machine, passed in 1,516 s: synthesis 170 s, floorplan
+31 s, placement 1,157 s, floorplan check and faults 43 s, early check 104 s,
+and the sign-off run 714 s beside them. The bench's runs took 51 s there,
+which the sign-off notes as over 40 s.

@@ -173,3 +173,10 @@ global route of trial tree-2 did not finish either.
 
 ``doc/routed.png`` is this run's ``5_3_fillcell.odb``, drawn with
 ``scripts/layout_def.tcl`` and ``scripts/layout_picture.py``.
+
+After commit ``e3cb74e``, which moved the tree stage's buffer creation into
+one procedure, the tree stage was run once more on route-6's placement. Every
+figure of its log matched trial tree-2 (22 gate buffers, 649 leaf buffers, 4
+fanout buffers, 5,629 balance cells, 66 hold buffers, -0.472 ns and -72.2 ns),
+though the database's checksum differed; the two databases were not compared
+cell by cell.

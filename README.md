@@ -202,9 +202,10 @@ order on eight threads, and each step prints its time:
 Items that fail and are listed in `signoff/pending` leave the verdict at
 SIGNOFF OPEN (SIGNOFF PARTIAL for a run with `--only` or `--early`). The
 whole CI passed in 1,239 s (20.7 minutes) on a clean clone of commit
-`7311e15`, with an empty HOME, beside two other flow jobs on the machine. The
-later commits change the tree stage's script, which CI does not run, and the
-documents and records. Placement is most of it: its timing repair now repairs
+`7311e15`, with an empty HOME, beside two other flow jobs on the machine, and
+again in 1,516 s on a clean clone of `e3cb74e` (placement 1,157 s, the
+sign-off run 714 s) beside a tree-stage run (record `ci-2`). The later commits
+change only documents and records. Placement is most of it: its timing repair now repairs
 every violating endpoint on the fitted wire values (7 minutes in `route-6`,
 against 2 in `route-5`). CI's flow goes on past global placement to detailed
 placement, because the floorplan check's keep-outs can't be judged on cells
