@@ -35,7 +35,7 @@ CTS_INPUTS = flow/config.mk flow/wire_rc.tcl flow/scan_common.tcl flow/clock_tru
   constraints/flow.sdc constraints/flow_scan.sdc $(sort $(wildcard constraints/*.tcl))
 ROUTE_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl
 ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/supply_connect.tcl flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl \
-  flow/route_repair_route.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
+  flow/route_repair_route.tcl flow/route_repair_kept.tcl flow/route_repair_finish.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
@@ -99,22 +99,36 @@ $(RESULTS)/5_4_route_unrepaired.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 	cp $(RESULTS)/5_3_fillcell.odb $@
 
-# Repair slew, load, clock balance, setup and hold on the routed wires, then
-# route the repaired placement afresh. The unrepaired wires are extracted in a
-# session of their own, and the route starts from a fresh database in a
-# session of its own (record eco-4).
+# Repair slew, load, clock balance, setup and hold on the routed wires
+# (flow/route_repair.tcl), then route the repaired placement afresh. The
+# wires are extracted in a session of their own, and the route starts from a
+# fresh database in a session of its own (record eco-4).
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=flow/route_repair.tcl
+ROUND1 = ROUTE_REPAIR_IN=5_4_route_unrepaired ROUTE_REPAIR_OUT=5_route \
+  ROUTE_REPAIR_ROUTE=fresh ROUTE_REPAIR_SETUP_MARGIN=0
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_route_unrepaired.odb $(STAMPS)/route_repair.sha
-	ROUTE_REPAIR_STEP=extract $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_extract
-	ROUTE_REPAIR_STEP=repair $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair
-	$(ORFS) run RUN_SCRIPT=flow/route_repair_route.tcl \
+	$(ROUND1) ROUTE_REPAIR_STEP=extract $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_extract
+	$(ROUND1) ROUTE_REPAIR_STEP=repair $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair
+	$(ROUND1) $(ORFS) run RUN_SCRIPT=flow/route_repair_route.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_detail
 	$(ORFS) do-5_route.sdc
 
 # Every mode's figures on the repaired wires, by the stage's own extraction
-.PHONY: route-repair-report
+.PHONY: route-repair-report repair-round2
 route-repair-report: $(RESULTS)/5_route.odb
-	ROUTE_REPAIR_STEP=report $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_report
+	$(ROUND1) ROUTE_REPAIR_STEP=report $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_report
+
+# A second repair round on the repaired chip's own extraction, which keeps
+# the routed wires of every net that it leaves as it was and routes only the
+# nets that it changes (record eco-5). It is not part of the default flow:
+# its one trial made setup worse. Its database is 5_5_route_round2.odb.
+ROUND2 = ROUTE_REPAIR_IN=5_route ROUTE_REPAIR_OUT=5_5_route_round2 \
+  ROUTE_REPAIR_ROUTE=kept ROUTE_REPAIR_SETUP_MARGIN=0.05
+repair-round2: $(RESULTS)/5_route.odb
+	$(ROUND2) ROUTE_REPAIR_STEP=extract $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_5_round2_extract
+	$(ROUND2) ROUTE_REPAIR_STEP=repair $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_5_round2_repair
+	$(ROUND2) $(ORFS) run RUN_SCRIPT=flow/route_repair_kept.tcl \
+	  RUN_LOG_NAME_STEM=5_5_round2_detail
 
 # Final reports, parasitics, netlist and DEF
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
@@ -223,6 +237,31 @@ check-routing-layers-fault: $(ROUTED_ODB)
 	@rm -f $(FLOW_DIR)/faults/top_metal_wire.odb
 	@echo "PASS: the check caught the signal segment on TopMetal1"
 
+# Every net whose extracted resistor network falls into parts must have
+# drawn wires that join all its pins: this stands in for the sign-off's
+# parasitics item on such nets (signoff/pending). It reads the final stage's
+# SPEF, which the flow extracts with the same rules.
+ROUTED_SPEF ?= $(RESULTS)/6_final.spef
+.PHONY: check-split-nets check-split-nets-fault
+check-split-nets: $(ROUTED_ODB)
+	openroad -python -no_splash -exit scripts/check_split_nets.py $(ROUTED_ODB) $(ROUTED_SPEF)
+
+# Show that the check fails on a copy in which one net loses a segment
+check-split-nets-fault: $(ROUTED_ODB)
+	@mkdir -p $(FLOW_DIR)/faults
+	openroad -python -no_splash -exit tests/faults/cut_wire.py $(ROUTED_ODB) $(FLOW_DIR)/faults/cut_wire.odb
+	FAULT_OUT=$(FLOW_DIR)/faults/cut_wire.odb FAULT_SPEF=$(FLOW_DIR)/faults/cut_wire.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(OPENROAD) tests/faults/extract.tcl \
+	  > $(FLOW_DIR)/faults/cut_wire.extract.log 2>&1
+	@if openroad -python -no_splash -exit scripts/check_split_nets.py $(FLOW_DIR)/faults/cut_wire.odb \
+	    $(FLOW_DIR)/faults/cut_wire.spef > $(FLOW_DIR)/faults/cut_wire.check.log 2>&1; then \
+	  cat $(FLOW_DIR)/faults/cut_wire.check.log; \
+	  echo "FAIL: the check passed a net with a segment cut out"; exit 1; \
+	fi
+	@grep "FAIL" $(FLOW_DIR)/faults/cut_wire.check.log
+	@rm -f $(FLOW_DIR)/faults/cut_wire.odb $(FLOW_DIR)/faults/cut_wire.spef
+	@echo "PASS: the check caught the net with a segment cut out"
+
 # Shift a pattern through every scan chain of the gate netlist in Icarus
 SIM_DIR = build/sim
 SCAN_ODB ?= $(RESULTS)/6_final.odb
@@ -289,20 +328,23 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory eco-level > build/own/signoff_eco.log 2>&1; \
 	echo "ECO level (build/own/eco_build.log, build/own/signoff_eco.log):"; tail -40 build/own/signoff_eco.log; \
 	if [ "$$(cat build/own/eco_status 2>/dev/null)" != 0 ]; then echo "FAIL: the ECO level's build or sign-off failed or did not run"; status=1; fi; \
-	echo "Base layers of the ECO (build/own/base_layers.log):"; cat build/own/base_layers.log; \
-	if [ "$$(cat build/own/base_status 2>/dev/null)" != 0 ]; then echo "FAIL: the base layer check failed or did not run"; status=1; fi; \
+	echo "Base layers and split nets of the ECO (build/own/base_layers.log):"; cat build/own/base_layers.log; \
+	if [ "$$(cat build/own/base_status 2>/dev/null)" != 0 ]; then echo "FAIL: the ECO's base layer or split-net check failed or did not run"; status=1; fi; \
 	echo "Own checks (build/own/checks.log):"; cat build/own/checks.log; \
 	if [ "$$(cat build/own/status 2>/dev/null)" != 0 ]; then echo "FAIL: an own check failed or did not run"; status=1; fi; \
 	exit $$status
 
-# Sign off the ECO level beside its base layer check and that check's fault,
-# once make signoff has built it. Each result goes to build/own.
+# Sign off the ECO level beside its base layer check, that check's fault and
+# the split-net check on its database, once make signoff has built it. Each
+# result goes to build/own.
 eco-level:
 	@mkdir -p build/own
 	@if [ "$$(cat build/own/eco_build_status 2>/dev/null)" = 0 ]; then \
 	  ( base=0; \
 	    $(MAKE) --no-print-directory check-base-layers || base=1; \
 	    $(MAKE) --no-print-directory check-base-layers-fault || base=1; \
+	    $(MAKE) --no-print-directory check-split-nets ROUTED_ODB=$(ECO_RESULTS)/6_final.odb \
+	      ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef || base=1; \
 	    echo $$base > build/own/base_status ) > build/own/base_layers.log 2>&1 & \
 	  signoff run signoff/nurbs_chip_eco.toml --record -j $(SIGNOFF_ECO_JOBS) --out build/signoff/eco; \
 	  echo $$? > build/own/eco_status; \
@@ -317,6 +359,7 @@ own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory check-density || status=1; \
 	$(MAKE) --no-print-directory check-routing-layers || status=1; \
+	$(MAKE) --no-print-directory check-split-nets || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status

@@ -16,21 +16,39 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-# The stage runs in four sessions: this script's three, chosen by
-# ROUTE_REPAIR_STEP, extract (the unrepaired wires to SPEF), repair (to the
-# legalized placement in 5_4_route_placed.def) and report (every mode on the
-# repaired wires), and the route (flow/route_repair_route.tcl).
-# The report has a session of its own, so that the repair session ends once
-# its database is written; in record eco-2 the kernel killed the repair
-# session while it extracted for its reports.
+# The stage runs in two rounds, each in sessions of its own: this script's
+# extract (the round's input wires to SPEF) and repair, chosen by
+# ROUTE_REPAIR_STEP, and a route. ROUTE_REPAIR_IN and ROUTE_REPAIR_OUT name
+# the round's input and output databases in the results folder, without
+# .odb. ROUTE_REPAIR_ROUTE says how the round routes what it changed:
+# - fresh (the first round): the repaired placement goes out as
+#   ${repair_out}_placed.def without wires, and flow/route_repair_route.tcl
+#   routes all of it in a new database;
+# - kept (the second round): the routed wires of every net that the round
+#   leaves as it was are kept, the changed nets are judged again on their
+#   global routes, and flow/route_repair_kept.tcl routes only them
+#   (record eco-5).
+# The step report reads every mode on the final wires (5_route.odb). It has
+# a session of its own, so that a repair session ends once its database is
+# written; in record eco-2 the kernel killed the repair session while it
+# extracted for its reports.
 set repair_step $::env(ROUTE_REPAIR_STEP)
+set repair_in $::env(ROUTE_REPAIR_IN)
+set repair_out $::env(ROUTE_REPAIR_OUT)
+set repair_route $::env(ROUTE_REPAIR_ROUTE)
+# The setup margin of the round's timing repairs
+set repair_setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
 if {$repair_step ni {extract repair report}} {
   utl::error FLW 30 "ROUTE_REPAIR_STEP is $repair_step, not extract, repair or report."
 }
+if {$repair_route ni {fresh kept}} {
+  utl::error FLW 37 "ROUTE_REPAIR_ROUTE is $repair_route, not fresh or kept."
+}
+set kept_wires [expr {$repair_route eq "kept"}]
 if {$repair_step eq "report"} {
   read_db $::env(RESULTS_DIR)/5_route.odb
 } else {
-  read_db $::env(RESULTS_DIR)/5_4_route_unrepaired.odb
+  read_db $::env(RESULTS_DIR)/$repair_in.odb
 }
 source flow/wire_rc.tcl
 set block [ord::get_db_block]
@@ -62,8 +80,10 @@ proc net_pins {net} {
 }
 
 set masters_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [$inst getLocation]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -72,16 +92,35 @@ foreach net [$block getNets] {
   }
 }
 
+# The nets whose pins changed and, in a round that keeps the wires, also
+# the nets of every cell that was resized or moved, whose pins' shapes or
+# places changed
 proc changed_nets {} {
-  set changed {}
-  foreach net [[ord::get_db_block] getNets] {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
-      lappend changed $net
+      dict set changed $name $net
     }
   }
-  return $changed
+  if {!$::kept_wires} {
+    return [dict values $changed]
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters_before $name]} continue
+    if {[dict get $::masters_before $name] eq [[$inst getMaster] getName]
+        && [dict get $::places_before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  return [dict values $changed]
 }
 step_done record
 
@@ -90,7 +129,7 @@ step_done record
 # stops on them as non-orthogonal (DRT-1010). Extraction alone also annotates
 # no corner when two are defined (every wire read as 0 fF), so the parasitics
 # go through a SPEF file.
-set unrepaired_spef $::env(RESULTS_DIR)/5_4_route_unrepaired.spef
+set unrepaired_spef $::env(RESULTS_DIR)/$repair_in.spef
 if {$repair_step eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $unrepaired_spef
@@ -106,6 +145,7 @@ if {$repair_step eq "extract"} {
 # split are missing from the SPEF and are estimated from placement, because
 # buffering from the routed guides stops on nets whose guides miss a pin
 # (RSZ-0074).
+set ::estimate_source placement
 proc read_mode {mode spef {estimated {}}} {
   if {[llength [all_clocks]] > 0} {
     sta::clear_sta
@@ -114,7 +154,7 @@ proc read_mode {mode spef {estimated {}}} {
     }
   }
   read_corner_spef $spef
-  est::set_parasitics_src placement
+  est::set_parasitics_src $::estimate_source
   foreach net $estimated {
     set sta_net [get_nets -quiet [list [$net getName]]]
     if {$sta_net ne ""} {
@@ -195,10 +235,40 @@ foreach net [$block getNets] {
 # Repair slew, load and fanout in the functional mode. The repair judges
 # new wires by their Steiner length, which the routed detours exceed, so the
 # limits keep 30% in hand.
+# In a round that keeps the wires, the antenna diodes are taken off their
+# nets meanwhile: the timer counts a diode's pin as a load, so a net with
+# diodes reads over the fanout limit of 8, which the sign-off does not count
+# (antenna diodes aside), and in route-7's second round repair_design
+# buffered 22 such nets (RSZ-0035) and took setup from -0.698 to -0.979 ns.
+# Each diode goes back on its net afterwards. The first round, whose input
+# is the flow's detailed route, keeps them on.
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {!$kept_wires} break
+  if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend diode_nets $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
 repair_design -slew_margin 30 -cap_margin 30
+set diodes_lost 0
+foreach {iterm net_name} $diode_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    incr diodes_lost
+    continue
+  }
+  $iterm connect $net
+}
+if {$kept_wires} {
+  puts "Antenna diodes: [expr {[llength $diode_nets] / 2}] taken off and put back, $diodes_lost nets gone"
+}
 report_mode func design
 report_check_types -max_slew -max_capacitance -violators -format end \
-  > $::env(REPORTS_DIR)/5_4_route_repair_design.rpt
+  > $::env(REPORTS_DIR)/${repair_out}_repair_design.rpt
 step_done repair_design
 
 # Buffer beside each macro input pin whose slew stays high. The routed wires
@@ -208,6 +278,7 @@ step_done repair_design
 # pins above 0.40 ns at slow get a buffer just outside the macro edge.
 set macro_slew_limit 0.40
 set macro_buffers 0
+set macro_buffer_prefix [expr {$kept_wires ? "macro_pin_buffer_${repair_out}_" : "macro_pin_buffer_"}]
 set dbu [$block getDbUnitsPerMicron]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -221,7 +292,7 @@ foreach macro [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 4 * $dbu : [$box yMax] + 4 * $dbu}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name macro_pin_buffer_$macro_buffers
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $macro_buffer_prefix$macro_buffers
     incr macro_buffers
   }
 }
@@ -261,7 +332,7 @@ step_done hold_shift
 
 read_mode bist $unrepaired_spef [changed_nets]
 report_mode bist before
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
   -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_mode bist repaired
@@ -270,7 +341,7 @@ step_done repair_bist
 # Repair setup, then hold, in the functional mode
 read_mode func $unrepaired_spef [changed_nets]
 report_mode func test_hold
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
   -skip_gate_cloning
 report_mode func setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -293,65 +364,210 @@ read_mode func $unrepaired_spef [changed_nets]
 report_mode func repaired
 step_done check_func
 
-rename design_is_routed {}
-rename design_is_routed_by_wires design_is_routed
-
-# List the new and resized cells and the nets whose pins changed
-set changed_cells {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    dict set changed_cells $name $inst
-    incr added
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    dict set changed_cells $name $inst
-    incr resized
+# List the cells that are new or resized since a record of masters, and
+# legalize only those. Every other cell is locked for the placer and placed
+# again afterwards.
+proc legalize_changes {masters label} {
+  set block [ord::get_db_block]
+  set changed_cells {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      dict set changed_cells $name $inst
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set changed_cells $name $inst
+      incr resized
+    }
   }
-}
-set removed_cells [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
-puts "Cells: $added added, $resized resized, $removed_cells removed"
-
-# Legalize only the new and resized cells. Every other cell is locked
-# for the placer and placed again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set removed_cells [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+  puts "Cells, $label: $added added, $resized resized, $removed_cells removed"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+proc record_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
-check_placement
+
+legalize_changes $masters_before "first pass"
 step_done detailed_placement
 
-# Hand the route session the repaired placement without wires, as DEF, with
-# the dont_touch cells listed beside it. Routing the changed nets alone into
-# the kept wires stopped on pins without an access point (DRT-1231) in every
-# trial on route-5's database: 28 pins at first, 62 once the wires around
-# them were destroyed too, and the stored access points can't be rebuilt in
-# place. The route session starts from a fresh database instead.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+# A fresh round hands the route session the repaired placement without
+# wires, as DEF, with the dont_touch cells listed beside it. Routing the
+# changed nets alone into the kept wires stopped on pins without an access
+# point (DRT-1231) in every trial on route-5's database, whose repair had
+# added 1,899 cells (record eco-4); the route session starts from a fresh
+# database instead.
+if {!$kept_wires} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  write_def $::env(RESULTS_DIR)/${repair_out}_placed.def
+  set kept [open $::env(RESULTS_DIR)/${repair_out}_placed.dont_touch w]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      puts $kept [$inst getName]
+    }
+  }
+  close $kept
+  step_done write_def
+  puts "Repair finished in [expr {([clock seconds] - $block_start) / 60}] min"
+  exit
+}
+
+# Second pass, on global routes of the repaired placement. The first pass
+# judges the nets that it makes or splits from placement, and the route
+# lays some of them far longer: a net between the SRAM stacks detours round
+# the macros, which a Steiner estimate does not see (route-7's net45641:
+# pins 539 um apart, 1,500 um routed, 374 fF extracted against 113 fF
+# estimated). Global routes do see the macros. The nets that the first pass
+# changed lose their wires, every net is routed globally, the changed nets
+# are then estimated from their global routes while the others stay
+# extracted, and setup and hold are repaired again in every mode. In trial
+# D of record eco-5 the changed nets read -0.824 ns on their global routes
+# where the first pass had left -0.027 ns on their placement estimates.
+set masters_pass1 [record_masters]
+set changed [changed_nets]
+foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  $net clearGuides
 }
-write_def $::env(RESULTS_DIR)/5_4_route_placed.def
-set kept [open $::env(RESULTS_DIR)/5_4_route_placed.dont_touch w]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $kept [$inst getName]
+# Route every net globally afresh. The wires of the unchanged nets are
+# detached from their nets meanwhile and attached again at the end: with
+# them in place, the global router's guides missed a pin of some nets, and
+# the repairs stopped on such a net (RSZ-0074, in trial D of record eco-5).
+set detached {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  lappend detached [$net getName] [$net getWire]
+  [$net getWire] detach
+}
+puts "Wires of [expr {[llength $detached] / 2}] unchanged nets detached"
+global_route -congestion_report_file $::env(REPORTS_DIR)/${repair_out}_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+set unrouted 0
+foreach net $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unrouted
   }
 }
-close $kept
-step_done write_def
+if {$unrouted > 0} {
+  utl::error FLW 33 "$unrouted changed nets have no global route."
+}
+puts "Global route: [llength $changed] changed nets to estimate from it"
+step_done global_route
+set ::estimate_source global_routing
+# Buffer removal is left out of the repairs on global routes: its slew
+# estimate crashed the timer there (a segmentation fault in
+# Resizer::stitchTrees, from UnbufferMove, in the bist setup repair).
+
+read_mode func $unrepaired_spef [changed_nets]
+report_mode func global
+foreach mode {shift bist} {
+  read_mode $mode $unrepaired_spef [changed_nets]
+  report_mode $mode global
+  if {$mode eq "bist"} {
+    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
+      -skip_gate_cloning -skip_buffer_removal
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+read_mode func $unrepaired_spef [changed_nets]
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_mode func global_repaired
+foreach mode {shift bist} {
+  read_mode $mode $unrepaired_spef [changed_nets]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  report_mode $mode global_repaired
+}
+step_done repair_global
+
+global_route -start_incremental
+legalize_changes $masters_pass1 "second pass"
+global_route -end_incremental
+read_mode func $unrepaired_spef [changed_nets]
+report_mode func global_legal
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap input_pins fanout} -digits 3 > $::env(REPORTS_DIR)/${repair_out}_setup_paths.rpt
+step_done detailed_placement_global
+
+rename design_is_routed {}
+rename design_is_routed_by_wires design_is_routed
+
+# Hand the route session the repaired placement with the routed wires of
+# every net that the repairs left as they were. The wires of the changed nets
+# are destroyed, and their global routes stay for the route session, which
+# routes only them. Unchanged cells were locked while the changed ones were
+# legalized, so that no cell with wires on its pins has moved. Keeping the
+# wires keeps the extraction that the round repaired against: two whole
+# routes of the same chip differ by -20% to +30% of a net's capacitance (the
+# 5th and 95th percentiles of nets above 20 fF, route-7 and trial A of record
+# eco-5), which moved setup by tenths of a nanosecond.
+set changed [changed_nets]
+set changed_names [dict create]
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
+set attached 0
+foreach {name wire} $detached {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed_names $name]} {
+    odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
+    incr attached
+  }
+}
+puts "Wires attached again to $attached unchanged nets"
+set unrouted 0
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 34 "$unrouted changed nets have no global route."
+}
+set wired_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr wired_nets
+  }
+}
+puts "Nets to route: [llength $changed] changed; routed wires kept on $wired_nets nets"
+set list_file [open $::env(RESULTS_DIR)/${repair_out}_changed_nets.txt w]
+puts $list_file [join [lsort [lmap net $changed {$net getName}]] "\n"]
+close $list_file
+write_db $::env(RESULTS_DIR)/${repair_out}_placed.odb
+step_done write_db
 
 puts "Repair finished in [expr {([clock seconds] - $block_start) / 60}] min"

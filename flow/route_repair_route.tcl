@@ -1,4 +1,5 @@
-# Route of the repaired chip
+# Route of a fresh repair round: the repaired placement, routed whole in a
+# new database
 
 set block_start [clock seconds]
 
@@ -11,10 +12,11 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_def $::env(RESULTS_DIR)/5_4_route_placed.def
+set repair_out $::env(ROUTE_REPAIR_OUT)
+read_def $::env(RESULTS_DIR)/${repair_out}_placed.def
 source flow/wire_rc.tcl
 set block [ord::get_db_block]
-set kept [open $::env(RESULTS_DIR)/5_4_route_placed.dont_touch]
+set kept [open $::env(RESULTS_DIR)/${repair_out}_placed.dont_touch]
 foreach name [split [string trim [read $kept]] "\n"] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -40,25 +42,11 @@ puts "Repair route: global route [expr {([clock seconds] - $block_start) / 60}] 
 # Route in detail from fresh pin access, then repair antennas as the flow's
 # detailed route stage does
 pin_access
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_repair_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_out}_drc.rpt \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 puts "Repair route: detailed route [expr {([clock seconds] - $block_start) / 60}] min"
 
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_route_repair_antennas.log
-puts "Repair route: $antenna_rounds antenna rounds, [expr {([clock seconds] - $block_start) / 60}] min"
-
-# Fill the rows again and connect the supplies of new and spare cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-puts "Repair route finished in [expr {([clock seconds] - $block_start) / 60}] min"
+source flow/route_repair_finish.tcl
+finish_repair_route [list detailed_route {*}$route_args] $repair_out $block_start
