@@ -328,15 +328,15 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory eco-level > build/own/signoff_eco.log 2>&1; \
 	echo "ECO level (build/own/eco_build.log, build/own/signoff_eco.log):"; tail -40 build/own/signoff_eco.log; \
 	if [ "$$(cat build/own/eco_status 2>/dev/null)" != 0 ]; then echo "FAIL: the ECO level's build or sign-off failed or did not run"; status=1; fi; \
-	echo "Base layers and split nets of the ECO (build/own/base_layers.log):"; cat build/own/base_layers.log; \
-	if [ "$$(cat build/own/base_status 2>/dev/null)" != 0 ]; then echo "FAIL: the ECO's base layer or split-net check failed or did not run"; status=1; fi; \
+	echo "Base layers, split nets and routing layers of the ECO (build/own/base_layers.log):"; cat build/own/base_layers.log; \
+	if [ "$$(cat build/own/base_status 2>/dev/null)" != 0 ]; then echo "FAIL: an own check of the ECO level failed or did not run"; status=1; fi; \
 	echo "Own checks (build/own/checks.log):"; cat build/own/checks.log; \
 	if [ "$$(cat build/own/status 2>/dev/null)" != 0 ]; then echo "FAIL: an own check failed or did not run"; status=1; fi; \
 	exit $$status
 
-# Sign off the ECO level beside its base layer check, that check's fault and
-# the split-net check on its database, once make signoff has built it. Each
-# result goes to build/own.
+# Sign off the ECO level beside its base layer check, that check's fault,
+# and the split-net and routing layer checks on its database, once make
+# signoff has built it. Each result goes to build/own.
 eco-level:
 	@mkdir -p build/own
 	@if [ "$$(cat build/own/eco_build_status 2>/dev/null)" = 0 ]; then \
@@ -345,6 +345,7 @@ eco-level:
 	    $(MAKE) --no-print-directory check-base-layers-fault || base=1; \
 	    $(MAKE) --no-print-directory check-split-nets ROUTED_ODB=$(ECO_RESULTS)/6_final.odb \
 	      ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef || base=1; \
+	    $(MAKE) --no-print-directory check-routing-layers ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || base=1; \
 	    echo $$base > build/own/base_status ) > build/own/base_layers.log 2>&1 & \
 	  signoff run signoff/nurbs_chip_eco.toml --record -j $(SIGNOFF_ECO_JOBS) --out build/signoff/eco; \
 	  echo $$? > build/own/eco_status; \
