@@ -267,6 +267,31 @@ global routing and DRC counts are blank until the design is routed.
      - CLK_HOST 2.661 to 3.147 ns, skews 0.486 and 0.404 ns, 17 slew and 4
        load misses, 50.9% utilization
      - `route-7 <route-7.rst>`_
+   * - route-8
+     - LANES 2, ``cf5c276``, flow of ``43ce6cc`` from a clean clone
+       (``make signoff``)
+     - filled GDS and the chip's whole sign-off (SIGNOFF FAIL: drc on its
+       stale pending row; slack, electrical, routing, parasitics open)
+     - -0.597 ns (sign-off, func and bist, slow), 544 endpoints
+     - -113.5 ns (sign-off, func, slow)
+     - met in every mode and corner (sign-off)
+     - 0
+     - 0 (router); drc no counted marker; lvs 25 of 25
+     - CLK_HOST 2.636 to 3.186 ns, skews 0.550 and 0.406 ns, 15 slew and 2
+       load misses, 50.9% utilization
+     - `route-8 <route-8.rst>`_
+   * - eco-5
+     - route-7 and route-8 databases
+     - second repair round on the routed chip, four trials
+     - -0.932 ns (trial A, sign-off, on route-7), -1.683 ns (trial D,
+       sign-off, on route-8)
+     -
+     -
+     -
+     -
+     - trial D: 1,339 nets routed into kept wires, no DRT-1231; its
+       session's estimate within 0.05 ns of the sign-off
+     - `eco-5 <eco-5.rst>`_
 
 Bench runs
 ----------

@@ -12,7 +12,7 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the final database of the run `route-7` (commit `1ecf0c9`),
+The picture is the final database of the run `route-8` (commit `43ce6cc`),
 drawn by `make picture-routed` (`scripts/layout_def.tcl` and
 `scripts/layout_picture.py`: wires and macros, without the supply grid and
 the fill); `doc/placed.png` is the placed database of `place-3`.
@@ -22,18 +22,34 @@ the fill); `doc/placed.png` is the placed database of `place-3`.
 The RTL passes its bench and is frozen at commit `cf5c276` (see the
 specification, section RTL freeze). The chip is not signed off.
 
-The latest whole `make signoff` ran from a clean clone of commit `1ecf0c9`
-(run `route-7`, record `runs/route-7.rst`). Its back end took 2 h 30 min on
-14 threads, to the filled GDS with the seal ring. Its sign-off met CLK_HOST
-insertion (2.661 to 3.147 ns against 3.5 ns), the skew of both clocks (0.486
-and 0.404 ns against 0.6 ns) and hold in every mode and corner, and left
-setup at -0.698 ns on 411 endpoints (func and bist, slow) and 17 slew and 4
-load misses at slow (the board-facing pad pins aside). The sign-off had not
-finished every check when the working window closed; the record lists which
-checks ran and which did not. Against `route-5` (commit `9006c73`, the last
-sign-off that ran to its end), setup went from -2.004 ns on 784 endpoints to
--0.698 ns on 411, slew and load misses from 145 and 104 to 17 and 4, and the
-one hold miss is gone. What changed between them:
+The latest whole `make signoff` ran from a clean clone of commit `43ce6cc`
+(run `route-8`, record `runs/route-8.rst`), with route-7's flow unchanged.
+Its back end took 2 h 20 min on 14 threads, to the filled GDS with the seal
+ring, and the chip's sign-off ran every check to its end in 84 minutes on
+eight jobs, the first sign-off of this flow to do so. Its verdict is
+SIGNOFF FAIL: 24 checks passed, lvs (25 of 25), macros, gatesim, mutants,
+rtl, ir, power and clocks among them; drc counted no marker (without the
+kit's extra rules) and failed only on its own pending row, which had nothing
+left to stand for and is now removed; slack, electrical, routing and
+parasitics are open (listed in `signoff/pending`). Setup is -0.597 ns on 544
+endpoints (func and bist, slow), hold is met in every mode and corner, and
+15 slew and 2 load misses remain at slow (the board-facing pad pins aside).
+CLK_HOST reaches every sink within 2.636 to 3.186 ns against 3.5 ns, and the
+skews are 0.550 and 0.406 ns against 0.6 ns. The ECO level's sign-off
+then ran to its end as well (67 minutes on 12 jobs): 26 checks passed,
+frozen (6 of 6), equiv, lvs, drc, gatesim and its goals (8 of 8) among them;
+slack, electrical and parasitics are the chip's open items, and routing
+failed on the bond pads as at the chip level, for want of a pending row at
+that level, which is now added. The base layers of the ECO's GDS equal the
+chip's (56 layer pairs). The whole `make signoff` took 4 h 52 min and ended
+with exit status 2, since neither level is signed off.
+
+The detailed route did not repeat route-7's (record `route-8`), whose
+sign-off, killed for memory before it ended, had read setup at -0.698 ns on
+411 endpoints. Against `route-5` (commit `9006c73`), setup went from -2.004
+ns on 784 endpoints to -0.597 ns on 544, slew and load misses from 145 and
+104 to 15 and 2, and the one hold miss is gone. What changed between route-5
+and route-7:
 
 - The tree stage balances a clock gate ahead of the gate where all its sinks
   are early, and splits clock nets over 8 loads (record `tree-1`).
@@ -59,42 +75,48 @@ one hold miss is gone. What changed between them:
   chip's sign-off and then signs off its level (record `metal-eco-1` for a
   trial on `route-5`'s database).
 
-Three broadcast registers start 396 of the 411 failing paths in `route-7`.
-Their buffer trees were built at placement, and nets that the repair stage
-split were laid longer by the route of the repaired placement than its
-placement estimate allowed: a `sg13g2_buf_1` drives one input 540 um away at
-316 fF. The repair stage read -0.050 ns on one endpoint before that route.
-A last repair round on the routed result's own extraction, routing only the
-nets that it changes, is the next step (record `route-7`).
+The setup misses come from the repair on the routed chip: its session ends
+near 0 ns (-0.025 ns on one endpoint in `route-8`), but it judges the nets
+that it makes or splits by placement estimates, which miss the detours
+that the route then lays, round the SRAM stacks above all. A second repair
+round on the first round's own extraction was tried four ways (record
+`eco-5`). Routing the whole chip again made setup worse (-0.932 ns on
+route-7's database), because two whole routes of the same chip differ by
+-20% to +30% in a net's capacitance. Keeping the wires of the unchanged
+nets and routing only the changed ones worked (1,339 nets, no pin without
+an access point) and its repair figure foretold the sign-off within 0.05 ns,
+but the repair on global routes lost ground in trial D: setup read -1.683
+ns, with no load miss and 7 slew misses. That round is in the flow as `make
+repair-round2`, not in the default flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench items passing | all | 17 of 17 | `route-7` |
+| bench items passing | all | 17 of 17 | `route-8` |
 | longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | bench `test=workload`, LANES 2 |
 | worst correction step (model, LANES 2) | 140 at two lanes | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 86.7% (26 of 30) | `mutants-4` |
-| mutants caught, control logic | 70% | 85% (17 of 20) | `mutants-4` |
-| line and branch coverage | 90% | 98.93% and 97.92% | `mutants-4` |
-| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,731; the size check passed again in `route-7` | `route-5` |
-| setup after routing, sign-off, slow | 0 | -0.698 ns on 411 endpoints (func and bist), TNS -83.15 ns | `route-7` |
-| hold after routing, sign-off | 0 | met in every mode and corner | `route-7` |
-| slew and load, sign-off (board-facing pad pins aside) | 0 | 17 slew and 4 load misses at slow (14 and 2 at typical and fast); fanout met | `route-7` |
-| parasitics, sign-off | every loaded net | one tie net of a spare cluster partial | `route-7` |
-| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.661 to 3.147 ns | `route-7` |
-| clock skew per domain (own check) | 0.6 ns | 0.486 ns (CLK_HOST), 0.404 ns (CLK_CORE) | `route-7` |
-| IR drop (sign-off, workload) | 1.6% per rail | 0.88% VDD, 0.80% VSS (the ir check passed; figures from its logs) | `route-7` |
-| power (sign-off, workload) | none set | 110.0 mW (`route-7`: the power check passed, its instance table sums to 105.4 mW) | `route-5` |
-| utilization at the end | 53% | 50.9% | `route-7` |
-| decap in every 200 um square | 4% | lowest 6.14% | `route-7` |
-| spare flop within 150 um | 150 um | 129.8 um | `route-7` |
-| DRC and antenna in the router | 0 | 0 and 0; the sign-off's antenna check passed | `route-7` |
-| DRC, kit decks on the filled GDS | 0 | not finished: the main deck and five of six extra decks find no counted marker (only the kit's Pad.fR at its bond pads, which the check notes), the sixth was stopped | `route-5` |
-| LVS | match | 25 of 25 items | `route-5` |
-| scan flush, six chains | all bits through | passes, 2,452 or 2,453 flops each | `route-7` |
-| four-state simulation | no output unknown after reset | passes | `route-7` |
-| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`) | `route-7` |
-| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-5` |
-| back end, clean `make signoff` | one working window | 2 h 30 min to the filled GDS; the sign-off did not finish (killed for memory) | `route-7` |
+| mutants caught, all modules | 85% | 86.7% (26 of 30) | `route-8` (record `mutants-4`) |
+| mutants caught, control logic | 70% | 85% (17 of 20) | `route-8` (record `mutants-4`) |
+| line and branch coverage | 90% | 98.93% and 97.92% | `route-8` |
+| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,658; the size check passed | `route-8` |
+| setup after routing, sign-off, slow | 0 | -0.597 ns on 544 endpoints (func and bist), TNS -113.5 ns | `route-8` |
+| hold after routing, sign-off | 0 | met in every mode and corner (least 0.043 ns) | `route-8` |
+| slew and load, sign-off (board-facing pad pins aside) | 0 | 15 slew and 2 load misses at slow (11 and 1 at typical, 11 and 0 at fast); fanout met | `route-8` |
+| parasitics, sign-off | every loaded net | two tie nets of spare clusters partial, a fault of the extraction (lvs matched); the own check `make check-split-nets` passed | `route-8` |
+| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.636 to 3.186 ns | `route-8` |
+| clock skew per domain (own check) | 0.6 ns | 0.550 ns (CLK_HOST), 0.406 ns (CLK_CORE) | `route-8` |
+| IR drop (sign-off, workload) | 1.6% per rail | 0.88% VDD, 0.81% VSS | `route-8` |
+| power (sign-off, workload) | none set | 105.4 mW | `route-8` |
+| utilization at the end | 53% | 50.9% | `route-8` |
+| decap in every 200 um square | 4% | lowest 6.14% | `route-8` |
+| spare flop within 150 um | 150 um | 129.8 um | `route-8` |
+| DRC and antenna in the router | 0 | 0 and 0; the sign-off's antenna check passed | `route-8` |
+| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-8` |
+| LVS | match | 25 of 25 items | `route-8` |
+| scan flush, six chains | all bits through | passes, 2,452 or 2,453 flops each | `route-8` |
+| four-state simulation | no output unknown after reset | passes | `route-8` |
+| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`) | `route-8` |
+| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-8` |
+| back end, clean `make signoff` | one working window | 2 h 20 min to the filled GDS, then the chip's sign-off in 84 min on eight jobs and the ECO level's in 67 min; 4 h 52 min in all | `route-8` |
 
 ### Closed
 
@@ -109,23 +131,31 @@ nets that it changes, is the next step (record `route-7`).
 - The back end to a filled GDS with the seal ring, and `make signoff`, which
   rebuilds every result from a clean checkout to GDS and runs the whole
   sign-off with the own checks (clocks, utilization, decap, spares, density,
-  scan flush, four-state simulation); runs `route-5` and `route-7`.
-- Clocks (`route-7`): CLK_HOST reaches every sink, the ten A_CLK pins
-  included, within 2.661 to 3.147 ns against 3.5 ns, both domains' skew is
-  under 0.6 ns (0.486 and 0.404 ns), and the sign-off's clocks check passed.
+  routing layers, split nets, scan flush, four-state simulation); runs
+  `route-5`, `route-7` and `route-8`. In `route-8` the chip's sign-off ran
+  every check to its end.
+- Clocks (`route-8`): CLK_HOST reaches every sink, the ten A_CLK pins
+  included, within 2.636 to 3.186 ns against 3.5 ns, both domains' skew is
+  under 0.6 ns (0.550 and 0.406 ns), and the sign-off's clocks check passed.
   The clock gates are cloned beside their sinks (record `tree-4`).
-- Hold (`route-7`): met in every mode and corner at the sign-off.
-- In `route-5`, these sign-off checks pass: lock, design, structure, placement, antenna, equiv, bench, grid, macros,
-  crossings, coverage, parasitics, corners, exceptions, constrained, clocks,
-  sdc, power, lvs (25 of 25), ir, gatesim and rtl. In `route-7` these
-  passed before the run was killed: design, size, structure, placement,
-  antenna, equiv, bench, coverage, grid, corners, crossings, exceptions,
-  clocks, constrained, sdc, power and macros, and ir in a run of the checks
-  that the killed run had not reached.
-- The size check: 94,731 cells against 96,000 (`route-5`).
+- Hold (`route-8`): met in every mode and corner at the sign-off.
+- In `route-8` these sign-off checks passed: lock, design, size, structure,
+  antenna, placement, bench (17 of 17), equiv (6 of 6), coverage,
+  crossings, grid, corners, constrained, clocks, exceptions, sdc, macros (11
+  of 11), lvs (25 of 25), power, ir, mutants, rtl, gatesim (24 of 24) and
+  goals.
+- drc (`route-8`): the kit's main decks count no marker on the filled GDS.
+  The kit's extra rules are not part of this sign-off:
+  `signoff/nurbs_chip.toml` sets `decks.extra_rules = false`, as a release of
+  over 10,000 cells does, and the command prints so on every run. With them,
+  `route-5`'s main decks and five of the six extra decks gave no counted
+  marker, and the sixth was stopped unfinished after 2 h 38 min. The drc
+  check itself failed in `route-8` only on its pending row, which had
+  nothing left to stand for; the row is removed.
+- The size check: 94,658 cells against 96,000 (`route-8`).
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
   (349.92, 351.54)-(3,009.60, 3,012.66) um.
-- `runs/signoff.csv`, written by `route-5`'s `--record`.
+- `runs/signoff.csv`, written by `route-8`'s `--record`.
 - Mutants at their bar, 26 of 30, with the project's own SRAM models, which
   plant stuck bits on request, so that the bench runs the BIST's failure
   path (record `mutants-4`). With these models the macros check passed 11 of
@@ -143,49 +173,43 @@ nets that it changes, is the next step (record `route-7`).
 
 ### Open
 
-- Setup after routing: -0.698 ns on 411 endpoints in func and bist at the
-  slow corner (`route-7`), against -2.004 ns on 784 in `route-5`. Three
-  broadcast registers (`u_chan_seq.reg_unit_q[0]`, `core_stop`,
-  `u_chan_seq.channel[0]`) start 396 of the failing paths; 44 endpoints are
-  clock-gate enables, all from `reg_unit_q[0]`, whose enable net now also
-  reaches the gate clones. Their placement buffer trees hold
-  `sg13g2_buf_1` cells driving inputs some 500 um away, which the route of
-  the repaired placement laid longer than the repair stage's estimate (it
-  read -0.050 ns on one endpoint). The next attempt is a last repair round on
-  the routed result's own extraction that reroutes only the nets it changes.
-- Slew and load: 17 slew misses (16 SRAM data and BIST inputs, at most
-  1.059 ns against 0.595 ns) and 4 load misses (421 fF against 300 fF) at
-  slow in `route-7`, same cause as setup.
-- Parasitics: in `route-7` one tie net of a spare cluster
-  (`spare_44_tielo_gates_net`) has partial parasitics at every corner,
-  although the final DEF has a via at each of its nine pins. The cause has
-  not been found; `route-5` passed this check.
-- `route-7`'s sign-off did not finish: the kernel killed the chip's run for
-  memory while the ECO level's ran beside it (15 and 19 GB), and the ECO
-  level's run was stopped to let the chip's remaining checks run again on
-  their own (record `route-7`). `make signoff` now runs the two levels one
-  after the other. Whether the whole of it fits in one working window is not
-  known: the back end took 2 h 30 min on 14 threads, and no sign-off of this
-  flow has run to its end.
-- drc: the kit's extra rules are not part of this sign-off.
-  `signoff/nurbs_chip.toml` sets `decks.extra_rules = false`, as a release of
-  over 10,000 cells does, and the command prints so on every run. With them,
-  `route-5`'s main decks and five of the six extra decks gave no counted
-  marker, and the sixth was stopped unfinished after 2 h 38 min. No run has
-  read the drc check to its end with the setting.
-- The ECO level: on `route-7`'s database the ECO rewired `spare_382_inv` and
-  `spare_382_mux2`, touched 6 nets, routed them clean in 20 minutes, kept
-  every base layer, and passed frozen, equiv and bench. It failed slack and
-  electrical (the chip's misses, and one fanout of 9 of its own, which
-  `flow/eco.tcl` now avoids by taking host_stop from a buffer net with a
-  free load, routed clean in a trial and not yet signed off) and parasitics
-  (the chip's tie net). Its lvs, drc, gatesim and
-  goals did not run (record `route-7`).
+- Setup after routing: -0.597 ns on 544 endpoints in func and bist at the
+  slow corner (`route-8`; -0.698 ns on 411 in `route-7`, -2.004 ns on 784 in
+  `route-5`). The worst path runs from `core_stop` to
+  `u_chan_seq.seg_rd_gray[36]`. The repair on the routed chip ends near 0 ns
+  on its own estimates, and the route that follows lays the nets that it made
+  or split longer than their placement estimates. A second repair round on
+  the first round's extraction was tried four ways (record `eco-5`); none
+  closed setup. Keeping the unchanged nets' wires makes the round's figure
+  trustworthy (trial D: 0.05 ns from the sign-off), and the next step is
+  its repair on global routes, which made setup worse there (-1.683 ns):
+  the single-load rebuffer series on the failing paths, and a 1 ns loss
+  when the new cells were legalized, which was not traced.
+- Slew and load: 15 slew misses (SRAM data and BIST inputs, at most 1.054 ns
+  against 0.595 ns) and 2 load misses (342.5 fF against 300 fF) at slow in
+  `route-8`, same cause as setup.
+- Parasitics: in `route-8` two tie nets of spare clusters
+  (`spare_44_tielo_gates_net`, `spare_414_tielo_gates_net`) have partial
+  parasitics at every corner. The extraction leaves one of their segments
+  unjoined where several segments and vias meet, while the drawn wires join
+  every pin and lvs matched (record `route-8`). The item stays in
+  `signoff/pending` as a fault of the tool (`tool:`), and the own check
+  `make check-split-nets` stands in for it: it passed on `route-8`'s
+  database and failed on a copy with one segment cut out.
+- The ECO level (`route-8`): the ECO rewired `spare_382_inv` and
+  `spare_382_mux2`, touched 6 nets and took host_stop from `net50856`,
+  which had a free load, so the fanout miss of `route-7`'s ECO is gone. Its
+  sign-off passed 26 checks, frozen, equiv, lvs, drc, gatesim and goals
+  among them, and the base layers equal the chip's; it is open on the
+  chip's slack, electrical and parasitics items, and its routing check
+  failed on the bond pads for want of the pending row that is now added.
 - Release 1.0 has not been made: the chip is not signed off.
 - The sign-off routing check's top layer item counts the chip's ports, which
   are the 49 bond pads on TopMetal2, so it can't pass on a padded chip and
-  stays in `signoff/pending` as a fault of the command. The own check `make
-  check-routing-layers` stands in for it and passed on `route-7`'s database.
+  stays in `signoff/pending` as a fault of the command; tried again in
+  `route-8` with the command at version 1.6d, with the same result. The own
+  check `make check-routing-layers` stands in for it and passed on
+  `route-8`'s database.
 - Mutants: the bar is met (26 of 30), and four survivors stay listed in
   record `mutants-4`. Two move a BIST handshake by a few cycles where the
   interface leaves the timing free, and two are argued equivalent by reading
@@ -234,7 +258,9 @@ again in 1,516 s on a clean clone of `e3cb74e` (placement 1,157 s, the
 sign-off run 714 s) beside a tree-stage run (record `ci-2`), and in 1,428 s
 on a clean clone of `84a93b2` (placement 1,102 s, the sign-off run 733 s)
 beside a repair-stage trial and an ECO route, and in 1,524 s on a clean clone
-of `19f3841` (the sign-off run 791 s) beside the same repair-stage trial. No CI dry run was made on the later commits, which change the Makefile (the flow steps' thread count and the stage stamps) and the clock tree stage, which CI does not reach. Placement is most of it: its timing repair now repairs
+of `19f3841` (the sign-off run 791 s) beside the same repair-stage trial, and in 1,591 s on a clean clone of
+`822a141` (placement 1,202 s, the sign-off run 845 s) beside the ECO level's
+sign-off on 12 jobs and a route on four threads. Placement is most of it: its timing repair now repairs
 every violating endpoint on the fitted wire values (7 minutes in `route-6`,
 against 2 in `route-5`). CI's flow goes on past global placement to detailed
 placement, because the floorplan check's keep-outs can't be judged on cells
@@ -250,8 +276,9 @@ database on four threads (`make eco eco-synth`, output in
 `build/own/eco_build.log`), and the own checks of the chip (`make
 own-checks`, output in `build/own/checks.log`): `make checks
 CHECK_STAGE=6_final` (CLK_HOST insertion, skew, utilization, decap, spares),
-`make check-density`, `make check-routing-layers`, `make scan-flush` and
-`make four-state`, whose faults are `make check-routing-layers-fault`, `make
+`make check-density`, `make check-routing-layers`, `make check-split-nets`,
+`make scan-flush` and `make four-state`, whose faults are `make
+check-routing-layers-fault`, `make check-split-nets-fault`, `make
 scan-flush-fault` and `make four-state-fault`. After the chip's sign-off,
 `make eco-level` runs `signoff run signoff/nurbs_chip_eco.toml --record` on
 12 jobs (`SIGNOFF_ECO_JOBS`) beside `make check-base-layers` and its fault
@@ -264,12 +291,19 @@ check decodes the wires, vias and special wires of every signal net in the
 routed database and fails on any shape above Metal5. It stands in for the
 sign-off routing check's top layer item, which also counts the bond pads on
 TopMetal2. Its fault adds one segment on TopMetal1 to a copy of the
-database. The target fails if either sign-off run, the ECO's build or any
+database. The split-net check reads the final stage's SPEF, lists every net
+whose pins fall into several parts of its extracted resistor network, and
+fails unless that net's drawn wire joins all its pins; it stands in for the
+sign-off parasitics item on two tie nets whose extraction is split while
+lvs matches. Its fault cuts one segment out of a net in a copy of the
+database and extracts the copy. The target fails if either sign-off run, the ECO's build or any
 own check fails. The stages run on 14 threads (`NUM_CORES` in
-`flow/config.mk`), since nothing runs beside them in `make signoff`, and
-their results repeat at that count; CI runs its flow steps on 8
-(`CI_FLOW_THREADS`). The floorplan and placement of `route-7` on 14 threads
-are byte for byte those of `route-6` on 8. The own checks stand for targets that the sign-off command does
+`flow/config.mk`), since nothing runs beside them in `make signoff`; CI runs
+its flow steps on 8 (`CI_FLOW_THREADS`). The floorplan and placement of
+`route-7` on 14 threads were byte for byte those of `route-6` on 8, but
+`route-8`, the same flow as `route-7` on the same thread count, did not
+repeat its detailed route (record `route-8`), so figures of two runs of the
+same commit can differ. The own checks stand for targets that the sign-off command does
 not measure. The own clock and timing scripts read the extraction scaled for
 each corner as the sign-off scales it (1.12 at slow, 0.88 at fast) and the
 platform's Liberty, as the sign-off does (record `correlation-1`).
