@@ -6,11 +6,12 @@
 # sign-off's lvs check matched the layout. This check stands in for that item
 # (signoff/pending). It reads a SPEF of the routed database, lists every net
 # whose pins fall into more than one part of its resistor network, decodes
-# that net's wire in the database (segments, vias and patches), joins the
-# segments that meet at a point or in a T, and passes only if one connected
-# piece of wire reaches every pin of the net. It fails on a net that the
-# wire leaves open, on a wire that it can't decode, on a net or SPEF that
-# it can't find, and on a SPEF with no net in it.
+# that net's wire in the database (segments and vias; the router's patches
+# are read past), joins the segments that meet at a point or in a T, and
+# passes only if one connected piece of wire reaches every pin of the net.
+# It fails on a net that the wire leaves open, on a wire that it can't
+# decode, on a net or SPEF that it can't find, and on a SPEF with no net in
+# it.
 #
 # openroad -python scripts/check_split_nets.py DB.odb NETS.spef
 
