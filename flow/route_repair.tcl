@@ -79,10 +79,17 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set masters_before [dict create]
+proc record_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+set masters_before [record_masters]
 set places_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
   dict set places_before [$inst getName] [$inst getLocation]
 }
 set pins_before [dict create]
@@ -243,13 +250,14 @@ foreach net [$block getNets] {
 # Each diode goes back on its net afterwards. The first round, whose input
 # is the flow's detailed route, keeps them on.
 set diode_nets {}
-foreach inst [$block getInsts] {
-  if {!$kept_wires} break
-  if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend diode_nets $iterm [[$iterm getNet] getName]
-      $iterm disconnect
+if {$kept_wires} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend diode_nets $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+      }
     }
   }
 }
@@ -400,14 +408,6 @@ proc legalize_changes {masters label} {
   check_placement
 }
 
-proc record_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
 legalize_changes $masters_before "first pass"
 step_done detailed_placement
 
@@ -449,6 +449,20 @@ if {!$kept_wires} {
 # extracted, and setup and hold are repaired again in every mode. In trial
 # D of record eco-5 the changed nets read -0.824 ns on their global routes
 # where the first pass had left -0.027 ns on their placement estimates.
+# Stop with FLW-code if a changed net of more than one pin has no global
+# route
+proc require_global_routes {nets code} {
+  set unrouted 0
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    utl::error FLW $code "$unrouted changed nets have no global route."
+  }
+}
+
 set masters_pass1 [record_masters]
 set changed [changed_nets]
 foreach net $changed {
@@ -469,15 +483,7 @@ foreach net [$block getNets] {
 puts "Wires of [expr {[llength $detached] / 2}] unchanged nets detached"
 global_route -congestion_report_file $::env(REPORTS_DIR)/${repair_out}_congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
-set unrouted 0
-foreach net $changed {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  utl::error FLW 33 "$unrouted changed nets have no global route."
-}
+require_global_routes $changed 33
 puts "Global route: [llength $changed] changed nets to estimate from it"
 step_done global_route
 set ::estimate_source global_routing
@@ -545,18 +551,12 @@ foreach {name wire} $detached {
   }
 }
 puts "Wires attached again to $attached unchanged nets"
-set unrouted 0
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unrouted
-  }
 }
-if {$unrouted > 0} {
-  utl::error FLW 34 "$unrouted changed nets have no global route."
-}
+require_global_routes $changed 34
 set wired_nets 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -1,3 +1,12 @@
+# The shared parts of a repair round's route session
+
+# The detailed route's options
+proc repair_route_args {repair_out} {
+  return [list -output_drc $::env(REPORTS_DIR)/${repair_out}_drc.rpt \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1 -drc_report_iter_step 5]
+}
+
 # End of a repair round's route session: repair antennas as the flow's
 # detailed route stage does, fill the rows again, connect the supplies of new
 # and spare cells, and write the round's database. route is the command that

@@ -7,9 +7,8 @@ read_db $::env(RESULTS_DIR)/${repair_out}_placed.odb
 set block [ord::get_db_block]
 source flow/global_route_pre.tcl
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_out}_drc.rpt \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1 -drc_report_iter_step 5]
+source flow/route_repair_finish.tcl
+set route_args [repair_route_args $repair_out]
 
 # Route the nets without wires. A pin left without an access point
 # (DRT-1231) stops the router; the wires of every net on that pin's cell are
@@ -51,5 +50,4 @@ proc route_changed {route_args} {
 route_changed $route_args
 puts "Repair route: detailed route [expr {([clock seconds] - $block_start) / 60}] min"
 
-source flow/route_repair_finish.tcl
 finish_repair_route [list route_changed $route_args] $repair_out $block_start

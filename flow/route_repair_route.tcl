@@ -42,11 +42,9 @@ puts "Repair route: global route [expr {([clock seconds] - $block_start) / 60}] 
 # Route in detail from fresh pin access, then repair antennas as the flow's
 # detailed route stage does
 pin_access
-set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_out}_drc.rpt \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1 -drc_report_iter_step 5]
+source flow/route_repair_finish.tcl
+set route_args [repair_route_args $repair_out]
 detailed_route {*}$route_args
 puts "Repair route: detailed route [expr {([clock seconds] - $block_start) / 60}] min"
 
-source flow/route_repair_finish.tcl
 finish_repair_route [list detailed_route {*}$route_args] $repair_out $block_start
