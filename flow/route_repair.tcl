@@ -16,18 +16,19 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-# The stage runs in two rounds, each in sessions of its own: this script's
-# extract (the round's input wires to SPEF) and repair, chosen by
-# ROUTE_REPAIR_STEP, and a route. ROUTE_REPAIR_IN and ROUTE_REPAIR_OUT name
-# the round's input and output databases in the results folder, without
-# .odb. ROUTE_REPAIR_ROUTE says how the round routes what it changed:
-# - fresh (the first round): the repaired placement goes out as
-#   ${repair_out}_placed.def without wires, and flow/route_repair_route.tcl
-#   routes all of it in a new database;
-# - kept (the second round): the routed wires of every net that the round
-#   leaves as it was are kept, the changed nets are judged again on their
-#   global routes, and flow/route_repair_kept.tcl routes only them
-#   (record eco-5).
+# The stage runs in sessions of its own: this script's extract (the round's
+# input wires to SPEF) and repair, chosen by ROUTE_REPAIR_STEP, and a route.
+# ROUTE_REPAIR_IN and ROUTE_REPAIR_OUT name the round's input and output
+# databases in the results folder, without .odb. ROUTE_REPAIR_ROUTE says
+# how the round routes what it changed:
+# - kept (make's rounds): the routed wires of every net that the round
+#   leaves as it was are kept, the nets that it changes are judged on their
+#   global routes, and flow/route_repair_kept.tcl routes only them (records
+#   eco-5 and eco-6);
+# - fresh (make's first round up to record eco-6, which no target runs now):
+#   the repaired placement goes out as ${repair_out}_placed.def without
+#   wires, and flow/route_repair_route.tcl routes all of it in a new
+#   database.
 # The step report reads every mode on the final wires (5_route.odb). It has
 # a session of its own, so that a repair session ends once its database is
 # written; in record eco-2 the kernel killed the repair session while it
@@ -71,6 +72,7 @@ puts "Fill cells: $removed removed"
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   foreach bterm [$net getBTerms] {
@@ -148,10 +150,16 @@ if {$repair_step eq "extract"} {
 # previous mode, but the timer's fanout check crashes after it, so the first
 # mode is read without it. The SDC helper refuses a second referenced input
 # delay on a port and keeps its record across clear_sta, which has already
-# deleted those delays, so the record is emptied. Nets that a repair made or
-# split are missing from the SPEF and are estimated from placement, because
-# buffering from the routed guides stops on nets whose guides miss a pin
-# (RSZ-0074).
+# deleted those delays, so the record is emptied.
+# The nets that the repairs made or changed are estimated: in a fresh round
+# from placement, in a round that keeps the wires from their global routes.
+# In a fresh round buffering from the routed guides stops on nets whose
+# guides miss a pin (RSZ-0074). est::estimate_parasitic_net estimates from
+# placement whatever the source, and read_spef drops every net's parasitics
+# that its file does not hold, so global-route estimates are written to SPEF
+# for every net and merged into a copy of the extraction in place of the
+# changed nets' blocks (scripts/merge_spef.py). The repairs then estimate the
+# nets that they change from the incremental global route.
 set ::estimate_source placement
 proc read_mode {mode spef {estimated {}}} {
   if {[llength [all_clocks]] > 0} {
@@ -160,12 +168,16 @@ proc read_mode {mode spef {estimated {}}} {
       set referenced {}
     }
   }
-  read_corner_spef $spef
-  est::set_parasitics_src $::estimate_source
-  foreach net $estimated {
-    set sta_net [get_nets -quiet [list [$net getName]]]
-    if {$sta_net ne ""} {
-      est::estimate_parasitic_net $sta_net
+  if {$::estimate_source eq "global_routing"} {
+    read_merged_spef $spef $estimated
+  } else {
+    read_corner_spef $spef
+    est::set_parasitics_src $::estimate_source
+    foreach net $estimated {
+      set sta_net [get_nets -quiet [list [$net getName]]]
+      if {$sta_net ne ""} {
+        est::estimate_parasitic_net $sta_net
+      }
     }
   }
   set_dont_use $::env(DONT_USE_CELLS)
@@ -173,6 +185,38 @@ proc read_mode {mode spef {estimated {}}} {
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
   puts "Mode $mode read"
+}
+
+proc read_merged_spef {spef estimated} {
+  set root $::env(RESULTS_DIR)/$::repair_out
+  estimate_parasitics -global_routing -spef_file ${root}_groute.spef
+  set list_file [open ${root}_estimated.txt w]
+  foreach net $estimated {
+    puts $list_file [$net getName]
+  }
+  close $list_file
+  dict for {corner scale} $::spef_scales {
+    set merged ${root}_merged_$corner.spef
+    set output [exec python3 scripts/merge_spef.py $spef ${root}_groute_$corner.spef \
+      ${root}_estimated.txt $scale $merged ${root}_unestimated.txt]
+    puts $output
+    read_corner_copy $corner $merged
+  }
+  # A changed net of more than one pin must have a global-route estimate
+  set list_file [open ${root}_unestimated.txt]
+  set unestimated [split [string trim [read $list_file]] "\n"]
+  close $list_file
+  set block [ord::get_db_block]
+  set bare 0
+  foreach name $unestimated {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr bare
+    }
+  }
+  if {$bare > 0} {
+    utl::error FLW 38 "$bare changed nets of more than one pin have no global-route estimate."
+  }
 }
 
 proc report_mode {mode stage} {
@@ -225,30 +269,55 @@ if {$repair_step eq "report"} {
   exit
 }
 
-# Read the functional mode and report it as routed. The test modes are
-# reported when they are first read, after the design repair and the clock
-# balancing, because repair_design can't follow clear_sta safely.
-read_mode func $unrepaired_spef
-report_mode func before
-step_done report_before
-
-# Drop the global route guides. With guides present the repairs build
-# buffer trees and estimates from them, and they stop on the nets whose
-# guides miss a pin (GRT-0703).
-foreach net [$block getNets] {
-  $net clearGuides
+# Stop with FLW-code if a changed net of more than one pin has no global
+# route
+proc require_global_routes {nets code} {
+  set unrouted 0
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    utl::error FLW $code "$unrouted changed nets have no global route."
+  }
 }
 
-# Repair slew, load and fanout in the functional mode. The repair judges
-# new wires by their Steiner length, which the routed detours exceed, so the
-# limits keep 30% in hand.
+# A round that keeps the wires routes every net globally before it repairs,
+# so that the nets that the repairs change are judged on global routes, which
+# see the detours round the SRAM stacks. A Steiner estimate does not: in
+# route-7 net45641's pins stood 539 um apart and it was routed over 1,500 um
+# (374 fF extracted against 113 fF estimated), and in trial F of record eco-6
+# the changed nets of over 100 fF were estimated at a median of 0.87 of their
+# extraction from placement and 1.02 from global routes. The routed wires are
+# detached from their nets meanwhile and attached again at the end: with
+# them in place, the global router's guides missed a pin of some nets, and
+# the repairs stopped on such a net (RSZ-0074, in trial D of record eco-5).
+set detached {}
+if {$kept_wires} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    lappend detached [$net getName] [$net getWire]
+    [$net getWire] detach
+  }
+  puts "Wires of [expr {[llength $detached] / 2}] nets detached"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${repair_out}_congestion.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  step_done global_route
+}
+
 # In a round that keeps the wires, the antenna diodes are taken off their
-# nets meanwhile: the timer counts a diode's pin as a load, so a net with
-# diodes reads over the fanout limit of 8, which the sign-off does not count
-# (antenna diodes aside), and in route-7's second round repair_design
-# buffered 22 such nets (RSZ-0035) and took setup from -0.698 to -0.979 ns.
-# Each diode goes back on its net afterwards. The first round, whose input
-# is the flow's detailed route, keeps them on.
+# nets until the repairs end: the timer counts a diode's pin as a load, so a
+# net with diodes reads over the fanout limit of 8, which the sign-off does
+# not count (antenna diodes aside). In route-7's second round repair_design
+# buffered 22 such nets (RSZ-0035) and took setup from -0.698 to -0.979 ns,
+# and in route-8 such a buffer (fanout63447) lay on the worst path. A net's
+# pins are compared without its diodes (net_pins), and each diode goes back
+# on its net before the wires are handed on. The diodes come off before the
+# timer first reads the design, so the round's "before" figures leave their
+# pins out: once a parasitics source is set, every net that is edited
+# outside a repair command is marked, and the next repair command stops on
+# it (EST-0104). A fresh round keeps them on.
 set diode_nets {}
 if {$kept_wires} {
   foreach inst [$block getInsts] {
@@ -260,20 +329,74 @@ if {$kept_wires} {
       }
     }
   }
+  puts "Antenna diodes: [expr {[llength $diode_nets] / 2}] taken off their nets"
 }
-repair_design -slew_margin 30 -cap_margin 30
-set diodes_lost 0
-foreach {iterm net_name} $diode_nets {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    incr diodes_lost
-    continue
+
+# Read the functional mode and report it as routed. The test modes are
+# reported when they are first read, after the design repair and the clock
+# balancing, because repair_design can't follow clear_sta safely.
+read_mode func $unrepaired_spef
+report_mode func before
+step_done report_before
+
+# In a fresh round, drop the global route guides. With guides present the
+# repairs build buffer trees and estimates from them, and they stop on the
+# nets whose guides miss a pin (GRT-0703).
+if {!$kept_wires} {
+  foreach net [$block getNets] {
+    $net clearGuides
   }
-  $iterm connect $net
 }
-if {$kept_wires} {
-  puts "Antenna diodes: [expr {[llength $diode_nets] / 2}] taken off and put back, $diodes_lost nets gone"
+
+# List the cells that are new or resized since a record of masters, and
+# legalize only those. Every other cell is locked for the placer and placed
+# again afterwards.
+proc legalize_changes {masters label} {
+  set block [ord::get_db_block]
+  set changed_cells {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      dict set changed_cells $name $inst
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set changed_cells $name $inst
+      incr resized
+    }
+  }
+  set removed_cells [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+  puts "Cells, $label: $added added, $resized resized, $removed_cells removed"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
+
+# Repair slew, load and fanout in the functional mode. The repair judges
+# new wires by their Steiner length, which the routed detours exceed, so the
+# limits keep 30% in hand.
+# In a round that keeps the wires, the design repair, the macro pin buffers
+# and the clock balancing judge their new nets from placement: repair_design
+# stopped on global-route estimates (RSZ-3016, cannot infer net from loads).
+# Their new cells are legalized and every net is routed globally again (with
+# the new cells where repair_design left them, over each other, the route
+# ended congested, GRT-0116), and the timing repairs judge each changed net
+# on its global route. Following their changes with an
+# incremental global route instead had not ended after 15 minutes (in
+# GlobalRouter::updateDirtyRoutes), where the whole route takes three.
+repair_design -slew_margin 30 -cap_margin 30
 report_mode func design
 report_check_types -max_slew -max_capacitance -violators -format end \
   > $::env(REPORTS_DIR)/${repair_out}_repair_design.rpt
@@ -315,12 +438,19 @@ step_done macro_pins
 set ::balance_routed 1
 source flow/clock_balance.tcl
 step_done clock_balance
+if {$kept_wires} {
+  legalize_changes $masters_before "design"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${repair_out}_congestion_design.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  set ::estimate_source global_routing
+  step_done global_route_design
+}
 read_mode func $unrepaired_spef [changed_nets]
 report_mode func balanced
 
-# Keep repair_timing on placement estimates for the nets that it changes.
-# On a routed database it switches to estimates from the global routes,
-# which no longer exist.
+# Keep repair_timing on the estimates that read_mode chose for the nets that
+# it changes. On a routed database it switches to estimates from the
+# detailed routes, which the changed nets no longer have.
 rename design_is_routed design_is_routed_by_wires
 proc design_is_routed {args} {
   return 0
@@ -332,6 +462,14 @@ proc design_is_routed {args} {
 # -0.586 ns when they came after its setup repair. The functional setup repair below then sees them. It times only
 # the functional mode, so the test modes are read again at the end and
 # reported.
+# Buffer removal is left out of the repairs on global routes: its slew
+# estimate crashed the timer there (a segmentation fault in
+# Resizer::stitchTrees, from UnbufferMove, in the bist setup repair of trial
+# D, record eco-5).
+set setup_moves [list -skip_gate_cloning]
+if {$kept_wires} {
+  lappend setup_moves -skip_buffer_removal
+}
 read_mode shift $unrepaired_spef [changed_nets]
 report_mode shift before
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -341,7 +479,7 @@ step_done hold_shift
 read_mode bist $unrepaired_spef [changed_nets]
 report_mode bist before
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_gate_cloning
+  {*}$setup_moves
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_mode bist repaired
 step_done repair_bist
@@ -350,7 +488,7 @@ step_done repair_bist
 read_mode func $unrepaired_spef [changed_nets]
 report_mode func test_hold
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_gate_cloning
+  {*}$setup_moves
 report_mode func setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_mode func hold
@@ -372,43 +510,71 @@ read_mode func $unrepaired_spef [changed_nets]
 report_mode func repaired
 step_done check_func
 
-# List the cells that are new or resized since a record of masters, and
-# legalize only those. Every other cell is locked for the placer and placed
-# again afterwards.
-proc legalize_changes {masters label} {
+# Remove the inner members of single-load buffer chains that the round
+# added: a new buffer whose input net is driven by another new buffer and
+# has no other load. repair_timing strings such chains on failing paths
+# (trial D of record eco-5: fifteen buffers in series, 4 to 7 fF each, 1.7
+# ns), and each member adds only its own delay. The first buffer of a chain
+# stays and drives the chain's last load. Hold buffers and the clock
+# balancing's cells are left alone.
+proc remove_buffer_chains {masters} {
   set block [ord::get_db_block]
-  set changed_cells {}
-  set added 0
-  set resized 0
+  set new_buffers [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      dict set changed_cells $name $inst
-      incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      dict set changed_cells $name $inst
-      incr resized
+    if {[dict exists $masters $name] || [$inst isDoNotTouch]} continue
+    if {[string match hold* $name] || [string match clock_* $name]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    dict set new_buffers $name $inst
+  }
+  set chained {}
+  dict for {name inst} $new_buffers {
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    if {$input_net eq "NULL" || [llength [$input_net getBTerms]] > 0} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$loads == 1 && [dict exists $new_buffers $driver]} {
+      lappend chained $name
     }
   }
-  set removed_cells [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
-  puts "Cells, $label: $added added, $resized resized, $removed_cells removed"
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  puts "Buffer chains: [llength $chained] inner members of [dict size $new_buffers] new buffers removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
   }
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
 }
 
-legalize_changes $masters_before "first pass"
+
+if {$kept_wires} {
+  remove_buffer_chains $masters_before
+  read_mode func $unrepaired_spef [changed_nets]
+  report_mode func unchained
+  legalize_changes $masters_before "round"
+  # The changed nets' guides come from a whole global route of the legal
+  # placement. With the guides that the repairs' incremental global route
+  # had left (trial H of record eco-6), the detailed route of the changed
+  # nets still had 70 to 110 violations after 34 passes, shorts with the
+  # SRAMs' supply pins on Metal4 most of them.
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${repair_out}_congestion_legal.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  read_mode func $unrepaired_spef [changed_nets]
+  report_mode func legal
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 3 > $::env(REPORTS_DIR)/${repair_out}_setup_paths.rpt
+} else {
+  legalize_changes $masters_before "round"
+}
 step_done detailed_placement
 
 # A fresh round hands the route session the repaired placement without
@@ -438,93 +604,22 @@ if {!$kept_wires} {
   exit
 }
 
-# Second pass, on global routes of the repaired placement. The first pass
-# judges the nets that it makes or splits from placement, and the route
-# lays some of them far longer: a net between the SRAM stacks detours round
-# the macros, which a Steiner estimate does not see (route-7's net45641:
-# pins 539 um apart, 1,500 um routed, 374 fF extracted against 113 fF
-# estimated). Global routes do see the macros. The nets that the first pass
-# changed lose their wires, every net is routed globally, the changed nets
-# are then estimated from their global routes while the others stay
-# extracted, and setup and hold are repaired again in every mode. In trial
-# D of record eco-5 the changed nets read -0.824 ns on their global routes
-# where the first pass had left -0.027 ns on their placement estimates.
-# Stop with FLW-code if a changed net of more than one pin has no global
-# route
-proc require_global_routes {nets code} {
-  set unrouted 0
-  foreach net $nets {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-      incr unrouted
-    }
-  }
-  if {$unrouted > 0} {
-    utl::error FLW $code "$unrouted changed nets have no global route."
-  }
-}
-
-set masters_pass1 [record_masters]
-set changed [changed_nets]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-# Route every net globally afresh. The wires of the unchanged nets are
-# detached from their nets meanwhile and attached again at the end: with
-# them in place, the global router's guides missed a pin of some nets, and
-# the repairs stopped on such a net (RSZ-0074, in trial D of record eco-5).
-set detached {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  lappend detached [$net getName] [$net getWire]
-  [$net getWire] detach
-}
-puts "Wires of [expr {[llength $detached] / 2}] unchanged nets detached"
-global_route -congestion_report_file $::env(REPORTS_DIR)/${repair_out}_congestion.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-require_global_routes $changed 33
-puts "Global route: [llength $changed] changed nets to estimate from it"
-step_done global_route
-set ::estimate_source global_routing
-# Buffer removal is left out of the repairs on global routes: its slew
-# estimate crashed the timer there (a segmentation fault in
-# Resizer::stitchTrees, from UnbufferMove, in the bist setup repair).
-
-read_mode func $unrepaired_spef [changed_nets]
-report_mode func global
-foreach mode {shift bist} {
-  read_mode $mode $unrepaired_spef [changed_nets]
-  report_mode $mode global
-  if {$mode eq "bist"} {
-    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
-      -skip_gate_cloning -skip_buffer_removal
-  }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-}
-read_mode func $unrepaired_spef [changed_nets]
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-report_mode func global_repaired
-foreach mode {shift bist} {
-  read_mode $mode $unrepaired_spef [changed_nets]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  report_mode $mode global_repaired
-}
-step_done repair_global
-
-global_route -start_incremental
-legalize_changes $masters_pass1 "second pass"
-global_route -end_incremental
-read_mode func $unrepaired_spef [changed_nets]
-report_mode func global_legal
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 3 > $::env(REPORTS_DIR)/${repair_out}_setup_paths.rpt
-step_done detailed_placement_global
-
 rename design_is_routed {}
 rename design_is_routed_by_wires design_is_routed
+
+# Put each antenna diode back on its net. A net that the repairs removed
+# leaves its diode unconnected, and the antenna repair after the route
+# judges every net again.
+set diodes_lost 0
+foreach {iterm net_name} $diode_nets {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    incr diodes_lost
+    continue
+  }
+  $iterm connect $net
+}
+puts "Antenna diodes: [expr {[llength $diode_nets] / 2}] put back, $diodes_lost of their nets gone"
 
 # Hand the route session the repaired placement with the routed wires of
 # every net that the repairs left as they were. The wires of the changed nets
