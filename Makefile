@@ -34,7 +34,7 @@ CTS_INPUTS = flow/config.mk flow/wire_rc.tcl flow/scan_common.tcl flow/clock_tru
   flow/clock_balance.tcl \
   constraints/flow.sdc constraints/flow_scan.sdc $(sort $(wildcard constraints/*.tcl))
 ROUTE_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl
-ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/supply_connect.tcl flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl scripts/merge_spef.py \
+ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/supply_connect.tcl flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl scripts/merge_spef.py scripts/long_nets.py \
   flow/route_repair_route.tcl flow/route_repair_kept.tcl flow/route_repair_finish.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
 
@@ -100,17 +100,18 @@ $(RESULTS)/5_4_route_unrepaired.odb: $(RESULTS)/5_1_grt.odb
 	cp $(RESULTS)/5_3_fillcell.odb $@
 
 # Repair slew, load, clock balance, setup and hold on the routed wires
-# (flow/route_repair.tcl), keeping the routed wires of every net that the
-# repairs leave as they were, then route only the changed nets into them
-# (flow/route_repair_kept.tcl, record eco-6). The wires are extracted in a
-# session of their own, and the route has a session of its own.
+# (flow/route_repair.tcl), then route the repaired placement afresh. The
+# wires are extracted in a session of their own, and the route starts from a
+# fresh database in a session of its own (record eco-4). The round that keeps
+# the routed wires (record eco-6) is not yet the default: its trials on
+# route-8's route did not reach 0 ns.
 REPAIR_RUN = $(ORFS) run RUN_SCRIPT=flow/route_repair.tcl
 ROUND1 = ROUTE_REPAIR_IN=5_4_route_unrepaired ROUTE_REPAIR_OUT=5_route \
-  ROUTE_REPAIR_ROUTE=kept ROUTE_REPAIR_SETUP_MARGIN=0.05
+  ROUTE_REPAIR_ROUTE=fresh ROUTE_REPAIR_SETUP_MARGIN=0
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_route_unrepaired.odb $(STAMPS)/route_repair.sha
 	$(ROUND1) ROUTE_REPAIR_STEP=extract $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_extract
 	$(ROUND1) ROUTE_REPAIR_STEP=repair $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_repair
-	$(ROUND1) $(ORFS) run RUN_SCRIPT=flow/route_repair_kept.tcl \
+	$(ROUND1) $(ORFS) run RUN_SCRIPT=flow/route_repair_route.tcl \
 	  RUN_LOG_NAME_STEM=5_4_route_detail
 	$(ORFS) do-5_route.sdc
 
@@ -119,9 +120,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_route_unrepaired.odb $(STAMPS)/route_repa
 route-repair-report: $(RESULTS)/5_route.odb
 	$(ROUND1) ROUTE_REPAIR_STEP=report $(REPAIR_RUN) RUN_LOG_NAME_STEM=5_4_route_report
 
-# A second repair round, the same as the first, on the repaired chip's own
-# extraction (records eco-5 and eco-6). It is not part of the default flow.
-# Its database is 5_5_route_round2.odb.
+# A second repair round on the repaired chip's own extraction, which keeps
+# the routed wires of every net that it leaves as it was and routes only the
+# nets that it changes (records eco-5 and eco-6). It is not part of the
+# default flow. Its database is 5_5_route_round2.odb.
 ROUND2 = ROUTE_REPAIR_IN=5_route ROUTE_REPAIR_OUT=5_5_route_round2 \
   ROUTE_REPAIR_ROUTE=kept ROUTE_REPAIR_SETUP_MARGIN=0.05
 repair-round2: $(RESULTS)/5_route.odb

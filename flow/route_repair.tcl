@@ -21,14 +21,13 @@ foreach lib $::env(FAST_LIB_FILES) {
 # ROUTE_REPAIR_IN and ROUTE_REPAIR_OUT name the round's input and output
 # databases in the results folder, without .odb. ROUTE_REPAIR_ROUTE says
 # how the round routes what it changed:
-# - kept (make's rounds): the routed wires of every net that the round
-#   leaves as it was are kept, the nets that it changes are judged on their
-#   global routes, and flow/route_repair_kept.tcl routes only them (records
-#   eco-5 and eco-6);
-# - fresh (make's first round up to record eco-6, which no target runs now):
-#   the repaired placement goes out as ${repair_out}_placed.def without
-#   wires, and flow/route_repair_route.tcl routes all of it in a new
-#   database.
+# - fresh (make's first round): the repaired placement goes out as
+#   ${repair_out}_placed.def without wires, and flow/route_repair_route.tcl
+#   routes all of it in a new database;
+# - kept (make repair-round2, record eco-6): the routed wires of every net
+#   that the round leaves as it was are kept, the nets that it changes are
+#   judged on their global routes, and flow/route_repair_kept.tcl routes only
+#   them. Its trials on route-8's route did not reach 0 ns after the route.
 # The step report reads every mode on the final wires (5_route.odb). It has
 # a session of its own, so that a repair session ends once its database is
 # written; in record eco-2 the kernel killed the repair session while it
@@ -462,6 +461,65 @@ proc design_is_routed {args} {
 # -0.586 ns when they came after its setup repair. The functional setup repair below then sees them. It times only
 # the functional mode, so the test modes are read again at the end and
 # reported.
+# In a round that keeps the wires, the setup repairs leave the long routed
+# nets as they are: every net of 150 fF or more in the extraction (168 fF at
+# slow) that the round has not changed yet, and every cell on such a net,
+# are dont_touch while a setup repair runs. A changed net loses its wires,
+# and a long one came out longer from its new route into the finished chip
+# than from the first: net46263 had 328 fF, then 450, 512 and 466 fF after
+# the routes of trials F, F's second round and H2 (record eco-6), and most of
+# their misses ran through it; its global route read 421 fF. The hold
+# repairs stop on a dont_touch net (RSZ-3009), so they run without.
+set long_names {}
+if {$kept_wires} {
+  set long_file $::env(RESULTS_DIR)/${repair_out}_long_nets.txt
+  puts [exec python3 scripts/long_nets.py $unrepaired_spef 0.15 $long_file]
+  set list_file [open $long_file]
+  set long_names [split [string trim [read $list_file]] "\n"]
+  close $list_file
+}
+set frozen {}
+proc freeze_long_nets {} {
+  set block [ord::get_db_block]
+  set changed_now [dict create]
+  foreach net [changed_nets] {
+    dict set changed_now [$net getName] 1
+  }
+  set nets 0
+  set cells 0
+  foreach name $::long_names {
+    if {[dict exists $changed_now $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::frozen $net
+      incr nets
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isCore] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ::frozen $inst
+        incr cells
+      }
+    }
+  }
+  puts "Long nets: $nets nets and $cells cells dont_touch"
+}
+proc thaw_long_nets {} {
+  foreach object $::frozen {
+    $object setDoNotTouch 0
+  }
+  set ::frozen {}
+}
+proc repair_setup {} {
+  freeze_long_nets
+  repair_timing -setup -setup_margin $::repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
+    {*}$::setup_moves
+  thaw_long_nets
+}
+
 # Buffer removal is left out of the repairs on global routes: its slew
 # estimate crashed the timer there (a segmentation fault in
 # Resizer::stitchTrees, from UnbufferMove, in the bist setup repair of trial
@@ -478,8 +536,7 @@ step_done hold_shift
 
 read_mode bist $unrepaired_spef [changed_nets]
 report_mode bist before
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
-  {*}$setup_moves
+repair_setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_mode bist repaired
 step_done repair_bist
@@ -487,8 +544,7 @@ step_done repair_bist
 # Repair setup, then hold, in the functional mode
 read_mode func $unrepaired_spef [changed_nets]
 report_mode func test_hold
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $::env(TNS_END_PERCENT) \
-  {*}$setup_moves
+repair_setup
 report_mode func setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_mode func hold

@@ -221,3 +221,16 @@ What the trials leave
 - Neither trial changed the default flow: ``make signoff`` still runs one
   round, routed afresh (route-8), and ``make repair-round2`` runs the
   second round of trial D on the result.
+
+Correction
+----------
+
+Record eco-6 found that ``est::estimate_parasitic_net``, which the repair
+session used for every changed net between its repair commands, estimates
+from placement whatever the parasitics source is set to. The figures above
+labelled "changed nets estimated from their global routes" (trials B and
+D) are therefore placement estimates of the nets that the first pass
+changed, after legalization; only the nets that a repair command changed
+while it ran were judged on the incremental global route. The session's
+figure after legalization in trial D (-1.634 ns) still came within 0.05 ns
+of the sign-off's.

@@ -292,6 +292,18 @@ global routing and DRC counts are blank until the design is routed.
      - trial D: 1,339 nets routed into kept wires, no DRT-1231; its
        session's estimate within 0.05 ns of the sign-off
      - `eco-5 <eco-5.rst>`_
+   * - eco-6
+     - route-8's unrepaired route
+     - the repair round with the routed wires kept, as the first round:
+       trials F, G, H and H2
+     - -0.377 ns (trial F, the round's own extraction), -0.682 ns (trial H2); trial I not routed
+     -
+     - met (the round's report)
+     -
+     - 0 (router, trials F and H2); trial H stopped at 70
+     - changed nets judged on global routes (``scripts/merge_spef.py``);
+       unchanged nets keep their extraction within -5% and +5%
+     - `eco-6 <eco-6.rst>`_
 
 Bench runs
 ----------

@@ -75,19 +75,26 @@ and route-7:
   chip's sign-off and then signs off its level (record `metal-eco-1` for a
   trial on `route-5`'s database).
 
-The setup misses come from the repair on the routed chip: its session ends
-near 0 ns (-0.025 ns on one endpoint in `route-8`), but it judges the nets
-that it makes or splits by placement estimates, which miss the detours
-that the route then lays, round the SRAM stacks above all. A second repair
-round on the first round's own extraction was tried four ways (record
-`eco-5`). Routing the whole chip again made setup worse (-0.932 ns on
-route-7's database), because two whole routes of the same chip differ by
--20% to +30% in a net's capacitance. Keeping the wires of the unchanged
-nets and routing only the changed ones worked (1,339 nets, no pin without
-an access point) and its repair figure foretold the sign-off within 0.05 ns,
-but the repair on global routes lost ground in trial D: setup read -1.683
-ns, with no load miss and 7 slew misses. That round is in the flow as `make
-repair-round2`, not in the default flow.
+The setup misses come from the repair on the routed chip. In `route-8`, 393
+of the 544 failing paths share one net of six loads on both sides of an SRAM
+stack, which the fresh route after the repair laid 48% longer than the route
+before it, and 77 pass a buffer that the repair put on a net only because an
+antenna diode made it read over the fanout limit (record `eco-6`). A repair
+round that keeps the routed wires of every net that it leaves as it was and
+routes only the nets that it changes was written and tried, but is not the
+default (`make repair-round2` runs it): it takes the antenna diodes off
+their nets while it repairs, judges the nets that it changes on their global
+routes (merged into the extraction by `scripts/merge_spef.py`, since the
+estimate of single nets that the round used before is from placement
+whatever the source), leaves the long routed nets alone in its setup
+repairs, and removes the single-load buffer chains that it adds (record
+`eco-6`). On `route-8`'s unrepaired route it read -0.377 ns on 197 endpoints
+in its form on placement estimates (trial F), and -0.682 ns on 456 with the
+changed nets judged on global routes (trial H2), by the round's own
+extraction and not by the sign-off; trial I, which also leaves the long nets
+alone, read -0.132 ns before its route, which did not converge. No clean
+`make signoff` has run since `route-8`, so every figure in the table below
+is `route-8`'s.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -176,15 +183,19 @@ repair-round2`, not in the default flow.
 - Setup after routing: -0.597 ns on 544 endpoints in func and bist at the
   slow corner (`route-8`; -0.698 ns on 411 in `route-7`, -2.004 ns on 784 in
   `route-5`). The worst path runs from `core_stop` to
-  `u_chan_seq.seg_rd_gray[36]`. The repair on the routed chip ends near 0 ns
-  on its own estimates, and the route that follows lays the nets that it made
-  or split longer than their placement estimates. A second repair round on
-  the first round's extraction was tried four ways (record `eco-5`); none
-  closed setup. Keeping the unchanged nets' wires makes the round's figure
-  trustworthy (trial D: 0.05 ns from the sign-off), and the next step is
-  its repair on global routes, which made setup worse there (-1.683 ns):
-  the single-load rebuffer series on the failing paths, and a 1 ns loss
-  when the new cells were legalized, which was not traced.
+  `u_chan_seq.seg_rd_gray[36]`. Record `eco-6` traced the misses to the
+  fresh route after the repair and to buffers for diodes, and tried a repair
+  round that keeps the routed wires, not yet the default: on `route-8`'s
+  unrepaired route it read -0.377 ns on 197 endpoints in its form on
+  placement estimates (trial F), and -0.682 ns on 456 with the changed nets
+  judged on global routes (trial H2), by the round's own extraction and not
+  by the sign-off; trial I, which also leaves the long nets alone, read
+  -0.132 ns before its route, which did not converge. Its next steps are in
+  record `eco-6`. Earlier attempts: a second round on the first round's
+  extraction, four ways (record `eco-5`); the kept-wire round on placement
+  estimates (trials F and G, -0.377 ns; a second such round, -0.276 ns) and
+  on global routes without the long nets left alone (trial H2, -0.682 ns;
+  record `eco-6`).
 - Slew and load: 15 slew misses (SRAM data and BIST inputs, at most 1.054 ns
   against 0.595 ns) and 2 load misses (342.5 fF against 300 fF) at slow in
   `route-8`, same cause as setup.
