@@ -420,8 +420,10 @@ picture: $(RESULTS)/3_place.odb
 	klayout -zz -rd def_file=$(FLOW_DIR)/picture.def -rd png_file=doc/placed.png -r scripts/layout_picture.py
 
 # Hand-off views of one level, from its final database. HANDOFF_VARIANT
-# names the level's results folder (base, or eco for the metal-only ECO).
-HANDOFF_VARIANT ?= base
+# names the level's results folder: eco, the metal-only ECO on the chip's
+# final database, which is the level that a release delivers, or base, the
+# chip before the ECO.
+HANDOFF_VARIANT ?= eco
 HANDOFF_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/nurbs_chip/$(HANDOFF_VARIANT)
 HANDOFF_ODB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_DIR = build/handoff
@@ -437,7 +439,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/nurbs_chip.gds $(HANDOFF_DIR)/lef/nurbs_chip.
   $(HANDOFF_DIR)/netlist/nurbs_chip.v $(HANDOFF_SPEF) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/nurbs_chip_$(mode).sdc) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/timing/nurbs_chip_$(mode).rpt) \
-  $(HANDOFF_DIR)/ir/nurbs_chip_ir.rpt $(HANDOFF_DIR)/pins/nurbs_chip_pins.csv
+  $(HANDOFF_DIR)/timing/nurbs_chip_ports.rpt $(HANDOFF_DIR)/ir/nurbs_chip_ir.rpt $(HANDOFF_DIR)/pins/nurbs_chip_pins.csv
 
 # Fail a step whose output is missing or empty, and log the time it took
 HANDOFF_START = @mkdir -p $(@D) $(HANDOFF_WORK); echo "handoff: making $@"; date +%s > $@.start
@@ -513,6 +515,18 @@ $(HANDOFF_DIR)/timing/nurbs_chip_%.rpt: $(HANDOFF_DIR)/sdc/nurbs_chip_%.sdc $(HA
 	@grep -q "^setup slow" $(HANDOFF_WORK)/timing_$*.log || { echo "FAIL handoff: no setup summary in $(HANDOFF_WORK)/timing_$*.log"; exit 1; }
 	@grep -q "^hold fast" $(HANDOFF_WORK)/timing_$*.log || { echo "FAIL handoff: no hold summary in $(HANDOFF_WORK)/timing_$*.log"; exit 1; }
 	grep -v "^\[INFO\|^OpenROAD \|^Features included\|^This program\|^Components of" $(HANDOFF_WORK)/timing_$*.log > $@
+	$(HANDOFF_DONE)
+
+# Each signal port's worst setup (slow) and hold (fast) slack per clock in the
+# functional mode, as the board sees the ports, from the written SPEF
+$(HANDOFF_DIR)/timing/nurbs_chip_ports.rpt: $(HANDOFF_DIR)/sdc/nurbs_chip_func.sdc $(HANDOFF_SPEF)
+	$(HANDOFF_START)
+	CHECK_ODB=$(HANDOFF_ODB) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MODE_SDC=$< \
+	  TIMING_SPEF_SLOW=$(HANDOFF_DIR)/spef/nurbs_chip_slow.spef TIMING_SPEF_FAST=$(HANDOFF_DIR)/spef/nurbs_chip_fast.spef \
+	  $(HANDOFF_OPENROAD) scripts/port_timing.tcl > $(HANDOFF_WORK)/ports.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/ports.log; exit 1; }
+	@grep -q "^ports timed:" $(HANDOFF_WORK)/ports.log || { echo "FAIL handoff: no port count in $(HANDOFF_WORK)/ports.log"; exit 1; }
+	sed -n '/^Port timing/,$$p' $(HANDOFF_WORK)/ports.log > $@
 	$(HANDOFF_DONE)
 
 # Static IR drop at the typical corner, fed at the sign-off's supply points
@@ -667,6 +681,23 @@ check-base-layers-fault:
 SIGNOFF_ECO_JOBS ?= 12
 signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 	signoff run signoff/nurbs_chip_eco.toml --record -j $(SIGNOFF_ECO_JOBS) --out build/signoff/eco
+
+# The release bars on both levels, once make signoff has built them and
+# written their figures to runs/signoff.csv: each level in a run of its own,
+# the chip's first, since the two runs side by side would not fit in memory.
+# A release leaves nothing open, so the target fails while signoff/pending
+# has a row that still stands.
+.PHONY: release
+release:
+	@mkdir -p build/own
+	@status=0; \
+	for level in nurbs_chip nurbs_chip_eco; do \
+	  jobs=$(SIGNOFF_FULL_JOBS); [ $$level = nurbs_chip_eco ] && jobs=$(SIGNOFF_ECO_JOBS); \
+	  signoff run signoff/$$level.toml --release -j $$jobs --out build/signoff/release_$$level \
+	    > build/own/release_$$level.log 2>&1 || status=1; \
+	  echo "release $$level (build/own/release_$$level.log):"; tail -3 build/own/release_$$level.log; \
+	done; \
+	exit $$status
 
 # Setup and hold into the fault register, on the frozen and the ECO database
 eco-timing:

@@ -355,8 +355,12 @@ netlist, SPEF per corner (the own checks' extraction, capacitance scaled by
 1.12 at slow and 0.88 at fast), the SDC of each mode in one file, setup (slow)
 and hold (fast) reports of each mode, a static IR report and the pin list
 (`pins/nurbs_chip_pins.csv`: pad, side, order, centre, direction, pad cell,
-function and clock domain, from `scripts/pin_functions.csv`). The level is
-`HANDOFF_VARIANT` (default `base`). None of these files is committed. The
+function and clock domain, from `scripts/pin_functions.csv`), and the worst
+setup and hold slack of each signal port per clock in the functional mode
+(`timing/nurbs_chip_ports.rpt`, from `scripts/port_timing.tcl`). The level is
+`HANDOFF_VARIANT`: by default `eco`, the metal-only ECO on the chip's final
+database, which is the level that a release delivers, or `base` for the chip
+before the ECO. None of these files is committed. The
 IR report assumes every input toggles 0.1 times per clock, which is not the
 workload that the sign-off's ir check reads, so its figure is not the
 signed-off IR drop. `make handoff-pins-fault` shows the pin list failing on a
