@@ -408,9 +408,9 @@ The static IR-drop limit is 2% per rail at 1.25 times the power of the
 workload (six channels on their shortest segments with the host port
 streaming). The sign-off holds it as 1.6% at the workload's own power, since
 static drop scales with the current. The figures below come from the
-sign-off's power and ir checks in run route-5, where the ir check passed.
-In route-7 the ir check passed again, and its logs give 0.88% on VDD and
-0.80% on VSS. The chip as a whole is not signed off.
+sign-off's power and ir checks on the ECO level of run route-9, the level
+that this guide describes, where the ir check passed (the chip level read
+the same). The chip as a whole is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -422,16 +422,16 @@ In route-7 the ir check passed again, and its logs give 0.88% on VDD and
      - Run
    * - Power on the workload, typical corner
      - none set
-     - 110.0 mW
-     - route-5
+     - 105.4 mW
+     - route-9
    * - Static IR drop, VDD
      - 1.6%
-     - 0.95%
-     - route-5
+     - 0.88% (10.5 mV)
+     - route-9
    * - Static IR drop, VSS
      - 1.6%
-     - 0.87%
-     - route-5
+     - 0.81% (9.7 mV)
+     - route-9
 
 The analysis covers the core rails only. The current of the pads themselves
 and the I/O supply are not part of it.
@@ -492,19 +492,20 @@ at the limit.
      - Run
    * - CLK_HOST insertion, every sink
      - 3.5 ns
-     - 2.661 to 3.147 ns
-     - route-7
+     - 2.659 to 3.180 ns
+     - route-9
    * - CLK_HOST skew
      - 0.6 ns
-     - 0.486 ns
-     - route-7
+     - 0.521 ns
+     - route-9
    * - CLK_CORE skew
      - 0.6 ns
-     - 0.404 ns
-     - route-7
+     - 0.428 ns
+     - route-9
 
-Route-7 is the latest routed run, and its clocks meet their limits, with the
-sign-off's clocks check passed. The chip as a whole is not signed off.
+Route-9 is the latest routed run, and its clocks meet their limits, with the
+sign-off's clocks check passed at both levels. The chip as a whole is not
+signed off.
 
 Port timing
 -----------
@@ -546,11 +547,41 @@ Liberty tables at 8 pF. Into that load it takes about 3.96 ns and slews about
 3.1 ns at the slow corner (specification, section Port budgets).
 
 The sign-off's slack check times these budgets in the func mode at every
-corner. That check is open in route-7 (func and bist setup -0.698 ns on 411
-endpoints at the slow corner, 396 of them starting at three broadcast
-registers inside the core; hold met in every mode and corner). No record gives the slack of the port
-paths apart, so whether the ports alone meet their budgets is not yet
-measured.
+corner. The port paths meet them: ``make handoff`` writes each signal port's
+worst slack per clock in the functional mode to
+``timing/nurbs_chip_ports.rpt``, from the written SPEF with 8 pF on each
+output. On the ECO level of run route-9:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports (clock)
+     - Least setup slack, slow
+     - Least hold slack, fast
+     - Run
+   * - host_data, host_valid, sp_ready (clk_host)
+     - 1.553 ns (host_data[1])
+     - 2.108 ns (host_data[4])
+     - route-9
+   * - host_ready, host_irq, sp_data, sp_valid, fault (clk_host)
+     - 0.891 ns (host_ready)
+     - 2.759 ns (sp_data[15])
+     - route-9
+   * - tdi, tms (tck)
+     - 38.7 ns
+     - 0.301 ns (tms)
+     - route-9
+   * - tdo (tck, falling edge)
+     - 34.2 ns
+     - 52.5 ns
+     - route-9
+
+The reset pins are timed by their maximum delays alone (no board budget),
+and scan_en and test_mode, which the functional mode holds low, are not
+timed in it. The chip's setup misses (func and bist -0.897 ns on 308
+endpoints at slow in route-9, hold met in every mode and corner) are all
+inside the core, on CLK_CORE; none is on a port path.
 
 Reset and start-up
 ------------------
@@ -740,10 +771,10 @@ no meaning during shift.
      - Run
    * - Flops per chain
      - 2,452 or 2,453, with two lockup latches each
-     - route-7
+     - route-9
    * - Scan flush of the final netlist (``make scan-flush``)
      - passes, 2,553 bits through each chain
-     - route-7
+     - route-9
 
 Only shift is a timed mode. A capture cycle is not timed as a mode of its
 own, and the project has no ATPG patterns, so the flush above is the only
@@ -770,25 +801,23 @@ low for more than eight ticks with the tick enabled.
 The change is made by rewiring spare gates that lie beside the fault logic,
 on metal and vias only. No cell is added, moved or resized, and the base
 layers of the ECO GDS must XOR empty against the pre-ECO GDS. The pinout,
-the pad ring, the IDCODE and the ID register are unchanged. On route-7's
-database the ECO rewired two spare cells, rerouted 6 nets with no route
-violation, and its base layers XOR empty; its level is not signed off
-(record route-7).
+the pad ring, the IDCODE and the ID register are unchanged. On route-9's
+database the ECO rewired two spare cells (an inverter and a mux beside the
+fault register), touched 6 nets with no route violation (7 rerouted by the
+sign-off's count), and its base layers XOR empty. Its level's sign-off passed
+26 checks, frozen, equiv against the patched RTL, lvs and drc among them,
+and is open on the chip's items below (record route-9).
 
 Sign-off status
 ---------------
 
-The chip is not signed off. The latest whole ``make signoff`` (run route-7)
-rebuilt the chip from a clean checkout, but its sign-off run was killed for
-memory after its macros check, so it gave no verdict. Before that these
-checks passed: design, size, structure, placement, antenna, equiv, bench,
-coverage, grid, corners, crossings, exceptions, clocks, constrained, sdc,
-power and macros. Slack and electrical were open (listed in
-``signoff/pending``), and parasitics failed on one tie net of a spare
-cluster. Route-5's sign-off, the last to run to its end, had also passed
-lvs (25 of 25), ir, gatesim, rtl and goals.
-
-The open items, as the README states them:
+The chip is not signed off, and release 1.0 has not been made. The latest
+whole ``make signoff`` (run route-9, commit ``5c28152``) rebuilt the chip
+from a clean checkout and ran the sign-off of both levels to their ends. The
+chip's verdict is SIGNOFF OPEN with 25 checks passed, and the ECO level's
+SIGNOFF OPEN with 26 passed: lvs (25 of 25), drc without the kit's extra
+rules, gatesim, equiv, ir, power, clocks and hold among them at both. What
+stays open is listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -798,27 +827,26 @@ The open items, as the README states them:
      - Figure
      - Run
    * - Setup after routing
-     - Func and bist -0.698 ns on 411 endpoints at slow; hold met
-     - route-7
+     - Func and bist -0.897 ns on 308 endpoints at slow, inside the core
+       (-0.597 ns on 544 in route-8, the same flow); hold met
+     - route-9
    * - Slew and load
-     - 17 slew and 4 load misses at slow, the board-facing pads aside
-     - route-7
+     - 14 slew and 2 load misses at slow, the board-facing pads aside
+     - route-9
    * - Parasitics
-     - One tie net of a spare cluster has partial parasitics
-     - route-7
-   * - Sign-off not run to its end
-     - Killed for memory beside the ECO level's run; the two levels now run
-       one after the other
-     - route-7
-   * - DRC
-     - The kit's extra rules are left out; no run has read the check to its
-       end with that setting
-     - route-5
+     - One tie net of a spare cluster has partial parasitics, a fault of the
+       extraction (lvs matched); the own check ``make check-split-nets``
+       stands in and passed
+     - route-9
    * - Routing check, top layer item
      - Counts the 49 bond pads on TopMetal2, so it can't pass on a padded
        chip (a fault of the command). The own check ``make
        check-routing-layers`` stands in and passed
-     - route-7
+     - route-9
+   * - DRC
+     - The kit's extra rules are not part of this sign-off; the main decks
+       count no marker
+     - route-9
    * - Mutants
      - Bar met (26 of 30), four survivors listed
      - mutants-4

@@ -304,6 +304,19 @@ global routing and DRC counts are blank until the design is routed.
      - changed nets judged on global routes (``scripts/merge_spef.py``);
        unchanged nets keep their extraction within -5% and +5%
      - `eco-6 <eco-6.rst>`_
+   * - route-9
+     - LANES 2, ``cf5c276``, flow of ``5c28152`` from a clean clone
+       (``make signoff``)
+     - filled GDS, the chip's whole sign-off (SIGNOFF OPEN: slack,
+       electrical, routing, parasitics, all listed) and the ECO level's
+     - -0.897 ns (sign-off, func and bist, slow), 308 endpoints
+     - -78.03 ns (sign-off, func, slow)
+     - met in every mode and corner (sign-off)
+     - 0
+     - 0 (router); drc no counted marker; lvs 25 of 25
+     - CLK_HOST 2.659 to 3.180 ns, skews 0.521 and 0.428 ns, 14 slew and 2
+       load misses, 50.9% utilization
+     - `route-9 <route-9.rst>`_
 
 Bench runs
 ----------

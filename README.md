@@ -12,7 +12,7 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the final database of the run `route-8` (commit `43ce6cc`),
+The picture is the final database of the run `route-9` (commit `5c28152`),
 drawn by `make picture-routed` (`scripts/layout_def.tcl` and
 `scripts/layout_picture.py`: wires and macros, without the supply grid and
 the fill); `doc/placed.png` is the placed database of `place-3`.
@@ -20,36 +20,55 @@ the fill); `doc/placed.png` is the placed database of `place-3`.
 ## Status
 
 The RTL passes its bench and is frozen at commit `cf5c276` (see the
-specification, section RTL freeze). The chip is not signed off.
+specification, section RTL freeze). The chip is not signed off, and release
+1.0 has not been made: its release bars (`make release`, a `signoff run
+--release` of each level against this run's record) have not run yet.
 
-The latest whole `make signoff` ran from a clean clone of commit `43ce6cc`
-(run `route-8`, record `runs/route-8.rst`), with route-7's flow unchanged.
-Its back end took 2 h 20 min on 14 threads, to the filled GDS with the seal
-ring, and the chip's sign-off ran every check to its end in 84 minutes on
-eight jobs, the first sign-off of this flow to do so. Its verdict is
-SIGNOFF FAIL: 24 checks passed, lvs (25 of 25), macros, gatesim, mutants,
-rtl, ir, power and clocks among them; drc counted no marker (without the
-kit's extra rules) and failed only on its own pending row, which had nothing
-left to stand for and is now removed; slack, electrical, routing and
-parasitics are open (listed in `signoff/pending`). Setup is -0.597 ns on 544
-endpoints (func and bist, slow), hold is met in every mode and corner, and
-15 slew and 2 load misses remain at slow (the board-facing pad pins aside).
-CLK_HOST reaches every sink within 2.636 to 3.186 ns against 3.5 ns, and the
-skews are 0.550 and 0.406 ns against 0.6 ns. The ECO level's sign-off
-then ran to its end as well (67 minutes on 12 jobs): 26 checks passed,
-frozen (6 of 6), equiv, lvs, drc, gatesim and its goals (8 of 8) among them;
-slack, electrical and parasitics are the chip's open items, and routing
-failed on the bond pads as at the chip level, for want of a pending row at
-that level, which is now added. The base layers of the ECO's GDS equal the
-chip's (56 layer pairs). The whole `make signoff` took 4 h 52 min and ended
-with exit status 2, since neither level is signed off.
+The latest whole `make signoff` ran from a clean clone of commit `5c28152`
+(run `route-9`, record `runs/route-9.rst`), with route-8's flow. Its back end
+took 2 h 10 min on 14 threads, to the filled GDS with the seal ring, and the
+chip's sign-off ran every check to its end in 73 minutes on ten jobs, with
+the verdict SIGNOFF OPEN: 25 checks passed, lvs (25 of 25), drc (no counted
+marker, without the kit's extra rules), macros, gatesim, mutants, rtl, ir,
+power and clocks among them, and the four that failed are all listed in
+`signoff/pending`: slack, electrical, and routing and parasitics, which are
+faults of the command (`tool:` rows, with own checks standing in). Setup is
+-0.897 ns on 308 endpoints (func and bist, slow), hold is met in every mode
+and corner, and 14 slew and 2 load misses remain at slow (the board-facing
+pad pins aside). CLK_HOST reaches every sink within 2.659 to 3.180 ns
+against 3.5 ns, and the skews are 0.521 and 0.428 ns against 0.6 ns. Every
+own check passed. The ECO level's sign-off then ran to its end in 70
+minutes on twelve jobs, with the verdict SIGNOFF OPEN: 26 checks passed,
+frozen (6 of 6), equiv, lvs, drc, gatesim and its goals (8 of 8) among them,
+and it is open on the chip's four listed items. The base layers of the ECO's
+GDS equal the chip's (56 layer pairs). The whole `make signoff` took 4 h 33 min (16,374 s) and ended
+with exit status 0, since every miss of both levels is listed.
 
-The detailed route did not repeat route-7's (record `route-8`), whose
-sign-off, killed for memory before it ended, had read setup at -0.698 ns on
-411 endpoints. Against `route-5` (commit `9006c73`), setup went from -2.004
-ns on 784 endpoints to -0.597 ns on 544, slew and load misses from 145 and
-104 to 15 and 2, and the one hold miss is gone. What changed between route-5
-and route-7:
+The setup and electrical misses have one cause, which three attempts have
+not removed (record `eco-6`, and the pending rows): the repair stage on the
+routed chip judges the nets that it makes or splits on placement estimates,
+and the route of the repaired placement lays the long ones longer, round
+the SRAM stacks above all. In `route-9`, 156 of the 308 failing paths pass
+one decode net from `u_chan_seq.reg_unit_q[1]` that spans an SRAM stack
+(472 fF at slow), and 117 pass `core_stop`'s buffer `place50782`, a
+`sg13g2_buf_1` that drives 430.8 fF. The detailed route does not repeat from
+run to run: `route-8`, the same flow from commit `43ce6cc`, read -0.597 ns on
+544 endpoints (TNS -113.5 ns), the best figure of this flow, and `route-9`
+-0.897 ns on 308 (TNS -78.0 ns). The attempts were the repair routed afresh
+(record `eco-4`, the default), a second repair round on the first round's
+extraction, four ways (record `eco-5`, -0.932 ns at best), and a round that
+keeps the routed wires of the nets that it leaves alone (record `eco-6`,
+`make repair-round2`): on `route-8`'s unrepaired route, by the round's own
+extraction and not by the sign-off, it read -0.377 ns on 197 endpoints on
+placement estimates (trial F; -0.276 ns on 61 after a second such round),
+-0.682 ns on 456 with the changed nets judged on global routes (trial H2),
+and -0.132 ns before a route that did not converge when the setup repairs
+also left the long nets alone (trial I).
+
+Against `route-5` (commit `9006c73`), where the closure began, setup went
+from -2.004 ns on 784 endpoints to -0.897 ns on 308 (-0.597 ns on 544 in
+`route-8`), slew and load misses from 145 and 104 to 14 and 2, and the one
+hold miss is gone. What changed since `route-5`:
 
 - The tree stage balances a clock gate ahead of the gate where all its sinks
   are early, and splits clock nets over 8 loads (record `tree-1`).
@@ -72,58 +91,40 @@ and route-7:
   mutants to its bar (record `mutants-4`), and fails if host_irq or fault
   changes during a march.
 - `make signoff` builds the metal-only ECO on the final database beside the
-  chip's sign-off and then signs off its level (record `metal-eco-1` for a
-  trial on `route-5`'s database).
+  chip's sign-off and then signs off its level.
 
-The setup misses come from the repair on the routed chip. In `route-8`, 393
-of the 544 failing paths share one net of six loads on both sides of an SRAM
-stack, which the fresh route after the repair laid 48% longer than the route
-before it, and 77 pass a buffer that the repair put on a net only because an
-antenna diode made it read over the fanout limit (record `eco-6`). A repair
-round that keeps the routed wires of every net that it leaves as it was and
-routes only the nets that it changes was written and tried, but is not the
-default (`make repair-round2` runs it): it takes the antenna diodes off
-their nets while it repairs, judges the nets that it changes on their global
-routes (merged into the extraction by `scripts/merge_spef.py`, since the
-estimate of single nets that the round used before is from placement
-whatever the source), leaves the long routed nets alone in its setup
-repairs, and removes the single-load buffer chains that it adds (record
-`eco-6`). On `route-8`'s unrepaired route it read -0.377 ns on 197 endpoints
-in its form on placement estimates (trial F), and -0.682 ns on 456 with the
-changed nets judged on global routes (trial H2), by the round's own
-extraction and not by the sign-off; trial I, which also leaves the long nets
-alone, read -0.132 ns before its route, which did not converge. No clean
-`make signoff` has run since `route-8`, so every figure in the table below
-is `route-8`'s.
+Every figure in the table below is `route-9`'s unless its row says
+otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench items passing | all | 17 of 17 | `route-8` |
-| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | bench `test=workload`, LANES 2 |
+| bench items passing | all | 17 of 17 | `route-9` |
+| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-9` (bench `test=workload`, LANES 2) |
 | worst correction step (model, LANES 2) | 140 at two lanes | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 86.7% (26 of 30) | `route-8` (record `mutants-4`) |
-| mutants caught, control logic | 70% | 85% (17 of 20) | `route-8` (record `mutants-4`) |
-| line and branch coverage | 90% | 98.93% and 97.92% | `route-8` |
-| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,658; the size check passed | `route-8` |
-| setup after routing, sign-off, slow | 0 | -0.597 ns on 544 endpoints (func and bist), TNS -113.5 ns | `route-8` |
-| hold after routing, sign-off | 0 | met in every mode and corner (least 0.043 ns) | `route-8` |
-| slew and load, sign-off (board-facing pad pins aside) | 0 | 15 slew and 2 load misses at slow (11 and 1 at typical, 11 and 0 at fast); fanout met | `route-8` |
-| parasitics, sign-off | every loaded net | two tie nets of spare clusters partial, a fault of the extraction (lvs matched); the own check `make check-split-nets` passed | `route-8` |
-| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.636 to 3.186 ns | `route-8` |
-| clock skew per domain (own check) | 0.6 ns | 0.550 ns (CLK_HOST), 0.406 ns (CLK_CORE) | `route-8` |
-| IR drop (sign-off, workload) | 1.6% per rail | 0.88% VDD, 0.81% VSS | `route-8` |
-| power (sign-off, workload) | none set | 105.4 mW | `route-8` |
-| utilization at the end | 53% | 50.9% | `route-8` |
-| decap in every 200 um square | 4% | lowest 6.14% | `route-8` |
-| spare flop within 150 um | 150 um | 129.8 um | `route-8` |
-| DRC and antenna in the router | 0 | 0 and 0; the sign-off's antenna check passed | `route-8` |
-| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-8` |
-| LVS | match | 25 of 25 items | `route-8` |
-| scan flush, six chains | all bits through | passes, 2,452 or 2,453 flops each | `route-8` |
-| four-state simulation | no output unknown after reset | passes | `route-8` |
-| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`) | `route-8` |
-| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-8` |
-| back end, clean `make signoff` | one working window | 2 h 20 min to the filled GDS, then the chip's sign-off in 84 min on eight jobs and the ECO level's in 67 min; 4 h 52 min in all | `route-8` |
+| mutants caught, all modules | 85% | 86.7% (26 of 30) | `route-9` (record `mutants-4`) |
+| mutants caught, control logic | 70% | 85% (17 of 20) | `route-9` (record `mutants-4`) |
+| line and branch coverage | 90% | 98.93% and 97.92% | `route-9` |
+| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 94,658; the size check passed | `route-9` |
+| setup after routing, sign-off, slow | 0 | -0.897 ns on 308 endpoints (func and bist), TNS -78.03 ns; best of this flow -0.597 ns on 544 (`route-8`) | `route-9` |
+| hold after routing, sign-off | 0 | met in every mode and corner (least 0.019 ns, shift, fast) | `route-9` |
+| slew and load, sign-off (board-facing pad pins aside) | 0 | 14 slew and 2 load misses at slow (9 and 1 at typical, 10 and 1 at fast); fanout met | `route-9` |
+| parasitics, sign-off | every loaded net | one tie net of a spare cluster partial, a fault of the extraction (lvs matched); the own check `make check-split-nets` passed | `route-9` |
+| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.659 to 3.180 ns | `route-9` |
+| clock skew per domain (own check) | 0.6 ns | 0.521 ns (CLK_HOST), 0.428 ns (CLK_CORE) | `route-9` |
+| IR drop (sign-off, workload) | 1.6% per rail | 0.88% VDD, 0.81% VSS | `route-9` |
+| power (sign-off, workload) | none set | 105.4 mW | `route-9` |
+| utilization at the end | 53% | 50.9% | `route-9` |
+| decap in every 200 um square | 4% | lowest 6.14% | `route-9` |
+| spare flop within 150 um | 150 um | 129.8 um | `route-9` |
+| DRC and antenna in the router | 0 | 0 and 0; the sign-off's antenna check passed | `route-9` |
+| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-9` |
+| LVS | match | 25 of 25 items | `route-9` |
+| scan flush, six chains | all bits through | passes, 2,452 or 2,453 flops each | `route-9` |
+| four-state simulation | no output unknown after reset | passes | `route-9` |
+| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`) | `route-9` |
+| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-9` |
+| ECO level: frozen, equiv, goals, base layers | kept, equal, no cell added, moved or resized | frozen 6 of 6, equiv 6 of 6; 0 cells added, moved or resized, 7 nets rerouted (goal at most 10); base layers equal (56 layer pairs) | `route-9` |
+| back end, clean `make signoff` | one working window | 2 h 10 min to the filled GDS, then the chip's sign-off in 73 min on ten jobs and the ECO level's in 70 min on twelve; 4 h 33 min in all | `route-9` |
 
 ### Closed
 
@@ -137,90 +138,87 @@ is `route-8`'s.
   and EXTEST is bounded to half a TCK period.
 - The back end to a filled GDS with the seal ring, and `make signoff`, which
   rebuilds every result from a clean checkout to GDS and runs the whole
-  sign-off with the own checks (clocks, utilization, decap, spares, density,
-  routing layers, split nets, scan flush, four-state simulation); runs
-  `route-5`, `route-7` and `route-8`. In `route-8` the chip's sign-off ran
-  every check to its end.
-- Clocks (`route-8`): CLK_HOST reaches every sink, the ten A_CLK pins
-  included, within 2.636 to 3.186 ns against 3.5 ns, both domains' skew is
-  under 0.6 ns (0.550 and 0.406 ns), and the sign-off's clocks check passed.
+  sign-off of both levels with the own checks (clocks, utilization, decap,
+  spares, density, routing layers, split nets, scan flush, four-state
+  simulation, and the ECO's base layers); runs `route-5`, `route-7`,
+  `route-8` and `route-9`.
+- Clocks (`route-9`): CLK_HOST reaches every sink, the ten A_CLK pins
+  included, within 2.659 to 3.180 ns against 3.5 ns, both domains' skew is
+  under 0.6 ns (0.521 and 0.428 ns), and the sign-off's clocks check passed.
   The clock gates are cloned beside their sinks (record `tree-4`).
-- Hold (`route-8`): met in every mode and corner at the sign-off.
-- In `route-8` these sign-off checks passed: lock, design, size, structure,
-  antenna, placement, bench (17 of 17), equiv (6 of 6), coverage,
-  crossings, grid, corners, constrained, clocks, exceptions, sdc, macros (11
-  of 11), lvs (25 of 25), power, ir, mutants, rtl, gatesim (24 of 24) and
-  goals.
-- drc (`route-8`): the kit's main decks count no marker on the filled GDS.
+- Hold (`route-9`): met in every mode and corner at the sign-off.
+- In `route-9` these sign-off checks of the chip passed: lock, design, size,
+  structure, antenna, placement, bench (17 of 17), equiv (6 of 6),
+  crossings, coverage, corners, grid, power, exceptions, clocks,
+  constrained, sdc, ir, macros (11 of 11), mutants, rtl, lvs (25 of 25),
+  gatesim (24 of 24), drc and goals.
+- drc (`route-9`): the kit's main decks count no marker on the filled GDS.
   The kit's extra rules are not part of this sign-off:
   `signoff/nurbs_chip.toml` sets `decks.extra_rules = false`, as a release of
   over 10,000 cells does, and the command prints so on every run. With them,
   `route-5`'s main decks and five of the six extra decks gave no counted
-  marker, and the sixth was stopped unfinished after 2 h 38 min. The drc
-  check itself failed in `route-8` only on its pending row, which had
-  nothing left to stand for; the row is removed.
-- The size check: 94,658 cells against 96,000 (`route-8`).
+  marker, and the sixth was stopped unfinished after 2 h 38 min.
+- The size check: 94,658 cells against 96,000 (`route-9`).
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
   (349.92, 351.54)-(3,009.60, 3,012.66) um.
-- `runs/signoff.csv`, written by `route-8`'s `--record`.
+- `runs/signoff.csv`, written by `route-9`'s `--record` runs of both levels.
 - Mutants at their bar, 26 of 30, with the project's own SRAM models, which
   plant stuck bits on request, so that the bench runs the BIST's failure
-  path (record `mutants-4`). With these models the macros check passed 11 of
-  11 items and gatesim 24 of 24 on `route-5`'s netlist (`signoff run --only
-  macros,gatesim`, not recorded in `runs/signoff.csv`).
+  path (record `mutants-4`).
 - A table of every timing exception with its endpoints in each mode, in the
   specification's constraints section, generated by
   `scripts/exception_counts.tcl` on `route-5`.
-- `make handoff` and its pin-list fault, tried on `route-5`'s database
-  (record `handoff-1`), and the board integration guide
-  `doc/integration.rst`. Both are to be run again on the released level.
+- The metal-only ECO and its level (`route-9`): `make signoff` built it
+  on the chip's final database and signed it off. It rewired
+  `spare_382_inv` and `spare_382_mux2` beside the fault register and touched
+  6 nets (7 rerouted by the sign-off's count); its sign-off passed 26
+  checks, frozen (6 of 6), equiv, lvs, drc, gatesim and goals (8 of 8)
+  among them, and is open on the chip's four listed items. Its base layers
+  equal the chip's (56 layer pairs), and the setup slack into the fault
+  register went from 15.523 to 15.215 ns at slow, hold from 0.243 to
+  0.273 ns at fast (`make eco-timing`).
+- The hand-off views, `make handoff`, built from the ECO level's final
+  database of `route-9` (record `route-9`), and the board integration guide
+  `doc/integration.rst`, with `route-9`'s figures.
 - The timer correlation: the sign-off's slow and fast SPEFs are its
   extraction scaled by 1.12 and 0.88, which the flow now reads the same way,
   and wire values fitted to it (record `correlation-1`).
 
 ### Open
 
-- Setup after routing: -0.597 ns on 544 endpoints in func and bist at the
-  slow corner (`route-8`; -0.698 ns on 411 in `route-7`, -2.004 ns on 784 in
-  `route-5`). The worst path runs from `core_stop` to
-  `u_chan_seq.seg_rd_gray[36]`. Record `eco-6` traced the misses to the
-  fresh route after the repair and to buffers for diodes, and tried a repair
-  round that keeps the routed wires, not yet the default: on `route-8`'s
-  unrepaired route it read -0.377 ns on 197 endpoints in its form on
-  placement estimates (trial F), and -0.682 ns on 456 with the changed nets
-  judged on global routes (trial H2), by the round's own extraction and not
-  by the sign-off; trial I, which also leaves the long nets alone, read
-  -0.132 ns before its route, which did not converge. Its next steps are in
-  record `eco-6`. Earlier attempts: a second round on the first round's
-  extraction, four ways (record `eco-5`); the kept-wire round on placement
-  estimates (trials F and G, -0.377 ns; a second such round, -0.276 ns) and
-  on global routes without the long nets left alone (trial H2, -0.682 ns;
-  record `eco-6`).
-- Slew and load: 15 slew misses (SRAM data and BIST inputs, at most 1.054 ns
-  against 0.595 ns) and 2 load misses (342.5 fF against 300 fF) at slow in
-  `route-8`, same cause as setup.
-- Parasitics: in `route-8` two tie nets of spare clusters
-  (`spare_44_tielo_gates_net`, `spare_414_tielo_gates_net`) have partial
-  parasitics at every corner. The extraction leaves one of their segments
-  unjoined where several segments and vias meet, while the drawn wires join
+- Setup after routing: -0.897 ns on 308 endpoints in func and bist at the
+  slow corner (`route-9`; -0.597 ns on 544 in `route-8`, the same flow). The
+  worst path runs from `core_stop` to `u_chan_seq.seg_rd_gray[36]`. Cause
+  and the three attempts are above and in `signoff/pending`; not tried yet:
+  buffering the long nets at the channel between the SRAM columns, and
+  routing trial I's form with a whole global route in a session of its own
+  (record `eco-6`).
+- Slew and load: 14 slew misses (eleven SRAM data, address and BIST inputs,
+  at most 0.977 ns against 0.595 ns, and three on `core_stop`'s net) and 2
+  load misses (`place50782` 430.8 fF and `place44815` 315.9 fF against 300
+  fF) at slow in `route-9`, same cause as setup.
+- In `route-9`'s repair stage the timer read func setup at 0.001 ns after
+  its functional repairs and -0.229 ns on 98 endpoints when it read the same
+  mode afresh after the test-mode hold repairs, which changed no cell; in
+  `route-8` the two agreed. The nets behind the difference were not traced
+  (record `route-9`).
+- Parasitics: in `route-9` one tie net of a spare cluster
+  (`spare_44_tielo_gates_net`; in `route-8` also `spare_414`) has partial
+  parasitics at every corner. The extraction leaves one of its segments
+  unjoined where several segments and vias meet, while the drawn wire joins
   every pin and lvs matched (record `route-8`). The item stays in
   `signoff/pending` as a fault of the tool (`tool:`), and the own check
-  `make check-split-nets` stands in for it: it passed on `route-8`'s
+  `make check-split-nets` stands in for it: it passed on `route-9`'s
   database and failed on a copy with one segment cut out.
-- The ECO level (`route-8`): the ECO rewired `spare_382_inv` and
-  `spare_382_mux2`, touched 6 nets and took host_stop from `net50856`,
-  which had a free load, so the fanout miss of `route-7`'s ECO is gone. Its
-  sign-off passed 26 checks, frozen, equiv, lvs, drc, gatesim and goals
-  among them, and the base layers equal the chip's; it is open on the
-  chip's slack, electrical and parasitics items, and its routing check
-  failed on the bond pads for want of the pending row that is now added.
-- Release 1.0 has not been made: the chip is not signed off.
 - The sign-off routing check's top layer item counts the chip's ports, which
   are the 49 bond pads on TopMetal2, so it can't pass on a padded chip and
-  stays in `signoff/pending` as a fault of the command; tried again in
-  `route-8` with the command at version 1.6d, with the same result. The own
-  check `make check-routing-layers` stands in for it and passed on
-  `route-8`'s database.
+  stays in `signoff/pending` as a fault of the command; it failed the same
+  way in `route-9` with the command at version 1.6d. The own check `make
+  check-routing-layers` stands in for it and passed on `route-9`'s
+  databases of both levels.
+- Release 1.0: `make release` has not run on `route-9`'s build, and while
+  the items above are open its bars fail, since a release leaves nothing
+  open.
 - Mutants: the bar is met (26 of 30), and four survivors stay listed in
   record `mutants-4`. Two move a BIST handshake by a few cycles where the
   interface leaves the timing free, and two are argued equivalent by reading
@@ -229,6 +227,10 @@ is `route-8`'s.
 - The stage's setup repair leaves series of up to 42 `rebuffer` cells with
   one load each on some paths (record `tree-4`); removing them alone did not
   pay, and it was not examined further.
+- The kept-wire repair round (`make repair-round2`) removes the single-load
+  buffer chains that it adds after its last hold repair, with no hold repair
+  after that, and computes its list of changed nets in the fresh round too,
+  where nothing uses it (record `eco-6`).
 - The model's worst step at LANES 3 and 4 is 137 cycles, above 128; the chip
   is built at LANES 2.
 
@@ -313,7 +315,8 @@ own check fails. The stages run on 14 threads (`NUM_CORES` in
 its flow steps on 8 (`CI_FLOW_THREADS`). The floorplan and placement of
 `route-7` on 14 threads were byte for byte those of `route-6` on 8, but
 `route-8`, the same flow as `route-7` on the same thread count, did not
-repeat its detailed route (record `route-8`), so figures of two runs of the
+repeat its detailed route (record `route-8`), nor did `route-9`, the same
+flow again (record `route-9`), so figures of two runs of the
 same commit can differ. The own checks stand for targets that the sign-off command does
 not measure. The own clock and timing scripts read the extraction scaled for
 each corner as the sign-off scales it (1.12 at slow, 0.88 at fast) and the
@@ -342,8 +345,10 @@ passes on the patched one (`make eco-bench`). `make signoff` builds the ECO
 on the final database beside the chip's sign-off, then signs the ECO level
 off. A trial on
 `route-5`'s database rerouted 6 nets with no route violation, kept every
-base layer, and passed frozen and equiv (record `metal-eco-1`); the ECO
-level has not had a whole sign-off run.
+base layer, and passed frozen and equiv (record `metal-eco-1`); in `route-8`
+and `route-9` the ECO level's whole sign-off ran to its end, and in
+`route-9` it passed 26 checks and is open only on the chip's four listed
+items (record `route-9`).
 
 ## Hand-off views
 
@@ -367,8 +372,22 @@ signed-off IR drop. `make handoff-pins-fault` shows the pin list failing on a
 copy without the sp_valid pad. A trial on `route-5`'s database made every
 view in under 6 minutes on three threads (record `handoff-1`), and one on
 `route-7`'s database made all 17 in 14 minutes, with timing reports equal to
-that run's sign-off (record `route-7`). The board
-integration guide is `doc/integration.rst`.
+that run's sign-off (record `route-7`). On `route-9`'s ECO level, `make -j3
+handoff` made all 18 views in about 6 minutes, with timing reports equal to
+the sign-off's (record `route-9`). The board integration guide is
+`doc/integration.rst`.
+
+## Release
+
+`make release` runs the release bars, `signoff run --release`, on the chip
+and then on the ECO level, each in a run of its own, against the figures
+that `make signoff` wrote to `runs/signoff.csv` (the command does not take
+`--record` and `--release` in one run). A release leaves nothing open, so
+the target fails while `signoff/pending` has a row that still stands, as it
+does now. Release 1.0 has not been made. To rebuild every result and view
+from a clean checkout: `make signoff` (about 4 h 33 min on this machine in
+`route-9`), then `make handoff` (about 6 minutes) and `make release` (two
+sign-off runs, about 2 h 20 min).
 
 ## Layout of the repository
 
