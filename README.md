@@ -93,8 +93,8 @@ hold miss is gone. What changed since `route-5`:
 - `make signoff` builds the metal-only ECO on the final database beside the
   chip's sign-off and then signs off its level.
 
-Every figure in the table below is `route-9`'s unless its row says
-otherwise.
+Every figure in the table below is `route-9`'s, from commit `5c28152`,
+unless its row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
