@@ -816,8 +816,9 @@ whole ``make signoff`` (run route-9, commit ``5c28152``) rebuilt the chip
 from a clean checkout and ran the sign-off of both levels to their ends. The
 chip's verdict is SIGNOFF OPEN with 25 checks passed, and the ECO level's
 SIGNOFF OPEN with 26 passed: lvs (25 of 25), drc without the kit's extra
-rules, gatesim, equiv, ir, power, clocks and hold among them at both. What
-stays open is listed in ``signoff/pending``:
+rules, gatesim, equiv, ir, power and clocks among them at both. Hold is met
+in every mode and corner, but it is part of the slack check, which is open
+on setup. What stays open is listed in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

@@ -41,8 +41,9 @@ own check passed. The ECO level's sign-off then ran to its end in 70
 minutes on twelve jobs, with the verdict SIGNOFF OPEN: 26 checks passed,
 frozen (6 of 6), equiv, lvs, drc, gatesim and its goals (8 of 8) among them,
 and it is open on the chip's four listed items. The base layers of the ECO's
-GDS equal the chip's (56 layer pairs). The whole `make signoff` took 4 h 33 min (16,374 s) and ended
-with exit status 0, since every miss of both levels is listed.
+GDS equal the chip's (56 layer pairs). The whole `make signoff` took 4 h 33
+min (16,374 s) and ended with exit status 0, since every miss of both levels
+is listed.
 
 The setup and electrical misses have one cause, which three attempts have
 not removed (record `eco-6`, and the pending rows): the repair stage on the
