@@ -811,14 +811,18 @@ and is open on the chip's items below (record route-9).
 Sign-off status
 ---------------
 
-The chip is not signed off, and release 1.0 has not been made. The latest
-whole ``make signoff`` (run route-9, commit ``5c28152``) rebuilt the chip
-from a clean checkout and ran the sign-off of both levels to their ends. The
-chip's verdict is SIGNOFF OPEN with 25 checks passed, and the ECO level's
-SIGNOFF OPEN with 26 passed: lvs (25 of 25), drc without the kit's extra
-rules, gatesim, equiv, ir, power and clocks among them at both. Hold is met
-in every mode and corner, but it is part of the slack check, which is open
-on setup. What stays open is listed in ``signoff/pending``:
+The chip is not signed off. Release 1.0 is the chip and its metal-only ECO
+as run route-9 built them: the latest whole ``make signoff`` (commit
+``5c28152``) rebuilt the chip from a clean checkout and ran the sign-off of
+both levels to their ends, the chip's with the verdict SIGNOFF OPEN and 25
+checks passed, the ECO level's SIGNOFF OPEN with 26 passed: lvs (25 of 25),
+drc without the kit's extra rules, gatesim, equiv, ir, power and clocks
+among them at both. The release bars (``signoff run --release``, record
+release-1) then failed at both levels, SIGNOFF FAIL with 26 and 27 checks
+passed, on the four items below, since a release leaves nothing open; every
+figure equalled route-9's. Hold is met in every mode and corner, but it is
+part of the slack check, which fails on setup. What stays open is listed in
+``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

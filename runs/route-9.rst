@@ -84,7 +84,7 @@ repaired), but the func mode, read again from the extraction with the
 changed nets estimated, then gave -0.229 ns on 98 endpoints. In route-8 the
 two readings agreed (-0.025 ns). So the session's timer after its repairs and
 the same timer read afresh disagree by 0.23 ns here; the nets behind the
-difference were not traced.
+difference were not traced in this run (record eco-7 traces them).
 
 The failing setup paths
 -----------------------

@@ -317,6 +317,29 @@ global routing and DRC counts are blank until the design is routed.
      - CLK_HOST 2.659 to 3.180 ns, skews 0.521 and 0.428 ns, 14 slew and 2
        load misses, 50.9% utilization
      - `route-9 <route-9.rst>`_
+   * - release-1
+     - route-9's build, checkout of ``c7cfadc`` (no flow input changed)
+     - ``make release``: ``signoff run --release`` of both levels, SIGNOFF
+       FAIL at both on route-9's four items
+     - -0.897 ns (sign-off, func and bist, slow), 308 endpoints
+     - -78.03 ns (sign-off, func, slow)
+     - met in every mode and corner (sign-off)
+     - 0
+     - drc no counted marker; lvs 25 of 25
+     - record check 18 of 18 at both levels: the figures equal route-9's
+     - `release-1 <release-1.rst>`_
+   * - eco-7
+     - route-9's unrepaired route
+     - the repair session traced, and trial B: the setup repair repeated
+       until a fresh reading agrees, routed
+     - -0.541 ns (trial B, the round's own extraction), 361 endpoints
+     - -66.87 ns (trial B, func, slow)
+     - met (the round's report, least 0.052 ns)
+     -
+     - 0 (router, trial B)
+     - a net whose cells a repair touches reads its placement estimate
+       (234 fF) in the session against 418 fF extracted
+     - `eco-7 <eco-7.rst>`_
 
 Bench runs
 ----------

@@ -20,9 +20,13 @@ the fill); `doc/placed.png` is the placed database of `place-3`.
 ## Status
 
 The RTL passes its bench and is frozen at commit `cf5c276` (see the
-specification, section RTL freeze). The chip is not signed off, and release
-1.0 has not been made: its release bars (`make release`, a `signoff run
---release` of each level against this run's record) have not run yet.
+specification, section RTL freeze). Release 1.0 is made from the build of
+run `route-9` (section Release, record `runs/release-1.rst`), and it is not
+signed off: its release bars, `make release`, ended SIGNOFF FAIL at the chip
+(26 checks passed) and at its ECO level (27 passed), on the four items that
+`route-9` lists in `signoff/pending` (slack, electrical, and the two faults
+of the command, routing and parasitics), with every figure equal to
+`route-9`'s record.
 
 The latest whole `make signoff` ran from a clean clone of commit `5c28152`
 (run `route-9`, record `runs/route-9.rst`), with route-8's flow. Its back end
@@ -65,6 +69,18 @@ placement estimates (trial F; -0.276 ns on 61 after a second such round),
 -0.682 ns on 456 with the changed nets judged on global routes (trial H2),
 and -0.132 ns before a route that did not converge when the setup repairs
 also left the long nets alone (trial I).
+
+A trace of the repair session after `route-9` (record `eco-7`) found why
+its own figures run ahead of the route: a setup repair that works on a
+net's cells re-estimates that net from placement, so the session read the
+decode net behind 156 of `route-9`'s misses at 234 fF while its extraction
+holds 418 fF, and left its paths as met. Repeating the setup repair until a
+fresh reading of the extraction agrees (trial B, not part of the flow) took
+the session's final reading from -0.229 ns on 98 endpoints to 0.001 ns, and
+the route after it to -0.541 ns on 361 endpoints (TNS -66.87 ns) by the
+round's own extraction, which reads `route-9`'s final route as the sign-off
+does (-0.897 ns). The rest are nets that the repair makes or splits, 319
+paths through three long decode nets of `reg_unit_q[0]` in series.
 
 Against `route-5` (commit `9006c73`), where the closure began, setup went
 from -2.004 ns on 784 endpoints to -0.897 ns on 308 (-0.597 ns on 544 in
@@ -126,6 +142,7 @@ unless its row says otherwise.
 | die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-9` |
 | ECO level: frozen, equiv, goals, base layers | kept, equal, no cell added, moved or resized | frozen 6 of 6, equiv 6 of 6; 0 cells added, moved or resized, 7 nets rerouted (goal at most 10); base layers equal (56 layer pairs) | `route-9` |
 | back end, clean `make signoff` | one working window | 2 h 10 min to the filled GDS, then the chip's sign-off in 73 min on ten jobs and the ECO level's in 70 min on twelve; 4 h 33 min in all | `route-9` |
+| release bars, `signoff run --release` of both levels | SIGNOFF PASS | SIGNOFF FAIL at both: the chip 26 checks passed, the ECO level 27; failed slack, electrical, routing and parasitics; the record check equal to `route-9` (18 of 18 figures) | `release-1` (build of `route-9`, checkout of `c7cfadc`) |
 
 ### Closed
 
@@ -190,19 +207,24 @@ unless its row says otherwise.
 - Setup after routing: -0.897 ns on 308 endpoints in func and bist at the
   slow corner (`route-9`; -0.597 ns on 544 in `route-8`, the same flow). The
   worst path runs from `core_stop` to `u_chan_seq.seg_rd_gray[36]`. Cause
-  and the three attempts are above and in `signoff/pending`; not tried yet:
-  buffering the long nets at the channel between the SRAM columns, and
-  routing trial I's form with a whole global route in a session of its own
-  (record `eco-6`).
+  and the three attempts are above and in `signoff/pending`. A trial after
+  them (record `eco-7`, trial B) read -0.541 ns on 361 endpoints by the
+  repair round's own extraction; it has not been built by `make signoff`.
+  Not tried yet: buffering the long nets at the channel between the SRAM
+  columns, and routing trial I's form with a whole global route in a
+  session of its own (record `eco-6`).
 - Slew and load: 14 slew misses (eleven SRAM data, address and BIST inputs,
   at most 0.977 ns against 0.595 ns, and three on `core_stop`'s net) and 2
   load misses (`place50782` 430.8 fF and `place44815` 315.9 fF against 300
   fF) at slow in `route-9`, same cause as setup.
-- In `route-9`'s repair stage the timer read func setup at 0.001 ns after
-  its functional repairs and -0.229 ns on 98 endpoints when it read the same
-  mode afresh after the test-mode hold repairs, which changed no cell; in
-  `route-8` the two agreed. The nets behind the difference were not traced
-  (record `route-9`).
+- The repair stage's session reports its figures on placement estimates
+  for every net whose cells its setup repair touched: in `route-9` it read
+  0.001 ns after its functional repairs and -0.229 ns on 98 endpoints when it
+  read the extraction afresh (record `eco-7`). Trial B of record `eco-7`
+  repeats the setup repair until a fresh reading agrees and reached -0.541
+  ns on 361 endpoints after its route, by the round's own extraction; it is
+  not part of the flow, and neither the sign-off nor the own checks read its
+  database.
 - Parasitics: in `route-9` one tie net of a spare cluster
   (`spare_44_tielo_gates_net`; in `route-8` also `spare_414`) has partial
   parasitics at every corner. The extraction leaves one of its segments
@@ -217,9 +239,9 @@ unless its row says otherwise.
   way in `route-9` with the command at version 1.6d. The own check `make
   check-routing-layers` stands in for it and passed on `route-9`'s
   databases of both levels.
-- Release 1.0: `make release` has not run on `route-9`'s build, and while
-  the items above are open its bars fail, since a release leaves nothing
-  open.
+- Release 1.0 is not signed off: `make release` on `route-9`'s build
+  failed at both levels on the four items above (record `release-1`), since
+  a release leaves nothing open.
 - Mutants: the bar is met (26 of 30), and four survivors stay listed in
   record `mutants-4`. Two move a BIST handshake by a few cycles where the
   interface leaves the timing free, and two are argued equivalent by reading
@@ -380,15 +402,34 @@ the sign-off's (record `route-9`). The board integration guide is
 
 ## Release
 
+Release 1.0 is the commit that carries this section (tag `v1.0`). Its
+design and flow are those of commit `5c28152`, from which run `route-9`
+built every result, and the commits after it change documents, the hand-off
+level and port report, and `make release`, but no input of the flow or of
+the sign-off's configurations. It is not signed off: the release bars
+failed at both levels on four items, which `signoff/pending` lists with
+their figures and causes.
+
+| item | result | run |
+|---|---|---|
+| clean `make signoff`, both levels | 4 h 33 min (16,374 s), exit status 0: the back end 2 h 10 min on 14 threads, the chip's sign-off 73 min on ten jobs (SIGNOFF OPEN, 25 passed), the ECO level's 70 min on twelve (SIGNOFF OPEN, 26 passed) | `route-9`, commit `5c28152` |
+| `make release` | 2 h 13 min (7,964 s), exit status 2: the chip SIGNOFF FAIL, 26 passed, and the ECO level SIGNOFF FAIL, 27 passed; failed at both: slack, electrical, routing, parasitics; the record check 18 of 18 at both | `release-1` |
+| `make handoff` | the 18 views of the ECO level in about 6 minutes on three jobs, timing reports equal to the sign-off's | `route-9` |
+| open at release | setup -0.897 ns on 308 endpoints, 14 slew and 2 load misses (slow), and the two faults of the command that own checks stand in for (routing layers, split nets) | `route-9` |
+
 `make release` runs the release bars, `signoff run --release`, on the chip
-and then on the ECO level, each in a run of its own, against the figures
-that `make signoff` wrote to `runs/signoff.csv` (the command does not take
-`--record` and `--release` in one run). A release leaves nothing open, so
-the target fails while `signoff/pending` has a row that still stands, as it
-does now. Release 1.0 has not been made. To rebuild every result and view
-from a clean checkout: `make signoff` (about 4 h 33 min on this machine in
-`route-9`), then `make handoff` (about 6 minutes) and `make release` (two
-sign-off runs, about 2 h 20 min).
+and then on the ECO level, each in a run of its own (`-j 10`, then `-j 12`),
+against the figures that `make signoff` wrote to `runs/signoff.csv` (the
+command does not take `--record` and `--release` in one run). A release
+leaves nothing open, so the target fails while `signoff/pending` has a row
+that still stands, as it does now. Its logs are `build/own/release_*.log`,
+and its reports `build/signoff/release_*/`.
+
+To rebuild every result and view from a clean checkout, with nothing else
+heavy beside it: `make signoff` (about 4 h 33 min on this machine: both
+levels built, checked and signed off with `--record`), then `make handoff`
+(about 6 minutes, into `build/handoff/`) and `make release` (about 2 h 13
+min).
 
 ## Layout of the repository
 
@@ -401,5 +442,5 @@ sign-off runs, about 2 h 20 min).
 | `flow/` | ORFS settings and Tcl hooks |
 | `scripts/` | the floorplan and routing layer checks, the own clock, utilization, decap and spare checks, the scan flush and four-state simulations, fill, the layout pictures and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the patches of trials that are not part of the flow |
 | `doc/` | specification, interface, design review and the board integration guide (`doc/integration.rst`) |
