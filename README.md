@@ -402,7 +402,7 @@ the sign-off's (record `route-9`). The board integration guide is
 
 ## Release
 
-Release 1.0 is the commit that carries this section (tag `v1.0`). Its
+Release 1.0 is commit `205153a`, which first carried this section. Its
 design and flow are those of commit `5c28152`, from which run `route-9`
 built every result, and the commits after it change documents, the hand-off
 level and port report, and `make release`, but no input of the flow or of
