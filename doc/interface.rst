@@ -441,7 +441,8 @@ points P_(s-3) to P_s.
    * - word1
      - 15:7
      - End knot index e, modulo 512. This is the knot's number in the ring, not
-       its slot. The segment ends at u = k_e.
+       its slot. The segment ends at u = k_e. e must lie less than 256 knots
+       after the span in which the segment starts.
    * - word1
      - 6:0
      - Flags. Bit 0 LAST marks the last segment of a program. Send the other bits
@@ -470,6 +471,16 @@ written. It begins in span 3 with u = k3 and descriptor D0, and on every tick it
 the Taylor step and the corrections given in the specification. A step never
 passes the end k_e of the segment. When u reaches k_e the tick ends there, the
 descriptor is released, and the next tick goes on with the next descriptor.
+
+Each tick moves the tool along the curve by a chord of at most 5 V / 4 (or
+V + 1/8 nm if that is larger), where V is the descriptor's feed scaled by
+FEED_SCALE and limited by the chord tolerance. The chord is shorter where a
+segment ends or where no correction came within the bound, and longer only when
+all three corrections of the tick found longer chords (the specification,
+section Stepping, gives the rule). Positions move in steps of the
+evaluator's resolution, 2^-22 of a span in t, so at feeds near that step the
+chord can differ from V by one step. u advances by at least one LSB in every tick
+before the segment end while V is above 0.
 
 At the end of a segment flagged LAST the channel stops at u = k_e. It sets DONE,
 clears RUNNING and becomes idle with its rings empty.

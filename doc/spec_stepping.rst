@@ -78,10 +78,11 @@ tick. The parameter moves by du = h dt. The sequencer forms the terms as follows
 5. k: (mp, ep) = norm(\|P\|), (ms, es) = norm(S), qk = div_long(mp 2^23, ms) (0 when
    S = 0), so k = +-qk 2^(ep - es - 23 + n2 - n1) with the sign of P.
 6. The limiter below may replace x by xmax and Vc by the limited travel V.
-7. w = min(shift(mx qk, ex + ek + 29), 2^31) with the sign of P, and the factor
-   f = 2^30 - w (Q2.30 for 1 - x k / 2).
-8. (mxh, exh) = norm(mx h), du = min(shift(mxh f, exh + ex - 30), 2^32 - 1), or 0
-   when f <= 0.
+7. w = min(shift(mx qk, ex + ek + 29), 2^29) with the sign of P, and the factor
+   f = 2^30 - w (Q2.30 for 1 - x k / 2). The limit keeps f between 1/2 and 3/2,
+   where the truncated series would otherwise stop or reverse the step.
+8. (mxh, exh) = norm(mx h), du = min(shift(mxh f, exh + ex - 30), 2^32 - 1), and
+   du = 1 when it comes out 0 while V is nonzero.
 9. The first corrected offset is min(du, R), where R is the distance to the segment
    end below.
 
@@ -113,21 +114,46 @@ Corrections
 Each correction evaluates C and C' at u = u0 + offset and compares the squared
 chord to the tick's start point C0 (the Taylor evaluation's C) with V^2. Newton's
 method on f(u) = \|C(u) - C0\|^2 - V^2 needs no root, because
-f'(u) = 2 (C - C0).C' / h, so one divide serves the whole update.
+f'(u) = 2 (C - C0).C' / h, so one divide serves the whole update. (ev is the
+exponent of norm(V), taken once in the Taylor part.)
 
 1. D = C - C0 per axis, shifted right by 3 and limited to [-2^30, 2^30 - 1] (Q.13).
-2. E = ((V V) >> 6) - sum D^2, the error of the squared chord in 2^-26 nm^2.
-3. The correction is accepted when \|E\| <= V 2^8 (the chord is within 1/8 nm of V),
-   when it is the third, or when the offset equals R and E > 0 (the segment end is
-   nearer than V).
-4. Otherwise (mh, eh) = norm(h), Pd = sum D d1, (md, ed) = norm(\|Pd\|),
-   g = div_long(mh 2^23, md), (me, ee) = norm(\|E\|), and the step is
-   min(shift(me g, ee + eh - ed - n1 - 21), 2^33) with the sign of E times the sign
-   of Pd. The new offset is the old one plus the step, limited to [0, R].
+2. E = ((V V) >> 6) - sum D^2, the error of the squared chord in 2^-26 nm^2. The
+   chord is short when E > 0 and long when E < 0.
+3. The correction is accepted when \|E\| <= V 2^8 (the chord is within 1/8 nm of
+   V), when the offset equals R and E > 0 (the segment end is nearer than V), or
+   when it is the third and sum D^2 <= (((V >> 1) + (V >> 3))^2 >> 4) (the chord
+   is at most 5 V / 4), or E > 0, or its offset is below the fallback's and the
+   fallback is long.
+4. A first or second correction that is not accepted becomes the tick's fallback
+   point when its chord is short, when there is no fallback yet, or when the
+   fallback is long and its offset is the smaller. The fallback keeps u, the
+   rounded position, the span and both slots.
+5. (me, ee) = norm(\|E\|) and the distance d = ee - 2 ev - 19. When E < 0 and
+   d >= 0 (the chord is above about 1.4 V), the new offset is the old one shifted
+   right by (d + 2) >> 1, the nearest power of two to V over the chord.
+6. Otherwise, when Pd = sum D d1 is zero or negative, the offset doubles for a
+   short chord and halves for a long one.
+7. Otherwise (mh, eh) = norm(h), (md, ed) = norm(Pd), g = div_long(mh 2^23, md), and
+   the step is min(shift(me g, ee + eh - ed - n1 - 21), 2^33). A short chord adds
+   it, up to four times the offset, and a long chord subtracts it, down to a
+   quarter of the offset.
+8. The new offset is limited to [1, R].
 
-An accepted correction ends the channel's turn at its u. The third correction is
-never followed by an update, so the frame always shows the point that was
-evaluated last, and the next tick starts from it.
+An accepted correction ends the channel's turn at its u, and a third correction
+that is not accepted ends it at the fallback. The frame therefore shows either
+the point evaluated last or the fallback's stored position, and the next tick
+starts from it.
+
+These rules bound every tick. u advances by at least one LSB in every tick with
+V > 0 before the segment end, because no offset falls below 1. The chord of a
+tick is at most 5 V / 4, or V + 1/8 nm when that is larger, unless the tick ends
+at a long fallback, which happens only when all three chords were longer. A tick
+that ends at a short fallback travels less than V. The evaluator resolves t to
+2^-22 of a span, so positions move in steps of up to \|C'\| 2^-22 nm and the chord
+can differ from V by one such step. ``python3 model/nurbs_model.py`` checks the
+bound, with that step and the rounding of both frame positions added, and the
+advance of u on random polynomial and rational curves.
 
 Divisors
 ^^^^^^^^
@@ -135,8 +161,10 @@ Divisors
 No divider ever starts with a zero divisor. When a divisor would be zero (S = 0
 for a vanishing C', Pd = 0 for a zero chord, rg = 0), ``step_math`` starts the unit
 with divisor 1 and an all-ones dividend instead, so the quotient saturates. A
-saturated x or correction step is then cut to the segment end, which moves u off
-a point where C' vanishes, and k is forced to 0 when S = 0. An assertion in
+saturated x is cut to the segment end, which moves u off a point where C'
+vanishes, and the corrections then scale the offset down. k is forced to 0 when
+S = 0. The quotient for Pd = 0 is never used, because such a correction doubles or
+halves its offset. An assertion in
 ``div_sqrt_unit`` checks the rule in simulation.
 
 Positions
@@ -150,8 +178,10 @@ Segments
 
 The descriptor at the read pointer of the channel's descriptor ring is read again
 on every tick. Its end knot index e (modulo 512) gives k(e) at the knot slot
-k(s) + (e - s), and R = k(e) - u0, taken as 0 if it is negative. Every offset is
-kept in [0, R], so u never passes the segment end.
+k(s) + (e - s), and R = k(e) - u0, taken as 0 if it is negative. The difference
+e - s is taken modulo 512 as a signed number from -256 to 255. When it is
+negative, e lies below the span inside a repeated knot, and R = 0 without a knot
+read. Every offset is kept in [0, R], so u never passes the segment end.
 
 When a tick ends with the offset equal to R, the segment has ended. The descriptor
 is released. If it had LAST set, the channel sets DONE, stops and empties its
@@ -357,6 +387,8 @@ product that the limiter subtracts is registered on arrival.
      - w scaled, factor f formed, x h normalized
    * - 57, 58
      - mxh f issued, V scaled and registered
+   * - 59, 60
+     - V normalized, ev registered
    * - 60, 61
      - du scaled, first offset, so the Taylor arithmetic takes 63 cycles with the
        done cycle
@@ -370,9 +402,11 @@ product that the limiter subtracts is registered on arrival.
    * - done
      - Shift n1 registered, axis 0 selected
    * - 0
-     - D and d1 of axis 0 formed, nothing issued
+     - D and d1 of axis 0 formed, ((V >> 1) + (V >> 3))^2 issued
    * - 1..5
      - D d1 issued for the five axes, h normalized at 1
+   * - 3
+     - The square of 5 V / 8 registered
    * - 6..10
      - D0^2 to D4^2 issued
    * - 9
@@ -380,16 +414,20 @@ product that the limiter subtracts is registered on arrival.
    * - 10
      - \|Pd\| normalized
    * - 11
-     - Unit A starts g, V^2 issued
+     - Unit A starts g, V^2 issued, Pd = 0 registered
    * - 14
-     - E formed as a sign and a magnitude
+     - E formed as a sign and a magnitude, sum D^2 compared with the square of
+       5 V / 8, offset compared with the fallback's
    * - 15
-     - Decision. An accepted correction ends here (17 cycles with the done cycle),
-       E is normalized otherwise
+     - Decision. An accepted correction or the fallback ends the turn here (17
+       cycles with the done cycle), E is normalized and the fallback taken
+       otherwise
+   * - 17
+     - Distance d registered
    * - 24
-     - g ready, me g issued
+     - g ready, me g issued, or the offset issued alone for a power-of-two scale
    * - 27
-     - Step scaled
+     - Step or offset scaled
    * - 28
      - New offset, so an updating correction takes 30 cycles
 

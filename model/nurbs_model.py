@@ -14,6 +14,7 @@ AXES = 5
 
 # Step arithmetic
 CORRECTIONS = 3
+FACTOR_LIMIT = 1 << 29
 LONG_RESULT = (1 << 24) - 1
 SHORT_RESULT = (1 << 16) - 1
 
@@ -145,19 +146,20 @@ def taylor_step(feed, feed_scale, tolerance, h, d1, d2, remaining):
 
     # Second-order factor 1 - x k / 2 in Q2.30
     w = shift(x_mantissa * k_mantissa, x_exponent + k_exponent + 29)
-    w = min(w, 1 << 31)
+    w = min(w, FACTOR_LIMIT)
     if k_negative:
         w = -w
     factor = (1 << 30) - w
 
-    # Parameter step du = h x (1 - x k / 2)
+    # Parameter step du = h x (1 - x k / 2), at least one LSB of u while V is nonzero
     mantissa_xh, exponent_xh = normalize(x_mantissa * h)
-    if factor <= 0:
-        du = 0
-    else:
-        du = shift(mantissa_xh * factor, exponent_xh + x_exponent - 30)
-        du = min(du, MASK32)
+    du = shift(mantissa_xh * factor, exponent_xh + x_exponent - 30)
+    du = min(du, MASK32)
+    if travel != 0:
+        du = max(du, 1)
+    travel_exponent = normalize(travel)[1]
     result.update(travel=travel, limited=limited, du=du, offset=min(du, remaining),
+                  travel_exponent=travel_exponent,
                   shift1=shift1, shift2=shift2, r1=r1, g=g, x=(x_mantissa, x_exponent),
                   k=(k_mantissa, k_exponent, k_negative), command=command)
     return result
@@ -176,28 +178,45 @@ def compare_less(mantissa_a, exponent_a, mantissa_b, exponent_b):
     return na < nb
 
 
-def correction_step(c, d1, h, previous, travel, offset, remaining, index):
+def correction_step(c, d1, h, previous, travel, travel_exponent, offset, remaining, index):
     # Newton step on the squared chord: f(u) = |C(u) - C(u0)|^2 - V^2
     delta = [saturate((a - b) >> 3, -(1 << 30), (1 << 30) - 1) for a, b in zip(c, previous)]
     shift1, n1 = vector_shift(d1)
     chord_sum = sum(a * a for a in delta)
     projection = sum(a * b for a, b in zip(delta, n1))
-    error = ((travel * travel) >> 6) - chord_sum
+    travel_square = (travel * travel) >> 6
+    error = travel_square - chord_sum
     converged = abs(error) <= travel << 8
     at_end = offset == remaining and error > 0
-    accept = converged or index == CORRECTIONS or at_end
-    result = dict(chord_sum=chord_sum, error=error, accept=accept, offset=offset)
-    if accept:
+    near = (travel >> 1) + (travel >> 3)
+    last_within = index == CORRECTIONS and chord_sum <= (near * near) >> 4
+    accept = converged or at_end or last_within
+    result = dict(chord_sum=chord_sum, error=error, accept=accept, offset=offset,
+                  short=error > 0)
+    if accept or index == CORRECTIONS:
         return result
-    mantissa_h, exponent_h = normalize(h)
-    mantissa_d, exponent_d = normalize(abs(projection))
-    g = divide(mantissa_h << 23, mantissa_d, LONG_RESULT)
     mantissa_e, exponent_e = normalize(abs(error))
-    step = shift(mantissa_e * g, exponent_e + exponent_h - exponent_d - shift1 - 21)
-    step = min(step, 1 << 33)
-    if (error < 0) != (projection < 0):
-        step = -step
-    result.update(offset=saturate(offset + step, 0, remaining), step=step)
+    distance = exponent_e - 2 * travel_exponent - 19
+    if error < 0 and distance >= 0:
+        # Chord over about 1.4 V: scale the offset by the nearest power of two
+        scaled = offset >> ((distance + 2) >> 1)
+        step = None
+    elif projection <= 0:
+        # No forward projection: double or halve
+        scaled = offset << 1 if error > 0 else offset >> 1
+        step = None
+    else:
+        mantissa_h, exponent_h = normalize(h)
+        mantissa_d, exponent_d = normalize(projection)
+        g = divide(mantissa_h << 23, mantissa_d, LONG_RESULT)
+        step = shift(mantissa_e * g, exponent_e + exponent_h - exponent_d - shift1 - 21)
+        step = min(step, 1 << 33)
+        # A Newton step moves the offset by a factor of four at most
+        if error > 0:
+            scaled = min(offset + step, offset << 2)
+        else:
+            scaled = max(offset - step, offset >> 2)
+    result.update(offset=saturate(scaled, 1, remaining), step=step)
     return result
 
 
@@ -433,7 +452,11 @@ class Chip:
         slot = channel.segments.read_slot
         word1 = self.seg_mem1[slot]
         end = (word1 >> 7) & 0x1FF
+        # An end index below the span, inside a repeated knot, ends the segment at once
         end_offset = (end - channel.span) % 512
+        end_behind = end_offset >= 256
+        if end_behind:
+            end_offset = 0
         end_knot = self.knot_mem[channel.knots.slot(channel.knot_slot, end_offset)]
         descriptor = dict(feed=self.seg_mem0[slot], tolerance=word1 >> 16,
                           last=bool(word1 & 1), end_knot=end_knot)
@@ -441,7 +464,7 @@ class Chip:
         # Taylor evaluation
         u0 = channel.u
         remaining = (descriptor['end_knot'] - u0) & MASK32
-        if remaining & 0x80000000:
+        if remaining & 0x80000000 or end_behind:
             remaining = 0
         first = self.evaluate(channel, u0, True)
         cycles += first['cycles']
@@ -459,6 +482,9 @@ class Chip:
         offset = taylor['offset']
         travel = taylor['travel']
 
+        # Point to fall back to: the last short chord, else the smallest offset
+        fallback = None
+
         # Arc-length corrections
         step_cycles = []
         for index in range(1, CORRECTIONS + 1):
@@ -472,8 +498,10 @@ class Chip:
                 return cycles + ERROR_CYCLES, record
             self.follow(channel, result)
             correction = correction_step(result['c'], result['d1'], result['h'], previous,
-                                         travel, offset, remaining, index)
-            arith = CORR_ACCEPT_CYCLES if correction['accept'] else CORR_UPDATE_CYCLES
+                                         travel, taylor['travel_exponent'], offset, remaining,
+                                         index)
+            final = correction['accept'] or index == CORRECTIONS
+            arith = CORR_ACCEPT_CYCLES if final else CORR_UPDATE_CYCLES
             step = result['cycles'] + arith
             step_cycles.append(step)
             cycles += step
@@ -482,10 +510,28 @@ class Chip:
                 channel.u = u
                 channel.position = [round_position(value) for value in result['c']]
                 break
+            if (fallback is None or correction['short']
+                    or (not fallback['short'] and offset < fallback['offset'])):
+                fallback = dict(offset=offset, short=correction['short'], u=u,
+                                position=[round_position(value) for value in result['c']],
+                                span=channel.span, knot_slot=channel.knot_slot,
+                                point_slot=channel.point_slot)
+            if index == CORRECTIONS:
+                offset = fallback['offset']
+                channel.u = fallback['u']
+                channel.position = fallback['position']
+                channel.span = fallback['span']
+                channel.knot_slot = fallback['knot_slot']
+                channel.point_slot = fallback['point_slot']
+                record['fallback'] = True
+                record['fallback_short'] = fallback['short']
+                break
             offset = correction['offset']
         record['step_cycles'] = step_cycles
         record['offset'] = offset
         record['travel'] = travel
+        record['remaining'] = remaining
+        record['speed'] = first['d1']
 
         # Segment end
         if offset == remaining:
@@ -642,6 +688,86 @@ def measured(programs, ticks, lanes):
     return chip.step_cycles, taylor, chip.channel_cycles, chip.tick_cycles
 
 
+def random_programs(seed):
+    # Six random polynomial or rational curves, one segment per span
+    import math
+    import random
+    generator = random.Random(seed)
+    programs = []
+    for channel in range(CHANNELS):
+        spans = generator.randint(6, 14)
+        rational = generator.random() < 0.5
+        stride = generator.uniform(200.0, 20000.0)
+        position = [0.0] * AXES
+        angle = generator.uniform(0.0, 2.0 * math.pi)
+        points = []
+        for _ in range(spans + 8):
+            angle += generator.uniform(-1.5, 1.5)
+            position[0] += stride * math.cos(angle) * generator.uniform(0.2, 1.5)
+            position[1] += stride * math.sin(angle) * generator.uniform(0.2, 1.5)
+            for axis, share in ((2, 0.3), (3, 0.2), (4, 0.2)):
+                position[axis] += generator.uniform(-1.0, 1.0) * stride * share
+            weight = generator.uniform(0.3, 3.0) if rational else 1.0
+            points.append([int(round(value * weight)) & MASK32 for value in position]
+                          + [int(round(weight * (1 << 28)))])
+        knots = [0] * 4
+        knot = 0
+        while len(knots) < spans + 8:
+            knot += generator.randint(1 << 18, 1 << 26)
+            repeats = 1 if generator.random() < 0.85 else generator.randint(2, 3)
+            knots += [knot] * repeats
+        origin = generator.randint(0, 1 << 30)
+        knots = [(origin + value) & MASK32 for value in knots[:spans + 8]]
+        points = points[:len(knots) - 4]
+        ends = list(range(4, len(knots) - 4))
+        segments = []
+        for index, end in enumerate(ends):
+            travel = math.exp(generator.uniform(math.log(0.5), math.log(15000.0)))
+            tolerance = 0 if generator.random() < 0.5 else generator.randint(1, 2000)
+            segments.append((int(round(travel * 65536)), tolerance, end, index == len(ends) - 1))
+        programs.append(Program(channel, knots, points, segments, knot_base=80 * channel,
+                                point_base=80 * channel, segment_base=40 * channel,
+                                knot_length=80, point_length=80, segment_length=40))
+    return programs
+
+
+def chord_check(seeds, ticks):
+    # Hold every tick's chord to 5 V / 4 + 1/8 nm plus the evaluator's step
+    # and the rounding of both frames, and u to at least one LSB per tick
+    import math
+    counts = dict(ticks=0, over=0, still=0, short=0, ends=0)
+    for seed in seeds:
+        chip = Chip(2)
+        for word in program_stream(random_programs(seed)):
+            chip.host_word(word)
+        last = {}
+        for _ in range(ticks):
+            before = {channel.number: channel.u for channel in chip.channels}
+            chip.tick()
+            for record in chip.log[-1]:
+                channel = chip.channels[record['channel']]
+                position = [signed32(value) for value in channel.position]
+                if 'travel' in record and channel.number in last:
+                    travel = record['travel'] / 65536.0
+                    chord = math.sqrt(sum((a - b) ** 2 for a, b in zip(position, last[channel.number])))
+                    speed = math.sqrt(sum(value * value for value in record['speed'])) / 65536.0
+                    bound = 1.25 * travel + 0.125 + speed / (1 << nurbs_eval.BASIS_BITS) + math.sqrt(AXES)
+                    counts['ticks'] += 1
+                    ended = record['offset'] == record['remaining']
+                    counts['ends'] += ended
+                    counts['short'] += bool(record.get('fallback_short'))
+                    if chord > bound:
+                        counts['over'] += 1
+                        print('nurbs_model: seed %d channel %d chord %.3f nm above its bound %.3f nm'
+                              % (seed, channel.number, chord, bound))
+                    if travel > 0 and record['remaining'] > 0 and channel.u == before[channel.number]:
+                        counts['still'] += 1
+                        print('nurbs_model: seed %d channel %d held u at %08x' % (seed, channel.number,
+                                                                                channel.u))
+                last[channel.number] = position
+    return counts
+
+
 def main():
     import make_cases
 
@@ -666,6 +792,11 @@ def main():
         if (figures[0] > step_bound or figures[1] > taylor_bound or figures[2] > channel_bound
                 or figures[3] > 3750):
             failed = True
+    counts = chord_check(range(4), 120)
+    print('nurbs_model: %(ticks)d random ticks, %(ends)d segment ends, %(short)d short fallbacks, '
+          '%(over)d chords over their bound, %(still)d with u held' % counts)
+    if counts['over'] or counts['still']:
+        failed = True
     print('nurbs_model: %s' % ('FAIL, a bound is exceeded' if failed else 'PASS, every bound holds'))
     return 1 if failed else 0
 

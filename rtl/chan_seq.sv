@@ -416,6 +416,13 @@ module chan_seq (
   logic [8:0]         end_index;
   logic [23:0]        error_mantissa;
   logic signed [9:0]  error_exponent;
+  logic               end_behind;
+  logic signed [9:0]  travel_exponent;
+  logic [59:0]        near_square;
+  logic               error_near;
+  logic               projection_zero;
+  logic               far_scale;
+  logic [6:0]         far_shift;
 
   // Measurement
   logic [15:0] step_counter;
@@ -748,6 +755,8 @@ module chan_seq (
   localparam int A_NORM = 8;
   localparam int A_TRAVEL = 9;
   localparam int A_ERROR = 10;
+  localparam int A_NEAR = 11;
+  localparam int A_OFFSET = 12;
 
   localparam int B_PREP_A = 0;
   localparam int B_PREP_B = 1;
@@ -761,6 +770,8 @@ module chan_seq (
   localparam int B_FACTOR = 9;
   localparam int B_TRAVEL = 10;
   localparam int B_UNIT = 11;
+  localparam int B_NEAR = 12;
+  localparam int B_ONE = 13;
 
   localparam int N_COMMAND = 0;
   localparam int N_SUM1 = 1;
@@ -768,6 +779,7 @@ module chan_seq (
   localparam int N_PRODUCT = 3;
   localparam int N_H = 4;
   localparam int N_ERROR = 5;
+  localparam int N_TRAVEL = 6;
 
   localparam int U_ROOT_S = 0;
   localparam int U_X = 1;
@@ -796,9 +808,9 @@ module chan_seq (
 
   // Decode the next step's requests
   logic               plan_issue;
-  logic [10:0]        plan_a;
-  logic [11:0]        plan_b;
-  logic [5:0]         plan_norm;
+  logic [12:0]        plan_a;
+  logic [13:0]        plan_b;
+  logic [6:0]         plan_norm;
   logic [3:0]         plan_unit;
   logic [2:0]         plan_accumulate;
   logic signed [9:0]  plan_shift;
@@ -876,6 +888,7 @@ module chan_seq (
         7'd20: plan_norm[N_SUM3] = 1'b1;
         7'd25: plan_norm[N_PRODUCT] = 1'b1;
         7'd56: plan_norm[N_PRODUCT] = 1'b1;
+        7'd59: plan_norm[N_TRAVEL] = 1'b1;
         default: begin
         end
       endcase
@@ -895,9 +908,12 @@ module chan_seq (
         plan_shift = travel_shift;
       end
     end else if (plan_valid) begin
-      // A correction issues nothing at step 0, because its first chord
+      // A correction squares 5 V / 8 at step 0, while its first chord
       // component is still being prepared
-      if (plan_step >= 7'd1 && plan_step <= 7'd5) begin
+      if (plan_step == 7'd0) begin
+        plan_a[A_NEAR] = 1'b1;
+        plan_b[B_NEAR] = 1'b1;
+      end else if (plan_step >= 7'd1 && plan_step <= 7'd5) begin
         plan_a[A_PREP] = 1'b1;
         plan_b[B_PREP_B] = 1'b1;
       end else if (plan_step >= 7'd6 && plan_step <= 7'd10) begin
@@ -906,6 +922,9 @@ module chan_seq (
       end else if (plan_step == 7'd11) begin
         plan_a[A_TRAVEL] = 1'b1;
         plan_b[B_TRAVEL] = 1'b1;
+      end else if (plan_step == 7'd24 && far_scale) begin
+        plan_a[A_OFFSET] = 1'b1;
+        plan_b[B_ONE] = 1'b1;
       end else if (plan_step == 7'd24) begin
         plan_a[A_ERROR] = 1'b1;
         plan_b[B_UNIT] = 1'b1;
@@ -930,7 +949,7 @@ module chan_seq (
         plan_unit[U_G] = 1'b1;
       end
 
-      plan_shift = correction_shift;
+      plan_shift = far_scale ? -10'(far_shift) : correction_shift;
       plan_limit_correction = 1'b1;
     end
     plan_issue = plan_a != '0;
@@ -940,9 +959,9 @@ module chan_seq (
 
   // Registered requests of the current step
   logic               issue;
-  logic [10:0]        select_a;
-  logic [11:0]        select_b;
-  logic [5:0]         select_norm;
+  logic [12:0]        select_a;
+  logic [13:0]        select_b;
+  logic [6:0]         select_norm;
   logic [3:0]         select_unit;
   logic [2:0]         select_accumulate;
   logic [6:0]         scale_right;
@@ -951,6 +970,9 @@ module chan_seq (
   logic               limit_correction;
   logic [15:0]        scale_operand;
   logic [31:0]        room;
+  logic [31:0]        increase_room;
+  logic [31:0]        decrease_room;
+  logic [31:0]        near_travel;
 
   // Keep the feed scale and the room to the segment end in registers
   // Both follow their sources a cycle late, which is early enough because
@@ -959,9 +981,16 @@ module chan_seq (
     if (!rst_n) begin
       scale_operand <= 16'd0;
       room <= 32'd0;
+      increase_room <= 32'd0;
+      decrease_room <= 32'd0;
+      near_travel <= 32'd0;
     end else begin
       scale_operand <= feed_scale[channel];
       room <= remaining - offset;
+      increase_room <= ({2'd0, room} < {offset, 1'b0} + {2'd0, offset}) ? room
+                       : 32'({offset, 1'b0} + {2'd0, offset});
+      decrease_room <= (offset[31:2] == 30'd0) ? offset - 32'd1 : offset - {2'd0, offset[31:2]};
+      near_travel <= {1'b0, travel[31:1]} + {3'd0, travel[31:3]};
     end
   end
 
@@ -1007,6 +1036,8 @@ module chan_seq (
     mul_a = mul_a | ({9'd0, norm_mantissa} & {33{select_a[A_NORM]}});
     mul_a = mul_a | ({1'b0, travel} & {33{select_a[A_TRAVEL]}});
     mul_a = mul_a | ({9'd0, error_mantissa} & {33{select_a[A_ERROR]}});
+    mul_a = mul_a | ({1'b0, near_travel} & {33{select_a[A_NEAR]}});
+    mul_a = mul_a | ({1'b0, offset} & {33{select_a[A_OFFSET]}});
 
     mul_b = 33'(prep_value) & {33{select_b[B_PREP_A]}};
     mul_b = mul_b | (33'(prep_b) & {33{select_b[B_PREP_B]}});
@@ -1020,6 +1051,8 @@ module chan_seq (
     mul_b = mul_b | (33'(factor) & {33{select_b[B_FACTOR]}});
     mul_b = mul_b | ({1'b0, travel} & {33{select_b[B_TRAVEL]}});
     mul_b = mul_b | ({9'd0, unit_a_result} & {33{select_b[B_UNIT]}});
+    mul_b = mul_b | ({1'b0, near_travel} & {33{select_b[B_NEAR]}});
+    mul_b = mul_b | {32'd0, select_b[B_ONE]};
   end
 
   // Normalizer input
@@ -1030,6 +1063,7 @@ module chan_seq (
     norm_value = norm_value | (mul_product & {66{select_norm[N_PRODUCT]}});
     norm_value = norm_value | ({34'd0, eval_h} & {66{select_norm[N_H]}});
     norm_value = norm_value | (error_magnitude & {66{select_norm[N_ERROR]}});
+    norm_value = norm_value | ({34'd0, travel} & {66{select_norm[N_TRAVEL]}});
   end
 
   // Unit A requests
@@ -1068,8 +1102,8 @@ module chan_seq (
       scale_limit = 34'h2_0000_0000;
       scale_high = (scale_window[101:34] != '0) || (scale_window[33] && scale_window[32:0] != '0);
     end else if (limit_w) begin
-      scale_limit = 34'h0_8000_0000;
-      scale_high = (scale_window[101:32] != '0) || (scale_window[31] && scale_window[30:0] != '0);
+      scale_limit = 34'h0_2000_0000;
+      scale_high = (scale_window[101:30] != '0) || (scale_window[29] && scale_window[28:0] != '0);
     end else begin
       scale_limit = 34'h0_FFFF_FFFF;
       scale_high = scale_window[101:32] != '0;
@@ -1091,14 +1125,24 @@ module chan_seq (
   assign command_next = (mul_product[65:15] > 51'hFFFF_FFFF) ? 32'hFFFF_FFFF : mul_product[46:15];
   assign end_distance = knot_rdata - u_start;
 
-  // Limit the corrected offset to [0, R]
-  // The offset never leaves [0, R], so each limit is a compare of the step
-  // with a register and runs beside the addition.
+  // Limit the corrected offset to [1, R]
+  // A Newton step moves the offset by a factor of four at most. Each limit is
+  // a registered room compared with the step beside the addition.
+  logic no_projection;
+
+  assign no_projection = projection_negative || projection_zero;
+
   always_comb begin
-    if (error_negative != projection_negative) begin
-      offset_next = (scaled_q > {2'd0, offset}) ? 32'd0 : offset - scaled_q[31:0];
+    if (far_scale) begin
+      offset_next = (scaled_q[31:0] == 32'd0) ? 32'd1 : scaled_q[31:0];
+    end else if (no_projection && error_positive) begin
+      offset_next = offset + ((offset > room) ? room : offset);
+    end else if (no_projection) begin
+      offset_next = (offset[31:1] == 31'd0) ? 32'd1 : {1'b0, offset[31:1]};
+    end else if (error_positive) begin
+      offset_next = offset + ((scaled_q > {2'd0, increase_room}) ? increase_room : scaled_q[31:0]);
     end else begin
-      offset_next = (scaled_q > {2'd0, room}) ? remaining : offset + scaled_q[31:0];
+      offset_next = offset - ((scaled_q > {2'd0, decrease_room}) ? decrease_room : scaled_q[31:0]);
     end
   end
 
@@ -1117,13 +1161,67 @@ module chan_seq (
     end
   end
 
-  // Stop when the squared chord is within 2 V eps of V^2, eps = 1/8 nm
-  assign accept = error_within || correction == 2'd3
-                  || (segment_end && error_positive);
-
+  // Stop when the squared chord is within 2 V eps of V^2, eps = 1/8 nm,
+  // or at the third correction within 5 V / 4 or nearer than the fallback
+  logic fallback_valid;
+  logic fallback_short;
+  logic fallback_end;
+  logic offset_below_fallback;
   logic finish;
 
-  assign finish = state == ARITH && !taylor && step == 7'd15 && accept;
+  assign accept = error_within || (segment_end && error_positive)
+                  || (correction == 2'd3 && (error_near || error_positive
+                                             || (!fallback_short && offset_below_fallback)));
+  assign finish = state == ARITH && !taylor && step == 7'd15 && (accept || correction == 2'd3);
+
+  // Distance of |E| above 2 V^2 in powers of two
+  logic signed [9:0] far_distance;
+
+  assign far_distance = error_exponent - (travel_exponent <<< 1) - 10'sd19;
+
+  // Fallback point of the tick
+  // Each updating correction keeps its point when its chord is short, or
+  // when no short chord is kept and its offset is the smallest so far.
+  logic [31:0] fallback_offset;
+  logic [31:0] fallback_u;
+  logic [9:0]  fallback_span;
+  logic [8:0]  fallback_knot_slot;
+  logic [8:0]  fallback_cp_slot;
+  logic [31:0] fallback_position [5];
+  logic        fallback_take;
+
+  assign fallback_take = state == ARITH && !taylor && step == 7'd15 && !accept && correction != 2'd3
+                         && (error_positive || !fallback_valid || (!fallback_short && offset_below_fallback));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fallback_valid <= 1'b0;
+      fallback_short <= 1'b0;
+      fallback_end <= 1'b0;
+      fallback_offset <= 32'd0;
+      fallback_u <= 32'd0;
+      fallback_span <= 10'd0;
+      fallback_knot_slot <= 9'd0;
+      fallback_cp_slot <= 9'd0;
+      for (int index = 0; index < 5; index++) begin
+        fallback_position[index] <= 32'd0;
+      end
+    end else if (taylor) begin
+      fallback_valid <= 1'b0;
+    end else if (fallback_take) begin
+      fallback_valid <= 1'b1;
+      fallback_short <= error_positive;
+      fallback_end <= segment_end;
+      fallback_offset <= offset;
+      fallback_u <= u_current;
+      fallback_span <= work_span;
+      fallback_knot_slot <= work_knot_slot;
+      fallback_cp_slot <= work_cp_slot;
+      for (int index = 0; index < 5; index++) begin
+        fallback_position[index] <= rounded[index];
+      end
+    end
+  end
 
   for (genvar index = 0; index < 5; index++) begin : g_round
     logic signed [48:0] biased;
@@ -1163,11 +1261,19 @@ module chan_seq (
 
   assign ring_empty_seg = seg_rd_count[channel] == seg_wr_count[channel];
 
+  // An end index below the span, inside a repeated knot, gives R = 0
+  logic [8:0] end_difference;
+  logic       end_back;
+
+  assign end_difference = 9'(end_index - work_span[8:0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_offset <= 10'd0;
+      end_back <= 1'b0;
     end else begin
-      end_offset <= {1'b0, 9'(end_index - work_span[8:0])};
+      end_offset <= end_difference[8] ? 10'd0 : {1'b0, end_difference};
+      end_back <= end_difference[8];
     end
   end
 
@@ -1706,6 +1812,14 @@ module chan_seq (
       end_index <= 9'd0;
       error_mantissa <= 24'd0;
       error_exponent <= 10'sd0;
+      end_behind <= 1'b0;
+      travel_exponent <= 10'sd0;
+      near_square <= 60'd0;
+      error_near <= 1'b0;
+      projection_zero <= 1'b0;
+      offset_below_fallback <= 1'b0;
+      far_scale <= 1'b0;
+      far_shift <= 7'd0;
       for (int index = 0; index < 5; index++) begin
         previous[index] <= 48'd0;
       end
@@ -1931,6 +2045,7 @@ module chan_seq (
           end
           if (eval_done) begin
             end_slot <= knot_slot_sum;
+            end_behind <= end_back;
             work_span <= eval_span_out;
             work_knot_slot <= eval_knot_slot_out;
             work_cp_slot <= eval_cp_slot_out;
@@ -1970,7 +2085,7 @@ module chan_seq (
             case (step)
               7'd3: begin
                 command <= command_next;
-                remaining <= end_distance[31] ? 32'd0 : end_distance;
+                remaining <= (end_distance[31] || end_behind) ? 32'd0 : end_distance;
               end
               7'd5: begin
                 v_mantissa <= norm_mantissa;
@@ -2010,11 +2125,15 @@ module chan_seq (
               7'd57: begin
                 xh_exponent <= 10'(norm_exponent);
               end
+              7'd60: begin
+                travel_exponent <= 10'(norm_exponent);
+              end
               7'd61: begin
-                if (factor <= 0) begin
-                  offset <= 32'd0;
-                end else if (scaled_q[31:0] > remaining) begin
+                // The step is at least one LSB of u while V is nonzero
+                if (scaled_q[31:0] > remaining) begin
                   offset <= remaining;
+                end else if (scaled_q[31:0] == 32'd0 && travel != 32'd0) begin
+                  offset <= (remaining == 32'd0) ? 32'd0 : 32'd1;
                 end else begin
                   offset <= scaled_q[31:0];
                 end
@@ -2039,28 +2158,35 @@ module chan_seq (
                 h_mantissa <= norm_mantissa;
                 h_exponent <= 10'(norm_exponent);
               end
+              7'd3: begin
+                near_square <= mul_product[63:4];
+              end
               7'd11: begin
                 projection_exponent <= 10'(norm_exponent);
                 projection_negative <= sum3[65];
+                projection_zero <= norm_mantissa == 24'd0;
               end
               7'd14: begin
                 error_negative <= error_up[66];
                 error_positive <= error_down[66];
                 error_within <= upper_total[67] && !lower_total[67];
                 error_magnitude <= error_up[66] ? error_down[65:0] : error_up[65:0];
+                error_near <= sum2 <= {6'd0, near_square};
+                offset_below_fallback <= offset < fallback_offset;
               end
               7'd15: begin
-                if (accept) begin
-                  // Finish the channel in the decision cycle
+                if (finish) begin
+                  // Finish the channel in the decision cycle, at the evaluated
+                  // point or at the stored fallback
                   chan_u_write = 1'b1;
-                  chan_u_value = u_current;
+                  chan_u_value = accept ? u_current : fallback_u;
                   chan_span_write = 1'b1;
-                  chan_span_value = work_span;
+                  chan_span_value = accept ? work_span : fallback_span;
                   chan_knot_slot_write = 1'b1;
-                  chan_knot_slot_value = work_knot_slot;
+                  chan_knot_slot_value = accept ? work_knot_slot : fallback_knot_slot;
                   chan_cp_slot_write = 1'b1;
-                  chan_cp_slot_value = work_cp_slot;
-                  if (segment_end) begin
+                  chan_cp_slot_value = accept ? work_cp_slot : fallback_cp_slot;
+                  if (accept ? segment_end : fallback_end) begin
                     seg_rd_count_write = 1'b1;
                     seg_rd_count_value = seg_rd_count[channel] + 9'd1;
                     seg_rd_slot_write = 1'b1;
@@ -2079,6 +2205,10 @@ module chan_seq (
               7'd16: begin
                 error_mantissa <= norm_mantissa;
                 error_exponent <= 10'(norm_exponent);
+              end
+              7'd17: begin
+                far_scale <= error_negative && far_distance >= 10'sd0;
+                far_shift <= 7'((far_distance + 10'sd2) >>> 1);
               end
               7'd28: begin
                 offset <= offset_next;
@@ -2344,7 +2474,7 @@ module chan_seq (
       end
     end else if (finish) begin
       for (int axis_index = 0; axis_index < 5; axis_index++) begin
-        position[axis_index] <= rounded[axis_index];
+        position[axis_index] <= accept ? rounded[axis_index] : fallback_position[axis_index];
       end
     end else if (position_rotate) begin
       position_turn <= (position_turn == 5'd29) ? 5'd0 : position_turn + 5'd1;
@@ -2397,7 +2527,7 @@ module chan_seq (
 
       if (measure_clear_step) begin
         step_longest <= 16'd0;
-      end else if (state == ARITH && !taylor && (step == 7'd28 || (step == 7'd15 && accept))
+      end else if (state == ARITH && !taylor && (step == 7'd28 || finish)
                    && step_counter > step_longest) begin
         step_longest <= step_counter;
       end
