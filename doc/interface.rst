@@ -472,7 +472,7 @@ the Taylor step and the corrections given in the specification. A step never
 passes the end k_e of the segment. When u reaches k_e the tick ends there, the
 descriptor is released, and the next tick goes on with the next descriptor.
 
-Each tick moves the tool along the curve by a chord of at most 5 V / 4 (or
+Each tick moves the tool along the curve by a chord of at most 1.415 V (or
 V + 1/8 nm if that is larger), where V is the descriptor's feed scaled by
 FEED_SCALE and limited by the chord tolerance. The chord is shorter where a
 segment ends or where no correction came within the bound, and longer only when

@@ -122,9 +122,8 @@ exponent of norm(V), taken once in the Taylor part.)
    chord is short when E > 0 and long when E < 0.
 3. The correction is accepted when \|E\| <= V 2^8 (the chord is within 1/8 nm of
    V), when the offset equals R and E > 0 (the segment end is nearer than V), or
-   when it is the third and sum D^2 <= (((V >> 1) + (V >> 3))^2 >> 4) (the chord
-   is at most 5 V / 4), or E > 0, or its offset is below the fallback's and the
-   fallback is long.
+   when it is the third and either sum D^2 <= 2 ((V V) >> 6) (the chord is at
+   most 1.415 V) or its offset is below the fallback's and the fallback is long.
 4. A first or second correction that is not accepted becomes the tick's fallback
    point when its chord is short, when there is no fallback yet, or when the
    fallback is long and its offset is the smaller. The fallback keeps u, the
@@ -147,7 +146,7 @@ starts from it.
 
 These rules bound every tick. u advances by at least one LSB in every tick with
 V > 0 before the segment end, because no offset falls below 1. The chord of a
-tick is at most 5 V / 4, or V + 1/8 nm when that is larger, unless the tick ends
+tick is at most 1.415 V, or V + 1/8 nm when that is larger, unless the tick ends
 at a long fallback, which happens only when all three chords were longer. A tick
 that ends at a short fallback travels less than V. The evaluator resolves t to
 2^-22 of a span, so positions move in steps of up to \|C'\| 2^-22 nm and the chord
@@ -402,11 +401,9 @@ product that the limiter subtracts is registered on arrival.
    * - done
      - Shift n1 registered, axis 0 selected
    * - 0
-     - D and d1 of axis 0 formed, ((V >> 1) + (V >> 3))^2 issued
+     - D and d1 of axis 0 formed, nothing issued
    * - 1..5
      - D d1 issued for the five axes, h normalized at 1
-   * - 3
-     - The square of 5 V / 8 registered
    * - 6..10
      - D0^2 to D4^2 issued
    * - 9
@@ -416,8 +413,8 @@ product that the limiter subtracts is registered on arrival.
    * - 11
      - Unit A starts g, V^2 issued, Pd = 0 registered
    * - 14
-     - E formed as a sign and a magnitude, sum D^2 compared with the square of
-       5 V / 8, offset compared with the fallback's
+     - E formed as a sign and a magnitude, sum D^2 compared with 2 V^2, offset
+       compared with the fallback's
    * - 15
      - Decision. An accepted correction or the fallback ends the turn here (17
        cycles with the done cycle), E is normalized and the fallback taken

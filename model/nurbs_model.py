@@ -188,8 +188,7 @@ def correction_step(c, d1, h, previous, travel, travel_exponent, offset, remaini
     error = travel_square - chord_sum
     converged = abs(error) <= travel << 8
     at_end = offset == remaining and error > 0
-    near = (travel >> 1) + (travel >> 3)
-    last_within = index == CORRECTIONS and chord_sum <= (near * near) >> 4
+    last_within = index == CORRECTIONS and chord_sum <= travel_square << 1
     accept = converged or at_end or last_within
     result = dict(chord_sum=chord_sum, error=error, accept=accept, offset=offset,
                   short=error > 0)
@@ -211,11 +210,7 @@ def correction_step(c, d1, h, previous, travel, travel_exponent, offset, remaini
         g = divide(mantissa_h << 23, mantissa_d, LONG_RESULT)
         step = shift(mantissa_e * g, exponent_e + exponent_h - exponent_d - shift1 - 21)
         step = min(step, 1 << 33)
-        # A Newton step moves the offset by a factor of four at most
-        if error > 0:
-            scaled = min(offset + step, offset << 2)
-        else:
-            scaled = max(offset - step, offset >> 2)
+        scaled = offset + step if error > 0 else offset - step
     result.update(offset=saturate(scaled, 1, remaining), step=step)
     return result
 
@@ -732,7 +727,7 @@ def random_programs(seed):
 
 
 def chord_check(seeds, ticks):
-    # Hold every tick's chord to 5 V / 4 + 1/8 nm plus the evaluator's step
+    # Hold every tick's chord to 1.415 V + 1/8 nm plus the evaluator's step
     # and the rounding of both frames, and u to at least one LSB per tick
     import math
     counts = dict(ticks=0, over=0, still=0, short=0, ends=0)
@@ -751,7 +746,7 @@ def chord_check(seeds, ticks):
                     travel = record['travel'] / 65536.0
                     chord = math.sqrt(sum((a - b) ** 2 for a, b in zip(position, last[channel.number])))
                     speed = math.sqrt(sum(value * value for value in record['speed'])) / 65536.0
-                    bound = 1.25 * travel + 0.125 + speed / (1 << nurbs_eval.BASIS_BITS) + math.sqrt(AXES)
+                    bound = 1.415 * travel + 0.125 + speed / (1 << nurbs_eval.BASIS_BITS) + math.sqrt(AXES)
                     counts['ticks'] += 1
                     ended = record['offset'] == record['remaining']
                     counts['ends'] += ended

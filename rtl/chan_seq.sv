@@ -418,11 +418,10 @@ module chan_seq (
   logic signed [9:0]  error_exponent;
   logic               end_behind;
   logic signed [9:0]  travel_exponent;
-  logic [59:0]        near_square;
   logic               error_near;
   logic               projection_zero;
-  logic               far_scale;
-  logic [6:0]         far_shift;
+  logic               power_scale;
+  logic signed [7:0]  power_shift;
 
   // Measurement
   logic [15:0] step_counter;
@@ -755,8 +754,7 @@ module chan_seq (
   localparam int A_NORM = 8;
   localparam int A_TRAVEL = 9;
   localparam int A_ERROR = 10;
-  localparam int A_NEAR = 11;
-  localparam int A_OFFSET = 12;
+  localparam int A_OFFSET = 11;
 
   localparam int B_PREP_A = 0;
   localparam int B_PREP_B = 1;
@@ -770,8 +768,7 @@ module chan_seq (
   localparam int B_FACTOR = 9;
   localparam int B_TRAVEL = 10;
   localparam int B_UNIT = 11;
-  localparam int B_NEAR = 12;
-  localparam int B_ONE = 13;
+  localparam int B_ONE = 12;
 
   localparam int N_COMMAND = 0;
   localparam int N_SUM1 = 1;
@@ -808,8 +805,8 @@ module chan_seq (
 
   // Decode the next step's requests
   logic               plan_issue;
-  logic [12:0]        plan_a;
-  logic [13:0]        plan_b;
+  logic [11:0]        plan_a;
+  logic [12:0]        plan_b;
   logic [6:0]         plan_norm;
   logic [3:0]         plan_unit;
   logic [2:0]         plan_accumulate;
@@ -908,12 +905,9 @@ module chan_seq (
         plan_shift = travel_shift;
       end
     end else if (plan_valid) begin
-      // A correction squares 5 V / 8 at step 0, while its first chord
+      // A correction issues nothing at step 0, because its first chord
       // component is still being prepared
-      if (plan_step == 7'd0) begin
-        plan_a[A_NEAR] = 1'b1;
-        plan_b[B_NEAR] = 1'b1;
-      end else if (plan_step >= 7'd1 && plan_step <= 7'd5) begin
+      if (plan_step >= 7'd1 && plan_step <= 7'd5) begin
         plan_a[A_PREP] = 1'b1;
         plan_b[B_PREP_B] = 1'b1;
       end else if (plan_step >= 7'd6 && plan_step <= 7'd10) begin
@@ -922,7 +916,7 @@ module chan_seq (
       end else if (plan_step == 7'd11) begin
         plan_a[A_TRAVEL] = 1'b1;
         plan_b[B_TRAVEL] = 1'b1;
-      end else if (plan_step == 7'd24 && far_scale) begin
+      end else if (plan_step == 7'd24 && power_scale) begin
         plan_a[A_OFFSET] = 1'b1;
         plan_b[B_ONE] = 1'b1;
       end else if (plan_step == 7'd24) begin
@@ -949,7 +943,7 @@ module chan_seq (
         plan_unit[U_G] = 1'b1;
       end
 
-      plan_shift = far_scale ? -10'(far_shift) : correction_shift;
+      plan_shift = power_scale ? 10'(power_shift) : correction_shift;
       plan_limit_correction = 1'b1;
     end
     plan_issue = plan_a != '0;
@@ -959,8 +953,8 @@ module chan_seq (
 
   // Registered requests of the current step
   logic               issue;
-  logic [12:0]        select_a;
-  logic [13:0]        select_b;
+  logic [11:0]        select_a;
+  logic [12:0]        select_b;
   logic [6:0]         select_norm;
   logic [3:0]         select_unit;
   logic [2:0]         select_accumulate;
@@ -970,9 +964,6 @@ module chan_seq (
   logic               limit_correction;
   logic [15:0]        scale_operand;
   logic [31:0]        room;
-  logic [31:0]        increase_room;
-  logic [31:0]        decrease_room;
-  logic [31:0]        near_travel;
 
   // Keep the feed scale and the room to the segment end in registers
   // Both follow their sources a cycle late, which is early enough because
@@ -981,16 +972,9 @@ module chan_seq (
     if (!rst_n) begin
       scale_operand <= 16'd0;
       room <= 32'd0;
-      increase_room <= 32'd0;
-      decrease_room <= 32'd0;
-      near_travel <= 32'd0;
     end else begin
       scale_operand <= feed_scale[channel];
       room <= remaining - offset;
-      increase_room <= ({2'd0, room} < {offset, 1'b0} + {2'd0, offset}) ? room
-                       : 32'({offset, 1'b0} + {2'd0, offset});
-      decrease_room <= (offset[31:2] == 30'd0) ? offset - 32'd1 : offset - {2'd0, offset[31:2]};
-      near_travel <= {1'b0, travel[31:1]} + {3'd0, travel[31:3]};
     end
   end
 
@@ -1036,7 +1020,6 @@ module chan_seq (
     mul_a = mul_a | ({9'd0, norm_mantissa} & {33{select_a[A_NORM]}});
     mul_a = mul_a | ({1'b0, travel} & {33{select_a[A_TRAVEL]}});
     mul_a = mul_a | ({9'd0, error_mantissa} & {33{select_a[A_ERROR]}});
-    mul_a = mul_a | ({1'b0, near_travel} & {33{select_a[A_NEAR]}});
     mul_a = mul_a | ({1'b0, offset} & {33{select_a[A_OFFSET]}});
 
     mul_b = 33'(prep_value) & {33{select_b[B_PREP_A]}};
@@ -1051,7 +1034,6 @@ module chan_seq (
     mul_b = mul_b | (33'(factor) & {33{select_b[B_FACTOR]}});
     mul_b = mul_b | ({1'b0, travel} & {33{select_b[B_TRAVEL]}});
     mul_b = mul_b | ({9'd0, unit_a_result} & {33{select_b[B_UNIT]}});
-    mul_b = mul_b | ({1'b0, near_travel} & {33{select_b[B_NEAR]}});
     mul_b = mul_b | {32'd0, select_b[B_ONE]};
   end
 
@@ -1126,23 +1108,17 @@ module chan_seq (
   assign end_distance = knot_rdata - u_start;
 
   // Limit the corrected offset to [1, R]
-  // A Newton step moves the offset by a factor of four at most. Each limit is
-  // a registered room compared with the step beside the addition.
-  logic no_projection;
-
-  assign no_projection = projection_negative || projection_zero;
-
+  // A power-of-two scale comes from the scaler as the new offset, a Newton
+  // step as a change of it. Each limit is a compare with a register beside
+  // the addition.
   always_comb begin
-    if (far_scale) begin
-      offset_next = (scaled_q[31:0] == 32'd0) ? 32'd1 : scaled_q[31:0];
-    end else if (no_projection && error_positive) begin
-      offset_next = offset + ((offset > room) ? room : offset);
-    end else if (no_projection) begin
-      offset_next = (offset[31:1] == 31'd0) ? 32'd1 : {1'b0, offset[31:1]};
+    if (power_scale) begin
+      offset_next = (scaled_q > {2'd0, remaining}) ? remaining
+                    : (scaled_q == 34'd0) ? 32'd1 : scaled_q[31:0];
     end else if (error_positive) begin
-      offset_next = offset + ((scaled_q > {2'd0, increase_room}) ? increase_room : scaled_q[31:0]);
+      offset_next = (scaled_q > {2'd0, room}) ? remaining : offset + scaled_q[31:0];
     end else begin
-      offset_next = offset - ((scaled_q > {2'd0, decrease_room}) ? decrease_room : scaled_q[31:0]);
+      offset_next = (scaled_q >= {2'd0, offset}) ? 32'd1 : offset - scaled_q[31:0];
     end
   end
 
@@ -1162,7 +1138,8 @@ module chan_seq (
   end
 
   // Stop when the squared chord is within 2 V eps of V^2, eps = 1/8 nm,
-  // or at the third correction within 5 V / 4 or nearer than the fallback
+  // or at the third correction with a squared chord of at most 2 V^2 or an
+  // offset below a long fallback's
   logic fallback_valid;
   logic fallback_short;
   logic fallback_end;
@@ -1170,8 +1147,7 @@ module chan_seq (
   logic finish;
 
   assign accept = error_within || (segment_end && error_positive)
-                  || (correction == 2'd3 && (error_near || error_positive
-                                             || (!fallback_short && offset_below_fallback)));
+                  || (correction == 2'd3 && (error_near || (!fallback_short && offset_below_fallback)));
   assign finish = state == ARITH && !taylor && step == 7'd15 && (accept || correction == 2'd3);
 
   // Distance of |E| above 2 V^2 in powers of two
@@ -1814,12 +1790,11 @@ module chan_seq (
       error_exponent <= 10'sd0;
       end_behind <= 1'b0;
       travel_exponent <= 10'sd0;
-      near_square <= 60'd0;
       error_near <= 1'b0;
       projection_zero <= 1'b0;
       offset_below_fallback <= 1'b0;
-      far_scale <= 1'b0;
-      far_shift <= 7'd0;
+      power_scale <= 1'b0;
+      power_shift <= 8'sd0;
       for (int index = 0; index < 5; index++) begin
         previous[index] <= 48'd0;
       end
@@ -2158,9 +2133,6 @@ module chan_seq (
                 h_mantissa <= norm_mantissa;
                 h_exponent <= 10'(norm_exponent);
               end
-              7'd3: begin
-                near_square <= mul_product[63:4];
-              end
               7'd11: begin
                 projection_exponent <= 10'(norm_exponent);
                 projection_negative <= sum3[65];
@@ -2171,7 +2143,7 @@ module chan_seq (
                 error_positive <= error_down[66];
                 error_within <= upper_total[67] && !lower_total[67];
                 error_magnitude <= error_up[66] ? error_down[65:0] : error_up[65:0];
-                error_near <= sum2 <= {6'd0, near_square};
+                error_near <= {1'b0, sum2} <= {6'd0, mul_product[65:6], 1'b0};
                 offset_below_fallback <= offset < fallback_offset;
               end
               7'd15: begin
@@ -2207,8 +2179,15 @@ module chan_seq (
                 error_exponent <= 10'(norm_exponent);
               end
               7'd17: begin
-                far_scale <= error_negative && far_distance >= 10'sd0;
-                far_shift <= 7'((far_distance + 10'sd2) >>> 1);
+                // Scale by the nearest power of two for a chord above about
+                // 1.4 V, or double or halve without a forward projection
+                power_scale <= (error_negative && far_distance >= 10'sd0)
+                               || projection_negative || projection_zero;
+                if (error_negative && far_distance >= 10'sd0) begin
+                  power_shift <= -8'((far_distance + 10'sd2) >>> 1);
+                end else begin
+                  power_shift <= error_positive ? 8'sd1 : -8'sd1;
+                end
               end
               7'd28: begin
                 offset <= offset_next;
