@@ -863,9 +863,11 @@ request low.
      - Reads 0.
 
 Every field reads 0 until the first request. A new request clears the fields
-while it runs. The result is cleared only when rst_core_n, rst_host_n and trst_n
-are asserted together, so a lone reset of any domain leaves a finished result in
-place. The failure fields are 0 when pass is 1.
+while it runs. The bits of one capture are taken together, so a capture that
+shows done always carries the pass, refused and failure fields of that result.
+The result is cleared only when rst_core_n, rst_host_n and trst_n are asserted
+together, so a lone reset of any domain leaves a finished result in place. The
+failure fields are 0 when pass is 1.
 
 Scan test
 ---------

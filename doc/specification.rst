@@ -621,7 +621,8 @@ only delays a fill level or a release by a cycle.
      - Held until the acknowledge
    * - Memory test ready, acknowledge, busy and result
      - Core to TCK
-     - Levels, result held while done is high
+     - Levels, result held while done is high, and registered in the TAP
+       on the same TCK edge as its copies of done and busy
      - Result stable 2 TCK cycles before it is captured
 
 A stop clears both ends of every crossing between CLK_HOST and CLK_CORE on a

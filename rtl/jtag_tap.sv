@@ -90,6 +90,8 @@ module jtag_tap (
   logic busy_sync;
   logic bist_want;
   logic pending;
+  logic result_done;
+  logic result_busy;
   logic result_pass;
   logic result_refused;
   logic [3:0] result_macro;
@@ -269,10 +271,10 @@ module jtag_tap (
     result_addr,
     result_port,
     result_macro,
-    busy_sync | pending,
+    result_busy,
     result_refused,
     result_pass,
-    done_sync & ~pending
+    result_done
   };
 
   // Capture and shift the selected data register; the 32-bit and 1-bit
@@ -396,27 +398,37 @@ module jtag_tap (
     end
   end
 
-  // Take the held result fields once done is seen; the core changes them
-  // only while done is low
+  // Take done and busy on the same edge as the held result fields, so that a
+  // capture never shows done beside fields that a request has cleared. The
+  // core changes the fields only while done is low.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      result_done <= 1'b0;
+      result_busy <= 1'b0;
       result_pass <= 1'b0;
       result_refused <= 1'b0;
       result_macro <= 4'd0;
       result_port <= 1'b0;
       result_addr <= 9'd0;
     end else if (pending) begin
+      result_done <= 1'b0;
+      result_busy <= 1'b1;
       result_pass <= 1'b0;
       result_refused <= 1'b0;
       result_macro <= 4'd0;
       result_port <= 1'b0;
       result_addr <= 9'd0;
     end else if (done_sync) begin
+      result_done <= 1'b1;
+      result_busy <= busy_sync;
       result_pass <= bist_pass;
       result_refused <= bist_refused;
       result_macro <= bist_fail_macro;
       result_port <= bist_fail_port;
       result_addr <= bist_fail_addr;
+    end else begin
+      result_done <= 1'b0;
+      result_busy <= busy_sync;
     end
   end
 
