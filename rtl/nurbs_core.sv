@@ -375,6 +375,7 @@ module nurbs_core #(
     .clk_host(clk_host),
     .rst_host_n(rst_host_sync_n),
     .link_stop(host_stop),
+    .scan_en(scan_en),
     .sp_data(func_sp_data),
     .sp_valid(func_sp_valid),
     .sp_ready(core_sp_ready),

@@ -4,6 +4,7 @@ module sp_port (
   input  wire          clk_host,
   input  wire          rst_host_n,
   input  wire          link_stop,
+  input  wire          scan_en,
 
   // Setpoint pins
   output logic [15:0]  sp_data,
@@ -157,70 +158,127 @@ module sp_port (
   end
 
   // Walk the words of a frame, two beats each
-  always_ff @(posedge clk_host or negedge rst_host_n) begin
+  logic word_load;
+  wire  word_clock;
+
+  assign word_load = link_stop || state == SEND_IDLE || (load_beat && high_half);
+
+  clock_gate u_word_gate (
+    .clk(clk_host),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_host_n) begin
     if (!rst_host_n) begin
       word_index <= 5'd0;
+    end else if (link_stop || state == SEND_IDLE) begin
+      word_index <= 5'd0;
+    end else begin
+      word_index <= word_index + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
       high_half <= 1'b0;
       frame_index <= 3'd0;
     end else if (link_stop || state == SEND_IDLE) begin
-      word_index <= 5'd0;
       high_half <= 1'b0;
       frame_index <= frame_read[2:0];
     end else if (load_beat) begin
       high_half <= ~high_half;
-      if (high_half) begin
-        word_index <= word_index + 5'd1;
-      end
     end
   end
 
   // Read the next word of sp_buf as the low half of this one goes out, and
   // hold the high half meanwhile, so the beats of a frame follow back to back
+  logic low_half_sent;
+  logic address_load;
+  wire  address_clock;
+  wire  high_hold_clock;
+
+  assign low_half_sent = state == SEND_TICK && load_beat && !high_half;
+  assign address_load = !link_stop && (tick_start || next_read);
+
+  clock_gate u_address_gate (
+    .clk(clk_host),
+    .enable(address_load),
+    .test_enable(scan_en),
+    .gated_clk(address_clock)
+  );
+
+  clock_gate u_high_hold_gate (
+    .clk(clk_host),
+    .enable(!link_stop && low_half_sent),
+    .test_enable(scan_en),
+    .gated_clk(high_hold_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      spb_a_addr <= 8'd0;
+    end else if (tick_start) begin
+      spb_a_addr <= {frame_read[2:0], 5'd0};
+    end else begin
+      spb_a_addr <= {frame_index, word_index + 5'd1};
+    end
+  end
+
+  always_ff @(posedge high_hold_clock or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      high_hold <= 16'd0;
+    end else begin
+      high_hold <= spb_a_rdata[31:16];
+    end
+  end
+
   always_ff @(posedge clk_host or negedge rst_host_n) begin
     if (!rst_host_n) begin
       spb_a_en <= 1'b0;
-      spb_a_addr <= 8'd0;
       word_ready <= 1'b0;
-      high_hold <= 16'd0;
     end else if (link_stop) begin
       spb_a_en <= 1'b0;
       word_ready <= 1'b0;
     end else begin
-      spb_a_en <= 1'b0;
-      if (tick_start) begin
-        spb_a_en <= 1'b1;
-        spb_a_addr <= {frame_read[2:0], 5'd0};
-      end else if (next_read) begin
-        spb_a_en <= 1'b1;
-        spb_a_addr <= {frame_index, word_index + 5'd1};
-      end
-
-      if (state == SEND_TICK && load_beat && !high_half) begin
-        high_hold <= spb_a_rdata[31:16];
-      end
+      spb_a_en <= tick_start || next_read;
 
       if (spb_a_en) begin
         word_ready <= 1'b1;
-      end else if (state == SEND_TICK && load_beat && !high_half) begin
+      end else if (low_half_sent) begin
         word_ready <= 1'b0;
       end
     end
   end
 
   // Drive the beat and hold it until it is taken
+  wire beat_clock;
+
+  clock_gate u_beat_gate (
+    .clk(clk_host),
+    .enable(!link_stop && load_beat),
+    .test_enable(scan_en),
+    .gated_clk(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      sp_data <= 16'd0;
+    end else if (state == SEND_TICK) begin
+      sp_data <= high_half ? high_hold : spb_a_rdata[15:0];
+    end else begin
+      sp_data <= high_half ? response_word[31:16] : response_word[15:0];
+    end
+  end
+
   always_ff @(posedge clk_host or negedge rst_host_n) begin
     if (!rst_host_n) begin
       beat_pending <= 1'b0;
-      sp_data <= 16'd0;
     end else if (link_stop) begin
       beat_pending <= 1'b0;
     end else if (load_beat) begin
       beat_pending <= 1'b1;
-      if (state == SEND_TICK) begin
-        sp_data <= high_half ? high_hold : spb_a_rdata[15:0];
-      end else begin
-        sp_data <= high_half ? response_word[31:16] : response_word[15:0];
-      end
     end else if (slot_free) begin
       beat_pending <= 1'b0;
     end
@@ -241,21 +299,38 @@ module sp_port (
   // Release the frame once its last word is read from sp_buf. The assertion
   // checks that the pointer the core synchronizes moves by exactly one Gray
   // step.
-  always_ff @(posedge clk_host or negedge rst_host_n) begin
+  logic read_pointer_load;
+  wire  read_pointer_clock;
+
+  assign read_pointer_load = link_stop || (state == SEND_TICK && frame_end && frame_counted);
+
+  clock_gate u_read_pointer_gate (
+    .clk(clk_host),
+    .enable(read_pointer_load),
+    .test_enable(scan_en),
+    .gated_clk(read_pointer_clock)
+  );
+
+  always_ff @(posedge read_pointer_clock or negedge rst_host_n) begin
     if (!rst_host_n) begin
       sp_rd_gray <= 4'd0;
-      frame_counted <= 1'b0;
     end else if (link_stop) begin
       sp_rd_gray <= 4'd0;
+    end else begin
+      read_gray_step: assert ($countones(sp_rd_gray ^ read_gray_next) == 1);
+      sp_rd_gray <= read_gray_next;
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      frame_counted <= 1'b0;
+    end else if (link_stop) begin
       frame_counted <= 1'b0;
     end else if (tick_start) begin
       frame_counted <= 1'b1;
     end else if (state == SEND_TICK && frame_end) begin
       frame_counted <= 1'b0;
-      if (frame_counted) begin
-        read_gray_step: assert ($countones(sp_rd_gray ^ read_gray_next) == 1);
-        sp_rd_gray <= read_gray_next;
-      end
     end
   end
 
