@@ -4,6 +4,7 @@ module host_port (
   input  wire          clk_host,
   input  wire          rst_host_n,
   input  wire          link_stop,
+  input  wire          scan_en,
 
   // Host pins
   input  wire  [15:0]  host_data,
@@ -325,14 +326,7 @@ module host_port (
   always_ff @(posedge clk_host or negedge rst_host_n) begin
     if (!rst_host_n) begin
       state <= PARSE_HEADER;
-      packet_op <= 4'd0;
-      packet_unit <= 4'd0;
-      packet_channel <= 6'd0;
-      packet_addr <= 8'd0;
       packet_valid <= 1'b0;
-      packet_forwarded <= 1'b0;
-      packet_last <= 4'd0;
-      word_index <= 4'd0;
       local_wait <= 2'd0;
       local_write <= 1'b0;
     end else begin
@@ -348,14 +342,7 @@ module host_port (
       case (state)
         PARSE_HEADER: begin
           if (beat) begin
-            packet_op <= header_op;
-            packet_unit <= header_unit;
-            packet_channel <= header_channel ? 6'd1 << header_unit[2:0] : 6'd0;
-            packet_addr <= host_data[7:0];
             packet_valid <= header_valid;
-            packet_forwarded <= header_forwarded;
-            packet_last <= header_last;
-            word_index <= 4'd0;
             if (header_op == OP_REG_READ) begin
               if (header_valid && header_forwarded) begin
                 state <= PARSE_REQUEST;
@@ -370,16 +357,13 @@ module host_port (
         end
 
         PARSE_DATA: begin
-          if (beat) begin
-            word_index <= word_index + 4'd1;
-            if (word_index == packet_last) begin
-              state <= PARSE_HEADER;
-              if (packet_op == OP_REG_WRITE && packet_valid) begin
-                if (packet_forwarded) begin
-                  state <= PARSE_REQUEST;
-                end else begin
-                  local_write <= 1'b1;
-                end
+          if (beat && word_index == packet_last) begin
+            state <= PARSE_HEADER;
+            if (packet_op == OP_REG_WRITE && packet_valid) begin
+              if (packet_forwarded) begin
+                state <= PARSE_REQUEST;
+              end else begin
+                local_write <= 1'b1;
               end
             end
           end
@@ -410,15 +394,73 @@ module host_port (
     end
   end
 
-  // Assemble data words, low half first
-  always_ff @(posedge clk_host or negedge rst_host_n) begin
+  // Capture the header fields
+  logic header_take;
+  wire  header_clock;
+
+  assign header_take = state == PARSE_HEADER && beat;
+
+  clock_gate u_header_gate (
+    .clk(clk_host),
+    .enable(header_take),
+    .test_enable(scan_en),
+    .gated_clk(header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_host_n) begin
     if (!rst_host_n) begin
-      hold <= '0;
-    end else if (beat && state == PARSE_DATA) begin
-      for (int slice = 0; slice < 12; slice++) begin
-        if (word_index == slice[3:0]) begin
-          hold[16*slice +: 16] <= host_data;
-        end
+      packet_op <= 4'd0;
+      packet_unit <= 4'd0;
+      packet_channel <= 6'd0;
+      packet_addr <= 8'd0;
+      packet_forwarded <= 1'b0;
+      packet_last <= 4'd0;
+    end else begin
+      packet_op <= header_op;
+      packet_unit <= header_unit;
+      packet_channel <= header_channel ? 6'd1 << header_unit[2:0] : 6'd0;
+      packet_addr <= host_data[7:0];
+      packet_forwarded <= header_forwarded;
+      packet_last <= header_last;
+    end
+  end
+
+  // Count the words of a packet
+  wire word_clock;
+
+  clock_gate u_word_gate (
+    .clk(clk_host),
+    .enable(beat && (state == PARSE_HEADER || state == PARSE_DATA)),
+    .test_enable(scan_en),
+    .gated_clk(word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      word_index <= 4'd0;
+    end else if (state == PARSE_HEADER) begin
+      word_index <= 4'd0;
+    end else begin
+      word_index <= word_index + 4'd1;
+    end
+  end
+
+  // Assemble data words, low half first
+  for (genvar slice = 0; slice < 12; slice++) begin : g_hold
+    wire hold_clock;
+
+    clock_gate u_hold_gate (
+      .clk(clk_host),
+      .enable(beat && state == PARSE_DATA && word_index == 4'(slice)),
+      .test_enable(scan_en),
+      .gated_clk(hold_clock)
+    );
+
+    always_ff @(posedge hold_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
+        hold[16*slice +: 16] <= '0;
+      end else begin
+        hold[16*slice +: 16] <= host_data;
       end
     end
   end
@@ -440,17 +482,32 @@ module host_port (
   end
 
   // Hold the response until the setpoint port has sent it
-  always_ff @(posedge clk_host or negedge rst_host_n) begin
+  wire response_clock;
+
+  clock_gate u_response_gate (
+    .clk(clk_host),
+    .enable(read_data_load),
+    .test_enable(scan_en),
+    .gated_clk(response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_host_n) begin
     if (!rst_host_n) begin
-      resp_valid <= 1'b0;
       resp_unit <= 4'd0;
       resp_addr <= 8'd0;
       resp_data <= 32'd0;
-    end else if (read_data_load) begin
-      resp_valid <= 1'b1;
+    end else begin
       resp_unit <= packet_unit;
       resp_addr <= packet_addr;
       resp_data <= (state == PARSE_WAIT) ? access_value : local_value;
+    end
+  end
+
+  always_ff @(posedge clk_host or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      resp_valid <= 1'b0;
+    end else if (read_data_load) begin
+      resp_valid <= 1'b1;
     end else if (resp_taken) begin
       resp_valid <= 1'b0;
     end
@@ -720,93 +777,205 @@ module host_port (
   assign cp_gray_next = binary_to_gray(cp_written + 10'd1);
   assign seg_gray_next = binary_to_gray_short(seg_written + 9'd1);
 
+  // Ring register writes that the core has accepted
+  logic knot_ring_write;
+  logic cp_ring_write;
+  logic seg_ring_write;
+
+  assign knot_ring_write = ring_update && reg_addr == CHAN_KNOT_RING;
+  assign cp_ring_write = ring_update && reg_addr == CHAN_CP_RING;
+  assign seg_ring_write = ring_update && reg_addr == CHAN_SEG_RING;
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_ring
     logic selected;
+    wire  knot_pointer_clock;
+    wire  cp_pointer_clock;
+    wire  seg_pointer_clock;
+    wire  knot_slot_clock;
+    wire  cp_slot_clock;
+    wire  seg_slot_clock;
+    wire  knot_ring_clock;
+    wire  cp_ring_clock;
+    wire  seg_ring_clock;
 
     assign selected = packet_channel[channel];
 
-    always_ff @(posedge clk_host or negedge rst_host_n) begin
+    // Write pointers
+    clock_gate u_knot_pointer_gate (
+      .clk(clk_host),
+      .enable(link_stop || (selected && knot_write)),
+      .test_enable(scan_en),
+      .gated_clk(knot_pointer_clock)
+    );
+
+    clock_gate u_cp_pointer_gate (
+      .clk(clk_host),
+      .enable(link_stop || (selected && cp_write)),
+      .test_enable(scan_en),
+      .gated_clk(cp_pointer_clock)
+    );
+
+    clock_gate u_seg_pointer_gate (
+      .clk(clk_host),
+      .enable(link_stop || (selected && seg_write)),
+      .test_enable(scan_en),
+      .gated_clk(seg_pointer_clock)
+    );
+
+    always_ff @(posedge knot_pointer_clock or negedge rst_host_n) begin
       if (!rst_host_n) begin
         knot_wr_gray[10*channel +: 10] <= '0;
-        cp_wr_gray[10*channel +: 10] <= '0;
-        seg_wr_gray[9*channel +: 9] <= '0;
-        ring_error_toggle[channel] <= 1'b0;
       end else if (link_stop) begin
         knot_wr_gray[10*channel +: 10] <= '0;
-        cp_wr_gray[10*channel +: 10] <= '0;
-        seg_wr_gray[9*channel +: 9] <= '0;
-        ring_error_toggle[channel] <= 1'b0;
-      end else if (selected) begin
-        if (knot_write) begin
-          knot_gray_step: assert ($countones(knot_wr_gray[10*channel +: 10] ^ knot_gray_next) == 1);
-          knot_wr_gray[10*channel +: 10] <= knot_gray_next;
-        end
-        if (cp_write) begin
-          cp_gray_step: assert ($countones(cp_wr_gray[10*channel +: 10] ^ cp_gray_next) == 1);
-          cp_wr_gray[10*channel +: 10] <= cp_gray_next;
-        end
-        if (seg_write) begin
-          seg_gray_step: assert ($countones(seg_wr_gray[9*channel +: 9] ^ seg_gray_next) == 1);
-          seg_wr_gray[9*channel +: 9] <= seg_gray_next;
-        end
-        if (ring_discard) begin
-          ring_error_toggle[channel] <= ~ring_error_toggle[channel];
-        end
+      end else begin
+        knot_gray_step: assert ($countones(knot_wr_gray[10*channel +: 10] ^ knot_gray_next) == 1);
+        knot_wr_gray[10*channel +: 10] <= knot_gray_next;
       end
     end
 
-    // Ring registers change only when the core accepts the write; a march
-    // restarts every ring at its base
+    always_ff @(posedge cp_pointer_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
+        cp_wr_gray[10*channel +: 10] <= '0;
+      end else if (link_stop) begin
+        cp_wr_gray[10*channel +: 10] <= '0;
+      end else begin
+        cp_gray_step: assert ($countones(cp_wr_gray[10*channel +: 10] ^ cp_gray_next) == 1);
+        cp_wr_gray[10*channel +: 10] <= cp_gray_next;
+      end
+    end
+
+    always_ff @(posedge seg_pointer_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
+        seg_wr_gray[9*channel +: 9] <= '0;
+      end else if (link_stop) begin
+        seg_wr_gray[9*channel +: 9] <= '0;
+      end else begin
+        seg_gray_step: assert ($countones(seg_wr_gray[9*channel +: 9] ^ seg_gray_next) == 1);
+        seg_wr_gray[9*channel +: 9] <= seg_gray_next;
+      end
+    end
+
     always_ff @(posedge clk_host or negedge rst_host_n) begin
+      if (!rst_host_n) begin
+        ring_error_toggle[channel] <= 1'b0;
+      end else if (link_stop) begin
+        ring_error_toggle[channel] <= 1'b0;
+      end else if (selected && ring_discard) begin
+        ring_error_toggle[channel] <= ~ring_error_toggle[channel];
+      end
+    end
+
+    // Slot counters. A ring register write and a march restart the ring at
+    // its base.
+    clock_gate u_knot_slot_gate (
+      .clk(clk_host),
+      .enable(link_stop || bist_clear || (selected && (knot_write || knot_ring_write))),
+      .test_enable(scan_en),
+      .gated_clk(knot_slot_clock)
+    );
+
+    clock_gate u_cp_slot_gate (
+      .clk(clk_host),
+      .enable(link_stop || bist_clear || (selected && (cp_write || cp_ring_write))),
+      .test_enable(scan_en),
+      .gated_clk(cp_slot_clock)
+    );
+
+    clock_gate u_seg_slot_gate (
+      .clk(clk_host),
+      .enable(link_stop || bist_clear || (selected && (seg_write || seg_ring_write))),
+      .test_enable(scan_en),
+      .gated_clk(seg_slot_clock)
+    );
+
+    always_ff @(posedge knot_slot_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
+        knot_slot[channel] <= '0;
+      end else if (link_stop || bist_clear || knot_ring_write) begin
+        knot_slot[channel] <= '0;
+      end else begin
+        knot_slot[channel] <= knot_slot_next;
+      end
+    end
+
+    always_ff @(posedge cp_slot_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
+        cp_slot[channel] <= '0;
+      end else if (link_stop || bist_clear || cp_ring_write) begin
+        cp_slot[channel] <= '0;
+      end else begin
+        cp_slot[channel] <= cp_slot_next;
+      end
+    end
+
+    always_ff @(posedge seg_slot_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
+        seg_slot[channel] <= '0;
+      end else if (link_stop || bist_clear || seg_ring_write) begin
+        seg_slot[channel] <= '0;
+      end else begin
+        seg_slot[channel] <= seg_slot_next;
+      end
+    end
+
+    // Ring registers change only when the core accepts the write
+    clock_gate u_knot_ring_gate (
+      .clk(clk_host),
+      .enable(link_stop || (!bist_clear && selected && knot_ring_write)),
+      .test_enable(scan_en),
+      .gated_clk(knot_ring_clock)
+    );
+
+    clock_gate u_cp_ring_gate (
+      .clk(clk_host),
+      .enable(link_stop || (!bist_clear && selected && cp_ring_write)),
+      .test_enable(scan_en),
+      .gated_clk(cp_ring_clock)
+    );
+
+    clock_gate u_seg_ring_gate (
+      .clk(clk_host),
+      .enable(link_stop || (!bist_clear && selected && seg_ring_write)),
+      .test_enable(scan_en),
+      .gated_clk(seg_ring_clock)
+    );
+
+    always_ff @(posedge knot_ring_clock or negedge rst_host_n) begin
       if (!rst_host_n) begin
         knot_base[channel] <= '0;
         knot_length[channel] <= KNOT_LENGTH_RESET;
-        knot_slot[channel] <= '0;
-        cp_base[channel] <= '0;
-        cp_length[channel] <= CP_LENGTH_RESET;
-        cp_slot[channel] <= '0;
-        seg_base[channel] <= '0;
-        seg_length[channel] <= SEG_LENGTH_RESET;
-        seg_slot[channel] <= '0;
       end else if (link_stop) begin
         knot_base[channel] <= '0;
         knot_length[channel] <= KNOT_LENGTH_RESET;
-        knot_slot[channel] <= '0;
+      end else begin
+        knot_base[channel] <= hold[8:0];
+        knot_length[channel] <= hold[25:16];
+      end
+    end
+
+    always_ff @(posedge cp_ring_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
         cp_base[channel] <= '0;
         cp_length[channel] <= CP_LENGTH_RESET;
-        cp_slot[channel] <= '0;
+      end else if (link_stop) begin
+        cp_base[channel] <= '0;
+        cp_length[channel] <= CP_LENGTH_RESET;
+      end else begin
+        cp_base[channel] <= hold[8:0];
+        cp_length[channel] <= hold[25:16];
+      end
+    end
+
+    always_ff @(posedge seg_ring_clock or negedge rst_host_n) begin
+      if (!rst_host_n) begin
         seg_base[channel] <= '0;
         seg_length[channel] <= SEG_LENGTH_RESET;
-        seg_slot[channel] <= '0;
-      end else if (bist_clear) begin
-        knot_slot[channel] <= '0;
-        cp_slot[channel] <= '0;
-        seg_slot[channel] <= '0;
-      end else if (selected) begin
-        if (knot_write) begin
-          knot_slot[channel] <= knot_slot_next;
-        end
-        if (cp_write) begin
-          cp_slot[channel] <= cp_slot_next;
-        end
-        if (seg_write) begin
-          seg_slot[channel] <= seg_slot_next;
-        end
-        if (ring_update && reg_addr == CHAN_KNOT_RING) begin
-          knot_base[channel] <= hold[8:0];
-          knot_length[channel] <= hold[25:16];
-          knot_slot[channel] <= '0;
-        end
-        if (ring_update && reg_addr == CHAN_CP_RING) begin
-          cp_base[channel] <= hold[8:0];
-          cp_length[channel] <= hold[25:16];
-          cp_slot[channel] <= '0;
-        end
-        if (ring_update && reg_addr == CHAN_SEG_RING) begin
-          seg_base[channel] <= hold[7:0];
-          seg_length[channel] <= hold[24:16];
-          seg_slot[channel] <= '0;
-        end
+      end else if (link_stop) begin
+        seg_base[channel] <= '0;
+        seg_length[channel] <= SEG_LENGTH_RESET;
+      end else begin
+        seg_base[channel] <= hold[7:0];
+        seg_length[channel] <= hold[24:16];
       end
     end
 
@@ -846,7 +1015,8 @@ module host_port (
   end
 
   // RELOAD and its event come out of reset set, and every stop of the core
-  // side sets them again, since either clears the rings and channel registers
+  // side sets them again, since either clears the rings and channel registers.
+  // IRQ_STATUS is masked to its fields so that its unused bits are constant.
   always_ff @(posedge clk_host or negedge rst_host_n) begin
     if (!rst_host_n) begin
       overflow_status <= 1'b0;
@@ -854,7 +1024,6 @@ module host_port (
       bad_packet <= 1'b0;
       reload <= 1'b1;
       tick_enable <= 1'b0;
-      irq_enable <= '0;
       irq_status <= 26'h200_0000;
     end else begin
       overflow_status <= (overflow_status && !clear_mask[0]) || overflow_event;
@@ -864,14 +1033,28 @@ module host_port (
       if (global_write && packet_addr == GLOBAL_TICK_CTRL) begin
         tick_enable <= hold[0];
       end
-      if (global_write && packet_addr == GLOBAL_IRQ_ENABLE) begin
-        irq_enable <= hold[25:0] & IRQ_FIELDS;
-      end
       if (global_write && packet_addr == GLOBAL_IRQ_STATUS) begin
-        irq_status <= (irq_status & ~hold[25:0]) | irq_events;
+        irq_status <= ((irq_status & ~hold[25:0]) | irq_events) & IRQ_FIELDS;
       end else begin
-        irq_status <= irq_status | irq_events;
+        irq_status <= (irq_status | irq_events) & IRQ_FIELDS;
       end
+    end
+  end
+
+  wire irq_enable_clock;
+
+  clock_gate u_irq_enable_gate (
+    .clk(clk_host),
+    .enable(global_write && packet_addr == GLOBAL_IRQ_ENABLE),
+    .test_enable(scan_en),
+    .gated_clk(irq_enable_clock)
+  );
+
+  always_ff @(posedge irq_enable_clock or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= hold[25:0] & IRQ_FIELDS;
     end
   end
 
@@ -915,16 +1098,31 @@ module host_port (
     if (!rst_host_n) begin
       tick_count <= 11'd0;
       tick_long <= 1'b0;
-      tick_seq <= 16'd0;
     end else if (!tick_enable) begin
       tick_count <= 11'd0;
       tick_long <= 1'b0;
     end else if (tick_end) begin
       tick_count <= 11'd0;
       tick_long <= ~tick_long;
-      tick_seq <= tick_seq + 16'd1;
     end else begin
       tick_count <= tick_count + 11'd1;
+    end
+  end
+
+  wire tick_clock;
+
+  clock_gate u_tick_gate (
+    .clk(clk_host),
+    .enable(tick_enable && tick_end),
+    .test_enable(scan_en),
+    .gated_clk(tick_clock)
+  );
+
+  always_ff @(posedge tick_clock or negedge rst_host_n) begin
+    if (!rst_host_n) begin
+      tick_seq <= 16'd0;
+    end else begin
+      tick_seq <= tick_seq + 16'd1;
     end
   end
 

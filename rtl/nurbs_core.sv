@@ -326,6 +326,7 @@ module nurbs_core #(
     .clk_host(clk_host),
     .rst_host_n(rst_host_sync_n),
     .link_stop(host_stop),
+    .scan_en(scan_en),
     .host_data(core_host_data),
     .host_valid(core_host_valid),
     .host_ready(func_host_ready),
