@@ -6,6 +6,7 @@ module mbist #(
   input  wire          clk,
   input  wire          rst_n,
   input  wire          link_stop,
+  input  wire          scan_en,
 
   // Result reset, core engine only
   input  wire          test_mode,
@@ -120,6 +121,7 @@ module mbist #(
   logic [2:0]   element_next;
   logic [8:0]   address;
   logic [8:0]   address_next;
+  logic         address_load;
   logic         second;
   logic         second_next;
   logic         enable_next;
@@ -181,7 +183,8 @@ module mbist #(
     march_state_next = march_state;
     wait_count_next = wait_count;
     element_next = element;
-    address_next = address;
+    address_next = 9'd0;
+    address_load = 1'b0;
     second_next = second;
     enable_next = enable_pin;
     issue = 1'b0;
@@ -194,6 +197,7 @@ module mbist #(
           wait_count_next = 3'd0;
           element_next = 3'd0;
           address_next = 9'd0;
+          address_load = 1'b1;
           second_next = 1'b0;
         end
       end
@@ -221,12 +225,14 @@ module mbist #(
             second_next = 1'b0;
             if (!last_address) begin
               address_next = descending ? address - 9'd1 : address + 9'd1;
+              address_load = 1'b1;
             end else if (element == 3'd5) begin
               march_state_next = MARCH_DRAIN;
               wait_count_next = 3'd0;
             end else begin
               element_next = element + 3'd1;
               address_next = (element == 3'd2 || element == 3'd3) ? 9'h1FF : 9'd0;
+              address_load = 1'b1;
             end
           end
         end
@@ -271,20 +277,37 @@ module mbist #(
       march_state <= MARCH_IDLE;
       wait_count <= 3'd0;
       element <= 3'd0;
-      address <= 9'd0;
       second <= 1'b0;
     end else if (link_stop) begin
       march_state <= MARCH_IDLE;
       wait_count <= 3'd0;
       element <= 3'd0;
-      address <= 9'd0;
       second <= 1'b0;
     end else begin
       march_state <= march_state_next;
       wait_count <= wait_count_next;
       element <= element_next;
-      address <= address_next;
       second <= second_next;
+    end
+  end
+
+  // Step the march address
+  wire address_clock;
+
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(link_stop || address_load),
+    .test_enable(scan_en),
+    .gated_clk(address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 9'd0;
+    end else if (link_stop) begin
+      address <= 9'd0;
+    end else begin
+      address <= address_next;
     end
   end
 
@@ -366,6 +389,7 @@ module mbist #(
       mbist_compare u_compare (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .clear(compare_clear),
         .check(read_d2),
         .expect_ones(expect_d2),
@@ -378,6 +402,7 @@ module mbist #(
       mbist_compare u_compare (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .clear(compare_clear),
         .check(read_d1 & ~addr_d1[8]),
         .expect_ones(expect_d1),
@@ -399,14 +424,23 @@ module mbist #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire first_clock;
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(compare_clear || (!found && (|compare_failed))),
+    .test_enable(scan_en),
+    .gated_clk(first_clock)
+  );
+
+  always_ff @(posedge first_clock or negedge rst_n) begin
     if (!rst_n) begin
       found <= 1'b0;
       first_macro <= 4'd0;
     end else if (compare_clear) begin
       found <= 1'b0;
       first_macro <= 4'd0;
-    end else if (!found && (|compare_failed)) begin
+    end else begin
       found <= 1'b1;
       first_macro <= lowest_failed;
     end
@@ -419,6 +453,8 @@ module mbist #(
   if (SIDE == 0) begin : core_control
 
     core_state_t core_state;
+    core_state_t core_state_next;
+    logic        core_state_load;
     logic        request;
     logic        park_acked;
     logic        march_acked;
@@ -468,10 +504,80 @@ module mbist #(
       .rst_out_n(result_rst_n)
     );
 
+    // Step the request sequence
+    always_comb begin
+      core_state_next = CORE_RELEASE;
+      core_state_load = 1'b1;
+      case (core_state)
+        CORE_IDLE: begin
+          core_state_next = CORE_DRAIN;
+          core_state_load = request && armed;
+        end
+        CORE_DRAIN: begin
+          core_state_next = request ? CORE_JUDGE : CORE_RELEASE;
+          core_state_load = !request || (park_acked && settle_count == 3'd4);
+        end
+        CORE_JUDGE: begin
+          core_state_next = channels_busy ? CORE_REFUSE : CORE_QUIET;
+        end
+        CORE_REFUSE: begin
+          core_state_next = CORE_HOLD;
+        end
+        CORE_QUIET: begin
+          core_state_next = CORE_HOST;
+          core_state_load = seq_idle;
+        end
+        CORE_HOST: begin
+          core_state_next = CORE_MARCH;
+          core_state_load = march_acked;
+        end
+        CORE_MARCH: begin
+          core_state_next = CORE_CLEAR;
+          core_state_load = march_finished;
+        end
+        CORE_CLEAR: begin
+          core_state_next = CORE_HOST_CLEAR;
+          core_state_load = settle_count == 3'd2 && rings_settled;
+        end
+        CORE_HOST_CLEAR: begin
+          core_state_next = CORE_HOLD;
+          core_state_load = clear_acked;
+        end
+        CORE_HOLD: begin
+          core_state_next = CORE_RELEASE;
+          core_state_load = !request;
+        end
+        CORE_RELEASE: begin
+          core_state_next = CORE_IDLE;
+          core_state_load = !park_request && !park_acked && !march_acked && !clear_acked && march_idle;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    wire state_clock;
+
+    clock_gate u_state_gate (
+      .clk(clk),
+      .enable(link_stop || core_state_load),
+      .test_enable(scan_en),
+      .gated_clk(state_clock)
+    );
+
+    always_ff @(posedge state_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        core_state <= CORE_IDLE;
+      end else if (link_stop) begin
+        core_state <= CORE_IDLE;
+      end else begin
+        core_state <= core_state_next;
+      end
+    end
+
     // Run the request from the TAP
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        core_state <= CORE_IDLE;
         armed <= 1'b0;
         settled <= 2'b00;
         settle_count <= 3'd0;
@@ -485,7 +591,6 @@ module mbist #(
         clear_request <= 1'b0;
         march_go <= 1'b0;
       end else if (link_stop) begin
-        core_state <= CORE_IDLE;
         armed <= 1'b0;
         settled <= 2'b00;
         settle_count <= 3'd0;
@@ -518,7 +623,6 @@ module mbist #(
               armed <= 1'b0;
               settle_count <= 3'd0;
               park_request <= 1'b1;
-              core_state <= CORE_DRAIN;
             end
           end
 
@@ -526,36 +630,23 @@ module mbist #(
           // write count pass the synchronizers and decoders, so every CTRL
           // write and descriptor is seen before the channels are judged.
           CORE_DRAIN: begin
-            if (!request) begin
-              core_state <= CORE_RELEASE;
-            end else if (park_acked) begin
-              if (settle_count == 3'd4) begin
-                core_state <= CORE_JUDGE;
-              end else begin
-                settle_count <= settle_count + 3'd1;
-              end
+            if (request && park_acked && settle_count != 3'd4) begin
+              settle_count <= settle_count + 3'd1;
             end
           end
 
           CORE_JUDGE: begin
             if (channels_busy) begin
               park_request <= 1'b0;
-              core_state <= CORE_REFUSE;
             end else begin
               bist_active <= 1'b1;
-              core_state <= CORE_QUIET;
             end
-          end
-
-          CORE_REFUSE: begin
-            core_state <= CORE_HOLD;
           end
 
           // Let a tick in progress finish its frame
           CORE_QUIET: begin
             if (seq_idle) begin
               march_request <= 1'b1;
-              core_state <= CORE_HOST;
             end
           end
 
@@ -563,7 +654,6 @@ module mbist #(
           CORE_HOST: begin
             if (march_acked) begin
               march_go <= 1'b1;
-              core_state <= CORE_MARCH;
             end
           end
 
@@ -571,7 +661,6 @@ module mbist #(
             if (march_finished) begin
               bist_clear <= 1'b1;
               settle_count <= 3'd0;
-              core_state <= CORE_CLEAR;
             end
           end
 
@@ -582,19 +671,6 @@ module mbist #(
               settle_count <= settle_count + 3'd1;
             end else if (rings_settled) begin
               clear_request <= 1'b1;
-              core_state <= CORE_HOST_CLEAR;
-            end
-          end
-
-          CORE_HOST_CLEAR: begin
-            if (clear_acked) begin
-              core_state <= CORE_HOLD;
-            end
-          end
-
-          CORE_HOLD: begin
-            if (!request) begin
-              core_state <= CORE_RELEASE;
             end
           end
 
@@ -606,12 +682,10 @@ module mbist #(
             march_go <= 1'b0;
             if (!park_request && !park_acked && !march_acked && !clear_acked && march_idle) begin
               bist_active <= 1'b0;
-              core_state <= CORE_IDLE;
             end
           end
 
           default: begin
-            core_state <= CORE_RELEASE;
           end
         endcase
       end
@@ -622,54 +696,51 @@ module mbist #(
     always_ff @(posedge clk or negedge result_rst_n) begin
       if (!result_rst_n) begin
         bist_done <= 1'b0;
+      end else if (core_state == CORE_IDLE && request && armed) begin
+        bist_done <= 1'b0;
+      end else if (core_state == CORE_HOLD) begin
+        bist_done <= 1'b1;
+      end
+    end
+
+    wire result_clock;
+
+    clock_gate u_result_gate (
+      .clk(clk),
+      .enable(core_state == CORE_REFUSE || (core_state == CORE_HOST_CLEAR && clear_acked)),
+      .test_enable(scan_en),
+      .gated_clk(result_clock)
+    );
+
+    always_ff @(posedge result_clock or negedge result_rst_n) begin
+      if (!result_rst_n) begin
         bist_pass <= 1'b0;
         bist_refused <= 1'b0;
         bist_fail_macro <= 4'd0;
         bist_fail_port <= 1'b0;
         bist_fail_addr <= 9'd0;
+      end else if (core_state == CORE_REFUSE) begin
+        bist_pass <= 1'b0;
+        bist_refused <= 1'b1;
+        bist_fail_macro <= 4'd0;
+        bist_fail_port <= 1'b0;
+        bist_fail_addr <= 9'd0;
       end else begin
-        case (core_state)
-          CORE_IDLE: begin
-            if (request && armed) begin
-              bist_done <= 1'b0;
-            end
-          end
-
-          CORE_REFUSE: begin
-            bist_pass <= 1'b0;
-            bist_refused <= 1'b1;
-            bist_fail_macro <= 4'd0;
-            bist_fail_port <= 1'b0;
-            bist_fail_addr <= 9'd0;
-          end
-
-          CORE_HOST_CLEAR: begin
-            if (clear_acked) begin
-              bist_pass <= ~found & peer_pass;
-              bist_refused <= 1'b0;
-              if (!peer_pass) begin
-                bist_fail_macro <= peer_fail_macro;
-                bist_fail_port <= 1'b0;
-                bist_fail_addr <= peer_fail_addr;
-              end else if (found) begin
-                bist_fail_macro <= first_macro;
-                bist_fail_port <= 1'b1;
-                bist_fail_addr <= first_addr;
-              end else begin
-                bist_fail_macro <= 4'd0;
-                bist_fail_port <= 1'b0;
-                bist_fail_addr <= 9'd0;
-              end
-            end
-          end
-
-          CORE_HOLD: begin
-            bist_done <= 1'b1;
-          end
-
-          default: begin
-          end
-        endcase
+        bist_pass <= ~found & peer_pass;
+        bist_refused <= 1'b0;
+        if (!peer_pass) begin
+          bist_fail_macro <= peer_fail_macro;
+          bist_fail_port <= 1'b0;
+          bist_fail_addr <= peer_fail_addr;
+        end else if (found) begin
+          bist_fail_macro <= first_macro;
+          bist_fail_port <= 1'b1;
+          bist_fail_addr <= first_addr;
+        end else begin
+          bist_fail_macro <= 4'd0;
+          bist_fail_port <= 1'b0;
+          bist_fail_addr <= 9'd0;
+        end
       end
     end
 
@@ -724,9 +795,6 @@ module mbist #(
         march_ack <= 1'b0;
         clear_ack <= 1'b0;
         march_go <= 1'b0;
-        march_pass <= 1'b0;
-        march_fail_macro <= 4'd0;
-        march_fail_addr <= 9'd0;
       end else if (link_stop) begin
         host_state <= HOST_IDLE;
         settle_count <= 3'd0;
@@ -737,9 +805,6 @@ module mbist #(
         march_ack <= 1'b0;
         clear_ack <= 1'b0;
         march_go <= 1'b0;
-        march_pass <= 1'b0;
-        march_fail_macro <= 4'd0;
-        march_fail_addr <= 9'd0;
       end else begin
         host_clear <= 1'b0;
 
@@ -782,9 +847,6 @@ module mbist #(
 
           HOST_MARCH: begin
             if (march_finished) begin
-              march_pass <= ~found;
-              march_fail_macro <= first_macro;
-              march_fail_addr <= first_addr;
               host_state <= HOST_DONE;
             end
           end
@@ -831,6 +893,32 @@ module mbist #(
             host_state <= HOST_RELEASE;
           end
         endcase
+      end
+    end
+
+    // Keep the port A result for the core engine
+    wire result_clock;
+
+    clock_gate u_result_gate (
+      .clk(clk),
+      .enable(link_stop || (host_state == HOST_MARCH && march_finished)),
+      .test_enable(scan_en),
+      .gated_clk(result_clock)
+    );
+
+    always_ff @(posedge result_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        march_pass <= 1'b0;
+        march_fail_macro <= 4'd0;
+        march_fail_addr <= 9'd0;
+      end else if (link_stop) begin
+        march_pass <= 1'b0;
+        march_fail_macro <= 4'd0;
+        march_fail_addr <= 9'd0;
+      end else begin
+        march_pass <= ~found;
+        march_fail_macro <= first_macro;
+        march_fail_addr <= first_addr;
       end
     end
 

@@ -3,6 +3,7 @@
 module mbist_compare (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        clear,
   input  wire        check,
   input  wire        expect_ones,
@@ -36,14 +37,23 @@ module mbist_compare (
   assign mismatch = check_valid & (|group_mismatch);
 
   // Keep the first failing address
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire fail_clock;
+
+  clock_gate u_fail_gate (
+    .clk(clk),
+    .enable(clear || (mismatch && !failed)),
+    .test_enable(scan_en),
+    .gated_clk(fail_clock)
+  );
+
+  always_ff @(posedge fail_clock or negedge rst_n) begin
     if (!rst_n) begin
       failed <= 1'b0;
       fail_addr <= 9'd0;
     end else if (clear) begin
       failed <= 1'b0;
       fail_addr <= 9'd0;
-    end else if (mismatch && !failed) begin
+    end else begin
       failed <= 1'b1;
       fail_addr <= check_addr;
     end
