@@ -5,6 +5,7 @@ module basis_unit #(
 ) (
   input  wire                 clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
   input  wire                 start,
   input  wire                 taylor,
   input  wire [21:0]          t,
@@ -48,6 +49,19 @@ module basis_unit #(
   endfunction
 
   localparam int LAST_STEP = issue_step(PRODUCTS - 1) + LATENCY;
+
+  // Steps at which a product, or degree two, leaves the lanes
+  function automatic logic capture_step(input int step_number);
+    if (step_number == LATENCY) begin
+      return 1'b1;
+    end
+    for (int product = 2; product < PRODUCTS; product++) begin
+      if (issue_step(product) + LATENCY == step_number) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Count steps from the start pulse
   logic [3:0] count;
@@ -177,29 +191,61 @@ module basis_unit #(
 
   // Capture each product as it leaves its lane, the first and second
   // derivative terms already tripled, so that each output needs one adder
-  logic signed [24:0] split_value [3];
-  logic signed [24:0] split_rest [3];
-  logic signed [24:0] split_first [3];
-  logic signed [24:0] split_second [3];
+  // The product words are packed, because synthesis cannot map a memory
+  // whose words have clocks of their own
+  typedef logic signed [24:0] term_t;
 
-  always_ff @(posedge clk) begin
-    if (active && step == 4'(LATENCY)) begin
-      for (int j = 0; j < 3; j++) begin
-        second[j] <= second_next[j];
-      end
+  term_t [2:0] split_value;
+  term_t [2:0] split_rest;
+  term_t [2:0] split_first;
+  term_t [2:0] split_second;
+
+  // Gate each capture step
+  wire [LAST_STEP:LATENCY] capture_clock;
+
+  for (genvar capture = LATENCY; capture <= LAST_STEP; capture++) begin : g_capture
+    if (capture_step(capture)) begin : g_gate
+      clock_gate u_capture_gate (
+        .clk(clk),
+        .enable(active && step == 4'(capture)),
+        .test_enable(scan_en),
+        .gated_clk(capture_clock[capture])
+      );
+    end else begin : g_unused
+      assign capture_clock[capture] = 1'b0;
     end
-    for (int product = 2; product < PRODUCTS; product++) begin
-      if (active && step == 4'(issue_step(product) + LATENCY)) begin
-        case (product)
-          2: split_left <= scaled22[issue_lane(product)];
-          3: split_right <= scaled22[issue_lane(product)];
-          4, 5, 6: begin
-            split_value[product - 4] <= scaled22[issue_lane(product)];
-            split_rest[product - 4] <= second[product - 4] - scaled22[issue_lane(product)];
-          end
-          7, 8, 9: split_first[product - 7] <= 25'sd3 * scaled24[issue_lane(product)];
-          default: split_second[product - 10] <= 25'sd3 * scaled25[issue_lane(product)];
-        endcase
+  end
+
+  always_ff @(posedge capture_clock[LATENCY]) begin
+    for (int j = 0; j < 3; j++) begin
+      second[j] <= second_next[j];
+    end
+  end
+
+  for (genvar product = 2; product < PRODUCTS; product++) begin : g_product
+    localparam int CAPTURE = issue_step(product) + LATENCY;
+    localparam int LANE = issue_lane(product);
+
+    if (product == 2) begin : g_left
+      always_ff @(posedge capture_clock[CAPTURE]) begin
+        split_left <= scaled22[LANE];
+      end
+    end else if (product == 3) begin : g_right
+      always_ff @(posedge capture_clock[CAPTURE]) begin
+        split_right <= scaled22[LANE];
+      end
+    end else if (product < 7) begin : g_value
+      always_ff @(posedge capture_clock[CAPTURE]) begin
+        split_value[product - 4] <= scaled22[LANE];
+        split_rest[product - 4] <= second[product - 4] - scaled22[LANE];
+      end
+    end else if (product < 10) begin : g_first
+      always_ff @(posedge capture_clock[CAPTURE]) begin
+        split_first[product - 7] <= 25'sd3 * scaled24[LANE];
+      end
+    end else begin : g_second
+      always_ff @(posedge capture_clock[CAPTURE]) begin
+        split_second[product - 10] <= 25'sd3 * scaled25[LANE];
       end
     end
   end

@@ -5,6 +5,7 @@ module curve_eval #(
 ) (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   // Request from the sequencer
   input  wire          eval_start,
@@ -134,6 +135,7 @@ module curve_eval #(
   basis_unit #(.LANES(LANES)) u_basis_unit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(basis_start),
     .taylor(second),
     .t(t),

@@ -464,6 +464,7 @@ module nurbs_core #(
   ) u_curve_eval (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en(scan_en),
     .eval_start(eval_start),
     .eval_u(eval_u),
     .eval_span(eval_span),
