@@ -98,6 +98,7 @@ module curve_eval #(
   span_unit u_span_unit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(eval_start && !eval_busy),
     .u(eval_u),
     .span(eval_span),
@@ -160,6 +161,7 @@ module curve_eval #(
   point_eval #(.LANES(LANES)) u_point_eval (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(basis_start),
     .second(second),
     .cp_slot(eval_cp_slot_out),

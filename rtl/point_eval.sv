@@ -5,6 +5,7 @@ module point_eval #(
 ) (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   // Start with the span's reciprocals ready
   input  wire          start,
@@ -156,14 +157,29 @@ module point_eval #(
     if (!rst_n) begin
       busy <= 1'b0;
       taylor <= 1'b0;
-      step <= '0;
     end else if (start) begin
       busy <= 1'b1;
       taylor <= second;
-      step <= 8'd1;
     end else if (done) begin
       busy <= 1'b0;
-    end else if (busy) begin
+    end
+  end
+
+  wire step_clock;
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(start || (!done && busy)),
+    .test_enable(scan_en),
+    .gated_clk(step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (start) begin
+      step <= 8'd1;
+    end else begin
       step <= step + 1'b1;
     end
   end
@@ -242,9 +258,14 @@ module point_eval #(
   assign mac_plan_index = step + 8'd1 - mac_start;
   assign mac_plan = busy && (step + 8'd1 >= mac_start) && (mac_plan_index < mac_cycles);
 
+  // Word arrays with a clock per word are packed, because synthesis cannot
+  // map a memory whose words have clocks of their own
+  typedef logic [8:0] slot_t;
+  typedef logic signed [57:0] sum_t;
+
   // Walk the four point slots down from P(s) once per evaluation, wrapping
   // at the ring base, so that no ring arithmetic lies on the read path
-  logic [8:0] point_slot [4];
+  slot_t [3:0] point_slot;
   logic [8:0] walk_slot;
   logic [8:0] walk_from;
   logic [8:0] walk_next;
@@ -255,24 +276,54 @@ module point_eval #(
   assign walk_from = start ? cp_slot : walk_slot;
   assign walk_next = (walk_from == cp_base) ? ring_last[8:0] : walk_from - 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire walk_clock;
+
+  clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(start || walk_count != 0),
+    .test_enable(scan_en),
+    .gated_clk(walk_clock)
+  );
+
+  always_ff @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       walk_count <= '0;
     end else if (start) begin
       walk_count <= 2'd3;
-    end else if (walk_count != 0) begin
+    end else begin
       walk_count <= walk_count - 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      point_slot[3] <= cp_slot;
-    end else if (walk_count != 0) begin
-      point_slot[walk_count - 1'b1] <= walk_slot;
-    end
-    if (start || walk_count != 0) begin
-      walk_slot <= walk_next;
+  always_ff @(posedge walk_clock) begin
+    walk_slot <= walk_next;
+  end
+
+  for (genvar point = 0; point < 4; point++) begin : g_point
+    wire point_clock;
+
+    if (point == 3) begin : g_first
+      clock_gate u_point_gate (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(point_clock)
+      );
+
+      always_ff @(posedge point_clock) begin
+        point_slot[point] <= cp_slot;
+      end
+    end else begin : g_walk
+      clock_gate u_point_gate (
+        .clk(clk),
+        .enable(!start && walk_count == 2'(point + 1)),
+        .test_enable(scan_en),
+        .gated_clk(point_clock)
+      );
+
+      always_ff @(posedge point_clock) begin
+        point_slot[point] <= walk_slot;
+      end
     end
   end
 
@@ -295,7 +346,7 @@ module point_eval #(
   end
 
   // Weight sum, its reciprocal and the weight derivatives
-  logic signed [57:0] sum [3][6];
+  sum_t [2:0][5:0]    sum;
   logic [30:0]        recip_high;
   logic [4:0]         recip_low;
   logic [5:0]         weight_shift;
@@ -431,7 +482,7 @@ module point_eval #(
     return result;
   endfunction
 
-  logic signed [57:0] accumulator [LANES];
+  sum_t [LANES-1:0]   accumulator;
   logic signed [57:0] sum_value [LANES];
   lane_tag_t          result_tag [LANES];
   lane_tag_t          post_tag [LANES];
@@ -704,21 +755,35 @@ module point_eval #(
     assign next_sum = start_sum ^ start_carry ^ addend;
     assign next_carry = {(start_sum[56:0] & start_carry[56:0]) | (start_sum[56:0] & addend[56:0]) | (start_carry[56:0] & addend[56:0]), tag_product.negate};
 
-    always_ff @(posedge clk) begin
-      if (tag_product.valid) begin
-        save_sum <= next_sum;
-        save_carry <= next_carry;
-        save_flags <= run_flags(group_flags(60'(next_sum), 60'(next_carry)));
-      end
+    wire save_clock;
+
+    clock_gate u_save_gate (
+      .clk(clk),
+      .enable(tag_product.valid),
+      .test_enable(scan_en),
+      .gated_clk(save_clock)
+    );
+
+    always_ff @(posedge save_clock) begin
+      save_sum <= next_sum;
+      save_carry <= next_carry;
+      save_flags <= run_flags(group_flags(60'(next_sum), 60'(next_carry)));
     end
 
     // Resolve the sum a cycle later
+    wire accumulator_clock;
+
     assign sum_value[lane] = 58'(group_add(60'(save_sum), 60'(save_carry), save_flags));
 
-    always_ff @(posedge clk) begin
-      if (tag_save.valid) begin
-        accumulator[lane] <= sum_value[lane];
-      end
+    clock_gate u_accumulator_gate (
+      .clk(clk),
+      .enable(tag_save.valid),
+      .test_enable(scan_en),
+      .gated_clk(accumulator_clock)
+    );
+
+    always_ff @(posedge accumulator_clock) begin
+      accumulator[lane] <= sum_value[lane];
     end
 
     // Tag pipeline
@@ -796,15 +861,23 @@ module point_eval #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (recip_start) begin
-      weight_shift <= weight_low ? 6'd1 : shift_next;
-    end
+  wire weight_clock;
+
+  clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(recip_start),
+    .test_enable(scan_en),
+    .gated_clk(weight_clock)
+  );
+
+  always_ff @(posedge weight_clock) begin
+    weight_shift <= weight_low ? 6'd1 : shift_next;
   end
 
   recip_divider #(.QUOTIENT_BITS(RECIP_BITS), .PATHS(1), .RADIX_BITS(2)) u_recip (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(recip_start),
     .divisor(divisor),
     .numerator(32'h4000_0000),
@@ -820,17 +893,30 @@ module point_eval #(
   logic       high_early;
   logic       high_late;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire recip_wait_clock;
+
+  clock_gate u_recip_wait_gate (
+    .clk(clk),
+    .enable(recip_start || recip_wait != 0),
+    .test_enable(scan_en),
+    .gated_clk(recip_wait_clock)
+  );
+
+  always_ff @(posedge recip_wait_clock or negedge rst_n) begin
     if (!rst_n) begin
       recip_wait <= '0;
+    end else if (recip_start) begin
+      recip_wait <= 5'(RECIP_BITS / 2);
+    end else begin
+      recip_wait <= recip_wait - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       high_early <= 1'b0;
       high_late <= 1'b0;
     end else begin
-      if (recip_start) begin
-        recip_wait <= 5'(RECIP_BITS / 2);
-      end else if (recip_wait != 0) begin
-        recip_wait <= recip_wait - 1'b1;
-      end
       high_early <= recip_wait == 5'd3;
       high_late <= recip_wait == 5'd2;
     end
@@ -843,23 +929,40 @@ module point_eval #(
 
   // Store the weight sums and the higher orders, each from its own lane;
   // the order-0 coordinate sums go to the C registers below
-  always_ff @(posedge clk) begin
-    for (int order = 0; order < 3; order++) begin
-      for (int axis = 0; axis < 6; axis++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if ((order > 0 || axis == 5) && lane == (6 * order + (axis + 1) % 6) % LANES &&
-              result_tag[lane].valid && result_tag[lane].sum_write &&
-              result_tag[lane].order == 2'(order) && result_tag[lane].axis == 3'(axis)) begin
-            sum[order][axis] <= sum_value[lane];
-          end
+  for (genvar order = 0; order < 3; order++) begin : g_sum_order
+    for (genvar axis = 0; axis < 6; axis++) begin : g_sum_axis
+      if (order > 0 || axis == 5) begin : g_stored
+        localparam int SUM_LANE = (6 * order + (axis + 1) % 6) % LANES;
+        localparam int TERM_LANE = (axis + 5) % LANES;
+
+        logic sum_load;
+        logic term_load;
+        wire  sum_clock;
+
+        assign sum_load = result_tag[SUM_LANE].valid && result_tag[SUM_LANE].sum_write &&
+                          result_tag[SUM_LANE].order == 2'(order) && result_tag[SUM_LANE].axis == 3'(axis);
+
+        // Overwrite the order-2 coordinate sums with their W''C terms
+        if (order == 2 && axis < 5) begin : g_term
+          assign term_load = post_tag[TERM_LANE].valid && post_tag[TERM_LANE].final_pass &&
+                             post_tag[TERM_LANE].kind == KIND_W2C && post_tag[TERM_LANE].axis == 3'(axis);
+        end else begin : g_no_term
+          assign term_load = 1'b0;
         end
-      end
-    end
-    for (int axis = 0; axis < 5; axis++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane == (axis + 5) % LANES && post_tag[lane].valid && post_tag[lane].final_pass &&
-            post_tag[lane].kind == KIND_W2C && post_tag[lane].axis == 3'(axis)) begin
-          sum[2][axis] <= accumulator[lane];
+
+        clock_gate u_sum_gate (
+          .clk(clk),
+          .enable(sum_load || term_load),
+          .test_enable(scan_en),
+          .gated_clk(sum_clock)
+        );
+
+        always_ff @(posedge sum_clock) begin
+          if (term_load) begin
+            sum[order][axis] <= accumulator[TERM_LANE];
+          end else begin
+            sum[order][axis] <= sum_value[SUM_LANE];
+          end
         end
       end
     end
@@ -907,7 +1010,6 @@ module point_eval #(
       done <= 1'b0;
       for (int axis = 0; axis < 5; axis++) begin
         c_out[axis] <= '0;
-        d1_out[axis] <= '0;
         d2_out[axis] <= '0;
       end
     end else begin
@@ -929,15 +1031,42 @@ module point_eval #(
               post_tag[lane].axis == 3'(axis)) begin
             case (post_tag[lane].kind)
               KIND_C: c_out[axis] <= quotient[lane];
-              KIND_D1: d1_out[axis] <= quotient[lane];
               KIND_D2: d2_out[axis] <= quotient[lane];
-              KIND_WC: d1_out[axis] <= 48'(saturate47(accumulator[lane] >>> 5));
               KIND_WD: d2_out[axis] <= 48'(saturate47(accumulator[lane] >>> 4));
               default: begin
               end
             endcase
           end
         end
+      end
+    end
+  end
+
+  // C' and T1 share a register per axis
+  for (genvar axis = 0; axis < 5; axis++) begin : g_slope
+    localparam int LANE = axis % LANES;
+
+    logic slope_load;
+    wire  slope_clock;
+
+    assign slope_load = post_tag[LANE].valid && !post_tag[LANE].mac && post_tag[LANE].final_pass &&
+                        post_tag[LANE].axis == 3'(axis) &&
+                        (post_tag[LANE].kind == KIND_D1 || post_tag[LANE].kind == KIND_WC);
+
+    clock_gate u_slope_gate (
+      .clk(clk),
+      .enable(slope_load),
+      .test_enable(scan_en),
+      .gated_clk(slope_clock)
+    );
+
+    always_ff @(posedge slope_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        d1_out[axis] <= '0;
+      end else if (post_tag[LANE].kind == KIND_D1) begin
+        d1_out[axis] <= quotient[LANE];
+      end else begin
+        d1_out[axis] <= 48'(saturate47(accumulator[LANE] >>> 5));
       end
     end
   end

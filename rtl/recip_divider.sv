@@ -8,6 +8,7 @@ module recip_divider #(
 ) (
   input  wire                                clk,
   input  wire                                rst_n,
+  input  wire                                scan_en,
   input  wire                                start,
   input  wire [31:0]                         divisor,
   input  wire [32*PATHS-1:0]                 numerator,
@@ -23,24 +24,49 @@ module recip_divider #(
   logic [31:0]           divisor_register;
   logic [31:0]           remainder [PATHS];
   logic [COUNT_BITS-1:0] count;
+  logic                  running;
+  wire                   step_clock;
+  wire                   quotient_clock;
+  wire                   divisor_clock;
 
   assign divisor_held = divisor_register;
+  assign running = count != 0;
+
+  // Gate the step registers, the quotient and the divisor apart
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(start || running),
+    .test_enable(scan_en),
+    .gated_clk(step_clock)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk(clk),
+    .enable(!start && running),
+    .test_enable(scan_en),
+    .gated_clk(quotient_clock)
+  );
+
+  clock_gate u_divisor_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(divisor_clock)
+  );
 
   // Run RADIX_BITS restoring steps a cycle for a fixed count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (start) begin
       count <= COUNT_BITS'(STEPS);
-    end else if (count != 0) begin
+    end else begin
       count <= count - 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      divisor_register <= divisor;
-    end
+  always_ff @(posedge divisor_clock) begin
+    divisor_register <= divisor;
   end
 
   // Divisor multiples, shared by every path
@@ -55,10 +81,8 @@ module recip_divider #(
   // Otherwise the 3d adder would follow the divisor's own logic on the
   // start path, so each step subtracts 3d through a carry-save row instead.
   if (REGISTERED_DIVISOR) begin : g_thrice
-    always_ff @(posedge clk) begin
-      if (start) begin
-        thrice_register <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-      end
+    always_ff @(posedge divisor_clock) begin
+      thrice_register <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
     end
   end else begin : g_no_thrice
     assign thrice_register = '0;
@@ -131,14 +155,17 @@ module recip_divider #(
       assign partial[PAIRS+1] = trial[33] ? shifted[31:0] : trial[31:0];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge step_clock) begin
       if (start) begin
         remainder[path] <= numerator[32*path +: 32];
-      end else if (count != 0) begin
+      end else begin
         remainder[path] <= partial[PAIRS+SINGLES];
-        quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS] <=
-          {quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS-RADIX_BITS], digits};
       end
+    end
+
+    always_ff @(posedge quotient_clock) begin
+      quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS] <=
+        {quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS-RADIX_BITS], digits};
     end
 
     // A fractional quotient needs a dividend below a nonzero divisor

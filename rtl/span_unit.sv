@@ -3,6 +3,7 @@
 module span_unit (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Request
   input  wire         start,
@@ -91,8 +92,12 @@ module span_unit (
   assign knot_en = reading;
   assign knot_addr = read_slot;
 
-  // Slots of k(s-5) to k(s+3), the targets of every move
-  logic [8:0] slot_at [9];
+  // Slots of k(s-5) to k(s+3), the targets of every move. The array is
+  // packed, because synthesis cannot map a memory whose words have clocks of
+  // their own.
+  typedef logic [8:0] slot_t;
+
+  slot_t [8:0] slot_at;
   logic [8:0] back_from;
   logic [8:0] back_slot;
 
@@ -106,19 +111,49 @@ module span_unit (
 
   assign back_slot = (back_from == knot_base_held) ? knot_last : back_from - 9'd1;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      u_held <= u;
-      knot_base_held <= knot_base;
-      knot_last <= 9'(ring_end - 10'd1);
-      cp_base_held <= cp_base;
-      cp_length_held <= cp_length;
-    end
-    if (reading) begin
-      slot_at[count + 4'd3] <= read_slot;
-    end
-    if (state == READ && count <= 4'd2) begin
-      slot_at[4'd2 - count] <= back_slot;
+  wire accept_clock;
+
+  clock_gate u_accept_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(accept_clock)
+  );
+
+  always_ff @(posedge accept_clock) begin
+    u_held <= u;
+    knot_base_held <= knot_base;
+    knot_last <= 9'(ring_end - 10'd1);
+    cp_base_held <= cp_base;
+    cp_length_held <= cp_length;
+  end
+
+  // Slots behind the window come from stepping back, the others from the reads
+  for (genvar index = 0; index < 9; index++) begin : g_slot
+    wire slot_clock;
+
+    if (index < 3) begin : g_back
+      clock_gate u_slot_gate (
+        .clk(clk),
+        .enable(state == READ && count == 4'(2 - index)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        slot_at[index] <= back_slot;
+      end
+    end else begin : g_read
+      clock_gate u_slot_gate (
+        .clk(clk),
+        .enable(reading && count == 4'(index - 3)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        slot_at[index] <= read_slot;
+      end
     end
   end
 
@@ -160,42 +195,69 @@ module span_unit (
     if (accept) begin
       decreasing <= 1'b0;
     end else if (arriving) begin
-      knot_previous[0] <= knot_rdata;
-      knot_previous[1] <= knot_previous[0];
-      knot_previous[2] <= knot_previous[1];
       above[arrival[2:0]] <= !distance[31];
       if (arrival != 4'd0 && step1[31]) begin
         decreasing <= 1'b1;
       end
-      case (arrival)
-        4'd0: begin
-          from0 <= distance;
-        end
-        4'd1: begin
-          from1 <= distance;
-        end
-        4'd2: begin
-          from2 <= distance;
-          gap1 <= step1;
-          outer30 <= step2;
-        end
-        4'd3: begin
-          gap2 <= step1;
-          width20 <= step2;
-          width30 <= step3;
-        end
-        4'd4: begin
-          gap3 <= step1;
-          width21 <= step2;
-          width31 <= step3;
-        end
-        default: begin
-          outer31 <= gap1 + gap3;
-          outer32 <= step2;
-          width32 <= step3;
-        end
-      endcase
     end
+  end
+
+  // Clock each window register on the arrival that it takes
+  wire       previous_clock;
+  wire [5:0] arrival_clock;
+
+  clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(arriving),
+    .test_enable(scan_en),
+    .gated_clk(previous_clock)
+  );
+
+  for (genvar place = 0; place < 6; place++) begin : g_arrival
+    clock_gate u_arrival_gate (
+      .clk(clk),
+      .enable(arriving && ((place == 5) ? arrival >= 4'd5 : arrival == 4'(place))),
+      .test_enable(scan_en),
+      .gated_clk(arrival_clock[place])
+    );
+  end
+
+  always_ff @(posedge previous_clock) begin
+    knot_previous[0] <= knot_rdata;
+    knot_previous[1] <= knot_previous[0];
+    knot_previous[2] <= knot_previous[1];
+  end
+
+  always_ff @(posedge arrival_clock[0]) begin
+    from0 <= distance;
+  end
+
+  always_ff @(posedge arrival_clock[1]) begin
+    from1 <= distance;
+  end
+
+  always_ff @(posedge arrival_clock[2]) begin
+    from2 <= distance;
+    gap1 <= step1;
+    outer30 <= step2;
+  end
+
+  always_ff @(posedge arrival_clock[3]) begin
+    gap2 <= step1;
+    width20 <= step2;
+    width30 <= step3;
+  end
+
+  always_ff @(posedge arrival_clock[4]) begin
+    gap3 <= step1;
+    width21 <= step2;
+    width31 <= step3;
+  end
+
+  always_ff @(posedge arrival_clock[5]) begin
+    outer31 <= gap1 + gap3;
+    outer32 <= step2;
+    width32 <= step3;
   end
 
   // Decide the move from the registered compares
@@ -266,20 +328,19 @@ module span_unit (
   );
 
   // Sequence the search
+  logic window_move;
+
+  assign window_move = decide && !failed && !found;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      count <= '0;
-      reads <= '0;
-      divide_count <= '0;
       search_error <= 1'b0;
       failed_search <= 1'b0;
       ready <= 1'b0;
       moving <= 1'b0;
       move_held <= '0;
-      read_slot <= '0;
       span_out <= '0;
-      knot_slot_out <= '0;
       cp_slot_out <= '0;
     end else begin
       search_error <= 1'b0;
@@ -294,37 +355,23 @@ module span_unit (
           if (start) begin
             state <= READ;
             failed_search <= 1'b0;
-            count <= '0;
-            reads <= 3'd1;
-            read_slot <= first_slot;
             span_out <= span;
-            knot_slot_out <= knot_slot;
             cp_slot_out <= cp_slot;
           end
         end
         READ: begin
-          count <= count + 4'd1;
-          if (reading) begin
-            read_slot <= read_next;
-          end
           if (failed) begin
             state <= IDLE;
             search_error <= 1'b1;
             failed_search <= 1'b1;
           end else if (found) begin
             state <= DIVIDE;
-            divide_count <= 4'd11;
           end else if (decide) begin
-            count <= '0;
-            reads <= reads + 3'd1;
             moving <= 1'b1;
             move_held <= move;
-            read_slot <= first_moved;
-            knot_slot_out <= slot_moved;
           end
         end
         DIVIDE: begin
-          divide_count <= divide_count - 4'd1;
           if (divide_count == 4'd1) begin
             state <= IDLE;
             ready <= 1'b1;
@@ -337,10 +384,94 @@ module span_unit (
     end
   end
 
+  // Count the window cycles and walk the read slot
+  wire count_clock;
+  wire read_clock;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(accept || state == READ),
+    .test_enable(scan_en),
+    .gated_clk(count_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(accept || reading || window_move),
+    .test_enable(scan_en),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (accept || window_move) begin
+      count <= '0;
+    end else begin
+      count <= count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+    end else if (accept) begin
+      read_slot <= first_slot;
+    end else if (reading) begin
+      read_slot <= read_next;
+    end else begin
+      read_slot <= first_moved;
+    end
+  end
+
+  // Keep the span's knot slot and the number of window reads
+  wire window_clock;
+
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(accept || window_move),
+    .test_enable(scan_en),
+    .gated_clk(window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      reads <= '0;
+      knot_slot_out <= '0;
+    end else if (accept) begin
+      reads <= 3'd1;
+      knot_slot_out <= knot_slot;
+    end else begin
+      reads <= reads + 3'd1;
+      knot_slot_out <= slot_moved;
+    end
+  end
+
+  // Count the divider cycles
+  wire divide_clock;
+
+  clock_gate u_divide_gate (
+    .clk(clk),
+    .enable(found || state == DIVIDE),
+    .test_enable(scan_en),
+    .gated_clk(divide_clock)
+  );
+
+  always_ff @(posedge divide_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_count <= '0;
+    end else if (found) begin
+      divide_count <= 4'd11;
+    end else begin
+      divide_count <= divide_count - 4'd1;
+    end
+  end
+
   // One divisor per knot difference, two dividends where the ratio h/d is also needed
   recip_divider #(.QUOTIENT_BITS(22), .PATHS(1), .REGISTERED_DIVISOR(1)) u_divide_h (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(found),
     .divisor(gap2),
     .numerator(from2),
@@ -351,6 +482,7 @@ module span_unit (
   recip_divider #(.QUOTIENT_BITS(22), .PATHS(2), .REGISTERED_DIVISOR(1)) u_divide_20 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(found),
     .divisor(width20),
     .numerator({gap1, from1}),
@@ -361,6 +493,7 @@ module span_unit (
   recip_divider #(.QUOTIENT_BITS(22), .PATHS(2), .REGISTERED_DIVISOR(1)) u_divide_21 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(found),
     .divisor(width21),
     .numerator({gap3, from2}),
@@ -371,6 +504,7 @@ module span_unit (
   recip_divider #(.QUOTIENT_BITS(22), .PATHS(2), .REGISTERED_DIVISOR(1)) u_divide_30 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(found),
     .divisor(width30),
     .numerator({outer30, from0}),
@@ -381,6 +515,7 @@ module span_unit (
   recip_divider #(.QUOTIENT_BITS(22), .PATHS(2), .REGISTERED_DIVISOR(1)) u_divide_31 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(found),
     .divisor(width31),
     .numerator({outer31, from1}),
@@ -391,6 +526,7 @@ module span_unit (
   recip_divider #(.QUOTIENT_BITS(22), .PATHS(2), .REGISTERED_DIVISOR(1)) u_divide_32 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(found),
     .divisor(width32),
     .numerator({outer32, from2}),
