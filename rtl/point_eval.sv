@@ -1003,55 +1003,44 @@ module point_eval #(
     end
   end
 
-  // The output registers also hold each numerator until its quotient
-  // replaces it: C holds S(0) >> 10, C' holds T1 and C'' holds T2.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
-      for (int axis = 0; axis < 5; axis++) begin
-        c_out[axis] <= '0;
-        d2_out[axis] <= '0;
-      end
     end else begin
       done <= post_tag[0].valid && post_tag[0].last;
-      if (start && !second) begin
-        for (int axis = 0; axis < 5; axis++) begin
-          d2_out[axis] <= '0;
-        end
-      end
-      for (int axis = 0; axis < 5; axis++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (lane == (axis + 1) % LANES && post_tag[lane].valid && post_tag[lane].mac && post_tag[lane].sum_write &&
-              post_tag[lane].order == 2'd0 && post_tag[lane].axis == 3'(axis)) begin
-            c_out[axis] <= 48'(saturate47(accumulator[lane] >>> 10));
-          end
-        end
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (lane == axis % LANES && post_tag[lane].valid && !post_tag[lane].mac && post_tag[lane].final_pass &&
-              post_tag[lane].axis == 3'(axis)) begin
-            case (post_tag[lane].kind)
-              KIND_C: c_out[axis] <= quotient[lane];
-              KIND_D2: d2_out[axis] <= quotient[lane];
-              KIND_WD: d2_out[axis] <= 48'(saturate47(accumulator[lane] >>> 4));
-              default: begin
-              end
-            endcase
-          end
-        end
-      end
     end
   end
 
-  // C' and T1 share a register per axis
-  for (genvar axis = 0; axis < 5; axis++) begin : g_slope
+  // The output registers also hold each numerator until its quotient
+  // replaces it: C holds S(0) >> 10, C' holds T1 and C'' holds T2. A
+  // correction starts with C'' cleared.
+  for (genvar axis = 0; axis < 5; axis++) begin : g_result
     localparam int LANE = axis % LANES;
+    localparam int SUM_LANE = (axis + 1) % LANES;
 
+    logic numerator_load;
+    logic final_load;
+    logic point_load;
     logic slope_load;
+    logic curve_load;
+    wire  point_clock;
     wire  slope_clock;
+    wire  curve_clock;
 
-    assign slope_load = post_tag[LANE].valid && !post_tag[LANE].mac && post_tag[LANE].final_pass &&
-                        post_tag[LANE].axis == 3'(axis) &&
-                        (post_tag[LANE].kind == KIND_D1 || post_tag[LANE].kind == KIND_WC);
+    assign numerator_load = post_tag[SUM_LANE].valid && post_tag[SUM_LANE].mac && post_tag[SUM_LANE].sum_write &&
+                            post_tag[SUM_LANE].order == 2'd0 && post_tag[SUM_LANE].axis == 3'(axis);
+    assign final_load = post_tag[LANE].valid && !post_tag[LANE].mac && post_tag[LANE].final_pass &&
+                        post_tag[LANE].axis == 3'(axis);
+    assign point_load = final_load && post_tag[LANE].kind == KIND_C;
+    assign slope_load = final_load && (post_tag[LANE].kind == KIND_D1 || post_tag[LANE].kind == KIND_WC);
+    assign curve_load = final_load && (post_tag[LANE].kind == KIND_D2 || post_tag[LANE].kind == KIND_WD);
+
+    clock_gate u_point_gate (
+      .clk(clk),
+      .enable(numerator_load || point_load),
+      .test_enable(scan_en),
+      .gated_clk(point_clock)
+    );
 
     clock_gate u_slope_gate (
       .clk(clk),
@@ -1060,6 +1049,23 @@ module point_eval #(
       .gated_clk(slope_clock)
     );
 
+    clock_gate u_curve_gate (
+      .clk(clk),
+      .enable((start && !second) || curve_load),
+      .test_enable(scan_en),
+      .gated_clk(curve_clock)
+    );
+
+    always_ff @(posedge point_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        c_out[axis] <= '0;
+      end else if (point_load) begin
+        c_out[axis] <= quotient[LANE];
+      end else begin
+        c_out[axis] <= 48'(saturate47(accumulator[SUM_LANE] >>> 10));
+      end
+    end
+
     always_ff @(posedge slope_clock or negedge rst_n) begin
       if (!rst_n) begin
         d1_out[axis] <= '0;
@@ -1067,6 +1073,18 @@ module point_eval #(
         d1_out[axis] <= quotient[LANE];
       end else begin
         d1_out[axis] <= 48'(saturate47(accumulator[LANE] >>> 5));
+      end
+    end
+
+    always_ff @(posedge curve_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        d2_out[axis] <= '0;
+      end else if (!curve_load) begin
+        d2_out[axis] <= '0;
+      end else if (post_tag[LANE].kind == KIND_D2) begin
+        d2_out[axis] <= quotient[LANE];
+      end else begin
+        d2_out[axis] <= 48'(saturate47(accumulator[LANE] >>> 4));
       end
     end
   end

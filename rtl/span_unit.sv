@@ -340,23 +340,15 @@ module span_unit (
       ready <= 1'b0;
       moving <= 1'b0;
       move_held <= '0;
-      span_out <= '0;
-      cp_slot_out <= '0;
     end else begin
       search_error <= 1'b0;
       ready <= 1'b0;
       moving <= 1'b0;
-      if (moving) begin
-        span_out <= span_out + {{7{move_held[2]}}, move_held};
-        cp_slot_out <= cp_slot_moved;
-      end
       case (state)
         IDLE: begin
           if (start) begin
             state <= READ;
             failed_search <= 1'b0;
-            span_out <= span;
-            cp_slot_out <= cp_slot;
           end
         end
         READ: begin
@@ -421,6 +413,30 @@ module span_unit (
       read_slot <= read_next;
     end else begin
       read_slot <= first_moved;
+    end
+  end
+
+  // Take the span and control-point slot of the request, then step them a
+  // cycle after each move
+  wire span_clock;
+
+  clock_gate u_span_gate (
+    .clk(clk),
+    .enable(accept || moving),
+    .test_enable(scan_en),
+    .gated_clk(span_clock)
+  );
+
+  always_ff @(posedge span_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      span_out <= '0;
+      cp_slot_out <= '0;
+    end else if (accept) begin
+      span_out <= span;
+      cp_slot_out <= cp_slot;
+    end else begin
+      span_out <= span_out + {{7{move_held[2]}}, move_held};
+      cp_slot_out <= cp_slot_moved;
     end
   end
 
