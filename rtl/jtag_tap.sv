@@ -224,13 +224,23 @@ module jtag_tap (
     end
   end
 
-  // Shift the instruction register
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Shift the instruction register. The TAP stays off the scan chains, so
+  // its clock gates take no test enable.
+  wire ir_clock;
+
+  clock_gate u_ir_gate (
+    .clk(tck),
+    .enable(state == CAPTURE_IR || state == SHIFT_IR),
+    .test_enable(1'b0),
+    .gated_clk(ir_clock)
+  );
+
+  always_ff @(posedge ir_clock or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= 4'b0001;
     end else if (state == CAPTURE_IR) begin
       ir_shift <= 4'b0001;
-    end else if (state == SHIFT_IR) begin
+    end else begin
       ir_shift <= {tdi, ir_shift[3:1]};
     end
   end
@@ -276,30 +286,77 @@ module jtag_tap (
   };
 
   // Capture and shift the selected data register; the 32-bit and 1-bit
-  // registers share the low end of the boundary-scan shift stage
+  // registers share the low end of the boundary-scan shift stage, and
+  // each part of the stage has a clock of its own
+  logic dr_active;
+  wire  word_clock;
+  wire  boundary_clock;
+
+  assign dr_active = state == CAPTURE_DR || state == SHIFT_DR;
+
+  clock_gate u_word_gate (
+    .clk(tck),
+    .enable(dr_active && (boundary_selected || word_selected)),
+    .test_enable(1'b0),
+    .gated_clk(word_clock)
+  );
+
+  clock_gate u_boundary_gate (
+    .clk(tck),
+    .enable(dr_active && boundary_selected),
+    .test_enable(1'b0),
+    .gated_clk(boundary_clock)
+  );
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      dr_shift <= '0;
+      dr_shift[0] <= 1'b0;
     end else if (state == CAPTURE_DR) begin
       if (boundary_selected) begin
-        dr_shift <= boundary_capture;
+        dr_shift[0] <= boundary_capture[0];
       end else if (instruction == IDCODE) begin
-        dr_shift[31:0] <= IDCODE_VALUE;
+        dr_shift[0] <= IDCODE_VALUE[0];
       end else if (instruction == BIST_RESULT) begin
-        dr_shift[31:0] <= result_word;
+        dr_shift[0] <= result_word[0];
       end else if (instruction == BIST_START) begin
         dr_shift[0] <= ack_sync;
       end else begin
         dr_shift[0] <= 1'b0;
       end
     end else if (state == SHIFT_DR) begin
-      if (boundary_selected) begin
-        dr_shift <= {tdi, dr_shift[BOUNDARY_LENGTH-1:1]};
-      end else if (word_selected) begin
-        dr_shift[31:0] <= {tdi, dr_shift[31:1]};
+      if (boundary_selected || word_selected) begin
+        dr_shift[0] <= dr_shift[1];
       end else begin
         dr_shift[0] <= tdi;
       end
+    end
+  end
+
+  always_ff @(posedge word_clock or negedge trst_n) begin
+    if (!trst_n) begin
+      dr_shift[31:1] <= '0;
+    end else if (state == CAPTURE_DR) begin
+      if (boundary_selected) begin
+        dr_shift[31:1] <= boundary_capture[31:1];
+      end else if (instruction == IDCODE) begin
+        dr_shift[31:1] <= IDCODE_VALUE[31:1];
+      end else begin
+        dr_shift[31:1] <= result_word[31:1];
+      end
+    end else if (boundary_selected) begin
+      dr_shift[31:1] <= dr_shift[32:2];
+    end else begin
+      dr_shift[31:1] <= {tdi, dr_shift[31:2]};
+    end
+  end
+
+  always_ff @(posedge boundary_clock or negedge trst_n) begin
+    if (!trst_n) begin
+      dr_shift[BOUNDARY_LENGTH-1:32] <= '0;
+    end else if (state == CAPTURE_DR) begin
+      dr_shift[BOUNDARY_LENGTH-1:32] <= boundary_capture[BOUNDARY_LENGTH-1:32];
+    end else begin
+      dr_shift[BOUNDARY_LENGTH-1:32] <= {tdi, dr_shift[BOUNDARY_LENGTH-1:33]};
     end
   end
 
@@ -398,7 +455,16 @@ module jtag_tap (
 
   // Take the held result fields once done is seen; the core changes them
   // only while done is low
-  always_ff @(posedge tck or negedge trst_n) begin
+  wire result_clock;
+
+  clock_gate u_result_gate (
+    .clk(tck),
+    .enable(pending || done_sync),
+    .test_enable(1'b0),
+    .gated_clk(result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge trst_n) begin
     if (!trst_n) begin
       result_pass <= 1'b0;
       result_refused <= 1'b0;
@@ -411,7 +477,7 @@ module jtag_tap (
       result_macro <= 4'd0;
       result_port <= 1'b0;
       result_addr <= 9'd0;
-    end else if (done_sync) begin
+    end else begin
       result_pass <= bist_pass;
       result_refused <= bist_refused;
       result_macro <= bist_fail_macro;
