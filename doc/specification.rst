@@ -72,9 +72,76 @@ Clocks and modes
      - TAP and boundary-scan register
 
 The three clocks are asynchronous to each other, and each keeps its SDC name in
-every mode. There are no generated or divided clocks. Clock gates are
-``sg13g2_slgcp_1`` cells inside ``clock_gate``, with the test enable driven by
-scan_en.
+every mode. There are no generated or divided clocks.
+
+Every clock gate is an ``sg13g2_slgcp_1`` cell inside ``clock_gate``. The cell's
+latch holds the enable while the clock is low. A register group behind a gate has
+no enable of its own, so the gate's enable is exactly the condition under which
+the group loads. On CLK_CORE and CLK_HOST the test enable is scan_en, so that the
+shift clocks reach every scan flop. The gates on TCK take a low test enable,
+because the TAP and the boundary-scan register stay off the chains.
+
+The RTL instantiates the gates of every unit except the channel sequencer. The
+registers of the sequencer, and those of the step arithmetic and the feed
+limiter inside it, are still gated by synthesis. The clockgate pass in
+``flow/synth.tcl`` gives every group of at least four flops that share an enable
+(CLOCK_GATE_MIN_FLOPS) a cell of its own and ties its test enable to scan_en.
+The synthesized netlist at LANES 2 has these gates:
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 24 14 12 16 34
+
+   * - Unit
+     - Clock
+     - Gates
+     - Flops behind them
+     - Gates placed by
+   * - u_host_port
+     - CLK_HOST
+     - 71
+     - 962
+     - RTL
+   * - u_sp_port
+     - CLK_HOST
+     - 5
+     - 49
+     - RTL
+   * - u_mbist_host
+     - CLK_HOST
+     - 13
+     - 128
+     - RTL
+   * - u_mbist_core
+     - CLK_CORE
+     - 14
+     - 134
+     - RTL
+   * - u_span_unit
+     - CLK_CORE
+     - 40
+     - 1,750
+     - RTL
+   * - u_basis_unit
+     - CLK_CORE
+     - 7
+     - 411
+     - RTL
+   * - u_point_eval
+     - CLK_CORE
+     - 43
+     - 1,958
+     - RTL
+   * - u_chan_seq
+     - CLK_CORE
+     - 109
+     - 4,188
+     - Synthesis
+   * - u_jtag_tap
+     - TCK
+     - 4
+     - 59
+     - RTL
 
 Each SRAM BIST clock pin is tied to the same net as its port's functional clock
 pin (A_BIST_CLK with A_CLK, B_BIST_CLK with B_CLK). The Liberty views of

@@ -39,7 +39,7 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# Gate clocks of enabled register groups
+# Gate the clocks of enabled register groups that the RTL leaves ungated
 select -set rtl_gates t:sg13g2_slgcp_1
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
