@@ -5,6 +5,7 @@ module curve_eval #(
 ) (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   // Request from the sequencer
   input  wire          eval_start,
@@ -97,6 +98,7 @@ module curve_eval #(
   span_unit u_span_unit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(eval_start && !eval_busy),
     .u(eval_u),
     .span(eval_span),
@@ -134,6 +136,7 @@ module curve_eval #(
   basis_unit #(.LANES(LANES)) u_basis_unit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(basis_start),
     .taylor(second),
     .t(t),
@@ -158,6 +161,7 @@ module curve_eval #(
   point_eval #(.LANES(LANES)) u_point_eval (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(basis_start),
     .second(second),
     .cp_slot(eval_cp_slot_out),
