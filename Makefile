@@ -264,6 +264,31 @@ check-split-nets-fault: $(ROUTED_ODB)
 	@rm -f $(FLOW_DIR)/faults/cut_wire.odb $(FLOW_DIR)/faults/cut_wire.spef
 	@echo "PASS: the check caught the net with a segment cut out"
 
+# Hold the synthesized netlist's clock gates to the specification: every
+# sg13g2_slgcp_1 sits in a clock_gate instance, with SCE on the scan_en pad's
+# net, or tied low where TCK clocks it
+SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
+.PHONY: check-clock-gates check-clock-gates-fault
+check-clock-gates:
+	python3 scripts/check_clock_gates.py $(SYNTH_NETLIST)
+
+# Show that the check fails on a copy with one gate's SCE tied low
+check-clock-gates-fault:
+	@mkdir -p $(FLOW_DIR)/faults
+	python3 tests/faults/clock_gate_sce.py $(SYNTH_NETLIST) $(FLOW_DIR)/faults/clock_gate_sce.v \
+	  > $(FLOW_DIR)/faults/clock_gate_sce.log || { cat $(FLOW_DIR)/faults/clock_gate_sce.log; exit 1; }
+	@cat $(FLOW_DIR)/faults/clock_gate_sce.log
+	@gate=$$(sed -n 's/^Tied low the SCE of \([^,]*\),.*/\1/p' $(FLOW_DIR)/faults/clock_gate_sce.log); \
+	if python3 scripts/check_clock_gates.py $(FLOW_DIR)/faults/clock_gate_sce.v \
+	    > $(FLOW_DIR)/faults/clock_gate_sce.check.log 2>&1; then \
+	  cat $(FLOW_DIR)/faults/clock_gate_sce.check.log; \
+	  echo "FAIL: the check passed a gate with its SCE tied low"; exit 1; \
+	fi; \
+	grep -F "FAIL $$gate" $(FLOW_DIR)/faults/clock_gate_sce.check.log | grep "SCE from constant 0" || \
+	  { tail -20 $(FLOW_DIR)/faults/clock_gate_sce.check.log; echo "FAIL: the check did not name $$gate's SCE"; exit 1; }
+	@rm -f $(FLOW_DIR)/faults/clock_gate_sce.v
+	@echo "PASS: the check caught the gate with its SCE tied low"
+
 # Shift a pattern through every scan chain of the gate netlist in Icarus
 SIM_DIR = build/sim
 SCAN_ODB ?= $(RESULTS)/6_final.odb
