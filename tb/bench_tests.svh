@@ -1229,6 +1229,7 @@ task automatic test_bist();
   bist_withdrawn();
   bist_dropped_in_march();
   bist_cut_by_reset();
+  bist_done_edge();
 endtask
 
 // BIST around a channel start
@@ -1449,6 +1450,76 @@ task automatic bist_cut_by_reset();
   bist_request(1'b0);
   host_flush();
   reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+endtask
+
+// BIST_RESULT at each TCK cycle around the rise of done
+// The capture loop is the shortest that the TAP allows for two bits, so a
+// march is run for each of its six phases against the request.
+localparam real SLOW_TCK_PERIOD = 147.0;
+localparam int CAPTURE_CYCLES = 6;
+
+task automatic bist_done_edge();
+  logic [1:0] bits;
+  longint request_clock;
+  longint capture_clock;
+  bit leave;
+  bit unused;
+  int polls;
+  int position;
+  int earliest_done;
+  int latest_busy;
+  progress($sformatf("BIST_RESULT captured every %0d TCK cycles of %0.0f ns, one march per phase",
+                     CAPTURE_CYCLES, SLOW_TCK_PERIOD));
+  tck_period = SLOW_TCK_PERIOD;
+  earliest_done = -1;
+  latest_busy = -1;
+  for (int phase = 0; phase < CAPTURE_CYCLES; phase++) begin
+    bist_request(1'b1);
+    request_clock = tap_clocks;
+    tap_instruction(IR_BIST_RESULT);
+    tap_idle(phase);
+    tap_clock(1'b1, 1'b0, unused);
+
+    // Capture until done reads 1
+    leave = 1'b0;
+    polls = 0;
+    while (!leave && polls < 400) begin
+      tap_capture_low_bits(bits, capture_clock, leave);
+      polls++;
+    end
+    position = int'(capture_clock - request_clock);
+    if (!leave) begin
+      fail($sformatf("phase %0d: done not seen in %0d captures", phase, polls));
+      tap_reset();
+    end else begin
+      progress($sformatf("phase %0d: done first captured %0d TCK cycles after the request, bits 1:0 %b",
+                         phase, position, bits));
+      if (bits !== 2'b11) begin
+        fail($sformatf("phase %0d: BIST_RESULT captured done without pass %0d TCK cycles after the request",
+                       phase, position));
+      end
+      if (earliest_done < 0 || position < earliest_done) begin
+        earliest_done = position;
+      end
+      if (polls > 1 && position - CAPTURE_CYCLES > latest_busy) begin
+        latest_busy = position - CAPTURE_CYCLES;
+      end
+    end
+    bist_expect(BIST_DONE | BIST_PASS, "after the march");
+    sticky_expect = sticky_expect | (32'h1 << 25);
+    bist_request(1'b0);
+    host_flush();
+  end
+  tck_period = TCK_PERIOD;
+
+  // Check that captures one TCK cycle apart straddle the rise of done
+  if (latest_busy < earliest_done - 1) begin
+    fail($sformatf("no capture between TCK cycle %0d (not done) and %0d (done) after the request",
+                   latest_busy, earliest_done));
+  end else begin
+    progress($sformatf("captures at TCK cycles %0d (not done) and %0d (done) after the request straddle the rise",
+                       latest_busy, earliest_done));
+  end
 endtask
 
 // Marches over planted stuck bits

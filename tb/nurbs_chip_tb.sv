@@ -155,11 +155,14 @@ module nurbs_chip_tb;
     end
   end
 
+  // Test clock; a test may slow it below its 10 MHz limit
+  real tck_period = TCK_PERIOD;
+
   initial begin
     tck = 1'b0;
     #11.0;
     forever begin
-      #(TCK_PERIOD / 2.0);
+      #(tck_period / 2.0);
       tck = ~tck;
     end
   end
@@ -516,6 +519,7 @@ module nurbs_chip_tb;
     printed = 0;
     foreach (repeats[kind]) repeats[kind] = 0;
     host_cycle = 0;
+    tap_clocks = 0;
     host_hold = 1'b0;
     host_in_packet = 1'b0;
     host_words_taken = 0;

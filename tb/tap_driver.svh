@@ -9,6 +9,9 @@ localparam logic [3:0] IR_BYPASS = 4'b1111;
 localparam logic [31:0] IDCODE_VALUE = 32'h14E5_5001;
 localparam int BSR_LENGTH = 40;
 
+// Rising TCK edges that the driver has clocked, to place a capture against a request
+longint tap_clocks;
+
 // TMS and TDI change on the falling edge; TDO is read on the rising edge
 task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
   @(negedge tck);
@@ -16,6 +19,7 @@ task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit td
   tdi = tdi_value;
   @(posedge tck);
   tdo_value = tdo;
+  tap_clocks++;
 endtask
 
 task automatic tap_idle(input int cycles);
@@ -161,4 +165,18 @@ task automatic tap_bist_update();
   tap_clock(1'b1, 1'b0, unused);
   tap_clock(1'b1, 1'b0, unused);
   tap_clock(1'b0, 1'b0, unused);
+endtask
+
+// Capture the selected data register every six TCK cycles and shift out its
+// two lowest bits, from Select-DR; return to Run-Test/Idle once bit 0 reads 1
+task automatic tap_capture_low_bits(output logic [1:0] bits, output longint capture_clock, output bit leave);
+  bit unused;
+  tap_clock(1'b0, 1'b0, unused);
+  tap_clock(1'b0, 1'b0, unused);
+  capture_clock = tap_clocks;
+  tap_clock(1'b0, 1'b0, bits[0]);
+  tap_clock(1'b1, 1'b0, bits[1]);
+  tap_clock(1'b1, 1'b0, unused);
+  leave = bits[0];
+  tap_clock(!leave, 1'b0, unused);
 endtask
