@@ -441,6 +441,7 @@ task automatic test_packets();
   test_search_window();
   ring_write_at_stop();
   knot_decrease();
+  reads_during_turns();
 endtask
 
 // R4: CLK_CORE off nominal against a drive paced on CLK_HOST
@@ -1919,4 +1920,156 @@ task automatic knot_decrease();
   if (fault !== 1'b1) begin
     fail("fault low with KNOT_ERROR set on channel 2");
   end
+endtask
+
+// Register reads against a channel's turn
+
+localparam int READ_LEAD = 60;
+
+// First tick that comes at least a number of CLK_HOST cycles from now
+function automatic int next_tick(input int margin);
+  int tick;
+  tick = 1;
+  while (tick_host_cycle(enable_cycle, tick) < host_cycle + margin) tick++;
+  return tick;
+endfunction
+
+// Read U, STATUS and CTRL of a channel back to back from shortly before a
+// tick until long after the channel's turn. Each read must give the value
+// before or after the turn, which the first and the last read of each
+// register show.
+task automatic reads_through_tick(input int channel, input int tick, input int first_kind, input string name,
+                                  input logic [31:0] status_before, input logic [31:0] status_after);
+  int addresses[3];
+  string names[3];
+  int ids[$];
+  int kinds[$];
+  longint pushed[$];
+  logic [31:0] values[$];
+  logic [31:0] first_value[3];
+  logic [31:0] last_value[3];
+  logic [31:0] value;
+  bit lost;
+  int count;
+  int odd;
+  addresses = '{8'h05, 8'h01, 8'h00};
+  names = '{"U", "STATUS", "CTRL"};
+
+  // Keep a read header waiting at the port through the tick
+  wait_host_cycle(tick_host_cycle(enable_cycle, tick) - READ_LEAD);
+  count = first_kind;
+  while (host_cycle < tick_host_cycle(enable_cycle, tick) + 700) begin
+    if (host_queue.size() < 2) begin
+      ids.push_back(reg_read_push(channel, addresses[count % 3], 1'b0, 32'h0));
+      kinds.push_back(count % 3);
+      pushed.push_back(host_cycle);
+      count++;
+    end
+    @(posedge clk_host);
+  end
+  foreach (ids[i]) begin
+    read_wait(ids[i], value, lost);
+    values.push_back(lost ? 32'hxxxx_xxxx : value);
+  end
+
+  // Take the first and last value of each register
+  for (int kind = 0; kind < 3; kind++) begin
+    for (int i = values.size() - 1; i >= 0; i--) begin
+      if (kinds[i] == kind) first_value[kind] = values[i];
+    end
+    foreach (values[i]) begin
+      if (kinds[i] == kind) last_value[kind] = values[i];
+    end
+  end
+  if (first_value[1] !== status_before || last_value[1] !== status_after) begin
+    fail($sformatf("%s: channel %0d STATUS 0x%02h before and 0x%02h after the tick, expected 0x%02h and 0x%02h",
+                   name, channel, first_value[1], last_value[1], status_before, status_after));
+  end
+  if (first_value[2] !== {31'h0, status_before[0]} || last_value[2] !== {31'h0, status_after[0]}) begin
+    fail($sformatf("%s: channel %0d CTRL 0x%0h before and 0x%0h after the tick", name, channel, first_value[2], last_value[2]));
+  end
+
+  // Check every read against the two
+  odd = 0;
+  foreach (values[i]) begin
+    if (trace) begin
+      progress($sformatf("read %0d of %s at CLK_HOST cycle %0d (tick %0d): 0x%08h", i, names[kinds[i]], pushed[i],
+                         pushed[i] - tick_host_cycle(enable_cycle, tick), values[i]));
+    end
+    if (values[i] !== first_value[kinds[i]] && values[i] !== last_value[kinds[i]]) begin
+      odd++;
+      if (odd <= 3) begin
+        fail($sformatf("%s: read %0d of channel %0d %s, sent %0d CLK_HOST cycles after the tick, gave 0x%08h, neither 0x%08h before nor 0x%08h after",
+                       name, i, channel, names[kinds[i]], pushed[i] - tick_host_cycle(enable_cycle, tick),
+                       values[i], first_value[kinds[i]], last_value[kinds[i]]));
+      end else begin
+        errors++;
+      end
+    end
+  end
+  progress($sformatf("%s: %0d reads of channel %0d, U 0x%08h to 0x%08h, STATUS 0x%02h to 0x%02h, %0d neither",
+                     name, values.size(), channel, first_value[0], last_value[0], first_value[1], last_value[1], odd));
+endtask
+
+// Read STATUS until it shows a value, one tick at a time
+task automatic wait_status(input int channel, input logic [31:0] expected, input int ticks);
+  logic [31:0] value;
+  for (int tick = 0; tick < ticks; tick++) begin
+    reg_read(channel, 8'h01, value);
+    if (value == expected) begin
+      return;
+    end
+    wait_frames(1);
+  end
+  fail($sformatf("channel %0d STATUS reads 0x%02h after %0d ticks, expected 0x%02h", channel, value, ticks, expected));
+endtask
+
+// Channel 1 through a knot error, a start, a resume and the end of its program
+task automatic reads_during_turns();
+  logic [31:0] knots[10];
+  progress("registers of channel 1 read back to back through its turns, channel 0 running at zero feed");
+  reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+  push_still_program(0, 6000);
+  host_flush();
+  reg_write(0, 8'h00, 32'h1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  enable_cycle = host_last_take;
+
+  // The error ends the turn after its first window read, so three starts
+  // on a decreasing knot begin the rotation of reads on each register in turn
+  for (int pass = 0; pass < 3; pass++) begin
+    push_still_program(1, 5000, 32'h0250_0000);
+    host_flush();
+    reg_write(1, 8'h00, 32'h1);
+    reads_through_tick(1, next_tick(READ_LEAD + 10), pass, $sformatf("knot error, pass %0d", pass), 32'h10, 32'h10);
+  end
+
+  // Start a line along X on 10 um steps, whose spans are 19,167, 10,833 and 10,000 nm long
+  for (int index = 0; index < 10; index++) begin
+    knots[index] = 32'h6000_0000 + 32'h0100_0000 * ((index < 3) ? 0 : index - 3);
+    push_data(OP_KNOT, 1, knots[index]);
+  end
+  for (int point = 0; point < 7; point++) begin
+    push_point(1, 200000 + 10000 * point, -5000);
+  end
+  push_segment(1, 32'd8000 << 16, 32'd4 << 7);
+  host_flush();
+  reg_write(1, 8'h00, 32'h1);
+  reads_through_tick(1, next_tick(READ_LEAD + 10), 0, "start", 32'h10, 32'h01);
+
+  // Resume on a segment of three ticks
+  wait_status(1, 32'h05, 6);
+  push_segment(1, 32'd4000 << 16, 32'd5 << 7);
+  host_flush();
+  reads_through_tick(1, next_tick(READ_LEAD + 10), 0, "resume", 32'h05, 32'h01);
+
+  // Resume on a last segment that ends in the same tick
+  wait_status(1, 32'h05, 6);
+  push_segment(1, 32'd15000 << 16, (32'd6 << 7) | 32'h1);
+  host_flush();
+  reads_through_tick(1, next_tick(READ_LEAD + 10), 0, "resume to the end of the program", 32'h05, 32'h02);
+
+  reg_write(0, 8'h00, 32'h0);
+  wait_frames(1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
 endtask
