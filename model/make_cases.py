@@ -116,9 +116,38 @@ def one_span_segments(spans, travel, tolerance, first_end=4):
     return [(feed(travel), tolerance, first_end + index, index == spans - 1) for index in range(spans)]
 
 
-def write_case(name, programs, frames, facts):
+def prefill_phases(channel, knot):
+    # Every knot_mem slot written through a ring of 512 that a stop then empties:
+    # the start takes effect at the first tick and the stop at the second
+    words = nurbs_model.register_write(channel, 0x02, 512 << 16)
+    words += nurbs_model.register_write(channel, 0x03, 4 << 16)
+    words += nurbs_model.register_write(channel, 0x04, 1 << 16)
+    for _ in range(512):
+        words += [nurbs_model.packet_header(4, channel)] + nurbs_model.split(knot)
+    words += nurbs_model.register_write(channel, 0x00, 1)
+    return [words, nurbs_model.register_write(channel, 0x00, 0)]
+
+
+def run_case(words, frames, lanes=3, prefill=None):
+    if prefill is None:
+        return nurbs_model.run_stream(words, frames, lanes)
+    chip = nurbs_model.Chip(lanes)
+    for phase in prefill_phases(*prefill):
+        for word in phase:
+            chip.host_word(word)
+        chip.tick()
+
+    # Number the case's frames from its own first tick, as the bench does
+    chip.tick_sequence = 0
+    for word in words:
+        chip.host_word(word)
+    output = [frame for frame in (chip.tick() for _ in range(frames)) if frame is not None]
+    return chip, output
+
+
+def write_case(name, programs, frames, facts, prefill=None):
     words = nurbs_model.program_stream(programs)
-    chip, output = nurbs_model.run_stream(words, frames)
+    chip, output = run_case(words, frames, prefill=prefill)
     os.makedirs(CASES, exist_ok=True)
     with open(os.path.join(CASES, name + '_in.hex'), 'w') as handle:
         handle.write('// %s\n' % BANNER)
@@ -138,8 +167,10 @@ def write_case(name, programs, frames, facts):
             handle.write('channel %d knot_ring %d %d cp_ring %d %d seg_ring %d %d\n' % (
                 program.channel, program.knot_base, program.knot_length, program.point_base,
                 program.point_length, program.segment_base, program.segment_length))
+        if prefill is not None:
+            handle.write('prefill_knots %d %08x\n' % prefill)
         for lanes in (2, 3, 4):
-            other, _ = nurbs_model.run_stream(words, frames, lanes)
+            other, _ = run_case(words, frames, lanes, prefill)
             handle.write('lanes %d step_cycles %d channel_cycles %d tick_cycles %d\n' % (
                 lanes, other.step_cycles, other.channel_cycles, other.tick_cycles))
         for fact in facts:
@@ -272,6 +303,101 @@ def heavy_weight_programs():
     return [Program(4, knots, points, segments, 150, 170, 60)]
 
 
+def hex_words(text):
+    return [int(word, 16) for word in text.split()]
+
+
+def hex_points(text):
+    values = hex_words(text)
+    return [values[index:index + 6] for index in range(0, len(values), 6)]
+
+
+def hex_segments(text):
+    # Descriptors as the host sends them: feed, then tolerance, end index and flags
+    values = hex_words(text)
+    return [(values[index], values[index + 1] >> 16, (values[index + 1] >> 7) & 0x1FF, bool(values[index + 1] & 1))
+            for index in range(0, len(values), 2)]
+
+
+def zero_length_programs():
+    # A zero-length segment from k6 to k7 inside the triple knot at 0xFA7E2C10
+    knots = hex_words("""
+        F8F30063 F8F30063 F8F30063 F8F30063 F9266043 FA581EA5 FA7E2C10
+        FA7E2C10 FA7E2C10 FA921066 FAD16D07 FAD663B5 FAD8C99C""")
+    points = hex_points("""
+        CDEEEA0D 190977E8 349659BA 3072ABEB D5E480D4 0F76AA08
+        ED64C0C3 094DF765 138B0C4D 12013CA5 F059FCDC 05BF2B2A
+        CC32659A 19E7D36B 366963F6 3220EF69 D46E8582 10000000
+        CC32C5D5 19E7D370 366963BF 3220EE98 D46E823B 10000000
+        CC32C5DC 19E7D36D 36692709 3220EEDC D46E86E4 10000000
+        EB34F6F4 0A65FF4D 15D720B7 141F1B05 EE830683 066C1F9E
+        CC32BCE8 19E7D43E 3668B441 3220EF48 D46E8684 10000000
+        CC32B918 19E7A04B 36688BAF 3220EF4C D46E869F 10000000
+        CC32BABA 19E79BCB 36688BA7 3220EF59 D46E84CA 10000000
+        CF9B8823 18332CEB 32D3E717 2ED464DF D74C8B8A 0EF26FA4""")
+    segments = hex_segments("""
+        8DBA3881 00000200  6C1860A6 76EE0300  2DFB0C17 00140380  4AF1EF67 00000481""")
+    return [Program(0, knots, points, segments, 100, 100, 50, knot_length=15, point_length=60,
+                    segment_length=20)]
+
+
+def slow_feeds_programs():
+    # Clamped lines along X, control points 1 mm apart, two segments of four
+    # spans each, one feed below or at 1 nm a tick on each channel
+    programs = []
+    for channel, travel in enumerate([0.1, 0.2, 0.3, 0.5, 0.75, 1.0]):
+        knots = knot_values(clamped_pattern(8), 0x1000_0000 * channel, SPAN)
+        points = [weighted((3000000.0 * channel + 1000000.0 * index, -500000.0 * channel, 0.0, 0.0, 0.0), 1.0)
+                  for index in range(len(knots) - 4)]
+        segments = [(feed(travel), 0, 7, False), (feed(travel), 0, 11, True)]
+        programs.append(Program(channel, knots, points, segments, 20 * channel, 20 * channel, 4 * channel))
+    return programs
+
+
+def rest_start_programs():
+    # Lines along X whose P1 lies on P0 or just beyond it, so that C' starts
+    # at or near zero
+    programs = []
+    for channel, second in enumerate([0.0, 1000.0, 100000.0]):
+        knots = knot_values([0.0] * 4 + [float(index) for index in range(1, 12)], 0, SPAN)
+        x0 = 5000000.0 + 20000000.0 * channel
+        offsets = [0.0, second] + [1000000.0 * index for index in range(2, 12)]
+        points = [weighted((x0 + offset, 0.0, 0.0, 0.0, 0.0), 1.0) for offset in offsets]
+        segments = [(feed(1000.0), 0, 11, True)]
+        programs.append(Program(channel, knots, points, segments, 20 * channel, 20 * channel, 4 * channel))
+    return programs
+
+
+def segment_hold_programs():
+    knots = hex_words("""
+        5D4C1FAA 5D4C1FAA 5D5277DA 5D548CE6 5D548CE6 5DA055A4 5ECBB0C6
+        60C59DF3 60D46116 64058E5A 689B2A31 693E6450 6A07C0A8 6A3BCD9F
+        6AC88555 6B670575 6BC669BB 6BC71FF6 6C447BE4 6C750EB1""")
+    points = hex_points("""
+        F04BEA3B E04E9374 FFC36E58 D9E79F0A 260AF9D0 10000000
+        F04BEEB5 E04E9365 FFC36E5D D9E79EEE 260AF9E8 10000000
+        F04BEEBB E04E9390 FFC36E5B D9E79D05 260AF9E6 10000000
+        FC0AC5B1 F803129B FFF0BFBE F66601EE 0996A2F2 04085DB5
+        D990E6D1 B26E968E FF6BC723 A2C399AA 5D1BEF2D 2728EFBF
+        E3C8D46C C70FAA2F FF933297 BB8F65D3 4458C55E 1CBECE5B
+        F04B7F1F E04EA2DE FFC36089 D9E7D12F 260AB6D8 10000000
+        F04B7FAC E04EA343 FFC35EC7 D9E7D128 260A869A 10000000
+        E852A142 D03828D2 FFA4982C C691388D 3959F6D5 181F32B7
+        F04B810E E04EC20D FFC35EEE D9E7ABD9 260A8865 10000000
+        F04B7F67 E04EF5B1 FFC36E88 D9E7ABEF 260A977F 10000000
+        EB3BE6EF D6185A65 FFAFF32A CDA0E1C6 324CD5C9 1527EDB2
+        F9E9BD82 F3B78085 FFE888ED F13C40E5 0EBE786D 063385B0
+        FC36C8A3 F85C2B4B FFF16881 F6D108B6 092BAF2F 03DB6C66
+        F04B869B E04EA8EF FFC38C66 D9E7CB45 260A9291 10000000
+        F04B7E43 E04EA69B FFC384C4 D9E806C0 260A9192 10000000
+        F04B7E62 E04EA698 FFC384C1 D9E7FC76 260AD4D9 10000000""")
+    segments = hex_segments("""
+        0FFFCCCB D9B80300  2510A976 99260380  960631D0 FA020400  0B2BBB05 00000580
+        181A11D2 00000700  493F2932 00000780  18FB9236 00000801""")
+    return [Program(0, knots, points, segments, 100, 100, 50, knot_length=60, point_length=60,
+                    segment_length=20)]
+
+
 def main():
     print('make_cases: writing', CASES)
     write_case('workload', workload_programs(), 24,
@@ -290,6 +416,15 @@ def main():
                ['note corrections move back over the double knot at 7 and the triple knots at 5 and 9'])
     write_case('heavy_weight', heavy_weight_programs(), 40,
                ['note X = 1,500,000,000 nm at weight 0.75, then varying weights, 312.5 nm a tick'])
+    write_case('zero_length', zero_length_programs(), 6,
+               ['step_bounds 1', 'note the third segment ends at k7 = k6, inside a triple knot'],
+               prefill=(0, (0xFA7E2C10 + (1 << 29)) & MASK32))
+    write_case('slow_feeds', slow_feeds_programs(), 8,
+               ['step_bounds 1', 'note lines along X at 0.1, 0.2, 0.3, 0.5, 0.75 and 1 nm a tick'])
+    write_case('rest_start', rest_start_programs(), 4,
+               ['step_bounds 1', 'note P1 at P0, 1 um and 100 um beyond it, 1,000 nm a tick'])
+    write_case('segment_hold', segment_hold_programs(), 6,
+               ['step_bounds 1', 'note seven segments over unevenly spaced knots and rational points'])
     print('make_cases: done')
 
 

@@ -34,9 +34,110 @@ task automatic run_whole_case(input string name);
   int frames;
   start_case(name, 1'b0, 0);
   frames = exp_words.size() / FRAME_WORDS;
-  wait_case_frames(frames);
+  if (step_bounds) begin
+    track_segments(frames);
+  end else begin
+    wait_case_frames(frames);
+  end
   check_case_complete(name);
+  if (step_bounds) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (case_channels[channel]) begin
+        progress($sformatf("case %s: channel %0d largest tick %0.1f nm (V %0.2f to %0.2f nm), longest hold %0d ticks",
+                           name, channel, largest_step[channel], travel_min[channel], travel_max[channel],
+                           longest_hold[channel]));
+      end
+    end
+  end
   case_active = 1'b0;
+endtask
+
+// Wait until CTRL of a channel reads a value
+task automatic wait_ctrl(input int channel, input bit running);
+  logic [31:0] value;
+  for (int poll = 0; poll < 100; poll++) begin
+    reg_read(channel, 8'h00, value);
+    if (value[0] == running) begin
+      return;
+    end
+    host_wait(100);
+  end
+  fail($sformatf("CTRL of channel %0d did not read %0d", channel, running));
+endtask
+
+// Fill every knot_mem slot through a ring of 512 and empty the ring by a stop
+task automatic prefill_knots(input int channel, input logic [31:0] knot);
+  logic [31:0] value;
+  progress($sformatf("channel %0d writes 0x%08h into every knot_mem slot through a ring of 512", channel, knot));
+  reg_write(channel, 8'h02, 32'd512 << 16);
+  reg_write(channel, 8'h03, 32'd4 << 16);
+  reg_write(channel, 8'h04, 32'd1 << 16);
+  for (int slot = 0; slot < 512; slot++) begin
+    push_data(OP_KNOT, channel, knot);
+  end
+  host_flush();
+  reg_write(channel, 8'h00, 32'h1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+
+  // Stop once the start has taken effect, and wait until the host sees the ring empty
+  wait_ctrl(channel, 1'b1);
+  reg_write(channel, 8'h00, 32'h0);
+  wait_ctrl(channel, 1'b0);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+  for (int poll = 0; poll < 20; poll++) begin
+    reg_read(channel, 8'h06, value);
+    if (value[9:0] == 10'd512) begin
+      return;
+    end
+    host_wait(50);
+  end
+  fail($sformatf("FREE of channel %0d reads 0x%08h after the stop, expected 512 free knots", channel, value));
+endtask
+
+// Read U after every tick of a case: no tick passes the end knot of its
+// segment, and a segment ends when U reaches that knot. The read must come
+// before the channel's next turn, so it is made before the next tick.
+task automatic track_segments(input int frames);
+  int segment[CHANNELS];
+  int late;
+  int end_index;
+  logic [31:0] u;
+  logic [31:0] end_knot;
+  late = 0;
+  foreach (segment[channel]) segment[channel] = 0;
+  for (int frame = 1; frame <= frames; frame++) begin
+    wait_case_frames(frame);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!case_channels[channel] || segment[channel] < 0 || segment[channel] >= segment_counts[channel]) begin
+        continue;
+      end
+      reg_read(channel, 8'h05, u);
+      if (host_cycle >= tick_host_cycle(enable_cycle, frame + 1)) begin
+        late++;
+        continue;
+      end
+      end_index = segment_ends[channel][segment[channel]];
+      if (end_index >= knot_counts[channel]) begin
+        fail($sformatf("channel %0d: segment %0d ends at k%0d, which the case does not send", channel,
+                       segment[channel], end_index));
+        segment[channel] = -1;
+        continue;
+      end
+      end_knot = case_knots[channel][end_index];
+      if (u == end_knot) begin
+        progress($sformatf("tick %0d: channel %0d ends segment %0d at k%0d = 0x%08h", frame, channel,
+                           segment[channel], end_index, end_knot));
+        segment[channel]++;
+      end else if ($signed(u - end_knot) > 0) begin
+        fail($sformatf("tick %0d: channel %0d U 0x%08h passed the end of segment %0d, k%0d = 0x%08h",
+                       frame, channel, u, segment[channel], end_index, end_knot));
+        segment[channel] = -1;
+      end
+    end
+  end
+  if (late > 0) begin
+    fail($sformatf("%0d reads of U came after the next tick, so segment ends went unchecked there", late));
+  end
 endtask
 
 // Push one data packet of a kind, with a given 32-bit value in every pair of words

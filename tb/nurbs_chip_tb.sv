@@ -396,6 +396,9 @@ module nurbs_chip_tb;
   task automatic start_case(input string name, input bit skip_ring_setup, input int hold_last_segment);
     logic [31:0] count;
     void'(load_case(name));
+    if (prefill_channel >= 0) begin
+      prefill_knots(prefill_channel, prefill_knot);
+    end
     reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
     reg_read(GLOBAL_UNIT, 8'h05, count);
     expect_case(count[15:0]);
@@ -540,6 +543,8 @@ module nurbs_chip_tb;
     sp_port_live = 1'b0;
     trace = $test$plusargs("trace");
     case_active = 1'b0;
+    step_bounds = 1'b0;
+    prefill_channel = -1;
     sticky_expect = 32'h0;
     starve_channel = -1;
     idle_only = 1'b0;

@@ -289,8 +289,182 @@ function automatic int read_fact(input string path, input string key);
   return -1;
 endfunction
 
+// Step bounds of a case, taken from its own stream and not from the model
+// The specification states no bound on the chord of one tick, so a tick may
+// move at most STEP_FACTOR V + STEP_SLACK nm, with V the largest commanded
+// travel of the channel's descriptors. A tick that ends a zero-length
+// segment moves nothing, so up to HOLD_TICKS ticks in a row may hold.
+localparam real STEP_FACTOR = 2.0;
+localparam real STEP_SLACK = 1.0;
+localparam int HOLD_TICKS = 3;
+localparam int CASE_KNOTS = 128;
+localparam int CASE_SEGMENTS = 64;
+
+bit step_bounds;
+real travel_max[6];
+real travel_min[6];
+bit start_known[6];
+real start_point[6][5];
+logic [31:0] case_knots[6][CASE_KNOTS];
+int knot_counts[6];
+int segment_ends[6][CASE_SEGMENTS];
+int segment_counts[6];
+bit was_running[6];
+int held_ticks[6];
+int longest_hold[6];
+real largest_step[6];
+int step_reports[6];
+
+function automatic real signed_real(input logic [31:0] value);
+  return real'($signed(value));
+endfunction
+
+function automatic void learn_step_bounds();
+  int position;
+  int length;
+  int unit;
+  logic [3:0] opcode;
+  logic [31:0] values[6];
+  logic [31:0] scale[6];
+  bit have_point[6];
+  real travel;
+  foreach (scale[channel]) begin
+    scale[channel] = 32'h8000;
+    have_point[channel] = 1'b0;
+    knot_counts[channel] = 0;
+    segment_counts[channel] = 0;
+    travel_max[channel] = 0.0;
+    travel_min[channel] = 0.0;
+  end
+
+  // Walk the packets of the stream
+  position = 0;
+  while (position < case_stream.size()) begin
+    opcode = case_stream[position][15:12];
+    unit = int'(case_stream[position][11:8]);
+    length = packet_length(case_stream[position][15:0]);
+    for (int i = 0; i < (length - 1) / 2 && i < 6; i++) begin
+      values[i] = {case_stream[position + 2 * i + 2][15:0], case_stream[position + 2 * i + 1][15:0]};
+    end
+    if (unit < CHANNELS) begin
+      if (opcode == OP_REG_WRITE && case_stream[position][7:0] == 8'h07) begin
+        scale[unit] = {16'h0, values[0][15:0]};
+      end else if (opcode == OP_KNOT && knot_counts[unit] < CASE_KNOTS) begin
+        case_knots[unit][knot_counts[unit]] = values[0];
+        knot_counts[unit]++;
+      end else if (opcode == OP_SEGMENT && segment_counts[unit] < CASE_SEGMENTS) begin
+        travel = real'(values[0]) * real'(scale[unit]) / 32768.0 / 65536.0;
+        if (segment_counts[unit] == 0 || travel > travel_max[unit]) travel_max[unit] = travel;
+        if (segment_counts[unit] == 0 || travel < travel_min[unit]) travel_min[unit] = travel;
+        segment_ends[unit][segment_counts[unit]] = int'(values[1][15:7]);
+        segment_counts[unit]++;
+      end else if (opcode == OP_CTRL_POINT && !have_point[unit]) begin
+        have_point[unit] = 1'b1;
+        for (int axis = 0; axis < 5; axis++) begin
+          start_point[unit][axis] = signed_real(values[axis]) / (real'(values[5]) / 268435456.0);
+        end
+      end
+    end
+    position += length;
+  end
+
+  // A cubic with k1 = k2 = k3 starts exactly at P0
+  foreach (travel_max[channel]) begin
+    start_known[channel] = have_point[channel] && knot_counts[channel] > 3
+                           && case_knots[channel][1] == case_knots[channel][3]
+                           && case_knots[channel][2] == case_knots[channel][3];
+    was_running[channel] = 1'b0;
+    held_ticks[channel] = 0;
+    longest_hold[channel] = 0;
+    largest_step[channel] = 0.0;
+    step_reports[channel] = 0;
+  end
+endfunction
+
+function automatic void check_step_bounds(input logic [31:0] frame[FRAME_WORDS]);
+  real reference[5];
+  real distance;
+  real bound;
+  bit have_reference;
+  string from;
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    if (!case_channels[channel] || !frame[31][channel]) begin
+      was_running[channel] = 1'b0;
+      held_ticks[channel] = 0;
+      continue;
+    end
+
+    // Measure the chord from the last frame, or from P0 at the start
+    have_reference = was_running[channel] || start_known[channel];
+    for (int axis = 0; axis < 5; axis++) begin
+      reference[axis] = was_running[channel] ? signed_real(last_frame[1 + 5 * channel + axis])
+                                             : start_point[channel][axis];
+    end
+    if (have_reference) begin
+      distance = 0.0;
+      for (int axis = 0; axis < 5; axis++) begin
+        distance += (signed_real(frame[1 + 5 * channel + axis]) - reference[axis]) ** 2;
+      end
+      distance = $sqrt(distance);
+      bound = STEP_FACTOR * travel_max[channel] + STEP_SLACK;
+      if (distance > largest_step[channel]) begin
+        largest_step[channel] = distance;
+      end
+      if (distance > bound) begin
+        step_reports[channel]++;
+        from = was_running[channel] ? "the last frame" : "P0";
+        if (step_reports[channel] <= 2) begin
+          fail($sformatf("frame %0d: channel %0d moved %0.0f nm from %s in one tick, above %0.1f V + %0.0f = %0.1f nm",
+                         frame[0][15:0], channel, distance, from, STEP_FACTOR, STEP_SLACK, bound));
+        end else begin
+          errors++;
+        end
+      end
+
+      // Count ticks without motion while a descriptor commands at least 1 nm
+      if (was_running[channel] && distance == 0.0 && travel_min[channel] >= 1.0) begin
+        held_ticks[channel]++;
+      end else begin
+        held_ticks[channel] = 0;
+      end
+      if (held_ticks[channel] > longest_hold[channel]) begin
+        longest_hold[channel] = held_ticks[channel];
+      end
+      if (held_ticks[channel] == HOLD_TICKS + 1) begin
+        fail($sformatf("frame %0d: channel %0d running has held its position for %0d ticks, every V at least %0.1f nm",
+                       frame[0][15:0], channel, held_ticks[channel], travel_min[channel]));
+      end
+    end
+    was_running[channel] = 1'b1;
+  end
+endfunction
+
+// A fact that only some cases carry: the text after its key, or an empty string
+function automatic string read_optional(input string path, input string key);
+  int fd;
+  int count;
+  string line;
+  fd = $fopen(path, "r");
+  if (fd == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return "";
+  end
+  count = $fgets(line, fd);
+  while (count != 0) begin
+    if (line.len() > key.len() && line.substr(0, key.len()) == {key, " "}) begin
+      $fclose(fd);
+      return line.substr(key.len() + 1, line.len() - 1);
+    end
+    count = $fgets(line, fd);
+  end
+  $fclose(fd);
+  return "";
+endfunction
+
 logic [31:0] case_stream[$];
 logic [5:0] case_channels;
+int prefill_channel;
+logic [31:0] prefill_knot;
 
 function automatic logic [5:0] read_channels(input string path);
   int fd;
@@ -337,6 +511,14 @@ function automatic int load_case(input string name);
     fail($sformatf("case %s: host word count differs from its facts", name));
   end
   case_channels = read_channels({base, ".txt"});
+  prefill_channel = -1;
+  if ($sscanf(read_optional({base, ".txt"}, "prefill_knots"), "%d %h", prefill_channel, prefill_knot) != 2) begin
+    prefill_channel = -1;
+  end
+  step_bounds = read_optional({base, ".txt"}, "step_bounds") != "";
+  if (step_bounds) begin
+    learn_step_bounds();
+  end
   exp_by_seq.delete();
   for (int frame = 0; frame < frames; frame++) begin
     exp_by_seq[int'(exp_words[frame * FRAME_WORDS][15:0])] = frame;
@@ -495,6 +677,10 @@ function automatic void tick_frame_done();
   end
   last_seq = seq;
   seq_known = 1'b1;
+
+  if (case_active && step_bounds) begin
+    check_step_bounds(frame);
+  end
 
   // Compare with the model, or with the held positions
   if (case_active) begin
