@@ -336,6 +336,33 @@ placement, because the floorplan check's keep-outs can't be judged on cells
 that are not legalized yet, and stopping earlier would save only about 3
 minutes (record `ci-1`).
 
+The bench's curves run includes four cases for the stepping rules, written
+by `model/make_cases.py`: `zero_length` (a zero-length segment inside a
+triple knot, after channel 0 has filled every knot_mem slot through a ring of
+512 that a stop empties), `slow_feeds` (lines at 0.1 to 1 nm a tick on six
+channels), `rest_start` (P1 on P0, 1 um and 100 um beyond it) and
+`segment_hold`. Besides the frame compare, the bench holds these cases to
+rules that rest on no model: a tick moves at most 2 V + 1 nm (V the largest
+commanded travel of the channel, a bound that stands until the specification
+states one), a running channel whose every V is at least 1 nm holds its
+position for at most three ticks, and U read after every tick never passes
+the end knot of its segment. The bist run captures BIST_RESULT every six TCK
+cycles at 147 ns in six marches, one per phase, so that some capture falls on
+each TCK cycle around the rise of done, and done must come with pass. The
+packets run reads U, STATUS and CTRL of one channel back to back through a
+knot error, a start, a resume and the end of a program, and every read must
+give the value before or after the channel's turn. On the RTL of this commit
+these checks fail the curves, packets and bist runs.
+
+`make check-clock-gates` holds the synthesized netlist (`SYNTH_NETLIST`, by
+default the synthesis result) to the specification's clock gates: every
+`sg13g2_slgcp_1` sits in a `clock_gate` instance, with SCE on the scan_en
+pad's net, or tied low where TCK clocks it. It prints each failing gate and a
+count per module. On the netlist of this commit it fails on all 296 gates,
+which synthesis inferred outside `clock_gate`. `make check-clock-gates-fault`
+ties one gate's SCE low in a copy of the netlist and requires the check to
+name that gate. Neither target runs in CI or in `make signoff`.
+
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
 repairs the routed chip on its extraction and routes the repaired placement
 again, and streams the filled GDS with the seal ring. Then `signoff run
