@@ -34,9 +34,110 @@ task automatic run_whole_case(input string name);
   int frames;
   start_case(name, 1'b0, 0);
   frames = exp_words.size() / FRAME_WORDS;
-  wait_case_frames(frames);
+  if (step_bounds) begin
+    track_segments(frames);
+  end else begin
+    wait_case_frames(frames);
+  end
   check_case_complete(name);
+  if (step_bounds) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (case_channels[channel]) begin
+        progress($sformatf("case %s: channel %0d largest tick %0.1f nm (V %0.2f to %0.2f nm), longest hold %0d ticks",
+                           name, channel, largest_step[channel], travel_min[channel], travel_max[channel],
+                           longest_hold[channel]));
+      end
+    end
+  end
   case_active = 1'b0;
+endtask
+
+// Wait until CTRL of a channel reads a value
+task automatic wait_ctrl(input int channel, input bit running);
+  logic [31:0] value;
+  for (int poll = 0; poll < 100; poll++) begin
+    reg_read(channel, 8'h00, value);
+    if (value[0] == running) begin
+      return;
+    end
+    host_wait(100);
+  end
+  fail($sformatf("CTRL of channel %0d did not read %0d", channel, running));
+endtask
+
+// Fill every knot_mem slot through a ring of 512 and empty the ring by a stop
+task automatic prefill_knots(input int channel, input logic [31:0] knot);
+  logic [31:0] value;
+  progress($sformatf("channel %0d writes 0x%08h into every knot_mem slot through a ring of 512", channel, knot));
+  reg_write(channel, 8'h02, 32'd512 << 16);
+  reg_write(channel, 8'h03, 32'd4 << 16);
+  reg_write(channel, 8'h04, 32'd1 << 16);
+  for (int slot = 0; slot < 512; slot++) begin
+    push_data(OP_KNOT, channel, knot);
+  end
+  host_flush();
+  reg_write(channel, 8'h00, 32'h1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+
+  // Stop once the start has taken effect, and wait until the host sees the ring empty
+  wait_ctrl(channel, 1'b1);
+  reg_write(channel, 8'h00, 32'h0);
+  wait_ctrl(channel, 1'b0);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
+  for (int poll = 0; poll < 20; poll++) begin
+    reg_read(channel, 8'h06, value);
+    if (value[9:0] == 10'd512) begin
+      return;
+    end
+    host_wait(50);
+  end
+  fail($sformatf("FREE of channel %0d reads 0x%08h after the stop, expected 512 free knots", channel, value));
+endtask
+
+// Read U after every tick of a case: no tick passes the end knot of its
+// segment, and a segment ends when U reaches that knot. The read must come
+// before the channel's next turn, so it is made before the next tick.
+task automatic track_segments(input int frames);
+  int segment[CHANNELS];
+  int late;
+  int end_index;
+  logic [31:0] u;
+  logic [31:0] end_knot;
+  late = 0;
+  foreach (segment[channel]) segment[channel] = 0;
+  for (int frame = 1; frame <= frames; frame++) begin
+    wait_case_frames(frame);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!case_channels[channel] || segment[channel] < 0 || segment[channel] >= segment_counts[channel]) begin
+        continue;
+      end
+      reg_read(channel, 8'h05, u);
+      if (host_cycle >= tick_host_cycle(enable_cycle, frame + 1)) begin
+        late++;
+        continue;
+      end
+      end_index = segment_ends[channel][segment[channel]];
+      if (end_index >= knot_counts[channel]) begin
+        fail($sformatf("channel %0d: segment %0d ends at k%0d, which the case does not send", channel,
+                       segment[channel], end_index));
+        segment[channel] = -1;
+        continue;
+      end
+      end_knot = case_knots[channel][end_index];
+      if (u == end_knot) begin
+        progress($sformatf("tick %0d: channel %0d ends segment %0d at k%0d = 0x%08h", frame, channel,
+                           segment[channel], end_index, end_knot));
+        segment[channel]++;
+      end else if ($signed(u - end_knot) > 0) begin
+        fail($sformatf("tick %0d: channel %0d U 0x%08h passed the end of segment %0d, k%0d = 0x%08h",
+                       frame, channel, u, segment[channel], end_index, end_knot));
+        segment[channel] = -1;
+      end
+    end
+  end
+  if (late > 0) begin
+    fail($sformatf("%0d reads of U came after the next tick, so segment ends went unchecked there", late));
+  end
 endtask
 
 // Push one data packet of a kind, with a given 32-bit value in every pair of words
@@ -441,6 +542,7 @@ task automatic test_packets();
   test_search_window();
   ring_write_at_stop();
   knot_decrease();
+  reads_during_turns();
 endtask
 
 // R4: CLK_CORE off nominal against a drive paced on CLK_HOST
@@ -1229,6 +1331,7 @@ task automatic test_bist();
   bist_withdrawn();
   bist_dropped_in_march();
   bist_cut_by_reset();
+  bist_done_edge();
 endtask
 
 // BIST around a channel start
@@ -1449,6 +1552,76 @@ task automatic bist_cut_by_reset();
   bist_request(1'b0);
   host_flush();
   reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
+endtask
+
+// BIST_RESULT at each TCK cycle around the rise of done
+// The capture loop is the shortest that the TAP allows for two bits, so a
+// march is run for each of its six phases against the request.
+localparam real SLOW_TCK_PERIOD = 147.0;
+localparam int CAPTURE_CYCLES = 6;
+
+task automatic bist_done_edge();
+  logic [1:0] bits;
+  longint request_clock;
+  longint capture_clock;
+  bit leave;
+  bit unused;
+  int polls;
+  int position;
+  int earliest_done;
+  int latest_busy;
+  progress($sformatf("BIST_RESULT captured every %0d TCK cycles of %0.0f ns, one march per phase",
+                     CAPTURE_CYCLES, SLOW_TCK_PERIOD));
+  tck_period = SLOW_TCK_PERIOD;
+  earliest_done = -1;
+  latest_busy = -1;
+  for (int phase = 0; phase < CAPTURE_CYCLES; phase++) begin
+    bist_request(1'b1);
+    request_clock = tap_clocks;
+    tap_instruction(IR_BIST_RESULT);
+    tap_idle(phase);
+    tap_clock(1'b1, 1'b0, unused);
+
+    // Capture until done reads 1
+    leave = 1'b0;
+    polls = 0;
+    while (!leave && polls < 400) begin
+      tap_capture_low_bits(bits, capture_clock, leave);
+      polls++;
+    end
+    position = int'(capture_clock - request_clock);
+    if (!leave) begin
+      fail($sformatf("phase %0d: done not seen in %0d captures", phase, polls));
+      tap_reset();
+    end else begin
+      progress($sformatf("phase %0d: done first captured %0d TCK cycles after the request, bits 1:0 %b",
+                         phase, position, bits));
+      if (bits !== 2'b11) begin
+        fail($sformatf("phase %0d: BIST_RESULT captured done without pass %0d TCK cycles after the request",
+                       phase, position));
+      end
+      if (earliest_done < 0 || position < earliest_done) begin
+        earliest_done = position;
+      end
+      if (polls > 1 && position - CAPTURE_CYCLES > latest_busy) begin
+        latest_busy = position - CAPTURE_CYCLES;
+      end
+    end
+    bist_expect(BIST_DONE | BIST_PASS, "after the march");
+    sticky_expect = sticky_expect | (32'h1 << 25);
+    bist_request(1'b0);
+    host_flush();
+  end
+  tck_period = TCK_PERIOD;
+
+  // Check that captures one TCK cycle apart straddle the rise of done
+  if (latest_busy < earliest_done - 1) begin
+    fail($sformatf("no capture between TCK cycle %0d (not done) and %0d (done) after the request",
+                   latest_busy, earliest_done));
+  end else begin
+    progress($sformatf("captures at TCK cycles %0d (not done) and %0d (done) after the request straddle the rise",
+                       latest_busy, earliest_done));
+  end
 endtask
 
 // Marches over planted stuck bits
@@ -1848,4 +2021,156 @@ task automatic knot_decrease();
   if (fault !== 1'b1) begin
     fail("fault low with KNOT_ERROR set on channel 2");
   end
+endtask
+
+// Register reads against a channel's turn
+
+localparam int READ_LEAD = 60;
+
+// First tick that comes at least a number of CLK_HOST cycles from now
+function automatic int next_tick(input int margin);
+  int tick;
+  tick = 1;
+  while (tick_host_cycle(enable_cycle, tick) < host_cycle + margin) tick++;
+  return tick;
+endfunction
+
+// Read U, STATUS and CTRL of a channel back to back from shortly before a
+// tick until long after the channel's turn. Each read must give the value
+// before or after the turn, which the first and the last read of each
+// register show.
+task automatic reads_through_tick(input int channel, input int tick, input int first_kind, input string name,
+                                  input logic [31:0] status_before, input logic [31:0] status_after);
+  int addresses[3];
+  string names[3];
+  int ids[$];
+  int kinds[$];
+  longint pushed[$];
+  logic [31:0] values[$];
+  logic [31:0] first_value[3];
+  logic [31:0] last_value[3];
+  logic [31:0] value;
+  bit lost;
+  int count;
+  int odd;
+  addresses = '{8'h05, 8'h01, 8'h00};
+  names = '{"U", "STATUS", "CTRL"};
+
+  // Keep a read header waiting at the port through the tick
+  wait_host_cycle(tick_host_cycle(enable_cycle, tick) - READ_LEAD);
+  count = first_kind;
+  while (host_cycle < tick_host_cycle(enable_cycle, tick) + 700) begin
+    if (host_queue.size() < 2) begin
+      ids.push_back(reg_read_push(channel, addresses[count % 3], 1'b0, 32'h0));
+      kinds.push_back(count % 3);
+      pushed.push_back(host_cycle);
+      count++;
+    end
+    @(posedge clk_host);
+  end
+  foreach (ids[i]) begin
+    read_wait(ids[i], value, lost);
+    values.push_back(lost ? 32'hxxxx_xxxx : value);
+  end
+
+  // Take the first and last value of each register
+  for (int kind = 0; kind < 3; kind++) begin
+    for (int i = values.size() - 1; i >= 0; i--) begin
+      if (kinds[i] == kind) first_value[kind] = values[i];
+    end
+    foreach (values[i]) begin
+      if (kinds[i] == kind) last_value[kind] = values[i];
+    end
+  end
+  if (first_value[1] !== status_before || last_value[1] !== status_after) begin
+    fail($sformatf("%s: channel %0d STATUS 0x%02h before and 0x%02h after the tick, expected 0x%02h and 0x%02h",
+                   name, channel, first_value[1], last_value[1], status_before, status_after));
+  end
+  if (first_value[2] !== {31'h0, status_before[0]} || last_value[2] !== {31'h0, status_after[0]}) begin
+    fail($sformatf("%s: channel %0d CTRL 0x%0h before and 0x%0h after the tick", name, channel, first_value[2], last_value[2]));
+  end
+
+  // Check every read against the two
+  odd = 0;
+  foreach (values[i]) begin
+    if (trace) begin
+      progress($sformatf("read %0d of %s at CLK_HOST cycle %0d (tick %0d): 0x%08h", i, names[kinds[i]], pushed[i],
+                         pushed[i] - tick_host_cycle(enable_cycle, tick), values[i]));
+    end
+    if (values[i] !== first_value[kinds[i]] && values[i] !== last_value[kinds[i]]) begin
+      odd++;
+      if (odd <= 3) begin
+        fail($sformatf("%s: read %0d of channel %0d %s, sent %0d CLK_HOST cycles after the tick, gave 0x%08h, neither 0x%08h before nor 0x%08h after",
+                       name, i, channel, names[kinds[i]], pushed[i] - tick_host_cycle(enable_cycle, tick),
+                       values[i], first_value[kinds[i]], last_value[kinds[i]]));
+      end else begin
+        errors++;
+      end
+    end
+  end
+  progress($sformatf("%s: %0d reads of channel %0d, U 0x%08h to 0x%08h, STATUS 0x%02h to 0x%02h, %0d neither",
+                     name, values.size(), channel, first_value[0], last_value[0], first_value[1], last_value[1], odd));
+endtask
+
+// Read STATUS until it shows a value, one tick at a time
+task automatic wait_status(input int channel, input logic [31:0] expected, input int ticks);
+  logic [31:0] value;
+  for (int tick = 0; tick < ticks; tick++) begin
+    reg_read(channel, 8'h01, value);
+    if (value == expected) begin
+      return;
+    end
+    wait_frames(1);
+  end
+  fail($sformatf("channel %0d STATUS reads 0x%02h after %0d ticks, expected 0x%02h", channel, value, ticks, expected));
+endtask
+
+// Channel 1 through a knot error, a start, a resume and the end of its program
+task automatic reads_during_turns();
+  logic [31:0] knots[10];
+  progress("registers of channel 1 read back to back through its turns, channel 0 running at zero feed");
+  reg_write(GLOBAL_UNIT, 8'h04, 32'hFFFF_FFFF);
+  push_still_program(0, 6000);
+  host_flush();
+  reg_write(0, 8'h00, 32'h1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  enable_cycle = host_last_take;
+
+  // The error ends the turn after its first window read, so three starts
+  // on a decreasing knot begin the rotation of reads on each register in turn
+  for (int pass = 0; pass < 3; pass++) begin
+    push_still_program(1, 5000, 32'h0250_0000);
+    host_flush();
+    reg_write(1, 8'h00, 32'h1);
+    reads_through_tick(1, next_tick(READ_LEAD + 10), pass, $sformatf("knot error, pass %0d", pass), 32'h10, 32'h10);
+  end
+
+  // Start a line along X on 10 um steps, whose spans are 19,167, 10,833 and 10,000 nm long
+  for (int index = 0; index < 10; index++) begin
+    knots[index] = 32'h6000_0000 + 32'h0100_0000 * ((index < 3) ? 0 : index - 3);
+    push_data(OP_KNOT, 1, knots[index]);
+  end
+  for (int point = 0; point < 7; point++) begin
+    push_point(1, 200000 + 10000 * point, -5000);
+  end
+  push_segment(1, 32'd8000 << 16, 32'd4 << 7);
+  host_flush();
+  reg_write(1, 8'h00, 32'h1);
+  reads_through_tick(1, next_tick(READ_LEAD + 10), 0, "start", 32'h10, 32'h01);
+
+  // Resume on a segment of three ticks
+  wait_status(1, 32'h05, 6);
+  push_segment(1, 32'd4000 << 16, 32'd5 << 7);
+  host_flush();
+  reads_through_tick(1, next_tick(READ_LEAD + 10), 0, "resume", 32'h05, 32'h01);
+
+  // Resume on a last segment that ends in the same tick
+  wait_status(1, 32'h05, 6);
+  push_segment(1, 32'd15000 << 16, (32'd6 << 7) | 32'h1);
+  host_flush();
+  reads_through_tick(1, next_tick(READ_LEAD + 10), 0, "resume to the end of the program", 32'h05, 32'h02);
+
+  reg_write(0, 8'h00, 32'h0);
+  wait_frames(1);
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
 endtask

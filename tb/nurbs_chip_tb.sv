@@ -155,11 +155,14 @@ module nurbs_chip_tb;
     end
   end
 
+  // Test clock; a test may slow it below its 10 MHz limit
+  real tck_period = TCK_PERIOD;
+
   initial begin
     tck = 1'b0;
     #11.0;
     forever begin
-      #(TCK_PERIOD / 2.0);
+      #(tck_period / 2.0);
       tck = ~tck;
     end
   end
@@ -393,6 +396,9 @@ module nurbs_chip_tb;
   task automatic start_case(input string name, input bit skip_ring_setup, input int hold_last_segment);
     logic [31:0] count;
     void'(load_case(name));
+    if (prefill_channel >= 0) begin
+      prefill_knots(prefill_channel, prefill_knot);
+    end
     reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
     reg_read(GLOBAL_UNIT, 8'h05, count);
     expect_case(count[15:0]);
@@ -516,6 +522,7 @@ module nurbs_chip_tb;
     printed = 0;
     foreach (repeats[kind]) repeats[kind] = 0;
     host_cycle = 0;
+    tap_clocks = 0;
     host_hold = 1'b0;
     host_in_packet = 1'b0;
     host_words_taken = 0;
@@ -536,6 +543,8 @@ module nurbs_chip_tb;
     sp_port_live = 1'b0;
     trace = $test$plusargs("trace");
     case_active = 1'b0;
+    step_bounds = 1'b0;
+    prefill_channel = -1;
     sticky_expect = 32'h0;
     starve_channel = -1;
     idle_only = 1'b0;
