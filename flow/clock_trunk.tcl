@@ -334,9 +334,11 @@ foreach inst [$block getInsts] {
 # tree stage's estimate the latest CLK_HOST sink came at 4.20 ns with it
 # (tree-2) and at 3.94 ns without it (tree-3). The builder counts clock gates
 # as macro sinks, which it clusters four at a time over up to 1,406 um, so
-# they are clustered as registers are.
+# they are clustered as registers are. The net names go in as one plain
+# string, because the builder splits it at spaces, and a Tcl list would brace
+# the names of RTL gates that hold escaped brackets.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -macro_clustering_size $::env(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 50 \
-  -clk_nets $leaf_nets]
+  -clk_nets [join $leaf_nets " "]]
 puts "Clock trunk: [llength $leaf_nets] nets left to the tree builder"
