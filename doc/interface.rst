@@ -634,8 +634,9 @@ and a testbench must accept both.
    * - FEED_SCALE write to a running channel
      - Used from the first tick that starts after the write is acknowledged. The
        tick in progress keeps the old value.
-   * - Read of U or STATUS while the channel computes a tick
-     - Returns the value before or after that tick. Order free.
+   * - Read of CTRL, STATUS or U while the channel computes a tick
+     - Returns the value before or after that tick. Order free. A RING_ERROR
+       or WRITE_REFUSED that is set during the tick reads as set from then on.
    * - Write of 1 to a W1C bit as its event recurs
      - The bit stays set.
    * - Write to STEP_CYCLES, CHANNEL_CYCLES or TICK_CYCLES while a measurement

@@ -242,6 +242,15 @@ toggle handshake. The sequencer answers in the first cycle in which it is not
 changing channel state, which is at most a few cycles. A write returns bit 0 set
 when it was accepted.
 
+A channel's turn changes its status bits as it begins and again as it ends. The
+sequencer therefore copies the channel's STATUS bits in the turn's first cycle,
+and a read of that channel's CTRL or STATUS takes the copy until the turn's frame
+words are written. RING_ERROR and WRITE_REFUSED are ORed into the copy from the
+live bits, because the host side can set them during the turn. U is
+written once in a turn, when its outcome is known: the corrected u at the
+accepted correction, the turn's first u (k3 at a start) at an evaluation error,
+and k3 at a start without a descriptor.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 64

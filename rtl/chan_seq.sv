@@ -1403,6 +1403,35 @@ module chan_seq (
     end
   end
 
+  // Hold the status of the channel in turn as it was before its turn
+  // The turn changes RUNNING, DONE, STARVED and the error bits as it begins
+  // and again as it ends, so reads of that channel take this copy until its
+  // frame words are written. RING_ERROR and WRITE_REFUSED still show at once
+  // when the host side sets them during the turn.
+  logic [5:0] turn_status;
+  logic       turn_read;
+  logic [5:0] status_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_status <= 6'd0;
+    end else if (state == CH_BEGIN) begin
+      turn_status <= {write_refused[channel], knot_error[channel], ring_error[channel],
+                      starved[channel] & running[channel], done[channel], running[channel]};
+    end
+  end
+
+  assign turn_read = reg_channel == channel && state != IDLE && state != CH_BEGIN && state != STATUS;
+
+  always_comb begin
+    if (turn_read) begin
+      status_value = turn_status | {write_refused[reg_channel], 1'b0, ring_error[reg_channel], 3'd0};
+    end else begin
+      status_value = {write_refused[reg_channel], knot_error[reg_channel], ring_error[reg_channel],
+                      starved[reg_channel] & running[reg_channel], done[reg_channel], running[reg_channel]};
+    end
+  end
+
   // Register read data
   logic [31:0] read_value;
 
@@ -1410,10 +1439,8 @@ module chan_seq (
     read_value = 32'd0;
     if (reg_channel_valid) begin
       case (reg_addr_q)
-        8'h00: read_value = {31'd0, running[reg_channel]};
-        8'h01: read_value = {26'd0, write_refused[reg_channel], knot_error[reg_channel], ring_error[reg_channel],
-                             starved[reg_channel] & running[reg_channel], done[reg_channel],
-                             running[reg_channel]};
+        8'h00: read_value = {31'd0, status_value[0]};
+        8'h01: read_value = {26'd0, status_value};
         8'h02: read_value = {6'd0, knot_length[reg_channel], 7'd0, knot_base[reg_channel]};
         8'h03: read_value = {6'd0, cp_length[reg_channel], 7'd0, cp_base[reg_channel]};
         8'h04: read_value = {7'd0, seg_length[reg_channel], 8'd0, seg_base[reg_channel]};
@@ -1912,8 +1939,6 @@ module chan_seq (
 
         EVAL_START: begin
           if (starting) begin
-            chan_u_write = 1'b1;
-            chan_u_value = knot_rdata;
             u_start <= knot_rdata;
             starting <= 1'b0;
           end
@@ -2092,6 +2117,9 @@ module chan_seq (
         end
 
         FINISH_ERROR: begin
+          // Leave U at the turn's first u, which is k3 at a start
+          chan_u_write = 1'b1;
+          chan_u_value = u_start;
           knot_error_write = 1'b1;
           knot_error_value = 1'b1;
           running_write = 1'b1;
