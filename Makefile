@@ -332,6 +332,37 @@ four-state-fault: $(FOUR_STATE_NETLIST)
 	  echo "FAIL: the check passed a chip whose functional resets were never applied"; exit 1; \
 	fi
 	@echo "PASS: the check caught the missing reset"
+
+# Show that the bench fails on an RTL copy whose sp_valid falls on the ninth
+# clk_host edge of power-up, three edges after the bound. The kit's pad models
+# drive their pads as inouts, which Verilator refuses on the chip's input
+# ports, so tests/faults/pad_cells.sv stands in for them. The copy is compiled
+# without optimization, because gcc takes more than 25 minutes over the
+# largest generated file at -O1, and the run is short.
+POWER_UP_FAULT = $(SIM_DIR)/power_up_fault
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+DESIGN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+.PHONY: power-up-fault
+power-up-fault:
+	rm -rf $(POWER_UP_FAULT)
+	python3 tests/faults/power_up_sp_valid.py rtl $(POWER_UP_FAULT)/rtl --edges 9
+	@echo "Building the bench on the copy"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+	  -DFUNCTIONAL --x-initial unique --top-module nurbs_chip_tb --Mdir $(POWER_UP_FAULT)/obj -o bench \
+	  -Itb -I$(POWER_UP_FAULT)/rtl $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
+	  tests/faults/pad_cells.sv tb/sram_2p_256x32_model.sv tb/sram_2p_512x32_model.sv \
+	  $(addprefix $(POWER_UP_FAULT)/,$(DESIGN_RTL)) tb/nurbs_chip_tb.sv \
+	  > $(POWER_UP_FAULT)/build.log 2>&1 || { tail -30 $(POWER_UP_FAULT)/build.log; exit 1; }
+	@echo "Running test=workload"
+	@$(POWER_UP_FAULT)/obj/bench +test=workload > $(POWER_UP_FAULT)/workload.log 2>&1; \
+	if ! grep -q "^BENCH FAIL" $(POWER_UP_FAULT)/workload.log; then \
+	  tail -20 $(POWER_UP_FAULT)/workload.log; echo "FAIL: the bench passed the late sp_valid"; exit 1; \
+	fi; \
+	grep -m 1 "ERROR" $(POWER_UP_FAULT)/workload.log | grep "sp_valid 1 after CLK_HOST edge 6 of the power-up reset" || \
+	  { grep -m 5 "ERROR" $(POWER_UP_FAULT)/workload.log; echo "FAIL: the first error is not sp_valid after the sixth edge"; exit 1; }
+	@echo "PASS: the bench caught sp_valid high after the sixth clk_host edge of power-up"
+
 # Rebuild every stage to the filled GDS, then sign off the chip while the
 # metal-only ECO is built on its final database beside it, and sign off the
 # ECO level after the chip. Each level records its main figures in

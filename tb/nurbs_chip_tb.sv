@@ -17,6 +17,7 @@ module nurbs_chip_tb;
 
   // A functional reset stops the ports on a clock edge a few CLK_HOST cycles after its pin falls
   localparam int STOP_CYCLES = 8;
+  localparam int POWER_UP_EDGES = 6;
   localparam int TICK_SHORT = 1562;
   localparam int CHANNELS = 6;
 
@@ -177,6 +178,7 @@ module nurbs_chip_tb;
   int core_reset_samples;
   int host_reset_samples;
   bit host_reset_seen;
+  bit power_up;
 
   always @(negedge rst_core_n or negedge rst_host_n) begin
     reset_fall_time = $realtime;
@@ -226,16 +228,29 @@ module nurbs_chip_tb;
       return;
     end
 
-    // Count samples in reset
+    // Count samples in reset, and end power-up once both pins are high
     core_reset_samples = rst_core_n ? 0 : core_reset_samples + 1;
     host_reset_samples = rst_host_n ? 0 : host_reset_samples + 1;
-
-    // No port takes a transfer once the stop has had time to act
-    if ((core_reset_samples > STOP_CYCLES || host_reset_samples > STOP_CYCLES) && host_ready !== 1'b0) begin
-      fail("host_ready high during a functional reset");
+    if (rst_core_n === 1'b1 && rst_host_n === 1'b1) begin
+      power_up = 1'b0;
     end
-    if ((core_reset_samples > STOP_CYCLES || host_reset_samples > STOP_CYCLES) && sp_valid !== 1'b0) begin
-      fail("sp_valid high during a functional reset");
+
+    // No port takes a transfer once the stop has had time to act. At power-up
+    // that is from the sixth CLK_HOST edge on, whatever the start state.
+    if (power_up) begin
+      if (host_cycle >= POWER_UP_EDGES && host_ready !== 1'b0) begin
+        fail($sformatf("host_ready %b after CLK_HOST edge %0d of the power-up reset", host_ready, host_cycle));
+      end
+      if (host_cycle >= POWER_UP_EDGES && sp_valid !== 1'b0) begin
+        fail($sformatf("sp_valid %b after CLK_HOST edge %0d of the power-up reset", sp_valid, host_cycle));
+      end
+    end else begin
+      if ((core_reset_samples > STOP_CYCLES || host_reset_samples > STOP_CYCLES) && host_ready !== 1'b0) begin
+        fail("host_ready high during a functional reset");
+      end
+      if ((core_reset_samples > STOP_CYCLES || host_reset_samples > STOP_CYCLES) && sp_valid !== 1'b0) begin
+        fail("sp_valid high during a functional reset");
+      end
     end
 
     // A host reset cuts the packet in progress and every read already taken, and restarts the tick count
@@ -269,10 +284,10 @@ module nurbs_chip_tb;
       march_levels_known = 1'b0;
     end
 
-    // Judge the setpoint port only once rst_host_n has risen after power-up.
-    // A netlist starts from an arbitrary state, and the reset clears sp_valid
-    // only on a clk_host edge some cycles after power-up.
-    if (rst_host_n === 1'b1) begin
+    // Judge the setpoint port from the sixth CLK_HOST edge on. A netlist
+    // starts from an arbitrary state, which sp_valid and sp_data may show
+    // until the stop has acted.
+    if (host_cycle >= POWER_UP_EDGES) begin
       sp_port_live = 1'b1;
     end
     if (sp_port_live) begin
@@ -574,6 +589,7 @@ module nurbs_chip_tb;
     core_reset_samples = 0;
     host_reset_samples = 0;
     host_reset_seen = 1'b0;
+    power_up = 1'b1;
     march_open_time = 0.0;
     cut_frames = 0;
     enable_cycle = 0;

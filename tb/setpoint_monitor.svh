@@ -10,7 +10,7 @@ drive_mode_t drive_mode;
 bit trace;
 bit drive_manual;
 
-// The drive ignores the port from power-up until the host side first leaves reset
+// The drive ignores the port until the sixth CLK_HOST edge of power-up
 bit sp_port_live;
 
 // Half-word and frame assembly
