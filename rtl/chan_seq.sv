@@ -3,6 +3,7 @@
 module chan_seq (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
   input  wire          link_stop,
 
   // Register handshake from the host port
@@ -643,6 +644,7 @@ module chan_seq (
   step_math u_step_math (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .mul_issue(mul_issue),
     .mul_a(mul_a),
     .mul_b(mul_b),
@@ -667,6 +669,7 @@ module chan_seq (
   feed_limit u_feed_limit (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .active(arith_active && taylor),
     .step(arith_step),
     .tolerance(tolerance),

@@ -3,6 +3,7 @@
 module div_sqrt_unit (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        start,
   input  wire        square_root,
   input  wire        short_op,
@@ -68,23 +69,48 @@ module div_sqrt_unit (
   end
 
   // Load and iterate
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic first_iteration;
+
+  assign first_iteration = count == (short_mode ? 4'd8 : 4'd12);
+
+  wire step_clock;
+  wire operand_clock;
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(start || count != 4'd0),
+    .test_enable(scan_en),
+    .gated_clk(step_clock)
+  );
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(operand_clock)
+  );
+
+  always_ff @(posedge operand_clock or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 4'd0;
       root_mode <= 1'b0;
       short_mode <= 1'b0;
-      saturated <= 1'b0;
-      remainder <= 28'd0;
-      shifter <= 48'd0;
-      quotient <= 24'd0;
       divisor_held <= 24'd0;
-    end else if (start) begin
+    end else begin
       root_mode <= square_root;
       short_mode <= short_op;
       divisor_held <= divisor;
+    end
+  end
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 4'd0;
+      remainder <= 28'd0;
+      shifter <= 48'd0;
+      quotient <= 24'd0;
+    end else if (start) begin
       quotient <= 24'd0;
       count <= short_op ? 4'd8 : 4'd12;
-      saturated <= 1'b0;
       if (square_root) begin
         remainder <= 28'd0;
         shifter <= operand;
@@ -95,7 +121,7 @@ module div_sqrt_unit (
         remainder <= {4'd0, operand[47:24]};
         shifter <= {operand[23:0], 24'd0};
       end
-    end else if (count != 4'd0) begin
+    end else begin
       count <= count - 4'd1;
       remainder <= rest2;
       quotient <= {quotient[21:0], bit1, bit2};
@@ -104,16 +130,22 @@ module div_sqrt_unit (
       end else begin
         shifter <= {shifter[45:0], 2'd0};
       end
+    end
+  end
 
-      // Test the loaded dividend for overflow in the first iteration
-      // The operand reaches the unit late, so the test reads the registered
-      // copies. Every result is read after the last iteration.
-      if (!root_mode && count == (short_mode ? 4'd8 : 4'd12)) begin
-        if (short_mode) begin
-          saturated <= remainder[15:0] >= divisor_held[15:0];
-        end else begin
-          saturated <= remainder[23:0] >= divisor_held;
-        end
+  // Test the loaded dividend for overflow in the first iteration
+  // The operand reaches the unit late, so the test reads the registered
+  // copies. Every result is read after the last iteration.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (start) begin
+      saturated <= 1'b0;
+    end else if (!root_mode && first_iteration) begin
+      if (short_mode) begin
+        saturated <= remainder[15:0] >= divisor_held[15:0];
+      end else begin
+        saturated <= remainder[23:0] >= divisor_held;
       end
     end
   end

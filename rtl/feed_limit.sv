@@ -3,6 +3,7 @@
 module feed_limit (
   input  wire               clk,
   input  wire               rst_n,
+  input  wire               scan_en,
 
   // Schedule of the Taylor arithmetic
   input  wire               active,
@@ -142,60 +143,99 @@ module feed_limit (
 
   assign curvature_difference = 67'($signed(product_sq)) - 67'($signed(product_dot));
 
-  // Limiter registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Limiter registers, each gated on the step that loads it
+  function automatic logic limit_load(input int at);
+    return at inside {19, 22, 23, 24, 26, 42, 51, 58};
+  endfunction
+
+  wire [58:19] step_clock;
+
+  for (genvar at = 19; at <= 58; at++) begin : g_step
+    if (limit_load(at)) begin : g_gate
+      clock_gate u_step_gate (
+        .clk(clk),
+        .enable(active && step == 7'(at)),
+        .test_enable(scan_en),
+        .gated_clk(step_clock[at])
+      );
+    end else begin : g_unused
+      assign step_clock[at] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge step_clock[19] or negedge rst_n) begin
     if (!rst_n) begin
       product_sq <= 66'd0;
+    end else begin
+      product_sq <= mul_product;
+    end
+  end
+
+  // Take (C'.C'')^2 straight into a register, since the product comes from
+  // the far side of the step arithmetic
+  always_ff @(posedge step_clock[22] or negedge rst_n) begin
+    if (!rst_n) begin
       product_dot <= 66'd0;
+    end else begin
+      product_dot <= mul_product;
+    end
+  end
+
+  always_ff @(posedge step_clock[23] or negedge rst_n) begin
+    if (!rst_n) begin
       curvature <= 64'd0;
       curvature_negative <= 1'b0;
+    end else begin
+      curvature <= curvature_difference[63:0];
+      curvature_negative <= curvature_difference[66];
+    end
+  end
+
+  always_ff @(posedge step_clock[24] or negedge rst_n) begin
+    if (!rst_n) begin
       limit_on <= 1'b0;
       curvature_length <= 7'd0;
+    end else begin
+      limit_on <= curvature_value != 64'd0 && tolerance != 16'd0 && sum_s != 61'd0;
+      curvature_length <= even_length;
+    end
+  end
+
+  always_ff @(posedge step_clock[26] or negedge rst_n) begin
+    if (!rst_n) begin
       tolerance_mantissa <= 16'd0;
       tolerance_exponent <= 10'sd0;
-      x_root <= 16'd0;
+    end else begin
+      tolerance_mantissa <= norm_mantissa[23:8];
+      tolerance_exponent <= 10'(norm_exponent) + 10'sd8;
+    end
+  end
+
+  always_ff @(posedge step_clock[42] or negedge rst_n) begin
+    if (!rst_n) begin
       root_exponent <= 10'sd0;
+    end else begin
+      root_exponent <= z_root_exponent;
+    end
+  end
+
+  always_ff @(posedge step_clock[51] or negedge rst_n) begin
+    if (!rst_n) begin
+      x_root <= 16'd0;
       limited <= 1'b0;
+    end else begin
+      x_root <= unit_result[15:0];
+      limited <= limit_on && x_mantissa != 24'd0 && root_below;
+    end
+  end
+
+  always_ff @(posedge step_clock[58] or negedge rst_n) begin
+    if (!rst_n) begin
       travel <= 32'd0;
-    end else if (active) begin
-      case (step)
-        7'd19: begin
-          product_sq <= mul_product;
-        end
-        // Take (C'.C'')^2 straight into a register, since the product
-        // comes from the far side of the step arithmetic
-        7'd22: begin
-          product_dot <= mul_product;
-        end
-        7'd23: begin
-          curvature <= curvature_difference[63:0];
-          curvature_negative <= curvature_difference[66];
-        end
-        7'd24: begin
-          limit_on <= curvature_value != 64'd0 && tolerance != 16'd0 && sum_s != 61'd0;
-          curvature_length <= even_length;
-        end
-        7'd26: begin
-          tolerance_mantissa <= norm_mantissa[23:8];
-          tolerance_exponent <= 10'(norm_exponent) + 10'sd8;
-        end
-        7'd42: begin
-          root_exponent <= z_root_exponent;
-        end
-        7'd51: begin
-          x_root <= unit_result[15:0];
-          limited <= limit_on && x_mantissa != 24'd0 && root_below;
-        end
-        7'd58: begin
-          if (limited) begin
-            travel <= (travel_limit < command) ? travel_limit : command;
-          end else begin
-            travel <= command;
-          end
-        end
-        default: begin
-        end
-      endcase
+    end else if (limited) begin
+      travel <= (travel_limit < command) ? travel_limit : command;
+    end else begin
+      travel <= command;
     end
   end
 

@@ -398,6 +398,7 @@ module nurbs_core #(
   chan_seq u_chan_seq (
     .clk(clk_core),
     .rst_n(rst_core_sync_n),
+    .scan_en(scan_en),
     .link_stop(core_stop),
     .reg_req_toggle(reg_req_toggle),
     .reg_unit(reg_unit),

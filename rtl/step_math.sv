@@ -3,6 +3,7 @@
 module step_math (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // Multiplier, product three cycles after issue
   input  wire        mul_issue,
@@ -104,18 +105,31 @@ module step_math (
     level5[2] = level4[3];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire operand_clock;
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(mul_issue),
+    .test_enable(scan_en),
+    .gated_clk(operand_clock)
+  );
+
+  always_ff @(posedge operand_clock or negedge rst_n) begin
     if (!rst_n) begin
       mul_a_q <= 33'sd0;
       mul_b_q <= 33'sd0;
+    end else begin
+      mul_a_q <= mul_a;
+      mul_b_q <= mul_b;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       partial_sum <= 66'd0;
       partial_carry <= 66'd0;
       mul_product <= 66'd0;
     end else begin
-      if (mul_issue) begin
-        mul_a_q <= mul_a;
-        mul_b_q <= mul_b;
-      end
       {partial_carry, partial_sum} <= compress(level5[0], level5[1], level5[2]);
       mul_product <= partial_sum + partial_carry;
     end
@@ -139,6 +153,7 @@ module step_math (
   div_sqrt_unit u_unit_a (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(unit_a_start),
     .square_root(unit_a_root),
     .short_op(unit_a_short),
@@ -150,6 +165,7 @@ module step_math (
   div_sqrt_unit u_unit_b (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(unit_b_start),
     .square_root(unit_b_root),
     .short_op(unit_b_short),
