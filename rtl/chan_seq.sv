@@ -160,25 +160,44 @@ module chan_seq (
   logic        reg_write_q;
   logic [31:0] reg_wdata_q;
 
+  logic reg_capture;
+
+  assign reg_capture = !link_stop && reg_req_sync != reg_req_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_req_seen <= 1'b0;
       reg_req_ready <= 1'b0;
+    end else if (link_stop) begin
+      reg_req_seen <= 1'b0;
+      reg_req_ready <= 1'b0;
+    end else if (reg_capture) begin
+      reg_req_seen <= reg_req_sync;
+    end else begin
+      reg_req_ready <= reg_req_seen;
+    end
+  end
+
+  wire request_clock;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(reg_capture),
+    .test_enable(scan_en),
+    .gated_clk(request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
       reg_unit_q <= 4'd0;
       reg_addr_q <= 8'd0;
       reg_write_q <= 1'b0;
       reg_wdata_q <= 32'd0;
-    end else if (link_stop) begin
-      reg_req_seen <= 1'b0;
-      reg_req_ready <= 1'b0;
-    end else if (reg_req_sync != reg_req_seen) begin
-      reg_req_seen <= reg_req_sync;
+    end else begin
       reg_unit_q <= reg_unit;
       reg_addr_q <= reg_addr;
       reg_write_q <= reg_write;
       reg_wdata_q <= reg_wdata;
-    end else begin
-      reg_req_ready <= reg_req_seen;
     end
   end
 
@@ -233,27 +252,30 @@ module chan_seq (
   logic        knot_error [6];
   logic        ring_error [6];
   logic        write_refused [6];
-  logic [31:0] chan_u [6];
-  logic [9:0]  chan_span [6];
-  logic [8:0]  chan_knot_slot [6];
-  logic [8:0]  chan_cp_slot [6];
-  logic [9:0]  knot_first [6];
-  logic [9:0]  cp_first [6];
-  logic [9:0]  knot_rd_count [6];
   logic [8:0]  knot_rd_slot [6];
-  logic [9:0]  cp_rd_count [6];
   logic [8:0]  cp_rd_slot [6];
-  logic [8:0]  seg_rd_count [6];
   logic [7:0]  seg_rd_slot [6];
-  logic [8:0]  knot_base [6];
-  logic [9:0]  knot_length [6];
-  logic [8:0]  cp_base [6];
-  logic [9:0]  cp_length [6];
-  logic [7:0]  seg_base [6];
-  logic [8:0]  seg_length [6];
-  logic [15:0] feed_scale [6];
-  logic [31:0] position [30];
-  logic [4:0]  position_turn;
+
+  // Arrays whose words load on clocks of their own are packed, because
+  // synthesis cannot map such a memory
+  logic [5:0][9:0]   knot_rd_count;
+  logic [5:0][9:0]   cp_rd_count;
+  logic [5:0][8:0]   seg_rd_count;
+  logic [5:0][31:0]  chan_u;
+  logic [5:0][9:0]   chan_span;
+  logic [5:0][8:0]   chan_knot_slot;
+  logic [5:0][8:0]   chan_cp_slot;
+  logic [5:0][9:0]   knot_first;
+  logic [5:0][9:0]   cp_first;
+  logic [5:0][8:0]   knot_base;
+  logic [5:0][9:0]   knot_length;
+  logic [5:0][8:0]   cp_base;
+  logic [5:0][9:0]   cp_length;
+  logic [5:0][7:0]   seg_base;
+  logic [5:0][8:0]   seg_length;
+  logic [5:0][15:0]  feed_scale;
+  logic [29:0][31:0] position;
+  logic [4:0]        position_turn;
 
   // Register every level that the host side synchronizes
   logic [5:0] starved_level;
@@ -320,37 +342,70 @@ module chan_seq (
     assign release_moving[3 * index + 1] = cp_sent != cp_rd_count[index];
     assign release_moving[3 * index + 2] = seg_sent != seg_rd_count[index];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    wire knot_release_clock;
+    wire cp_release_clock;
+    wire seg_release_clock;
+
+    clock_gate u_knot_release_gate (
+      .clk(clk),
+      .enable(link_stop || release_moving[3 * index]),
+      .test_enable(scan_en),
+      .gated_clk(knot_release_clock)
+    );
+
+    clock_gate u_cp_release_gate (
+      .clk(clk),
+      .enable(link_stop || release_moving[3 * index + 1]),
+      .test_enable(scan_en),
+      .gated_clk(cp_release_clock)
+    );
+
+    clock_gate u_seg_release_gate (
+      .clk(clk),
+      .enable(link_stop || release_moving[3 * index + 2]),
+      .test_enable(scan_en),
+      .gated_clk(seg_release_clock)
+    );
+
+    always_ff @(posedge knot_release_clock or negedge rst_n) begin
       if (!rst_n) begin
         knot_sent <= 10'd0;
-        cp_sent <= 10'd0;
-        seg_sent <= 9'd0;
         knot_rd_gray[10 * index +: 10] <= 10'd0;
-        cp_rd_gray[10 * index +: 10] <= 10'd0;
-        seg_rd_gray[9 * index +: 9] <= 9'd0;
       end else if (link_stop) begin
         knot_sent <= 10'd0;
-        cp_sent <= 10'd0;
-        seg_sent <= 9'd0;
         knot_rd_gray[10 * index +: 10] <= 10'd0;
+      end else begin
+        knot_gray_step: assert ($countones(knot_rd_gray[10 * index +: 10] ^ knot_following) == 1);
+        knot_sent <= knot_sent + 10'd1;
+        knot_rd_gray[10 * index +: 10] <= knot_following;
+      end
+    end
+
+    always_ff @(posedge cp_release_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        cp_sent <= 10'd0;
         cp_rd_gray[10 * index +: 10] <= 10'd0;
+      end else if (link_stop) begin
+        cp_sent <= 10'd0;
+        cp_rd_gray[10 * index +: 10] <= 10'd0;
+      end else begin
+        cp_gray_step: assert ($countones(cp_rd_gray[10 * index +: 10] ^ cp_following) == 1);
+        cp_sent <= cp_sent + 10'd1;
+        cp_rd_gray[10 * index +: 10] <= cp_following;
+      end
+    end
+
+    always_ff @(posedge seg_release_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        seg_sent <= 9'd0;
+        seg_rd_gray[9 * index +: 9] <= 9'd0;
+      end else if (link_stop) begin
+        seg_sent <= 9'd0;
         seg_rd_gray[9 * index +: 9] <= 9'd0;
       end else begin
-        if (release_moving[3 * index]) begin
-          knot_gray_step: assert ($countones(knot_rd_gray[10 * index +: 10] ^ knot_following) == 1);
-          knot_sent <= knot_sent + 10'd1;
-          knot_rd_gray[10 * index +: 10] <= knot_following;
-        end
-        if (release_moving[3 * index + 1]) begin
-          cp_gray_step: assert ($countones(cp_rd_gray[10 * index +: 10] ^ cp_following) == 1);
-          cp_sent <= cp_sent + 10'd1;
-          cp_rd_gray[10 * index +: 10] <= cp_following;
-        end
-        if (release_moving[3 * index + 2]) begin
-          seg_gray_step: assert ($countones(seg_rd_gray[9 * index +: 9] ^ seg_following[8:0]) == 1);
-          seg_sent <= seg_sent + 9'd1;
-          seg_rd_gray[9 * index +: 9] <= seg_following[8:0];
-        end
+        seg_gray_step: assert ($countones(seg_rd_gray[9 * index +: 9] ^ seg_following[8:0]) == 1);
+        seg_sent <= seg_sent + 9'd1;
+        seg_rd_gray[9 * index +: 9] <= seg_following[8:0];
       end
     end
   end
@@ -1175,6 +1230,24 @@ module chan_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fallback_valid <= 1'b0;
+    end else if (taylor) begin
+      fallback_valid <= 1'b0;
+    end else if (fallback_take) begin
+      fallback_valid <= 1'b1;
+    end
+  end
+
+  wire fallback_clock;
+
+  clock_gate u_fallback_gate (
+    .clk(clk),
+    .enable(fallback_take),
+    .test_enable(scan_en),
+    .gated_clk(fallback_clock)
+  );
+
+  always_ff @(posedge fallback_clock or negedge rst_n) begin
+    if (!rst_n) begin
       fallback_short <= 1'b0;
       fallback_end <= 1'b0;
       fallback_offset <= 32'd0;
@@ -1185,10 +1258,7 @@ module chan_seq (
       for (int index = 0; index < 5; index++) begin
         fallback_position[index] <= 32'd0;
       end
-    end else if (taylor) begin
-      fallback_valid <= 1'b0;
-    end else if (fallback_take) begin
-      fallback_valid <= 1'b1;
+    end else begin
       fallback_short <= error_positive;
       fallback_end <= segment_end;
       fallback_offset <= offset;
@@ -1377,14 +1447,23 @@ module chan_seq (
   assign sp_next = sp_gap[3] ? sp_sent - 4'd1 : sp_sent + 4'd1;
   assign sp_next_wide = to_gray({6'd0, sp_next});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire frame_pointer_clock;
+
+  clock_gate u_frame_pointer_gate (
+    .clk(clk),
+    .enable(link_stop || sp_gap != 4'd0),
+    .test_enable(scan_en),
+    .gated_clk(frame_pointer_clock)
+  );
+
+  always_ff @(posedge frame_pointer_clock or negedge rst_n) begin
     if (!rst_n) begin
       sp_sent <= 4'd0;
       sp_wr_gray <= 4'd0;
     end else if (link_stop) begin
       sp_sent <= 4'd0;
       sp_wr_gray <= 4'd0;
-    end else if (sp_gap != 4'd0) begin
+    end else begin
       frame_gray_step: assert ($countones(sp_wr_gray ^ sp_next_wide[3:0]) == 1);
       sp_sent <= sp_next;
       sp_wr_gray <= sp_next_wide[3:0];
@@ -1567,69 +1646,97 @@ module chan_seq (
     end
   end
 
+  logic drain_running;
+
+  assign drain_running = !link_stop && !bist_clear;
+
+  // Pick a channel
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_channel <= 3'd0;
       drain_select <= 1'b0;
       drain_add <= 1'b0;
       drain_commit <= 1'b0;
-      drain_knot_target <= 10'd0;
-      drain_knot_drop <= 10'd0;
-      drain_knot_from <= 9'd0;
-      drain_knot_limit <= 11'd0;
-      drain_knot_length <= 10'd0;
-      drain_knot_sum <= 11'd0;
-      drain_cp_target <= 10'd0;
-      drain_cp_drop <= 10'd0;
-      drain_cp_from <= 9'd0;
-      drain_cp_limit <= 11'd0;
-      drain_cp_length <= 10'd0;
-      drain_cp_sum <= 11'd0;
-      drain_seg_target <= 9'd0;
-      drain_seg_drop <= 9'd0;
-      drain_seg_from <= 8'd0;
-      drain_seg_limit <= 10'd0;
-      drain_seg_length <= 9'd0;
-      drain_seg_sum <= 10'd0;
-    end else if (link_stop || bist_clear) begin
+    end else if (!drain_running) begin
       drain_select <= 1'b0;
       drain_add <= 1'b0;
       drain_commit <= 1'b0;
     end else begin
-      // Pick a channel
       drain_select <= 1'b0;
       if (!drain_select && !drain_add && !drain_commit && drain_request != 6'd0) begin
         drain_channel <= drain_pick;
         drain_select <= 1'b1;
       end
-
-      // Take its counts and ring geometry
       drain_add <= drain_select;
-      if (drain_select) begin
-        drain_knot_target <= knot_wr_count[drain_channel];
-        drain_knot_drop <= knot_wr_count[drain_channel] - knot_rd_count[drain_channel];
-        drain_knot_from <= knot_rd_slot[drain_channel];
-        drain_knot_limit <= {2'd0, knot_base[drain_channel]} + {1'd0, knot_length[drain_channel]};
-        drain_knot_length <= knot_length[drain_channel];
-        drain_cp_target <= cp_wr_count[drain_channel];
-        drain_cp_drop <= cp_wr_count[drain_channel] - cp_rd_count[drain_channel];
-        drain_cp_from <= cp_rd_slot[drain_channel];
-        drain_cp_limit <= {2'd0, cp_base[drain_channel]} + {1'd0, cp_length[drain_channel]};
-        drain_cp_length <= cp_length[drain_channel];
-        drain_seg_target <= seg_wr_count[drain_channel];
-        drain_seg_drop <= seg_wr_count[drain_channel] - seg_rd_count[drain_channel];
-        drain_seg_from <= seg_rd_slot[drain_channel];
-        drain_seg_limit <= {2'd0, seg_base[drain_channel]} + {1'd0, seg_length[drain_channel]};
-        drain_seg_length <= seg_length[drain_channel];
-      end
-
-      // Add the entries to drop
       drain_commit <= drain_add;
-      if (drain_add) begin
-        drain_knot_sum <= {2'd0, drain_knot_from} + {1'd0, drain_knot_drop};
-        drain_cp_sum <= {2'd0, drain_cp_from} + {1'd0, drain_cp_drop};
-        drain_seg_sum <= {2'd0, drain_seg_from} + {1'd0, drain_seg_drop};
-      end
+    end
+  end
+
+  // Take its counts and ring geometry
+  wire drain_take_clock;
+
+  clock_gate u_drain_take_gate (
+    .clk(clk),
+    .enable(drain_running && drain_select),
+    .test_enable(scan_en),
+    .gated_clk(drain_take_clock)
+  );
+
+  always_ff @(posedge drain_take_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_knot_target <= 10'd0;
+      drain_knot_drop <= 10'd0;
+      drain_knot_from <= 9'd0;
+      drain_knot_limit <= 11'd0;
+      drain_knot_length <= 10'd0;
+      drain_cp_target <= 10'd0;
+      drain_cp_drop <= 10'd0;
+      drain_cp_from <= 9'd0;
+      drain_cp_limit <= 11'd0;
+      drain_cp_length <= 10'd0;
+      drain_seg_target <= 9'd0;
+      drain_seg_drop <= 9'd0;
+      drain_seg_from <= 8'd0;
+      drain_seg_limit <= 10'd0;
+      drain_seg_length <= 9'd0;
+    end else begin
+      drain_knot_target <= knot_wr_count[drain_channel];
+      drain_knot_drop <= knot_wr_count[drain_channel] - knot_rd_count[drain_channel];
+      drain_knot_from <= knot_rd_slot[drain_channel];
+      drain_knot_limit <= {2'd0, knot_base[drain_channel]} + {1'd0, knot_length[drain_channel]};
+      drain_knot_length <= knot_length[drain_channel];
+      drain_cp_target <= cp_wr_count[drain_channel];
+      drain_cp_drop <= cp_wr_count[drain_channel] - cp_rd_count[drain_channel];
+      drain_cp_from <= cp_rd_slot[drain_channel];
+      drain_cp_limit <= {2'd0, cp_base[drain_channel]} + {1'd0, cp_length[drain_channel]};
+      drain_cp_length <= cp_length[drain_channel];
+      drain_seg_target <= seg_wr_count[drain_channel];
+      drain_seg_drop <= seg_wr_count[drain_channel] - seg_rd_count[drain_channel];
+      drain_seg_from <= seg_rd_slot[drain_channel];
+      drain_seg_limit <= {2'd0, seg_base[drain_channel]} + {1'd0, seg_length[drain_channel]};
+      drain_seg_length <= seg_length[drain_channel];
+    end
+  end
+
+  // Add the entries to drop
+  wire drain_add_clock;
+
+  clock_gate u_drain_add_gate (
+    .clk(clk),
+    .enable(drain_running && drain_add),
+    .test_enable(scan_en),
+    .gated_clk(drain_add_clock)
+  );
+
+  always_ff @(posedge drain_add_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_knot_sum <= 11'd0;
+      drain_cp_sum <= 11'd0;
+      drain_seg_sum <= 10'd0;
+    end else begin
+      drain_knot_sum <= {2'd0, drain_knot_from} + {1'd0, drain_knot_drop};
+      drain_cp_sum <= {2'd0, drain_cp_from} + {1'd0, drain_cp_drop};
+      drain_seg_sum <= {2'd0, drain_seg_from} + {1'd0, drain_seg_drop};
     end
   end
 
@@ -1652,7 +1759,9 @@ module chan_seq (
     end
   end
 
-  // Channel write ports, set by blocking assignments in the sequencer below
+  // Channel write ports and the next state, set by the sequencer below
+  // The span and both slots of a channel are always written together.
+  state_t state_next;
   logic stop_pending_value;
   logic stop_pending_write;
   logic running_value;
@@ -1682,58 +1791,210 @@ module chan_seq (
   logic write_refused_value;
   logic write_refused_write;
   logic [9:0] chan_span_value;
-  logic chan_span_write;
   logic [8:0] chan_knot_slot_value;
-  logic chan_knot_slot_write;
   logic [8:0] chan_cp_slot_value;
-  logic chan_cp_slot_write;
+  logic chan_span_write;
   logic [31:0] chan_u_value;
   logic chan_u_write;
   logic drain_write;
 
+  // Sequencer next state and channel writes
+  always_comb begin
+    state_next = state;
+    stop_pending_value = '0;
+    stop_pending_write = 1'b0;
+    running_value = '0;
+    running_write = 1'b0;
+    knot_rd_count_value = '0;
+    knot_rd_count_write = 1'b0;
+    cp_rd_count_value = '0;
+    cp_rd_count_write = 1'b0;
+    seg_rd_count_value = '0;
+    seg_rd_count_write = 1'b0;
+    knot_rd_slot_value = '0;
+    knot_rd_slot_write = 1'b0;
+    cp_rd_slot_value = '0;
+    cp_rd_slot_write = 1'b0;
+    seg_rd_slot_value = '0;
+    seg_rd_slot_write = 1'b0;
+    start_pending_value = '0;
+    start_pending_write = 1'b0;
+    done_value = '0;
+    done_write = 1'b0;
+    starved_value = '0;
+    starved_write = 1'b0;
+    knot_error_value = '0;
+    knot_error_write = 1'b0;
+    ring_error_value = '0;
+    ring_error_write = 1'b0;
+    write_refused_value = '0;
+    write_refused_write = 1'b0;
+    chan_span_value = '0;
+    chan_knot_slot_value = '0;
+    chan_cp_slot_value = '0;
+    chan_span_write = 1'b0;
+    chan_u_value = '0;
+    chan_u_write = 1'b0;
+    drain_write = 1'b0;
+
+    case (state)
+      IDLE: begin
+        if (tick_go) begin
+          state_next = CH_BEGIN;
+        end
+      end
+
+      CH_BEGIN: begin
+        stop_pending_write = 1'b1;
+        stop_pending_value = 1'b0;
+        if (running[channel] && stop_pending[channel]) begin
+          running_write = 1'b1;
+          running_value = 1'b0;
+          drain_write = 1'b1;
+          state_next = WRITE;
+        end else if (start_now) begin
+          // Start at span 3, releasing k0 only
+          start_pending_write = 1'b1;
+          start_pending_value = 1'b0;
+          running_write = 1'b1;
+          running_value = 1'b1;
+          starved_write = 1'b1;
+          starved_value = ring_empty_seg;
+          knot_error_write = 1'b1;
+          knot_error_value = 1'b0;
+          ring_error_write = 1'b1;
+          ring_error_value = 1'b0;
+          write_refused_write = 1'b1;
+          write_refused_value = 1'b0;
+          knot_rd_count_write = 1'b1;
+          knot_rd_count_value = knot_rd_count[channel] + 10'd1;
+          knot_rd_slot_write = 1'b1;
+          knot_rd_slot_value = slot_add(knot_rd_slot[channel], 10'd1, knot_base[channel], knot_length[channel]);
+          chan_span_write = 1'b1;
+          chan_span_value = 10'd3;
+          chan_knot_slot_value = knot_slot_sum;
+          chan_cp_slot_value = cp_slot_sum;
+          state_next = START_READ;
+        end else if (running[channel]) begin
+          // Release what lies behind the span
+          knot_rd_count_write = 1'b1;
+          knot_rd_count_value = knot_first[channel] + chan_span[channel] - 10'd2;
+          cp_rd_count_write = 1'b1;
+          cp_rd_count_value = cp_first[channel] + chan_span[channel] - 10'd3;
+          knot_rd_slot_write = 1'b1;
+          knot_rd_slot_value = knot_slot_sum;
+          cp_rd_slot_write = 1'b1;
+          cp_rd_slot_value = cp_slot_sum;
+          if (ring_empty_seg) begin
+            starved_write = 1'b1;
+            starved_value = 1'b1;
+            state_next = WRITE;
+          end else begin
+            starved_write = 1'b1;
+            starved_value = 1'b0;
+            state_next = EVAL_START;
+          end
+        end else begin
+          state_next = WRITE;
+        end
+      end
+
+      START_READ: begin
+        if (starved[channel]) begin
+          state_next = WRITE;
+        end else begin
+          state_next = EVAL_START;
+        end
+      end
+
+      EVAL_START: begin
+        if (starting) begin
+          chan_u_write = 1'b1;
+          chan_u_value = knot_rdata;
+        end
+        state_next = EVAL_WAIT;
+      end
+
+      EVAL_WAIT: begin
+        if (eval_done) begin
+          state_next = ARITH;
+        end
+      end
+
+      ARITH: begin
+        // The evaluator flags a bad knot window one cycle after its done pulse
+        if (step == 7'd0 && eval_error) begin
+          state_next = FINISH_ERROR;
+        end else if (taylor) begin
+          if (step == 7'd61) begin
+            state_next = EVAL_START;
+          end
+        end else if (finish) begin
+          // Finish the channel in the decision cycle, at the evaluated
+          // point or at the stored fallback
+          chan_u_write = 1'b1;
+          chan_u_value = accept ? u_current : fallback_u;
+          chan_span_write = 1'b1;
+          chan_span_value = accept ? work_span : fallback_span;
+          chan_knot_slot_value = accept ? work_knot_slot : fallback_knot_slot;
+          chan_cp_slot_value = accept ? work_cp_slot : fallback_cp_slot;
+          if (accept ? segment_end : fallback_end) begin
+            seg_rd_count_write = 1'b1;
+            seg_rd_count_value = seg_rd_count[channel] + 9'd1;
+            seg_rd_slot_write = 1'b1;
+            seg_rd_slot_value = seg_slot_sum[7:0];
+            if (last_segment) begin
+              done_write = 1'b1;
+              done_value = 1'b1;
+              running_write = 1'b1;
+              running_value = 1'b0;
+              drain_write = 1'b1;
+            end
+          end
+          state_next = WRITE;
+        end else if (step == 7'd28) begin
+          state_next = EVAL_START;
+        end
+      end
+
+      FINISH_ERROR: begin
+        knot_error_write = 1'b1;
+        knot_error_value = 1'b1;
+        running_write = 1'b1;
+        running_value = 1'b0;
+        drain_write = 1'b1;
+        state_next = WRITE;
+      end
+
+      WRITE: begin
+        // A channel that starts without a descriptor still takes u = k3
+        if (starting) begin
+          chan_u_write = 1'b1;
+          chan_u_value = knot_rdata;
+        end
+        if (word == 3'd4) begin
+          if (channel == 3'd5) begin
+            state_next = STATUS;
+          end else begin
+            state_next = CH_BEGIN;
+          end
+        end
+      end
+
+      STATUS: begin
+        state_next = IDLE;
+      end
+
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   // Sequencer and channel state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stop_pending_value = '0;
-      stop_pending_write = 1'b0;
-      running_value = '0;
-      running_write = 1'b0;
-      knot_rd_count_value = '0;
-      knot_rd_count_write = 1'b0;
-      cp_rd_count_value = '0;
-      cp_rd_count_write = 1'b0;
-      seg_rd_count_value = '0;
-      seg_rd_count_write = 1'b0;
-      knot_rd_slot_value = '0;
-      knot_rd_slot_write = 1'b0;
-      cp_rd_slot_value = '0;
-      cp_rd_slot_write = 1'b0;
-      seg_rd_slot_value = '0;
-      seg_rd_slot_write = 1'b0;
-      start_pending_value = '0;
-      start_pending_write = 1'b0;
-      done_value = '0;
-      done_write = 1'b0;
-      starved_value = '0;
-      starved_write = 1'b0;
-      knot_error_value = '0;
-      knot_error_write = 1'b0;
-      ring_error_value = '0;
-      ring_error_write = 1'b0;
-      write_refused_value = '0;
-      write_refused_write = 1'b0;
-      chan_span_value = '0;
-      chan_span_write = 1'b0;
-      chan_knot_slot_value = '0;
-      chan_knot_slot_write = 1'b0;
-      chan_cp_slot_value = '0;
-      chan_cp_slot_write = 1'b0;
-      chan_u_value = '0;
-      chan_u_write = 1'b0;
-      drain_write = 1'b0;
-      state <= IDLE;
       channel <= 3'd0;
-      step <= 7'd0;
       word <= 3'd0;
       taylor <= 1'b0;
       starting <= 1'b0;
@@ -1742,65 +2003,10 @@ module chan_seq (
       writing <= 1'b0;
       tick_seen <= 1'b0;
       tick_pending <= 1'b0;
-      sp_wr_count <= 4'd0;
       sp_overflow_toggle <= 1'b0;
       reg_ack_toggle <= 1'b0;
-      reg_rdata <= 32'd0;
       ring_error_seen <= 6'd0;
       drain_request <= 6'd0;
-      u_start <= 32'd0;
-      offset <= 32'd0;
-      remaining <= 32'd0;
-      command <= 32'd0;
-      feed <= 32'd0;
-      tolerance <= 16'd0;
-      last_segment <= 1'b0;
-      end_slot <= 9'd0;
-      work_span <= 10'd0;
-      work_knot_slot <= 9'd0;
-      work_cp_slot <= 9'd0;
-      shift1 <= 6'sd0;
-      shift2 <= 6'sd0;
-      sum1 <= 66'd0;
-      sum2 <= 66'd0;
-      sum3 <= 66'd0;
-      root_s <= 24'd0;
-      v_mantissa <= 24'd0;
-      v_exponent <= 10'sd0;
-      s_mantissa <= 24'd0;
-      s_exponent <= 10'sd0;
-      p_mantissa <= 24'd0;
-      p_exponent <= 10'sd0;
-      p_negative <= 1'b0;
-      x_c_mantissa <= 24'd0;
-      x_c_exponent <= 10'sd0;
-      k_mantissa <= 24'd0;
-      k_exponent <= 10'sd0;
-      x_mantissa <= 24'd0;
-      x_exponent <= 10'sd0;
-      factor <= 34'sd0;
-      xh_exponent <= 10'sd0;
-      h_mantissa <= 24'd0;
-      h_exponent <= 10'sd0;
-      projection_exponent <= 10'sd0;
-      projection_negative <= 1'b0;
-      error_magnitude <= 66'd0;
-      error_negative <= 1'b0;
-      error_positive <= 1'b0;
-      error_within <= 1'b0;
-      end_index <= 9'd0;
-      error_mantissa <= 24'd0;
-      error_exponent <= 10'sd0;
-      end_behind <= 1'b0;
-      travel_exponent <= 10'sd0;
-      error_near <= 1'b0;
-      projection_zero <= 1'b0;
-      offset_below_fallback <= 1'b0;
-      power_scale <= 1'b0;
-      power_shift <= 8'sd0;
-      for (int index = 0; index < 5; index++) begin
-        previous[index] <= 48'd0;
-      end
       for (int index = 0; index < 6; index++) begin
         running[index] <= 1'b0;
         start_pending[index] <= 1'b0;
@@ -1810,66 +2016,11 @@ module chan_seq (
         knot_error[index] <= 1'b0;
         ring_error[index] <= 1'b0;
         write_refused[index] <= 1'b0;
-        chan_u[index] <= 32'd0;
-        chan_span[index] <= 10'd0;
-        chan_knot_slot[index] <= 9'd0;
-        chan_cp_slot[index] <= 9'd0;
-        knot_first[index] <= 10'd0;
-        cp_first[index] <= 10'd0;
-        knot_rd_count[index] <= 10'd0;
         knot_rd_slot[index] <= 9'd0;
-        cp_rd_count[index] <= 10'd0;
         cp_rd_slot[index] <= 9'd0;
-        seg_rd_count[index] <= 9'd0;
         seg_rd_slot[index] <= 8'd0;
-        knot_base[index] <= 9'd0;
-        knot_length[index] <= 10'd6;
-        cp_base[index] <= 9'd0;
-        cp_length[index] <= 10'd4;
-        seg_base[index] <= 8'd0;
-        seg_length[index] <= 9'd1;
-        feed_scale[index] <= 16'h8000;
       end
     end else begin
-      // Clear the channel write ports
-      stop_pending_value = '0;
-      stop_pending_write = 1'b0;
-      running_value = '0;
-      running_write = 1'b0;
-      knot_rd_count_value = '0;
-      knot_rd_count_write = 1'b0;
-      cp_rd_count_value = '0;
-      cp_rd_count_write = 1'b0;
-      seg_rd_count_value = '0;
-      seg_rd_count_write = 1'b0;
-      knot_rd_slot_value = '0;
-      knot_rd_slot_write = 1'b0;
-      cp_rd_slot_value = '0;
-      cp_rd_slot_write = 1'b0;
-      seg_rd_slot_value = '0;
-      seg_rd_slot_write = 1'b0;
-      start_pending_value = '0;
-      start_pending_write = 1'b0;
-      done_value = '0;
-      done_write = 1'b0;
-      starved_value = '0;
-      starved_write = 1'b0;
-      knot_error_value = '0;
-      knot_error_write = 1'b0;
-      ring_error_value = '0;
-      ring_error_write = 1'b0;
-      write_refused_value = '0;
-      write_refused_write = 1'b0;
-      chan_span_value = '0;
-      chan_span_write = 1'b0;
-      chan_knot_slot_value = '0;
-      chan_knot_slot_write = 1'b0;
-      chan_cp_slot_value = '0;
-      chan_cp_slot_write = 1'b0;
-      chan_u_value = '0;
-      chan_u_write = 1'b0;
-      drain_write = 1'b0;
-
       // Keep one tick that arrives while a tick is in progress
       if (tick_event && state != IDLE) begin
         tick_seen <= tick_sync;
@@ -1880,31 +2031,15 @@ module chan_seq (
       // host side does
       if (bist_clear) begin
         for (int index = 0; index < 6; index++) begin
-          knot_rd_count[index] <= knot_wr_count[index];
-          cp_rd_count[index] <= cp_wr_count[index];
-          seg_rd_count[index] <= seg_wr_count[index];
           knot_rd_slot[index] <= knot_base[index];
           cp_rd_slot[index] <= cp_base[index];
           seg_rd_slot[index] <= seg_base[index];
         end
       end
 
-      // Register access from the host port
-      // The channel arrays take the host's writes below, one channel each.
+      // Answer a register access from the host port
       if (reg_grant) begin
         reg_ack_toggle <= reg_req_ready;
-        reg_rdata <= read_value_q;
-        if (reg_write_q) begin
-          reg_rdata <= 32'd0;
-          if (reg_channel_valid) begin
-            case (reg_addr_q)
-              8'h00, 8'h07: reg_rdata <= 32'd1;
-              8'h02, 8'h03, 8'h04: reg_rdata <= {31'd0, ring_write_ok};
-              default: begin
-              end
-            endcase
-          end
-        end
       end
 
       case (state)
@@ -1917,7 +2052,6 @@ module chan_seq (
               sp_overflow_toggle <= !sp_overflow_toggle;
             end
             channel <= 3'd0;
-            state <= CH_BEGIN;
           end else if (tick_event) begin
             tick_seen <= tick_sync;
             tick_pending <= 1'b0;
@@ -1925,330 +2059,48 @@ module chan_seq (
         end
 
         CH_BEGIN: begin
-          offset <= 32'd0;
           word <= 3'd0;
           starting <= 1'b0;
-          u_start <= chan_u[channel];
-          work_span <= chan_span[channel];
-          work_knot_slot <= chan_knot_slot[channel];
-          work_cp_slot <= chan_cp_slot[channel];
-          stop_pending_write = 1'b1;
-          stop_pending_value = 1'b0;
-          if (running[channel] && stop_pending[channel]) begin
-            running_write = 1'b1;
-            running_value = 1'b0;
-            drain_write = 1'b1;
-            state <= WRITE;
-          end else if (start_now) begin
-            // Start at span 3, releasing k0 only
-            start_pending_write = 1'b1;
-            start_pending_value = 1'b0;
-            running_write = 1'b1;
-            running_value = 1'b1;
-            starved_write = 1'b1;
-            starved_value = ring_empty_seg;
-            knot_error_write = 1'b1;
-            knot_error_value = 1'b0;
-            ring_error_write = 1'b1;
-            ring_error_value = 1'b0;
-            write_refused_write = 1'b1;
-            write_refused_value = 1'b0;
-            knot_rd_count_write = 1'b1;
-            knot_rd_count_value = knot_rd_count[channel] + 10'd1;
-            knot_rd_slot_write = 1'b1;
-            knot_rd_slot_value = slot_add(knot_rd_slot[channel], 10'd1, knot_base[channel], knot_length[channel]);
-            chan_span_write = 1'b1;
-            chan_span_value = 10'd3;
-            chan_knot_slot_write = 1'b1;
-            chan_knot_slot_value = knot_slot_sum;
-            chan_cp_slot_write = 1'b1;
-            chan_cp_slot_value = cp_slot_sum;
-            work_span <= 10'd3;
-            work_knot_slot <= knot_slot_sum;
-            work_cp_slot <= cp_slot_sum;
+          if (start_now) begin
             starting <= 1'b1;
             taylor <= 1'b1;
-            state <= START_READ;
-          end else if (running[channel]) begin
-            // Release what lies behind the span
-            knot_rd_count_write = 1'b1;
-            knot_rd_count_value = knot_first[channel] + chan_span[channel] - 10'd2;
-            cp_rd_count_write = 1'b1;
-            cp_rd_count_value = cp_first[channel] + chan_span[channel] - 10'd3;
-            knot_rd_slot_write = 1'b1;
-            knot_rd_slot_value = knot_slot_sum;
-            cp_rd_slot_write = 1'b1;
-            cp_rd_slot_value = cp_slot_sum;
-            if (ring_empty_seg) begin
-              starved_write = 1'b1;
-              starved_value = 1'b1;
-              state <= WRITE;
-            end else begin
-              starved_write = 1'b1;
-              starved_value = 1'b0;
-              taylor <= 1'b1;
-              state <= EVAL_START;
-            end
-          end else begin
-            state <= WRITE;
-          end
-        end
-
-        START_READ: begin
-          if (starved[channel]) begin
-            state <= WRITE;
-          end else begin
-            state <= EVAL_START;
+          end else if (running[channel] && !stop_pending[channel] && !ring_empty_seg) begin
+            taylor <= 1'b1;
           end
         end
 
         EVAL_START: begin
-          if (starting) begin
-            chan_u_write = 1'b1;
-            chan_u_value = knot_rdata;
-            u_start <= knot_rdata;
-            starting <= 1'b0;
-          end
+          starting <= 1'b0;
           first_wait <= 1'b1;
-          state <= EVAL_WAIT;
         end
 
         EVAL_WAIT: begin
           first_wait <= 1'b0;
-          if (first_wait && taylor) begin
-            feed <= seg0_rdata;
-            tolerance <= seg1_rdata[31:16];
-            last_segment <= seg1_rdata[0];
-            end_index <= seg1_rdata[15:7];
-          end
-          if (eval_done) begin
-            end_slot <= knot_slot_sum;
-            end_behind <= end_back;
-            work_span <= eval_span_out;
-            work_knot_slot <= eval_knot_slot_out;
-            work_cp_slot <= eval_cp_slot_out;
-            shift1 <= shift1_next;
-            shift2 <= shift2_next;
-            sum1 <= 66'd0;
-            sum2 <= 66'd0;
-            sum3 <= 66'd0;
-            if (taylor) begin
-              for (int index = 0; index < 5; index++) begin
-                previous[index] <= eval_c[48 * index +: 48];
-              end
-            end
-            step <= 7'd0;
-            state <= ARITH;
-          end
         end
 
         ARITH: begin
-          step <= step + 7'd1;
-
-          // The evaluator flags a bad knot window one cycle after its done pulse
-          if (step == 7'd0 && eval_error) begin
-            state <= FINISH_ERROR;
-          end else if (taylor) begin
-            // Accumulate |C'|^2, |C''|^2 and C'.C''
-            if (select_accumulate[0]) begin
-              sum1 <= accumulate_sum;
-            end
-            if (select_accumulate[1]) begin
-              sum2 <= accumulate_sum;
-            end
-            if (select_accumulate[2]) begin
-              sum3 <= accumulate_sum;
-            end
-
-            case (step)
-              7'd3: begin
-                command <= command_next;
-                remaining <= (end_distance[31] || end_behind) ? 32'd0 : end_distance;
-              end
-              7'd5: begin
-                v_mantissa <= norm_mantissa;
-                v_exponent <= 10'(norm_exponent);
-              end
-              7'd11: begin
-                s_mantissa <= norm_mantissa;
-                s_exponent <= 10'(norm_exponent);
-              end
-              7'd21: begin
-                p_mantissa <= norm_mantissa;
-                p_exponent <= 10'(norm_exponent);
-                p_negative <= sum3[65];
-              end
-              7'd22: begin
-                root_s <= unit_a_result;
-              end
-              7'd35: begin
-                x_c_mantissa <= unit_a_result;
-                x_c_exponent <= v_exponent - 10'(shift1) - 10'sd28;
-              end
-              7'd48: begin
-                k_mantissa <= (sum1 == 66'd0) ? 24'd0 : unit_a_result;
-                k_exponent <= p_exponent - s_exponent - 10'sd23 + 10'(shift2) - 10'(shift1);
-              end
-              7'd52: begin
-                x_mantissa <= x_select_mantissa;
-                x_exponent <= x_select_exponent;
-              end
-              7'd56: begin
-                if (p_negative) begin
-                  factor <= 34'sd1073741824 + $signed({1'b0, scaled_q[32:0]});
-                end else begin
-                  factor <= 34'sd1073741824 - $signed({1'b0, scaled_q[32:0]});
-                end
-              end
-              7'd57: begin
-                xh_exponent <= 10'(norm_exponent);
-              end
-              7'd60: begin
-                travel_exponent <= 10'(norm_exponent);
-              end
-              7'd61: begin
-                // The step is at least one LSB of u while V is nonzero
-                if (scaled_q[31:0] > remaining) begin
-                  offset <= remaining;
-                end else if (scaled_q[31:0] == 32'd0 && travel != 32'd0) begin
-                  offset <= (remaining == 32'd0) ? 32'd0 : 32'd1;
-                end else begin
-                  offset <= scaled_q[31:0];
-                end
-                taylor <= 1'b0;
-                correction <= 2'd1;
-                state <= EVAL_START;
-              end
-              default: begin
-              end
-            endcase
-          end else begin
-            // Accumulate the squared chord and the chord projection on C'
-            if (select_accumulate[1]) begin
-              sum2 <= accumulate_sum;
-            end
-            if (select_accumulate[2]) begin
-              sum3 <= accumulate_sum;
-            end
-
-            case (step)
-              7'd2: begin
-                h_mantissa <= norm_mantissa;
-                h_exponent <= 10'(norm_exponent);
-              end
-              7'd11: begin
-                projection_exponent <= 10'(norm_exponent);
-                projection_negative <= sum3[65];
-                projection_zero <= norm_mantissa == 24'd0;
-              end
-              7'd14: begin
-                error_negative <= error_up[66];
-                error_positive <= error_down[66];
-                error_within <= upper_total[67] && !lower_total[67];
-                error_magnitude <= error_up[66] ? error_down[65:0] : error_up[65:0];
-                error_near <= {1'b0, sum2} <= {6'd0, mul_product[65:6], 1'b0};
-                offset_below_fallback <= offset < fallback_offset;
-              end
-              7'd15: begin
-                if (finish) begin
-                  // Finish the channel in the decision cycle, at the evaluated
-                  // point or at the stored fallback
-                  chan_u_write = 1'b1;
-                  chan_u_value = accept ? u_current : fallback_u;
-                  chan_span_write = 1'b1;
-                  chan_span_value = accept ? work_span : fallback_span;
-                  chan_knot_slot_write = 1'b1;
-                  chan_knot_slot_value = accept ? work_knot_slot : fallback_knot_slot;
-                  chan_cp_slot_write = 1'b1;
-                  chan_cp_slot_value = accept ? work_cp_slot : fallback_cp_slot;
-                  if (accept ? segment_end : fallback_end) begin
-                    seg_rd_count_write = 1'b1;
-                    seg_rd_count_value = seg_rd_count[channel] + 9'd1;
-                    seg_rd_slot_write = 1'b1;
-                    seg_rd_slot_value = seg_slot_sum[7:0];
-                    if (last_segment) begin
-                      done_write = 1'b1;
-                      done_value = 1'b1;
-                      running_write = 1'b1;
-                      running_value = 1'b0;
-                      drain_write = 1'b1;
-                    end
-                  end
-                  state <= WRITE;
-                end
-              end
-              7'd16: begin
-                error_mantissa <= norm_mantissa;
-                error_exponent <= 10'(norm_exponent);
-              end
-              7'd17: begin
-                // Scale by the nearest power of two for a chord above about
-                // 1.4 V, or double or halve without a forward projection
-                power_scale <= (error_negative && far_distance >= 10'sd0)
-                               || projection_negative || projection_zero;
-                if (error_negative && far_distance >= 10'sd0) begin
-                  power_shift <= -8'((far_distance + 10'sd2) >>> 1);
-                end else begin
-                  power_shift <= error_positive ? 8'sd1 : -8'sd1;
-                end
-              end
-              7'd28: begin
-                offset <= offset_next;
-                correction <= correction + 2'd1;
-                state <= EVAL_START;
-              end
-              default: begin
-              end
-            endcase
+          if (taylor && step == 7'd61) begin
+            taylor <= 1'b0;
+            correction <= 2'd1;
+          end else if (!taylor && step == 7'd28) begin
+            correction <= correction + 2'd1;
           end
-        end
-
-        FINISH_ERROR: begin
-          knot_error_write = 1'b1;
-          knot_error_value = 1'b1;
-          running_write = 1'b1;
-          running_value = 1'b0;
-          drain_write = 1'b1;
-          state <= WRITE;
         end
 
         WRITE: begin
-          // A channel that starts without a descriptor still takes u = k3
-          if (starting) begin
-            chan_u_write = 1'b1;
-            chan_u_value = knot_rdata;
-            starting <= 1'b0;
-          end
+          starting <= 1'b0;
           word <= word + 3'd1;
           if (word == 3'd4) begin
             word <= 3'd0;
-            if (channel == 3'd5) begin
-              state <= STATUS;
-            end else begin
+            if (channel != 3'd5) begin
               channel <= channel + 3'd1;
-              state <= CH_BEGIN;
             end
           end
         end
 
-        STATUS: begin
-          if (writing) begin
-            sp_wr_count <= sp_wr_count + 4'd1;
-          end
-          state <= IDLE;
-        end
-
         default: begin
-          state <= IDLE;
         end
       endcase
-
-      // Drop every unread frame while a march runs
-      // The port leaves its park before bist_active falls, so the pointer
-      // follows the read pointer for the whole march rather than at its end.
-      if (bist_active) begin
-        sp_wr_count <= sp_rd_count;
-      end
 
       // Write the channel arrays through their ports
       // The sequencer port wins when both ports address the same channel.
@@ -2260,15 +2112,6 @@ module chan_seq (
         end
         if (running_write && channel == 3'(index)) begin
           running[index] <= running_value;
-        end
-        if (knot_rd_count_write && channel == 3'(index)) begin
-          knot_rd_count[index] <= knot_rd_count_value;
-        end
-        if (cp_rd_count_write && channel == 3'(index)) begin
-          cp_rd_count[index] <= cp_rd_count_value;
-        end
-        if (seg_rd_count_write && channel == 3'(index)) begin
-          seg_rd_count[index] <= seg_rd_count_value;
         end
         if (knot_rd_slot_write && channel == 3'(index)) begin
           knot_rd_slot[index] <= knot_rd_slot_value;
@@ -2309,43 +2152,6 @@ module chan_seq (
         end else if (host_refused[index]) begin
           write_refused[index] <= 1'b1;
         end
-        if (channel_start[index]) begin
-          knot_first[index] <= knot_rd_count[index];
-          cp_first[index] <= cp_rd_count[index];
-        end
-        if (chan_span_write && channel == 3'(index)) begin
-          chan_span[index] <= chan_span_value;
-        end
-        if (chan_knot_slot_write && channel == 3'(index)) begin
-          chan_knot_slot[index] <= chan_knot_slot_value;
-        end
-        if (chan_cp_slot_write && channel == 3'(index)) begin
-          chan_cp_slot[index] <= chan_cp_slot_value;
-        end
-        if (chan_u_write && channel == 3'(index)) begin
-          chan_u[index] <= chan_u_value;
-        end
-        if (host_knot_ring[index]) begin
-          knot_base[index] <= new_base;
-        end
-        if (host_knot_ring[index]) begin
-          knot_length[index] <= new_length;
-        end
-        if (host_cp_ring[index]) begin
-          cp_base[index] <= new_base;
-        end
-        if (host_cp_ring[index]) begin
-          cp_length[index] <= new_length;
-        end
-        if (host_seg_ring[index]) begin
-          seg_base[index] <= reg_wdata_q[7:0];
-        end
-        if (host_seg_ring[index]) begin
-          seg_length[index] <= reg_wdata_q[24:16];
-        end
-        if (host_feed_scale[index]) begin
-          feed_scale[index] <= reg_wdata_q[15:0];
-        end
       end
 
       // Mark a discarded ring write, even in the cycle of a start
@@ -2363,15 +2169,12 @@ module chan_seq (
       if (drain_commit) begin
         drain_request[drain_channel] <= 1'b0;
         if (drain_knot_drop != 10'd0) begin
-          knot_rd_count[drain_channel] <= drain_knot_target;
           knot_rd_slot[drain_channel] <= drain_knot_slot;
         end
         if (drain_cp_drop != 10'd0) begin
-          cp_rd_count[drain_channel] <= drain_cp_target;
           cp_rd_slot[drain_channel] <= drain_cp_slot;
         end
         if (drain_seg_drop != 9'd0) begin
-          seg_rd_count[drain_channel] <= drain_seg_target;
           seg_rd_slot[drain_channel] <= drain_seg_slot;
         end
       end
@@ -2382,9 +2185,7 @@ module chan_seq (
       // Clear every channel and this side of every crossing while the host
       // side is in reset or coming out of it
       if (link_stop) begin
-        state <= IDLE;
         channel <= 3'd0;
-        step <= 7'd0;
         word <= 3'd0;
         taylor <= 1'b0;
         starting <= 1'b0;
@@ -2393,15 +2194,10 @@ module chan_seq (
         writing <= 1'b0;
         tick_seen <= 1'b0;
         tick_pending <= 1'b0;
-        sp_wr_count <= 4'd0;
         sp_overflow_toggle <= 1'b0;
         reg_ack_toggle <= 1'b0;
         ring_error_seen <= 6'd0;
         drain_request <= 6'd0;
-        feed <= 32'd0;
-        tolerance <= 16'd0;
-        last_segment <= 1'b0;
-        end_index <= 9'd0;
         for (int index = 0; index < 6; index++) begin
           running[index] <= 1'b0;
           start_pending[index] <= 1'b0;
@@ -2411,26 +2207,755 @@ module chan_seq (
           knot_error[index] <= 1'b0;
           ring_error[index] <= 1'b0;
           write_refused[index] <= 1'b0;
-          chan_u[index] <= 32'd0;
-          chan_span[index] <= 10'd0;
-          chan_knot_slot[index] <= 9'd0;
-          chan_cp_slot[index] <= 9'd0;
-          knot_first[index] <= 10'd0;
-          cp_first[index] <= 10'd0;
-          knot_rd_count[index] <= 10'd0;
           knot_rd_slot[index] <= 9'd0;
-          cp_rd_count[index] <= 10'd0;
           cp_rd_slot[index] <= 9'd0;
-          seg_rd_count[index] <= 9'd0;
           seg_rd_slot[index] <= 8'd0;
-          knot_base[index] <= 9'd0;
-          knot_length[index] <= 10'd6;
-          cp_base[index] <= 9'd0;
-          cp_length[index] <= 10'd4;
-          seg_base[index] <= 8'd0;
-          seg_length[index] <= 9'd1;
-          feed_scale[index] <= 16'h8000;
         end
+      end
+    end
+  end
+
+  // State
+  wire state_clock;
+
+  clock_gate u_state_gate (
+    .clk(clk),
+    .enable(link_stop || state_next != state),
+    .test_enable(scan_en),
+    .gated_clk(state_clock)
+  );
+
+  always_ff @(posedge state_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (link_stop) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Arithmetic step
+  wire step_clock;
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(link_stop || arith_active || (state == EVAL_WAIT && eval_done)),
+    .test_enable(scan_en),
+    .gated_clk(step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 7'd0;
+    end else if (link_stop || !arith_active) begin
+      step <= 7'd0;
+    end else begin
+      step <= step + 7'd1;
+    end
+  end
+
+  // Frame count
+  // Every unread frame is dropped while a march runs. The port leaves its
+  // park before bist_active falls, so the count follows the read count for
+  // the whole march rather than at its end.
+  wire frame_count_clock;
+
+  clock_gate u_frame_count_gate (
+    .clk(clk),
+    .enable(link_stop || bist_active || (state == STATUS && writing)),
+    .test_enable(scan_en),
+    .gated_clk(frame_count_clock)
+  );
+
+  always_ff @(posedge frame_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sp_wr_count <= 4'd0;
+    end else if (link_stop) begin
+      sp_wr_count <= 4'd0;
+    end else if (bist_active) begin
+      sp_wr_count <= sp_rd_count;
+    end else begin
+      sp_wr_count <= sp_wr_count + 4'd1;
+    end
+  end
+
+  // Register answer
+  wire answer_clock;
+
+  clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(reg_grant),
+    .test_enable(scan_en),
+    .gated_clk(answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= read_value_q;
+      if (reg_write_q) begin
+        reg_rdata <= 32'd0;
+        if (reg_channel_valid) begin
+          case (reg_addr_q)
+            8'h00, 8'h07: reg_rdata <= 32'd1;
+            8'h02, 8'h03, 8'h04: reg_rdata <= {31'd0, ring_write_ok};
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  // Turn start
+  wire turn_clock;
+
+  clock_gate u_turn_gate (
+    .clk(clk),
+    .enable(state == CH_BEGIN || (state == EVAL_START && starting)),
+    .test_enable(scan_en),
+    .gated_clk(turn_clock)
+  );
+
+  always_ff @(posedge turn_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      u_start <= 32'd0;
+    end else if (state == CH_BEGIN) begin
+      u_start <= chan_u[channel];
+    end else begin
+      u_start <= knot_rdata;
+    end
+  end
+
+  // Offset from u_start
+  wire offset_clock;
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(state == CH_BEGIN || (arith_active && step == (taylor ? 7'd61 : 7'd28))),
+    .test_enable(scan_en),
+    .gated_clk(offset_clock)
+  );
+
+  always_ff @(posedge offset_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 32'd0;
+    end else if (state == CH_BEGIN) begin
+      offset <= 32'd0;
+    end else if (taylor) begin
+      // The step is at least one LSB of u while V is nonzero
+      if (scaled_q[31:0] > remaining) begin
+        offset <= remaining;
+      end else if (scaled_q[31:0] == 32'd0 && travel != 32'd0) begin
+        offset <= (remaining == 32'd0) ? 32'd0 : 32'd1;
+      end else begin
+        offset <= scaled_q[31:0];
+      end
+    end else begin
+      offset <= offset_next;
+    end
+  end
+
+  // Segment descriptor
+  wire segment_clock;
+
+  clock_gate u_segment_gate (
+    .clk(clk),
+    .enable(link_stop || (state == EVAL_WAIT && first_wait && taylor)),
+    .test_enable(scan_en),
+    .gated_clk(segment_clock)
+  );
+
+  always_ff @(posedge segment_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      feed <= 32'd0;
+      tolerance <= 16'd0;
+      last_segment <= 1'b0;
+      end_index <= 9'd0;
+    end else if (link_stop) begin
+      feed <= 32'd0;
+      tolerance <= 16'd0;
+      last_segment <= 1'b0;
+      end_index <= 9'd0;
+    end else begin
+      feed <= seg0_rdata;
+      tolerance <= seg1_rdata[31:16];
+      last_segment <= seg1_rdata[0];
+      end_index <= seg1_rdata[15:7];
+    end
+  end
+
+  // Evaluation results
+  logic eval_taken;
+
+  assign eval_taken = state == EVAL_WAIT && eval_done;
+
+  wire result_clock;
+  wire work_clock;
+  wire previous_clock;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(eval_taken),
+    .test_enable(scan_en),
+    .gated_clk(result_clock)
+  );
+
+  clock_gate u_work_gate (
+    .clk(clk),
+    .enable(state == CH_BEGIN || eval_taken),
+    .test_enable(scan_en),
+    .gated_clk(work_clock)
+  );
+
+  clock_gate u_previous_gate (
+    .clk(clk),
+    .enable(eval_taken && taylor),
+    .test_enable(scan_en),
+    .gated_clk(previous_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      end_slot <= 9'd0;
+      end_behind <= 1'b0;
+      shift1 <= 6'sd0;
+      shift2 <= 6'sd0;
+    end else begin
+      end_slot <= knot_slot_sum;
+      end_behind <= end_back;
+      shift1 <= shift1_next;
+      shift2 <= shift2_next;
+    end
+  end
+
+  always_ff @(posedge work_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      work_span <= 10'd0;
+      work_knot_slot <= 9'd0;
+      work_cp_slot <= 9'd0;
+    end else if (state == CH_BEGIN && start_now) begin
+      work_span <= 10'd3;
+      work_knot_slot <= knot_slot_sum;
+      work_cp_slot <= cp_slot_sum;
+    end else if (state == CH_BEGIN) begin
+      work_span <= chan_span[channel];
+      work_knot_slot <= chan_knot_slot[channel];
+      work_cp_slot <= chan_cp_slot[channel];
+    end else begin
+      work_span <= eval_span_out;
+      work_knot_slot <= eval_knot_slot_out;
+      work_cp_slot <= eval_cp_slot_out;
+    end
+  end
+
+  always_ff @(posedge previous_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 5; index++) begin
+        previous[index] <= 48'd0;
+      end
+    end else begin
+      for (int index = 0; index < 5; index++) begin
+        previous[index] <= eval_c[48 * index +: 48];
+      end
+    end
+  end
+
+  // Accumulators, cleared when an evaluation is taken
+  // Only the Taylor step accumulates |C'|^2 in sum1. The evaluator's error
+  // cycle ends the arithmetic before any accumulation.
+  logic       accumulating;
+  logic [2:0] sum_load;
+
+  assign accumulating = arith_active && !(step == 7'd0 && eval_error);
+  assign sum_load[0] = eval_taken || (accumulating && taylor && select_accumulate[0]);
+  assign sum_load[1] = eval_taken || (accumulating && select_accumulate[1]);
+  assign sum_load[2] = eval_taken || (accumulating && select_accumulate[2]);
+
+  wire [2:0] sum_clock;
+
+  for (genvar index = 0; index < 3; index++) begin : g_sum_gate
+    clock_gate u_sum_gate (
+      .clk(clk),
+      .enable(sum_load[index]),
+      .test_enable(scan_en),
+      .gated_clk(sum_clock[index])
+    );
+  end
+
+  always_ff @(posedge sum_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      sum1 <= 66'd0;
+    end else begin
+      sum1 <= arith_active ? accumulate_sum : 66'd0;
+    end
+  end
+
+  always_ff @(posedge sum_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      sum2 <= 66'd0;
+    end else begin
+      sum2 <= arith_active ? accumulate_sum : 66'd0;
+    end
+  end
+
+  always_ff @(posedge sum_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      sum3 <= 66'd0;
+    end else begin
+      sum3 <= arith_active ? accumulate_sum : 66'd0;
+    end
+  end
+
+  // Taylor and correction results, each gated on the step that loads it
+  function automatic logic taylor_load(input int at);
+    return at inside {3, 5, 11, 21, 22, 35, 48, 52, 56, 57, 60};
+  endfunction
+
+  function automatic logic correction_load(input int at);
+    return at inside {2, 11, 14, 16, 17};
+  endfunction
+
+  wire [60:3] taylor_clock;
+  wire [17:2] correction_clock;
+
+  for (genvar at = 3; at <= 60; at++) begin : g_taylor_step
+    if (taylor_load(at)) begin : g_gate
+      clock_gate u_taylor_gate (
+        .clk(clk),
+        .enable(arith_active && taylor && step == 7'(at)),
+        .test_enable(scan_en),
+        .gated_clk(taylor_clock[at])
+      );
+    end else begin : g_unused
+      assign taylor_clock[at] = 1'b0;
+    end
+  end
+
+  for (genvar at = 2; at <= 17; at++) begin : g_correction_step
+    if (correction_load(at)) begin : g_gate
+      clock_gate u_correction_gate (
+        .clk(clk),
+        .enable(arith_active && !taylor && step == 7'(at)),
+        .test_enable(scan_en),
+        .gated_clk(correction_clock[at])
+      );
+    end else begin : g_unused
+      assign correction_clock[at] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge taylor_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      command <= 32'd0;
+      remaining <= 32'd0;
+    end else begin
+      command <= command_next;
+      remaining <= (end_distance[31] || end_behind) ? 32'd0 : end_distance;
+    end
+  end
+
+  always_ff @(posedge taylor_clock[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      v_mantissa <= 24'd0;
+      v_exponent <= 10'sd0;
+    end else begin
+      v_mantissa <= norm_mantissa;
+      v_exponent <= 10'(norm_exponent);
+    end
+  end
+
+  always_ff @(posedge taylor_clock[11] or negedge rst_n) begin
+    if (!rst_n) begin
+      s_mantissa <= 24'd0;
+      s_exponent <= 10'sd0;
+    end else begin
+      s_mantissa <= norm_mantissa;
+      s_exponent <= 10'(norm_exponent);
+    end
+  end
+
+  always_ff @(posedge taylor_clock[21] or negedge rst_n) begin
+    if (!rst_n) begin
+      p_mantissa <= 24'd0;
+      p_exponent <= 10'sd0;
+      p_negative <= 1'b0;
+    end else begin
+      p_mantissa <= norm_mantissa;
+      p_exponent <= 10'(norm_exponent);
+      p_negative <= sum3[65];
+    end
+  end
+
+  always_ff @(posedge taylor_clock[22] or negedge rst_n) begin
+    if (!rst_n) begin
+      root_s <= 24'd0;
+    end else begin
+      root_s <= unit_a_result;
+    end
+  end
+
+  always_ff @(posedge taylor_clock[35] or negedge rst_n) begin
+    if (!rst_n) begin
+      x_c_mantissa <= 24'd0;
+      x_c_exponent <= 10'sd0;
+    end else begin
+      x_c_mantissa <= unit_a_result;
+      x_c_exponent <= v_exponent - 10'(shift1) - 10'sd28;
+    end
+  end
+
+  always_ff @(posedge taylor_clock[48] or negedge rst_n) begin
+    if (!rst_n) begin
+      k_mantissa <= 24'd0;
+      k_exponent <= 10'sd0;
+    end else begin
+      k_mantissa <= (sum1 == 66'd0) ? 24'd0 : unit_a_result;
+      k_exponent <= p_exponent - s_exponent - 10'sd23 + 10'(shift2) - 10'(shift1);
+    end
+  end
+
+  always_ff @(posedge taylor_clock[52] or negedge rst_n) begin
+    if (!rst_n) begin
+      x_mantissa <= 24'd0;
+      x_exponent <= 10'sd0;
+    end else begin
+      x_mantissa <= x_select_mantissa;
+      x_exponent <= x_select_exponent;
+    end
+  end
+
+  always_ff @(posedge taylor_clock[56] or negedge rst_n) begin
+    if (!rst_n) begin
+      factor <= 34'sd0;
+    end else if (p_negative) begin
+      factor <= 34'sd1073741824 + $signed({1'b0, scaled_q[32:0]});
+    end else begin
+      factor <= 34'sd1073741824 - $signed({1'b0, scaled_q[32:0]});
+    end
+  end
+
+  always_ff @(posedge taylor_clock[57] or negedge rst_n) begin
+    if (!rst_n) begin
+      xh_exponent <= 10'sd0;
+    end else begin
+      xh_exponent <= 10'(norm_exponent);
+    end
+  end
+
+  always_ff @(posedge taylor_clock[60] or negedge rst_n) begin
+    if (!rst_n) begin
+      travel_exponent <= 10'sd0;
+    end else begin
+      travel_exponent <= 10'(norm_exponent);
+    end
+  end
+
+  always_ff @(posedge correction_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      h_mantissa <= 24'd0;
+      h_exponent <= 10'sd0;
+    end else begin
+      h_mantissa <= norm_mantissa;
+      h_exponent <= 10'(norm_exponent);
+    end
+  end
+
+  always_ff @(posedge correction_clock[11] or negedge rst_n) begin
+    if (!rst_n) begin
+      projection_exponent <= 10'sd0;
+      projection_negative <= 1'b0;
+      projection_zero <= 1'b0;
+    end else begin
+      projection_exponent <= 10'(norm_exponent);
+      projection_negative <= sum3[65];
+      projection_zero <= norm_mantissa == 24'd0;
+    end
+  end
+
+  always_ff @(posedge correction_clock[14] or negedge rst_n) begin
+    if (!rst_n) begin
+      error_negative <= 1'b0;
+      error_positive <= 1'b0;
+      error_within <= 1'b0;
+      error_magnitude <= 66'd0;
+      error_near <= 1'b0;
+      offset_below_fallback <= 1'b0;
+    end else begin
+      error_negative <= error_up[66];
+      error_positive <= error_down[66];
+      error_within <= upper_total[67] && !lower_total[67];
+      error_magnitude <= error_up[66] ? error_down[65:0] : error_up[65:0];
+      error_near <= {1'b0, sum2} <= {6'd0, mul_product[65:6], 1'b0};
+      offset_below_fallback <= offset < fallback_offset;
+    end
+  end
+
+  always_ff @(posedge correction_clock[16] or negedge rst_n) begin
+    if (!rst_n) begin
+      error_mantissa <= 24'd0;
+      error_exponent <= 10'sd0;
+    end else begin
+      error_mantissa <= norm_mantissa;
+      error_exponent <= 10'(norm_exponent);
+    end
+  end
+
+  // Scale by the nearest power of two for a chord above about 1.4 V, or
+  // double or halve without a forward projection
+  always_ff @(posedge correction_clock[17] or negedge rst_n) begin
+    if (!rst_n) begin
+      power_scale <= 1'b0;
+      power_shift <= 8'sd0;
+    end else begin
+      power_scale <= (error_negative && far_distance >= 10'sd0) || projection_negative || projection_zero;
+      if (error_negative && far_distance >= 10'sd0) begin
+        power_shift <= -8'((far_distance + 10'sd2) >>> 1);
+      end else begin
+        power_shift <= error_positive ? 8'sd1 : -8'sd1;
+      end
+    end
+  end
+
+  // Channel registers, each group behind its own gate
+  for (genvar index = 0; index < 6; index++) begin : g_channel
+    logic turn_here;
+    logic drain_here;
+    logic knot_drained;
+    logic cp_drained;
+    logic seg_drained;
+    logic knot_count_load;
+    logic cp_count_load;
+    logic seg_count_load;
+
+    assign turn_here = channel == 3'(index);
+    assign drain_here = drain_commit && drain_channel == 3'(index);
+    assign knot_drained = drain_here && drain_knot_drop != 10'd0;
+    assign cp_drained = drain_here && drain_cp_drop != 10'd0;
+    assign seg_drained = drain_here && drain_seg_drop != 9'd0;
+    assign knot_count_load = link_stop || bist_clear || knot_drained || (knot_rd_count_write && turn_here);
+    assign cp_count_load = link_stop || bist_clear || cp_drained || (cp_rd_count_write && turn_here);
+    assign seg_count_load = link_stop || bist_clear || seg_drained || (seg_rd_count_write && turn_here);
+
+    // Read counts
+    // A drain overrides the sequencer's write, which overrides the restart
+    // after a march.
+    wire knot_count_clock;
+    wire cp_count_clock;
+    wire seg_count_clock;
+
+    clock_gate u_knot_count_gate (
+      .clk(clk),
+      .enable(knot_count_load),
+      .test_enable(scan_en),
+      .gated_clk(knot_count_clock)
+    );
+
+    clock_gate u_cp_count_gate (
+      .clk(clk),
+      .enable(cp_count_load),
+      .test_enable(scan_en),
+      .gated_clk(cp_count_clock)
+    );
+
+    clock_gate u_seg_count_gate (
+      .clk(clk),
+      .enable(seg_count_load),
+      .test_enable(scan_en),
+      .gated_clk(seg_count_clock)
+    );
+
+    always_ff @(posedge knot_count_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        knot_rd_count[index] <= 10'd0;
+      end else if (link_stop) begin
+        knot_rd_count[index] <= 10'd0;
+      end else if (knot_drained) begin
+        knot_rd_count[index] <= drain_knot_target;
+      end else if (knot_rd_count_write && turn_here) begin
+        knot_rd_count[index] <= knot_rd_count_value;
+      end else begin
+        knot_rd_count[index] <= knot_wr_count[index];
+      end
+    end
+
+    always_ff @(posedge cp_count_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        cp_rd_count[index] <= 10'd0;
+      end else if (link_stop) begin
+        cp_rd_count[index] <= 10'd0;
+      end else if (cp_drained) begin
+        cp_rd_count[index] <= drain_cp_target;
+      end else if (cp_rd_count_write && turn_here) begin
+        cp_rd_count[index] <= cp_rd_count_value;
+      end else begin
+        cp_rd_count[index] <= cp_wr_count[index];
+      end
+    end
+
+    always_ff @(posedge seg_count_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        seg_rd_count[index] <= 9'd0;
+      end else if (link_stop) begin
+        seg_rd_count[index] <= 9'd0;
+      end else if (seg_drained) begin
+        seg_rd_count[index] <= drain_seg_target;
+      end else if (seg_rd_count_write && turn_here) begin
+        seg_rd_count[index] <= seg_rd_count_value;
+      end else begin
+        seg_rd_count[index] <= seg_wr_count[index];
+      end
+    end
+
+    wire place_clock;
+    wire parameter_clock;
+    wire first_clock;
+    wire knot_ring_clock;
+    wire cp_ring_clock;
+    wire seg_ring_clock;
+    wire feed_scale_clock;
+
+    clock_gate u_place_gate (
+      .clk(clk),
+      .enable(link_stop || (chan_span_write && turn_here)),
+      .test_enable(scan_en),
+      .gated_clk(place_clock)
+    );
+
+    clock_gate u_parameter_gate (
+      .clk(clk),
+      .enable(link_stop || (chan_u_write && turn_here)),
+      .test_enable(scan_en),
+      .gated_clk(parameter_clock)
+    );
+
+    clock_gate u_first_gate (
+      .clk(clk),
+      .enable(link_stop || channel_start[index]),
+      .test_enable(scan_en),
+      .gated_clk(first_clock)
+    );
+
+    clock_gate u_knot_ring_gate (
+      .clk(clk),
+      .enable(link_stop || host_knot_ring[index]),
+      .test_enable(scan_en),
+      .gated_clk(knot_ring_clock)
+    );
+
+    clock_gate u_cp_ring_gate (
+      .clk(clk),
+      .enable(link_stop || host_cp_ring[index]),
+      .test_enable(scan_en),
+      .gated_clk(cp_ring_clock)
+    );
+
+    clock_gate u_seg_ring_gate (
+      .clk(clk),
+      .enable(link_stop || host_seg_ring[index]),
+      .test_enable(scan_en),
+      .gated_clk(seg_ring_clock)
+    );
+
+    clock_gate u_feed_scale_gate (
+      .clk(clk),
+      .enable(link_stop || host_feed_scale[index]),
+      .test_enable(scan_en),
+      .gated_clk(feed_scale_clock)
+    );
+
+    // Span and slots
+    always_ff @(posedge place_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        chan_span[index] <= 10'd0;
+        chan_knot_slot[index] <= 9'd0;
+        chan_cp_slot[index] <= 9'd0;
+      end else if (link_stop) begin
+        chan_span[index] <= 10'd0;
+        chan_knot_slot[index] <= 9'd0;
+        chan_cp_slot[index] <= 9'd0;
+      end else begin
+        chan_span[index] <= chan_span_value;
+        chan_knot_slot[index] <= chan_knot_slot_value;
+        chan_cp_slot[index] <= chan_cp_slot_value;
+      end
+    end
+
+    // Parameter
+    always_ff @(posedge parameter_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        chan_u[index] <= 32'd0;
+      end else if (link_stop) begin
+        chan_u[index] <= 32'd0;
+      end else begin
+        chan_u[index] <= chan_u_value;
+      end
+    end
+
+    // Read counts at the start
+    always_ff @(posedge first_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        knot_first[index] <= 10'd0;
+        cp_first[index] <= 10'd0;
+      end else if (link_stop) begin
+        knot_first[index] <= 10'd0;
+        cp_first[index] <= 10'd0;
+      end else begin
+        knot_first[index] <= knot_rd_count[index];
+        cp_first[index] <= cp_rd_count[index];
+      end
+    end
+
+    // Ring registers
+    always_ff @(posedge knot_ring_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        knot_base[index] <= 9'd0;
+        knot_length[index] <= 10'd6;
+      end else if (link_stop) begin
+        knot_base[index] <= 9'd0;
+        knot_length[index] <= 10'd6;
+      end else begin
+        knot_base[index] <= new_base;
+        knot_length[index] <= new_length;
+      end
+    end
+
+    always_ff @(posedge cp_ring_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        cp_base[index] <= 9'd0;
+        cp_length[index] <= 10'd4;
+      end else if (link_stop) begin
+        cp_base[index] <= 9'd0;
+        cp_length[index] <= 10'd4;
+      end else begin
+        cp_base[index] <= new_base;
+        cp_length[index] <= new_length;
+      end
+    end
+
+    always_ff @(posedge seg_ring_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        seg_base[index] <= 8'd0;
+        seg_length[index] <= 9'd1;
+      end else if (link_stop) begin
+        seg_base[index] <= 8'd0;
+        seg_length[index] <= 9'd1;
+      end else begin
+        seg_base[index] <= reg_wdata_q[7:0];
+        seg_length[index] <= reg_wdata_q[24:16];
+      end
+    end
+
+    // Feed scale
+    always_ff @(posedge feed_scale_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_scale[index] <= 16'h8000;
+      end else if (link_stop) begin
+        feed_scale[index] <= 16'h8000;
+      end else begin
+        feed_scale[index] <= reg_wdata_q[15:0];
       end
     end
   end
@@ -2438,29 +2963,64 @@ module chan_seq (
   // Frame positions
   // The thirty words rotate by one for every frame word, so the running
   // channel's five words always sit at the head. A stop of the core side
-  // clears them, because every channel starts again from position 0.
+  // clears them, because every channel starts again from position 0. The
+  // head also takes the finished point, which never falls in a rotating
+  // cycle.
   logic position_rotate;
 
   assign position_rotate = state == WRITE || (state == IDLE && position_turn != 5'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  wire head_clock;
+  wire tail_clock;
+
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(link_stop || finish || position_rotate),
+    .test_enable(scan_en),
+    .gated_clk(head_clock)
+  );
+
+  clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(link_stop || position_rotate),
+    .test_enable(scan_en),
+    .gated_clk(tail_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
     if (!rst_n) begin
-      position_turn <= 5'd0;
-      for (int index = 0; index < 30; index++) begin
+      for (int index = 0; index < 5; index++) begin
         position[index] <= 32'd0;
       end
     end else if (link_stop) begin
-      position_turn <= 5'd0;
-      for (int index = 0; index < 30; index++) begin
+      for (int index = 0; index < 5; index++) begin
         position[index] <= 32'd0;
       end
     end else if (finish) begin
       for (int axis_index = 0; axis_index < 5; axis_index++) begin
         position[axis_index] <= accept ? rounded[axis_index] : fallback_position[axis_index];
       end
-    end else if (position_rotate) begin
+    end else begin
+      for (int index = 0; index < 5; index++) begin
+        position[index] <= position[index + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge tail_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      position_turn <= 5'd0;
+      for (int index = 5; index < 30; index++) begin
+        position[index] <= 32'd0;
+      end
+    end else if (link_stop) begin
+      position_turn <= 5'd0;
+      for (int index = 5; index < 30; index++) begin
+        position[index] <= 32'd0;
+      end
+    end else begin
       position_turn <= (position_turn == 5'd29) ? 5'd0 : position_turn + 5'd1;
-      for (int index = 0; index < 30; index++) begin
+      for (int index = 5; index < 30; index++) begin
         position[index] <= position[(index + 1) % 30];
       end
     end
@@ -2482,9 +3042,6 @@ module chan_seq (
       step_counter <= 16'd0;
       channel_counter <= 16'd0;
       tick_counter <= 16'd0;
-      step_longest <= 16'd0;
-      channel_longest <= 16'd0;
-      tick_longest <= 16'd0;
     end else begin
       if (tick_go && frames_unread >= 4'd8) begin
         overflow <= 1'b1;
@@ -2506,23 +3063,70 @@ module chan_seq (
       if (state == IDLE) begin
         tick_counter <= 16'd2;
       end
+    end
+  end
 
-      if (measure_clear_step) begin
-        step_longest <= 16'd0;
-      end else if (state == ARITH && !taylor && (step == 7'd28 || finish)
-                   && step_counter > step_longest) begin
-        step_longest <= step_counter;
-      end
-      if (measure_clear_channel) begin
-        channel_longest <= 16'd0;
-      end else if (state == WRITE && word == 3'd4 && channel_counter > channel_longest) begin
-        channel_longest <= channel_counter;
-      end
-      if (measure_clear_tick) begin
-        tick_longest <= 16'd0;
-      end else if (state == STATUS && tick_counter > tick_longest) begin
-        tick_longest <= tick_counter;
-      end
+  // Keep the longest of each interval
+  logic step_longer;
+  logic channel_longer;
+  logic tick_longer;
+
+  assign step_longer = state == ARITH && !taylor && (step == 7'd28 || finish) && step_counter > step_longest;
+  assign channel_longer = state == WRITE && word == 3'd4 && channel_counter > channel_longest;
+  assign tick_longer = state == STATUS && tick_counter > tick_longest;
+
+  wire step_longest_clock;
+  wire channel_longest_clock;
+  wire tick_longest_clock;
+
+  clock_gate u_step_longest_gate (
+    .clk(clk),
+    .enable(measure_clear_step || step_longer),
+    .test_enable(scan_en),
+    .gated_clk(step_longest_clock)
+  );
+
+  clock_gate u_channel_longest_gate (
+    .clk(clk),
+    .enable(measure_clear_channel || channel_longer),
+    .test_enable(scan_en),
+    .gated_clk(channel_longest_clock)
+  );
+
+  clock_gate u_tick_longest_gate (
+    .clk(clk),
+    .enable(measure_clear_tick || tick_longer),
+    .test_enable(scan_en),
+    .gated_clk(tick_longest_clock)
+  );
+
+  always_ff @(posedge step_longest_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step_longest <= 16'd0;
+    end else if (measure_clear_step) begin
+      step_longest <= 16'd0;
+    end else begin
+      step_longest <= step_counter;
+    end
+  end
+
+  always_ff @(posedge channel_longest_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_longest <= 16'd0;
+    end else if (measure_clear_channel) begin
+      channel_longest <= 16'd0;
+    end else begin
+      channel_longest <= channel_counter;
+    end
+  end
+
+  always_ff @(posedge tick_longest_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_longest <= 16'd0;
+    end else if (measure_clear_tick) begin
+      tick_longest <= 16'd0;
+    end else begin
+      tick_longest <= tick_counter;
     end
   end
 
