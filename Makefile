@@ -413,7 +413,7 @@ docs:
 # Run everything that lands, with the time of each step. The bench, its
 # mutants and coverage run beside the flow steps, with six jobs beside the
 # flow's eight threads.
-CI_FLOW_STEPS = synth floorplan place check-floorplan check-floorplan-fault early
+CI_FLOW_STEPS = synth check-clock-gates check-clock-gates-fault floorplan place check-floorplan check-floorplan-fault early
 CI_FLOW_THREADS = 8
 ci:
 	@mkdir -p build

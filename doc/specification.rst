@@ -81,67 +81,59 @@ the group loads. On CLK_CORE and CLK_HOST the test enable is scan_en, so that th
 shift clocks reach every scan flop. The gates on TCK take a low test enable,
 because the TAP and the boundary-scan register stay off the chains.
 
-The RTL instantiates the gates of every unit except the channel sequencer. The
-registers of the sequencer, and those of the step arithmetic and the feed
-limiter inside it, are still gated by synthesis. The clockgate pass in
-``flow/synth.tcl`` gives every group of at least four flops that share an enable
-(CLOCK_GATE_MIN_FLOPS) a cell of its own and ties its test enable to scan_en.
-The synthesized netlist at LANES 2 has these gates:
+Every gate is placed in the RTL through ``clock_gate``, on a group of at least
+four flops that load under one condition, and synthesis adds none. The row of
+u_chan_seq includes the step arithmetic and the feed limiter inside it. The
+synthesized netlist at LANES 2 has these gates:
 
 .. list-table:: Clock gates
    :header-rows: 1
-   :widths: 24 14 12 16 34
+   :widths: 30 16 14 40
 
    * - Unit
      - Clock
      - Gates
      - Flops behind them
-     - Gates placed by
    * - u_host_port
      - CLK_HOST
      - 71
      - 962
-     - RTL
    * - u_sp_port
      - CLK_HOST
      - 5
      - 49
-     - RTL
    * - u_mbist_host
      - CLK_HOST
      - 13
      - 128
-     - RTL
    * - u_mbist_core
      - CLK_CORE
      - 14
      - 134
-     - RTL
    * - u_span_unit
      - CLK_CORE
      - 40
      - 1,750
-     - RTL
    * - u_basis_unit
      - CLK_CORE
      - 7
      - 411
-     - RTL
    * - u_point_eval
      - CLK_CORE
      - 43
      - 1,958
-     - RTL
    * - u_chan_seq
      - CLK_CORE
-     - 109
-     - 4,188
-     - Synthesis
+     - 130
+     - 4,637
    * - u_jtag_tap
      - TCK
      - 4
      - 59
-     - RTL
+   * - Total
+     -
+     - 327
+     - 10,088
 
 Each SRAM BIST clock pin is tied to the same net as its port's functional clock
 pin (A_BIST_CLK with A_CLK, B_BIST_CLK with B_CLK). The Liberty views of

@@ -33,7 +33,6 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export ABC_DELAY_TARGET_PS = 5500
 export REMOVE_ABC_BUFFERS = 1
-export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan: die, core, pads, macros and grid
 # The core is sized for 53% utilization at the end of the flow, with room

@@ -39,33 +39,6 @@ delete t:\$print
 renames -wire
 opt -purge
 
-# Gate the clocks of enabled register groups that the RTL leaves ungated
-select -set rtl_gates t:sg13g2_slgcp_1
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
-
-# Tie the test enable of each inferred gate to scan_en so that shift clocks
-# pass. Gates on TCK get a low test enable instead, because the TAP stays off
-# the chains and scan_en would otherwise enter TCK's domain.
-yosys cd nurbs_chip
-set scan_wire [tee -q -s result.string select -list u_pad_scan_en %co:+\[p2c\] w:* %i]
-set scan_wire [lindex [split [lindex [split [string trim $scan_wire] "\n"] 0] "/"] end]
-set tck_gates [tee -q -s result.string select -list u_pad_tck %co:+\[p2c\] w:* %i %co:+\[CLK\] t:sg13g2_slgcp_1 %i @rtl_gates %d]
-set tck_gates [lmap gate [split [string trim $tck_gates] "\n"] {lindex [split $gate "/"] end}]
-set inferred [tee -q -s result.string select -list t:sg13g2_slgcp_1 @rtl_gates %d]
-set gate_count 0
-foreach gate [split [string trim $inferred] "\n"] {
-  if {$gate eq ""} continue
-  set name [lindex [split $gate "/"] end]
-  if {$name in $tck_gates} {
-    connect -port $name SCE 1'b0
-  } else {
-    connect -port $name SCE $scan_wire
-    incr gate_count
-  }
-}
-yosys cd ..
-puts "Tied SCE of $gate_count inferred clock gates to $scan_wire, [llength $tck_gates] on TCK low"
-
 # Map latches and flip-flops
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args

@@ -358,10 +358,11 @@ these checks fail the curves, packets and bist runs.
 default the synthesis result) to the specification's clock gates: every
 `sg13g2_slgcp_1` sits in a `clock_gate` instance, with SCE on the scan_en
 pad's net, or tied low where TCK clocks it. It prints each failing gate and a
-count per module. On the netlist of this commit it fails on all 296 gates,
-which synthesis inferred outside `clock_gate`. `make check-clock-gates-fault`
-ties one gate's SCE low in a copy of the netlist and requires the check to
-name that gate. Neither target runs in CI or in `make signoff`.
+count per module. `make check-clock-gates-fault` ties one gate's SCE low in a
+copy of the netlist and requires the check to name that gate. CI runs both
+right after `make synth`, and each takes a few seconds. Synthesis places no
+gate of its own, so the check passes on all 327 gates of this commit's
+netlist. Neither target runs in `make signoff`.
 
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
 repairs the routed chip on its extraction and routes the repaired placement
