@@ -1575,16 +1575,16 @@ module chan_seq (
   logic [5:0] turn_status;
   logic       turn_read;
   logic [5:0] status_value;
-  wire        turn_clock;
+  wire        status_clock;
 
-  clock_gate u_turn_gate (
+  clock_gate u_status_gate (
     .clk(clk),
     .enable(state == CH_BEGIN),
     .test_enable(scan_en),
-    .gated_clk(turn_clock)
+    .gated_clk(status_clock)
   );
 
-  always_ff @(posedge turn_clock or negedge rst_n) begin
+  always_ff @(posedge status_clock or negedge rst_n) begin
     if (!rst_n) begin
       turn_status <= 6'd0;
     end else begin
