@@ -124,16 +124,16 @@ synthesized netlist at LANES 2 has these gates:
      - 1,958
    * - u_chan_seq
      - CLK_CORE
-     - 130
-     - 4,637
+     - 131
+     - 4,643
    * - u_jtag_tap
      - TCK
      - 4
      - 59
    * - Total
      -
-     - 327
-     - 10,088
+     - 328
+     - 10,094
 
 Each SRAM BIST clock pin is tied to the same net as its port's functional clock
 pin (A_BIST_CLK with A_CLK, B_BIST_CLK with B_CLK). The Liberty views of
@@ -1232,6 +1232,22 @@ fields in the cycle after the capture, when a decode a cycle ahead would not
 yet hold them. The bench passes with the change, coverage and mutants reach
 their bars with the same survivors as before (record place-6), and record
 place-6 gives its effect on the flow.
+
+A second change mends five faults that tests at the pins found, each with a
+bench test or check that fails on the RTL before it (record faults-1):
+
+- ``jtag_tap`` takes BIST_RESULT's done and busy on the same TCK edge as the
+  result fields (bist run).
+- ``chan_seq`` takes e - s as a signed number, so an end index below the span
+  gives R = 0 (curves run, case zero_length).
+- ``chan_seq`` and the model bound the chord of every tick and advance u in
+  every tick, as section Stepping gives (curves run, cases slow_feeds,
+  rest_start and segment_hold, and the model's chord check).
+- ``chan_seq`` answers a read of CTRL, STATUS or U during the channel's turn
+  with the value before or after the turn (packets run).
+- Every clock gate is a ``clock_gate`` instance in the RTL, with scan_en as its
+  test enable, and synthesis no longer infers gates (``make
+  check-clock-gates``).
 
 The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)
 um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um. The die's

@@ -388,6 +388,18 @@ global routing and DRC counts are blank until the design is routed.
      - CLK_HOST 2.478 to 3.017 ns, skews 0.538 and 0.437 ns, 7 slew and 3
        load misses, 50.6% utilization
      - `route-10 <route-10.rst>`_
+   * - faults-1
+     - LANES 2, ``6a1b912`` (five faults mended, every clock gate in the RTL)
+     - synthesis (CI's clean clone); placement and the tree stage on
+       ``0c07bbc``, global route stopped at its repair
+     - placement +0.007 ns after its repair (``0c07bbc``); global route
+       -0.662 ns on 91 endpoints before its repair
+     -
+     -
+     -
+     -
+     - 96,952 logic cells, 14,655 flip-flops, 328 clock gates
+     - `faults-1 <faults-1.rst>`_
 
 Bench runs
 ----------

@@ -19,15 +19,23 @@ the fill); `doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
-The chip is not signed off. The RTL passes its bench; it was frozen at
-commit `cf5c276` and changed once since, in `rtl/chan_seq.sv` alone
-(commits `64e781a` and `8d7e2b6`), for a reason from a report (the
-specification, section RTL freeze, and record `runs/place-6.rst`). Release
-1.0 is made from the build of run `route-9` (section Release, record
-`runs/release-1.rst`) and is not signed off: its release bars, `make
-release`, ended SIGNOFF FAIL at the chip (26 checks passed) and at its ECO
-level (27 passed), on the four items that `route-9` lists in
-`signoff/pending`.
+The chip is not signed off, and no layout has been built from its current RTL.
+The RTL was frozen at commit `cf5c276` and has changed twice since, each time
+for reasons that the specification's RTL freeze section gives: in
+`rtl/chan_seq.sv` for timing (commits `64e781a` and `8d7e2b6`, record
+`runs/place-6.rst`), and to mend five faults that tests at the pins found
+(record `runs/faults-1.rst`): BIST_RESULT showing done without pass for a
+TCK cycle, a zero-length segment inside a repeated knot, corrections that could
+jump millimetres or hold a channel, register reads during a channel's turn, and
+clock gates inferred by synthesis instead of written in the RTL. Each fault has
+a bench test or check that failed before its mend. The bench passes all 17
+items on the mended RTL; every layout figure below is still that of run
+`route-10`, built from commit `8d7e2b6`, and a new layout with its sign-off and
+metal-only ECO is the next work (see Open). Release 1.0 is made from the build
+of run `route-9` (section Release, record `runs/release-1.rst`) and is not
+signed off: its release bars, `make release`, ended SIGNOFF FAIL at the chip
+(26 checks passed) and at its ECO level (27 passed), on the four items that
+`route-9` lists in `signoff/pending`.
 
 The latest whole build is run `route-10` (record `runs/route-10.rst`): the
 committed flow (unchanged since `a7c078d`) on the changed RTL, `make route`
@@ -132,12 +140,12 @@ unless its row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench items passing | all | 17 of 17 | `route-10` |
+| bench items passing | all | 17 of 17 on the mended RTL | CI dry run on `6a1b912` |
 | longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-10` (bench `test=workload`, LANES 2) |
 | worst correction step (model, LANES 2) | 140 at two lanes | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 86.7% (26 of 30) | `route-10` (records `mutants-4`, `place-6`) |
-| mutants caught, control logic | 70% | 85% (17 of 20) | `route-10` (records `mutants-4`, `place-6`) |
-| line and branch coverage | 90% | 98.89% and 97.89% | `route-10` |
+| mutants caught, all modules | 85% | 86.7% (26 of 30) | CI dry run on `6a1b912` (record `faults-1`) |
+| mutants caught, control logic | 70% | 85% (17 of 20) | CI dry run on `6a1b912` (record `faults-1`) |
+| line and branch coverage | 90% | 99.15% and 98.41% | CI dry run on `6a1b912` |
 | logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 95,258; the size check passed | `route-10` |
 | setup after routing, sign-off, slow | 0 | -0.266 ns on 10 endpoints (func and bist), TNS -0.87 ns, all from SRAM outputs; met at typical and fast | `route-10` |
 | hold after routing, sign-off | 0 | met in every mode and corner (least 0.078 ns, fast) | `route-10` |
@@ -193,10 +201,11 @@ unless its row says otherwise.
   over 10,000 cells does, and the command prints so on every run. With them,
   `route-5`'s main decks and five of the six extra decks gave no counted
   marker, and the sixth was stopped unfinished after 2 h 38 min.
-- The size check: 95,258 cells against 96,000 (`route-10`).
+- The size check: 95,258 cells against 96,000 (`route-10`, on the RTL before
+  the mends of record `faults-1`).
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
-  (349.92, 351.54)-(3,009.60, 3,012.66) um, and the one change made since
-  with its reason (record `place-6`).
+  (349.92, 351.54)-(3,009.60, 3,012.66) um, and the two changes made since
+  with their reasons (records `place-6` and `faults-1`).
 - `runs/signoff.csv`, written by `route-10`'s `--record` run of the chip;
   its ECO level rows are `route-9`'s.
 - Mutants at their bar, 26 of 30, with the project's own SRAM models, which
@@ -224,6 +233,22 @@ unless its row says otherwise.
 
 ### Open
 
+- A layout of the mended RTL: `make signoff` from a clean checkout, the
+  chip's sign-off, and the metal-only ECO made again on the new database.
+  Until then `signoff/pending` holds `route-10`'s rows, which describe the
+  RTL of commit `8d7e2b6`. The tree stage, which stopped on the RTL gates'
+  net names, now passes them as one string (record `faults-1`); the stages
+  after the tree builder have not run on the mended RTL.
+- Cell count: the mended RTL of commit `6a1b912` synthesizes to 96,952 logic
+  cells against the size check's 96,000 (record `faults-1`; 95,258 before
+  the mends), listed in `signoff/pending`. The stepping's fallback point costs
+  about 1,100 cells. Adders below 40 bits mapped the Yosys default way instead
+  of as Kogge-Stone trees would bring the count to about 91,700; placement
+  closes with either mapping, and the choice waits for a global route of
+  each.
+- The RTL bench is slower with the clock gates simulated (the runs took about
+  120 s in all under load, against the 40 s that the sign-off notes), so the
+  mutants and gatesim runs take longer.
 - Setup after routing: -0.266 ns on 10 endpoints in func and bist at the
   slow corner (`route-10`, TNS -0.87 ns), every one from an SRAM output: the
   worst from `seg_mem0` `B_DOUT[1]` to `u_chan_seq.feed[1]`, others into a
@@ -271,11 +296,22 @@ unless its row says otherwise.
   failed at both levels on `route-9`'s four listed items, slack,
   electrical, routing and parasitics (record `release-1`), since a release
   leaves nothing open. No release is made from `route-10`.
-- Mutants: the bar is met (26 of 30), and four survivors stay listed in
-  record `mutants-4`. Two move a BIST handshake by a few cycles where the
-  interface leaves the timing free, and two are argued equivalent by reading
-  but not proved (the start guard of `point_eval.sv` and `host_pin_stop`
-  without reset, which the stopped-clock reset round does not catch).
+- Mutants: the bars are met (26 of 30, and 17 of 20 in control logic, CI dry
+  run on `6a1b912`), with seven survivors. Three were there before (record
+  `mutants-4`): the BIST host engine's parking state and its HOST_DONE arm,
+  which move a handshake where the interface leaves the timing free, and
+  `host_pin_stop` without reset, which the stopped-clock reset round does not
+  catch. The start guard of `point_eval.sv` is argued equivalent by reading
+  and not proved (record `mutants-4`). The core engine's write-enable pin
+  (`issue & ~op_read` stuck at 1 in its stop branch) has no test yet that
+  tells it apart. Two are new: the `!start` term of the span unit's quotient gate
+  enable stuck at 1, which only adds an early shift that no output reads
+  (argued, not proved), and in `chan_seq` the test of `drain_cp_drop` that
+  sets a channel's `cp_drained` stuck at 1, which no bench run tells apart;
+  it wants a test of a ring drain with no control point to drop.
+- The bench judges host_ready and sp_valid from the sixth clk_host edge of
+  the power-up reset, but after a later reset pin falls it judges them from
+  the eighth edge, while the interface bounds them at six.
 - The kept-wire repair round (`make repair-round2`) removes the single-load
   buffer chains that it adds after its last hold repair, with no hold repair
   after that, and computes its list of changed nets in the fresh round too,
@@ -306,6 +342,7 @@ order on eight threads, and each step prints its time:
 | documents | `make docs` | a few seconds |
 | sign-off run, beside the flow steps | `signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage` | 619 s |
 | synthesis | `make synth` | 131 s |
+| clock gate check and its fault | `make check-clock-gates check-clock-gates-fault` | a few seconds each |
 | floorplan | `make floorplan` | 20 s |
 | placement, with scan, spares, decap and timing repair | `make place` | 959 s |
 | floorplan check | `make check-floorplan` | 7 s |
@@ -329,7 +366,9 @@ timing run on four jobs each (record `place-5`), and in 1,068 s on a clean
 clone of `8d7e2b6`, the changed RTL (placement 770 s, the sign-off run
 634 s), with an empty HOME, beside an antenna repair trial on four threads
 and, from its tenth minute, a placement trial on 14 threads (record
-`place-6`). Placement is most of it: its timing repair now repairs
+`place-6`), and in 1,812 s on a clean clone of `6a1b912`, the mended RTL
+(placement 1,284 s, the sign-off run 1,654 s, which the simulated clock
+gates slow), with an empty HOME, beside a test run on four jobs. Placement is most of it: its timing repair now repairs
 every violating endpoint on the fitted wire values (7 minutes in `route-6`,
 against 2 in `route-5`). CI's flow goes on past global placement to detailed
 placement, because the floorplan check's keep-outs can't be judged on cells
@@ -343,16 +382,21 @@ triple knot, after channel 0 has filled every knot_mem slot through a ring of
 channels), `rest_start` (P1 on P0, 1 um and 100 um beyond it) and
 `segment_hold`. Besides the frame compare, the bench holds these cases to
 rules that rest on no model: a tick moves at most 2 V + 1 nm (V the largest
-commanded travel of the channel, a bound that stands until the specification
-states one), a running channel whose every V is at least 1 nm holds its
+commanded travel of the channel, looser than the specification's bound, which
+the model's own check holds), a running channel whose every V is at least 1 nm holds its
 position for at most three ticks, and U read after every tick never passes
 the end knot of its segment. The bist run captures BIST_RESULT every six TCK
 cycles at 147 ns in six marches, one per phase, so that some capture falls on
 each TCK cycle around the rise of done, and done must come with pass. The
 packets run reads U, STATUS and CTRL of one channel back to back through a
 knot error, a start, a resume and the end of a program, and every read must
-give the value before or after the channel's turn. On the RTL of this commit
-these checks fail the curves, packets and bist runs.
+give the value before or after the channel's turn. On the RTL before the
+mends of record `faults-1` these checks failed the curves, packets and bist
+runs, and they pass now. Every run judges host_ready and sp_valid from the
+sixth clk_host edge of the power-up reset, as the interface bounds them, and
+`make power-up-fault` (about 7 minutes, not in CI) builds the bench on a copy
+of the RTL whose sp_valid stays high on its pad until the ninth edge and
+requires the bench to fail on it.
 
 `make check-clock-gates` holds the synthesized netlist (`SYNTH_NETLIST`, by
 default the synthesis result) to the specification's clock gates: every
@@ -361,7 +405,7 @@ pad's net, or tied low where TCK clocks it. It prints each failing gate and a
 count per module. `make check-clock-gates-fault` ties one gate's SCE low in a
 copy of the netlist and requires the check to name that gate. CI runs both
 right after `make synth`, and each takes a few seconds. Synthesis places no
-gate of its own, so the check passes on all 327 gates of this commit's
+gate of its own, so the check passes on all 328 gates of this commit's
 netlist. Neither target runs in `make signoff`.
 
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
