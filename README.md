@@ -307,8 +307,10 @@ unless its row says otherwise.
   tells it apart. Two are new: the `!start` term of the span unit's quotient gate
   enable stuck at 1, which only adds an early shift that no output reads
   (argued, not proved), and in `chan_seq` the test of `drain_cp_drop` that
-  sets a channel's `cp_drained` stuck at 1, which no bench run tells apart;
-  it wants a test of a ring drain with no control point to drop.
+  sets a channel's `cp_drained` stuck at 1. Read in full, it is equivalent:
+  the drain samples the target and the drop in one cycle, so with a drop of 0
+  the target equals the read count that it would load, and nothing else
+  writes that count while the channel drains. It is not proved.
 - The bench judges host_ready and sp_valid from the sixth clk_host edge of
   the power-up reset, but after a later reset pin falls it judges them from
   the eighth edge, while the interface bounds them at six.
