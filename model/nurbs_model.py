@@ -687,6 +687,7 @@ def random_programs(seed):
     # Six random polynomial or rational curves, one segment per span
     import math
     import random
+    import make_cases
     generator = random.Random(seed)
     programs = []
     for channel in range(CHANNELS):
@@ -703,8 +704,7 @@ def random_programs(seed):
             for axis, share in ((2, 0.3), (3, 0.2), (4, 0.2)):
                 position[axis] += generator.uniform(-1.0, 1.0) * stride * share
             weight = generator.uniform(0.3, 3.0) if rational else 1.0
-            points.append([int(round(value * weight)) & MASK32 for value in position]
-                          + [int(round(weight * (1 << 28)))])
+            points.append(make_cases.weighted(position, weight))
         knots = [0] * 4
         knot = 0
         while len(knots) < spans + 8:
@@ -719,7 +719,7 @@ def random_programs(seed):
         for index, end in enumerate(ends):
             travel = math.exp(generator.uniform(math.log(0.5), math.log(15000.0)))
             tolerance = 0 if generator.random() < 0.5 else generator.randint(1, 2000)
-            segments.append((int(round(travel * 65536)), tolerance, end, index == len(ends) - 1))
+            segments.append((make_cases.feed(travel), tolerance, end, index == len(ends) - 1))
         programs.append(Program(channel, knots, points, segments, knot_base=80 * channel,
                                 point_base=80 * channel, segment_base=40 * channel,
                                 knot_length=80, point_length=80, segment_length=40))
