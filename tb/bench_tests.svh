@@ -162,24 +162,11 @@ endtask
 
 // Stop every channel and wait until CTRL reads 0
 task automatic stop_channels();
-  logic [31:0] value;
-  int polls;
   for (int channel = 0; channel < CHANNELS; channel++) begin
     reg_write(channel, 8'h00, 32'h0);
   end
   for (int channel = 0; channel < CHANNELS; channel++) begin
-    polls = 0;
-    value = 32'h1;
-    while (value[0] && polls < 100) begin
-      reg_read(channel, 8'h00, value);
-      if (value[0]) begin
-        host_wait(100);
-      end
-      polls++;
-    end
-    if (value[0]) begin
-      fail($sformatf("channel %0d did not stop", channel));
-    end
+    wait_ctrl(channel, 1'b0);
   end
 endtask
 
