@@ -447,9 +447,10 @@ class Chip:
         slot = channel.segments.read_slot
         word1 = self.seg_mem1[slot]
         end = (word1 >> 7) & 0x1FF
-        # An end index below the span, inside a repeated knot, ends the segment at once
+        # e - s modulo 512 runs from -16 to 495: an end index up to 16 below
+        # the span lies inside a repeated knot and ends the segment at once
         end_offset = (end - channel.span) % 512
-        end_behind = end_offset >= 256
+        end_behind = end_offset >= 496
         if end_behind:
             end_offset = 0
         end_knot = self.knot_mem[channel.knots.slot(channel.knot_slot, end_offset)]

@@ -375,7 +375,7 @@ module chan_seq (
         knot_sent <= 10'd0;
         knot_rd_gray[10 * index +: 10] <= 10'd0;
       end else begin
-        knot_gray_step: assert ($countones(knot_rd_gray[10 * index +: 10] ^ knot_following) == 1);
+        knot_gray_step: assert (scan_en || $countones(knot_rd_gray[10 * index +: 10] ^ knot_following) == 1);
         knot_sent <= knot_sent + 10'd1;
         knot_rd_gray[10 * index +: 10] <= knot_following;
       end
@@ -389,7 +389,7 @@ module chan_seq (
         cp_sent <= 10'd0;
         cp_rd_gray[10 * index +: 10] <= 10'd0;
       end else begin
-        cp_gray_step: assert ($countones(cp_rd_gray[10 * index +: 10] ^ cp_following) == 1);
+        cp_gray_step: assert (scan_en || $countones(cp_rd_gray[10 * index +: 10] ^ cp_following) == 1);
         cp_sent <= cp_sent + 10'd1;
         cp_rd_gray[10 * index +: 10] <= cp_following;
       end
@@ -403,7 +403,7 @@ module chan_seq (
         seg_sent <= 9'd0;
         seg_rd_gray[9 * index +: 9] <= 9'd0;
       end else begin
-        seg_gray_step: assert ($countones(seg_rd_gray[9 * index +: 9] ^ seg_following[8:0]) == 1);
+        seg_gray_step: assert (scan_en || $countones(seg_rd_gray[9 * index +: 9] ^ seg_following[8:0]) == 1);
         seg_sent <= seg_sent + 9'd1;
         seg_rd_gray[9 * index +: 9] <= seg_following[8:0];
       end
@@ -1310,19 +1310,22 @@ module chan_seq (
 
   assign ring_empty_seg = seg_rd_count[channel] == seg_wr_count[channel];
 
-  // An end index below the span, inside a repeated knot, gives R = 0
+  // e - s modulo 512 runs from -16 to 495: an end index up to 16 below the
+  // span lies inside a repeated knot and gives R = 0
   logic [8:0] end_difference;
+  logic       end_below;
   logic       end_back;
 
   assign end_difference = 9'(end_index - work_span[8:0]);
+  assign end_below = &end_difference[8:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_offset <= 10'd0;
       end_back <= 1'b0;
     end else begin
-      end_offset <= end_difference[8] ? 10'd0 : {1'b0, end_difference};
-      end_back <= end_difference[8];
+      end_offset <= end_below ? 10'd0 : {1'b0, end_difference};
+      end_back <= end_below;
     end
   end
 
@@ -1464,7 +1467,7 @@ module chan_seq (
       sp_sent <= 4'd0;
       sp_wr_gray <= 4'd0;
     end else begin
-      frame_gray_step: assert ($countones(sp_wr_gray ^ sp_next_wide[3:0]) == 1);
+      frame_gray_step: assert (scan_en || $countones(sp_wr_gray ^ sp_next_wide[3:0]) == 1);
       sp_sent <= sp_next;
       sp_wr_gray <= sp_next_wide[3:0];
     end

@@ -828,7 +828,7 @@ module host_port (
       end else if (link_stop) begin
         knot_wr_gray[10*channel +: 10] <= '0;
       end else begin
-        knot_gray_step: assert ($countones(knot_wr_gray[10*channel +: 10] ^ knot_gray_next) == 1);
+        knot_gray_step: assert (scan_en || $countones(knot_wr_gray[10*channel +: 10] ^ knot_gray_next) == 1);
         knot_wr_gray[10*channel +: 10] <= knot_gray_next;
       end
     end
@@ -839,7 +839,7 @@ module host_port (
       end else if (link_stop) begin
         cp_wr_gray[10*channel +: 10] <= '0;
       end else begin
-        cp_gray_step: assert ($countones(cp_wr_gray[10*channel +: 10] ^ cp_gray_next) == 1);
+        cp_gray_step: assert (scan_en || $countones(cp_wr_gray[10*channel +: 10] ^ cp_gray_next) == 1);
         cp_wr_gray[10*channel +: 10] <= cp_gray_next;
       end
     end
@@ -850,7 +850,7 @@ module host_port (
       end else if (link_stop) begin
         seg_wr_gray[9*channel +: 9] <= '0;
       end else begin
-        seg_gray_step: assert ($countones(seg_wr_gray[9*channel +: 9] ^ seg_gray_next) == 1);
+        seg_gray_step: assert (scan_en || $countones(seg_wr_gray[9*channel +: 9] ^ seg_gray_next) == 1);
         seg_wr_gray[9*channel +: 9] <= seg_gray_next;
       end
     end

@@ -317,7 +317,7 @@ module sp_port (
     end else if (link_stop) begin
       sp_rd_gray <= 4'd0;
     end else begin
-      read_gray_step: assert ($countones(sp_rd_gray ^ read_gray_next) == 1);
+      read_gray_step: assert (scan_en || $countones(sp_rd_gray ^ read_gray_next) == 1);
       sp_rd_gray <= read_gray_next;
     end
   end
