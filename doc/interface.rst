@@ -217,9 +217,7 @@ The host port lowers host_ready only in these cases:
 * after the last word of a REG_WRITE to a channel register other than FREE, or
   to global registers 0x06 to 0x08, until the core has answered: host_ready is
   high again at most nine CLK_HOST cycles after the cycle that took the last
-  word (derived from the RTL: two host cycles to send the request, at most 120
-  ns for the core to see and answer it, and three host cycles to see the
-  answer),
+  word,
 * after a REG_READ header, until the value has been fetched and handed to the
   setpoint port, which waits until the previous response has been sent. The
   value is the register's in some cycle between the header and the rise of
@@ -289,7 +287,8 @@ Each channel (unit 0 to 5) has the same set.
      - 0x0000_8000
      - Bits 15:0 feed override, unsigned Q1.15 (0x8000 is 1.0). It is used from
        the channel's next turn, which is in the tick in progress if the
-       channel's turn has not come.
+       channel's turn has not come. A write acknowledged during the channel's
+       turn may be used in that turn or from the next (order free).
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -452,8 +451,8 @@ points P_(s-3) to P_s.
    * - word1
      - 15:7
      - End knot index e, modulo 512. This is the knot's number in the ring, not
-       its slot. The segment ends at u = k_e. e must lie less than 256 knots
-       after the span in which the segment starts.
+       its slot. The segment ends at u = k_e. With s the span in which the
+       segment starts, e - s (modulo 512) must lie from -16 to 495.
    * - word1
      - 6:0
      - Flags. Bit 0 LAST marks the last segment of a program. Send the other bits
@@ -492,10 +491,11 @@ V + 1/8 nm if that is larger), where V is the descriptor's feed scaled by
 FEED_SCALE and limited by the chord tolerance. The chord is shorter where a
 segment ends or where no correction came within the bound, and longer only when
 all three corrections of the tick found longer chords (the specification,
-section Stepping, gives the rule). Positions move in steps of the
-evaluator's resolution, 2^-22 of a span in t, so at feeds near that step the
-chord can differ from V by one step. u advances by at least one LSB in every tick
-before the segment end while V is above 0.
+section Stepping, gives the rule). Positions move in steps of \|C'\| times
+the larger of 2^-22 and 1/h, where h is the span's length in LSBs of u, so at
+feeds near that step the chord can differ from V by one step. u advances by at
+least one LSB in every tick before the segment end while V is above 0, so a
+feed below \|C'\|/h per tick is exceeded on a span shorter than 2^22 LSBs.
 
 At the end of a segment flagged LAST the channel stops at u = k_e. It sets DONE,
 clears RUNNING and becomes idle with its rings empty.
@@ -539,10 +539,9 @@ side itself was reset.
 At every tick the core writes a tick frame into the setpoint buffer, which holds
 eight frames. The port sends them in order. When the port is between frames and a
 read response is waiting, the response goes first. A response is waiting from
-the clk_host edge on which host_ready rises at the end of its REG_READ (derived
-from the RTL of the host and setpoint ports). A tick frame that the port starts
-before that edge goes first, and its first half-word can appear up to two
-cycles after host_ready rises. The port sees a frame that the core has written
+the clk_host edge on which host_ready rises at the end of its REG_READ. A tick
+frame that the port starts before that edge goes first, and its first
+half-word can appear up to two cycles after host_ready rises. The port sees a frame that the core has written
 through a two-stage synchronizer, so a tick frame written in the last three
 CLK_HOST cycles before that edge may go before or after the response, and one
 written later goes after it.
@@ -675,7 +674,9 @@ and a testbench must accept both.
      - Refused, register unchanged, WRITE_REFUSED set.
    * - FEED_SCALE write to a running channel
      - Used from the channel's next turn after the write is acknowledged, which
-       is in the tick in progress if the channel's turn has not come.
+       is in the tick in progress if the channel's turn has not come. A write
+       acknowledged during the channel's turn may be used in that turn or from
+       the next. Order free.
    * - Read of CTRL, STATUS or U while the channel computes a tick
      - Returns the value before or after that tick. Order free. A RING_ERROR
        or WRITE_REFUSED that is set during the tick reads as set from then on.

@@ -122,8 +122,10 @@ exponent of norm(V), taken once in the Taylor part.)
 1. D = C - C0 per axis, shifted right by 3 and limited to [-2^30, 2^30 - 1] (Q.13).
 2. E = ((V V) >> 6) - sum D^2, the error of the squared chord in 2^-26 nm^2. The
    chord is short when E > 0 and long when E < 0.
-3. The correction is accepted when \|E\| <= V 2^8 (the chord is within 1/8 nm of
-   V), when the offset equals R and E > 0 (the segment end is nearer than V), or
+3. The correction is accepted when \|E\| <= V 2^8 (V^2 and the squared chord
+   are within V/4 nm^2, which puts the chord within about 1/8 nm of V once V is
+   a few nm), when the offset equals R and E > 0 (the segment end is nearer
+   than V), or
    when it is the third and either sum D^2 <= 2 ((V V) >> 6) (the chord is at
    most 1.415 V) or its offset is below the fallback's and the fallback is long.
 4. A first or second correction that is not accepted becomes the tick's fallback
@@ -137,8 +139,7 @@ exponent of norm(V), taken once in the Taylor part.)
    short chord and halves for a long one.
 7. Otherwise (mh, eh) = norm(h), (md, ed) = norm(Pd), g = div_long(mh 2^23, md), and
    the step is min(shift(me g, ee + eh - ed - n1 - 21), 2^33). A short chord adds
-   it, up to four times the offset, and a long chord subtracts it, down to a
-   quarter of the offset.
+   it and a long chord subtracts it.
 8. The new offset is limited to [1, R].
 
 An accepted correction ends the channel's turn at its u, and a third correction
@@ -151,10 +152,13 @@ V > 0 before the segment end, because no offset falls below 1. The chord of a
 tick is at most 1.415 V, or V + 1/8 nm when that is larger, unless the tick ends
 at a long fallback, which happens only when all three chords were longer. A tick
 that ends at a short fallback travels less than V. The evaluator resolves t to
-2^-22 of a span, so positions move in steps of up to \|C'\| 2^-22 nm and the chord
-can differ from V by one such step. ``python3 model/nurbs_model.py`` checks the
-bound, with that step and the rounding of both frame positions added, and the
-advance of u on random polynomial and rational curves.
+2^-22 of a span, and u moves by at least one LSB, so positions move in steps of
+up to \|C'\| times the larger of 2^-22 and 1/h nm, where h is the span's length
+in LSBs of u, and the chord can differ from V by one such step. On a span
+shorter than 2^22 LSBs a feed below \|C'\|/h per tick is exceeded.
+``python3 model/nurbs_model.py`` checks the bound, with a step of \|C'\| 2^-22
+nm and the rounding of both frame positions added, and the advance of u on
+random polynomial and rational curves.
 
 Divisors
 ^^^^^^^^
@@ -180,9 +184,11 @@ Segments
 The descriptor at the read pointer of the channel's descriptor ring is read again
 on every tick. Its end knot index e (modulo 512) gives k(e) at the knot slot
 k(s) + (e - s), and R = k(e) - u0, taken as 0 if it is negative. The difference
-e - s is taken modulo 512 as a signed number from -256 to 255. When it is
-negative, e lies below the span inside a repeated knot, and R = 0 without a knot
-read. Every offset is kept in [0, R], so u never passes the segment end.
+e - s is taken modulo 512 as a signed number from -16 to 495. When it is
+negative, e lies below the span inside the repeated knot that holds the span,
+and R = 0 without a knot read. Such a knot has at most nine entries, because a
+tick passes at most nine knots. Every offset is kept in [0, R], so u never
+passes the segment end.
 
 When a tick ends with the offset equal to R, the segment has ended. The descriptor
 is released. If it had LAST set, the channel sets DONE, stops and empties its

@@ -1238,8 +1238,8 @@ bench test or check that fails on the RTL before it (record faults-1):
 
 - ``jtag_tap`` takes BIST_RESULT's done and busy on the same TCK edge as the
   result fields (bist run).
-- ``chan_seq`` takes e - s as a signed number, so an end index below the span
-  gives R = 0 (curves run, case zero_length).
+- ``chan_seq`` gives R = 0 for an end index below the span, inside a repeated
+  knot (curves run, case zero_length).
 - ``chan_seq`` and the model bound the chord of every tick and advance u in
   every tick, as section Stepping gives (curves run, cases slow_feeds,
   rest_start and segment_hold, and the model's chord check).
@@ -1248,6 +1248,18 @@ bench test or check that fails on the RTL before it (record faults-1):
 - Every clock gate is a ``clock_gate`` instance in the RTL, with scan_en as its
   test enable, and synthesis no longer infers gates (``make
   check-clock-gates``).
+
+A third change mends two faults that tests at the pins found, each with a
+bench test that fails on the RTL before it (record faults-2):
+
+- ``chan_seq`` and the model take e - s from -16 to 495, where the second
+  change had taken it from -256 to 255 and so ended at once, with no motion,
+  every segment that ends 256 or more knots after the span in which it
+  starts (curves run, case long_segment).
+- The Gray-step assertions of ``host_port``, ``chan_seq`` and ``sp_port``
+  hold only while scan_en is low, since with scan_en high every clock gate
+  passes the clock and a gated register loads in every cycle (scan_tap run,
+  with assertions on).
 
 The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)
 um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um. The die's

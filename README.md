@@ -123,7 +123,7 @@ unless its row says otherwise.
   the core resize (row C6) and rows R6, R8 and R12 covered by `route-4`.
   The documents state the register timing against a channel's turn, the
   limits on knots passed per tick and on short rings, the write stall (at
-  most nine CLK_HOST cycles, from the RTL), the order of a read response
+  most nine CLK_HOST cycles), the order of a read response
   against a tick frame, and the reset windows of host_ready and sp_valid.
 - The bit-exact reference model, the whole RTL at full width, and the bench
   with coverage above its bar. The five faults of record `faults-1` are
