@@ -74,7 +74,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=curves +cases=rational_arc,limiter,heavy_weight,knots,close_knots,back_knots,zero_length,slow_feeds,rest_start,segment_hold +watchdog_us=14000",
+      "+test=curves +cases=rational_arc,limiter,heavy_weight,knots,close_knots,back_knots,zero_length,long_segment,slow_feeds,rest_start,segment_hold +watchdog_us=20000",
       "+test=rings",
       "+test=packets",
       "+test=drift +core_permille=-100",

@@ -398,6 +398,16 @@ def segment_hold_programs():
                     segment_length=20)]
 
 
+def long_segment_programs():
+    # One segment of 300 spans from k3 to k303 on a line along X
+    origin = 0x4000_0000
+    knots = [origin] * 4 + [(origin + (index - 3) * (1 << 22)) & MASK32 for index in range(4, 307)]
+    points = [weighted((-150000.0 + 1000.0 * index, 0.0, 0.0, 0.0, 0.0), 1.0) for index in range(304)]
+    segments = hex_segments("07D00000 00009781")
+    return [Program(0, knots, points, segments, 0, 0, 0, knot_length=512, point_length=512,
+                    segment_length=16)]
+
+
 def main():
     print('make_cases: writing', CASES)
     write_case('workload', workload_programs(), 24,
@@ -425,6 +435,8 @@ def main():
                ['step_bounds 1', 'note P1 at P0, 1 um and 100 um beyond it, 1,000 nm a tick'])
     write_case('segment_hold', segment_hold_programs(), 6,
                ['step_bounds 1', 'note seven segments over unevenly spaced knots and rational points'])
+    write_case('long_segment', long_segment_programs(), 152,
+               ['step_bounds 1', 'note one segment of 300 spans ending at k303, 2,000 nm a tick along X'])
     print('make_cases: done')
 
 

@@ -135,8 +135,28 @@ task automatic track_segments(input int frames);
       end
     end
   end
+
+  // DONE must be set once U has reached the end of a LAST segment, and not before
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    bit finished;
+    logic [31:0] status;
+    if (!case_channels[channel] || segment[channel] < 0 || segment_counts[channel] == 0) begin
+      continue;
+    end
+    finished = segment[channel] == segment_counts[channel] && segment_last[channel][segment_counts[channel] - 1];
+    reg_read(channel, 8'h01, status);
+    reg_read(channel, 8'h05, u);
+    if (host_cycle >= tick_host_cycle(enable_cycle, frames + 1)) begin
+      late++;
+    end else if (status[1] !== finished || (finished && status[0] !== 1'b0)) begin
+      fail($sformatf("channel %0d: STATUS 0x%02h with U 0x%08h after %0d of %0d segments, expected DONE %0d",
+                     channel, status[7:0], u, segment[channel], segment_counts[channel], finished));
+    end else if (finished) begin
+      progress($sformatf("channel %0d: DONE at U 0x%08h", channel, u));
+    end
+  end
   if (late > 0) begin
-    fail($sformatf("%0d reads of U came after the next tick, so segment ends went unchecked there", late));
+    fail($sformatf("%0d reads of U or STATUS came after the next tick, so segment ends went unchecked there", late));
   end
 endtask
 

@@ -297,7 +297,7 @@ endfunction
 localparam real STEP_FACTOR = 2.0;
 localparam real STEP_SLACK = 1.0;
 localparam int HOLD_TICKS = 3;
-localparam int CASE_KNOTS = 128;
+localparam int CASE_KNOTS = 512;
 localparam int CASE_SEGMENTS = 64;
 
 bit step_bounds;
@@ -308,6 +308,7 @@ real start_point[6][5];
 logic [31:0] case_knots[6][CASE_KNOTS];
 int knot_counts[6];
 int segment_ends[6][CASE_SEGMENTS];
+bit segment_last[6][CASE_SEGMENTS];
 int segment_counts[6];
 bit was_running[6];
 int held_ticks[6];
@@ -357,6 +358,7 @@ function automatic void learn_step_bounds();
         if (segment_counts[unit] == 0 || travel > travel_max[unit]) travel_max[unit] = travel;
         if (segment_counts[unit] == 0 || travel < travel_min[unit]) travel_min[unit] = travel;
         segment_ends[unit][segment_counts[unit]] = int'(values[1][15:7]);
+        segment_last[unit][segment_counts[unit]] = values[1][0];
         segment_counts[unit]++;
       end else if (opcode == OP_CTRL_POINT && !have_point[unit]) begin
         have_point[unit] = 1'b1;
