@@ -1124,6 +1124,91 @@ task automatic test_tap();
   reg_expect(GLOBAL_UNIT, 8'h00, ID_VALUE, 32'hFFFF_FFFF);
 endtask
 
+// Scan shift from power-up, and the TAP while the chains shift
+
+task automatic test_scan_tap();
+  logic [63:0] captured;
+  logic [39:0] expected;
+  logic [39:0] inputs;
+  longint shift_start;
+
+  // Both functional clocks at 40 ns and in phase, resets released
+  progress("scan shift at 40 ns with host_data 0x002A, test_mode and scan_en high");
+  port_checks_off = 1'b1;
+  host_pins_manual = 1'b1;
+  drive_manual = 1'b1;
+  host_valid = 1'b0;
+  host_data = 16'h002A;
+  sp_ready = 1'b1;
+  host_period = 40.0;
+  core_on_host = 1'b1;
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  shift_start = host_cycle;
+  host_wait(400);
+  progress("400 shift cycles done");
+
+  // Output cells capture functional values that have no meaning during shift
+  inputs = bsr_vector(16'hFFFF, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 16'h0, 1'b0, 1'b0);
+
+  progress("Test-Logic-Reset by TMS, then IDCODE");
+  tap_reset();
+  tap_expect_idcode();
+  tap_instruction(IR_IDCODE);
+  tap_expect_idcode();
+
+  progress("SAMPLE/PRELOAD captures the input pins while the chains shift");
+  tap_instruction(IR_SAMPLE);
+  tap_data(40, {24'h0, bsr_vector(16'h0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 16'hC3A5, 1'b1, 1'b0)}, captured);
+  expected = bsr_vector(16'h002A, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 16'h0, 1'b0, 1'b0);
+  if ((captured[39:0] & inputs) !== (expected & inputs)) begin
+    fail($sformatf("SAMPLE captured 0x%010h, expected 0x%010h under 0x%010h", captured[39:0], expected, inputs));
+  end
+
+  // EXTEST drives every output pin, sp_data[5:0] included over the scan outputs
+  progress("EXTEST drives the output pins from the preloaded values");
+  tap_instruction(IR_EXTEST);
+  host_wait(2);
+  if (host_ready !== 1'b1 || host_irq !== 1'b0 || sp_data !== 16'hC3A5 || sp_valid !== 1'b1 || fault !== 1'b0) begin
+    fail($sformatf("EXTEST pins ready %b irq %b data 0x%04h valid %b fault %b after PRELOAD",
+                   host_ready, host_irq, sp_data, sp_valid, fault));
+  end
+  host_valid = 1'b1;
+  sp_ready = 1'b0;
+  tap_data(40, {24'h0, bsr_vector(16'h0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 16'h3C5A, 1'b0, 1'b1)}, captured);
+  expected = bsr_vector(16'h002A, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 16'hC3A5, 1'b1, 1'b0);
+  if ((captured[39:0] & inputs) !== (expected & inputs)) begin
+    fail($sformatf("EXTEST captured 0x%010h, expected 0x%010h under 0x%010h", captured[39:0], expected, inputs));
+  end
+  host_wait(2);
+  if (host_ready !== 1'b0 || host_irq !== 1'b1 || sp_data !== 16'h3C5A || sp_valid !== 1'b0 || fault !== 1'b1) begin
+    fail($sformatf("EXTEST pins ready %b irq %b data 0x%04h valid %b fault %b after Update-DR",
+                   host_ready, host_irq, sp_data, sp_valid, fault));
+  end
+
+  progress("Test-Logic-Reset returns the pins to the core, IDCODE selected");
+  tap_reset();
+  tap_expect_idcode();
+  progress($sformatf("%0d shift cycles in all", host_cycle - shift_start));
+
+  // Return to functional clocks and clear what the shift left by a full reset
+  progress("functional mode again after a full reset");
+  scan_en = 1'b0;
+  test_mode = 1'b0;
+  host_valid = 1'b0;
+  host_data = 16'h0000;
+  core_on_host = 1'b0;
+  host_period = HOST_PERIOD;
+  host_wait(2);
+  full_reset();
+  port_checks_off = 1'b0;
+  host_pins_manual = 1'b0;
+  drive_manual = 1'b0;
+  host_wait(8);
+  expect_power_up_state();
+  tap_expect_idcode();
+endtask
+
 // Memory test through the TAP
 
 task automatic bist_poll(input logic [31:0] until_bits, input int limit, output logic [31:0] result);

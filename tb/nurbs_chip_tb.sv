@@ -116,16 +116,24 @@ module nurbs_chip_tb;
   logic [1:0] march_levels;
 
   real core_period;
+  real host_period = HOST_PERIOD;
+  bit core_on_host;
   bit host_clock_stop;
   bit host_clock_stopped;
 
-  // Core clock, from +period_ns; the drift run scales it
+  // Core clock from +period_ns. The drift run scales it, and the scan shift
+  // runs it in phase with the host clock.
   initial begin
     clk_core = 1'b0;
     #1.3;
     forever begin
-      #(core_period / 2.0);
-      clk_core = ~clk_core;
+      if (core_on_host) begin
+        @(clk_host);
+        clk_core = clk_host;
+      end else begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -140,9 +148,9 @@ module nurbs_chip_tb;
       #1.0;
       host_drive();
       drive_update();
-      #(HOST_PERIOD / 2.0 - 1.0);
+      #(host_period / 2.0 - 1.0);
       clk_host = 1'b0;
-      #(HOST_PERIOD / 2.0 - 1.0);
+      #(host_period / 2.0 - 1.0);
       host_sample();
       #1.0;
       host_commit();
@@ -520,6 +528,8 @@ module nurbs_chip_tb;
   initial begin
     real period_ns;
     int permille;
+    string test_list;
+    int start;
 
     // Quiet pins and every bench variable before the first edge
     $timeformat(-6, 2, " us", 10);
@@ -573,6 +583,7 @@ module nurbs_chip_tb;
     march_window = 1'b0;
     march_beats = 0;
     march_levels_known = 1'b0;
+    core_on_host = 1'b0;
     host_clock_stop = 1'b0;
     host_clock_stopped = 1'b0;
     fault_check = 1'b0;
@@ -602,9 +613,10 @@ module nurbs_chip_tb;
     foreach (idle_positions[i]) idle_positions[i] = 32'h0;
 
     void'($value$plusargs("show_errors=%d", show_errors));
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
+    test_name = test_list;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 8.333;
     end
@@ -626,21 +638,31 @@ module nurbs_chip_tb;
     host_wait(8);
     outputs_known = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "curves": test_curves();
-      "rings": test_rings();
-      "packets": test_packets();
-      "drift": test_drift(period_ns);
-      "reset_core": test_reset_lone(1'b1);
-      "reset_host": test_reset_lone(1'b0);
-      "reset_random": test_reset_random();
-      "reset_crossing": test_reset_crossing();
-      "tap": test_tap();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the tests of a comma-separated list in turn
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_name = test_list.substr(start, i - 1);
+        start = i + 1;
+        case (test_name)
+          "workload": test_workload();
+          "curves": test_curves();
+          "rings": test_rings();
+          "packets": test_packets();
+          "drift": test_drift(period_ns);
+          "reset_core": test_reset_lone(1'b1);
+          "reset_host": test_reset_lone(1'b0);
+          "reset_random": test_reset_random();
+          "reset_crossing": test_reset_crossing();
+          "tap": test_tap();
+          "scan_tap": test_scan_tap();
+          "bist": test_bist();
+          "bist_fault": test_bist_fault();
+          default: fail($sformatf("unknown test %s", test_name));
+        endcase
+      end
+    end
+    test_name = test_list;
 
     host_wait(4);
     if (junk_words > 0) begin
