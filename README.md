@@ -264,12 +264,14 @@ The test command, which CI runs on every landing:
 
 It checks the documents first. Then the sign-off run for the bench, its
 mutants and coverage runs with six jobs beside the flow steps, which run in
-order on eight threads, and each step prints its time:
+order on eight threads, and `make bench-assert` runs beside them on two.
+Each step prints its time:
 
 | step | command | dry run on `7311e15` |
 |---|---|---|
 | documents | `make docs` | a few seconds |
 | sign-off run, beside the flow steps | `signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage` | 619 s |
+| bench with assertions on, beside the flow steps | `make bench-assert` | not in that run (444 s alone on `e28bf21`) |
 | synthesis | `make synth` | 131 s |
 | clock gate check and its fault | `make check-clock-gates check-clock-gates-fault` | a few seconds each |
 | floorplan | `make floorplan` | 20 s |
@@ -304,17 +306,23 @@ placement, because the floorplan check's keep-outs can't be judged on cells
 that are not legalized yet, and stopping earlier would save only about 3
 minutes (record `ci-1`).
 
-The bench's curves run includes four cases for the stepping rules, written
+The bench's curves run includes five cases for the stepping rules, written
 by `model/make_cases.py`: `zero_length` (a zero-length segment inside a
 triple knot, after channel 0 has filled every knot_mem slot through a ring of
-512 that a stop empties), `slow_feeds` (lines at 0.1 to 1 nm a tick on six
-channels), `rest_start` (P1 on P0, 1 um and 100 um beyond it) and
+512 that a stop empties), `long_segment` (one segment of 300 spans, from k3
+to k303, along X at 2,000 nm a tick), `slow_feeds` (lines at 0.1 to 1 nm a
+tick on six channels), `rest_start` (P1 on P0, 1 um and 100 um beyond it) and
 `segment_hold`. Besides the frame compare, the bench holds these cases to
 rules that rest on no model: a tick moves at most 2 V + 1 nm (V the largest
 commanded travel of the channel, looser than the specification's bound, which
 the model's own check holds), a running channel whose every V is at least 1 nm holds its
-position for at most three ticks, and U read after every tick never passes
-the end knot of its segment. The bist run captures BIST_RESULT every six TCK
+position for at most three ticks, U read after every tick never passes
+the end knot of its segment, and after the last frame STATUS.DONE is set
+only if U has reached the end of a segment with LAST. The tap run first
+runs `scan_tap` (`+test` takes a list): from power-up it shifts with
+test_mode and scan_en high and both clocks at 40 ns in phase, and while the
+chains shift it reads IDCODE and checks SAMPLE/PRELOAD and EXTEST, which
+must drive sp_data[5:0] over the scan outputs. The bist run captures BIST_RESULT every six TCK
 cycles at 147 ns in six marches, one per phase, so that some capture falls on
 each TCK cycle around the rise of done, and done must come with pass. The
 packets run reads U, STATUS and CTRL of one channel back to back through a
@@ -326,6 +334,15 @@ sixth clk_host edge of the power-up reset, as the interface bounds them, and
 `make power-up-fault` (about 7 minutes, not in CI) builds the bench on a copy
 of the RTL whose sp_valid stays high on its pad until the ninth edge and
 requires the bench to fail on it.
+
+The sign-off's bench is built without Verilator's `--assert`, so no
+immediate assertion of the RTL fires there. `make bench-assert`
+(`scripts/bench_assert.sh`) builds the same bench on the RTL with
+`--assert`, reads the runs from `design.json`, and runs them two at a time
+into `build/bench_assert`. It fails when a run fails, an assertion fires, or
+the bench does not build or run. `BENCH_RTL` names another RTL folder to
+build on. On `e28bf21` it passed 12 of 12 runs in 444 s, of which the
+build took 319 s.
 
 `make check-clock-gates` holds the synthesized netlist (`SYNTH_NETLIST`, by
 default the synthesis result) to the specification's clock gates: every
