@@ -450,15 +450,6 @@ bench:
 	signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/function
 
-# Build the bench on the RTL with Verilator's assertions on, which the
-# sign-off's bench build leaves off, and run every run of design.json's list
-# two at a time. BENCH_RTL can name a copy of rtl/ to try.
-BENCH_RTL ?= rtl
-BENCH_ASSERT_DIR ?= build/bench_assert
-.PHONY: bench-assert
-bench-assert:
-	PDK_ROOT=$(PDK_ROOT) bash scripts/bench_assert.sh $(BENCH_RTL) $(BENCH_ASSERT_DIR)
-
 # Constraints and taps of the placed database, in every mode and corner
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/nurbs_chip.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -471,7 +462,7 @@ docs:
 
 # Run everything that lands, with the time of each step. The bench, its
 # mutants and coverage run beside the flow steps, with six jobs beside the
-# flow's eight threads, and the bench with assertions on beside them on two.
+# flow's eight threads.
 CI_FLOW_STEPS = synth check-clock-gates check-clock-gates-fault floorplan place check-floorplan check-floorplan-fault early
 CI_FLOW_THREADS = 8
 ci:
@@ -480,8 +471,6 @@ ci:
 	@start=$$(date +%s); \
 	( $(MAKE) --no-print-directory bench SIGNOFF_JOBS=6 > build/ci_bench.log 2>&1; echo $$? > build/ci_bench.rc; \
 	  echo "ci: bench took $$(( $$(date +%s) - start )) s" >> build/ci_bench.log ) & \
-	( $(MAKE) --no-print-directory bench-assert > build/ci_bench_assert.log 2>&1; echo $$? > build/ci_bench_assert.rc; \
-	  echo "ci: bench-assert took $$(( $$(date +%s) - start )) s" >> build/ci_bench_assert.log ) & \
 	status=0; \
 	for step in $(CI_FLOW_STEPS); do \
 	  step_start=$$(date +%s); \
@@ -492,8 +481,6 @@ ci:
 	wait; \
 	echo "ci: bench (build/ci_bench.log)"; cat build/ci_bench.log; \
 	if [ "$$(cat build/ci_bench.rc 2>/dev/null)" != 0 ]; then echo "ci: FAIL in bench"; status=1; fi; \
-	echo "ci: bench-assert (build/ci_bench_assert.log)"; cat build/ci_bench_assert.log; \
-	if [ "$$(cat build/ci_bench_assert.rc 2>/dev/null)" != 0 ]; then echo "ci: FAIL in bench-assert"; status=1; fi; \
 	echo "ci: all steps took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 

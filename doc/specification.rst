@@ -1258,8 +1258,8 @@ bench test that fails on the RTL before it (record faults-2):
   starts (curves run, case long_segment).
 - The Gray-step assertions of ``host_port``, ``chan_seq`` and ``sp_port``
   hold only while scan_en is low, since with scan_en high every clock gate
-  passes the clock and a gated register loads in every cycle (test scan_tap
-  of the tap run, in ``make bench-assert`` with assertions on).
+  passes the clock and a gated register loads in every cycle (test scan_tap,
+  first in the tap run).
 
 The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)
 um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um. The die's

@@ -437,6 +437,17 @@ Bench runs
 .. list-table::
    :header-rows: 1
 
+   * - faults-2
+     - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
+       only while scan_en is low)
+     - the sign-off's bench, 17 of 17
+     -
+     -
+     -
+     -
+     -
+     -
+     - `faults-2 <faults-2.rst>`_
    * - Run
      - Commit
      - Result

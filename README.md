@@ -264,14 +264,12 @@ The test command, which CI runs on every landing:
 
 It checks the documents first. Then the sign-off run for the bench, its
 mutants and coverage runs with six jobs beside the flow steps, which run in
-order on eight threads, and `make bench-assert` runs beside them on two.
-Each step prints its time:
+order on eight threads, and each step prints its time:
 
 | step | command | dry run on `7311e15` |
 |---|---|---|
 | documents | `make docs` | a few seconds |
 | sign-off run, beside the flow steps | `signoff run signoff/nurbs_chip.toml --only lock,design,bench,mutants,coverage` | 619 s |
-| bench with assertions on, beside the flow steps | `make bench-assert` | not in that run (444 s alone on `e28bf21`) |
 | synthesis | `make synth` | 131 s |
 | clock gate check and its fault | `make check-clock-gates check-clock-gates-fault` | a few seconds each |
 | floorplan | `make floorplan` | 20 s |
@@ -335,14 +333,8 @@ sixth clk_host edge of the power-up reset, as the interface bounds them, and
 of the RTL whose sp_valid stays high on its pad until the ninth edge and
 requires the bench to fail on it.
 
-The sign-off's bench is built without Verilator's `--assert`, so no
-immediate assertion of the RTL fires there. `make bench-assert`
-(`scripts/bench_assert.sh`) builds the same bench on the RTL with
-`--assert`, reads the runs from `design.json`, and runs them two at a time
-into `build/bench_assert`. It fails when a run fails, an assertion fires, or
-the bench does not build or run. `BENCH_RTL` names another RTL folder to
-build on. On `e28bf21` it passed 12 of 12 runs in 444 s, of which the
-build took 319 s.
+The Verilator of the sign-off's bench (5.046) keeps the RTL's immediate
+assertions on by default, and a failed assertion fails its run.
 
 `make check-clock-gates` holds the synthesized netlist (`SYNTH_NETLIST`, by
 default the synthesis result) to the specification's clock gates: every
