@@ -15,9 +15,8 @@ module nurbs_chip_tb;
   localparam logic [31:0] RELOAD_STATUS = 32'h1 << `GSTATUS_RELOAD;
   localparam logic [31:0] RELOAD_EVENT = 32'h1 << `IRQ_RELOAD;
 
-  // A functional reset stops the ports on a clock edge a few CLK_HOST cycles after its pin falls
-  localparam int STOP_CYCLES = 8;
-  localparam int POWER_UP_EDGES = 6;
+  // A functional reset pin stops the ports by the sixth CLK_HOST edge after it falls
+  localparam int STOP_EDGES = 6;
   localparam int TICK_SHORT = 1562;
   localparam int CHANNELS = 6;
 
@@ -173,16 +172,152 @@ module nurbs_chip_tb;
   bit sp_beat;
   logic [15:0] sp_beat_data;
   realtime sample_time;
-  realtime reset_fall_time;
   realtime host_edge_time;
-  int core_reset_samples;
-  int host_reset_samples;
   bit host_reset_seen;
   bit power_up;
 
-  always @(negedge rst_core_n or negedge rst_host_n) begin
+  // Reset window of the ports. It opens when a functional reset pin falls, is
+  // judged from the sixth CLK_HOST edge after the fall, and closes on the
+  // first edge on which the ports can open again. An edge at the same time as
+  // the fall is not counted, because the chip may not have seen the fall on it.
+  localparam realtime NO_EDGE_YET = 1.0e15;
+  realtime reset_fall_time;
+  string reset_fall_pin;
+  int stop_edges;
+  realtime stop_edge_time;
+  bit stop_window;
+  bit stop_judged;
+  bit stop_seen;
+  int rise_edges;
+  int reset_windows;
+
+  function automatic void reset_fell();
     reset_fall_time = $realtime;
+    reset_fall_pin = (rst_core_n !== 1'b1 && rst_host_n !== 1'b1) ? "rst_core_n and rst_host_n"
+                   : (rst_core_n !== 1'b1) ? "rst_core_n" : "rst_host_n";
+    stop_edges = 0;
+    stop_edge_time = NO_EDGE_YET;
+    stop_window = 1'b1;
+    stop_seen = 1'b0;
+    reset_model_idle = 1'b0;
+  endfunction
+
+  always @(negedge rst_core_n or negedge rst_host_n) begin
+    reset_fell();
   end
+
+  // Earliest resume of both domains, from the pins alone. Each domain leaves
+  // reset on the second edge of its own clock after its pin rises, and only
+  // then starts its two-flop synchronizer of the other pin. It raises its
+  // active flag on the edge after it sees the other pin high, and the other
+  // domain sees that flag through two more flops. A domain resumes on the
+  // edge after it sees the other pin and the other flag high. The ports are
+  // registered after the host side's resume and may open once the core side
+  // has resumed too. Every step is taken at its fewest edges, and a pin that
+  // rises in the same instant as an edge counts as seen on it, so neither
+  // domain can resume earlier than this.
+  int core_release_edges;
+  int core_pin_edges;
+  bit core_flag;
+  realtime core_flag_time;
+  logic [1:0] host_flag_at_core;
+  bit core_resumed;
+  realtime core_resume_time;
+  int host_release_edges;
+  int host_pin_edges;
+  bit host_flag;
+  realtime host_flag_time;
+  logic [1:0] core_flag_at_host;
+  bit host_resumed;
+  bit ports_may_open;
+
+  // The model sleeps once the ports may open and every count is full, until
+  // the next fall, because it changes nothing then and costs a wake-up on
+  // every CLK_CORE edge
+  bit reset_model_idle;
+
+  initial begin
+    realtime edge_time;
+    bit flag_next;
+    bit resumed_next;
+    forever begin
+      wait (!reset_model_idle);
+      @(posedge clk_core);
+      edge_time = $realtime;
+      #0.01;
+      flag_next = core_release_edges >= 2 && core_pin_edges >= 2;
+      resumed_next = flag_next && host_flag_at_core[1];
+      host_flag_at_core = {host_flag_at_core[0], host_flag && host_flag_time <= edge_time};
+      core_pin_edges = (core_release_edges >= 2 && rst_host_n === 1'b1) ? (core_pin_edges < 2 ? core_pin_edges + 1 : 2) : 0;
+      core_release_edges = (rst_core_n === 1'b1) ? (core_release_edges < 2 ? core_release_edges + 1 : 2) : 0;
+      if (flag_next && !core_flag) begin
+        core_flag_time = edge_time;
+      end
+      core_flag = flag_next;
+      if (resumed_next && !core_resumed) begin
+        core_resume_time = edge_time;
+      end
+      core_resumed = resumed_next;
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    bit flag_next;
+    bit resumed_next;
+    forever begin
+      wait (!reset_model_idle);
+      @(posedge clk_host);
+      edge_time = $realtime;
+      #0.02;
+      ports_may_open = host_resumed && core_resumed && core_resume_time <= edge_time;
+      flag_next = host_release_edges >= 2 && host_pin_edges >= 2;
+      resumed_next = flag_next && core_flag_at_host[1];
+      core_flag_at_host = {core_flag_at_host[0], core_flag && core_flag_time <= edge_time};
+      host_pin_edges = (host_release_edges >= 2 && rst_core_n === 1'b1) ? (host_pin_edges < 2 ? host_pin_edges + 1 : 2) : 0;
+      host_release_edges = (rst_host_n === 1'b1) ? (host_release_edges < 2 ? host_release_edges + 1 : 2) : 0;
+      if (flag_next && !host_flag) begin
+        host_flag_time = edge_time;
+      end
+      host_flag = flag_next;
+      host_resumed = resumed_next;
+      rise_edges = (rst_core_n === 1'b1 && rst_host_n === 1'b1) ? rise_edges + 1 : 0;
+
+      // Count edges after the fall, and close the window once the model has
+      // stopped and resumed again since the fall
+      if (edge_time > reset_fall_time) begin
+        stop_edges++;
+      end
+      if (stop_edges == STOP_EDGES) begin
+        stop_edge_time = edge_time;
+      end
+      if (stop_window && stop_edges >= STOP_EDGES) begin
+        stop_judged = 1'b1;
+      end
+      if (!ports_may_open) begin
+        stop_seen = 1'b1;
+      end
+      if (stop_window && stop_seen && ports_may_open) begin
+        reset_windows += stop_judged;
+        stop_window = 1'b0;
+        stop_judged = 1'b0;
+      end
+      if (!stop_window && ports_may_open && core_flag_at_host == 2'b11 && host_pin_edges == 2 && host_release_edges == 2) begin
+        reset_model_idle = 1'b1;
+      end
+    end
+  end
+
+  function automatic string window_message(input string name, input logic value);
+    if (power_up) begin
+      return $sformatf("%s %b after CLK_HOST edge %0d of the power-up reset", name, value, host_cycle);
+    end
+    if (rst_core_n !== 1'b1 || rst_host_n !== 1'b1) begin
+      return $sformatf("%s %b on CLK_HOST edge %0d after %s fell", name, value, stop_edges, reset_fall_pin);
+    end
+    return $sformatf("%s %b on CLK_HOST edge %0d after the reset pins rose, before both domains can have resumed",
+                     name, value, rise_edges);
+  endfunction
 
   // Port outputs change only on an edge
   always @(host_ready or sp_valid) begin
@@ -228,29 +363,18 @@ module nurbs_chip_tb;
       return;
     end
 
-    // Count samples in reset, and end power-up once both pins are high
-    core_reset_samples = rst_core_n ? 0 : core_reset_samples + 1;
-    host_reset_samples = rst_host_n ? 0 : host_reset_samples + 1;
+    // End power-up once both pins are high
     if (rst_core_n === 1'b1 && rst_host_n === 1'b1) begin
       power_up = 1'b0;
     end
 
-    // No port takes a transfer once the stop has had time to act. At power-up
-    // that is from the sixth CLK_HOST edge on, whatever the start state.
-    if (power_up) begin
-      if (host_cycle >= POWER_UP_EDGES && host_ready !== 1'b0) begin
-        fail($sformatf("host_ready %b after CLK_HOST edge %0d of the power-up reset", host_ready, host_cycle));
-      end
-      if (host_cycle >= POWER_UP_EDGES && sp_valid !== 1'b0) begin
-        fail($sformatf("sp_valid %b after CLK_HOST edge %0d of the power-up reset", sp_valid, host_cycle));
-      end
-    end else begin
-      if ((core_reset_samples > STOP_CYCLES || host_reset_samples > STOP_CYCLES) && host_ready !== 1'b0) begin
-        fail("host_ready high during a functional reset");
-      end
-      if ((core_reset_samples > STOP_CYCLES || host_reset_samples > STOP_CYCLES) && sp_valid !== 1'b0) begin
-        fail("sp_valid high during a functional reset");
-      end
+    // No port takes a transfer inside the judged reset window. At power-up
+    // that holds from the sixth CLK_HOST edge on, whatever the start state.
+    if (stop_judged && host_ready !== 1'b0) begin
+      fail(window_message("host_ready", host_ready));
+    end
+    if (stop_judged && sp_valid !== 1'b0) begin
+      fail(window_message("sp_valid", sp_valid));
     end
 
     // A host reset cuts the packet in progress and every read already taken, and restarts the tick count
@@ -287,7 +411,7 @@ module nurbs_chip_tb;
     // Judge the setpoint port from the sixth CLK_HOST edge on. A netlist
     // starts from an arbitrary state, which sp_valid and sp_data may show
     // until the stop has acted.
-    if (host_cycle >= POWER_UP_EDGES) begin
+    if (host_cycle >= STOP_EDGES) begin
       sp_port_live = 1'b1;
     end
     if (sp_port_live) begin
@@ -584,12 +708,27 @@ module nurbs_chip_tb;
     host_beat = 1'b0;
     sp_beat = 1'b0;
     sample_time = 0.0;
-    reset_fall_time = -1.0;
     host_edge_time = 0.0;
-    core_reset_samples = 0;
-    host_reset_samples = 0;
     host_reset_seen = 1'b0;
     power_up = 1'b1;
+    reset_fell();
+    stop_judged = 1'b0;
+    rise_edges = 0;
+    reset_windows = 0;
+    core_release_edges = 0;
+    core_pin_edges = 0;
+    core_flag = 1'b0;
+    core_flag_time = 0.0;
+    host_flag_at_core = 2'b00;
+    core_resumed = 1'b0;
+    core_resume_time = 0.0;
+    host_release_edges = 0;
+    host_pin_edges = 0;
+    host_flag = 1'b0;
+    host_flag_time = 0.0;
+    core_flag_at_host = 2'b00;
+    host_resumed = 1'b0;
+    ports_may_open = 1'b0;
     march_open_time = 0.0;
     cut_frames = 0;
     enable_cycle = 0;
@@ -654,6 +793,7 @@ module nurbs_chip_tb;
     if (cut_frames > 0) begin
       progress($sformatf("%0d frames cut by a reset and discarded", cut_frames));
     end
+    progress($sformatf("%0d reset windows judged from the sixth CLK_HOST edge after the fall", reset_windows));
     progress($sformatf("%0d tick frames, %0d host words, %0d errors", tick_frames, host_words_taken, errors));
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -79,9 +79,10 @@ function automatic void sp_reset_assembly();
   sp_resync = 1'b0;
 endfunction
 
-// Functional reset since a given time
+// A frame or half-word that starts no later than the sixth CLK_HOST edge
+// after a functional reset pin falls may be cut by that reset
 function automatic bit reset_since(input realtime start);
-  return !rst_core_n || !rst_host_n || reset_fall_time >= start - STOP_CYCLES * HOST_PERIOD;
+  return !rst_core_n || !rst_host_n || start <= stop_edge_time;
 endfunction
 
 function automatic bit sp_in_frame();
