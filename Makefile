@@ -361,18 +361,20 @@ four-state-fault: $(FOUR_STATE_NETLIST)
 POWER_UP_FAULT = $(SIM_DIR)/power_up_fault
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 DESIGN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FAULT_JOBS ?= 2
+FAULT_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(FAULT_JOBS) \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+	  -DFUNCTIONAL --x-initial unique --top-module nurbs_chip_tb --Mdir $(1)/obj -o bench \
+	  -Itb -I$(1)/rtl $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
+	  tests/faults/pad_cells.sv tb/sram_2p_256x32_model.sv tb/sram_2p_512x32_model.sv \
+	  $(addprefix $(1)/,$(DESIGN_RTL)) tb/nurbs_chip_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 .PHONY: power-up-fault
 power-up-fault:
 	rm -rf $(POWER_UP_FAULT)
 	python3 tests/faults/power_up_sp_valid.py rtl $(POWER_UP_FAULT)/rtl --edges 9
 	@echo "Building the bench on the copy"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
-	  -DFUNCTIONAL --x-initial unique --top-module nurbs_chip_tb --Mdir $(POWER_UP_FAULT)/obj -o bench \
-	  -Itb -I$(POWER_UP_FAULT)/rtl $(KIT_CELLS)/sg13g2_stdcell.v $(KIT_CELLS)/sg13g2_udp.v \
-	  tests/faults/pad_cells.sv tb/sram_2p_256x32_model.sv tb/sram_2p_512x32_model.sv \
-	  $(addprefix $(POWER_UP_FAULT)/,$(DESIGN_RTL)) tb/nurbs_chip_tb.sv \
-	  > $(POWER_UP_FAULT)/build.log 2>&1 || { tail -30 $(POWER_UP_FAULT)/build.log; exit 1; }
+	@$(call FAULT_BENCH,$(POWER_UP_FAULT))
 	@echo "Running test=workload"
 	@$(POWER_UP_FAULT)/obj/bench +test=workload > $(POWER_UP_FAULT)/workload.log 2>&1; \
 	if ! grep -q "^BENCH FAIL" $(POWER_UP_FAULT)/workload.log; then \
@@ -381,6 +383,34 @@ power-up-fault:
 	grep -m 1 "ERROR" $(POWER_UP_FAULT)/workload.log | grep "sp_valid 1 after CLK_HOST edge 6 of the power-up reset" || \
 	  { grep -m 5 "ERROR" $(POWER_UP_FAULT)/workload.log; echo "FAIL: the first error is not sp_valid after the sixth edge"; exit 1; }
 	@echo "PASS: the bench caught sp_valid high after the sixth clk_host edge of power-up"
+
+# Show that the bench fails on an RTL copy whose host_ready is high inside
+# the reset window, once for eight clk_host cycles after rst_core_n falls
+# alone and once on the second edge after the reset pins rise. Each run must
+# fail first on the window check. The watchdog ends each run at 400 us, after
+# the first lone reset, because the faulted runs otherwise hang to its limit.
+RESET_WINDOW_FAULT = $(SIM_DIR)/reset_window_fault
+.PHONY: reset-window-fault
+reset-window-fault:
+	rm -rf $(RESET_WINDOW_FAULT)
+	python3 tests/faults/reset_window_ready.py rtl $(RESET_WINDOW_FAULT)/rtl
+	@echo "Building the bench on the copy"
+	@$(call FAULT_BENCH,$(RESET_WINDOW_FAULT))
+	@echo "Running test=reset_core +ready_after_fall"
+	@$(RESET_WINDOW_FAULT)/obj/bench +test=reset_core +ready_after_fall +watchdog_us=400 > $(RESET_WINDOW_FAULT)/after_fall.log 2>&1; \
+	if ! grep -q "^BENCH FAIL" $(RESET_WINDOW_FAULT)/after_fall.log; then \
+	  tail -20 $(RESET_WINDOW_FAULT)/after_fall.log; echo "FAIL: the bench passed host_ready high after rst_core_n fell"; exit 1; \
+	fi; \
+	grep -m 1 "ERROR" $(RESET_WINDOW_FAULT)/after_fall.log | grep "host_ready 1 on CLK_HOST edge 6 after rst_core_n fell" || \
+	  { grep -m 5 "ERROR" $(RESET_WINDOW_FAULT)/after_fall.log; echo "FAIL: the first error is not host_ready on the sixth edge"; exit 1; }
+	@echo "Running test=reset_core +ready_before_resume"
+	@$(RESET_WINDOW_FAULT)/obj/bench +test=reset_core +ready_before_resume +watchdog_us=400 > $(RESET_WINDOW_FAULT)/before_resume.log 2>&1; \
+	if ! grep -q "^BENCH FAIL" $(RESET_WINDOW_FAULT)/before_resume.log; then \
+	  tail -20 $(RESET_WINDOW_FAULT)/before_resume.log; echo "FAIL: the bench passed host_ready high before the resume"; exit 1; \
+	fi; \
+	grep -m 1 "ERROR" $(RESET_WINDOW_FAULT)/before_resume.log | grep "host_ready 1 on CLK_HOST edge 2 after the reset pins rose" || \
+	  { grep -m 5 "ERROR" $(RESET_WINDOW_FAULT)/before_resume.log; echo "FAIL: the first error is not host_ready before the resume"; exit 1; }
+	@echo "PASS: the bench caught host_ready high inside the reset window, after the fall and before the resume"
 
 # Rebuild every stage to the filled GDS, then sign off the chip while the
 # metal-only ECO is built on its final database beside it, and sign off the
