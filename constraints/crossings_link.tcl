@@ -29,12 +29,13 @@ set host_senders [get_cells {
 
 # Core-side senders: the register acknowledge toggle with its held data,
 # the Gray release and frame pointers, the registered channel status levels,
-# the overflow toggle, the core side's active flag of the reset handshake,
-# and the core BIST engine's requests. Synthesis merges the top bit of each
+# the overflow toggle, the core side's active and stop flags of the reset
+# handshake, and the core BIST engine's requests. Synthesis merges the top bit of each
 # Gray release and frame pointer with the equal top bit of its binary count,
 # so the counts are named too (their other bits stay inside CLK_CORE).
 set core_senders [get_cells {
   u_core.core_active*
+  u_core.core_stop*
   u_core.u_chan_seq.reg_ack_toggle*
   u_core.u_chan_seq.reg_rdata*
   u_core.u_chan_seq.knot_rd_gray*

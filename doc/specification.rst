@@ -266,8 +266,12 @@ way with the domains exchanged:
    input of its ``reset_sync`` is the pin OR the synchronized flag, so the core
    reset asserts just after a CLK_CORE edge.
 4. When the pin rises, the core leaves reset after two CLK_CORE edges and raises
-   its own active flag once it sees rst_host_n high. The host side resumes
-   after it has seen rst_core_n high and the core's active flag high.
+   its own active flag once it sees rst_host_n high. It resumes once it sees
+   the host side's active flag high.
+5. The host side resumes after it has seen rst_core_n high, the core's active
+   flag high and the core's stop flag low, each through a two-flop
+   synchronizer. The host side alone waits for the other side's resume, so
+   host_ready and sp_valid rise only once both domains run.
 
 A domain stays stopped while the other pin is low or the other domain's active
 flag is low, and it clears its side on every edge of the stop. The active flag
@@ -300,6 +304,10 @@ reset, because every step of the sequence is clocked.
      - CLK_CORE, CLK_HOST
      - The other domain's active flag. These two synchronizers have no reset,
        because the reset of their own domain depends on them.
+   * - u_core_running_sync
+     - CLK_HOST
+     - core_stop inverted, high once the core side has resumed. The host side
+       stays stopped while it is low.
 
 A reset of either functional domain, alone or together with the other, stops
 every channel and clears in both domains the run state of every channel

@@ -53,6 +53,7 @@ module nurbs_core #(
   wire  core_pin_seen;
   wire  host_active_seen;
   wire  core_active_seen;
+  wire  core_running_seen;
   logic core_active;
   logic host_active;
   logic core_pin_stop;
@@ -125,7 +126,7 @@ module nurbs_core #(
       host_active <= 1'b0;
     end else begin
       host_pin_stop <= ~core_pin_seen;
-      host_stop <= ~(core_pin_seen & core_active_seen);
+      host_stop <= ~(core_pin_seen & core_active_seen & core_running_seen);
       host_active <= ~host_pin_stop;
     end
   end
@@ -144,6 +145,15 @@ module nurbs_core #(
     .rst_n(1'b1),
     .d(core_active),
     .q(core_active_seen)
+  );
+
+  // Hold the host side stopped until it sees the core side resumed, so that
+  // the ports open only once both domains run
+  sync_bit u_core_running_sync (
+    .clk(clk_host),
+    .rst_n(rst_host_sync_n),
+    .d(~core_stop),
+    .q(core_running_seen)
   );
 
   // Host to core crossing

@@ -92,8 +92,8 @@ reason = "Channel status levels, each registered in CLK_CORE and held for many c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.core_active*", "u_core.host_active*"]
-reason = "Active flags of the sequenced reset, levels that change only when the other domain's reset pin changes"
+from = ["u_core.core_active*", "u_core.host_active*", "u_core.core_stop*"]
+reason = "Active flags and the core's stop flag of the sequenced reset, levels that change only when a functional reset pin changes"
 
 [[crossing]]
 scheme = "qualified"
