@@ -1257,8 +1257,8 @@ bench test or check that fails on the RTL before it (record faults-1):
   test enable, and synthesis no longer infers gates (``make
   check-clock-gates``).
 
-A third change mends two faults that tests at the pins found, each with a
-bench test that fails on the RTL before it (record faults-2):
+A third change mends three faults that tests at the pins found, each with a
+bench test that fails on the RTL before it (records faults-2 and faults-3):
 
 - ``chan_seq`` and the model take e - s from -16 to 495, where the second
   change had taken it from -256 to 255 and so ended at once, with no motion,
@@ -1268,6 +1268,10 @@ bench test that fails on the RTL before it (record faults-2):
   hold only while scan_en is low, since with scan_en high every clock gate
   passes the clock and a gated register loads in every cycle (test scan_tap,
   first in the tap run).
+- ``nurbs_core`` holds the host side stopped until it sees the core side
+  resumed, so that host_ready and sp_valid stay low until both domains have
+  resumed, as the interface's Resets section requires (record faults-3, the
+  bench's reset window check in every run).
 
 The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)
 um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um. The die's

@@ -430,13 +430,6 @@ global routing and DRC counts are blank until the design is routed.
      - 90,728 logic cells; CLK_CORE skew 0.551 ns and CLK_HOST 0.543 ns
        (own check); slew, load and fanout met; 51.0% utilization
      - `route-12 <route-12.rst>`_
-
-Bench runs
-----------
-
-.. list-table::
-   :header-rows: 1
-
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)
@@ -448,6 +441,24 @@ Bench runs
      -
      -
      - `faults-2 <faults-2.rst>`_
+   * - faults-3
+     - LANES 2, ``f5f9aa2`` (the host side waits for the core side's resume)
+     - the sign-off's bench, 17 of 17, with the reset window judged to the
+       resume
+     -
+     -
+     -
+     -
+     -
+     -
+     - `faults-3 <faults-3.rst>`_
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
    * - Run
      - Commit
      - Result

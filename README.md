@@ -327,11 +327,17 @@ packets run reads U, STATUS and CTRL of one channel back to back through a
 knot error, a start, a resume and the end of a program, and every read must
 give the value before or after the channel's turn. On the RTL before the
 mends of record `faults-1` these checks failed the curves, packets and bist
-runs, and they pass now. Every run judges host_ready and sp_valid from the
-sixth clk_host edge of the power-up reset, as the interface bounds them, and
-`make power-up-fault` (about 7 minutes, not in CI) builds the bench on a copy
-of the RTL whose sp_valid stays high on its pad until the ninth edge and
-requires the bench to fail on it.
+runs, and they pass now. Every run judges host_ready and sp_valid low from
+the sixth clk_host edge after power-up and after every fall of rst_core_n or
+rst_host_n until both domains can have resumed, as the interface bounds them.
+The end of each window comes from a model of the specification's reset
+sequence that reads only the pins, so the gate-level runs judge the same
+way. `make power-up-fault` (about 7 minutes, not in CI) builds the bench on
+a copy of the RTL whose sp_valid stays high on its pad until the ninth edge
+of power-up, and `make reset-window-fault` (about 4 minutes, not in CI) on a
+copy whose host_ready is high for eight cycles after a lone fall of
+rst_core_n or on the second edge after the pins rise. Each requires the
+bench to fail first on the window check (record `faults-3`).
 
 The Verilator of the sign-off's bench (5.046) keeps the RTL's immediate
 assertions on by default, and a failed assertion fails its run.
