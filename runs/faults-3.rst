@@ -60,8 +60,26 @@ core_stop low through a new two-flop synchronizer, ``u_core_running_sync``.
 The core side's resume still depends only on the host side's active flag,
 which follows only the core's pin, so the two domains cannot hold each other
 stopped. core_stop joins the core-side senders of the crossing constraints
-and the sign-off's crossing list. With the mend the sign-off's bench passed
-17 of 17 (``--only design,bench -j 2``, 391 s, the runs 172 s together).
+and the sign-off's crossing list. With the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run ... --only design,bench -j 2`` on ``f5f9aa2``
+     - bench 17 of 17 (391 s, the runs 172 s together)
+   * - ``signoff run ... --only lock,design,bench,mutants,coverage -j 3`` on
+       ``1b1fa27``
+     - bench 17 of 17, coverage 4 of 4, mutants 2 of 2 with the same seven
+       survivors as before (2,917 s)
+   * - ``signoff run ... --only gatesim -j 2`` on the synthesized netlist of
+       ``f5f9aa2`` (run route-14's synthesis)
+     - the twelve runs on the synthesized netlist passed (12 of 13 items);
+       the item of the final netlist failed, since that run had no final
+       database yet
+   * - ``make reset-window-fault`` and ``make power-up-fault`` on ``1b1fa27``
+     - both PASS, each with the window check as the first error
 
 ``make reset-window-fault`` builds the bench on a copy of the RTL
 (``tests/faults/reset_window_ready.py``) whose host_ready pad is driven high
@@ -77,4 +95,4 @@ the RTL of ``dc0c3bd`` it passed::
 The first fault is flagged on edges 6 and 7, not 8: the copy counts the edge
 on which the pin falls and the bench does not. The old bench passed the
 workload run on the second fault and failed reset_core only later, on side
-effects. No layout has been built from the mended RTL yet.
+effects. Run route-14 is the first layout of the mended RTL.

@@ -126,8 +126,10 @@ unless its row says otherwise.
   most nine CLK_HOST cycles), the order of a read response
   against a tick frame, and the reset windows of host_ready and sp_valid.
 - The bit-exact reference model, the whole RTL at full width, and the bench
-  with coverage above its bar. The five faults of record `faults-1` are
-  mended, each with a test that failed before its mend.
+  with coverage above its bar. The five faults of record `faults-1`, the two
+  of `faults-2` (a segment ending 256 or more knots after its start span,
+  and the Gray-step assertions in scan shift) and the reset window of
+  `faults-3` are mended, each with a test that failed before its mend.
 - Constraints for the func, shift and bist modes. Every port budget counts
   from its clock pin, as the pads are timed. The layout is built with CLK_HOST
   at the memory test's 8.333 ns, the lockup latches are bounded as crossings,
@@ -156,8 +158,9 @@ unless its row says otherwise.
   sign-off: `signoff/nurbs_chip.toml` sets `decks.extra_rules = false`, as a
   release of over 10,000 cells does, and the command prints so on every run.
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
-  (349.92, 351.54)-(3,009.60, 3,012.66) um, and the two changes made since
-  with their reasons (records `place-6` and `faults-1`).
+  (349.92, 351.54)-(3,009.60, 3,012.66) um, and the three changes made since
+  with their reasons (records `place-6`, `faults-1`, `faults-2` and
+  `faults-3`).
 - `runs/signoff.csv`: the rows of both levels written by `route-12`'s `--record` runs.
 - Mutants at their bar (26 of 30, and 17 of 20 in control logic, in `route-12`'s sign-off), with the project's own SRAM models,
   which plant stuck bits on request, so that the bench runs the BIST's
@@ -233,11 +236,10 @@ unless its row says otherwise.
   the drain samples the target and the drop in one cycle, so with a drop of
   0 the target equals the read count that it would load, and nothing else
   writes that count while the channel drains. It is not proved.
-- The RTL bench takes about 100 to 160 s across its runs with the clock gates
-  simulated, so the mutants and gatesim runs take longer.
-- The bench judges host_ready and sp_valid from the sixth clk_host edge of
-  the power-up reset, but after a later reset pin falls it judges them from
-  the eighth edge, while the interface bounds them at six.
+- The RTL bench takes about 165 to 172 s across its runs with the clock
+  gates simulated and the long_segment case, against the sign-off's guidance
+  of 40 s, so the mutants and gatesim runs take longer (mutants 2,917 s on
+  three jobs).
 - The kept-wire repair round (`make repair-round2`) removes the single-load
   buffer chains that it adds after its last hold repair, with no hold repair
   after that, and computes its list of changed nets in the fresh round too,
