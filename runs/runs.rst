@@ -430,6 +430,17 @@ global routing and DRC counts are blank until the design is routed.
      - 90,728 logic cells; CLK_CORE skew 0.551 ns and CLK_HOST 0.543 ns
        (own check); slew, load and fanout met; 51.0% utilization
      - `route-12 <route-12.rst>`_
+   * - route-13
+     - LANES 2, ``dc0c3bd`` (the RTL of faults-2), ``make gds`` on 11
+       threads, flow of ``3a992b3`` with the sizing stage of ``2853bc9``
+     - filled GDS, not signed off (the RTL changed again, record faults-3)
+     - +0.012 ns (sizing stage, func and bist, slow, the flow's extraction)
+     - 0
+     - 0.014 ns (sizing stage, fast)
+     - 0
+     - 0 (router)
+     - CLK_CORE skew 0.589 ns and CLK_HOST 0.515 ns (sizing stage)
+     - `route-13 <route-13.rst>`_
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)
