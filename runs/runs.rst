@@ -441,6 +441,18 @@ global routing and DRC counts are blank until the design is routed.
      - 0 (router)
      - CLK_CORE skew 0.589 ns and CLK_HOST 0.515 ns (sizing stage)
      - `route-13 <route-13.rst>`_
+   * - route-14
+     - LANES 2, ``f5f9aa2`` (the RTL of faults-3), ``make gds`` on 12
+       threads, the flow of route-13
+     - the repair stage's route; stopped in the sizing stage
+     - -1.011 ns on 43 endpoints at the sizing stage's start (the flow's
+       extraction)
+     - -19.24 ns (the same reading)
+     - 0.063 ns (the same reading, fast)
+     - 0
+     - 0 (router)
+     -
+     - `route-14 <route-14.rst>`_
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)

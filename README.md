@@ -19,7 +19,30 @@ the fill); `doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
-The chip is not signed off: its sign-off ended SIGNOFF OPEN in run `route-12`, with one check open, the routing check's top layer item, a fault of the command (`tool:` row in `signoff/pending`), so SIGNOFF PASS is not reached. Run `route-12` (record
+No layout of the current RTL is signed off. The RTL changed after run
+`route-12` to mend three faults that tests at the pins found, each for the
+reasons that the specification's RTL freeze section gives: a segment that
+ends 256 or more knots after its start span ended at once, the Gray-step
+assertions stopped the RTL in scan shift (record `runs/faults-2.rst`, commit
+`dc0c3bd`), and the ports opened up to 24.9 ns before the core side had
+resumed from a reset (record `runs/faults-3.rst`, commit `f5f9aa2`). On the
+current RTL the bench passes 17 of 17, mutants and coverage meet their bars
+with the same seven survivors, and the twelve gate-level runs on its
+synthesized netlist pass (sign-off runs of those checks alone, record
+`runs/faults-3.rst`). Run
+`route-13` built the RTL of `dc0c3bd` to a filled GDS and was not signed
+off, since the RTL changed again before its sign-off (record
+`runs/route-13.rst`). Run `route-14`, the first layout of the current RTL,
+was started by `make gds NUM_CORES=12` at commit `f5f9aa2` and was stopped
+by the end of work in its sizing stage, with every earlier stage saved
+(record `runs/route-14.rst`). A later `make signoff` in the same build
+folder goes on from the last stage that it saved, since a stage is redone
+only when the content of its inputs changes.
+
+The last layout signed off is `route-12`, of the RTL before these mends. Its
+sign-off ended SIGNOFF OPEN, with one check open, the routing check's top
+layer item, a fault of the command (`tool:` row in `signoff/pending`), so
+SIGNOFF PASS is not reached. Run `route-12` (record
 `runs/route-12.rst`) is `route-11`'s layout with one stage added after the
 repair stage, `flow/route_sizing.tcl` (commits `3fb3375` and `2853bc9`),
 which delays early clock sinks, swaps cells on failing paths and on nets
@@ -28,13 +51,14 @@ what swaps can't mend, and routes only the nets that it changed, into the
 kept wires. Every stage up to the repair stage is `route-11`'s (design and
 flow of commit `3a992b3`); the new stage, the final report and the GDS ran
 by `make` at commit `2853bc9` on six threads, in a copy of `route-11`'s
-build folder. The RTL was frozen at commit `cf5c276` and has changed twice
-since, each time for reasons that the specification's RTL freeze section
-gives: in `rtl/chan_seq.sv` for timing (commits `64e781a` and `8d7e2b6`,
-record `runs/place-6.rst`), and to mend five faults that tests at the pins
-found (record `runs/faults-1.rst`). Release 1.0 is made from the build of
-run `route-9` (section Release, record `runs/release-1.rst`) and is not
-signed off; no release has been made from a later build.
+build folder. The RTL was frozen at commit `cf5c276` and had changed twice
+before `route-12`, each time for reasons that the specification's RTL
+freeze section gives: in `rtl/chan_seq.sv` for timing (commits `64e781a`
+and `8d7e2b6`, record `runs/place-6.rst`), and to mend five faults that
+tests at the pins found (record `runs/faults-1.rst`). Release 1.0 is made
+from the build of run `route-9` (section Release, record
+`runs/release-1.rst`) and is not signed off; no release has been made from
+a later build.
 
 The chip's sign-off (`signoff run signoff/nurbs_chip.toml --record -j 8`,
 84 minutes, beside the own checks, the ECO's build and the hand-off views) ended
@@ -187,6 +211,14 @@ unless its row says otherwise.
 
 ### Open
 
+- The current RTL (commit `f5f9aa2`) has no signed-off layout. Run
+  `route-14` was stopped in its sizing stage, after the repair stage's
+  route (0 violations), which the sizing stage read at -1.011 ns on 43
+  endpoints. The rest of its sizing stage, its GDS, the
+  chip's whole sign-off, the metal-only ECO made again on its final
+  database, the ECO level's sign-off and the own checks of both levels are
+  still to run; every figure of the table above is `route-12`'s, of the RTL
+  before records `faults-2` and `faults-3`.
 - The sign-off routing check's top layer item counts the chip's ports, which
   are the 49 bond pads on TopMetal2, so it can't pass on a padded chip and
   stays in `signoff/pending` as a fault of the command (`tool:`). It was
