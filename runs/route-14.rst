@@ -40,8 +40,10 @@ flow's, with its extraction scaled as the sign-off scales it.
      - stopped
      - -1.011 ns on 43 endpoints (TNS -19.24 ns) before; skew 0.936 ns
        (CLK_CORE) and 0.690 ns (CLK_HOST) before, 0.580 ns and 0.564 ns
-       after 43 delay chains (45 cells); its first pass of swaps read
-       +0.001 ns before the route of the changed nets
+       after 43 delay chains (45 cells). Its session ended at +0.001 ns,
+       hold 0.063 ns at fast, skew 0.573 ns and 0.561 ns, with 35 cells
+       swapped and 48 added, and it was stopped in the detailed route of
+       its 159 changed nets
 
 The sizing stage's start, -1.011 ns on the repair stage's route against
 -0.160 ns in route-13, shows that the route of the repaired placement again
