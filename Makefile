@@ -369,6 +369,16 @@ FAULT_BENCH = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
 	  tests/faults/pad_cells.sv tb/sram_2p_256x32_model.sv tb/sram_2p_512x32_model.sv \
 	  $(addprefix $(1)/,$(DESIGN_RTL)) tb/nurbs_chip_tb.sv \
 	  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+
+# Run the faulted bench with the plusargs $(2) into $(1)/$(3).log, and pass
+# only if it fails and its first error matches $(5). $(4) and $(6) name the
+# fault and the expected error in the messages.
+FAULT_RUN = $(1)/obj/bench $(2) > $(1)/$(3).log 2>&1; \
+	if ! grep -q "^BENCH FAIL" $(1)/$(3).log; then \
+	  tail -20 $(1)/$(3).log; echo "FAIL: the bench passed $(4)"; exit 1; \
+	fi; \
+	grep -m 1 "ERROR" $(1)/$(3).log | grep "$(5)" || \
+	  { grep -m 5 "ERROR" $(1)/$(3).log; echo "FAIL: the first error is not $(6)"; exit 1; }
 .PHONY: power-up-fault
 power-up-fault:
 	rm -rf $(POWER_UP_FAULT)
@@ -376,12 +386,7 @@ power-up-fault:
 	@echo "Building the bench on the copy"
 	@$(call FAULT_BENCH,$(POWER_UP_FAULT))
 	@echo "Running test=workload"
-	@$(POWER_UP_FAULT)/obj/bench +test=workload > $(POWER_UP_FAULT)/workload.log 2>&1; \
-	if ! grep -q "^BENCH FAIL" $(POWER_UP_FAULT)/workload.log; then \
-	  tail -20 $(POWER_UP_FAULT)/workload.log; echo "FAIL: the bench passed the late sp_valid"; exit 1; \
-	fi; \
-	grep -m 1 "ERROR" $(POWER_UP_FAULT)/workload.log | grep "sp_valid 1 after CLK_HOST edge 6 of the power-up reset" || \
-	  { grep -m 5 "ERROR" $(POWER_UP_FAULT)/workload.log; echo "FAIL: the first error is not sp_valid after the sixth edge"; exit 1; }
+	@$(call FAULT_RUN,$(POWER_UP_FAULT),+test=workload,workload,the late sp_valid,sp_valid 1 after CLK_HOST edge 6 of the power-up reset,sp_valid after the sixth edge)
 	@echo "PASS: the bench caught sp_valid high after the sixth clk_host edge of power-up"
 
 # Show that the bench fails on an RTL copy whose host_ready is high inside
@@ -397,19 +402,9 @@ reset-window-fault:
 	@echo "Building the bench on the copy"
 	@$(call FAULT_BENCH,$(RESET_WINDOW_FAULT))
 	@echo "Running test=reset_core +ready_after_fall"
-	@$(RESET_WINDOW_FAULT)/obj/bench +test=reset_core +ready_after_fall +watchdog_us=400 > $(RESET_WINDOW_FAULT)/after_fall.log 2>&1; \
-	if ! grep -q "^BENCH FAIL" $(RESET_WINDOW_FAULT)/after_fall.log; then \
-	  tail -20 $(RESET_WINDOW_FAULT)/after_fall.log; echo "FAIL: the bench passed host_ready high after rst_core_n fell"; exit 1; \
-	fi; \
-	grep -m 1 "ERROR" $(RESET_WINDOW_FAULT)/after_fall.log | grep "host_ready 1 on CLK_HOST edge 6 after rst_core_n fell" || \
-	  { grep -m 5 "ERROR" $(RESET_WINDOW_FAULT)/after_fall.log; echo "FAIL: the first error is not host_ready on the sixth edge"; exit 1; }
+	@$(call FAULT_RUN,$(RESET_WINDOW_FAULT),+test=reset_core +ready_after_fall +watchdog_us=400,after_fall,host_ready high after rst_core_n fell,host_ready 1 on CLK_HOST edge 6 after rst_core_n fell,host_ready on the sixth edge)
 	@echo "Running test=reset_core +ready_before_resume"
-	@$(RESET_WINDOW_FAULT)/obj/bench +test=reset_core +ready_before_resume +watchdog_us=400 > $(RESET_WINDOW_FAULT)/before_resume.log 2>&1; \
-	if ! grep -q "^BENCH FAIL" $(RESET_WINDOW_FAULT)/before_resume.log; then \
-	  tail -20 $(RESET_WINDOW_FAULT)/before_resume.log; echo "FAIL: the bench passed host_ready high before the resume"; exit 1; \
-	fi; \
-	grep -m 1 "ERROR" $(RESET_WINDOW_FAULT)/before_resume.log | grep "host_ready 1 on CLK_HOST edge 2 after the reset pins rose" || \
-	  { grep -m 5 "ERROR" $(RESET_WINDOW_FAULT)/before_resume.log; echo "FAIL: the first error is not host_ready before the resume"; exit 1; }
+	@$(call FAULT_RUN,$(RESET_WINDOW_FAULT),+test=reset_core +ready_before_resume +watchdog_us=400,before_resume,host_ready high before the resume,host_ready 1 on CLK_HOST edge 2 after the reset pins rose,host_ready before the resume)
 	@echo "PASS: the bench caught host_ready high inside the reset window, after the fall and before the resume"
 
 # Rebuild every stage to the filled GDS, then sign off the chip while the

@@ -1,9 +1,9 @@
 # RTL copy with sp_valid late at power-up
 
 import argparse
-import pathlib
-import shutil
 import sys
+
+import pad_fault
 
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
@@ -14,23 +14,9 @@ if not 1 <= args.edges <= 31:
     print(f"FAIL: edge {args.edges} is outside 1 to 31")
     sys.exit(1)
 
-# Copy every RTL file
-source = pathlib.Path(args.source)
-output = pathlib.Path(args.output)
-output.mkdir(parents=True, exist_ok=True)
-for path in sorted(source.glob("*.sv")):
-    shutil.copy(path, output / path.name)
-
 # Drive the sp_valid pad high while rst_host_n is low until it falls on the
 # given clk_host edge. The counter starts at 0 and then stays at that edge, so
 # only the power-up reset sees the fault.
-chip = output / "nurbs_chip.sv"
-text = chip.read_text()
-pad = ".c2p(core_sp_valid));"
-core = "  nurbs_core u_core ("
-if text.count(pad) != 1 or text.count(core) != 1:
-    print(f"FAIL: no single sp_valid pad and core instance in {chip}")
-    sys.exit(1)
 hold = f"""  logic [4:0] power_up_edges = 5'd0;
   always_ff @(posedge core_clk_host) begin
     if (power_up_edges != 5'd{args.edges}) begin
@@ -40,8 +26,6 @@ hold = f"""  logic [4:0] power_up_edges = 5'd0;
   wire power_up_hold = !core_rst_host_n && power_up_edges != 5'd{args.edges};
 
 """
-text = text.replace(pad, ".c2p(core_sp_valid | power_up_hold));")
-text = text.replace(core, hold + core)
-chip.write_text(text)
+pad_fault.plant(args.source, args.output, "sp_valid", "power_up_hold", hold)
 print(f"sp_valid held high on its pad while rst_host_n is low, until clk_host edge {args.edges}")
-print(f"Wrote {output}")
+print(f"Wrote {args.output}")

@@ -1,21 +1,13 @@
 # RTL copy with host_ready open inside the reset window
 
 import argparse
-import pathlib
-import shutil
-import sys
+
+import pad_fault
 
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("output")
 args = parser.parse_args()
-
-# Copy every RTL file
-source = pathlib.Path(args.source)
-output = pathlib.Path(args.output)
-output.mkdir(parents=True, exist_ok=True)
-for path in sorted(source.glob("*.sv")):
-    shutil.copy(path, output / path.name)
 
 # Drive the host_ready pad high in one of two ways, chosen by a plusarg so
 # that one build serves both runs. +ready_after_fall holds it high for eight
@@ -23,13 +15,6 @@ for path in sorted(source.glob("*.sv")):
 # the fall. +ready_before_resume raises it for one cycle on the second edge
 # after rst_core_n rises with rst_host_n high, which is before either domain
 # can have resumed.
-chip = output / "nurbs_chip.sv"
-text = chip.read_text()
-pad = ".c2p(core_host_ready));"
-core = "  nurbs_core u_core ("
-if text.count(pad) != 1 or text.count(core) != 1:
-    print(f"FAIL: no single host_ready pad and core instance in {chip}")
-    sys.exit(1)
 hold = """  bit after_fall = $test$plusargs("ready_after_fall");
   bit before_resume = $test$plusargs("ready_before_resume");
   logic rst_core_seen = 1'b0;
@@ -51,9 +36,7 @@ hold = """  bit after_fall = $test$plusargs("ready_after_fall");
   wire ready_fault = (after_fall && fall_hold != 4'd0) || (before_resume && rise_edges == 2'd2);
 
 """
-text = text.replace(pad, ".c2p(core_host_ready | ready_fault));")
-text = text.replace(core, hold + core)
-chip.write_text(text)
+pad_fault.plant(args.source, args.output, "host_ready", "ready_fault", hold)
 print("host_ready held high for eight clk_host cycles after a lone fall of rst_core_n (+ready_after_fall)")
 print("host_ready high on the second clk_host edge after rst_core_n rises (+ready_before_resume)")
-print(f"Wrote {output}")
+print(f"Wrote {args.output}")
