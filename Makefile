@@ -142,13 +142,20 @@ repair-round2: $(RESULTS)/5_route.odb
 
 # Size the drivers of the last setup, slew and load misses on the routed
 # wires' own extraction, keeping every other cell and wire, and route only
-# the swapped cells' nets (flow/route_sizing.tcl). Its database takes the
+# the swapped cells' nets (flow/route_sizing.tcl), in two rounds: the second
+# reads the first one's routed wires. The second round's database takes the
 # place of the fill stage's, which copies the route here (no density fill in
 # the flow; the GDS is filled by scripts/density_fill.py).
 SIZING_RUN = $(ORFS) run RUN_SCRIPT=flow/route_sizing.tcl
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/route_sizing.sha
-	SIZING_STEP=extract $(SIZING_RUN) RUN_LOG_NAME_STEM=5_5_sizing_extract
-	SIZING_STEP=size $(SIZING_RUN) RUN_LOG_NAME_STEM=5_5_sizing
+SIZING_ROUND1 = SIZING_IN=5_route SIZING_OUT=5_5_sized
+SIZING_ROUND2 = SIZING_IN=5_5_sized SIZING_OUT=6_1_fill
+$(RESULTS)/5_5_sized.odb: $(RESULTS)/5_route.odb $(STAMPS)/route_sizing.sha
+	$(SIZING_ROUND1) SIZING_STEP=extract $(SIZING_RUN) RUN_LOG_NAME_STEM=5_5_sizing_extract
+	$(SIZING_ROUND1) SIZING_STEP=size $(SIZING_RUN) RUN_LOG_NAME_STEM=5_5_sizing
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_5_sized.odb $(STAMPS)/route_sizing.sha
+	$(SIZING_ROUND2) SIZING_STEP=extract $(SIZING_RUN) RUN_LOG_NAME_STEM=5_6_sizing_extract
+	$(SIZING_ROUND2) SIZING_STEP=size $(SIZING_RUN) RUN_LOG_NAME_STEM=5_6_sizing
 	$(ORFS) do-6_1_fill.sdc
 
 # Final reports, parasitics, netlist and DEF
@@ -437,11 +444,16 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 # Sign off the ECO level beside its base layer check, that check's fault,
-# and the split-net and routing layer checks on its database, once make
-# signoff has built it. Each result goes to build/own.
+# and the split-net and routing layer checks on its database. It first runs
+# make eco eco-synth, which rebuilds only what changed (nothing, after make
+# signoff's own ECO build), and judges that build's exit status, so the
+# level signed off is the one that the current checkout builds. Each result
+# goes to build/own.
 eco-level:
 	@mkdir -p build/own
-	@if [ "$$(cat build/own/eco_build_status 2>/dev/null)" = 0 ]; then \
+	@( $(MAKE) --no-print-directory eco eco-synth; echo $$? > build/own/eco_build_status ) \
+	  >> build/own/eco_build.log 2>&1; \
+	if [ "$$(cat build/own/eco_build_status 2>/dev/null)" = 0 ]; then \
 	  ( base=0; \
 	    $(MAKE) --no-print-directory check-base-layers || base=1; \
 	    $(MAKE) --no-print-directory check-base-layers-fault || base=1; \

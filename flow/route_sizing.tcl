@@ -18,15 +18,21 @@
 # SIZING_STEP chooses the session: extract (the routed wires to SPEF, in a
 # session of its own, since extraction rewrites the wires in memory and the
 # router then stops on them) or size (the swaps, the legalization and the
-# route, written as 6_1_fill.odb, the final stage's input).
+# route). SIZING_IN and SIZING_OUT name the round's databases. The stage
+# runs two rounds: the first reads the repair stage's route (5_route) and
+# writes 5_5_sized; the second reads the first round's own route and writes
+# 6_1_fill, the final stage's input. A round times its new nets without
+# wires until its route, so its result can miss by what those wires add;
+# the second round reads them routed.
 
 set block_start [clock seconds]
 set sizing_step $::env(SIZING_STEP)
 if {$sizing_step ni {extract size}} {
   utl::error FLW 50 "SIZING_STEP is $sizing_step, not extract or size."
 }
-set sizing_in $::env(RESULTS_DIR)/5_route.odb
-set sizing_spef $::env(RESULTS_DIR)/5_route.spef
+set sizing_out $::env(SIZING_OUT)
+set sizing_in $::env(RESULTS_DIR)/$::env(SIZING_IN).odb
+set sizing_spef $::env(RESULTS_DIR)/$::env(SIZING_IN).spef
 
 if {$sizing_step eq "extract"} {
   read_db $sizing_in
@@ -709,7 +715,7 @@ dict for {name original} $swapped {
     dict set final $name $master_name
   }
 }
-set swap_file [open $::env(REPORTS_DIR)/6_sizing_swaps.txt w]
+set swap_file [open $::env(REPORTS_DIR)/${sizing_out}_swaps.txt w]
 dict for {name master_name} $final {
   puts $swap_file "$name [dict get $swapped $name] $master_name"
 }
@@ -780,7 +786,7 @@ global_route -end_incremental
 puts "Sizing: incremental global route ended, [expr {([clock seconds] - $block_start) / 60}] min"
 
 source flow/route_repair_finish.tcl
-set route_args [repair_route_args 6_1_fill]
+set route_args [repair_route_args $sizing_out]
 detailed_route {*}$route_args
 puts "Sizing: detailed route [expr {([clock seconds] - $block_start) / 60}] min"
-finish_repair_route [list detailed_route {*}$route_args] 6_1_fill $block_start
+finish_repair_route [list detailed_route {*}$route_args] $sizing_out $block_start
