@@ -34,6 +34,7 @@ CTS_INPUTS = flow/config.mk flow/wire_rc.tcl flow/buffer_chains.tcl flow/scan_co
   flow/clock_balance.tcl \
   constraints/flow.sdc constraints/flow_scan.sdc $(sort $(wildcard constraints/*.tcl))
 ROUTE_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/buffer_chains.tcl
+SCAN_SELECT_INPUTS = flow/config.mk flow/global_route_pre.tcl flow/scan_out_select.tcl flow/route_repair_finish.tcl
 ROUTE_SIZING_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/route_sizing.tcl \
   flow/route_repair_finish.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
@@ -73,6 +74,11 @@ $(STAMPS)/route_sizing.sha: FORCE
 	@mkdir -p $(STAMPS)
 	@new=$@.new.$$$$; cat $(ROUTE_SIZING_INPUTS) | sha1sum > $$new; \
 	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Route sizing inputs changed"; fi
+
+$(STAMPS)/scan_select.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@new=$@.new.$$$$; cat $(SCAN_SELECT_INPUTS) | sha1sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Scan-out select inputs changed"; fi
 
 $(STAMPS)/route.sha: FORCE
 	@mkdir -p $(STAMPS)
@@ -148,14 +154,20 @@ repair-round2: $(RESULTS)/5_route.odb
 # the flow; the GDS is filled by scripts/density_fill.py).
 SIZING_RUN = $(ORFS) run RUN_SCRIPT=flow/route_sizing.tcl
 SIZING_ROUND1 = SIZING_IN=5_route SIZING_OUT=5_5_sized
-SIZING_ROUND2 = SIZING_IN=5_5_sized SIZING_OUT=6_1_fill
+SIZING_ROUND2 = SIZING_IN=5_5_sized SIZING_OUT=5_6_sized
 $(RESULTS)/5_5_sized.odb: $(RESULTS)/5_route.odb $(STAMPS)/route_sizing.sha
 	$(SIZING_ROUND1) SIZING_STEP=extract $(SIZING_RUN) RUN_LOG_NAME_STEM=5_5_sizing_extract
 	$(SIZING_ROUND1) SIZING_STEP=size $(SIZING_RUN) RUN_LOG_NAME_STEM=5_5_sizing
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_5_sized.odb $(STAMPS)/route_sizing.sha
+$(RESULTS)/5_6_sized.odb: $(RESULTS)/5_5_sized.odb $(STAMPS)/route_sizing.sha
 	$(SIZING_ROUND2) SIZING_STEP=extract $(SIZING_RUN) RUN_LOG_NAME_STEM=5_6_sizing_extract
 	$(SIZING_ROUND2) SIZING_STEP=size $(SIZING_RUN) RUN_LOG_NAME_STEM=5_6_sizing
+
+# Select the scan outputs only outside EXTEST, on the sized chip, and route
+# the new cells' nets into the kept wires (flow/scan_out_select.tcl). Its
+# database takes the place of the fill stage's.
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_6_sized.odb $(STAMPS)/scan_select.sha
+	$(ORFS) run RUN_SCRIPT=flow/scan_out_select.tcl RUN_LOG_NAME_STEM=5_7_scan_select
 	$(ORFS) do-6_1_fill.sdc
 
 # Final reports, parasitics, netlist and DEF
