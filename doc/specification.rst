@@ -1172,7 +1172,11 @@ Every flop outside the TAP is a scan flop. Six chains of equal length (within on
 flop) run from host_data[5:0] to sp_data[5:0] in test mode, stitched by placement.
 Where a chain passes from one clock domain to the other, a lockup latch
 (``sg13g2_dllrq_1``) is inserted. The TAP and the boundary-scan register stay off
-the chains, so they keep test access while the chains shift.
+the chains, so they keep test access while the chains shift. Each chain leaves
+through a mux ahead of its sp_data pad, after the boundary-scan cell, which
+selects the chain while test_mode is high and the TAP's instruction is not
+EXTEST, so that EXTEST overrides the scan outputs. Placement puts the mux in,
+and a stage on the routed chip drives its select (``flow/scan_out_select.tcl``).
 
 The memory test runs March C- at 120 MHz in the bist mode, in this order:
 
