@@ -333,7 +333,7 @@ SCAN_ODB ?= $(RESULTS)/6_final.odb
 SCAN_NETLIST ?= $(SIM_DIR)/scan/nurbs_chip.v
 SCAN_CHAINS = $(SIM_DIR)/scan/chains.txt
 SCAN_ORDER = $(SIM_DIR)/scan/order.txt
-.PHONY: scan-flush scan-flush-fault four-state four-state-fault
+.PHONY: scan-flush scan-flush-fault scan-trace-fault four-state four-state-fault
 
 $(SIM_DIR)/scan/nurbs_chip.v: $(SCAN_ODB)
 	@mkdir -p $(@D)
@@ -344,6 +344,21 @@ scan-flush: $(SCAN_NETLIST)
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --table $(SCAN_CHAINS) --order $(SCAN_ORDER) \
 	  --probes $(SIM_DIR)/scan/scan_probes.svh
 	PDK_ROOT=$(PDK_ROOT) bash scripts/scan_flush.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan/flush
+
+# Show that the chain trace fails on a copy whose scan-out select AND has
+# lost its test_mode input (tied to its other input instead)
+scan-trace-fault: $(SCAN_NETLIST)
+	@mkdir -p $(SIM_DIR)/scan
+	sed -e '/^ sg13g2_and2_[0-9]* scan_out_select_and /s/\.A([^)]*)/.A(scan_out_select_ir_far)/' \
+	  $(SCAN_NETLIST) > $(SIM_DIR)/scan/select_off.v
+	@if cmp -s $(SCAN_NETLIST) $(SIM_DIR)/scan/select_off.v; then echo "FAIL: no select AND to change"; exit 1; fi
+	@if python3 scripts/scan_chains.py $(SIM_DIR)/scan/select_off.v --table $(SIM_DIR)/scan/select_off.txt \
+	    --order $(SIM_DIR)/scan/select_off_order.txt --probes $(SIM_DIR)/scan/select_off.svh \
+	    > $(SIM_DIR)/scan/select_off.log 2>&1; then \
+	  cat $(SIM_DIR)/scan/select_off.log; echo "FAIL: the trace passed a select without test_mode"; exit 1; \
+	fi
+	@grep "FAIL" $(SIM_DIR)/scan/select_off.log | head -3
+	@echo "PASS: the trace caught the select without test_mode"
 
 # Show that the flush fails on a copy with chain 3 cut at its 1000th flop,
 # judged against the chains traced in the intact netlist

@@ -10,6 +10,7 @@ BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP = re.compile(r"^sg13g2_dll")
 MUX = re.compile(r"^sg13g2_mux2")
+AND2 = re.compile(r"^sg13g2_and2_")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)?\s*\)")
 
@@ -52,6 +53,20 @@ def source_net(net, instances, drivers):
     return net
 
 
+def selects_scan(net, instances, drivers, test_mode):
+    # The scan-out mux's select: test_mode itself, or an AND of test_mode
+    # with a further term (flow/scan_out_select.tcl: instruction != EXTEST)
+    source = source_net(net, instances, drivers)
+    if source == test_mode:
+        return True
+    if source not in drivers:
+        return False
+    name, _ = drivers[source]
+    master, pins = instances[name]
+    return AND2.match(master) is not None and any(
+        source_net(pins.get(pin), instances, drivers) == test_mode for pin in ("A", "B"))
+
+
 def scan_loads(net, instances, loads, drivers, test_mode):
     found = []
     for name, pin in loads.get(net, []):
@@ -63,7 +78,7 @@ def scan_loads(net, instances, loads, drivers, test_mode):
             found.append(("flop", name))
         elif LOCKUP.match(master) and pin == "D":
             found.append(("lockup", name))
-        elif MUX.match(master) and pin == "A1" and source_net(pins.get("S"), instances, drivers) == test_mode:
+        elif MUX.match(master) and pin == "A1" and selects_scan(pins.get("S"), instances, drivers, test_mode):
             found.append(("mux", name))
     return found
 
