@@ -444,15 +444,42 @@ global routing and DRC counts are blank until the design is routed.
    * - route-14
      - LANES 2, ``f5f9aa2`` (the RTL of faults-3), ``make gds`` on 12
        threads, the flow of route-13
-     - the repair stage's route; stopped in the sizing stage
-     - -1.011 ns on 43 endpoints at the sizing stage's start (the flow's
-       extraction)
-     - -19.24 ns (the same reading)
-     - 0.063 ns (the same reading, fast)
+     - filled GDS and the chip's sign-off: failed slack (-0.021 ns on 2
+       endpoints) and gatesim (scan_tap under EXTEST on the final netlist);
+       routing open on its ``tool:`` item
+     - -0.021 ns (sign-off, func and bist, slow), 2 endpoints
+     - -0.023 ns (sign-off)
+     - met (sign-off, least 0.063 ns, fast)
+     - 0
+     - 0 (router); drc no counted marker; lvs 25 of 25; antenna pass
+     - CLK_CORE skew 0.578 ns and CLK_HOST 0.558 ns (own check); slew, load
+       and fanout met; 50.8% utilization
+     - `route-14 <route-14.rst>`_
+   * - route-15
+     - LANES 2, route-14's stages to the repair stage's route, the sizing
+       stage in two rounds (``e44a3b5``)
+     - filled GDS; the chip's sign-off stopped after slack and 17 other
+       checks had passed
+     - 0.016 ns (sign-off, least, func and bist, slow), met
+     - 0
+     - met (sign-off, least 0.063 ns, fast)
      - 0
      - 0 (router)
-     -
-     - `route-14 <route-14.rst>`_
+     - CLK_CORE skew 0.512 ns and CLK_HOST 0.505 ns (second round's session)
+     - `route-15 <route-15.rst>`_
+   * - route-16
+     - LANES 2, route-15's stages, the scan-out select stage, final stage and
+       GDS (``baec754``)
+     - filled GDS and the chip's whole sign-off (stopped before its end: 24 checks passed, none failed; gatesim, mutants, rtl, goals and routing not ended); the ECO
+       level built, its sign-off stopped by the memory guard
+     - 0.016 ns (sign-off, least, func and bist, slow), met
+     - 0
+     - met in every mode and corner (sign-off, least 0.063 ns, fast)
+     - 0
+     - 0 (router); drc no counted marker; lvs 25 of 25; antenna pass
+     - CLK_CORE skew 0.512 ns and CLK_HOST 0.505 ns (own check); 50.8%
+       utilization
+     - `route-16 <route-16.rst>`_
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)

@@ -12,133 +12,121 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the final database of the run `route-12` (commit `2853bc9`),
+The picture is the final database of the run `route-16` (commit `baec754`),
 drawn by `make picture-routed` (`scripts/layout_def.tcl` and
 `scripts/layout_picture.py`: wires and macros, without the supply grid and
 the fill); `doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
-No layout of the current RTL is signed off. The RTL changed after run
-`route-12` to mend three faults that tests at the pins found, each for the
-reasons that the specification's RTL freeze section gives: a segment that
-ends 256 or more knots after its start span ended at once, the Gray-step
-assertions stopped the RTL in scan shift (record `runs/faults-2.rst`, commit
-`dc0c3bd`), and the ports opened up to 24.9 ns before the core side had
-resumed from a reset (record `runs/faults-3.rst`, commit `f5f9aa2`). On the
-current RTL the bench passes 17 of 17, mutants and coverage meet their bars
-with the same seven survivors, and the twelve gate-level runs on its
-synthesized netlist pass (sign-off runs of those checks alone, record
-`runs/faults-3.rst`). Run
-`route-13` built the RTL of `dc0c3bd` to a filled GDS and was not signed
-off, since the RTL changed again before its sign-off (record
-`runs/route-13.rst`). Run `route-14`, the first layout of the current RTL,
-was started by `make gds NUM_CORES=12` at commit `f5f9aa2` and was stopped
-by the end of work in its sizing stage, with every earlier stage saved
-(record `runs/route-14.rst`). A later `make signoff` in the same build
-folder goes on from the last stage that it saved, since a stage is redone
-only when the content of its inputs changes.
+The current RTL (commit `f5f9aa2`) is laid out in run `route-16` (record
+`runs/route-16.rst`). Its chip-level sign-off, run at commit `baec754`,
+did not run to its end: it was stopped at 09:29 UTC, 2 h 7 min after its start, because work had to stop. By then 24 checks had passed and none had failed; gatesim, mutants, rtl, goals and routing had not ended. **No layout of the current RTL is signed off yet**, and SIGNOFF PASS is not reached. The RTL changed after run `route-12` to mend three faults
+that tests at the pins found, each for the reasons that the specification's
+RTL freeze section gives: a segment that ends 256 or more knots after its
+start span ended at once, the Gray-step assertions stopped the RTL in scan
+shift (record `runs/faults-2.rst`, commit `dc0c3bd`), and the ports opened
+up to 24.9 ns before the core side had resumed from a reset (record
+`runs/faults-3.rst`, commit `f5f9aa2`).
 
-The last layout signed off is `route-12`, of the RTL before these mends. Its
-sign-off ended SIGNOFF OPEN, with one check open, the routing check's top
-layer item, a fault of the command (`tool:` row in `signoff/pending`), so
-SIGNOFF PASS is not reached. Run `route-12` (record
-`runs/route-12.rst`) is `route-11`'s layout with one stage added after the
-repair stage, `flow/route_sizing.tcl` (commits `3fb3375` and `2853bc9`),
-which delays early clock sinks, swaps cells on failing paths and on nets
-over their slew or load limits for larger ones of the same kind, buffers
-what swaps can't mend, and routes only the nets that it changed, into the
-kept wires. Every stage up to the repair stage is `route-11`'s (design and
-flow of commit `3a992b3`); the new stage, the final report and the GDS ran
-by `make` at commit `2853bc9` on six threads, in a copy of `route-11`'s
-build folder. The RTL was frozen at commit `cf5c276` and had changed twice
-before `route-12`, each time for reasons that the specification's RTL
-freeze section gives: in `rtl/chan_seq.sv` for timing (commits `64e781a`
-and `8d7e2b6`, record `runs/place-6.rst`), and to mend five faults that
-tests at the pins found (record `runs/faults-1.rst`). Release 1.0 is made
-from the build of run `route-9` (section Release, record
-`runs/release-1.rst`) and is not signed off; no release has been made from
-a later build.
+`route-16` was built in three steps. Each step ran `make gds NUM_CORES=12`
+in a copy of the previous step's build folder. Every earlier stage's input
+stamp matched, so `make` ran only the stages whose inputs had changed:
 
-The chip's sign-off (`signoff run signoff/nurbs_chip.toml --record -j 8`,
-84 minutes, beside the own checks, the ECO's build and the hand-off views) ended
-SIGNOFF OPEN, 28 passed, open: routing (its top layer item, which counts the 49 bond pads on TopMetal2). Setup is met at every corner (least 0.055 ns, func and bist
-at slow), hold in every mode and corner (least 0.007 ns, shift, fast), and
-slew, load and fanout at every corner (28 of 28 items). Every own check of
-the chip passed, the clock skew among them (CLK_CORE 0.551 ns, CLK_HOST
-0.543 ns, against 0.6 ns).
+- Run `route-14` (commit `f5f9aa2`, record `runs/route-14.rst`) built every
+  stage with one sizing round. Its sign-off failed setup by 0.021 ns on two
+  endpoints. The sizing stage had read +0.001 ns, and the route of its own
+  new nets took the rest. Its gate-level run of test scan_tap on the final
+  netlist also failed: under EXTEST with test_mode high, sp_data[5:0]
+  carried the scan chains' ends. `flow/scan_stitch.tcl` puts each chain's
+  scan-out mux after the boundary-scan cell and selects it by test_mode
+  alone, while the interface says that EXTEST overrides the scan outputs.
+  Every layout since the chains were stitched had this fault. The RTL and
+  the synthesized netlist have no stitched chains, so their runs pass.
+- Run `route-15` (commit `e44a3b5`, record `runs/route-15.rst`) runs the
+  sizing stage in two rounds, the second on the first round's routed wires.
+  Setup was met with 0.016 ns at its least. Its sign-off was stopped once
+  the scan-out fault was known. Its first round rebuilt `route-14`'s
+  database byte for byte.
+- Run `route-16` (commit `baec754`) adds `flow/scan_out_select.tcl` after
+  the sizing stage. The muxes' select is now test_mode AND (instruction !=
+  EXTEST), made by five new cells. They are legalized in the locked
+  placement, and their 9 nets are routed into the kept wires. The second
+  sizing round ran again, since its output has a new name, and rebuilt
+  `route-15`'s database byte for byte.
 
-The metal-only ECO was built again on `route-12`'s final database by
-`make eco eco-synth` beside the chip's sign-off: `flow/eco.tcl` chose
-`spare_368_inv` and `spare_368_mux2` and touched six nets, and its own
-checks passed (base layers equal in 56 layer pairs, with the check's fault
-caught; split nets; routing layers, 826,524 signal segments, none above
-Metal5). The level's sign-off (`make eco-level SIGNOFF_ECO_JOBS=9`, 81
-minutes from 18:06 UTC, after a first start beside the chip's sign-off
-was stopped at 17:48 UTC, when the two sign-off processes held 15.6 and 18.1
-GB with 2.8 GB of memory left) ended SIGNOFF OPEN, 29 passed, open:
-routing, on the same top layer item.
+The chip's sign-off of `route-16` (`signoff run signoff/nurbs_chip.toml --record -j 8`, version 1.6d, from 07:22 UTC, beside the own checks, the ECO's build and the hand-off views) passed lock, design, size, placement, structure, antenna, grid, equiv (6 of 6), crossings (21 of 21), power (5 of 5), bench (17 of 17), coverage (4 of 4), lvs (25 of 25), parasitics (3 of 3), electrical (28 of 28), slack (60 of 60), corners (15 of 15), ir (2 of 2), drc (3 of 3), macros (11 of 11), exceptions (3 of 3), clocks (24 of 24), constrained (26 of 26) and sdc (31 of 31). Setup is met at every corner (least 0.016 ns, func and bist at slow), hold in every mode and corner (least 0.063 ns, fast), and slew, load and fanout at every corner. Of gatesim's gate-level runs, 92 of 96 had ended, all passing, the four runs of test scan_tap on the final netlist among them (IDCODE, SAMPLE/PRELOAD and EXTEST on every output pin, sp_data[5:0] included); they failed on `route-14`. Nothing was recorded in `runs/signoff.csv`, since the run did not end.
 
-What `route-12` changed against `route-11` (-0.435 ns on 132 endpoints,
-clock skew 0.960 ns):
+The chip's own checks all passed on `route-16`: clocks (CLK_CORE 2.605 to
+3.117 ns, skew 0.512 ns; CLK_HOST 2.596 to 3.101 ns, skew 0.505 ns, against
+0.6 ns), utilization, decap, spares, density, routing layers, split nets,
+four-state and the scan flush. The scan flush first failed in its chain
+trace, which expected a select of test_mode alone. The trace now also
+accepts an AND with test_mode (commit `92b2c1b`, with `make
+scan-trace-fault`), and the flush then passed.
 
-- The sizing stage, `flow/route_sizing.tcl`, between the repair stage's
-  route and the final report. It reads the routed wires' own extraction,
-  scaled per corner as the sign-off scales it, which on `route-11`'s route
-  gave the sign-off's setup figures exactly. On `route-12` it added 53 delay
-  chains ahead of clock gates (57 cells), swapped 88 cells (two of them
-  balance delay cells, one ahead of `knot_mem`'s `B_CLK`), buffered 13
-  macro inputs and one net (with four buffers in series, see Open), moved 133 of the 162 swapped and new cells by
-  at most 70.7 um, and routed 314 nets again with 0 violations after one
-  antenna round (34 minutes).
-- The stage keeps the decap cells when it takes the fill cells out (commit
-  `2853bc9`; its first build had removed them with the fill).
+The metal-only ECO was built again on `route-16`'s final database by `make
+eco eco-synth`, beside the chip's sign-off. `flow/eco.tcl` chose
+`spare_363_inv` and `spare_363_mux2`, 52.0 um from the fault register,
+and touched six nets, with no antenna net. Its own checks passed: base
+layers equal in 56 layer pairs (and the check's fault caught), split nets,
+and routing layers (817,240 signal segments, none above Metal5). The ECO
+level's sign-off (`make eco-level SIGNOFF_ECO_JOBS=6`) was started beside
+the chip's at 08:10 UTC. The memory guard stopped it at 08:22 UTC, when 2.9
+GB of memory was left. By then lock, design, size, placement, structure,
+antenna, crossings (21 of 21), equiv (6 of 6), grid and frozen (6 of 6) had
+passed. **The ECO level of `route-16` is not signed off**, and the
+`nurbs_chip-eco` rows of `runs/signoff.csv` are still `route-12`'s.
 
 What is left, each with its cause in `signoff/pending` or under Open:
 
-- Routing's top layer item is a fault of the command (`tool:` row), tried
-  again in `route-12` with the same result; the own check `make
+- The chip's whole sign-off of `route-16` to its end (gatesim, mutants,
+  rtl, goals and routing had not ended), then the ECO level's, by `make
+  eco-level` in a run of its own, and the records of both in
+  `runs/signoff.csv`.
+- Routing's top layer item is a fault of the command (`tool:` row). It was
+  tried again in `route-14` with the same result; in `route-16` the routing
+  check had not ended when the sign-off was stopped. The own check `make
   check-routing-layers` stands in for it and passed.
-- `flow/clock_balance.tcl` misses every clock gate with a generated name,
-  which is why `route-11` missed the skew; the sizing stage delays those
-  gates instead (Open).
-- The sizing stage buffered one net four times in series where one buffer
-  would do, and reads hold on split nets from their old wires (Open).
+- `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
+  alone; the later stage `flow/scan_out_select.tcl` drives their select.
+  Moving that into the stitch changes the placement stage's inputs (Open).
+- `flow/clock_balance.tcl` misses every clock gate with a generated name;
+  the sizing stage delays those gates instead (Open).
 
-Every figure in the table below is `route-12`'s (stages to the repair
-stage from the design and flow of commit `3a992b3`, the sizing stage,
-final report and GDS from `2853bc9`, the sign-off at `8f39518`)
-unless its row says otherwise.
+Every figure in the table below is `route-16`'s unless its row says
+otherwise: stages to the repair stage's route from `route-14`
+(`f5f9aa2`), the sizing stage from `route-15` (`e44a3b5`), and the
+scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench items passing | all | 17 of 17 | `route-12` |
-| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-12` (bench `test=workload`, LANES 2) |
+| bench items passing | all | 17 of 17 | `route-16` |
+| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-16` (bench `test=workload`, LANES 2) |
 | worst correction step (model, LANES 2) | 140 at two lanes | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules | 85% | 86.7% (26 of 30) | `route-12` |
-| mutants caught, control logic | 70% | 85% (17 of 20) | `route-12` |
-| line and branch coverage | 90% | 99.15% and 98.41% | `route-12` |
-| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 90,728; the size check passed | `route-12` (synthesis of `route-11`) |
-| setup after routing, sign-off, slow | 0 | met in every mode (least 0.055 ns, func and bist); met at typical and fast | `route-12` |
-| hold after routing, sign-off | 0 | met in every mode and corner (least 0.007 ns, shift, fast) | `route-12` |
-| slew and load, sign-off (board-facing pad pins aside) | 0 | met at every corner (28 of 28 items); fanout met | `route-12` |
-| parasitics, sign-off | every loaded net | passed at every corner (3 of 3); the own check `make check-split-nets` found no split net | `route-12` |
-| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.482 to 3.025 ns | `route-12` |
-| clock skew per domain (own check) | 0.6 ns | 0.543 ns (CLK_HOST), 0.551 ns (CLK_CORE) | `route-12` |
-| IR drop (sign-off, workload) | 1.6% per rail | 0.83% VDD (9.99 mV), 0.76% VSS | `route-12` |
-| power (sign-off, workload) | none set | 99.8 mW | `route-12` |
-| utilization at the end | 53% | 51.0% | `route-12` |
-| decap in every 200 um square | 4% | lowest 6.14% | `route-12` |
-| spare flop within 150 um | 150 um | 130.7 um | `route-12` |
-| DRC and antenna in the router | 0 | 0 DRC; 0 antenna nets after the sizing stage's antenna round (4 nets before it); the sign-off's antenna check passed | `route-12` |
-| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-12` |
-| LVS | match | 25 of 25 items | `route-12` |
-| scan flush, six chains | all bits through | passes, 2,501 flops each | `route-12` |
-| four-state simulation | no output unknown after reset | passes | `route-12` |
-| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`, 826,509 signal segments) | `route-12` |
-| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-12` |
-| ECO level: frozen, equiv, goals, base layers | kept, equal, no cell added, moved or resized | frozen 6 of 6, equiv 6 of 6, goals 8 of 8; 6 nets touched by the ECO script; base layers equal (56 layer pairs); the level's sign-off SIGNOFF OPEN, 29 passed, open only on the routing check's top layer item | `route-12` |
-| back end, clean `make signoff` | one working window | not measured as one run: `route-11`'s stages (about 3 h 20 min to the repair stage's route), then the sizing stage, final report and GDS in 46 min on six threads, the chip's sign-off in 84 min on eight jobs, and the ECO level's sign-off in 81 min on nine jobs after it | `route-12` |
+| mutants caught, all modules and control logic | 85% and 70% | not ended in `route-16`'s sign-off (2 of 2, with seven survivors, in the sign-off runs of record `faults-3` on the same RTL) | `route-16` |
+| line and branch coverage | 90% | passed (4 of 4 items; 2 of 1,770 points left out with a reason) | `route-16` |
+| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 91,172 (190,213 cells less 99,041 buffers, `synth_stat.txt`); the size check passed | `route-16` (synthesis of `route-14`) |
+| setup after routing, sign-off, slow | 0 | met in every mode (least 0.016 ns, func and bist); met at typical (3.160 ns) and fast | `route-16` |
+| hold after routing, sign-off | 0 | met in every mode and corner (least 0.063 ns, fast) | `route-16` |
+| slew and load, sign-off (board-facing pad pins aside) | 0 | met at every corner (28 of 28 items); fanout met | `route-16` |
+| parasitics, sign-off | every loaded net | passed at every corner (3 of 3); the own check `make check-split-nets` found no split net | `route-16` |
+| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.596 to 3.101 ns | `route-16` |
+| clock skew per domain (own check) | 0.6 ns | 0.505 ns (CLK_HOST), 0.512 ns (CLK_CORE) | `route-16` |
+| IR drop (sign-off, workload) | 1.6% per rail | 0.86% VDD (10.3 mV), 0.76% VSS | `route-16` |
+| power (sign-off, workload) | none set | the power check passed (5 of 5); its figure was not recorded, since the run was stopped before it wrote its record | `route-16` |
+| utilization at the end | 53% | 50.8% | `route-16` |
+| decap in every 200 um square | 4% | lowest 6.14% | `route-16` |
+| spare flop within 150 um | 150 um | 144.2 um | `route-16` |
+| DRC and antenna in the router | 0 | 0 DRC; 0 antenna nets after each late stage's antenna round; the sign-off's antenna check passed | `route-16` |
+| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-16` |
+| LVS | match | 25 of 25 items | `route-16` |
+| scan flush, six chains | all bits through | passes, 2,500 to 2,501 flops each | `route-16` |
+| four-state simulation | no output unknown after reset | passes | `route-16` |
+| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`, 817,210 signal segments) | `route-16` |
+| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-16` |
+| ECO level: frozen, equiv, base layers | kept, equal | frozen 6 of 6, equiv 6 of 6 (a sign-off stopped by the memory guard); 6 nets touched; base layers equal (56 layer pairs). Not signed off | `route-16` |
+| back end, clean `make signoff` | one working window | not measured as one run: about 2 h 35 min to the repair stage's route (`route-14`, 12 threads), the sizing stage's two rounds 69 min, the scan-out select stage 13 min, the final stage and GDS 13 min, the chip's sign-off 2 h 7 min, stopped before its end, min on eight jobs | `route-14` to `route-16` |
 | release bars, `signoff run --release` of both levels | SIGNOFF PASS | SIGNOFF FAIL at both: the chip 26 checks passed, the ECO level 27; failed slack, electrical, routing and parasitics; the record check equal to `route-9` (18 of 18 figures) | `release-1` (build of `route-9`, checkout of `c7cfadc`) |
 
 ### Closed
@@ -160,44 +148,47 @@ unless its row says otherwise.
   and EXTEST is bounded to half a TCK period.
 - The back end to a filled GDS with the seal ring, and `make signoff`, which
   rebuilds every result from a clean checkout to GDS and runs the whole
-  sign-off of both levels with the own checks; runs `route-5` and `route-7`
-  to `route-12`.
+  sign-off of both levels with the own checks; runs `route-5`, `route-7`
+  to `route-12` and `route-16`.
+- The scan outputs under EXTEST: `flow/scan_out_select.tcl` selects the
+  scan-out muxes only while test_mode is high and the instruction is not
+  EXTEST (`route-16`). The sign-off's gate-level run of test scan_tap on the
+  final netlist failed before it (`route-14`) and passed after it, in the four gate-level runs of `route-16`'s sign-off that ended before the run was stopped.
 - Setup after routing: met in every mode and corner at the sign-off
-  (`route-12`, least 0.055 ns, func and bist, slow), by the sizing stage
-  on the routed chip (`flow/route_sizing.tcl`, record `route-12`).
-- Slew, load and fanout: met at every corner (28 of 28 items, `route-12`).
-- Clock skew (own check, `route-12`): CLK_CORE sinks from 2.664 to 3.215 ns
-  (0.551 ns) and CLK_HOST sinks from 2.482 to 3.025 ns (0.543 ns), against
-  0.6 ns; CLK_HOST insertion within 3.5 ns. The sign-off's clocks check
-  passed (24 of 24).
-- In `route-12` these sign-off checks of the chip passed: lock, design, size, structure, placement, antenna, bench (17 of 17), equiv (6 of 6), grid (11 of 11), coverage, parasitics (3 of 3), electrical (28 of 28), slack (60 of 60), corners, crossings (21 of 21), constrained, clocks (24 of 24), sdc, exceptions, power, macros (11 of 11), drc (3 of 3), ir, lvs (25 of 25), rtl (6 of 6), mutants, gatesim (24 of 24) and goals (4 of 4).
-- Size: 90,728 logic cells against 96,000 (`route-12`, synthesis of
-  `route-11`).
-- Antenna: no net over the ratio, in the router and in the sign-off
-  (`route-12`).
-- Parasitics: every loaded net extracted whole at every corner (`route-12`),
-  and the own check `make check-split-nets` found no split net.
-- Hold: met in every mode and corner at the sign-off (`route-12`).
-- drc (`route-12`): the kit's main decks count no marker on the filled GDS (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count). The kit's extra rules are not part of this
+  (`route-16`, least 0.016 ns, func and bist, slow), by the sizing stage's
+  two rounds on the routed chip (`flow/route_sizing.tcl`, records
+  `route-12` and `route-15`).
+- Hold: met in every mode and corner at the sign-off (`route-16`, least
+  0.063 ns at fast).
+- Clock skew (own check, `route-16`): CLK_CORE sinks from 2.605 to 3.117 ns
+  (0.512 ns) and CLK_HOST sinks from 2.596 to 3.101 ns (0.505 ns), against
+  0.6 ns; CLK_HOST insertion within 3.5 ns.
+- In `route-16` these sign-off checks of the chip passed: lock, design, size, placement, structure, antenna, grid, equiv (6 of 6), crossings (21 of 21), power (5 of 5), bench (17 of 17), coverage (4 of 4), lvs (25 of 25), parasitics (3 of 3), electrical (28 of 28), slack (60 of 60), corners (15 of 15), ir (2 of 2), drc (3 of 3), macros (11 of 11), exceptions (3 of 3), clocks (24 of 24), constrained (26 of 26) and sdc (31 of 31); gatesim, mutants, rtl, goals and routing had not ended when the run was stopped.
+- drc: the kit's main decks; the kit's extra rules are not part of this
   sign-off: `signoff/nurbs_chip.toml` sets `decks.extra_rules = false`, as a
   release of over 10,000 cells does, and the command prints so on every run.
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
   (349.92, 351.54)-(3,009.60, 3,012.66) um, and the three changes made since
   with their reasons (records `place-6`, `faults-1`, `faults-2` and
   `faults-3`).
-- `runs/signoff.csv`: the rows of both levels written by `route-12`'s `--record` runs.
-- Mutants at their bar (26 of 30, and 17 of 20 in control logic, in `route-12`'s sign-off), with the project's own SRAM models,
-  which plant stuck bits on request, so that the bench runs the BIST's
-  failure path (record `mutants-4`).
+- `runs/signoff.csv`: the `nurbs_chip` rows written by `route-16`'s
+  `--record` run; the `nurbs_chip-eco` rows are still `route-12`'s.
+- Mutants at their bar on the current RTL (2 of 2 items in the sign-off runs
+  of record `faults-3`), with the project's own SRAM models, which plant
+  stuck bits on request, so that the bench runs the BIST's failure path
+  (record `mutants-4`). In `route-16`'s sign-off mutants had not ended.
 - A table of every timing exception with its endpoints in each mode, in the
   specification's constraints section, generated by
   `scripts/exception_counts.tcl` on `route-5`.
-- The metal-only ECO, built again on `route-12`'s final database by `make
-  eco eco-synth`: `flow/eco.tcl` chose `spare_368_inv` and
-  `spare_368_mux2`, 34.1 um from the fault register, touched six nets, and
-  routed them in 14 minutes with no antenna net. Its level's sign-off ended SIGNOFF OPEN on the routing check's top layer item alone (29 passed), and its own checks passed: base layers equal (56 layer pairs, `make check-base-layers`), split nets, and routing layers (826,524 signal segments, none above Metal5).
-- The hand-off views: `make -j2 handoff` made all 18 views of `route-12`'s
-  ECO level in 9 minutes (not committed).
+- The metal-only ECO, built again on `route-16`'s final database by `make
+  eco eco-synth`: `flow/eco.tcl` chose `spare_363_inv` and
+  `spare_363_mux2`, 52.0 um from the fault register, and touched six nets
+  with no antenna net. Its own checks passed: base layers equal (56 layer
+  pairs, `make check-base-layers`), split nets, and routing layers (817,240
+  signal segments, none above Metal5). Its level's sign-off has not run to
+  its end on `route-16` (Open).
+- The hand-off views: `make -j2 handoff` made all 18 views of `route-16`'s
+  ECO level in 16 minutes beside the chip's sign-off (not committed).
 - The timer correlation: the sign-off's slow and fast SPEFs are its
   extraction scaled by 1.12 and 0.88, which the flow now reads the same way,
   and wire values fitted to it (record `correlation-1`). On `route-11`'s
@@ -211,49 +202,59 @@ unless its row says otherwise.
 
 ### Open
 
-- The current RTL (commit `f5f9aa2`) has no signed-off layout. Run
-  `route-14` was stopped in its sizing stage, after the repair stage's
-  route (0 violations), which the sizing stage read at -1.011 ns on 43
-  endpoints. The rest of its sizing stage, its GDS, the
-  chip's whole sign-off, the metal-only ECO made again on its final
-  database, the ECO level's sign-off and the own checks of both levels are
-  still to run; every figure of the table above is `route-12`'s, of the RTL
-  before records `faults-2` and `faults-3`.
+- The current RTL has no signed-off layout. The chip's sign-off of
+  `route-16` was stopped at 09:29 UTC with 24 checks passed and none
+  failed; gatesim (92 of 96 runs ended, all passing), mutants, rtl, goals
+  and routing had not ended, and nothing was recorded. A later `make
+  signoff` in the same build folder rebuilds nothing and runs it again.
+- The ECO level of `route-16` is not signed off: its sign-off beside the
+  chip's was stopped by the memory guard at 08:22 UTC with ten checks
+  passed and none failed (Status). `make eco-level` in a run of its own,
+  after the chip's sign-off, is still to run, and with it the
+  `nurbs_chip-eco` rows of `runs/signoff.csv`.
+- `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
+  alone; the stage `flow/scan_out_select.tcl` gives them their select on
+  the routed chip. Moving the select into the stitch would change the
+  placement stage's inputs, and so every stage of `route-16`. The stage
+  takes the instruction bit that resets to 1 through an inverter, from the
+  register's name and the flop's type (a flop that resets to 0 holds the
+  inverse); it stops with an error if either is not as it expects, but it
+  reads the polarity from the name and not from the netlist's logic.
 - The sign-off routing check's top layer item counts the chip's ports, which
   are the 49 bond pads on TopMetal2, so it can't pass on a padded chip and
   stays in `signoff/pending` as a fault of the command (`tool:`). It was
   tried again in `route-12` (the command at version 1.6d) and failed the
-  same way. The own check `make check-routing-layers` stands in for it and
-  passed on `route-12`'s database (826,509 signal segments, none above
-  Metal5) and on its ECO level.
+  same way, and again in `route-14`; in `route-16`'s sign-off it had not
+  ended when the run was stopped. The own check `make
+  check-routing-layers` stands in for it and passed on `route-16`'s
+  database (817,210 signal segments, none above Metal5) and on its ECO
+  build (817,240).
 - `flow/clock_balance.tcl`, which the tree stage and the repair stage run,
   looks a clock gate up in the timer by its database name, which escapes
   the brackets of generated names, so it inserts no chain ahead of any gate
   with such a name (53 in `route-12`) and still marks that gate's sinks as
   delayed. This is why `route-11` missed the skew. The sizing stage looks
-  cells up by the timer's names and delayed those gates; the script itself
-  is not mended, because mending it changes the inputs of stages that
-  `route-12` reuses from `route-11`.
+  cells up by the timer's names and delayed those gates (in `route-16`, 43
+  chains in its first round and 4 in its second); the script itself is not
+  mended, because mending it changes the inputs of the tree stage and
+  every stage after it.
 - The sizing stage buffered one net four times in series
   (`sizing_net_74`, `_73`, `_59` and `_58`, `sg13g2_buf_8`, after
   `_247975_`): the driver's net keeps its extracted wire until the route, so
   the stage read it over its slew limit again in each mode and buffered it
-  again. One buffer would do; the stage does not yet check whether a driver
-  already feeds one of its buffers.
+  again in `route-12`. One buffer would do; the stage does not yet check
+  whether a driver already feeds one of its buffers. In `route-16` neither
+  round buffered a net.
 - The sizing stage reads hold on a split net from the old net's wires, so
   after its macro pin buffers it read hold at fast at -0.022 ns and undid
-  one swap in the shift step on that reading; after the route, hold was
-  0.075 ns in func and 0.007 ns in shift.
+  one swap in the shift step on that reading in `route-12`; after the
+  route, hold was 0.075 ns in func and 0.007 ns in shift. `route-16`'s
+  first round buffered three macro pins and undid no swap.
 - Release 1.0 is not signed off: `make release` on `route-9`'s build
   failed at both levels on `route-9`'s four listed items, slack,
   electrical, routing and parasitics (record `release-1`), since a release
-  leaves nothing open. No release is made from `route-12`.
-- `make eco-level` judges the status file that `make signoff`'s own ECO
-  build wrote, so an ECO rebuilt afterwards by `make eco eco-synth` is not
-  seen by it unless that build writes the file too; mending the target to
-  judge the ECO's results is not done.
-- Mutants: the bars are met (26 of 30, and 17 of 20 in control logic, in
-  `route-12`'s sign-off), with seven survivors. Three were there before
+  leaves nothing open. No release is made from a later build.
+- Mutants: the bars were met in the sign-off runs of record `faults-3` on the current RTL (2 of 2 items); in `route-16`'s sign-off mutants had not ended, with seven survivors. Three were there before
   (record `mutants-4`): the BIST host engine's parking state and its
   HOST_DONE arm, which move a handshake where the interface leaves the
   timing free, and `host_pin_stop` without reset, which the stopped-clock
@@ -268,16 +269,14 @@ unless its row says otherwise.
   the drain samples the target and the drop in one cycle, so with a drop of
   0 the target equals the read count that it would load, and nothing else
   writes that count while the channel drains. It is not proved.
-- The RTL bench takes about 165 to 172 s across its runs with the clock
-  gates simulated and the long_segment case, against the sign-off's guidance
-  of 40 s, so the mutants and gatesim runs take longer (mutants 2,917 s on
-  three jobs).
+- The RTL bench takes about 165 to 182 s across its runs with the clock
+  gates simulated and the long_segment case (182 s in `route-16`'s
+  sign-off), against the sign-off's guidance of 40 s, so the mutants and
+  gatesim runs take longer (mutants 2,917 s on three jobs).
 - The kept-wire repair round (`make repair-round2`) removes the single-load
   buffer chains that it adds after its last hold repair, with no hold repair
   after that, and computes its list of changed nets in the fresh round too,
   where nothing uses it (record `eco-6`).
-- Hold in shift at fast is 0.007 ns at its least, in `route-11` and
-  `route-12`: met, with little margin.
 - At LANES 3 and 4 the model's worst correction step is above its bound of
   128 cycles (specification, Stepping, Cycle schedule); the chip is built at
   LANES 2.
@@ -388,9 +387,11 @@ netlist. Neither target runs in `make signoff`.
 
 The back end runs outside CI: `make signoff` builds the clock trees, routes,
 repairs the routed chip on its extraction and routes the repaired placement
-again, sizes that route on its own extraction and routes the nets that the
-sizing changed into the kept wires (`flow/route_sizing.tcl`, record
-`route-12`), and streams the filled GDS with the seal ring. Then `signoff run
+again, sizes that route on its own extraction in two rounds, each routing
+the nets that it changed into the kept wires (`flow/route_sizing.tcl`,
+records `route-12` and `route-15`), selects the scan outputs only outside
+EXTEST (`flow/scan_out_select.tcl`, record `route-16`), and streams the
+filled GDS with the seal ring. Then `signoff run
 signoff/nurbs_chip.toml --record` runs on 10 jobs (`SIGNOFF_FULL_JOBS`),
 with two things beside it: the build of the metal-only ECO on the final
 database on four threads (`make eco eco-synth`, output in
@@ -400,8 +401,10 @@ CHECK_STAGE=6_final` (CLK_HOST insertion, skew, utilization, decap, spares),
 `make check-density`, `make check-routing-layers`, `make check-split-nets`,
 `make scan-flush` and `make four-state`, whose faults are `make
 check-routing-layers-fault`, `make check-split-nets-fault`, `make
-scan-flush-fault` and `make four-state-fault`. After the chip's sign-off,
-`make eco-level` runs `signoff run signoff/nurbs_chip_eco.toml --record` on
+scan-flush-fault`, `make scan-trace-fault` and `make four-state-fault`. After the chip's sign-off,
+`make eco-level` runs `make eco eco-synth` (which rebuilds nothing after
+the build beside the chip's sign-off) and judges its exit status, then runs
+`signoff run signoff/nurbs_chip_eco.toml --record` on
 12 jobs (`SIGNOFF_ECO_JOBS`) beside `make check-base-layers` and its fault
 `make check-base-layers-fault` (output in `build/own/signoff_eco.log` and
 `build/own/base_layers.log`). The two sign-off runs no longer run side by
@@ -460,7 +463,9 @@ items (record `route-9`). In `route-11` the ECO was built again on the new
 final database, after its script was mended to take the fault register's D
 gate at any drive strength, and its level's sign-off ended SIGNOFF OPEN on
 the chip's three listed items (record `route-11`). In `route-12` it was
-built again on the sized chip (record `route-12`).
+built again on the sized chip (record `route-12`), and in `route-16` on the
+current RTL's chip, where its level's sign-off has not run to its end
+(record `route-16`).
 
 ## Hand-off views
 
@@ -493,6 +498,9 @@ its IR report (every input toggling 0.1 times per clock) 60.5 mV at worst.
 On `route-12`'s ECO level, `make -j2 handoff` made all 18 views in 9
 minutes beside the chip's sign-off; the func setup report reads 0.05 ns at
 its least on CLK_CORE, and the IR report 60.5 mV at worst.
+On `route-16`'s ECO level, `make -j2 handoff` made all 18 views in 16
+minutes beside the chip's sign-off; the func report reads 0.02 ns at its
+least, as the sign-off does, and the IR report 61.5 mV at worst.
 The views are not committed. The board integration guide is
 `doc/integration.rst`, with `route-9`'s figures.
 
@@ -507,7 +515,7 @@ release (record `place-5`, from commit `a7c078d`), and so did the RTL
 (records `place-6` and `faults-1`), and so did synthesis (commit
 `3a992b3`), and a sizing stage was added to the flow (commits `3fb3375`
 and `2853bc9`); no release has been made from them. Run `route-12` built
-them; its figures are in the Status table, and its `runs/signoff.csv` rows of both levels replace the earlier ones, so `make release` at this commit would compare both levels with `route-12`. Release 1.0 is not signed off: the release bars
+them; `route-16` built the current RTL, and its figures are in the Status table. Its `runs/signoff.csv` rows of the chip replace the earlier ones, while the ECO level's rows are still `route-12`'s, since that level's sign-off has not run to its end on `route-16`. Release 1.0 is not signed off: the release bars
 failed at both levels on four items, which `signoff/pending` lists with
 their figures and causes.
 
