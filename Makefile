@@ -45,45 +45,35 @@ ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/supply_connect.tcl fl
 # Rewrite a stage's stamp only when the content of its inputs changes, so
 # that a touched but unchanged file rebuilds nothing. Each make writes its own
 # temporary file, since make signoff runs makes side by side.
+# $(call STAMP,commands whose output goes first,input files,message)
+define STAMP
+@mkdir -p $(STAMPS)
+@new=$@.new.$$$$; ($(1) cat $(2)) | sha1sum > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(3)"; fi
+endef
 $(STAMPS)/synth.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; (echo "LANES=$(LANES)"; cat $(SYNTH_INPUTS)) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Synthesis inputs changed"; fi
+	$(call STAMP,echo "LANES=$(LANES)";,$(SYNTH_INPUTS),Synthesis inputs changed)
 
 $(STAMPS)/floorplan.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(FLOORPLAN_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Floorplan inputs changed"; fi
+	$(call STAMP,,$(FLOORPLAN_INPUTS),Floorplan inputs changed)
 
 $(STAMPS)/place.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(PLACE_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Placement inputs changed"; fi
+	$(call STAMP,,$(PLACE_INPUTS),Placement inputs changed)
 
 $(STAMPS)/cts.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(CTS_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Clock tree inputs changed"; fi
+	$(call STAMP,,$(CTS_INPUTS),Clock tree inputs changed)
 
 $(STAMPS)/route_repair.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; (echo "$(ROUND1)"; cat $(ROUTE_REPAIR_INPUTS)) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Route repair inputs changed"; fi
+	$(call STAMP,echo "$(ROUND1)";,$(ROUTE_REPAIR_INPUTS),Route repair inputs changed)
 
 $(STAMPS)/route_sizing.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(ROUTE_SIZING_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Route sizing inputs changed"; fi
+	$(call STAMP,,$(ROUTE_SIZING_INPUTS),Route sizing inputs changed)
 
 $(STAMPS)/scan_select.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(SCAN_SELECT_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Scan-out select inputs changed"; fi
+	$(call STAMP,,$(SCAN_SELECT_INPUTS),Scan-out select inputs changed)
 
 $(STAMPS)/route.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(ROUTE_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Routing inputs changed"; fi
+	$(call STAMP,,$(ROUTE_INPUTS),Routing inputs changed)
 
 # Synthesize at the lane count given by LANES. The stock canonical read is
 # skipped because it can't bind the pads' supply ports.
@@ -719,19 +709,13 @@ ECO_ROUTE_INPUTS = flow/eco.tcl flow/global_route_pre.tcl
 .PHONY: eco-sources eco-synth eco eco-bench eco-bench-pre eco-timing check-base-layers check-base-layers-fault signoff-eco
 
 $(STAMPS)/eco_sources.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(ECO_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "ECO sources changed"; fi
+	$(call STAMP,,$(ECO_INPUTS),ECO sources changed)
 
 $(STAMPS)/eco_synth.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; (echo "LANES=$(LANES)"; cat $(ECO_SYNTH_INPUTS)) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "ECO synthesis inputs changed"; fi
+	$(call STAMP,echo "LANES=$(LANES)";,$(ECO_SYNTH_INPUTS),ECO synthesis inputs changed)
 
 $(STAMPS)/eco_route.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@new=$@.new.$$$$; cat $(ECO_ROUTE_INPUTS) | sha1sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "ECO route inputs changed"; fi
+	$(call STAMP,,$(ECO_ROUTE_INPUTS),ECO route inputs changed)
 
 # Copy the frozen sources and bench and patch the copy
 eco-sources: $(ECO_SRC)/patched
