@@ -229,6 +229,13 @@ scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
   check-routing-layers` stands in for it and passed on `route-16`'s
   database (817,210 signal segments, none above Metal5) and on its ECO
   build (817,240).
+- `flow/scan_out_select.tcl` repeats two blocks of `flow/route_sizing.tcl`:
+  taking out the fill cells and legalizing the changed cells with every
+  other cell locked, and collecting the nets on their pins and destroying
+  their wires before the route. One procedure each in
+  `flow/route_repair_finish.tcl` would serve both, but that file and
+  `flow/route_sizing.tcl` are inputs of the sizing stage, so moving them
+  there would build `route-16` again from its sizing stage.
 - `flow/clock_balance.tcl`, which the tree stage and the repair stage run,
   looks a clock gate up in the timer by its database name, which escapes
   the brackets of generated names, so it inserts no chain ahead of any gate
