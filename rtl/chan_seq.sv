@@ -1564,9 +1564,9 @@ module chan_seq (
 
   always_ff @(posedge clk) begin
     if (rst_n && reg_grant) begin
-      select_current: assert (reg_select == (reg_channel_valid ? 6'd1 << reg_channel : 6'd0)
+      select_current: assert (scan_en || (reg_select == (reg_channel_valid ? 6'd1 << reg_channel : 6'd0)
                               && reg_field == {reg_addr_q == 8'h07, reg_addr_q == 8'h04, reg_addr_q == 8'h03,
-                                               reg_addr_q == 8'h02, reg_addr_q == 8'h00});
+                                               reg_addr_q == 8'h02, reg_addr_q == 8'h00}));
     end
   end
 

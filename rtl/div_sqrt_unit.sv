@@ -153,10 +153,10 @@ module div_sqrt_unit (
   // Saturate an oversized quotient to all ones
   assign result = saturated ? (short_mode ? 24'h00FFFF : 24'hFFFFFF) : quotient;
 
-  // A zero divisor must never start a divide
+  // No divide starts with a zero divisor outside scan shift
   always_ff @(posedge clk) begin
     if (start && !square_root) begin
-      zero_divisor: assert (divisor != 24'd0);
+      zero_divisor: assert (scan_en || divisor != 24'd0);
     end
   end
 

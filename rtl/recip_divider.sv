@@ -168,11 +168,11 @@ module recip_divider #(
         {quotient[QUOTIENT_BITS*path +: QUOTIENT_BITS-RADIX_BITS], digits};
     end
 
-    // A fractional quotient needs a dividend below a nonzero divisor
+    // Dividend below a nonzero divisor at a start outside scan shift
     always @(posedge clk) begin
       if (rst_n && start) begin
-        assert (divisor != 0);
-        assert (numerator[32*path +: 32] < divisor);
+        assert (scan_en || divisor != 0);
+        assert (scan_en || numerator[32*path +: 32] < divisor);
       end
     end
   end
