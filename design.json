@@ -82,7 +82,7 @@
       "+test=reset_host",
       "+test=reset_random +seed=7",
       "+test=reset_crossing",
-      "+test=scan_tap,tap +sram_stuck=seg_mem1.B.90.3.0+seg_mem1.B.200.9.1",
+      "+test=scan_tap,scan_in_tick,tap +sram_stuck=seg_mem1.B.90.3.0+seg_mem1.B.200.9.1",
       "+test=bist",
       "+test=bist_fault +sram_stuck=cp_mem5.A.37.20.1+cp_mem5.A.400.7.1"
     ]

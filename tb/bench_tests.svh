@@ -1209,6 +1209,137 @@ task automatic test_scan_tap();
   tap_expect_idcode();
 endtask
 
+// Scan shift entered while the channels compute a tick
+
+localparam int LINE_FEEDS[CHANNELS] = '{25876, 23731, 28085, 27030, 39501, 25933};
+localparam int SCAN_OFFSETS[3] = '{100, 500, 900};
+
+// Queue a line along X on 1 mm control points, one LAST segment over one span
+function automatic void push_line_program(input int channel, input int feed);
+  for (int index = 0; index < 8; index++) begin
+    push_data(OP_KNOT, channel, (index < 4) ? 32'h0 : 32'(index - 3) << 24);
+  end
+  for (int point = 0; point < 5; point++) begin
+    push_point(channel, 32'(1000000 * point), 32'h0);
+  end
+  push_segment(channel, 32'(feed) << 16, (32'd1000 << 16) | (32'd4 << 7) | 32'h1);
+endfunction
+
+// Start six channels, then enter the shift a number of CLK_HOST cycles after the first tick
+task automatic scan_from_tick(input int offset, input int bursts, input int lengths[$], input int gaps[$]);
+  bit shifting;
+  int cycles;
+  progress($sformatf("six lines started, shift entered %0d CLK_HOST cycles after the first tick", offset));
+  full_reset();
+  reg_write(GLOBAL_UNIT, 8'h01, RELOAD_STATUS);
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h02, (32'd8 << 16) | 32'(8 * channel));
+    reg_write(channel, 8'h03, (32'd8 << 16) | 32'(8 * channel));
+    reg_write(channel, 8'h04, (32'd1 << 16) | 32'(channel));
+    push_line_program(channel, LINE_FEEDS[channel]);
+  end
+  host_flush();
+  for (int channel = 0; channel < CHANNELS; channel++) begin
+    reg_write(channel, 8'h00, 32'h1);
+  end
+  reg_write(GLOBAL_UNIT, 8'h02, 32'h1);
+  enable_cycle = host_last_take;
+  wait_host_cycle(tick_host_cycle(enable_cycle, 1) + offset);
+
+  // Enter the shift at 40 ns with no reset, because a tester shifts from
+  // whatever state the last capture left
+  port_checks_off = 1'b1;
+  host_pins_manual = 1'b1;
+  drive_manual = 1'b1;
+  host_valid = 1'b0;
+  sp_ready = 1'b1;
+  host_period = 40.0;
+  core_on_host = 1'b1;
+  test_mode = 1'b1;
+  scan_en = 1'b1;
+  shifting = 1'b1;
+  cycles = 0;
+  fork
+
+    // Drive random scan_in
+    begin
+      while (shifting) begin
+        @(posedge clk_host);
+        #1.0;
+        host_data = 16'($urandom);
+      end
+    end
+
+    // Shift in bursts with short captures between
+    begin
+      for (int burst = 0; burst < bursts; burst++) begin
+        repeat (lengths[burst]) @(posedge clk_host);
+        #1.0;
+        scan_en = 1'b0;
+        repeat (gaps[burst]) @(posedge clk_host);
+        #1.0;
+        scan_en = 1'b1;
+        cycles += lengths[burst] + gaps[burst];
+      end
+      progress($sformatf("%0d bursts over %0d cycles, then Test-Logic-Reset by TMS and IDCODE", bursts, cycles));
+      tap_reset();
+      tap_expect_idcode();
+      shifting = 1'b0;
+    end
+  join
+
+  // Return to functional clocks and clear the shift's state by a full reset
+  scan_en = 1'b0;
+  test_mode = 1'b0;
+  host_data = 16'h0000;
+  core_on_host = 1'b0;
+  host_period = HOST_PERIOD;
+  host_wait(2);
+  full_reset();
+  port_checks_off = 1'b0;
+  host_pins_manual = 1'b0;
+  drive_manual = 1'b0;
+endtask
+
+task automatic test_scan_in_tick();
+  int offsets[$];
+  int points;
+  int seed;
+  int bursts;
+  int lengths[$];
+  int gaps[$];
+  if (!$value$plusargs("scan_seed=%d", seed)) begin
+    seed = 1;
+  end
+  void'($urandom(seed));
+  foreach (SCAN_OFFSETS[i]) offsets.push_back(SCAN_OFFSETS[i]);
+
+  // Repeat one starting point
+  if ($value$plusargs("scan_offset=%d", points)) begin
+    offsets.delete();
+    offsets.push_back(points);
+  end
+
+  // Draw further starting points over the six turns
+  if ($value$plusargs("scan_points=%d", points)) begin
+    offsets.delete();
+    repeat (points) offsets.push_back($urandom_range(1400, 0));
+  end
+
+  foreach (offsets[i]) begin
+    bursts = $urandom_range(4, 3);
+    lengths.delete();
+    gaps.delete();
+    repeat (bursts) begin
+      lengths.push_back($urandom_range(300, 100));
+      gaps.push_back($urandom_range(4, 1));
+    end
+    scan_from_tick(offsets[i], bursts, lengths, gaps);
+  end
+  host_wait(8);
+  expect_power_up_state();
+endtask
+
 // Memory test through the TAP
 
 task automatic bist_poll(input logic [31:0] until_bits, input int limit, output logic [31:0] result);

@@ -795,6 +795,7 @@ module nurbs_chip_tb;
           "reset_crossing": test_reset_crossing();
           "tap": test_tap();
           "scan_tap": test_scan_tap();
+          "scan_in_tick": test_scan_in_tick();
           "bist": test_bist();
           "bist_fault": test_bist_fault();
           default: fail($sformatf("unknown test %s", test_name));
