@@ -1277,6 +1277,16 @@ bench test that fails on the RTL before it (records faults-2 and faults-3):
   resumed, as the interface's Resets section requires (record faults-3, the
   bench's reset window check in every run).
 
+A fourth change touches assertions alone, and the synthesized netlist is
+byte for byte the one before it (record faults-4). Every assertion that
+checks the inputs or the state of logic behind a clock gate passes while
+scan_en is high, as the Gray-step assertions do: the start checks of
+``recip_divider`` (divisor nonzero, dividend below the divisor),
+``zero_divisor`` of ``div_sqrt_unit`` and ``select_current`` of
+``chan_seq``. A shift entered while the channels compute a tick stopped the
+RTL at the first of these (test scan_in_tick, second in the tap run). The
+BIST_EN assertion of ``mbist`` reads no gated register and is unchanged.
+
 The outline is fixed with the RTL: the die runs from (0, 0) to (3,360, 3,360)
 um and the core from (349.92, 351.54) to (3,009.60, 3,012.66) um. The die's
 area, 11,289,600 um2, is a goal of the limits (die_area_um2 at most that), and

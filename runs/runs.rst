@@ -502,6 +502,17 @@ global routing and DRC counts are blank until the design is routed.
      -
      -
      - `faults-3 <faults-3.rst>`_
+   * - faults-4
+     - LANES 2, ``be31a44`` (assertions on gated logic pass while scan_en is
+       high; netlist byte for byte as before)
+     - the sign-off's bench, 17 of 17, with test scan_in_tick in the tap run
+     -
+     -
+     -
+     -
+     -
+     -
+     - `faults-4 <faults-4.rst>`_
 
 Bench runs
 ----------

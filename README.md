@@ -360,7 +360,10 @@ only if U has reached the end of a segment with LAST. The tap run first
 runs `scan_tap` (`+test` takes a list): from power-up it shifts with
 test_mode and scan_en high and both clocks at 40 ns in phase, and while the
 chains shift it reads IDCODE and checks SAMPLE/PRELOAD and EXTEST, which
-must drive sp_data[5:0] over the scan outputs. The bist run captures BIST_RESULT every six TCK
+must drive sp_data[5:0] over the scan outputs. It then runs
+`scan_in_tick`, which enters the same shift with no reset 100, 500 and 900
+CLK_HOST cycles after a tick on six running channels, shifts in bursts with
+short captures, and reads IDCODE (record `faults-4`). The bist run captures BIST_RESULT every six TCK
 cycles at 147 ns in six marches, one per phase, so that some capture falls on
 each TCK cycle around the rise of done, and done must come with pass. The
 packets run reads U, STATUS and CTRL of one channel back to back through a
