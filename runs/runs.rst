@@ -480,6 +480,20 @@ global routing and DRC counts are blank until the design is routed.
      - CLK_CORE skew 0.512 ns and CLK_HOST 0.505 ns (own check); 50.8%
        utilization
      - `route-16 <route-16.rst>`_
+   * - route-17
+     - LANES 2, every stage from synthesis (``be31a44``; the netlist of
+       ``b899a1b``)
+     - filled GDS; the chip's sign-off in runs of some checks each, all
+       passed but routing's top layer item (``tool:``); no whole run; the ECO
+       built and its own checks passed, its sign-off not run
+     - 0.007 ns (sign-off, least, func and bist, slow), met
+     - 0
+     - met in every mode and corner (sign-off, least 0.026 ns, fast)
+     - 0
+     - 0 (router); drc no counted marker; lvs 25 of 25; antenna pass
+     - CLK_CORE skew 0.520 ns and CLK_HOST 0.518 ns (own check); 50.8%
+       utilization
+     - `route-17 <route-17.rst>`_
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)

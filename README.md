@@ -12,121 +12,134 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the final database of the run `route-16` (commit `baec754`),
+The picture is the final database of the run `route-17` (commit `be31a44`),
 drawn by `make picture-routed` (`scripts/layout_def.tcl` and
 `scripts/layout_picture.py`: wires and macros, without the supply grid and
 the fill); `doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
-The current RTL (commit `f5f9aa2`) is laid out in run `route-16` (record
-`runs/route-16.rst`). Its chip-level sign-off, run at commit `baec754`,
-did not run to its end: it was stopped at 09:29 UTC, 2 h 7 min after its start, because work had to stop. By then 24 checks had passed and none had failed; gatesim, mutants, rtl, goals and routing had not ended. **No layout of the current RTL is signed off yet**, and SIGNOFF PASS is not reached. The RTL changed after run `route-12` to mend three faults
-that tests at the pins found, each for the reasons that the specification's
-RTL freeze section gives: a segment that ends 256 or more knots after its
-start span ended at once, the Gray-step assertions stopped the RTL in scan
-shift (record `runs/faults-2.rst`, commit `dc0c3bd`), and the ports opened
-up to 24.9 ns before the core side had resumed from a reset (record
-`runs/faults-3.rst`, commit `f5f9aa2`).
+The current RTL (commit `be31a44`) is laid out in run `route-17` (record
+`runs/route-17.rst`), built from synthesis to the filled GDS. **No layout of
+the current RTL is signed off yet**, and SIGNOFF PASS is not reached: the
+chip's whole sign-off and the ECO level's have not run on `route-17`. The
+checks that ran on it, in runs of some checks each (`--only`), all passed
+but two items: the routing check's top layer item, which is a fault of the
+command, and one figure of the record check, against `runs/signoff.csv`
+rows that are still `route-12`'s.
 
-`route-16` was built in three steps. Each step ran `make gds NUM_CORES=12`
-in a copy of the previous step's build folder. Every earlier stage's input
-stamp matched, so `make` ran only the stages whose inputs had changed:
+The RTL changed after run `route-12` for the reasons that the
+specification's RTL freeze section gives. A segment that ends 256 or more
+knots after its start span ended at once (record `runs/faults-2.rst`,
+commit `dc0c3bd`). The ports opened up to 24.9 ns before the core side had
+resumed from a reset (record `runs/faults-3.rst`, commit `f5f9aa2`).
+Assertions on logic behind clock gates stopped the RTL in a scan shift: the
+Gray-step assertions in a shift from power-up (`dc0c3bd`), and the span
+unit's divider checks in a shift entered while the channels compute a tick
+(record `runs/faults-4.rst`, commit `be31a44`). Each has a bench test that
+fails on the RTL before its mend. The last change touches assertions alone,
+and its synthesized netlist is byte for byte that of `b899a1b`, whose
+synthesis inputs `route-14` to `route-16` laid out.
 
-- Run `route-14` (commit `f5f9aa2`, record `runs/route-14.rst`) built every
-  stage with one sizing round. Its sign-off failed setup by 0.021 ns on two
-  endpoints. The sizing stage had read +0.001 ns, and the route of its own
-  new nets took the rest. Its gate-level run of test scan_tap on the final
-  netlist also failed: under EXTEST with test_mode high, sp_data[5:0]
-  carried the scan chains' ends. `flow/scan_stitch.tcl` puts each chain's
-  scan-out mux after the boundary-scan cell and selects it by test_mode
-  alone, while the interface says that EXTEST overrides the scan outputs.
-  Every layout since the chains were stitched had this fault. The RTL and
-  the synthesized netlist have no stitched chains, so their runs pass.
-- Run `route-15` (commit `e44a3b5`, record `runs/route-15.rst`) runs the
-  sizing stage in two rounds, the second on the first round's routed wires.
-  Setup was met with 0.016 ns at its least. Its sign-off was stopped once
-  the scan-out fault was known. Its first round rebuilt `route-14`'s
-  database byte for byte.
-- Run `route-16` (commit `baec754`) adds `flow/scan_out_select.tcl` after
-  the sizing stage. The muxes' select is now test_mode AND (instruction !=
-  EXTEST), made by five new cells. They are legalized in the locked
-  placement, and their 9 nets are routed into the kept wires. The second
-  sizing round ran again, since its output has a new name, and rebuilt
-  `route-15`'s database byte for byte.
+`route-16`'s build folder was not on this machine, so `make gds
+NUM_CORES=12` built `route-17` from synthesis, with the stages of
+`route-16`: the repair stage, the sizing stage in two rounds on the routed
+wires, and `flow/scan_out_select.tcl`, which selects the scan-out muxes by
+test_mode AND (instruction != EXTEST). The back end took 3 h 17 min
+(16:06 to 19:23 UTC). It did not repeat `route-16` cell for cell: its
+sizing stage read -0.847 ns before its first round, where `route-14`'s
+read -1.011 ns. Its second round read +0.008 ns.
 
-The chip's sign-off of `route-16` (`signoff run signoff/nurbs_chip.toml --record -j 8`, version 1.6d, from 07:22 UTC, beside the own checks, the ECO's build and the hand-off views) passed lock, design, size, placement, structure, antenna, grid, equiv (6 of 6), crossings (21 of 21), power (5 of 5), bench (17 of 17), coverage (4 of 4), lvs (25 of 25), parasitics (3 of 3), electrical (28 of 28), slack (60 of 60), corners (15 of 15), ir (2 of 2), drc (3 of 3), macros (11 of 11), exceptions (3 of 3), clocks (24 of 24), constrained (26 of 26) and sdc (31 of 31). Setup is met at every corner (least 0.016 ns, func and bist at slow), hold in every mode and corner (least 0.063 ns, fast), and slew, load and fanout at every corner. Of gatesim's gate-level runs, 92 of 96 had ended, all passing, the four runs of test scan_tap on the final netlist among them (IDCODE, SAMPLE/PRELOAD and EXTEST on every output pin, sp_data[5:0] included); they failed on `route-14`. Nothing was recorded in `runs/signoff.csv`, since the run did not end.
+Sign-off of `route-17` (version 1.6d, at commit `df575d4`):
 
-The chip's own checks all passed on `route-16`: clocks (CLK_CORE 2.605 to
-3.117 ns, skew 0.512 ns; CLK_HOST 2.596 to 3.101 ns, skew 0.505 ns, against
-0.6 ns), utilization, decap, spares, density, routing layers, split nets,
-four-state and the scan flush. The scan flush first failed in its chain
-trace, which expected a select of test_mode alone. The trace now also
-accepts an AND with test_mode (commit `92b2c1b`, with `make
-scan-trace-fault`), and the flush then passed.
+- `signoff run signoff/nurbs_chip.toml --only` every check but gatesim,
+  mutants and coverage, `-j 8`, from 19:24 UTC: lock, design, size,
+  placement, structure, antenna, grid, crossings (21 of 21), equiv (6 of
+  6), macros (11 of 11), bench (17 of 17), parasitics (3 of 3), electrical
+  (28 of 28), slack (60 of 60), corners (15 of 15), exceptions (3 of 3),
+  constrained (26 of 26), clocks (24 of 24), sdc (31 of 31), power (5 of 5)
+  and rtl (6 of 6) passed. Routing passed 5 of 6 items; its top layer item
+  failed on the 49 bond pads, as on every padded layout (`tool:` row).
+  ir (2 of 2: 0.86% on VDD, 10.3 mV, and 0.76% on VSS), drc (3 of 3, the
+  main decks; 947 Pad.fR markers inside the kit's pad cells noted and not
+  counted), lvs (25 of 25) and goals (4 of 4) passed. The record check
+  failed one item of 17: excepted_endpoints is 23,072 against 23,010 in
+  `runs/signoff.csv`, whose rows are `route-12`'s; the whole run with
+  `--record` renews them. The run ended SIGNOFF FAIL on the record item,
+  with coverage, mutants and gatesim not run in it (20:29 UTC).
+- Setup is met in every mode and corner, with 0.007 ns at its least (func
+  and bist, slow); hold with 0.026 ns at its least (fast).
+- Mutants (2 of 2, with the seven survivors listed under Open) and coverage (4 of
+  4) passed on this RTL and bench in a run of their own (`--only
+  lock,design,mutants,coverage -j 3`).
+- gatesim has not run to its end on `route-17`. Its run (`--only gatesim
+  -j 3`, from 20:02 UTC) had 11 of 96 run logs ended at 20:55 UTC, every one with BENCH PASS (the workload run on both netlists from every start, and three curves runs on the final netlist), and was stopped with the session. The tap run
+  (`+test=scan_tap,scan_in_tick,tap`) was run by hand on the sign-off's
+  build of the final netlist, from three random starts and from all ones,
+  with the command lines that the sign-off writes: all four printed BENCH
+  PASS (590 us, about 87 s each).
 
-The metal-only ECO was built again on `route-16`'s final database by `make
-eco eco-synth`, beside the chip's sign-off. `flow/eco.tcl` chose
-`spare_363_inv` and `spare_363_mux2`, 52.0 um from the fault register,
-and touched six nets, with no antenna net. Its own checks passed: base
-layers equal in 56 layer pairs (and the check's fault caught), split nets,
-and routing layers (817,240 signal segments, none above Metal5). The ECO
-level's sign-off (`make eco-level SIGNOFF_ECO_JOBS=6`) was started beside
-the chip's at 08:10 UTC. The memory guard stopped it at 08:22 UTC, when 2.9
-GB of memory was left. By then lock, design, size, placement, structure,
-antenna, crossings (21 of 21), equiv (6 of 6), grid and frozen (6 of 6) had
-passed. **The ECO level of `route-16` is not signed off**, and the
-`nurbs_chip-eco` rows of `runs/signoff.csv` are still `route-12`'s.
+The chip's own checks all passed on `route-17`: clocks (CLK_CORE 2.683 to
+3.203 ns, skew 0.520 ns; CLK_HOST 2.639 to 3.158 ns, skew 0.518 ns, against
+0.6 ns), utilization (50.8%), decap (lowest tile 6.14%), spares (worst
+144.2 um), density, routing layers (819,572 signal segments, none above
+Metal5), split nets, four-state and the scan flush (six chains of 2,500 to
+2,501 flops).
+
+The metal-only ECO was built again on `route-17`'s final database by `make
+eco eco-synth`. `flow/eco.tcl` chose `spare_363_inv` and `spare_363_mux2`,
+52.0 um from the fault register, and touched six nets, with no antenna net.
+Its own checks passed: base layers equal in 56 layer pairs (`make
+check-base-layers`, and its fault caught), split nets, and routing layers
+(819,613 signal segments, none above Metal5). **The ECO level of
+`route-17` is not signed off**: `make eco-level` has not run on it.
 
 What is left, each with its cause in `signoff/pending` or under Open:
 
-- The chip's whole sign-off of `route-16` to its end (gatesim, mutants,
-  rtl, goals and routing had not ended), then the ECO level's, by `make
-  eco-level` in a run of its own, and the records of both in
-  `runs/signoff.csv`.
+- The chip's whole sign-off of `route-17` in one recorded run (`make
+  signoff` in the same build folder rebuilds nothing and runs it, with the
+  own checks and the ECO build), then the ECO level's by `make eco-level`
+  in a run of its own, and the records of both in `runs/signoff.csv`.
 - Routing's top layer item is a fault of the command (`tool:` row). It was
-  tried again in `route-14` with the same result; in `route-16` the routing
-  check had not ended when the sign-off was stopped. The own check `make
+  tried again on `route-17` with the same 49 ports. The own check `make
   check-routing-layers` stands in for it and passed.
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
-  alone; the later stage `flow/scan_out_select.tcl` drives their select.
-  Moving that into the stitch changes the placement stage's inputs (Open).
+  alone; the later stage `flow/scan_out_select.tcl` drives their select
+  (Open).
 - `flow/clock_balance.tcl` misses every clock gate with a generated name;
   the sizing stage delays those gates instead (Open).
 
-Every figure in the table below is `route-16`'s unless its row says
-otherwise: stages to the repair stage's route from `route-14`
-(`f5f9aa2`), the sizing stage from `route-15` (`e44a3b5`), and the
-scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
+Every figure in the table below is `route-17`'s unless its row says
+otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench items passing | all | 17 of 17 | `route-16` |
-| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-16` (bench `test=workload`, LANES 2) |
+| bench items passing | all | 17 of 17 | `route-17` (its runs took 144 s) |
+| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-17` (bench `test=workload`, LANES 2) |
 | worst correction step (model, LANES 2) | 140 at two lanes | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules and control logic | 85% and 70% | not ended in `route-16`'s sign-off (2 of 2, with seven survivors, in the sign-off runs of record `faults-3` on the same RTL) | `route-16` |
-| line and branch coverage | 90% | passed (4 of 4 items; 2 of 1,770 points left out with a reason) | `route-16` |
-| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 91,172 (190,213 cells less 99,041 buffers, `synth_stat.txt`); the size check passed | `route-16` (synthesis of `route-14`) |
-| setup after routing, sign-off, slow | 0 | met in every mode (least 0.016 ns, func and bist); met at typical (3.160 ns) and fast | `route-16` |
-| hold after routing, sign-off | 0 | met in every mode and corner (least 0.063 ns, fast) | `route-16` |
-| slew and load, sign-off (board-facing pad pins aside) | 0 | met at every corner (28 of 28 items); fanout met | `route-16` |
-| parasitics, sign-off | every loaded net | passed at every corner (3 of 3); the own check `make check-split-nets` found no split net | `route-16` |
-| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.596 to 3.101 ns | `route-16` |
-| clock skew per domain (own check) | 0.6 ns | 0.505 ns (CLK_HOST), 0.512 ns (CLK_CORE) | `route-16` |
-| IR drop (sign-off, workload) | 1.6% per rail | 0.86% VDD (10.3 mV), 0.76% VSS | `route-16` |
-| power (sign-off, workload) | none set | the power check passed (5 of 5); its figure was not recorded, since the run was stopped before it wrote its record | `route-16` |
-| utilization at the end | 53% | 50.8% | `route-16` |
-| decap in every 200 um square | 4% | lowest 6.14% | `route-16` |
-| spare flop within 150 um | 150 um | 144.2 um | `route-16` |
-| DRC and antenna in the router | 0 | 0 DRC; 0 antenna nets after each late stage's antenna round; the sign-off's antenna check passed | `route-16` |
-| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-16` |
-| LVS | match | 25 of 25 items | `route-16` |
-| scan flush, six chains | all bits through | passes, 2,500 to 2,501 flops each | `route-16` |
-| four-state simulation | no output unknown after reset | passes | `route-16` |
-| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`, 817,210 signal segments) | `route-16` |
-| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-16` |
-| ECO level: frozen, equiv, base layers | kept, equal | frozen 6 of 6, equiv 6 of 6 (a sign-off stopped by the memory guard); 6 nets touched; base layers equal (56 layer pairs). Not signed off | `route-16` |
-| back end, clean `make signoff` | one working window | not measured as one run: about 2 h 35 min to the repair stage's route (`route-14`, 12 threads), the sizing stage's two rounds 69 min, the scan-out select stage 13 min, the final stage and GDS 13 min, the chip's sign-off 2 h 7 min, stopped before its end, min on eight jobs | `route-14` to `route-16` |
+| mutants caught, all modules and control logic | 85% and 70% | 2 of 2 items, seven survivors, in a run of mutants and coverage alone on this RTL and bench | `df575d4` |
+| line and branch coverage | 90% | passed (4 of 4 items; 2 of 1,770 points left out with a reason), in the same run | `df575d4` |
+| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 91,172 (190,213 cells less 99,041 buffers, `synth_stat.txt`); the size check passed | `route-17` |
+| setup after routing, sign-off, slow | 0 | met in every mode (least 0.007 ns, func and bist); met at typical (2.701 ns) and fast (3.140 ns) | `route-17` |
+| hold after routing, sign-off | 0 | met in every mode and corner (least 0.026 ns, fast) | `route-17` |
+| slew and load, sign-off (board-facing pad pins aside) | 0 | met at every corner (28 of 28 items); fanout met | `route-17` |
+| parasitics, sign-off | every loaded net | passed at every corner (3 of 3); the own check `make check-split-nets` found no split net | `route-17` |
+| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.639 to 3.158 ns | `route-17` |
+| clock skew per domain (own check) | 0.6 ns | 0.518 ns (CLK_HOST), 0.520 ns (CLK_CORE) | `route-17` |
+| IR drop (sign-off, workload) | 1.6% per rail | 0.86% VDD (10.3 mV), 0.76% VSS (9.1 mV) | `route-17` |
+| power (sign-off, workload) | none set | 98.0 mW; the power check passed (5 of 5) | `route-17` |
+| utilization at the end | 53% | 50.8% | `route-17` |
+| decap in every 200 um square | 4% | lowest 6.14% | `route-17` |
+| spare flop within 150 um | 150 um | 144.2 um | `route-17` |
+| DRC and antenna in the router | 0 | 0 DRC; 0 antenna nets after each late stage's antenna round; the sign-off's antenna check passed | `route-17` |
+| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-17` |
+| LVS | match | 25 of 25 items | `route-17` |
+| scan flush, six chains | all bits through | passes, 2,500 to 2,501 flops each | `route-17` |
+| four-state simulation | no output unknown after reset | passes | `route-17` |
+| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`, 819,572 signal segments) | `route-17` |
+| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-17` |
+| ECO level: base layers, nets touched | kept, equal | base layers equal (56 layer pairs); 6 nets touched. Its sign-off has not run | `route-17` |
+| back end, clean `make signoff` | one working window | not measured as one run: the back end 3 h 17 min from synthesis to the filled GDS on 12 threads (`route-17`); the chip's sign-off took 2 h 7 min on eight jobs in `route-16` and was stopped before its end | `route-16`, `route-17` |
 | release bars, `signoff run --release` of both levels | SIGNOFF PASS | SIGNOFF FAIL at both: the chip 26 checks passed, the ECO level 27; failed slack, electrical, routing and parasitics; the record check equal to `route-9` (18 of 18 figures) | `release-1` (build of `route-9`, checkout of `c7cfadc`) |
 
 ### Closed
@@ -140,8 +153,9 @@ scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
 - The bit-exact reference model, the whole RTL at full width, and the bench
   with coverage above its bar. The five faults of record `faults-1`, the two
   of `faults-2` (a segment ending 256 or more knots after its start span,
-  and the Gray-step assertions in scan shift) and the reset window of
-  `faults-3` are mended, each with a test that failed before its mend.
+  and the Gray-step assertions in scan shift), the reset window of
+  `faults-3` and the divider assertions of `faults-4` in a shift entered
+  during a tick are mended, each with a test that failed before its mend.
 - Constraints for the func, shift and bist modes. Every port budget counts
   from its clock pin, as the pads are timed. The layout is built with CLK_HOST
   at the memory test's 8.333 ns, the lockup latches are bounded as crossings,
@@ -149,46 +163,50 @@ scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
 - The back end to a filled GDS with the seal ring, and `make signoff`, which
   rebuilds every result from a clean checkout to GDS and runs the whole
   sign-off of both levels with the own checks; runs `route-5`, `route-7`
-  to `route-12` and `route-16`.
+  to `route-12`, `route-16` and `route-17`.
 - The scan outputs under EXTEST: `flow/scan_out_select.tcl` selects the
   scan-out muxes only while test_mode is high and the instruction is not
-  EXTEST (`route-16`). The sign-off's gate-level run of test scan_tap on the
-  final netlist failed before it (`route-14`) and passed after it, in the four gate-level runs of `route-16`'s sign-off that ended before the run was stopped.
+  EXTEST (`route-16`, `route-17`). The sign-off's gate-level run of test
+  scan_tap on the final netlist failed before it (`route-14`) and passed
+  after it, in the four gate-level runs of `route-16`'s sign-off that ended
+  before the run was stopped.
 - Setup after routing: met in every mode and corner at the sign-off
-  (`route-16`, least 0.016 ns, func and bist, slow), by the sizing stage's
+  (`route-17`, least 0.007 ns, func and bist, slow), by the sizing stage's
   two rounds on the routed chip (`flow/route_sizing.tcl`, records
   `route-12` and `route-15`).
-- Hold: met in every mode and corner at the sign-off (`route-16`, least
-  0.063 ns at fast).
-- Clock skew (own check, `route-16`): CLK_CORE sinks from 2.605 to 3.117 ns
-  (0.512 ns) and CLK_HOST sinks from 2.596 to 3.101 ns (0.505 ns), against
+- Hold: met in every mode and corner at the sign-off (`route-17`, least
+  0.026 ns at fast).
+- Clock skew (own check, `route-17`): CLK_CORE sinks from 2.683 to 3.203 ns
+  (0.520 ns) and CLK_HOST sinks from 2.639 to 3.158 ns (0.518 ns), against
   0.6 ns; CLK_HOST insertion within 3.5 ns.
-- In `route-16` these sign-off checks of the chip passed: lock, design, size, placement, structure, antenna, grid, equiv (6 of 6), crossings (21 of 21), power (5 of 5), bench (17 of 17), coverage (4 of 4), lvs (25 of 25), parasitics (3 of 3), electrical (28 of 28), slack (60 of 60), corners (15 of 15), ir (2 of 2), drc (3 of 3), macros (11 of 11), exceptions (3 of 3), clocks (24 of 24), constrained (26 of 26) and sdc (31 of 31); gatesim, mutants, rtl, goals and routing had not ended when the run was stopped.
+- The sign-off checks of the chip that passed on `route-17`, in runs of
+  some checks each (Status).
 - drc: the kit's main decks; the kit's extra rules are not part of this
   sign-off: `signoff/nurbs_chip.toml` sets `decks.extra_rules = false`, as a
   release of over 10,000 cells does, and the command prints so on every run.
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
-  (349.92, 351.54)-(3,009.60, 3,012.66) um, and the three changes made since
-  with their reasons (records `place-6`, `faults-1`, `faults-2` and
-  `faults-3`).
-- `runs/signoff.csv`: the `nurbs_chip` rows written by `route-16`'s
-  `--record` run; the `nurbs_chip-eco` rows are still `route-12`'s.
-- Mutants at their bar on the current RTL (2 of 2 items in the sign-off runs
-  of record `faults-3`), with the project's own SRAM models, which plant
-  stuck bits on request, so that the bench runs the BIST's failure path
-  (record `mutants-4`). In `route-16`'s sign-off mutants had not ended.
+  (349.92, 351.54)-(3,009.60, 3,012.66) um, and the four changes made since
+  with their reasons (records `place-6`, `faults-1` to `faults-4`).
+- `runs/signoff.csv`: the rows of both levels are `route-12`'s, the last
+  whole sign-off that ended; no later run has written any.
+- Mutants at their bar on the current RTL and bench (2 of 2 items, seven
+  survivors, in a run of mutants and coverage alone at `df575d4`), with the
+  project's own SRAM models, which plant stuck bits on request, so that the
+  bench runs the BIST's failure path (record `mutants-4`).
 - A table of every timing exception with its endpoints in each mode, in the
   specification's constraints section, generated by
   `scripts/exception_counts.tcl` on `route-5`.
-- The metal-only ECO, built again on `route-16`'s final database by `make
+- The metal-only ECO, built again on `route-17`'s final database by `make
   eco eco-synth`: `flow/eco.tcl` chose `spare_363_inv` and
   `spare_363_mux2`, 52.0 um from the fault register, and touched six nets
   with no antenna net. Its own checks passed: base layers equal (56 layer
-  pairs, `make check-base-layers`), split nets, and routing layers (817,240
-  signal segments, none above Metal5). Its level's sign-off has not run to
-  its end on `route-16` (Open).
-- The hand-off views: `make -j2 handoff` made all 18 views of `route-16`'s
-  ECO level in 16 minutes beside the chip's sign-off (not committed).
+  pairs, `make check-base-layers`), split nets, and routing layers (819,613
+  signal segments, none above Metal5). Its level's sign-off has not run on
+  `route-17` (Open).
+- The hand-off views: `make -j2 handoff` made all 18 views of `route-17`'s
+  ECO level in 15 minutes beside a gate-level run (not committed). Its func
+  report reads 0.007 ns at its least, and its IR report (every input
+  toggling 0.1 times per clock) 61.5 mV at worst.
 - The timer correlation: the sign-off's slow and fast SPEFs are its
   extraction scaled by 1.12 and 0.88, which the flow now reads the same way,
   and wire values fitted to it (record `correlation-1`). On `route-11`'s
@@ -202,20 +220,24 @@ scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
 
 ### Open
 
-- The current RTL has no signed-off layout. The chip's sign-off of
-  `route-16` was stopped at 09:29 UTC with 24 checks passed and none
-  failed; gatesim (92 of 96 runs ended, all passing), mutants, rtl, goals
-  and routing had not ended, and nothing was recorded. A later `make
-  signoff` in the same build folder rebuilds nothing and runs it again.
-- The ECO level of `route-16` is not signed off: its sign-off beside the
-  chip's was stopped by the memory guard at 08:22 UTC with ten checks
-  passed and none failed (Status). `make eco-level` in a run of its own,
-  after the chip's sign-off, is still to run, and with it the
-  `nurbs_chip-eco` rows of `runs/signoff.csv`.
+- The current RTL has no signed-off layout. `route-17` passed every
+  sign-off check that ran on it but the routing check's top layer item
+  (`tool:`) and the record check's excepted_endpoints figure (23,072
+  against `route-12`'s 23,010), in runs of some checks each (Status), and
+  no whole run of the
+  chip's sign-off has run on it. A later `make signoff` in the same build
+  folder rebuilds nothing and runs it, with the own checks and the ECO
+  build. When the build folder is lost, the back end takes about 3 h 17 min
+  before it on 12 threads.
+- The ECO level of `route-17` is not signed off: `make eco-level` in a run
+  of its own, after the chip's sign-off, is still to run, and with it the
+  records of both levels in `runs/signoff.csv`.
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the stage `flow/scan_out_select.tcl` gives them their select on
-  the routed chip. Moving the select into the stitch would change the
-  placement stage's inputs, and so every stage of `route-16`. The stage
+  the routed chip. `route-17` was built from `route-16`'s stage inputs,
+  since the change that it lays out touches assertions alone; moving the
+  select into the stitch is a change of the flow, left for a layout made
+  for one. The stage
   takes the instruction bit that resets to 1 through an inverter, from the
   register's name and the flop's type (a flop that resets to 0 holds the
   inverse); it stops with an error if either is not as it expects, but it
@@ -224,25 +246,23 @@ scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
   are the 49 bond pads on TopMetal2, so it can't pass on a padded chip and
   stays in `signoff/pending` as a fault of the command (`tool:`). It was
   tried again in `route-12` (the command at version 1.6d) and failed the
-  same way, and again in `route-14`; in `route-16`'s sign-off it had not
-  ended when the run was stopped. The own check `make
-  check-routing-layers` stands in for it and passed on `route-16`'s
-  database (817,210 signal segments, none above Metal5) and on its ECO
-  build (817,240).
+  same way, and again in `route-14` and `route-17`. The own check `make
+  check-routing-layers` stands in for it and passed on `route-17`'s
+  database (819,572 signal segments, none above Metal5) and on its ECO build (819,613).
 - `flow/scan_out_select.tcl` repeats two blocks of `flow/route_sizing.tcl`:
   taking out the fill cells and legalizing the changed cells with every
   other cell locked, and collecting the nets on their pins and destroying
   their wires before the route. One procedure each in
   `flow/route_repair_finish.tcl` would serve both, but that file and
-  `flow/route_sizing.tcl` are inputs of the sizing stage, so moving them
-  there would build `route-16` again from its sizing stage.
+  `flow/route_sizing.tcl` are inputs of the sizing stage. `route-17` kept
+  `route-16`'s stage inputs, as the previous item gives.
 - `flow/clock_balance.tcl`, which the tree stage and the repair stage run,
   looks a clock gate up in the timer by its database name, which escapes
   the brackets of generated names, so it inserts no chain ahead of any gate
   with such a name (53 in `route-12`) and still marks that gate's sinks as
   delayed. This is why `route-11` missed the skew. The sizing stage looks
-  cells up by the timer's names and delayed those gates (in `route-16`, 43
-  chains in its first round and 4 in its second); the script itself is not
+  cells up by the timer's names and delayed those gates (in `route-17`, 45
+  chains in its first round and 9 in its second); the script itself is not
   mended, because mending it changes the inputs of the tree stage and
   every stage after it.
 - The sizing stage buffered one net four times in series
@@ -250,18 +270,19 @@ scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
   `_247975_`): the driver's net keeps its extracted wire until the route, so
   the stage read it over its slew limit again in each mode and buffered it
   again in `route-12`. One buffer would do; the stage does not yet check
-  whether a driver already feeds one of its buffers. In `route-16` neither
-  round buffered a net.
+  whether a driver already feeds one of its buffers. In `route-16` and
+  `route-17` neither round buffered a net.
 - The sizing stage reads hold on a split net from the old net's wires, so
   after its macro pin buffers it read hold at fast at -0.022 ns and undid
   one swap in the shift step on that reading in `route-12`; after the
-  route, hold was 0.075 ns in func and 0.007 ns in shift. `route-16`'s
-  first round buffered three macro pins and undid no swap.
+  route, hold was 0.075 ns in func and 0.007 ns in shift. `route-17`'s
+  first round buffered four macro pins and undid no swap.
 - Release 1.0 is not signed off: `make release` on `route-9`'s build
   failed at both levels on `route-9`'s four listed items, slack,
   electrical, routing and parasitics (record `release-1`), since a release
   leaves nothing open. No release is made from a later build.
-- Mutants: the bars were met in the sign-off runs of record `faults-3` on the current RTL (2 of 2 items); in `route-16`'s sign-off mutants had not ended, with seven survivors. Three were there before
+- Mutants: the bars were met on the current RTL and bench (2 of 2 items,
+  at `df575d4`), with seven survivors. Three were there before
   (record `mutants-4`): the BIST host engine's parking state and its
   HOST_DONE arm, which move a handshake where the interface leaves the
   timing free, and `host_pin_stop` without reset, which the stopped-clock
@@ -276,10 +297,18 @@ scan-out select stage, final stage, GDS and chip sign-off at `baec754`.
   the drain samples the target and the drop in one cycle, so with a drop of
   0 the target equals the read count that it would load, and nothing else
   writes that count while the channel drains. It is not proved.
-- The RTL bench takes about 165 to 182 s across its runs with the clock
-  gates simulated and the long_segment case (182 s in `route-16`'s
-  sign-off), against the sign-off's guidance of 40 s, so the mutants and
-  gatesim runs take longer (mutants 2,917 s on three jobs).
+- The RTL bench takes about 144 to 195 s across its runs with the clock
+  gates simulated and the long_segment case (144 s in `route-17`'s
+  sign-off, 195 s beside the back end), against the sign-off's guidance of
+  40 s, so the mutants and gatesim runs take longer (mutants 2,502 s on
+  three jobs at `df575d4`).
+- Test scan_in_tick enters the shift at fixed counts of CLK_HOST cycles
+  after a tick (100, 500 and 900). A change of the turns' timing can move
+  every point out of the window in which a divide starts, and the test
+  would then pass on the fault without a sign; on the RTL before its mend
+  only 100 and 500 fail. Its capture cycles between bursts still run every
+  assertion on the state that the shift left, and LANES 4 was not
+  simulated (record `faults-4`).
 - The kept-wire repair round (`make repair-round2`) removes the single-load
   buffer chains that it adds after its last hold repair, with no hold repair
   after that, and computes its list of changed nets in the fresh round too,
@@ -473,9 +502,9 @@ items (record `route-9`). In `route-11` the ECO was built again on the new
 final database, after its script was mended to take the fault register's D
 gate at any drive strength, and its level's sign-off ended SIGNOFF OPEN on
 the chip's three listed items (record `route-11`). In `route-12` it was
-built again on the sized chip (record `route-12`), and in `route-16` on the
-current RTL's chip, where its level's sign-off has not run to its end
-(record `route-16`).
+built again on the sized chip (record `route-12`), in `route-16`, and in
+`route-17` on the current RTL's chip, where its level's sign-off has not run
+(record `route-17`).
 
 ## Hand-off views
 
@@ -511,6 +540,9 @@ its least on CLK_CORE, and the IR report 60.5 mV at worst.
 On `route-16`'s ECO level, `make -j2 handoff` made all 18 views in 16
 minutes beside the chip's sign-off; the func report reads 0.02 ns at its
 least, as the sign-off does, and the IR report 61.5 mV at worst.
+On `route-17`'s ECO level it made all 18 views in 15 minutes beside a
+gate-level run; the func report reads 0.007 ns at its least, as the chip's
+sign-off does, and the IR report 61.5 mV at worst.
 The views are not committed. The board integration guide is
 `doc/integration.rst`, with `route-9`'s figures.
 
@@ -525,7 +557,10 @@ release (record `place-5`, from commit `a7c078d`), and so did the RTL
 (records `place-6` and `faults-1`), and so did synthesis (commit
 `3a992b3`), and a sizing stage was added to the flow (commits `3fb3375`
 and `2853bc9`); no release has been made from them. Run `route-12` built
-them; `route-16` built the current RTL, and its figures are in the Status table. Its `runs/signoff.csv` rows of the chip replace the earlier ones, while the ECO level's rows are still `route-12`'s, since that level's sign-off has not run to its end on `route-16`. Release 1.0 is not signed off: the release bars
+them; `route-17` built the current RTL, and its figures are in the Status
+table. The `runs/signoff.csv` rows of both levels are still `route-12`'s,
+since no whole sign-off has ended on a later layout. Release 1.0 is not
+signed off: the release bars
 failed at both levels on four items, which `signoff/pending` lists with
 their figures and causes.
 
