@@ -88,7 +88,10 @@ some checks each, not in one whole run, so nothing was recorded in
   beside the back end: mutants 2 of 2 (2,502 s) with seven survivors, the
   seven that the README lists under Open, and coverage 4 of 4.
 - gatesim has not run to its end on ``route-17``. Its run (``--only gatesim
-  -j 3``, from 20:02 UTC) had 11 of 96 run logs ended at 20:55 UTC, every one with BENCH PASS (the workload run on both netlists from every start, and three curves runs on the final netlist), and was stopped with the session. The tap run
+  -j 3``, from 20:02 UTC) had 11 of 96 run logs ended at 20:55 UTC, every
+  one with BENCH PASS (the workload run on both netlists from every start,
+  and three curves runs on the final netlist), and was stopped with the
+  session. The tap run
   (``+test=scan_tap,scan_in_tick,tap``) was run by hand on the sign-off's
   build of the final netlist, from three random starts and from all ones,
   with the command lines that the sign-off writes: all four printed BENCH

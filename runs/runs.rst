@@ -484,7 +484,8 @@ global routing and DRC counts are blank until the design is routed.
      - LANES 2, every stage from synthesis (``be31a44``; the netlist of
        ``b899a1b``)
      - filled GDS; the chip's sign-off in runs of some checks each, all
-       passed but routing's top layer item (``tool:``); no whole run; the ECO
+       passed but routing's top layer item (``tool:``) and the record
+       check's excepted_endpoints against route-12's rows; no whole run; the ECO
        built and its own checks passed, its sign-off not run
      - 0.007 ns (sign-off, least, func and bist, slow), met
      - 0

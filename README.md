@@ -69,11 +69,14 @@ Sign-off of `route-17` (version 1.6d, at commit `df575d4`):
   with coverage, mutants and gatesim not run in it (20:29 UTC).
 - Setup is met in every mode and corner, with 0.007 ns at its least (func
   and bist, slow); hold with 0.026 ns at its least (fast).
-- Mutants (2 of 2, with the seven survivors listed under Open) and coverage (4 of
-  4) passed on this RTL and bench in a run of their own (`--only
-  lock,design,mutants,coverage -j 3`).
+- Mutants (2 of 2, with the seven survivors listed under Open) and
+  coverage (4 of 4) passed on this RTL and bench in a run of their own
+  (`--only lock,design,mutants,coverage -j 3`).
 - gatesim has not run to its end on `route-17`. Its run (`--only gatesim
-  -j 3`, from 20:02 UTC) had 11 of 96 run logs ended at 20:55 UTC, every one with BENCH PASS (the workload run on both netlists from every start, and three curves runs on the final netlist), and was stopped with the session. The tap run
+  -j 3`, from 20:02 UTC) had 11 of 96 run logs ended at 20:55 UTC, every
+  one with BENCH PASS (the workload run on both netlists from every start,
+  and three curves runs on the final netlist), and was stopped with the
+  session. The tap run
   (`+test=scan_tap,scan_in_tick,tap`) was run by hand on the sign-off's
   build of the final netlist, from three random starts and from all ones,
   with the command lines that the sign-off writes: all four printed BENCH
@@ -110,7 +113,9 @@ What is left, each with its cause in `signoff/pending` or under Open:
   the sizing stage delays those gates instead (Open).
 
 Every figure in the table below is `route-17`'s unless its row says
-otherwise.
+otherwise: its stages ran at `be31a44` (synthesis to the sizing stage) and
+`df575d4` (the later stages, with the same inputs), and its sign-off runs,
+own checks and ECO build at `df575d4`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -223,9 +228,10 @@ otherwise.
 - The current RTL has no signed-off layout. `route-17` passed every
   sign-off check that ran on it but the routing check's top layer item
   (`tool:`) and the record check's excepted_endpoints figure (23,072
-  against `route-12`'s 23,010), in runs of some checks each (Status), and
-  no whole run of the
-  chip's sign-off has run on it. A later `make signoff` in the same build
+  against `route-12`'s 23,010, a row in `signoff/pending`), in runs of
+  some checks each (Status), and
+  no whole run of the chip's sign-off has run on it. A later `make signoff`
+  in the same build
   folder rebuilds nothing and runs it, with the own checks and the ECO
   build. When the build folder is lost, the back end takes about 3 h 17 min
   before it on 12 threads.
@@ -248,7 +254,8 @@ otherwise.
   tried again in `route-12` (the command at version 1.6d) and failed the
   same way, and again in `route-14` and `route-17`. The own check `make
   check-routing-layers` stands in for it and passed on `route-17`'s
-  database (819,572 signal segments, none above Metal5) and on its ECO build (819,613).
+  database (819,572 signal segments, none above Metal5) and on its ECO
+  build (819,613).
 - `flow/scan_out_select.tcl` repeats two blocks of `flow/route_sizing.tcl`:
   taking out the fill cells and legalizing the changed cells with every
   other cell locked, and collecting the nets on their pins and destroying
