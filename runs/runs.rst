@@ -495,6 +495,21 @@ global routing and DRC counts are blank until the design is routed.
      - CLK_CORE skew 0.520 ns and CLK_HOST 0.518 ns (own check); 50.8%
        utilization
      - `route-17 <route-17.rst>`_
+   * - route-18
+     - LANES 2, route-17's stage inputs from synthesis (``c5d050d``; the RTL
+       of ``be31a44``)
+     - filled GDS and both levels' whole sign-offs, recorded: the chip
+       SIGNOFF FAIL (28 passed; the record check's stale pending row, since
+       removed; routing open on its ``tool:`` item), the ECO level SIGNOFF
+       OPEN (29 passed; routing open on its ``tool:`` item)
+     - 0.009 ns (sign-off, least, func and bist, slow), met
+     - 0
+     - met in every mode and corner (sign-off, least 0.063 ns, fast)
+     - 0
+     - 0 (router); drc no counted marker; lvs 25 of 25; antenna pass
+     - CLK_CORE skew 0.519 ns and CLK_HOST 0.518 ns (own check); 50.8%
+       utilization
+     - `route-18 <route-18.rst>`_
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)
