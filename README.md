@@ -12,21 +12,39 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the final database of the run `route-17` (commit `be31a44`),
+The picture is the final database of the run `route-18` (commit `c5d050d`,
+the RTL of `be31a44`),
 drawn by `make picture-routed` (`scripts/layout_def.tcl` and
 `scripts/layout_picture.py`: wires and macros, without the supply grid and
 the fill); `doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
-The current RTL (commit `be31a44`) is laid out in run `route-17` (record
-`runs/route-17.rst`), built from synthesis to the filled GDS. **No layout of
-the current RTL is signed off yet**, and SIGNOFF PASS is not reached: the
-chip's whole sign-off and the ECO level's have not run on `route-17`. The
-checks that ran on it, in runs of some checks each (`--only`), all passed
-but two items: the routing check's top layer item, which is a fault of the
-command, and one figure of the record check, against `runs/signoff.csv`
-rows that are still `route-12`'s.
+The current RTL (commit `be31a44`) is laid out in run `route-18` (record
+`runs/route-18.rst`), built from synthesis to the filled GDS by `make gds
+NUM_CORES=12` in a clean checkout of commit `c5d050d`, with the stage
+inputs of `route-17`, whose build folder was not on this machine. Both
+levels' whole sign-offs ran on it, each in one recorded run (`make signoff
+SIGNOFF_FULL_JOBS=10 SIGNOFF_ECO_JOBS=12` in the same checkout, version
+1.6d), and `runs/signoff.csv` holds both levels' rows from them. **SIGNOFF
+PASS is not reached at either level**, so no layout is signed off:
+
+- The chip (17:39 to 19:08 UTC, 10 jobs): `SIGNOFF FAIL nurbs_chip (not
+  signed off): 28 passed; failed: record; open: routing`. Every other check
+  passed, gatesim included (24 of 24), and routing's top layer item is the
+  `tool:` row in `signoff/pending`. The record check's
+  one item failed because `signoff/pending` still held the row that waited
+  for this run to renew the excepted_endpoints figure ("nothing fails under
+  the pending row nurbs_chip:record:excepted_endpoints: remove the row").
+  The run renewed it (23,066), and the row is gone from `signoff/pending`;
+  the chip's verdict without it has not been read in a whole run.
+- The ECO level (19:09 to 20:33 UTC, 12 jobs): `SIGNOFF OPEN
+  nurbs_chip-eco (not signed off): 29 passed; open: routing`. It is open
+  only on routing's top layer item (`tool:` row); frozen (6 of 6), equiv
+  (6 of 6), bench (17 of 17), gatesim (24 of 24), slack (60 of 60; least
+  0.009 ns setup, 0.063 ns hold), electrical (28 of 28), drc (3 of 3), lvs
+  (25 of 25), ir (0.86% VDD) and goals (8 of 8) are among the passes. This
+  is the level that a release delivers.
 
 The RTL changed after run `route-12` for the reasons that the
 specification's RTL freeze section gives. A segment that ends 256 or more
@@ -37,114 +55,78 @@ Assertions on logic behind clock gates stopped the RTL in a scan shift: the
 Gray-step assertions in a shift from power-up (`dc0c3bd`), and the span
 unit's divider checks in a shift entered while the channels compute a tick
 (record `runs/faults-4.rst`, commit `be31a44`). Each has a bench test that
-fails on the RTL before its mend. The last change touches assertions alone,
-and its synthesized netlist is byte for byte that of `b899a1b`, whose
-synthesis inputs `route-14` to `route-16` laid out.
+fails on the RTL before its mend, and `route-18`'s GDS carries every mend:
+its sign-off ran the bench (17 of 17) and gatesim (24 of 24), with case
+long_segment and the reset-window checks, on the synthesized and the final
+netlist. The last RTL change touches assertions alone, and its synthesized
+netlist is byte for byte that of `b899a1b`.
 
-`route-16`'s build folder was not on this machine, so `make gds
-NUM_CORES=12` built `route-17` from synthesis, with the stages of
-`route-16`: the repair stage, the sizing stage in two rounds on the routed
-wires, and `flow/scan_out_select.tcl`, which selects the scan-out muxes by
-test_mode AND (instruction != EXTEST). The back end took 3 h 17 min
-(16:06 to 19:23 UTC). It did not repeat `route-16` cell for cell: its
-sizing stage read -0.847 ns before its first round, where `route-14`'s
-read -1.011 ns. Its second round read +0.008 ns.
+The back end took 3 h 11 min (14:28 to 17:39 UTC): the repair stage, the
+sizing stage in two rounds on the routed wires (-0.354 ns on 8 endpoints
+before its first round, -0.007 ns on 1 before its second, +0.009 ns
+after), and `flow/scan_out_select.tcl`, which selects the scan-out muxes by
+test_mode AND (instruction != EXTEST). It did not repeat `route-17`: its
+repair stage read -0.277 ns on 22 endpoints before its session, where
+`route-17`'s read -0.306 ns on 26.
 
-Sign-off of `route-17` (version 1.6d, at commit `df575d4`):
-
-- `signoff run signoff/nurbs_chip.toml --only` every check but gatesim,
-  mutants and coverage, `-j 8`, from 19:24 UTC: lock, design, size,
-  placement, structure, antenna, grid, crossings (21 of 21), equiv (6 of
-  6), macros (11 of 11), bench (17 of 17), parasitics (3 of 3), electrical
-  (28 of 28), slack (60 of 60), corners (15 of 15), exceptions (3 of 3),
-  constrained (26 of 26), clocks (24 of 24), sdc (31 of 31), power (5 of 5)
-  and rtl (6 of 6) passed. Routing passed 5 of 6 items; its top layer item
-  failed on the 49 bond pads, as on every padded layout (`tool:` row).
-  ir (2 of 2: 0.86% on VDD, 10.3 mV, and 0.76% on VSS), drc (3 of 3, the
-  main decks; 947 Pad.fR markers inside the kit's pad cells noted and not
-  counted), lvs (25 of 25) and goals (4 of 4) passed. The record check
-  failed one item of 17: excepted_endpoints is 23,072 against 23,010 in
-  `runs/signoff.csv`, whose rows are `route-12`'s; the whole run with
-  `--record` renews them. The run ended SIGNOFF FAIL on the record item,
-  with coverage, mutants and gatesim not run in it (20:29 UTC).
-- Setup is met in every mode and corner, with 0.007 ns at its least (func
-  and bist, slow); hold with 0.026 ns at its least (fast).
-- Mutants (2 of 2, with the seven survivors listed under Open) and
-  coverage (4 of 4) passed on this RTL and bench in a run of their own
-  (`--only lock,design,mutants,coverage -j 3`).
-- gatesim has not run to its end on `route-17`. Its run (`--only gatesim
-  -j 3`, from 20:02 UTC) had 11 of 96 run logs ended at 20:55 UTC, every
-  one with BENCH PASS (the workload run on both netlists from every start,
-  and three curves runs on the final netlist), and was stopped with the
-  session. The tap run
-  (`+test=scan_tap,scan_in_tick,tap`) was run by hand on the sign-off's
-  build of the final netlist, from three random starts and from all ones,
-  with the command lines that the sign-off writes: all four printed BENCH
-  PASS (590 us, about 87 s each).
-
-The chip's own checks all passed on `route-17`: clocks (CLK_CORE 2.683 to
-3.203 ns, skew 0.520 ns; CLK_HOST 2.639 to 3.158 ns, skew 0.518 ns, against
+The chip's own checks all passed on `route-18`: clocks (CLK_CORE 2.679 to
+3.198 ns, skew 0.519 ns; CLK_HOST 2.579 to 3.098 ns, skew 0.518 ns, against
 0.6 ns), utilization (50.8%), decap (lowest tile 6.14%), spares (worst
-144.2 um), density, routing layers (819,572 signal segments, none above
+144.2 um), density, routing layers (817,907 signal segments, none above
 Metal5), split nets, four-state and the scan flush (six chains of 2,500 to
-2,501 flops).
-
-The metal-only ECO was built again on `route-17`'s final database by `make
-eco eco-synth`. `flow/eco.tcl` chose `spare_363_inv` and `spare_363_mux2`,
-52.0 um from the fault register, and touched six nets, with no antenna net.
-Its own checks passed: base layers equal in 56 layer pairs (`make
-check-base-layers`, and its fault caught), split nets, and routing layers
-(819,613 signal segments, none above Metal5). **The ECO level of
-`route-17` is not signed off**: `make eco-level` has not run on it.
+2,501 flops). The metal-only ECO (`flow/eco.tcl`: `spare_363_inv` and
+`spare_363_mux2`, 52.0 um from the fault register, six nets touched, no
+antenna net) passed its own checks: base layers equal in 56 layer pairs
+(and the check's fault caught), split nets, and routing layers (817,937
+signal segments, none above Metal5).
 
 What is left, each with its cause in `signoff/pending` or under Open:
 
-- The chip's whole sign-off of `route-17` in one recorded run (`make
-  signoff` in the same build folder rebuilds nothing and runs it, with the
-  own checks and the ECO build), then the ECO level's by `make eco-level`
-  in a run of its own, and the records of both in `runs/signoff.csv`.
+- A whole run of the chip's sign-off with the record row gone from
+  `signoff/pending` (`make signoff` in the same build folder runs it
+  again, with the ECO level's), to read the chip's verdict without it.
 - Routing's top layer item is a fault of the command (`tool:` row). It was
-  tried again on `route-17` with the same 49 ports. The own check `make
-  check-routing-layers` stands in for it and passed.
+  tried again at both levels of `route-18` with the same 49 ports. The own
+  check `make check-routing-layers` stands in for it and passed at both.
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the later stage `flow/scan_out_select.tcl` drives their select
   (Open).
 - `flow/clock_balance.tcl` misses every clock gate with a generated name;
   the sizing stage delays those gates instead (Open).
 
-Every figure in the table below is `route-17`'s unless its row says
-otherwise: its stages ran at `be31a44` (synthesis to the sizing stage) and
-`df575d4` (the later stages, with the same inputs), and its sign-off runs,
-own checks and ECO build at `df575d4`.
+Every figure in the table below is `route-18`'s unless its row says
+otherwise: its stages, sign-off runs, own checks and ECO build ran at
+`c5d050d`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench items passing | all | 17 of 17 | `route-17` (its runs took 144 s) |
-| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-17` (bench `test=workload`, LANES 2) |
+| bench items passing | all | 17 of 17 | `route-18` (its runs took 143 s) |
+| longest correction step, channel, tick (bench) | 140, 608, 3,750 cycles at two lanes | 122, 525, 3,050 | `route-18` (bench `test=workload`, LANES 2) |
 | worst correction step (model, LANES 2) | 140 at two lanes | 140 | `python3 model/nurbs_model.py` |
-| mutants caught, all modules and control logic | 85% and 70% | 2 of 2 items, seven survivors, in a run of mutants and coverage alone on this RTL and bench | `df575d4` |
-| line and branch coverage | 90% | passed (4 of 4 items; 2 of 1,770 points left out with a reason), in the same run | `df575d4` |
-| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 91,172 (190,213 cells less 99,041 buffers, `synth_stat.txt`); the size check passed | `route-17` |
-| setup after routing, sign-off, slow | 0 | met in every mode (least 0.007 ns, func and bist); met at typical (2.701 ns) and fast (3.140 ns) | `route-17` |
-| hold after routing, sign-off | 0 | met in every mode and corner (least 0.026 ns, fast) | `route-17` |
-| slew and load, sign-off (board-facing pad pins aside) | 0 | met at every corner (28 of 28 items); fanout met | `route-17` |
-| parasitics, sign-off | every loaded net | passed at every corner (3 of 3); the own check `make check-split-nets` found no split net | `route-17` |
-| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.639 to 3.158 ns | `route-17` |
-| clock skew per domain (own check) | 0.6 ns | 0.518 ns (CLK_HOST), 0.520 ns (CLK_CORE) | `route-17` |
-| IR drop (sign-off, workload) | 1.6% per rail | 0.86% VDD (10.3 mV), 0.76% VSS (9.1 mV) | `route-17` |
-| power (sign-off, workload) | none set | 98.0 mW; the power check passed (5 of 5) | `route-17` |
-| utilization at the end | 53% | 50.8% | `route-17` |
-| decap in every 200 um square | 4% | lowest 6.14% | `route-17` |
-| spare flop within 150 um | 150 um | 144.2 um | `route-17` |
-| DRC and antenna in the router | 0 | 0 DRC; 0 antenna nets after each late stage's antenna round; the sign-off's antenna check passed | `route-17` |
-| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-17` |
-| LVS | match | 25 of 25 items | `route-17` |
-| scan flush, six chains | all bits through | passes, 2,500 to 2,501 flops each | `route-17` |
-| four-state simulation | no output unknown after reset | passes | `route-17` |
-| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`, 819,572 signal segments) | `route-17` |
-| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-17` |
-| ECO level: base layers, nets touched | kept, equal | base layers equal (56 layer pairs); 6 nets touched. Its sign-off has not run | `route-17` |
-| back end, clean `make signoff` | one working window | not measured as one run: the back end 3 h 17 min from synthesis to the filled GDS on 12 threads (`route-17`); the chip's sign-off took 2 h 7 min on eight jobs in `route-16` and was stopped before its end | `route-16`, `route-17` |
+| mutants caught, all modules and control logic | 85% and 70% | 86.7% (26 of 30) and 85% (17 of 20), seven survivors | `route-18` (the chip's sign-off) |
+| line and branch coverage | 90% | 99.18% and 98.84% (2 of 1,770 points left out with a reason) | `route-18` (the chip's sign-off) |
+| logic cells at synthesis (buffers aside) | about 32,000 (sign-off bar 96,000) | 91,087 of 190,179 cells (the size check's count; `synth_stat.txt` reads 190,213 cells); the size check passed | `route-18` |
+| setup after routing, sign-off, slow | 0 | met in every mode (least 0.009 ns, func and bist); met at typical (3.201 ns) and fast (3.444 ns) | `route-18` |
+| hold after routing, sign-off | 0 | met in every mode and corner (least 0.063 ns, fast) | `route-18` |
+| slew and load, sign-off (board-facing pad pins aside) | 0 | met at every corner (28 of 28 items); fanout met | `route-18` |
+| parasitics, sign-off | every loaded net | passed at every corner (3 of 3); the own check `make check-split-nets` found no split net | `route-18` |
+| gate-level runs, sign-off | every bench run on the synthesized and final netlists | 24 of 24 (three random starts and all ones each) at the chip, 24 of 24 at the ECO level | `route-18` |
+| CLK_HOST insertion, every sink (own check) | 3.5 ns | 2.579 to 3.098 ns | `route-18` |
+| clock skew per domain (own check) | 0.6 ns | 0.518 ns (CLK_HOST), 0.519 ns (CLK_CORE) | `route-18` |
+| IR drop (sign-off, workload) | 1.6% per rail | 0.86% VDD (10.3 mV), 0.76% VSS (9.1 mV) | `route-18` |
+| power (sign-off, workload) | none set | 98.1 mW; the power check passed (5 of 5) | `route-18` |
+| utilization at the end | 53% | 50.8% | `route-18` |
+| decap in every 200 um square | 4% | lowest 6.14% | `route-18` |
+| spare flop within 150 um | 150 um | 144.2 um | `route-18` |
+| DRC and antenna in the router | 0 | 0 DRC; 0 antenna nets after each late stage's antenna round; the sign-off's antenna check passed | `route-18` |
+| DRC, kit decks on the filled GDS | 0 | 0 counted markers, main decks without the kit's extra rules (947 Pad.fR markers inside the kit's pad cells, which the check notes and does not count) | `route-18` |
+| LVS | match | 25 of 25 items | `route-18` |
+| scan flush, six chains | all bits through | passes, 2,500 to 2,501 flops each | `route-18` |
+| four-state simulation | no output unknown after reset | passes | `route-18` |
+| signal routing layers | Metal1 to Metal5 | Metal2 to Metal5, no shape above (`make check-routing-layers`, 817,907 signal segments) | `route-18` |
+| die | square, at most 11,289,600 um2 | 3.36 mm (11,289,600 um2; core 2.66 mm) | `route-18` |
+| ECO level: base layers, nets touched, sign-off | kept, equal; SIGNOFF PASS | base layers equal (56 layer pairs); 6 nets touched; its whole sign-off SIGNOFF OPEN, 29 passed, open only on routing's `tool:` item | `route-18` |
+| back end and both sign-offs from synthesis | one working window | 6 h 5 min in two commands: `make gds` 3 h 11 min on 12 threads, then `make signoff` 2 h 54 min (the chip's sign-off 89 min on ten jobs beside the own checks and the ECO build, the ECO level's 84 min on twelve); not one clean `make signoff` | `route-18` |
 | release bars, `signoff run --release` of both levels | SIGNOFF PASS | SIGNOFF FAIL at both: the chip 26 checks passed, the ECO level 27; failed slack, electrical, routing and parasitics; the record check equal to `route-9` (18 of 18 figures) | `release-1` (build of `route-9`, checkout of `c7cfadc`) |
 
 ### Closed
@@ -168,48 +150,51 @@ own checks and ECO build at `df575d4`.
 - The back end to a filled GDS with the seal ring, and `make signoff`, which
   rebuilds every result from a clean checkout to GDS and runs the whole
   sign-off of both levels with the own checks; runs `route-5`, `route-7`
-  to `route-12`, `route-16` and `route-17`.
+  to `route-12` and `route-16` to `route-18`.
 - The scan outputs under EXTEST: `flow/scan_out_select.tcl` selects the
   scan-out muxes only while test_mode is high and the instruction is not
-  EXTEST (`route-16`, `route-17`). The sign-off's gate-level run of test
+  EXTEST (`route-16` to `route-18`). The sign-off's gate-level run of test
   scan_tap on the final netlist failed before it (`route-14`) and passed
-  after it, in the four gate-level runs of `route-16`'s sign-off that ended
-  before the run was stopped.
+  after it, from every start, in the chip's whole sign-off of `route-18`
+  (gatesim 24 of 24).
 - Setup after routing: met in every mode and corner at the sign-off
-  (`route-17`, least 0.007 ns, func and bist, slow), by the sizing stage's
+  (`route-18`, least 0.009 ns, func and bist, slow), by the sizing stage's
   two rounds on the routed chip (`flow/route_sizing.tcl`, records
   `route-12` and `route-15`).
-- Hold: met in every mode and corner at the sign-off (`route-17`, least
-  0.026 ns at fast).
-- Clock skew (own check, `route-17`): CLK_CORE sinks from 2.683 to 3.203 ns
-  (0.520 ns) and CLK_HOST sinks from 2.639 to 3.158 ns (0.518 ns), against
+- Hold: met in every mode and corner at the sign-off (`route-18`, least
+  0.063 ns at fast).
+- Clock skew (own check, `route-18`): CLK_CORE sinks from 2.679 to 3.198 ns
+  (0.519 ns) and CLK_HOST sinks from 2.579 to 3.098 ns (0.518 ns), against
   0.6 ns; CLK_HOST insertion within 3.5 ns.
-- The sign-off checks of the chip that passed on `route-17`, in runs of
-  some checks each (Status).
+- Every check of both levels' whole sign-offs of `route-18` that Status
+  does not list as failed or open.
 - drc: the kit's main decks; the kit's extra rules are not part of this
   sign-off: `signoff/nurbs_chip.toml` sets `decks.extra_rules = false`, as a
   release of over 10,000 cells does, and the command prints so on every run.
 - The RTL freeze, with the die (0, 0)-(3,360, 3,360) um and the core
   (349.92, 351.54)-(3,009.60, 3,012.66) um, and the four changes made since
   with their reasons (records `place-6`, `faults-1` to `faults-4`).
-- `runs/signoff.csv`: the rows of both levels are `route-12`'s, the last
-  whole sign-off that ended; no later run has written any.
-- Mutants at their bar on the current RTL and bench (2 of 2 items, seven
-  survivors, in a run of mutants and coverage alone at `df575d4`), with the
+- `runs/signoff.csv`: the rows of both levels are `route-18`'s, written by
+  the recorded whole sign-off of each level.
+- Mutants at their bar on the current RTL and bench (2 of 2 items, 26 of
+  30 and control 17 of 20, seven survivors, in the chip's sign-off of
+  `route-18`), with the
   project's own SRAM models, which plant stuck bits on request, so that the
   bench runs the BIST's failure path (record `mutants-4`).
 - A table of every timing exception with its endpoints in each mode, in the
   specification's constraints section, generated by
   `scripts/exception_counts.tcl` on `route-5`.
-- The metal-only ECO, built again on `route-17`'s final database by `make
+- The metal-only ECO, built again on `route-18`'s final database by `make
   eco eco-synth`: `flow/eco.tcl` chose `spare_363_inv` and
   `spare_363_mux2`, 52.0 um from the fault register, and touched six nets
   with no antenna net. Its own checks passed: base layers equal (56 layer
-  pairs, `make check-base-layers`), split nets, and routing layers (819,613
-  signal segments, none above Metal5). Its level's sign-off has not run on
-  `route-17` (Open).
+  pairs, `make check-base-layers`, and its fault caught), split nets, and
+  routing layers (817,937 signal segments, none above Metal5). Its level's
+  whole sign-off ended SIGNOFF OPEN, open only on the routing check's
+  `tool:` item (29 passed).
 - The hand-off views: `make -j2 handoff` made all 18 views of `route-17`'s
-  ECO level in 15 minutes beside a gate-level run (not committed). Its func
+  ECO level in 15 minutes beside a gate-level run (not committed); they
+  were not made again on `route-18`. Its func
   report reads 0.007 ns at its least, and its IR report (every input
   toggling 0.1 times per clock) 61.5 mV at worst.
 - The timer correlation: the sign-off's slow and fast SPEFs are its
@@ -225,22 +210,20 @@ own checks and ECO build at `df575d4`.
 
 ### Open
 
-- The current RTL has no signed-off layout. `route-17` passed every
-  sign-off check that ran on it but the routing check's top layer item
-  (`tool:`) and the record check's excepted_endpoints figure (23,072
-  against `route-12`'s 23,010, a row in `signoff/pending`), in runs of
-  some checks each (Status), and
-  no whole run of the chip's sign-off has run on it. A later `make signoff`
-  in the same build
-  folder rebuilds nothing and runs it, with the own checks and the ECO
-  build. When the build folder is lost, the back end takes about 3 h 17 min
-  before it on 12 threads.
-- The ECO level of `route-17` is not signed off: `make eco-level` in a run
-  of its own, after the chip's sign-off, is still to run, and with it the
-  records of both levels in `runs/signoff.csv`.
+- No layout is signed off. On `route-18` the ECO level's whole sign-off
+  is open only on routing's top layer item (`tool:`), and the chip's ended
+  SIGNOFF FAIL on one item of the record check: `signoff/pending` still
+  held the row that waited for that run to renew the excepted_endpoints
+  figure, and the check asks for the row to be removed once nothing fails
+  under it. The row is gone, but no whole run of the chip's sign-off has
+  read the chip's verdict without it. `make signoff` in the same build
+  folder runs both levels' sign-offs again (about 3 h); when the build
+  folder is lost, `make gds` takes about 3 h 11 min before it on 12
+  threads.
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the stage `flow/scan_out_select.tcl` gives them their select on
-  the routed chip. `route-17` was built from `route-16`'s stage inputs,
+  the routed chip. `route-17` and `route-18` were built from `route-16`'s
+  stage inputs,
   since the change that it lays out touches assertions alone; moving the
   select into the stitch is a change of the flow, left for a layout made
   for one. The stage
@@ -252,24 +235,24 @@ own checks and ECO build at `df575d4`.
   are the 49 bond pads on TopMetal2, so it can't pass on a padded chip and
   stays in `signoff/pending` as a fault of the command (`tool:`). It was
   tried again in `route-12` (the command at version 1.6d) and failed the
-  same way, and again in `route-14` and `route-17`. The own check `make
-  check-routing-layers` stands in for it and passed on `route-17`'s
-  database (819,572 signal segments, none above Metal5) and on its ECO
-  build (819,613).
+  same way, and again in `route-14`, `route-17` and at both levels of
+  `route-18`. The own check `make check-routing-layers` stands in for it
+  and passed on `route-18`'s database (817,907 signal segments, none above
+  Metal5) and on its ECO level (817,937).
 - `flow/scan_out_select.tcl` repeats two blocks of `flow/route_sizing.tcl`:
   taking out the fill cells and legalizing the changed cells with every
   other cell locked, and collecting the nets on their pins and destroying
   their wires before the route. One procedure each in
   `flow/route_repair_finish.tcl` would serve both, but that file and
-  `flow/route_sizing.tcl` are inputs of the sizing stage. `route-17` kept
-  `route-16`'s stage inputs, as the previous item gives.
+  `flow/route_sizing.tcl` are inputs of the sizing stage. `route-17` and
+  `route-18` kept `route-16`'s stage inputs, as the previous item gives.
 - `flow/clock_balance.tcl`, which the tree stage and the repair stage run,
   looks a clock gate up in the timer by its database name, which escapes
   the brackets of generated names, so it inserts no chain ahead of any gate
   with such a name (53 in `route-12`) and still marks that gate's sinks as
   delayed. This is why `route-11` missed the skew. The sizing stage looks
-  cells up by the timer's names and delayed those gates (in `route-17`, 45
-  chains in its first round and 9 in its second); the script itself is not
+  cells up by the timer's names and delayed those gates (in `route-18`, 51
+  chains in its first round and 10 in its second); the script itself is not
   mended, because mending it changes the inputs of the tree stage and
   every stage after it.
 - The sizing stage buffered one net four times in series
@@ -277,19 +260,19 @@ own checks and ECO build at `df575d4`.
   `_247975_`): the driver's net keeps its extracted wire until the route, so
   the stage read it over its slew limit again in each mode and buffered it
   again in `route-12`. One buffer would do; the stage does not yet check
-  whether a driver already feeds one of its buffers. In `route-16` and
-  `route-17` neither round buffered a net.
+  whether a driver already feeds one of its buffers. In `route-16` to
+  `route-18` neither round buffered a net.
 - The sizing stage reads hold on a split net from the old net's wires, so
   after its macro pin buffers it read hold at fast at -0.022 ns and undid
   one swap in the shift step on that reading in `route-12`; after the
-  route, hold was 0.075 ns in func and 0.007 ns in shift. `route-17`'s
-  first round buffered four macro pins and undid no swap.
+  route, hold was 0.075 ns in func and 0.007 ns in shift. `route-18`'s
+  first round buffered one macro pin and undid no swap.
 - Release 1.0 is not signed off: `make release` on `route-9`'s build
   failed at both levels on `route-9`'s four listed items, slack,
   electrical, routing and parasitics (record `release-1`), since a release
   leaves nothing open. No release is made from a later build.
 - Mutants: the bars were met on the current RTL and bench (2 of 2 items,
-  at `df575d4`), with seven survivors. Three were there before
+  in the chip's sign-off of `route-18`), with seven survivors. Three were there before
   (record `mutants-4`): the BIST host engine's parking state and its
   HOST_DONE arm, which move a handshake where the interface leaves the
   timing free, and `host_pin_stop` without reset, which the stopped-clock
@@ -305,10 +288,13 @@ own checks and ECO build at `df575d4`.
   0 the target equals the read count that it would load, and nothing else
   writes that count while the channel drains. It is not proved.
 - The RTL bench takes about 144 to 195 s across its runs with the clock
-  gates simulated and the long_segment case (144 s in `route-17`'s
+  gates simulated and the long_segment case (143 s in `route-18`'s
   sign-off, 195 s beside the back end), against the sign-off's guidance of
   40 s, so the mutants and gatesim runs take longer (mutants 2,502 s on
-  three jobs at `df575d4`).
+  three jobs at `df575d4`). On the final netlist each gate-level run is
+  about nine times as slow as on the synthesized one: the curves run took
+  2,176 to 2,220 s in `route-18`'s chip sign-off, against 261 to 268 s, and
+  sets the length of each level's sign-off.
 - Test scan_in_tick enters the shift at fixed counts of CLK_HOST cycles
   after a tick (100, 500 and 900). A change of the turns' timing can move
   every point out of the window in which a divide starts, and the test
@@ -509,9 +495,10 @@ items (record `route-9`). In `route-11` the ECO was built again on the new
 final database, after its script was mended to take the fault register's D
 gate at any drive strength, and its level's sign-off ended SIGNOFF OPEN on
 the chip's three listed items (record `route-11`). In `route-12` it was
-built again on the sized chip (record `route-12`), in `route-16`, and in
-`route-17` on the current RTL's chip, where its level's sign-off has not run
-(record `route-17`).
+built again on the sized chip (record `route-12`), in `route-16` and
+`route-17`, and in `route-18` on the current RTL's chip, where its level's
+whole sign-off ended SIGNOFF OPEN, open only on the routing check's `tool:`
+item (record `route-18`).
 
 ## Hand-off views
 
@@ -564,9 +551,9 @@ release (record `place-5`, from commit `a7c078d`), and so did the RTL
 (records `place-6` and `faults-1`), and so did synthesis (commit
 `3a992b3`), and a sizing stage was added to the flow (commits `3fb3375`
 and `2853bc9`); no release has been made from them. Run `route-12` built
-them; `route-17` built the current RTL, and its figures are in the Status
-table. The `runs/signoff.csv` rows of both levels are still `route-12`'s,
-since no whole sign-off has ended on a later layout. Release 1.0 is not
+them; `route-18` built the current RTL, and its figures are in the Status
+table. The `runs/signoff.csv` rows of both levels are `route-18`'s, from
+the recorded whole sign-off of each level. Release 1.0 is not
 signed off: the release bars
 failed at both levels on four items, which `signoff/pending` lists with
 their figures and causes.
@@ -587,8 +574,9 @@ that still stands, as it does now. Its logs are `build/own/release_*.log`,
 and its reports `build/signoff/release_*/`.
 
 To rebuild every result and view from a clean checkout, with nothing else
-heavy beside it: `make signoff` (about 4 h 33 min on this machine: both
-levels built, checked and signed off with `--record`), then `make handoff`
+heavy beside it: `make signoff` (`route-18`: `make gds` 3 h 11 min on 12
+threads, then `make signoff` 2 h 54 min, both levels built, checked and
+signed off with `--record`), then `make handoff`
 (about 6 minutes, into `build/handoff/`) and `make release` (about 2 h 13
 min).
 
