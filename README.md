@@ -193,10 +193,10 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
   whole sign-off ended SIGNOFF OPEN, open only on the routing check's
   `tool:` item (29 passed).
 - The hand-off views: `make -j2 handoff` made all 18 views of `route-17`'s
-  ECO level in 15 minutes beside a gate-level run (not committed); they
-  were not made again on `route-18`. Its func
+  ECO level in 15 minutes beside a gate-level run (not committed). Its func
   report reads 0.007 ns at its least, and its IR report (every input
-  toggling 0.1 times per clock) 61.5 mV at worst.
+  toggling 0.1 times per clock) 61.5 mV at worst. They were not made again
+  on `route-18`.
 - The timer correlation: the sign-off's slow and fast SPEFs are its
   extraction scaled by 1.12 and 0.88, which the flow now reads the same way,
   and wire values fitted to it (record `correlation-1`). On `route-11`'s
@@ -210,21 +210,16 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
 
 ### Open
 
-- No layout is signed off. On `route-18` the ECO level's whole sign-off
-  is open only on routing's top layer item (`tool:`), and the chip's ended
-  SIGNOFF FAIL on one item of the record check: `signoff/pending` still
-  held the row that waited for that run to renew the excepted_endpoints
-  figure, and the check asks for the row to be removed once nothing fails
-  under it. The row is gone, but no whole run of the chip's sign-off has
-  read the chip's verdict without it. `make signoff` in the same build
-  folder runs both levels' sign-offs again (about 3 h); when the build
-  folder is lost, `make gds` takes about 3 h 11 min before it on 12
-  threads.
+- No layout is signed off (Status). The chip's verdict on `route-18`
+  with the record row gone from `signoff/pending` has not been read in a
+  whole run. `make signoff` in the same build folder runs both levels'
+  sign-offs again (about 3 h); when the build folder is lost, `make gds`
+  takes about 3 h 11 min before it on 12 threads.
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the stage `flow/scan_out_select.tcl` gives them their select on
   the routed chip. `route-17` and `route-18` were built from `route-16`'s
   stage inputs,
-  since the change that it lays out touches assertions alone; moving the
+  since the change that they lay out touches assertions alone; moving the
   select into the stitch is a change of the flow, left for a layout made
   for one. The stage
   takes the instruction bit that resets to 1 through an inverter, from the
@@ -555,8 +550,9 @@ them; `route-18` built the current RTL, and its figures are in the Status
 table. The `runs/signoff.csv` rows of both levels are `route-18`'s, from
 the recorded whole sign-off of each level. Release 1.0 is not
 signed off: the release bars
-failed at both levels on four items, which `signoff/pending` lists with
-their figures and causes.
+failed at both levels on four items, which record `release-1` lists with
+their figures and causes (`signoff/pending` keeps only the routing rows,
+since later layouts met the others).
 
 | item | result | run |
 |---|---|---|
