@@ -26,20 +26,21 @@ gds: $(RESULTS)/6_final.gds
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth.tcl flow/lcu_wide.v \
   $(sort $(wildcard constraints/*.tcl)) constraints/flow.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/pad_ring.tcl flow/macro_place.tcl flow/pdn.tcl flow/supply_connect.tcl \
-  flow/scan_common.tcl flow/scan_swap.tcl flow/make_tracks.tcl
+  flow/scan_common.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/pin_diodes.tcl flow/macro_diodes.tcl
 PLACE_INPUTS = flow/config.mk flow/buffer_chains.tcl flow/global_place_post.tcl flow/spares.tcl flow/scan_stitch.tcl \
   flow/decap.tcl flow/place_repair.tcl flow/wire_rc.tcl
 
 CTS_INPUTS = flow/config.mk flow/wire_rc.tcl flow/buffer_chains.tcl flow/scan_common.tcl flow/clock_trunk.tcl flow/cts_post.tcl \
   flow/clock_balance.tcl \
   constraints/flow.sdc constraints/flow_scan.sdc $(sort $(wildcard constraints/*.tcl))
-ROUTE_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/buffer_chains.tcl
+ROUTE_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/buffer_chains.tcl \
+  flow/macro_diodes.tcl
 SCAN_SELECT_INPUTS = flow/config.mk flow/global_route_pre.tcl flow/scan_out_select.tcl flow/route_repair_finish.tcl
-ROUTE_SIZING_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/route_sizing.tcl \
+ROUTE_SIZING_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/route_sizing.tcl flow/macro_diodes.tcl \
   flow/route_repair_finish.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
 ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/supply_connect.tcl flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl scripts/merge_spef.py scripts/long_nets.py \
-  flow/route_repair_route.tcl flow/route_repair_kept.tcl flow/route_repair_finish.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
+  flow/route_repair_route.tcl flow/route_repair_kept.tcl flow/route_repair_finish.tcl flow/macro_diodes.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so
@@ -266,6 +267,26 @@ check-routing-layers-fault: $(ROUTED_ODB)
 	@grep "^  \|^FAIL" $(FLOW_DIR)/faults/top_metal_wire.check.log
 	@rm -f $(FLOW_DIR)/faults/top_metal_wire.odb
 	@echo "PASS: the check caught the signal segment on TopMetal1"
+
+# Every SRAM input must have a diode beside it, and every gate that an SRAM
+# output drives one beside the gate (flow/macro_diodes.tcl)
+.PHONY: check-macro-diodes check-macro-diodes-fault
+check-macro-diodes: $(ROUTED_ODB)
+	CHECK_ODB=$(ROUTED_ODB) $(OPENROAD) scripts/check_macro_diodes.tcl
+
+# Show that the check fails on a copy in which one SRAM pin loses its diode
+check-macro-diodes-fault: $(ROUTED_ODB)
+	@mkdir -p $(FLOW_DIR)/faults
+	FAULT_IN=$(ROUTED_ODB) FAULT_OUT=$(FLOW_DIR)/faults/remove_macro_diode.odb \
+	  $(OPENROAD) tests/faults/remove_macro_diode.tcl
+	@if CHECK_ODB=$(FLOW_DIR)/faults/remove_macro_diode.odb $(OPENROAD) scripts/check_macro_diodes.tcl \
+	    > $(FLOW_DIR)/faults/remove_macro_diode.check.log 2>&1; then \
+	  cat $(FLOW_DIR)/faults/remove_macro_diode.check.log; \
+	  echo "FAIL: the check passed an SRAM input without its diode"; exit 1; \
+	fi
+	@grep "^  \|^FAIL" $(FLOW_DIR)/faults/remove_macro_diode.check.log
+	@rm -f $(FLOW_DIR)/faults/remove_macro_diode.odb
+	@echo "PASS: the check caught the SRAM input without its diode"
 
 # Every net whose extracted resistor network falls into parts must have
 # drawn wires that join all its pins: this stands in for the sign-off's

@@ -44,6 +44,8 @@ export CORE_AREA = 349.92 351.54 3009.60 3012.66
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLACE_HALO = 40 40
+# A diode beside each SRAM input, in the halo rows once they are cut
+export POST_TAPCELL_TCL = flow/pin_diodes.tcl
 export PDN_TCL = flow/pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = flow/make_tracks.tcl

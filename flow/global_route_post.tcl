@@ -6,11 +6,17 @@
 # sizing alone and hold again, and route the changed nets
 # (flow/buffer_chains.tcl).
 source flow/buffer_chains.tcl
+source flow/macro_diodes.tcl
 global_route -start_incremental
 set removed [remove_delay_chains "global route"]
+
+# Add the SRAM diodes (flow/macro_diodes.tcl) while the changed nets are
+# tracked, so that their nets are routed again with the chains' nets
+place_macro_diodes "global route"
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt
+check_placement -verbose
 if {$removed > 0} {
   estimate_parasitics -global_routing
   repair_timing_helper -setup -skip_buffering

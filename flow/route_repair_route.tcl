@@ -32,6 +32,12 @@ source flow/supply_connect.tcl
 # Route globally with the flow's layers and adjustments, then repair
 # antennas as the global route stage does
 source flow/global_route_pre.tcl
+
+# Give the SRAM pins and driven gates that the repair changed their diodes
+source flow/macro_diodes.tcl
+place_macro_diodes "repair route"
+detailed_placement
+
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)

@@ -736,7 +736,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Sizing: $removed fill cells removed"
-set changed [concat [dict keys $final] $added]
+
+# Give the SRAM pins and driven gates that the sizing added their diodes
+source flow/macro_diodes.tcl
+set diodes [place_macro_diodes "sizing" 0]
+set changed [concat [dict keys $final] $added $diodes]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getName] in $changed} continue

@@ -204,12 +204,13 @@ foreach span [concat $row_spans [list [list [$core yMin] [$core yMin]]]] {
   set band_top $span_bottom
 }
 
-# Check that no logic cell lies in a halo
+# Check that no logic cell lies in a halo. The SRAM pins' antenna diodes
+# stand there by design (flow/macro_diodes.tcl).
 set intruders 0
 set example ""
 foreach inst $cells {
   set master [$inst getMaster]
-  if {[$master isFiller]} continue
+  if {[$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
   set box [$inst getBBox]
   foreach halo $halos {
     lassign $halo name x1 y1 x2 y2
