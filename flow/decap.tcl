@@ -19,6 +19,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Keep off the cells already fixed in the rows, the SRAM pin diodes
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match CORE* [[$inst getMaster] getType]]} {
+    lappend blocked [$inst getBBox]
+  }
+}
+
 proc free_spans {low high y_low y_high blocked} {
   set spans [list [list $low $high]]
   foreach box $blocked {
