@@ -810,6 +810,13 @@ Each column is as wide as the wider macro (702.83 um), so the two columns take
 west and on the east. Each macro keeps a halo of 40 um on its pin edge and 20 um
 on the other edges, counted inside the channels, spine and strips.
 
+The pin-edge halo holds one antenna diode (sg13g2_antennanp) for each SRAM
+input, on the free sites nearest the pin, and its placement blockage is cut
+around them. Each gate that an SRAM output drives has a diode within 25 um as
+well. The router's antenna check sees no metal or gate inside a macro, so
+these diodes are placed whatever it reports, and ``make check-macro-diodes``
+holds the final database to this rule.
+
 The rows take 4 x 219.77 + 136.97 = 1,016.1 um of height (R2 holds the two
 256x32 macros). R2 and R3, and R4 and R5, stand back to back with their two 20 um
 halos between them, so the gaps take 2 x 40 um. That leaves
