@@ -30,10 +30,63 @@ task automatic check_case_complete(input string name);
   end
 endtask
 
-task automatic run_whole_case(input string name);
+// Stop the tick between a case's last model tick and the next one
+bit tick_stop_sent;
+
+task automatic stop_tick_after(input longint enable, input int ticks);
+  wait_host_cycle(tick_host_cycle(enable, ticks));
+  reg_write_push(GLOBAL_UNIT, 8'h02, 32'h0);
+  tick_stop_sent = 1'b1;
+endtask
+
+// Hold the cycle measurements after a case to the model's figures at the
+// bench's lane count. The case must start from a core reset, and its tick
+// must stop after the last model tick, because the registers keep the
+// longest time since rst_core_n.
+task automatic check_case_cycles(input string name, input bit figures);
+  string names[3];
+  logic [31:0] values[3];
+  logic [31:0] count;
+  int frames;
+  names = '{"STEP_CYCLES", "CHANNEL_CYCLES", "TICK_CYCLES"};
+  frames = exp_words.size() / FRAME_WORDS;
+  wait (tick_stop_sent);
+  host_flush();
+
+  // Confirm that the stop came before one more tick
+  reg_read(GLOBAL_UNIT, 8'h05, count);
+  if (count[15:0] != 16'(case_seq_base + 16'(frames))) begin
+    fail($sformatf("case %s: TICK_COUNT %0d after the stop, expected %0d, so the measurements cover other ticks",
+                   name, count[15:0], 16'(case_seq_base + 16'(frames))));
+  end
+
+  // Read and compare each measurement
+  for (int index = 0; index < 3; index++) begin
+    reg_read(GLOBAL_UNIT, 8'h06 + index, values[index]);
+    if (figures) begin
+      $display("FIGURE %s %0d", names[index].tolower(), values[index]);
+    end
+    if (case_cycles[index] < 0) begin
+      fail($sformatf("case %s gives no %s figure at LANES %0d", name, names[index].tolower(), lanes));
+    end else if (values[index] != 32'(case_cycles[index])) begin
+      fail($sformatf("case %s: %s reads %0d, the model gives %0d at LANES %0d", name, names[index], values[index],
+                     case_cycles[index], lanes));
+    end
+  end
+  progress($sformatf("case %s: STEP_CYCLES %0d, CHANNEL_CYCLES %0d, TICK_CYCLES %0d; model at LANES %0d: %0d, %0d, %0d",
+                     name, values[0], values[1], values[2], lanes, case_cycles[0], case_cycles[1], case_cycles[2]));
+endtask
+
+task automatic run_whole_case(input string name, input bit from_reset);
   int frames;
   start_case(name, 1'b0, 0);
   frames = exp_words.size() / FRAME_WORDS;
+  tick_stop_sent = 1'b0;
+  if (from_reset) begin
+    fork
+      stop_tick_after(enable_cycle, frames);
+    join_none
+  end
   if (step_bounds) begin
     track_segments(frames);
   end else begin
@@ -50,6 +103,9 @@ task automatic run_whole_case(input string name);
     end
   end
   case_active = 1'b0;
+  if (from_reset) begin
+    check_case_cycles(name, 1'b0);
+  end
 endtask
 
 // Wait until CTRL of a channel reads a value
@@ -171,15 +227,6 @@ function automatic void push_data(input logic [3:0] opcode, input int unit, inpu
   host_push_packet(words);
 endfunction
 
-task automatic read_figure(input int address, input string name);
-  logic [31:0] value;
-  reg_read(GLOBAL_UNIT, address, value);
-  $display("FIGURE %s %0d", name, value);
-  if (value == 32'h0) begin
-    fail($sformatf("%s reads 0 after a workload", name));
-  end
-endtask
-
 // Stop every channel and wait until CTRL reads 0
 task automatic stop_channels();
   for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -199,15 +246,15 @@ task automatic test_workload();
   start_case("workload", 1'b0, 0);
   stream_reads = 1'b1;
   frames = exp_words.size() / FRAME_WORDS;
+  tick_stop_sent = 1'b0;
+  fork
+    stop_tick_after(enable_cycle, frames);
+  join_none
   wait_case_frames(frames);
   stop_streamer();
   check_case_complete("workload");
   case_active = 1'b0;
-  reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
-  progress($sformatf("model at three lanes: step 108, channel 468, tick 2720 CLK_CORE cycles"));
-  read_figure(8'h06, "step_cycles");
-  read_figure(8'h07, "channel_cycles");
-  read_figure(8'h08, "tick_cycles");
+  check_case_cycles("workload", 1'b1);
 
   // Check that a write clears each measurement
   for (int address = 8'h06; address <= 8'h08; address++) begin
@@ -234,7 +281,7 @@ task automatic test_curves();
       progress($sformatf("case %s from power-up", name));
       full_reset();
       drive_mode = DRIVE_RANDOM;
-      run_whole_case(name);
+      run_whole_case(name, 1'b1);
       reg_write(GLOBAL_UNIT, 8'h02, 32'h0);
     end
   end
@@ -249,7 +296,7 @@ task automatic test_rings();
   full_reset();
 
   progress("42-entry descriptor ring filled to its wrap");
-  run_whole_case("ring42");
+  run_whole_case("ring42", 1'b1);
   reg_expect(2, 8'h01, 32'h2, 32'h3F);
   reg_expect(2, 8'h06, (32'd42 << 20) | (32'd47 << 10) | 32'd51, 32'hFFFF_FFFF);
 
@@ -1545,7 +1592,7 @@ task automatic test_bist();
   end
 
   progress("a curve after the memory tests");
-  run_whole_case("rational_arc");
+  run_whole_case("rational_arc", 1'b0);
 
   for (int place = 0; place < 3; place++) begin
     bist_against_start(place);

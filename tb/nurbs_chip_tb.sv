@@ -20,6 +20,11 @@ module nurbs_chip_tb;
   localparam int TICK_SHORT = 1562;
   localparam int CHANNELS = 6;
 
+  // nurbs_core's default LANES, which the RTL runs at. A netlist built at
+  // another count needs +lanes, because the bench cannot read the parameter.
+  localparam int DEFAULT_LANES = 2;
+  int lanes;
+
   // Pins
   logic clk_core;
   logic clk_host;
@@ -763,7 +768,11 @@ module nurbs_chip_tb;
     if ($value$plusargs("core_permille=%d", permille)) begin
       core_period = period_ns * (1000.0 + permille) / 1000.0;
     end
-    progress($sformatf("CLK_CORE %0.3f ns, CLK_HOST %0.1f ns, TCK %0.1f ns", core_period, HOST_PERIOD, TCK_PERIOD));
+    if (!$value$plusargs("lanes=%d", lanes)) begin
+      lanes = DEFAULT_LANES;
+    end
+    progress($sformatf("CLK_CORE %0.3f ns, CLK_HOST %0.1f ns, TCK %0.1f ns, LANES %0d", core_period, HOST_PERIOD,
+                       TCK_PERIOD, lanes));
 
     fork
       read_streamer();

@@ -466,6 +466,7 @@ endfunction
 
 logic [31:0] case_stream[$];
 logic [5:0] case_channels;
+int case_cycles[3];
 int prefill_channel;
 logic [31:0] prefill_knot;
 
@@ -499,6 +500,34 @@ function automatic logic [5:0] read_channels(input string path);
   return mask;
 endfunction
 
+// Model's step, channel and tick cycles at the bench's lane count, -1 where the case gives none
+function automatic void read_case_cycles(input string path);
+  int fd;
+  int count;
+  string line;
+  int lane_count;
+  int step;
+  int channel;
+  int tick;
+  foreach (case_cycles[i]) case_cycles[i] = -1;
+  fd = $fopen(path, "r");
+  if (fd == 0) begin
+    fail($sformatf("cannot open %s", path));
+    return;
+  end
+  count = $fgets(line, fd);
+  while (count != 0) begin
+    if ($sscanf(line, "lanes %d step_cycles %d channel_cycles %d tick_cycles %d", lane_count, step, channel, tick) == 4
+        && lane_count == lanes) begin
+      case_cycles[0] = step;
+      case_cycles[1] = channel;
+      case_cycles[2] = tick;
+    end
+    count = $fgets(line, fd);
+  end
+  $fclose(fd);
+endfunction
+
 function automatic int load_case(input string name);
   string base;
   int frames;
@@ -514,6 +543,7 @@ function automatic int load_case(input string name);
     fail($sformatf("case %s: host word count differs from its facts", name));
   end
   case_channels = read_channels({base, ".txt"});
+  read_case_cycles({base, ".txt"});
   prefill_channel = -1;
   if ($sscanf(read_optional({base, ".txt"}, "prefill_knots"), "%d %h", prefill_channel, prefill_knot) != 2) begin
     prefill_channel = -1;
