@@ -297,6 +297,11 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
   only 100 and 500 fail. Its capture cycles between bursts still run every
   assertion on the state that the shift left, and LANES 4 was not
   simulated (record `faults-4`).
+- The bench's comparison of the cycle measurements with the model (record
+  `faults-5`) has run on the RTL only. Gatesim, coverage, mutants and the
+  ECO level's bench have not run with it, and the workload run, whose
+  activity the power and IR checks read, now stops its tick right after
+  its last model tick.
 - The kept-wire repair round (`make repair-round2`) removes the single-load
   buffer chains that it adds after its last hold repair, with no hold repair
   after that, and computes its list of changed nets in the fresh round too,
@@ -373,9 +378,24 @@ commanded travel of the channel, looser than the specification's bound, which
 the model's own check holds), a running channel whose every V is at least 1 nm holds its
 position for at most three ticks, U read after every tick never passes
 the end knot of its segment, and after the last frame STATUS.DONE is set
-only if U has reached the end of a segment with LAST. The tap run first
-runs `scan_tap` (`+test` takes a list): from power-up it shifts with
-test_mode and scan_en high and both clocks at 40 ns in phase, and while the
+only if U has reached the end of a segment with LAST.
+
+Every case that starts from a core reset (each case of the curves run,
+ring42 in the rings run and the workload) is also held to the model's cycle
+counts. The bench stops the tick between the case's last model tick and the
+next one and checks that TICK_COUNT has moved by exactly the case's frames.
+It then reads STEP_CYCLES, CHANNEL_CYCLES and TICK_CYCLES, and each must
+equal the figure that the case file gives for the bench's lane count (the
+`lanes` line of `tests/cases/NAME.txt`). The bench runs at LANES 2, the
+default of `nurbs_core`, and you must add `+lanes=N` to run a netlist built
+at another count. A correction step one cycle longer than the
+specification's schedule passed every earlier run, and it fails the
+workload, curves and rings runs on this check (record `faults-5`). The workload run still prints the three figures as
+`FIGURE` lines for the sign-off and then checks that a write clears each
+register. `route-18`'s sign-off ran the bench before this check.
+
+The tap run first runs `scan_tap` (`+test` takes a list): from power-up it
+shifts with test_mode and scan_en high and both clocks at 40 ns in phase, and while the
 chains shift it reads IDCODE and checks SAMPLE/PRELOAD and EXTEST, which
 must drive sp_data[5:0] over the scan outputs. It then runs
 `scan_in_tick`, which enters the same shift with no reset 100, 500 and 900
