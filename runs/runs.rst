@@ -543,6 +543,19 @@ global routing and DRC counts are blank until the design is routed.
      -
      -
      - `faults-4 <faults-4.rst>`_
+   * - faults-5
+     - LANES 2, ``9d0b6eb`` (the RTL of ``be31a44``), bench ``4065ede``
+       (cycle measurements held to the model); the same bench on a copy
+       whose updating correction takes 31 cycles
+     - the sign-off's bench, 17 of 17; on the copy, 0 of 3 (workload,
+       curves and rings fail on CHANNEL_CYCLES and TICK_CYCLES)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `faults-5 <faults-5.rst>`_
 
 Bench runs
 ----------
