@@ -205,6 +205,41 @@ check-density:
 	fi; \
 	echo "PASS density: no markers"
 
+# Run a stricter copy of the kit's antenna deck on the filled GDS. The copy
+# counts a diode only from the layer on which it joins the gate, because the
+# kit's deck passes a net whose diode (often the driver) only a higher metal
+# joins, and the sign-off antenna item sees no gate inside an SRAM. The copy
+# is made at run time, so no kit file is kept here. Each level gets its own
+# folder, named after the GDS's results folder, so that the base and ECO
+# runs can go side by side.
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 4
+ANTENNA_NAME ?= $(notdir $(patsubst %/,%,$(dir $(ANTENNA_GDS))))
+ANTENNA_DIR = $(abspath $(FLOW_DIR)/antenna/$(ANTENNA_NAME))
+.PHONY: check-antennas-strict check-antennas-strict-fault
+
+# $(call ANTENNA_DECK,GDS,top cell,output folder)
+define ANTENNA_DECK
+@mkdir -p $(3)
+@rm -f $(3)/strict.drc $(3)/antenna.lyrdb
+@test -s $(1) || { echo "FAIL antenna: no GDS at $(1)"; exit 1; }
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(3)/strict.drc
+@grep -q "put('has_diode', 0)" $(3)/strict.drc && grep -q '"d" => diode, var =>' $(3)/strict.drc && \
+  grep -q 'area(d) > 0.16 ? 0 : area(' $(3)/strict.drc && grep -q "^script_dir = '" $(3)/strict.drc || \
+  { echo "FAIL antenna: the kit's deck has changed, so the strict copy could not be made"; exit 1; }
+@echo "antenna: running the strict deck on $(1) with $(ANTENNA_THREADS) threads"
+@start=$$(date +%s); \
+klayout -b -r $(3)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(3)/antenna.lyrdb \
+  -rd threads=$(ANTENNA_THREADS) > $(3)/deck.log 2>&1; status=$$?; \
+echo "antenna: the deck took $$(( $$(date +%s) - start )) s (log $(3)/deck.log)"; \
+if [ $$status -ne 0 ]; then tail -20 $(3)/deck.log; echo "FAIL antenna: the deck stopped with status $$status"; exit 1; fi
+endef
+
+check-antennas-strict:
+	$(call ANTENNA_DECK,$(ANTENNA_GDS),nurbs_chip,$(ANTENNA_DIR))
+	$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --top nurbs_chip
+
 # Own checks of the clock tree, utilization, decap and spares, on the
 # database named by CHECK_STAGE
 CHECK_STAGE ?= 6_final
