@@ -240,6 +240,30 @@ check-antennas-strict:
 	$(call ANTENNA_DECK,$(ANTENNA_GDS),nurbs_chip,$(ANTENNA_DIR))
 	$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --top nurbs_chip
 
+# Show that the check fails on a small layout of three inverters 100 um
+# apart, each with a 60 x 60 um Metal2 plate on its input: at x 0 alone, at
+# x 100 with a diode joined on Metal1, at x 200 with a diode that only Metal3
+# joins. Only the first and the last must be flagged.
+ANTENNA_FAULT_DIR = $(abspath $(FLOW_DIR)/antenna/fault)
+check-antennas-strict-fault:
+	@mkdir -p $(ANTENNA_FAULT_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) tests/faults/antenna_layout.py $(ANTENNA_FAULT_DIR)/antenna_fault.gds
+	$(call ANTENNA_DECK,$(ANTENNA_FAULT_DIR)/antenna_fault.gds,antenna_fault,$(ANTENNA_FAULT_DIR))
+	@if $(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_FAULT_DIR)/antenna.lyrdb --top antenna_fault \
+	    > $(ANTENNA_FAULT_DIR)/report.log 2>&1; then \
+	  cat $(ANTENNA_FAULT_DIR)/report.log; echo "FAIL: the check passed a gate input on a 60 x 60 um plate"; exit 1; \
+	fi
+	@cat $(ANTENNA_FAULT_DIR)/report.log
+	@grep -q "^FAIL Ant.b_Metal2 .* at (0\." $(ANTENNA_FAULT_DIR)/report.log || \
+	  { echo "FAIL: no Metal2 marker on the inverter without a diode"; exit 1; }
+	@grep -q "^FAIL Ant.b_Metal2 .* at (200\." $(ANTENNA_FAULT_DIR)/report.log || \
+	  { echo "FAIL: no Metal2 marker on the inverter whose diode only Metal3 joins"; exit 1; }
+	@if grep -q " at (100\." $(ANTENNA_FAULT_DIR)/report.log; then \
+	  echo "FAIL: a marker on the inverter with a diode on Metal1"; exit 1; \
+	fi
+	@echo "antenna: no marker on the inverter with a diode on Metal1"
+	@echo "PASS: the check caught the plates without a diode below Metal3"
+
 # Own checks of the clock tree, utilization, decap and spares, on the
 # database named by CHECK_STAGE
 CHECK_STAGE ?= 6_final
