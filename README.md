@@ -447,8 +447,17 @@ whose pins fall into several parts of its extracted resistor network, and
 fails unless that net's drawn wire joins all its pins; it stands in for the
 sign-off parasitics item on two tie nets whose extraction is split while
 lvs matches. Its fault cuts one segment out of a net in a copy of the
-database and extracts the copy. The target fails if either sign-off run, the ECO's build or any
-own check fails. The stages run on 14 threads (`NUM_CORES` in
+database and extracts the copy. `make check-antennas-strict` runs a
+stricter copy of the kit's antenna deck, made in the build folder at run
+time, on the filled GDS (`ANTENNA_GDS`), and fails on any ratio over 1.1
+times its limit (220 against 200 on metal) or any marker of another rule.
+It stands in for the sign-off antenna item, which sees no gate inside an
+SRAM, and for the kit's deck, which counts a diode or driver that only a
+higher metal joins. Its fault `make check-antennas-strict-fault` must flag
+an inverter input on a 60 x 60 um Metal2 plate without a diode and one
+whose diode only Metal3 joins, but not one with a diode on Metal1. Neither
+runs in `make signoff` yet. `make signoff` fails if either sign-off run,
+the ECO's build or any own check fails. The stages run on 14 threads (`NUM_CORES` in
 `flow/config.mk`), since nothing runs beside them in `make signoff`; CI runs
 its flow steps on 8 (`CI_FLOW_THREADS`). The floorplan and placement of
 `route-7` on 14 threads were byte for byte those of `route-6` on 8, but
