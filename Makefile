@@ -206,6 +206,65 @@ check-density:
 	fi; \
 	echo "PASS density: no markers"
 
+# Run a stricter copy of the kit's antenna deck on the filled GDS. The copy
+# counts a diode only from the layer on which it joins the gate, because the
+# kit's deck passes a net whose diode (often the driver) only a higher metal
+# joins, and the sign-off antenna item sees no gate inside an SRAM. The copy
+# is made at run time, so no kit file is kept here. Each level gets its own
+# folder, named after the GDS's results folder, so that the base and ECO
+# runs can go side by side.
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 4
+ANTENNA_NAME ?= $(notdir $(patsubst %/,%,$(dir $(ANTENNA_GDS))))
+ANTENNA_DIR = $(abspath $(FLOW_DIR)/antenna/$(ANTENNA_NAME))
+.PHONY: check-antennas-strict check-antennas-strict-fault
+
+# $(call ANTENNA_DECK,GDS,top cell,output folder)
+define ANTENNA_DECK
+@mkdir -p $(3)
+@rm -f $(3)/strict.drc $(3)/antenna.lyrdb
+@test -s $(1) || { echo "FAIL antenna: no GDS at $(1)"; exit 1; }
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $(KIT_DRC)/antenna.drc > $(3)/strict.drc
+@grep -q "put('has_diode', 0)" $(3)/strict.drc && grep -q '"d" => diode, var =>' $(3)/strict.drc && \
+  grep -q 'area(d) > 0.16 ? 0 : area(' $(3)/strict.drc && grep -q "^script_dir = '" $(3)/strict.drc || \
+  { echo "FAIL antenna: the kit's deck has changed, so the strict copy could not be made"; exit 1; }
+@echo "antenna: running the strict deck on $(1) with $(ANTENNA_THREADS) threads"
+@start=$$(date +%s); \
+klayout -b -r $(3)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(3)/antenna.lyrdb \
+  -rd threads=$(ANTENNA_THREADS) > $(3)/deck.log 2>&1; status=$$?; \
+echo "antenna: the deck took $$(( $$(date +%s) - start )) s (log $(3)/deck.log)"; \
+if [ $$status -ne 0 ]; then tail -20 $(3)/deck.log; echo "FAIL antenna: the deck stopped with status $$status"; exit 1; fi
+endef
+
+check-antennas-strict:
+	$(call ANTENNA_DECK,$(ANTENNA_GDS),nurbs_chip,$(ANTENNA_DIR))
+	$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --top nurbs_chip
+
+# Show that the check fails on a small layout of three inverters 100 um
+# apart, each with a 60 x 60 um Metal2 plate on its input: at x 0 alone, at
+# x 100 with a diode joined on Metal1, at x 200 with a diode that only Metal3
+# joins. Only the first and the last must be flagged.
+ANTENNA_FAULT_DIR = $(abspath $(FLOW_DIR)/antenna/fault)
+check-antennas-strict-fault:
+	@mkdir -p $(ANTENNA_FAULT_DIR)
+	PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) tests/faults/antenna_layout.py $(ANTENNA_FAULT_DIR)/antenna_fault.gds
+	$(call ANTENNA_DECK,$(ANTENNA_FAULT_DIR)/antenna_fault.gds,antenna_fault,$(ANTENNA_FAULT_DIR))
+	@if $(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_FAULT_DIR)/antenna.lyrdb --top antenna_fault \
+	    > $(ANTENNA_FAULT_DIR)/report.log 2>&1; then \
+	  cat $(ANTENNA_FAULT_DIR)/report.log; echo "FAIL: the check passed a gate input on a 60 x 60 um plate"; exit 1; \
+	fi
+	@cat $(ANTENNA_FAULT_DIR)/report.log
+	@grep -q "^FAIL Ant.b_Metal2 .* at (0\." $(ANTENNA_FAULT_DIR)/report.log || \
+	  { echo "FAIL: no Metal2 marker on the inverter without a diode"; exit 1; }
+	@grep -q "^FAIL Ant.b_Metal2 .* at (200\." $(ANTENNA_FAULT_DIR)/report.log || \
+	  { echo "FAIL: no Metal2 marker on the inverter whose diode only Metal3 joins"; exit 1; }
+	@if grep -q " at (100\." $(ANTENNA_FAULT_DIR)/report.log; then \
+	  echo "FAIL: a marker on the inverter with a diode on Metal1"; exit 1; \
+	fi
+	@echo "antenna: no marker on the inverter with a diode on Metal1"
+	@echo "PASS: the check caught the plates without a diode below Metal3"
+
 # Own checks of the clock tree, utilization, decap and spares, on the
 # database named by CHECK_STAGE
 CHECK_STAGE ?= 6_final
