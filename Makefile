@@ -558,6 +558,7 @@ eco-level:
 	      ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef || base=1; \
 	    $(MAKE) --no-print-directory check-routing-layers ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || base=1; \
 	    $(MAKE) --no-print-directory check-macro-diodes ROUTED_ODB=$(ECO_RESULTS)/6_final.odb || base=1; \
+	    $(MAKE) --no-print-directory check-antennas-strict ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds || base=1; \
 	    echo $$base > build/own/base_status ) > build/own/base_layers.log 2>&1 & \
 	  signoff run signoff/nurbs_chip_eco.toml --record -j $(SIGNOFF_ECO_JOBS) --out build/signoff/eco; \
 	  echo $$? > build/own/eco_status; \
@@ -574,6 +575,7 @@ own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-routing-layers || status=1; \
 	$(MAKE) --no-print-directory check-split-nets || status=1; \
 	$(MAKE) --no-print-directory check-macro-diodes || status=1; \
+	$(MAKE) --no-print-directory check-antennas-strict || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	exit $$status

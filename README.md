@@ -446,14 +446,17 @@ database on four threads (`make eco eco-synth`, output in
 own-checks`, output in `build/own/checks.log`): `make checks
 CHECK_STAGE=6_final` (CLK_HOST insertion, skew, utilization, decap, spares),
 `make check-density`, `make check-routing-layers`, `make check-split-nets`,
-`make scan-flush` and `make four-state`, whose faults are `make
+`make check-macro-diodes`, `make check-antennas-strict`, `make scan-flush`
+and `make four-state`, whose faults are `make
 check-routing-layers-fault`, `make check-split-nets-fault`, `make
+check-macro-diodes-fault`, `make check-antennas-strict-fault`, `make
 scan-flush-fault`, `make scan-trace-fault` and `make four-state-fault`. After the chip's sign-off,
 `make eco-level` runs `make eco eco-synth` (which rebuilds nothing after
 the build beside the chip's sign-off) and judges its exit status, then runs
 `signoff run signoff/nurbs_chip_eco.toml --record` on
 12 jobs (`SIGNOFF_ECO_JOBS`) beside `make check-base-layers` and its fault
-`make check-base-layers-fault` (output in `build/own/signoff_eco.log` and
+`make check-base-layers-fault`, and the split-net, routing layer, SRAM diode
+and strict antenna checks on the ECO's database and GDS (output in `build/own/signoff_eco.log` and
 `build/own/base_layers.log`). The two sign-off runs no longer run side by
 side: in `route-7` their processes held 15 and 19 GB at once and the kernel
 killed the chip's run for memory. Both write their main figures to
@@ -471,12 +474,15 @@ database and extracts the copy. `make check-antennas-strict` runs a
 stricter copy of the kit's antenna deck, made in the build folder at run
 time, on the filled GDS (`ANTENNA_GDS`), and fails on any ratio over 1.1
 times its limit (220 against 200 on metal) or any marker of another rule.
-It stands in for the sign-off antenna item, which sees no gate inside an
-SRAM, and for the kit's deck, which counts a diode or driver that only a
-higher metal joins. Its fault `make check-antennas-strict-fault` must flag
-an inverter input on a 60 x 60 um Metal2 plate without a diode and one
-whose diode only Metal3 joins, but not one with a diode on Metal1. Neither
-runs in `make signoff` yet. `make signoff` fails if either sign-off run,
+It covers what the sign-off antenna item can't see, the metal and gates
+inside an SRAM, and what the kit's deck passes, a diode or driver that only
+a higher metal joins. On the full chip it takes over half an hour. Its fault
+`make check-antennas-strict-fault` must flag an inverter input on a 60 x 60
+um Metal2 plate without a diode and one whose diode only Metal3 joins, but
+not one with a diode on Metal1. `make check-macro-diodes` requires a diode
+within 45 um of every SRAM input and within 25 um of every gate that an
+SRAM output drives (`flow/macro_diodes.tcl`), and its fault takes one pin
+diode off its net in a copy of the database. `make signoff` fails if either sign-off run,
 the ECO's build or any own check fails. The stages run on 14 threads (`NUM_CORES` in
 `flow/config.mk`), since nothing runs beside them in `make signoff`; CI runs
 its flow steps on 8 (`CI_FLOW_THREADS`). The floorplan and placement of
