@@ -38,14 +38,16 @@ proc macro_diode_pin_name {iterm} {
   return macro_diode_[regsub -all {[^A-Za-z0-9]+} [string trimright $name {]}] _]
 }
 
-# SRAM inputs with a net, and the gates that SRAM outputs drive
+# SRAM inputs with a net, and the gates that SRAM outputs drive. A clock
+# pin reads CLOCK once Liberty is loaded and SIGNAL after a DEF is read, so
+# both kinds count.
 proc macro_diode_pins {} {
   set inputs {}
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
       if {[$iterm isInputSignal]} {
         lappend inputs $iterm
       } elseif {[$iterm isOutputSignal]} {
@@ -85,7 +87,9 @@ proc macro_diode_create {name net x y orient status} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus $status
-  [$inst findITerm A] connect $net
+  if {$net ne "NULL"} {
+    [$inst findITerm A] connect $net
+  }
 
   # Before the grid the supply nets may not exist yet, and its global_connect
   # joins the pins then
@@ -175,9 +179,15 @@ proc place_macro_pin_diodes {} {
       lappend unplaced [$macro getName]/[[$iterm getMTerm] getName]
       continue
     }
+    # Leave a clock pin's diode off its net until the global route stage, so
+    # that the tree builder does not take it for a sink
     lassign $best cost row index width
     set x [expr {[lindex [$row getOrigin] 0] + $index * [[$row getSite] getWidth]}]
-    lappend diodes [macro_diode_create [macro_diode_pin_name $iterm] [$iterm getNet] \
+    set net [$iterm getNet]
+    if {[$iterm getSigType] eq "CLOCK"} {
+      set net NULL
+    }
+    lappend diodes [macro_diode_create [macro_diode_pin_name $iterm] $net \
       $x [[$row getBBox] yMin] [$row getOrient] FIRM]
     for {set i 0} {$i < $width} {incr i} {
       dict set used $row,[expr {$index + $i}] 1
@@ -254,7 +264,9 @@ proc place_macro_diodes {label {move_pin_diodes 1}} {
     set pin [$diode findITerm A]
     if {[$pin getNet] eq [$iterm getNet]} continue
     if {$move_pin_diodes} {
-      $pin disconnect
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
       $pin connect [$iterm getNet]
       incr moved
     } else {

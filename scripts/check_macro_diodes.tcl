@@ -12,25 +12,9 @@ source flow/macro_diodes.tcl
 set block [ord::get_db_block]
 
 # Count the SRAM pins and driven gates that must have a diode
-set inputs 0
-set gates 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [[$iterm getNet] getITerms] {
-        set master [[$load getInst] getMaster]
-        if {[$load isInputSignal] && [string match CORE* [$master getType]] &&
-            [$master getType] ne "CORE_ANTENNACELL"} {
-          incr gates
-        }
-      }
-    }
-  }
-}
+lassign [macro_diode_pins] input_pins gate_pins
+set inputs [llength $input_pins]
+set gates [llength $gate_pins]
 puts "SRAM inputs: $inputs, gates driven by SRAM outputs: $gates"
 if {$inputs == 0 || $gates == 0} {
   puts "FAIL macro diodes: no SRAM inputs or driven gates in $odb_file"
