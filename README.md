@@ -298,10 +298,12 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
   assertion on the state that the shift left, and LANES 4 was not
   simulated (record `faults-4`).
 - The bench's comparison of the cycle measurements with the model (record
-  `faults-5`) has run on the RTL only. Gatesim, coverage, mutants and the
-  ECO level's bench have not run with it, and the workload run, whose
-  activity the power and IR checks read, now stops its tick right after
-  its last model tick.
+  `faults-5`) has run on the RTL in the sign-off's bench, coverage (4 of 4)
+  and mutants (2 of 2, the same seven survivors) checks (`make bench
+  SIGNOFF_JOBS=4` on commit `c416702`, 3,027 s for the mutants). Gatesim
+  and the ECO level's bench have not run with it, and the workload run,
+  whose activity the power and IR checks read, now stops its tick right
+  after its last model tick.
 - The kept-wire repair round (`make repair-round2`) removes the single-load
   buffer chains that it adds after its last hold repair, with no hold repair
   after that, and computes its list of changed nets in the fresh round too,
