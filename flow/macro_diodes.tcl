@@ -244,16 +244,15 @@ proc place_macro_pin_diodes {} {
 }
 
 # After a repair: put each pin diode back on its pin's net, and place a
-# diode for each driven gate without one. A round that keeps the wires
-# moves no pin diode, because their wires stay. The new diodes' names are
-# returned.
-proc place_macro_diodes {label {move_pin_diodes 1}} {
+# diode for each driven gate without one. The names of the moved and the
+# new diodes are returned, so that a round that keeps the wires routes
+# their nets again.
+proc place_macro_diodes {label} {
   set block [ord::get_db_block]
   lassign [macro_diode_pins] inputs gates
 
   # Pin diodes
-  set moved 0
-  set stray 0
+  set changed {}
   set missing 0
   foreach iterm $inputs {
     set diode [$block findInst [macro_diode_pin_name $iterm]]
@@ -263,21 +262,17 @@ proc place_macro_diodes {label {move_pin_diodes 1}} {
     }
     set pin [$diode findITerm A]
     if {[$pin getNet] eq [$iterm getNet]} continue
-    if {$move_pin_diodes} {
-      if {[$pin getNet] ne "NULL"} {
-        $pin disconnect
-      }
-      $pin connect [$iterm getNet]
-      incr moved
-    } else {
-      incr stray
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
     }
+    $pin connect [$iterm getNet]
+    lappend changed [$diode getName]
   }
+  set moved [llength $changed]
 
   # Gate diodes, on the gate's own spot for legalization
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::macro_diode_reach_gate * $dbu)}]
-  set added {}
   set count 0
   foreach iterm $gates {
     if {[macro_diode_covered $iterm $reach]} continue
@@ -288,9 +283,9 @@ proc place_macro_diodes {label {move_pin_diodes 1}} {
     set sink [$iterm getInst]
     macro_diode_create macro_diode_gate_$count [$iterm getNet] \
       [expr {([$pin xMin] + [$pin xMax]) / 2}] [lindex [$sink getLocation] 1] [$sink getOrient] PLACED
-    lappend added macro_diode_gate_$count
+    lappend changed macro_diode_gate_$count
   }
-  puts "SRAM diodes, $label: $moved pin diodes moved to their pin's net, $stray left on another net,\
-    $missing pins without a diode, [llength $added] added beside driven gates"
-  return $added
+  puts "SRAM diodes, $label: $moved pin diodes moved to their pin's net, $missing pins without a diode,\
+    [expr {[llength $changed] - $moved}] added beside driven gates"
+  return $changed
 }
