@@ -270,22 +270,120 @@ proc place_macro_diodes {label} {
   }
   set moved [llength $changed]
 
-  # Gate diodes, on the gate's own spot for legalization
+  # Gate diodes, on the free sites nearest the gate, so that legalization
+  # leaves them in reach. Dense rows beside the SRAMs pushed diodes left on
+  # the gate's own spot up to 33 um away.
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::macro_diode_reach_gate * $dbu)}]
-  set count 0
+  set misses {}
   foreach iterm $gates {
-    if {[macro_diode_covered $iterm $reach]} continue
+    if {![macro_diode_covered $iterm $reach]} {
+      lappend misses $iterm
+    }
+  }
+  set rows_by_y [dict create]
+  foreach row [$block getRows] {
+    dict lappend rows_by_y [[$row getBBox] yMin] $row
+  }
+  set used [dict create]
+  if {[llength $misses] > 0} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+      if {![string match CORE* [[$inst getMaster] getType]]} continue
+      set box [$inst getBBox]
+      if {![dict exists $rows_by_y [$box yMin]]} continue
+      foreach row [dict get $rows_by_y [$box yMin]] {
+        set site [[$row getSite] getWidth]
+        set origin [[$row getBBox] xMin]
+        for {set index [expr {([$box xMin] - $origin) / $site}]} \
+            {$index * $site + $origin < [$box xMax]} {incr index} {
+          dict set used $row,$index 1
+        }
+      }
+    }
+  }
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend blocked [$blockage getBBox]
+    }
+  }
+  set diode_width [[[ord::get_db] findMaster sg13g2_antennanp] getWidth]
+  set count 0
+  set spotted 0
+  foreach iterm $misses {
     while {[$block findInst macro_diode_gate_$count] ne "NULL"} {
       incr count
     }
     set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set sink [$iterm getInst]
-    macro_diode_create macro_diode_gate_$count [$iterm getNet] \
-      [expr {([$pin xMin] + [$pin xMax]) / 2}] [lindex [$sink getLocation] 1] [$sink getOrient] PLACED
+    set near {}
+    foreach box $blocked {
+      if {[$box xMax] > $pin_x - 2 * $reach && [$box xMin] < $pin_x + 2 * $reach &&
+          [$box yMax] > $pin_y - 2 * $reach && [$box yMin] < $pin_y + 2 * $reach} {
+        lappend near $box
+      }
+    }
+    set best {}
+    dict for {row_y rows} $rows_by_y {
+      set dy [expr {abs($row_y + 1890 - $pin_y)}]
+      if {$dy > $reach} continue
+      foreach row $rows {
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set width [expr {($diode_width + $site - 1) / $site}]
+        set origin [$row_box xMin]
+        set center [expr {round(($pin_x - $diode_width / 2 - $origin) / double($site))}]
+        for {set offset 0} {$offset * $site + $dy <= $reach} {incr offset} {
+          if {$best ne "" && $offset * $site + $dy >= [lindex $best 0]} break
+          set found {}
+          foreach index [list [expr {$center - $offset}] [expr {$center + $offset}]] {
+            set x [expr {$origin + $index * $site}]
+            if {$x < $origin || $x + $width * $site > [$row_box xMax]} continue
+            set free 1
+            for {set i 0} {$i < $width} {incr i} {
+              if {[dict exists $used $row,[expr {$index + $i}]]} {
+                set free 0
+                break
+              }
+            }
+            foreach box $near {
+              if {!$free} break
+              if {$x < [$box xMax] && $x + $width * $site > [$box xMin] &&
+                  $row_y < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+                set free 0
+              }
+            }
+            if {$free} {
+              set found $index
+              break
+            }
+          }
+          if {$found ne ""} {
+            set best [list [expr {$offset * $site + $dy}] $row $found $width]
+            break
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      macro_diode_create macro_diode_gate_$count [$iterm getNet] $pin_x [lindex [$sink getLocation] 1] \
+        [$sink getOrient] PLACED
+    } else {
+      lassign $best cost row index width
+      set site [[$row getSite] getWidth]
+      macro_diode_create macro_diode_gate_$count [$iterm getNet] \
+        [expr {[[$row getBBox] xMin] + $index * $site}] [[$row getBBox] yMin] [$row getOrient] PLACED
+      for {set i 0} {$i < $width} {incr i} {
+        dict set used $row,[expr {$index + $i}] 1
+      }
+      incr spotted
+    }
     lappend changed macro_diode_gate_$count
   }
   puts "SRAM diodes, $label: $moved pin diodes moved to their pin's net, $missing pins without a diode,\
-    [expr {[llength $changed] - $moved}] added beside driven gates"
+    [expr {[llength $changed] - $moved}] added beside driven gates ($spotted on free sites)"
   return $changed
 }
