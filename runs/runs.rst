@@ -510,6 +510,20 @@ global routing and DRC counts are blank until the design is routed.
      - CLK_CORE skew 0.519 ns and CLK_HOST 0.518 ns (own check); 50.8%
        utilization
      - `route-18 <route-18.rst>`_
+   * - route-19
+     - LANES 2, the RTL of ``be31a44``; flow of ``9aa29de`` (a diode beside
+       every SRAM input and every gate that an SRAM output drives)
+     - the first sizing round's route; no final database, no GDS, no
+       sign-off
+     - +0.006 ns after the repair stage, 0.000 ns after the first sizing
+       round (the flow's extraction)
+     - 0
+     - -0.026 ns at fast as the sizing stage reads it
+     - 0
+     - 0 (router); ``make check-macro-diodes`` on ``5_route.odb``: 47 items
+       (40 SRAM clock pins, 7 gates)
+     - 3,068 pin diodes and 673 gate diodes
+     - `route-19 <route-19.rst>`_
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)

@@ -20,6 +20,33 @@ the fill); `doc/placed.png` is the placed database of `place-3`.
 
 ## Status
 
+The filled GDS of `route-18` breaks the kit's antenna rule on three SRAM
+input nets when the metal and gates inside the SRAMs are counted and a
+diode or driver counts only from the layer that joins it (244, 230 and 220
+on Metal4, against 200; record `runs/route-19.rst`). Neither the router's
+antenna check nor the sign-off sees them. The flow therefore now places an
+antenna diode beside every SRAM input and beside every gate that an SRAM
+output drives (`flow/macro_diodes.tcl`), and two own checks hold the
+layout to it: `make check-macro-diodes` on the final database and `make
+check-antennas-strict` on the filled GDS (Test). `route-18`'s build folder
+is no longer on this machine, so the strict check has not run on its GDS
+here.
+
+**No layout of the current flow is finished or signed off.** Run
+`route-19` laid out the RTL of `be31a44` with the diodes at commit
+`9aa29de`. It reached the first sizing round's route when the session's runs
+stopped, so it has no final database, no filled GDS and no sign-off. On
+its repair stage's database `make check-macro-diodes` listed 47 items (40
+SRAM clock pins and 7 gates without a diode in reach), and the strict
+antenna deck on a stream of that database without fill passed (16 markers
+at 200.0 and 200.4 standing, none on an SRAM input net, none over 220). The flow changed after that commit: the SRAM
+clock pins get their diodes too (40 pins had none in `route-19`), and the
+sizing rounds move a buffered SRAM pin's diode to the pin's new net. A
+layout of the current commit (`make gds`, then `make signoff`) is the
+next step; it takes about 6 h 30 min in all. The figures in the table
+below and the accounts that follow are `route-18`'s, a layout that has
+the three antenna faults above.
+
 The current RTL (commit `be31a44`) is laid out in run `route-18` (record
 `runs/route-18.rst`), built from synthesis to the filled GDS by `make gds
 NUM_CORES=12` in a clean checkout of commit `c5d050d`, with the stage
@@ -210,11 +237,14 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
 
 ### Open
 
-- No layout is signed off (Status). The chip's verdict on `route-18`
-  with the record row gone from `signoff/pending` has not been read in a
-  whole run. `make signoff` in the same build folder runs both levels'
-  sign-offs again (about 3 h); when the build folder is lost, `make gds`
-  takes about 3 h 11 min before it on 12 threads.
+- No layout is signed off (Status). No layout of the current flow, with
+  the SRAM antenna diodes on every SRAM input and driven gate, has reached
+  its filled GDS, so neither level's sign-off, `make check-macro-diodes`
+  nor `make check-antennas-strict` has run on one. `make gds` took 3 h 11
+  min in `route-18` and more in `route-19` (its routes took three and two
+  antenna rounds), and `make signoff` about 3 h after it. The chip's
+  verdict with the record row gone from `signoff/pending` has not been
+  read in a whole run either.
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the stage `flow/scan_out_select.tcl` gives them their select on
   the routed chip. `route-17` and `route-18` were built from `route-16`'s
@@ -366,7 +396,9 @@ every violating endpoint on the fitted wire values (7 minutes in `route-6`,
 against 2 in `route-5`). CI's flow goes on past global placement to detailed
 placement, because the floorplan check's keep-outs can't be judged on cells
 that are not legalized yet, and stopping earlier would save only about 3
-minutes (record `ci-1`).
+minutes (record `ci-1`). The keep-out item counts no antenna cell, since
+the SRAM pin diodes stand in the halos by design; on `route-19`'s placed
+database the floorplan check and its three faults passed.
 
 The bench's curves run includes five cases for the stepping rules, written
 by `model/make_cases.py`: `zero_length` (a zero-length segment inside a
@@ -622,7 +654,7 @@ min).
 | `model/` | the reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | ORFS settings and Tcl hooks |
-| `scripts/` | the floorplan and routing layer checks, the own clock, utilization, decap and spare checks, the scan flush and four-state simulations, fill, the layout pictures and the hand-off views |
+| `scripts/` | the floorplan and routing layer checks, the SRAM diode and strict antenna checks, the own clock, utilization, decap and spare checks, the scan flush and four-state simulations, fill, the layout pictures and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | the table of runs, a record of each run that decided something, and the patches of trials that are not part of the flow |
 | `doc/` | specification, interface, design review and the board integration guide (`doc/integration.rst`) |
