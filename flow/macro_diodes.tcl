@@ -63,10 +63,10 @@ proc macro_diode_pins {} {
   return [list $inputs $gates]
 }
 
-# SRAM pins and driven gates without a diode in reach, as {kind iterm}
-proc macro_diode_misses {} {
+# SRAM pins and driven gates without a diode in reach, as {kind iterm}, from
+# the lists of macro_diode_pins
+proc macro_diode_misses {inputs gates} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [macro_diode_pins] inputs gates
   set misses {}
   foreach iterm $inputs {
     if {![macro_diode_covered $iterm [expr {round($::macro_diode_reach_input * $dbu)}]]} {
@@ -79,6 +79,39 @@ proc macro_diode_misses {} {
     }
   }
   return $misses
+}
+
+# Nearest run of width free sites to site index center in a row, at most
+# limit away in dbu, or "" if there is none. used holds row,index keys of
+# taken sites, and a run may not overlap any of the blocked boxes.
+proc macro_diode_free_index {row center width limit used blocked} {
+  set row_box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set origin [$row_box xMin]
+  for {set offset 0} {$offset * $site <= $limit} {incr offset} {
+    foreach index [list [expr {$center - $offset}] [expr {$center + $offset}]] {
+      set x [expr {$origin + $index * $site}]
+      if {$x < $origin || $x + $width * $site > [$row_box xMax]} continue
+      set free 1
+      for {set i 0} {$i < $width} {incr i} {
+        if {[dict exists $used $row,[expr {$index + $i}]]} {
+          set free 0
+          break
+        }
+      }
+      foreach box $blocked {
+        if {!$free} break
+        if {$x < [$box xMax] && $x + $width * $site > [$box xMin] &&
+            [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        return $index
+      }
+    }
+  }
+  return ""
 }
 
 proc macro_diode_create {name net x y orient status} {
@@ -145,29 +178,11 @@ proc place_macro_pin_diodes {} {
     foreach entry [dict get $edge_rows [$macro getName],$south] {
       lassign $entry dy row
       if {$best ne "" && $dy >= [lindex $best 0]} break
-      set row_box [$row getBBox]
       set site [[$row getSite] getWidth]
-      set origin [lindex [$row getOrigin] 0]
+      set origin [[$row getBBox] xMin]
       set width [expr {($diode_width + $site - 1) / $site}]
       set center [expr {round(($pin_x - $diode_width / 2 - $origin) / double($site))}]
-      set found {}
-      for {set offset 0} {$offset * $site <= $halo && $found eq ""} {incr offset} {
-        foreach index [list [expr {$center - $offset}] [expr {$center + $offset}]] {
-          set x [expr {$origin + $index * $site}]
-          if {$x < [$row_box xMin] || $x + $width * $site > [$row_box xMax]} continue
-          set free 1
-          for {set i 0} {$i < $width} {incr i} {
-            if {[dict exists $used $row,[expr {$index + $i}]]} {
-              set free 0
-              break
-            }
-          }
-          if {$free} {
-            set found $index
-            break
-          }
-        }
-      }
+      set found [macro_diode_free_index $row $center $width $halo $used {}]
       if {$found eq ""} continue
       set x [expr {$origin + $found * $site}]
       set cost [expr {abs($x + $diode_width / 2 - $pin_x) + $dy}]
@@ -182,7 +197,7 @@ proc place_macro_pin_diodes {} {
     # Leave a clock pin's diode off its net until the global route stage, so
     # that the tree builder does not take it for a sink
     lassign $best cost row index width
-    set x [expr {[lindex [$row getOrigin] 0] + $index * [[$row getSite] getWidth]}]
+    set x [expr {[[$row getBBox] xMin] + $index * [[$row getSite] getWidth]}]
     set net [$iterm getNet]
     if {[$iterm getSigType] eq "CLOCK"} {
       set net NULL
@@ -328,43 +343,22 @@ proc place_macro_diodes {label} {
     }
     set best {}
     dict for {row_y rows} $rows_by_y {
-      set dy [expr {abs($row_y + 1890 - $pin_y)}]
-      if {$dy > $reach} continue
       foreach row $rows {
         set row_box [$row getBBox]
+        set dy [expr {abs(($row_y + [$row_box yMax]) / 2 - $pin_y)}]
+        if {$dy > $reach} continue
         set site [[$row getSite] getWidth]
         set width [expr {($diode_width + $site - 1) / $site}]
-        set origin [$row_box xMin]
-        set center [expr {round(($pin_x - $diode_width / 2 - $origin) / double($site))}]
-        for {set offset 0} {$offset * $site + $dy <= $reach} {incr offset} {
-          if {$best ne "" && $offset * $site + $dy >= [lindex $best 0]} break
-          set found {}
-          foreach index [list [expr {$center - $offset}] [expr {$center + $offset}]] {
-            set x [expr {$origin + $index * $site}]
-            if {$x < $origin || $x + $width * $site > [$row_box xMax]} continue
-            set free 1
-            for {set i 0} {$i < $width} {incr i} {
-              if {[dict exists $used $row,[expr {$index + $i}]]} {
-                set free 0
-                break
-              }
-            }
-            foreach box $near {
-              if {!$free} break
-              if {$x < [$box xMax] && $x + $width * $site > [$box xMin] &&
-                  $row_y < [$box yMax] && [$row_box yMax] > [$box yMin]} {
-                set free 0
-              }
-            }
-            if {$free} {
-              set found $index
-              break
-            }
-          }
-          if {$found ne ""} {
-            set best [list [expr {$offset * $site + $dy}] $row $found $width]
-            break
-          }
+        set center [expr {round(($pin_x - $diode_width / 2 - [$row_box xMin]) / double($site))}]
+
+        # Look only nearer than the best spot so far
+        set limit [expr {$reach - $dy}]
+        if {$best ne ""} {
+          set limit [expr {min($limit, [lindex $best 0] - $dy - 1)}]
+        }
+        set found [macro_diode_free_index $row $center $width $limit $used $near]
+        if {$found ne ""} {
+          set best [list [expr {abs($found - $center) * $site + $dy}] $row $found $width]
         }
       }
     }

@@ -22,7 +22,7 @@ if {$inputs == 0 || $gates == 0} {
 }
 
 # List each one without a diode in reach
-set misses [macro_diode_misses]
+set misses [macro_diode_misses $input_pins $gate_pins]
 foreach miss $misses {
   lassign $miss kind iterm
   set box [$iterm getBBox]
