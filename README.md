@@ -244,7 +244,9 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
   min in `route-18` and more in `route-19` (its routes took three and two
   antenna rounds), and `make signoff` about 3 h after it. The chip's
   verdict with the record row gone from `signoff/pending` has not been
-  read in a whole run either.
+  read in a whole run either. The diode check's misses on `route-19`'s
+  repair-stage database (47 items) and the 4 gates still out of reach in
+  the current flow's trial stand in `signoff/pending` (`macro_diodes`).
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the stage `flow/scan_out_select.tcl` gives them their select on
   the routed chip. `route-17` and `route-18` were built from `route-16`'s
