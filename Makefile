@@ -34,13 +34,13 @@ CTS_INPUTS = flow/config.mk flow/wire_rc.tcl flow/buffer_chains.tcl flow/scan_co
   flow/clock_balance.tcl \
   constraints/flow.sdc constraints/flow_scan.sdc $(sort $(wildcard constraints/*.tcl))
 ROUTE_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/buffer_chains.tcl \
-  flow/macro_diodes.tcl
+  flow/macro_diodes.tcl flow/macro_diodes_route.tcl
 SCAN_SELECT_INPUTS = flow/config.mk flow/global_route_pre.tcl flow/scan_out_select.tcl flow/route_repair_finish.tcl
-ROUTE_SIZING_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/route_sizing.tcl flow/macro_diodes.tcl \
+ROUTE_SIZING_INPUTS = flow/config.mk flow/wire_rc.tcl flow/global_route_pre.tcl flow/route_sizing.tcl flow/macro_diodes.tcl flow/macro_diodes_route.tcl \
   flow/route_repair_finish.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
 ROUTE_REPAIR_INPUTS = flow/config.mk flow/wire_rc.tcl flow/supply_connect.tcl flow/global_route_pre.tcl flow/clock_balance.tcl flow/route_repair.tcl scripts/merge_spef.py scripts/long_nets.py \
-  flow/route_repair_route.tcl flow/route_repair_kept.tcl flow/route_repair_finish.tcl flow/macro_diodes.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
+  flow/route_repair_route.tcl flow/route_repair_kept.tcl flow/route_repair_finish.tcl flow/macro_diodes.tcl flow/macro_diodes_route.tcl constraints/func.sdc constraints/shift.sdc constraints/bist.sdc \
   $(sort $(wildcard constraints/*.tcl))
 
 # Rewrite a stage's stamp only when the content of its inputs changes, so

@@ -6,13 +6,13 @@
 # sizing alone and hold again, and route the changed nets
 # (flow/buffer_chains.tcl).
 source flow/buffer_chains.tcl
-source flow/macro_diodes.tcl
+source flow/macro_diodes_route.tcl
 global_route -start_incremental
 set removed [remove_delay_chains "global route"]
 
-# Add the SRAM diodes (flow/macro_diodes.tcl) while the changed nets are
+# Add the SRAM diodes (flow/macro_diodes_route.tcl) while the changed nets are
 # tracked, so that their nets are routed again with the chains' nets
-place_macro_diodes "global route"
+place_macro_diodes "global route" 1
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_chains.rpt

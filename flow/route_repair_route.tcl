@@ -34,8 +34,8 @@ source flow/supply_connect.tcl
 source flow/global_route_pre.tcl
 
 # Give the SRAM pins and driven gates that the repair changed their diodes
-source flow/macro_diodes.tcl
-place_macro_diodes "repair route"
+source flow/macro_diodes_route.tcl
+place_macro_diodes "repair route" 1
 detailed_placement
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt \

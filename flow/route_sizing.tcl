@@ -740,7 +740,7 @@ puts "Sizing: $removed fill cells removed"
 # Give the SRAM pins that the sizing buffered, and the gates that it added,
 # their diodes. A buffered pin's diode moves to the pin's new net, and both
 # nets are routed again with the buffer's.
-source flow/macro_diodes.tcl
+source flow/macro_diodes_route.tcl
 set diodes [place_macro_diodes "sizing"]
 set changed [concat [dict keys $final] $added $diodes]
 set locked {}
