@@ -139,8 +139,16 @@ Changes after the run
   outside hard blockages instead of the gate's own spot. On route-19's
   tree-stage database this placed 756 of 760 gate diodes on free sites,
   and after legalization 4 gates had no diode within 25 um, where no free
-  site lay in reach. These stay listed until a run shows how many the
-  final database keeps.
+  site lay in reach.
+- Commit ``3e814cc``: at the global route stage and the repair round's
+  route the gate diodes are fixed (FIRM), and a gate with no free site in
+  reach gets its diode on the nearest sites that no fixed cell or blockage
+  takes, so that legalization moves the cells there. On the same
+  tree-stage database (a trial with ``place_macro_diodes``, then
+  ``detailed_placement`` and ``check_placement``): 756 diodes on free
+  sites, 4 over movable cells, 54 cells moved (at most 23.9 um), no diode
+  moved, and no gate without a diode in reach. The sizing rounds, which
+  lock the unchanged cells, still leave their diodes movable.
 
 A layout of commit ``c9554ce`` (``make gds NUM_CORES=12``) was started
 beside this run. Its floorplan placed 3,108 pin diodes, and it had finished

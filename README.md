@@ -40,8 +40,11 @@ its repair stage's database `make check-macro-diodes` listed 47 items (40
 SRAM clock pins and 7 gates without a diode in reach), and the strict
 antenna deck on a stream of that database without fill passed (16 markers
 at 200.0 and 200.4 standing, none on an SRAM input net, none over 220). The flow changed after that commit: the SRAM
-clock pins get their diodes too (40 pins had none in `route-19`), and the
-sizing rounds move a buffered SRAM pin's diode to the pin's new net. A
+clock pins get their diodes too (40 pins had none in `route-19`), the
+sizing rounds move a buffered SRAM pin's diode to the pin's new net, and a
+gate with no free site in reach gets its diode over movable cells, which
+legalization then moves (in a trial on `route-19`'s tree-stage database,
+no gate was left without a diode in reach). A
 layout of the current commit (`make gds`, then `make signoff`) is the
 next step; it takes about 6 h 30 min in all. The figures in the table
 below and the accounts that follow are `route-18`'s, a layout that has
@@ -245,8 +248,8 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
   antenna rounds), and `make signoff` about 3 h after it. The chip's
   verdict with the record row gone from `signoff/pending` has not been
   read in a whole run either. The diode check's misses on `route-19`'s
-  repair-stage database (47 items) and the 4 gates still out of reach in
-  the current flow's trial stand in `signoff/pending` (`macro_diodes`).
+  repair-stage database (47 items) stand in `signoff/pending`
+  (`macro_diodes`) until a final database of the current flow is checked.
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the stage `flow/scan_out_select.tcl` gives them their select on
   the routed chip. `route-17` and `route-18` were built from `route-16`'s
