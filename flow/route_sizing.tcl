@@ -737,12 +737,7 @@ foreach inst [$block getInsts] {
 }
 puts "Sizing: $removed fill cells removed"
 
-# Give the SRAM pins that the sizing buffered, and the gates that it added,
-# their diodes. A buffered pin's diode moves to the pin's new net, and both
-# nets are routed again with the buffer's.
-source flow/macro_diodes_route.tcl
-set diodes [place_macro_diodes "sizing"]
-set changed [concat [dict keys $final] $added $diodes]
+set changed [concat [dict keys $final] $added]
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getName] in $changed} continue
@@ -756,9 +751,30 @@ foreach name $changed {
   dict set places $name [[$block findInst $name] getLocation]
 }
 detailed_placement
+
+# Give the SRAM pins that the sizing buffered, and the gates that it added
+# or moved, their diodes, once those cells are legal: added cells still on
+# their first spots hide the free sites, and a diode that finds none is
+# legalized with the rest, which can push it out of reach. A buffered
+# pin's diode moves to the pin's new net, and both nets are routed again
+# with the buffer's. The diodes are legalized alone.
+foreach name $changed {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source flow/macro_diodes_route.tcl
+set diodes [place_macro_diodes "sizing"]
+foreach name $diodes {
+  dict set places $name [[$block findInst $name] getLocation]
+}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set changed [concat $changed $diodes]
 set moved 0
 set farthest 0
 dict for {name place} $places {
