@@ -524,6 +524,20 @@ global routing and DRC counts are blank until the design is routed.
        (40 SRAM clock pins, 7 gates)
      - 3,068 pin diodes and 673 gate diodes
      - `route-19 <route-19.rst>`_
+   * - route-20
+     - LANES 2, the RTL of ``be31a44``; flow of ``3e814cc`` (SRAM clock
+       pins with diodes, gate diodes fixed, over movable cells where no
+       free site is in reach)
+     - final database; GDS stopped in the density fill; no sign-off
+     - +0.004 ns after the first sizing round, +0.001 ns after the second
+       (the flow's extraction)
+     - 0
+     - -0.065 ns at fast as the sizing stage reads it
+     - 0
+     - 0 (router); ``make check-macro-diodes``: 2 gates out of reach
+       after the sizing rounds; strict antenna deck on a stream of ``5_route.odb``: pass, 8 markers at 200.5 standing
+     - 3,108 pin diodes and 779 gate diodes placed over the stages
+     - `route-20 <route-20.rst>`_
    * - faults-2
      - LANES 2, ``dc0c3bd`` (e - s from -16 to 495, Gray-step assertions
        only while scan_en is low)

@@ -12,8 +12,8 @@ core with ten two-port SRAMs inside 73 pads, clocked at 120 MHz (core) and
 
 ![Routed chip](doc/routed.png)
 
-The picture is the final database of the run `route-18` (commit `c5d050d`,
-the RTL of `be31a44`),
+The picture is the final database of the run `route-20` (commit `3e814cc`,
+the RTL of `be31a44`; not signed off),
 drawn by `make picture-routed` (`scripts/layout_def.tcl` and
 `scripts/layout_picture.py`: wires and macros, without the supply grid and
 the fill); `doc/placed.png` is the placed database of `place-3`.
@@ -33,22 +33,25 @@ is no longer on this machine, so the strict check has not run on its GDS
 here.
 
 **No layout of the current flow is finished or signed off.** Run
-`route-19` laid out the RTL of `be31a44` with the diodes at commit
-`9aa29de`. It reached the first sizing round's route when the session's runs
-stopped, so it has no final database, no filled GDS and no sign-off. On
-its repair stage's database `make check-macro-diodes` listed 47 items (40
-SRAM clock pins and 7 gates without a diode in reach), and the strict
-antenna deck on a stream of that database without fill passed (16 markers
-at 200.0 and 200.4 standing, none on an SRAM input net, none over 220). The flow changed after that commit: the SRAM
-clock pins get their diodes too (40 pins had none in `route-19`), the
-sizing rounds move a buffered SRAM pin's diode to the pin's new net, and a
-gate with no free site in reach gets its diode over movable cells, which
-legalization then moves (in a trial on `route-19`'s tree-stage database,
-no gate was left without a diode in reach). A
-layout of the current commit (`make gds`, then `make signoff`) is the
-next step; it takes about 6 h 30 min in all. The figures in the table
-below and the accounts that follow are `route-18`'s, a layout that has
-the three antenna faults above.
+`route-20` (record `runs/route-20.rst`) laid out the RTL of `be31a44` with
+the diodes at commit `3e814cc`, from the floorplan to its final database (22:50 to 04:19 UTC); its GDS
+step was stopped in the density fill. Global
+route had no overflow and every route 0 violations; the repair stage and
+the two sizing rounds ended at +0.004 and +0.001 ns (func, slow, the
+flow's extraction). `make check-macro-diodes` found every SRAM input with
+its diode on every stage's database, but two gates that cp_mem0 drives
+(`wire57169/A` and `wire57172/A`) without a diode within 25 um after both
+sizing rounds, whose diodes were placed while the rounds' added cells
+still hid the free sites. The strict antenna deck (`make check-antennas-strict`) ran on a stream
+of its repair stage's database without fill, not on the filled GDS: it
+passed, with 8 markers at 200.5 standing on a logic net and none on an
+SRAM net. Neither level's sign-off ran on
+`route-20`. Commit `73af62f` changes the sizing rounds to place the diodes
+after legalizing their cells (in a trial on the first round's database
+both gates got diodes in reach); it reruns the layout from the first
+sizing round. The earlier run `route-19` (flow of `9aa29de`) reached the
+first sizing round. The figures in the table below and the accounts that
+follow are `route-18`'s, a layout that has the three antenna faults above.
 
 The current RTL (commit `be31a44`) is laid out in run `route-18` (record
 `runs/route-18.rst`), built from synthesis to the filled GDS by `make gds
@@ -240,16 +243,17 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
 
 ### Open
 
-- No layout is signed off (Status). No layout of the current flow, with
-  the SRAM antenna diodes on every SRAM input and driven gate, has reached
-  its filled GDS, so neither level's sign-off, `make check-macro-diodes`
-  nor `make check-antennas-strict` has run on one. `make gds` took 3 h 11
-  min in `route-18` and more in `route-19` (its routes took three and two
-  antenna rounds), and `make signoff` about 3 h after it. The chip's
-  verdict with the record row gone from `signoff/pending` has not been
-  read in a whole run either. The diode check's misses on `route-19`'s
-  repair-stage database (47 items) stand in `signoff/pending`
-  (`macro_diodes`) until a final database of the current flow is checked.
+- No layout is signed off (Status). No layout of the current flow has
+  reached its filled GDS: `route-20` (flow of `3e814cc`) reached its final
+  database and was stopped in the GDS's density fill, and the sizing
+  rounds have changed since. Neither level's sign-off has run
+  on a layout with the SRAM diodes, nor `make check-antennas-strict` on a
+  filled GDS. `make gds` took 3 h 11 min in `route-18` and 5 h 29 min from the floorplan to the final database
+  in `route-20` (the diodes lengthen the routes), and `make signoff`
+  about 3 h after it. The chip's verdict with the record row gone from
+  `signoff/pending` has not been read in a whole run either. The diode
+  check's two gates out of reach on `route-20` stand in
+  `signoff/pending` (`macro_diodes`).
 - `flow/scan_stitch.tcl` still selects the scan-out muxes by test_mode
   alone; the stage `flow/scan_out_select.tcl` gives them their select on
   the routed chip. `route-17` and `route-18` were built from `route-16`'s
@@ -335,8 +339,10 @@ otherwise: its stages, sign-off runs, own checks and ECO build ran at
 - The bench's comparison of the cycle measurements with the model (record
   `faults-5`) has run on the RTL in the sign-off's bench, coverage (4 of 4)
   and mutants (2 of 2, the same seven survivors) checks (`make bench
-  SIGNOFF_JOBS=4` on commit `c416702`, 3,027 s for the mutants). Gatesim
-  and the ECO level's bench have not run with it, and the workload run,
+  SIGNOFF_JOBS=4` on commit `c416702`, 3,027 s for the mutants), and in
+  the ECO level's bench (`make eco-bench ECO_BENCH_JOBS=3` on commit
+  `3e814cc`: 17 of 17, 471 s; workload 122, 525 and 3,050 cycles).
+  Gatesim has not run with it, and the workload run,
   whose activity the power and IR checks read, now stops its tick right
   after its last model tick.
 - The kept-wire repair round (`make repair-round2`) removes the single-load
